@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------
+// sram_sp_256x64.v      Single-port 256x64 SRAM macro wrapper
+// ----------------------------------------------------------------------
+
+module sram_sp_256x64 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [7:0]  addr,
+    input  wire [63:0] wdata,
+    output wire [63:0] rdata,
+    input  wire        scan_en
+);
+
+    // The macro is kept idle during shift so scan patterns never touch its contents.
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable & ~scan_en),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  ({64{1'b0}}),
+        .A_BIST_BM   ({64{1'b0}})
+    );
+
+endmodule
