@@ -564,17 +564,10 @@ module dec_engine #(
     // Multiply-accumulate
     // ------------------------------------------------------------------
 
-    reg  [47:0] a_data;
     reg  [47:0] b_data;
+    reg  [47:0] multiplicand;
     wire [63:0] product;
     wire [47:0] fetch_value;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            a_data <= 48'd0;
-        else
-            a_data <= in_data;
-    end
 
     dec_round u_fetch_round (
         .sum    (sum0_q),
@@ -588,27 +581,45 @@ module dec_engine #(
             b_data <= fetch_value;
     end
 
+    // Slot A data arrives from the registered stream mux one cycle after in_select.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            multiplicand <= 48'd0;
+        else if (op1[OP_LANE_A])
+            multiplicand <= in_data;
+        else
+            multiplicand <= b_data;
+    end
+
     dec_multiply u_multiply (
         .clk     (clk),
         .rst_n   (rst_n),
-        .data    (op2[OP_LANE_A] ? a_data : b_data),
+        .data    (multiplicand),
         .coef    (coef_q),
         .product (product)
     );
 
-    wire [1:0]  fir5_field = op5[OP_FIR_H:OP_FIR_L];
-    reg  [63:0] old_sum;
+    // Old-sum selects are decoded a cycle early to keep the 64-bit add short.
+    wire [1:0] fir4_field = op4[OP_FIR_H:OP_FIR_L];
+    reg        use_sum0;
+    reg        use_sum1;
+    reg        use_sum2;
 
-    always @(*) begin
-        if (op5[OP_FIRST])
-            old_sum = 64'd0;
-        else if (fir5_field == 2'd1)
-            old_sum = sum0_q;
-        else if (fir5_field == 2'd2)
-            old_sum = sum1_q;
-        else
-            old_sum = sum2_q;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            use_sum0 <= 1'b0;
+            use_sum1 <= 1'b0;
+            use_sum2 <= 1'b0;
+        end else begin
+            use_sum0 <= ~op4[OP_FIRST] & (fir4_field == 2'd1);
+            use_sum1 <= ~op4[OP_FIRST] & (fir4_field == 2'd2);
+            use_sum2 <= ~op4[OP_FIRST] & (fir4_field == 2'd3);
+        end
     end
+
+    wire [63:0] old_sum = ({64{use_sum0}} & sum0_q) |
+                          ({64{use_sum1}} & sum1_q) |
+                          ({64{use_sum2}} & sum2_q);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
