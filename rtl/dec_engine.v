@@ -167,6 +167,7 @@ module dec_engine #(
     reg [OP_W-1:0] op6;
     reg [OP_W-1:0] op7;
     reg [OP_W-1:0] op8;
+    reg [OP_W-1:0] op9;
     reg [7:0]      op0_coef;
 
     assign pipe_active = op0[OP_MAC] | op0[OP_FETCH] |
@@ -175,9 +176,10 @@ module dec_engine #(
                          op3[OP_MAC] | op3[OP_FETCH] |
                          op4[OP_MAC] | op4[OP_FETCH] |
                          op5[OP_MAC] | op5[OP_FETCH] |
-                         op6[OP_MAC] | op6[OP_FETCH] |
-                         op7[OP_FETCH] |
-                         op8[OP_FETCH];
+                         op7[OP_MAC] | op7[OP_FETCH] |
+                         op7[OP_MAC] | op7[OP_FETCH] |
+                         op8[OP_FETCH] |
+                         op9[OP_FETCH];
 
     // ------------------------------------------------------------------
     // Issue slot A: FIR1
@@ -186,9 +188,9 @@ module dec_engine #(
     reg [4:0] a_stream;
     reg [1:0] a_tap;
 
-    // A lane-B operation that uses u_fir_sum0 in its sixth cycle claims the
-    // slot-A read three cycles later, so slot A skips that issue.
-    wire a_blocked = op2[OP_CLAIM];
+    // A slot-B operation that uses u_fir_sum0 in its seventh cycle takes the
+    // read of the slot-A issue five cycles later, so slot A skips that issue.
+    wire a_blocked = op4[OP_CLAIM];
     wire a_issue   = ~turn_b & frame_busy & ~a_done & ~a_blocked;
 
     wire [5:0] a_k_tens  = {a_tap, 3'd0} + {2'd0, a_tap, 1'b0};
@@ -301,7 +303,7 @@ module dec_engine #(
                 end
                 B_WAIT: begin
                     b_wait <= b_wait - 2'd1;
-                    if (b_wait == 2'd1) begin
+                    if (b_wait == 2'd0) begin
                         b_tap   <= 3'd0;
                         b_state <= B_MAC;
                     end
@@ -425,6 +427,7 @@ module dec_engine #(
             op6       <= {OP_W{1'b0}};
             op7       <= {OP_W{1'b0}};
             op8       <= {OP_W{1'b0}};
+            op9       <= {OP_W{1'b0}};
             in_select <= 5'd0;
         end else begin
             op0       <= op_next;
@@ -437,6 +440,7 @@ module dec_engine #(
             op6       <= op5;
             op7       <= op6;
             op8       <= op7;
+            op9       <= op8;
             if (a_issue)
                 in_select <= a_stream;
         end
@@ -489,30 +493,30 @@ module dec_engine #(
     reg  [63:0] sum1_q;
     reg  [63:0] sum2_q;
 
-    wire [1:0] fir3_field = op3[OP_FIR_H:OP_FIR_L];
-    wire [1:0] fir6_field = op6[OP_FIR_H:OP_FIR_L];
-    wire [4:0] stream6    = op6[OP_STRM_H:OP_STRM_L];
+    wire [1:0] fir2_field = op2[OP_FIR_H:OP_FIR_L];
+    wire [1:0] retire_stage = op7[OP_FIR_H:OP_FIR_L];
+    wire [4:0] retire_stream    = op7[OP_STRM_H:OP_STRM_L];
 
-    wire read0_a  = op3[OP_MAC] & (fir3_field == 2'd1);
-    wire read1    = op3[OP_MAC] & (fir3_field == 2'd2);
-    wire read2    = op3[OP_MAC] & (fir3_field == 2'd3);
-    wire write0_a = op6[OP_MAC] & (fir6_field == 2'd1);
-    wire write0_b = op6[OP_MAC] & (fir6_field == 2'd2) & op6[OP_LAST];
-    wire read0_b  = op6[OP_FETCH];
-    wire write1   = op6[OP_MAC] & (fir6_field == 2'd2) & ~op6[OP_LAST];
-    wire write2   = op6[OP_MAC] & (fir6_field == 2'd3) & ~op6[OP_LAST];
+    wire read0_a  = op2[OP_MAC] & (fir2_field == 2'd1);
+    wire read1    = op2[OP_MAC] & (fir2_field == 2'd2);
+    wire read2    = op2[OP_MAC] & (fir2_field == 2'd3);
+    wire write0_a = op7[OP_MAC] & (retire_stage == 2'd1);
+    wire write0_b = op7[OP_MAC] & (retire_stage == 2'd2) & op7[OP_LAST];
+    wire read0_b  = op7[OP_FETCH];
+    wire write1   = op7[OP_MAC] & (retire_stage == 2'd2) & ~op7[OP_LAST];
+    wire write2   = op7[OP_MAC] & (retire_stage == 2'd3) & ~op7[OP_LAST];
 
-    wire [7:0] list2_entry = LIST2_BASE + {3'd0, stream6};
-    wire [7:0] list3_entry = LIST3_BASE + {3'd0, stream6};
+    wire [7:0] list2_entry = LIST2_BASE + {3'd0, retire_stream};
+    wire [7:0] list3_entry = LIST3_BASE + {3'd0, retire_stream};
 
     reg [7:0] sum0_addr;
 
     always @(*) begin
         if (read0_a)
-            sum0_addr = op3[OP_ADDR_H:OP_ADDR_L];
-        else if (write0_a & ~op6[OP_LAST])
-            sum0_addr = op6[OP_ADDR_H:OP_ADDR_L];
-        else if (write0_a | read0_b & (fir6_field == 2'd2))
+            sum0_addr = op2[OP_ADDR_H:OP_ADDR_L];
+        else if (write0_a & ~op7[OP_LAST])
+            sum0_addr = op7[OP_ADDR_H:OP_ADDR_L];
+        else if (write0_a | read0_b & (retire_stage == 2'd2))
             sum0_addr = list2_entry;
         else
             sum0_addr = list3_entry;
@@ -532,7 +536,7 @@ module dec_engine #(
         .clk     (clk),
         .enable  (read1 | write1),
         .write   (write1),
-        .addr    (read1 ? op3[OP_ADDR_H:OP_ADDR_L] : op6[OP_ADDR_H:OP_ADDR_L]),
+        .addr    (read1 ? op2[OP_ADDR_H:OP_ADDR_L] : op7[OP_ADDR_H:OP_ADDR_L]),
         .wdata   (sum_q),
         .rdata   (sum1_dout),
         .scan_en (scan_en)
@@ -542,7 +546,7 @@ module dec_engine #(
         .clk     (clk),
         .enable  (read2 | write2),
         .write   (write2),
-        .addr    (read2 ? op3[OP_ADDR_H:OP_ADDR_L] : op6[OP_ADDR_H:OP_ADDR_L]),
+        .addr    (read2 ? op2[OP_ADDR_H:OP_ADDR_L] : op7[OP_ADDR_H:OP_ADDR_L]),
         .wdata   (sum_q),
         .rdata   (sum2_dout),
         .scan_en (scan_en)
@@ -577,7 +581,7 @@ module dec_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             b_data <= 48'd0;
-        else if (op8[OP_FETCH])
+        else if (op9[OP_FETCH])
             b_data <= fetch_value;
     end
 
@@ -599,8 +603,8 @@ module dec_engine #(
         .product (product)
     );
 
-    // Old-sum selects are decoded a cycle early to keep the 64-bit add short.
-    wire [1:0] fir4_field = op4[OP_FIR_H:OP_FIR_L];
+    // Old sum, selected from the read registers
+    wire [1:0] fir3_field = op3[OP_FIR_H:OP_FIR_L];
     reg        use_sum0;
     reg        use_sum1;
     reg        use_sum2;
@@ -611,9 +615,9 @@ module dec_engine #(
             use_sum1 <= 1'b0;
             use_sum2 <= 1'b0;
         end else begin
-            use_sum0 <= ~op4[OP_FIRST] & (fir4_field == 2'd1);
-            use_sum1 <= ~op4[OP_FIRST] & (fir4_field == 2'd2);
-            use_sum2 <= ~op4[OP_FIRST] & (fir4_field == 2'd3);
+            use_sum0 <= ~op3[OP_FIRST] & (fir3_field == 2'd1);
+            use_sum1 <= ~op3[OP_FIRST] & (fir3_field == 2'd2);
+            use_sum2 <= ~op3[OP_FIRST] & (fir3_field == 2'd3);
         end
     end
 
@@ -621,20 +625,50 @@ module dec_engine #(
                           ({64{use_sum1}} & sum1_q) |
                           ({64{use_sum2}} & sum2_q);
 
+    reg [63:0] old_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            old_q <= 64'd0;
+        else
+            old_q <= old_sum;
+    end
+
+    // Accumulate in two 32-bit halves
+    wire [32:0] low_sum = {1'b0, old_q[31:0]} + {1'b0, product[31:0]};
+    reg  [31:0] low_q;
+    reg         carry_q;
+    reg  [31:0] old_high_q;
+    reg  [31:0] product_high_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_q          <= 32'd0;
+            carry_q        <= 1'b0;
+            old_high_q     <= 32'd0;
+            product_high_q <= 32'd0;
+        end else begin
+            low_q          <= low_sum[31:0];
+            carry_q        <= low_sum[32];
+            old_high_q     <= old_q[63:32];
+            product_high_q <= product[63:32];
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             sum_q <= 64'd0;
         else
-            sum_q <= old_sum + product;
+            sum_q <= {old_high_q + product_high_q + {31'd0, carry_q}, low_q};
     end
 
     // ------------------------------------------------------------------
     // List bookkeeping
     // ------------------------------------------------------------------
 
-    wire list2_new_round = write0_a & op6[OP_LAST] & (stream6 == 5'd0);
-    wire list2_push      = write0_a & op6[OP_LAST];
-    wire list3_new_round = write0_b & (stream6 == 5'd0);
+    wire list2_new_round = write0_a & op7[OP_LAST] & (retire_stream == 5'd0);
+    wire list2_push      = write0_a & op7[OP_LAST];
+    wire list3_new_round = write0_b & (retire_stream == 5'd0);
     wire list3_push      = write0_b;
 
     always @(posedge clk or negedge rst_n) begin
@@ -702,9 +736,9 @@ module dec_engine #(
         .result (output_value)
     );
 
-    wire finished   = op6[OP_MAC] & op6[OP_LAST];
-    wire set_start  = finished & (stream6 == 5'd0) & rec_may_start & (rec_frame_stage == fir6_field);
-    wire set_member = finished & rec_active & (rec_active_stage == fir6_field);
+    wire finished   = op7[OP_MAC] & op7[OP_LAST];
+    wire set_start  = finished & (retire_stream == 5'd0) & rec_may_start & (rec_frame_stage == retire_stage);
+    wire set_member = finished & rec_active & (rec_active_stage == retire_stage);
     wire recorded   = set_start | set_member;
 
     always @(posedge clk or negedge rst_n) begin
@@ -721,20 +755,20 @@ module dec_engine #(
         if (!rst_n) begin
             rec_active       <= 1'b0;
             rec_active_stage <= 2'd0;
-        end else if (recorded & (stream6 == LAST)) begin
+        end else if (recorded & (retire_stream == LAST)) begin
             rec_active       <= 1'b0;
         end else if (set_start) begin
             rec_active       <= 1'b1;
-            rec_active_stage <= fir6_field;
+            rec_active_stage <= retire_stage;
         end
     end
 
     reg [55:0] set_stamp;
 
     always @(*) begin
-        if (fir6_field == 2'd1)
+        if (retire_stage == 2'd1)
             set_stamp = current_stamp;
-        else if (fir6_field == 2'd2)
+        else if (retire_stage == 2'd2)
             set_stamp = list2_stamp;
         else
             set_stamp = list3_stamp;
@@ -749,10 +783,10 @@ module dec_engine #(
             out_data   <= 48'd0;
         end else begin
             out_valid <= recorded;
-            out_first <= recorded & (stream6 == 5'd0);
+            out_first <= recorded & (retire_stream == 5'd0);
             if (recorded) begin
                 out_stamp  <= set_stamp;
-                out_stream <= stream6;
+                out_stream <= retire_stream;
                 out_data   <= output_value;
             end
         end
