@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# dec_case.py           Decimator unit stimulus and result checker
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+
+from model.decimator import DecimatorModel, RecordSelector, COEF_WORDS, wrap  # noqa: E402
+
+FRAME_CYCLES = 300
+STAMP_START = 0x00A5_0000_0001_2C
+MASK48 = (1 << 48) - 1
+MASK56 = (1 << 56) - 1
+
+# rec_stage from each first frame onward
+REC_SCHEDULE = (
+    (0, 1),
+    (60, 2),
+    (451, 3),
+    (505, 1),
+    (541, 0),
+    (561, 3),
+)
+
+
+def rec_stage_at(frame):
+    stage = 0
+    for first, value in REC_SCHEDULE:
+        if frame >= first:
+            stage = value
+    return stage
+
+
+# ----------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------
+
+def stream_value(rng, frame, stream):
+    kind = stream % 4
+    if kind == 0:
+        return rng.randrange(-(1 << 47), 1 << 47)
+    if kind == 1:
+        extremes = ((1 << 47) - 1, -(1 << 47), (1 << 47) - 1, 0)
+        return extremes[(frame + stream) % 4]
+    if kind == 2:
+        return frame * 1_000_003 - 123_456_789 + rng.randrange(-1000, 1001)
+    if frame % 97 == stream % 13:
+        return (1 << 40) if stream & 4 else -(1 << 40)
+    return (frame // 50) * 4096 - 65536
+
+
+def coefficients(rng):
+    words = [rng.randrange(-32768, 32768) for _ in range(256)]
+    words[0] = -32768
+    words[45] = 32767
+    words[120] = -32768
+    return words
+
+
+def generate(args):
+    rng = random.Random(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+    coefs = coefficients(rng)
+    model = DecimatorModel(args.streams, coefs[:COEF_WORDS])
+    selector = RecordSelector(args.streams)
+
+    with open(os.path.join(args.out, "coef.hex"), "w") as handle:
+        for word in coefs:
+            handle.write(f"{word & 0xFFFF:04x}\n")
+
+    frames = open(os.path.join(args.out, "frames.hex"), "w")
+    stamps = open(os.path.join(args.out, "stamps.hex"), "w")
+    stages = open(os.path.join(args.out, "rec_stage.hex"), "w")
+    expect_all = open(os.path.join(args.out, "expect_all.txt"), "w")
+    expect_rec = open(os.path.join(args.out, "expect_rec.txt"), "w")
+    counts = [0, 0, 0, 0]
+    for frame in range(args.frames):
+        stamp = (STAMP_START + frame * FRAME_CYCLES) & MASK56
+        values = [wrap(stream_value(rng, frame, s), 48) for s in range(args.streams)]
+        stage = rec_stage_at(frame)
+        for value in values:
+            frames.write(f"{value & MASK48:012x}\n")
+        stamps.write(f"{stamp:014x}\n")
+        stages.write(f"{stage:x}\n")
+        outputs = model.push_frame(stamp, values)
+        for out_stage, stream, value, set_stamp in outputs:
+            expect_all.write(f"{out_stage} {stream} {value & MASK48:012x} {set_stamp:014x}\n")
+        for out_stage, stream, value, set_stamp, first in selector.select(outputs, stage):
+            counts[out_stage] += 1
+            shown = f"{set_stamp:014x}" if first else "-"
+            expect_rec.write(f"{stream} {value & MASK48:012x} {int(first)} {shown}\n")
+    for handle in (frames, stamps, stages, expect_all, expect_rec):
+        handle.close()
+    if model.overflow:
+        print("FAIL model pending list overflow")
+        return 1
+    print(f"generated {args.frames} frames, {args.streams} streams, "
+          f"records by stage {counts[1]} {counts[2]} {counts[3]}")
+    return 0
+
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
+def by_stage(lines):
+    """FIR1 and the later stages run side by side, so order holds per stage."""
+    return sorted(lines, key=lambda line: line.split()[0])
+
+
+def compare(name, expected_path, actual_path):
+    expected = [line for line in open(expected_path).read().split("\n") if line]
+    actual = [line for line in open(actual_path).read().split("\n") if line]
+    if name == "all":
+        expected = by_stage(expected)
+        actual = by_stage(actual)
+    errors = 0
+    for index, (want, got) in enumerate(zip(expected, actual)):
+        if want != got:
+            errors += 1
+            if errors <= 5:
+                print(f"  {name} line {index + 1}: expected '{want}' got '{got}'")
+    if len(expected) != len(actual):
+        errors += 1
+        print(f"  {name}: expected {len(expected)} lines, got {len(actual)}")
+    print(f"{name}: {len(expected)} expected, {len(actual)} seen, {errors} mismatches")
+    return errors
+
+
+def check(args):
+    errors = 0
+    for name in ("all", "rec"):
+        expected = os.path.join(args.out, f"expect_{name}.txt")
+        actual = os.path.join(args.out, f"seen_{name}.txt")
+        if not (os.path.exists(expected) and os.path.exists(actual)):
+            print(f"FAIL missing {expected} or {actual}")
+            return 1
+        errors += compare(name, expected, actual)
+    summary = os.path.join(args.out, "summary.txt")
+    if not os.path.exists(summary):
+        print("FAIL no simulation summary")
+        return 1
+    text = open(summary).read()
+    print(text.strip())
+    if "PASS" not in text.split():
+        errors += 1
+    verdict = "PASS" if errors == 0 else "FAIL"
+    print(f"{verdict} decimator unit, {args.streams} streams")
+    return 0 if errors == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=("generate", "check"))
+    parser.add_argument("--streams", type=int, default=24)
+    parser.add_argument("--frames", type=int, default=1100)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    return generate(args) if args.command == "generate" else check(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
