@@ -1,0 +1,116 @@
+// ----------------------------------------------------------------------
+// spine_lane.v          Broadcast register stage beside one lane
+// ----------------------------------------------------------------------
+
+module spine_lane (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        fe_enable,
+    input  wire        fe_chan,
+    input  wire        fe_frame_start,
+    input  wire [13:0] fe_sample,
+
+    input  wire        run_request,
+    input  wire [23:0] cfg_gain_kp,
+    input  wire [23:0] cfg_gain_ki,
+    input  wire [3:0]  cfg_lp_shift,
+    input  wire [4:0]  cfg_err_shift,
+    input  wire [23:0] cfg_lock_level,
+    input  wire [23:0] pilot_phase_next,
+    input  wire [23:0] pilot_freq_next,
+
+    input  wire        load_request,
+    input  wire        load_from_seed,
+    input  wire        seed_chan,
+    input  wire [47:0] seed_value,
+    input  wire        host_chan,
+    input  wire [47:0] host_value,
+
+    output reg  [13:0] adc_sample,
+    output reg         sample_en,
+    output reg         sample_chan,
+    output reg         frame_start,
+    output reg         run,
+    output reg  [23:0] gain_kp,
+    output reg  [23:0] gain_ki,
+    output reg  [3:0]  lp_shift,
+    output reg  [4:0]  err_shift,
+    output reg  [23:0] lock_level,
+    output reg  [23:0] pilot_phase_corr,
+    output reg  [23:0] pilot_freq_corr,
+    output reg         freq_load,
+    output reg         freq_load_chan,
+    output reg  [47:0] freq_load_value
+);
+
+    wire load_now = fe_enable & fe_frame_start & load_request;
+
+    // ------------------------------------------------------------------
+    // Sample and enable
+    // ------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adc_sample  <= 14'd0;
+            sample_en   <= 1'b0;
+            sample_chan <= 1'b0;
+            frame_start <= 1'b0;
+            run         <= 1'b0;
+        end else begin
+            sample_en   <= fe_enable;
+            frame_start <= fe_enable & fe_frame_start;
+            if (fe_enable) begin
+                adc_sample  <= fe_sample;
+                sample_chan <= fe_chan;
+            end
+            if (fe_enable & fe_frame_start)
+                run <= run_request;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Loop settings and pilot correction
+    // ------------------------------------------------------------------
+
+    // These load only in enabled cycles, so every lane sees a new value
+    // from the same sample on.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_kp          <= 24'd0;
+            gain_ki          <= 24'd0;
+            lp_shift         <= 4'd0;
+            err_shift        <= 5'd0;
+            lock_level       <= 24'd0;
+            pilot_phase_corr <= 24'd0;
+            pilot_freq_corr  <= 24'd0;
+        end else if (fe_enable) begin
+            gain_kp          <= cfg_gain_kp;
+            gain_ki          <= cfg_gain_ki;
+            lp_shift         <= cfg_lp_shift;
+            err_shift        <= cfg_err_shift;
+            lock_level       <= cfg_lock_level;
+            pilot_phase_corr <= pilot_phase_next;
+            pilot_freq_corr  <= pilot_freq_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Frequency load
+    // ------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            freq_load       <= 1'b0;
+            freq_load_chan  <= 1'b0;
+            freq_load_value <= 48'd0;
+        end else begin
+            freq_load <= load_now;
+            if (load_now) begin
+                freq_load_chan  <= load_from_seed ? seed_chan : host_chan;
+                freq_load_value <= load_from_seed ? seed_value : host_value;
+            end
+        end
+    end
+
+endmodule
