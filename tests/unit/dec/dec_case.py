@@ -87,6 +87,16 @@ def generate(args):
             frames.write(f"{value & MASK48:012x}\n")
         stamps.write(f"{stamp:014x}\n")
         stages.write(f"{stage:x}\n")
+
+        # The reset cuts this frame short, so only a prefix of its outputs is seen.
+        if args.reset_frame and frame == args.reset_frame:
+            expect_all.write("partial\n")
+            expect_rec.write("partial\n")
+        if args.reset_frame and frame == args.reset_frame + 1:
+            expect_all.write("reset\n")
+            expect_rec.write("reset\n")
+            model = DecimatorModel(args.streams, coefs[:COEF_WORDS])
+            selector = RecordSelector(args.streams)
         outputs = model.push_frame(stamp, values)
         for out_stage, stream, value, set_stamp in outputs:
             expect_all.write(f"{out_stage} {stream} {value & MASK48:012x} {set_stamp:014x}\n")
@@ -113,13 +123,40 @@ def by_stage(lines):
     return sorted(lines, key=lambda line: line.split()[0])
 
 
+def split_at(lines, marker):
+    if marker in lines:
+        index = lines.index(marker)
+        return lines[:index], lines[index + 1:]
+    return lines, []
+
+
+def reset_segments(expected, actual, per_stage):
+    """Before the reset, the seen lines are the full frames plus a prefix of the cut frame."""
+    full, rest = split_at(expected, "partial")
+    cut, after = split_at(rest, "reset")
+    seen_before, seen_after = split_at(actual, "reset")
+    groups = sorted({line.split()[0] for line in full + cut + seen_before}) if per_stage else [None]
+    errors = 0
+    for group in groups:
+        def pick(lines):
+            return [line for line in lines if group is None or line.split()[0] == group]
+        want_full, want_cut, seen = pick(full), pick(cut), pick(seen_before)
+        tail = seen[len(want_full):]
+        if seen[:len(want_full)] != want_full or tail != want_cut[:len(tail)]:
+            errors += 1
+            print(f"  before reset, group {group}: {len(seen)} seen, {len(want_full)} expected in full frames")
+    return errors, after, seen_after
+
+
 def compare(name, expected_path, actual_path):
     expected = [line for line in open(expected_path).read().split("\n") if line]
     actual = [line for line in open(actual_path).read().split("\n") if line]
+    errors = 0
+    if "reset" in expected or "reset" in actual:
+        errors, expected, actual = reset_segments(expected, actual, name == "all")
     if name == "all":
         expected = by_stage(expected)
         actual = by_stage(actual)
-    errors = 0
     for index, (want, got) in enumerate(zip(expected, actual)):
         if want != got:
             errors += 1
@@ -160,6 +197,7 @@ def main():
     parser.add_argument("--streams", type=int, default=24)
     parser.add_argument("--frames", type=int, default=1100)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reset-frame", type=int, default=0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return generate(args) if args.command == "generate" else check(args)

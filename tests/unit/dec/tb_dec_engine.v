@@ -8,6 +8,7 @@ module tb_dec_engine;
 
     parameter NSTREAMS = 24;
     parameter FRAMES   = 1100;
+    parameter RESET_FRAME = 0;
 
     localparam FRAME_CYCLES = 300;
 
@@ -212,7 +213,17 @@ module tb_dec_engine;
             rec_stage   <= stage_image[current_frame][1:0];
             @(posedge clk);
             frame_valid <= 1'b0;
-            repeat (FRAME_CYCLES - 2) @(posedge clk);
+            if (RESET_FRAME != 0 && current_frame == RESET_FRAME) begin
+                repeat (150) @(posedge clk);
+                $fwrite(all_log, "reset\n");
+                $fwrite(rec_log, "reset\n");
+                rst_n <= 1'b0;
+                repeat (3) @(posedge clk);
+                rst_n <= 1'b1;
+                repeat (FRAME_CYCLES - 155) @(posedge clk);
+            end else begin
+                repeat (FRAME_CYCLES - 2) @(posedge clk);
+            end
         end
         current_frame = FRAMES - 1;
         repeat (FRAME_CYCLES) @(posedge clk);
