@@ -18,17 +18,20 @@ sources="$root/tests/unit/dec/tb_dec_engine.v
          $root/rtl/sram_sp_256x64.v
          $root/rtl/sram_sp_256x16.v"
 
-for streams in ${STREAMS:-12 24 32}; do
-    case_dir=$build/n$streams
+# Each case is streams:reset frame, where frame 0 means no reset.
+for case in ${CASES:-12:0 24:0 32:0 24:503}; do
+    streams=${case%%:*}
+    reset_frame=${case##*:}
+    case_dir=$build/n${streams}_r$reset_frame
     rm -rf "$case_dir"
     mkdir -p "$case_dir"
 
     python3 "$root/tests/unit/dec/dec_case.py" generate \
-        --streams "$streams" --frames "$frames" --out "$case_dir"
+        --streams "$streams" --frames "$frames" --reset-frame "$reset_frame" --out "$case_dir"
 
-    # The simulator refuses paths through the build link, so it runs in the real folder.
+    # Run in the resolved folder, because the build link would reach the sources by a detour.
     (cd "$case_dir" && nice poppy sim $sources --top tb_dec_engine \
-        -G NSTREAMS="$streams" -G FRAMES="$frames" --threads 4) > "$case_dir/sim.log" 2>&1 || status=1
+        -G NSTREAMS="$streams" -G FRAMES="$frames" -G RESET_FRAME="$reset_frame" --threads 4) > "$case_dir/sim.log" 2>&1 || status=1
     tail -n 3 "$case_dir/sim.log"
 
     python3 "$root/tests/unit/dec/dec_case.py" check \
