@@ -1,0 +1,180 @@
+// ----------------------------------------------------------------------
+// lane_nco.v            Phase accumulators and sine/cosine CORDIC
+// ----------------------------------------------------------------------
+
+module lane_nco (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               advance,
+    input  wire               clear,
+    input  wire               chan,
+    input  wire        [47:0] freq0,
+    input  wire        [47:0] freq1,
+    output reg  signed [17:0] cosine,
+    output reg  signed [17:0] negsine
+);
+
+    localparam integer STAGES = 9;
+    localparam integer WIDTH  = 21;
+
+    // atan(2^-i) in units of 2^-22 cycle, i = 17 down to 0
+    localparam [18*WIDTH-1:0] ANGLES = {
+        21'd5,      21'd10,     21'd20,     21'd41,
+        21'd81,     21'd163,    21'd326,    21'd652,
+        21'd1304,   21'd2608,   21'd5215,   21'd10430,
+        21'd20854,  21'd41667,  21'd83012,  21'd163534,
+        21'd309505, 21'd524288
+    };
+
+    // Starting radius, so that the rotated vector is 131064 after the CORDIC gain
+    localparam signed [WIDTH-1:0] RADIUS = 21'sd318356;
+
+    // ------------------------------------------------------------------
+    // Phase accumulators
+    // ------------------------------------------------------------------
+
+    reg [47:0] phase0;
+    reg [47:0] phase1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase0 <= 48'd0;
+            phase1 <= 48'd0;
+        end else if (clear) begin
+            phase0 <= 48'd0;
+            phase1 <= 48'd0;
+        end else if (advance) begin
+            if (chan)
+                phase1 <= phase1 + freq1;
+            else
+                phase0 <= phase0 + freq0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Quadrant and angle
+    // ------------------------------------------------------------------
+
+    wire [47:0] phase = chan ? phase1 : phase0;
+
+    wire [1:0]  start_quadrant = phase[47:46] + {1'b0, phase[45]};
+    wire [20:0] start_angle    = {phase[45], phase[45:26]};
+
+    // ------------------------------------------------------------------
+    // Rotation stages
+    // ------------------------------------------------------------------
+
+    wire [2*(STAGES+1)-1:0]     quadrant_chain;
+    wire [WIDTH*(STAGES+1)-1:0] x_chain;
+    wire [WIDTH*(STAGES+1)-1:0] y_chain;
+    wire [WIDTH*(STAGES+1)-1:0] z_chain;
+
+    assign quadrant_chain[1:0]   = start_quadrant;
+    assign x_chain[WIDTH-1:0]    = RADIUS;
+    assign y_chain[WIDTH-1:0]    = {WIDTH{1'b0}};
+    assign z_chain[WIDTH-1:0]    = start_angle;
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
+            localparam integer SHIFT_A = 2 * stage;
+            localparam integer SHIFT_B = 2 * stage + 1;
+            localparam [WIDTH-1:0] ANGLE_A = ANGLES[SHIFT_A*WIDTH +: WIDTH];
+            localparam [WIDTH-1:0] ANGLE_B = ANGLES[SHIFT_B*WIDTH +: WIDTH];
+
+            wire signed [WIDTH-1:0] x_in = x_chain[stage*WIDTH +: WIDTH];
+            wire signed [WIDTH-1:0] y_in = y_chain[stage*WIDTH +: WIDTH];
+            wire signed [WIDTH-1:0] z_in = z_chain[stage*WIDTH +: WIDTH];
+
+            wire signed [WIDTH-1:0] x_mid = z_in[WIDTH-1] ? x_in + (y_in >>> SHIFT_A) : x_in - (y_in >>> SHIFT_A);
+            wire signed [WIDTH-1:0] y_mid = z_in[WIDTH-1] ? y_in - (x_in >>> SHIFT_A) : y_in + (x_in >>> SHIFT_A);
+            wire signed [WIDTH-1:0] z_mid = z_in[WIDTH-1] ? z_in + ANGLE_A : z_in - ANGLE_A;
+
+            wire signed [WIDTH-1:0] x_out = z_mid[WIDTH-1] ? x_mid + (y_mid >>> SHIFT_B) : x_mid - (y_mid >>> SHIFT_B);
+            wire signed [WIDTH-1:0] y_out = z_mid[WIDTH-1] ? y_mid - (x_mid >>> SHIFT_B) : y_mid + (x_mid >>> SHIFT_B);
+            wire signed [WIDTH-1:0] z_out = z_mid[WIDTH-1] ? z_mid + ANGLE_B : z_mid - ANGLE_B;
+
+            reg        [1:0]       quadrant_q;
+            reg signed [WIDTH-1:0] x_q;
+            reg signed [WIDTH-1:0] y_q;
+            reg signed [WIDTH-1:0] z_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    quadrant_q <= 2'd0;
+                    x_q        <= {WIDTH{1'b0}};
+                    y_q        <= {WIDTH{1'b0}};
+                    z_q        <= {WIDTH{1'b0}};
+                end else if (clear) begin
+                    quadrant_q <= 2'd0;
+                    x_q        <= {WIDTH{1'b0}};
+                    y_q        <= {WIDTH{1'b0}};
+                    z_q        <= {WIDTH{1'b0}};
+                end else if (advance) begin
+                    quadrant_q <= quadrant_chain[2*stage +: 2];
+                    x_q        <= x_out;
+                    y_q        <= y_out;
+                    z_q        <= z_out;
+                end
+            end
+
+            assign quadrant_chain[2*(stage+1) +: 2] = quadrant_q;
+            assign x_chain[(stage+1)*WIDTH +: WIDTH] = x_q;
+            assign y_chain[(stage+1)*WIDTH +: WIDTH] = y_q;
+            assign z_chain[(stage+1)*WIDTH +: WIDTH] = z_q;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Rounding and quadrant
+    // ------------------------------------------------------------------
+
+    wire        [1:0]       quadrant = quadrant_chain[2*STAGES +: 2];
+    wire signed [WIDTH-1:0] x_last   = x_chain[STAGES*WIDTH +: WIDTH];
+    wire signed [WIDTH-1:0] y_last   = y_chain[STAGES*WIDTH +: WIDTH];
+
+    wire signed [WIDTH-1:0] x_round = x_last + 21'sd2;
+    wire signed [WIDTH-1:0] y_round = y_last + 21'sd2;
+    wire signed [18:0]      round_x = x_round[WIDTH-1:2];
+    wire signed [18:0]      round_y = y_round[WIDTH-1:2];
+    wire signed [18:0]      minus_x = -round_x;
+    wire signed [18:0]      minus_y = -round_y;
+
+    reg signed [18:0] cosine_next;
+    reg signed [18:0] negsine_next;
+
+    always @(*) begin
+        case (quadrant)
+            2'd0: begin
+                cosine_next  = round_x;
+                negsine_next = minus_y;
+            end
+            2'd1: begin
+                cosine_next  = minus_y;
+                negsine_next = minus_x;
+            end
+            2'd2: begin
+                cosine_next  = minus_x;
+                negsine_next = round_y;
+            end
+            default: begin
+                cosine_next  = round_y;
+                negsine_next = round_x;
+            end
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cosine  <= 18'sd0;
+            negsine <= 18'sd0;
+        end else if (clear) begin
+            cosine  <= 18'sd0;
+            negsine <= 18'sd0;
+        end else if (advance) begin
+            cosine  <= cosine_next[17:0];
+            negsine <= negsine_next[17:0];
+        end
+    end
+
+endmodule

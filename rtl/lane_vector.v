@@ -1,0 +1,164 @@
+// ----------------------------------------------------------------------
+// lane_vector.v         Residual phase and amplitude CORDIC, lock
+// ----------------------------------------------------------------------
+
+module lane_vector (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               advance,
+    input  wire               clear,
+    input  wire        [23:0] lock_level,
+    input  wire               low_chan,
+    input  wire signed [31:0] low_i,
+    input  wire signed [31:0] low_q,
+    output reg         [23:0] residual0,
+    output reg         [23:0] residual1,
+    output reg         [1:0]  lock
+);
+
+    localparam integer STAGES = 10;
+    localparam integer WIDTH  = 26;
+
+    // atan(2^-i) in units of 2^-26 cycle, i = 19 down to 0
+    localparam [20*WIDTH-1:0] ANGLES = {
+        26'd20,      26'd41,      26'd81,      26'd163,
+        26'd326,     26'd652,     26'd1304,    26'd2608,
+        26'd5215,    26'd10430,   26'd20861,   26'd41721,
+        26'd83441,   26'd166872,  26'd333664,  26'd666677,
+        26'd1328199, 26'd2616545, 26'd4952084, 26'd8388608
+    };
+
+    localparam [WIDTH-1:0] HALF_CYCLE = 26'h2000000;
+
+    // ------------------------------------------------------------------
+    // Right half-plane
+    // ------------------------------------------------------------------
+
+    wire signed [WIDTH-1:0] in_x = {{2{low_i[31]}}, low_i[31:8]};
+    wire signed [WIDTH-1:0] in_y = {{2{low_q[31]}}, low_q[31:8]};
+
+    wire                    flip     = in_x[WIDTH-1];
+    wire signed [WIDTH-1:0] start_x  = flip ? -in_x : in_x;
+    wire signed [WIDTH-1:0] start_y  = flip ? -in_y : in_y;
+    wire        [WIDTH-1:0] start_z  = flip ? HALF_CYCLE : {WIDTH{1'b0}};
+
+    wire [STAGES:0]             chan_chain;
+    wire [WIDTH*(STAGES+1)-1:0] x_chain;
+    wire [WIDTH*(STAGES+1)-1:0] y_chain;
+    wire [WIDTH*(STAGES+1)-1:0] z_chain;
+
+    reg                    entry_chan;
+    reg signed [WIDTH-1:0] entry_x;
+    reg signed [WIDTH-1:0] entry_y;
+    reg        [WIDTH-1:0] entry_z;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_chan <= 1'b0;
+            entry_x    <= {WIDTH{1'b0}};
+            entry_y    <= {WIDTH{1'b0}};
+            entry_z    <= {WIDTH{1'b0}};
+        end else if (clear) begin
+            entry_chan <= 1'b0;
+            entry_x    <= {WIDTH{1'b0}};
+            entry_y    <= {WIDTH{1'b0}};
+            entry_z    <= {WIDTH{1'b0}};
+        end else if (advance) begin
+            entry_chan <= low_chan;
+            entry_x    <= start_x;
+            entry_y    <= start_y;
+            entry_z    <= start_z;
+        end
+    end
+
+    assign chan_chain[0]       = entry_chan;
+    assign x_chain[WIDTH-1:0]  = entry_x;
+    assign y_chain[WIDTH-1:0]  = entry_y;
+    assign z_chain[WIDTH-1:0]  = entry_z;
+
+    // ------------------------------------------------------------------
+    // Vectoring stages
+    // ------------------------------------------------------------------
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < STAGES; stage = stage + 1) begin : g_stage
+            localparam integer SHIFT_A = 2 * stage;
+            localparam integer SHIFT_B = 2 * stage + 1;
+            localparam [WIDTH-1:0] ANGLE_A = ANGLES[SHIFT_A*WIDTH +: WIDTH];
+            localparam [WIDTH-1:0] ANGLE_B = ANGLES[SHIFT_B*WIDTH +: WIDTH];
+
+            wire signed [WIDTH-1:0] x_in = x_chain[stage*WIDTH +: WIDTH];
+            wire signed [WIDTH-1:0] y_in = y_chain[stage*WIDTH +: WIDTH];
+            wire        [WIDTH-1:0] z_in = z_chain[stage*WIDTH +: WIDTH];
+
+            wire signed [WIDTH-1:0] x_mid = y_in[WIDTH-1] ? x_in - (y_in >>> SHIFT_A) : x_in + (y_in >>> SHIFT_A);
+            wire signed [WIDTH-1:0] y_mid = y_in[WIDTH-1] ? y_in + (x_in >>> SHIFT_A) : y_in - (x_in >>> SHIFT_A);
+            wire        [WIDTH-1:0] z_mid = y_in[WIDTH-1] ? z_in - ANGLE_A : z_in + ANGLE_A;
+
+            wire signed [WIDTH-1:0] x_out = y_mid[WIDTH-1] ? x_mid - (y_mid >>> SHIFT_B) : x_mid + (y_mid >>> SHIFT_B);
+            wire signed [WIDTH-1:0] y_out = y_mid[WIDTH-1] ? y_mid + (x_mid >>> SHIFT_B) : y_mid - (x_mid >>> SHIFT_B);
+            wire        [WIDTH-1:0] z_out = y_mid[WIDTH-1] ? z_mid - ANGLE_B : z_mid + ANGLE_B;
+
+            reg                    chan_q;
+            reg signed [WIDTH-1:0] x_q;
+            reg signed [WIDTH-1:0] y_q;
+            reg        [WIDTH-1:0] z_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    chan_q <= 1'b0;
+                    x_q    <= {WIDTH{1'b0}};
+                    y_q    <= {WIDTH{1'b0}};
+                    z_q    <= {WIDTH{1'b0}};
+                end else if (clear) begin
+                    chan_q <= 1'b0;
+                    x_q    <= {WIDTH{1'b0}};
+                    y_q    <= {WIDTH{1'b0}};
+                    z_q    <= {WIDTH{1'b0}};
+                end else if (advance) begin
+                    chan_q <= chan_chain[stage];
+                    x_q    <= x_out;
+                    y_q    <= y_out;
+                    z_q    <= z_out;
+                end
+            end
+
+            assign chan_chain[stage+1]               = chan_q;
+            assign x_chain[(stage+1)*WIDTH +: WIDTH] = x_q;
+            assign y_chain[(stage+1)*WIDTH +: WIDTH] = y_q;
+            assign z_chain[(stage+1)*WIDTH +: WIDTH] = z_q;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Residual, amplitude and lock
+    // ------------------------------------------------------------------
+
+    wire             last_chan = chan_chain[STAGES];
+    wire [WIDTH-1:0] amplitude = x_chain[STAGES*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] z_round   = z_chain[STAGES*WIDTH +: WIDTH] + 26'd2;
+    wire [23:0]      residual  = z_round[WIDTH-1:2];
+    wire             locked    = (amplitude >= {2'b00, lock_level});
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            residual0 <= 24'd0;
+            residual1 <= 24'd0;
+            lock      <= 2'b00;
+        end else if (clear) begin
+            residual0 <= 24'd0;
+            residual1 <= 24'd0;
+            lock      <= 2'b00;
+        end else if (advance) begin
+            if (last_chan) begin
+                residual1 <= residual;
+                lock[1]   <= locked;
+            end else begin
+                residual0 <= residual;
+                lock[0]   <= locked;
+            end
+        end
+    end
+
+endmodule
