@@ -163,12 +163,12 @@ module acq_engine (
     wire [7:0] pair_index  = stage_first ? step[8:1] : step[7:0];
     wire       source_pair = stage[0];
 
-    // Each stage ends eight cycles after its last issue so that its last
+    // Each stage ends six cycles after its last issue so that its last
     // write lands before the next stage reads. The last stage waits two
     // more for the peak search.
-    wire step_end = stage_first ? (step == 10'd519) :
-                    stage_last  ? (step == 10'd265) :
-                                  (step == 10'd263);
+    wire step_end = stage_first ? (step == 10'd517) :
+                    stage_last  ? (step == 10'd263) :
+                                  (step == 10'd261);
 
     wire [8:0] exponent_mask = 9'h1FF << stage;
     wire [8:0] exponent      = {pair_index, stage_first & step[0]} & exponent_mask;
@@ -199,32 +199,32 @@ module acq_engine (
 
     // Entry k of each shift register describes the butterfly pair that
     // was launched k cycles earlier.
-    reg [8:1]  pipe_valid;
-    reg [8:1]  pipe_last;
-    reg [8:1]  pipe_source;
+    reg [6:1]  pipe_valid;
+    reg [6:1]  pipe_last;
+    reg [6:1]  pipe_source;
     reg [3:1]  pipe_first;
-    reg [63:0] pipe_index;
+    reg [47:0] pipe_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pipe_valid  <= 8'd0;
-            pipe_last   <= 8'd0;
-            pipe_source <= 8'd0;
+            pipe_valid  <= 6'd0;
+            pipe_last   <= 6'd0;
+            pipe_source <= 6'd0;
             pipe_first  <= 3'd0;
-            pipe_index  <= 64'd0;
+            pipe_index  <= 48'd0;
         end else begin
-            pipe_valid  <= {pipe_valid[7:1], launch};
-            pipe_last   <= {pipe_last[7:1], stage_last};
-            pipe_source <= {pipe_source[7:1], source_pair};
+            pipe_valid  <= {pipe_valid[5:1], launch};
+            pipe_last   <= {pipe_last[5:1], stage_last};
+            pipe_source <= {pipe_source[5:1], source_pair};
             pipe_first  <= {pipe_first[2:1], stage_first};
-            pipe_index  <= {pipe_index[55:0], pair_index};
+            pipe_index  <= {pipe_index[39:0], pair_index};
         end
     end
 
     wire [7:0] index_read  = pipe_index[23:16];
-    wire [7:0] index_write = pipe_index[63:56];
-    wire       write_now   = pipe_valid[8] & ~pipe_last[8];
-    wire       dest_pair   = ~pipe_source[8];
+    wire [7:0] index_write = pipe_index[47:40];
+    wire       write_now   = pipe_valid[6] & ~pipe_last[6];
+    wire       dest_pair   = ~pipe_source[6];
 
     // ------------------------------------------------------------------
     // Bank ports
@@ -233,7 +233,7 @@ module acq_engine (
     reg  [3:0]   bank_enable_q;
     reg  [3:0]   bank_write_q;
     reg  [31:0]  bank_addr_q;
-    reg  [255:0] bank_wdata_q;
+    reg  [127:0] half_wdata_q;
     reg  [3:0]   bank_read_d;
     reg  [255:0] bank_data_q;
     wire [255:0] bank_rdata;
@@ -252,33 +252,52 @@ module acq_engine (
             wire read_sel    = read_now & (bank_pair == source_pair);
             wire write_sel   = write_now & (bank_pair == dest_pair);
 
-            wire [7:0]  read_addr   = {bank_half != pair_index[0], pair_index[7:1]};
-            wire [63:0] result_data = (bank_half == index_write[7]) ? result_word0 : result_word1;
+            wire [7:0] read_addr = {bank_half != pair_index[0], pair_index[7:1]};
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    bank_enable_q[bank]          <= 1'b0;
-                    bank_write_q[bank]           <= 1'b0;
-                    bank_addr_q[8*bank +: 8]     <= 8'd0;
-                    bank_wdata_q[64*bank +: 64]  <= 64'd0;
-                    bank_read_d[bank]            <= 1'b0;
-                    bank_data_q[64*bank +: 64]   <= 64'd0;
+                    bank_enable_q[bank]        <= 1'b0;
+                    bank_write_q[bank]         <= 1'b0;
+                    bank_addr_q[8*bank +: 8]   <= 8'd0;
+                    bank_read_d[bank]          <= 1'b0;
+                    bank_data_q[64*bank +: 64] <= 64'd0;
                 end else begin
                     bank_enable_q[bank] <= capture_sel | read_sel | write_sel;
                     bank_write_q[bank]  <= capture_sel | write_sel;
                     bank_read_d[bank]   <= bank_enable_q[bank] & ~bank_write_q[bank];
                     if (capture_sel) begin
-                        bank_addr_q[8*bank +: 8]    <= capture_word[8:1];
-                        bank_wdata_q[64*bank +: 64] <= capture_data;
+                        bank_addr_q[8*bank +: 8] <= capture_word[8:1];
                     end else if (read_sel) begin
                         bank_addr_q[8*bank +: 8] <= read_addr;
                     end else if (write_sel) begin
-                        bank_addr_q[8*bank +: 8]    <= index_write;
-                        bank_wdata_q[64*bank +: 64] <= result_data;
+                        bank_addr_q[8*bank +: 8] <= index_write;
                     end
                     if (bank_read_d[bank]) begin
                         bank_data_q[64*bank +: 64] <= bank_rdata[64*bank +: 64];
                     end
+                end
+            end
+        end
+    endgenerate
+
+    // Only one pair is written in any cycle, so banks 0 and 2, and banks
+    // 1 and 3, share one write data register.
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : gen_half
+            wire half_index  = (half == 1);
+            wire capture_sel = capture_write & (half_index == capture_half);
+            wire write_sel   = write_now;
+
+            wire [63:0] result_data = (half_index == index_write[7]) ? result_word0 : result_word1;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    half_wdata_q[64*half +: 64] <= 64'd0;
+                end else if (capture_sel) begin
+                    half_wdata_q[64*half +: 64] <= capture_data;
+                end else if (write_sel) begin
+                    half_wdata_q[64*half +: 64] <= result_data;
                 end
             end
         end
@@ -289,7 +308,7 @@ module acq_engine (
         .enable  (bank_enable_q[0]),
         .write   (bank_write_q[0]),
         .addr    (bank_addr_q[7:0]),
-        .wdata   (bank_wdata_q[63:0]),
+        .wdata   (half_wdata_q[63:0]),
         .rdata   (bank_rdata[63:0]),
         .scan_en (scan_en)
     );
@@ -299,7 +318,7 @@ module acq_engine (
         .enable  (bank_enable_q[1]),
         .write   (bank_write_q[1]),
         .addr    (bank_addr_q[15:8]),
-        .wdata   (bank_wdata_q[127:64]),
+        .wdata   (half_wdata_q[127:64]),
         .rdata   (bank_rdata[127:64]),
         .scan_en (scan_en)
     );
@@ -309,7 +328,7 @@ module acq_engine (
         .enable  (bank_enable_q[2]),
         .write   (bank_write_q[2]),
         .addr    (bank_addr_q[23:16]),
-        .wdata   (bank_wdata_q[191:128]),
+        .wdata   (half_wdata_q[63:0]),
         .rdata   (bank_rdata[191:128]),
         .scan_en (scan_en)
     );
@@ -319,7 +338,7 @@ module acq_engine (
         .enable  (bank_enable_q[3]),
         .write   (bank_write_q[3]),
         .addr    (bank_addr_q[31:24]),
-        .wdata   (bank_wdata_q[255:192]),
+        .wdata   (half_wdata_q[127:64]),
         .rdata   (bank_rdata[255:192]),
         .scan_en (scan_en)
     );
@@ -444,7 +463,7 @@ module acq_engine (
         .clk        (clk),
         .rst_n      (rst_n),
         .clear      (fft_start),
-        .valid      (pipe_valid[8] & pipe_last[8]),
+        .valid      (pipe_valid[6] & pipe_last[6]),
         .bin_low    (bin_low),
         .power_even (power0),
         .power_odd  (power1),
