@@ -71,6 +71,7 @@ module dec_engine #(
 
     reg        frame_pending;
     reg [55:0] pending_stamp;
+    reg [1:0]  pending_rec_stage;
     reg        frame_busy;
     reg [55:0] current_stamp;
     reg        a_done;
@@ -91,11 +92,13 @@ module dec_engine #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_pending <= 1'b0;
-            pending_stamp <= 56'd0;
+            frame_pending     <= 1'b0;
+            pending_stamp     <= 56'd0;
+            pending_rec_stage <= 2'd0;
         end else if (frame_valid) begin
-            frame_pending <= 1'b1;
-            pending_stamp <= frame_stamp;
+            frame_pending     <= 1'b1;
+            pending_stamp     <= frame_stamp;
+            pending_rec_stage <= rec_stage;
         end else if (frame_start) begin
             frame_pending <= 1'b0;
         end
@@ -746,7 +749,7 @@ module dec_engine #(
             rec_frame_stage <= 2'd0;
             rec_may_start   <= 1'b0;
         end else if (frame_start) begin
-            rec_frame_stage <= rec_stage;
+            rec_frame_stage <= pending_rec_stage;
             rec_may_start   <= ~rec_active;
         end
     end
