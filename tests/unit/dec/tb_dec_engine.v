@@ -206,13 +206,18 @@ module tb_dec_engine;
 
     initial begin
         wait (booted);
+        rec_stage <= stage_image[0][1:0];
+
+        // rec_stage moves on to the next frame's value right after frame_valid,
+        // because only the value in the frame_valid cycle may count.
         for (current_frame = 0; current_frame < FRAMES; current_frame = current_frame + 1) begin
             @(posedge clk);
             frame_valid <= 1'b1;
             frame_stamp <= stamp_image[current_frame];
-            rec_stage   <= stage_image[current_frame][1:0];
             @(posedge clk);
             frame_valid <= 1'b0;
+            if (current_frame + 1 < FRAMES)
+                rec_stage <= stage_image[current_frame + 1][1:0];
             if (RESET_FRAME != 0 && current_frame == RESET_FRAME) begin
                 repeat (150) @(posedge clk);
                 $fwrite(all_log, "reset\n");
