@@ -105,7 +105,7 @@ The ports are listed below. Every input is sampled on the rising edge of ``clk``
    * - rec_stage
      - in
      - 2
-     - 0 records off, 1 to 3 record FIR1 to FIR3, sampled at each frame start
+     - 0 records off, 1 to 3 record FIR1 to FIR3, sampled with ``frame_valid``
    * - out_valid
      - out
      - 1
@@ -301,7 +301,7 @@ A set is the N outputs of one stage that share one output index. Its records lea
 7.2 Selection
 ~~~~~~~~~~~~~
 
-``rec_stage`` is sampled at each frame start. A set is recorded when its stream-0 output comes in a frame whose sampled ``rec_stage`` names its stage and no other set was still being recorded when that frame started. A set that has started is recorded to its last stream, whatever ``rec_stage`` does meanwhile. Sets are therefore recorded whole or not at all, and the records of two sets never interleave. The model class ``RecordSelector`` applies the same rule frame by frame.
+``rec_stage`` is sampled with ``frame_valid`` and applies to the work of that frame. A set is recorded when its stream-0 output comes in a frame whose sampled ``rec_stage`` names its stage and no other set was still being recorded when that frame started. A set that has started is recorded to its last stream, whatever ``rec_stage`` does meanwhile. Sets are therefore recorded whole or not at all, and the records of two sets never interleave. The model class ``RecordSelector`` applies the same rule frame by frame. The stage field of a stream record must be taken from the same sample, that is ``rec_stage`` as it stood at the last ``frame_valid`` before the set's ``out_first``, because the live value can change while a set leaves.
 
 8 Coefficient access
 --------------------
@@ -316,7 +316,7 @@ An access is taken in the first cycle in which the slot whose turn it is issues 
 10 Verification
 ---------------
 
-The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). It computes every output in direct form and applies the quotas frame by frame. The unit testbench drives 1,100 frames back to back every 300 cycles with random full-range values, alternating extreme values, ramps and steps, and random coefficients including -32768 and 32767, all loaded through the coefficient port. ``rec_stage`` switches between all four values, once while a FIR3 set is being recorded. Every FIR output of every stage and every record is compared with the model, and coefficients are read back and rewritten at random times during the run. The results are listed below.
+The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). It computes every output in direct form and applies the quotas frame by frame. The unit testbench drives 1,100 frames back to back every 300 cycles with random full-range values, alternating extreme values, ramps and steps, and random coefficients including -32768 and 32767, all loaded through the coefficient port. ``rec_stage`` switches between all four values, once while a FIR3 set is being recorded, and it takes the next frame's value in the cycle after each ``frame_valid``. Every FIR output of every stage and every record is compared with the model, and coefficients are read back and rewritten at random times during the run. The results are listed below.
 
 .. list-table:: Unit testbench results
    :header-rows: 1
@@ -339,4 +339,4 @@ The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). I
      - 224, 128, 64
      - 868
 
-A fourth run at 24 streams resets the unit 150 cycles into frame 503, while FIR2 and FIR3 sets are in work and records of a FIR3 set are leaving. Before the reset the outputs must match the model up to a prefix of the cut frame, and from frame 504 on they must match a model that starts anew. All four runs pass with no mismatch and no overflow, and the sizes of 16, 20 and 28 streams pass as well. The check was seen to fail on a rounding rule changed to round half up (10 record mismatches at 12 streams), on a FIR2 quota of 3 at 32 streams (overflow reported) and on a reset that does not restart FIR1 from zero. A trial synthesis at the slow corner gives 7,663 cells, 1,420 of them registers, and meets 6.666 ns by its layout estimate. The gate-level netlist has not been simulated.
+A fourth run at 24 streams resets the unit 150 cycles into frame 503, while FIR2 and FIR3 sets are in work and records of a FIR3 set are leaving. Before the reset the outputs must match the model up to a prefix of the cut frame, and from frame 504 on they must match a model that starts anew. All four runs pass with no mismatch and no overflow, and the sizes of 16, 20 and 28 streams pass as well. The check was seen to fail on a rounding rule changed to round half up (10 record mismatches at 12 streams), on a FIR2 quota of 3 at 32 streams (overflow reported) and on a reset that does not restart FIR1 from zero and on ``rec_stage`` sampled one cycle after ``frame_valid`` (193 record mismatches). A trial synthesis at the slow corner gives 7,663 cells, 1,420 of them registers, and meets 6.666 ns by its layout estimate. The gate-level netlist has not been simulated.
