@@ -264,9 +264,8 @@ module dec_engine #(
                                   : (b_k_tens + 7'd9 - {3'd0, b_phase});
     wire [2:0] b_slot    = b_group + b_tap;
     wire       b_fresh   = b_fir3 ? fresh3 : fresh2;
-    wire [3:0] b_start   = 4'd0;
     wire [3:0] b_end     = b_fir3 ? 4'd4 : 4'd9;
-    wire       b_first   = b_fresh | ((b_tap == 3'd7) & (b_phase == b_start));
+    wire       b_first   = b_fresh | ((b_tap == 3'd7) & (b_phase == 4'd0));
     wire       b_last    = (b_tap == 3'd0) & (b_phase == b_end);
     wire [7:0] b_addr    = {b_stream, b_slot};
     wire [7:0] b_coef    = (b_fir3 ? COEF3_BASE : COEF2_BASE) + {1'b0, b_k};
