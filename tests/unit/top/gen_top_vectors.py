@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_top_vectors.py    Stimulus and expected records for the top bench
+# ----------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+
+from model.partinico import PartinicoModel
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+GAIN_KP = 0x000400
+GAIN_KI = 0x000004
+LOOP_SHIFT = (6 << 8) | 3
+LOCK_LEVEL = 0x001000
+PILOT_CHANNEL = 2
+PILOT_NOMINAL = 0x0C00_0000_0000
+PILOT_SCALE = round(2 ** 40 / (PILOT_NOMINAL >> 24))
+START_CYCLE = 40
+
+
+def coefficients():
+    words = []
+    for k in range(40):
+        words.append(int(round(2000 * math.sin(math.pi * (k + 0.5) / 40))))
+    for k in range(80):
+        words.append(int(round(1000 * math.sin(math.pi * (k + 0.5) / 80))))
+    for k in range(40):
+        words.append(int(round(1500 * math.sin(math.pi * (k + 0.5) / 40))))
+    return words
+
+
+def register_writes(lanes, rec_stage):
+    writes = [(0x020, GAIN_KP), (0x024, GAIN_KI), (0x028, LOOP_SHIFT),
+              (0x02C, LOCK_LEVEL), (0x034, PILOT_SCALE),
+              (0x038, PILOT_NOMINAL & 0xFFFFFFFF), (0x03C, PILOT_NOMINAL >> 32),
+              (0x030, 0x100 | PILOT_CHANNEL), (0x060, 0)]
+    writes += [(0x064, word & 0xFFFF) for word in coefficients()]
+    frequency = 3 * (1 << 41) + 12345
+    writes += [(0x050, frequency & 0xFFFFFFFF), (0x054, (2 << 24) | (frequency >> 32))]
+    writes.append((0x004, (rec_stage << 16) | ((1 << lanes) - 1)))
+    return writes
+
+
+def stimulus(lanes, cycles):
+    rows = []
+    for cycle in range(cycles):
+        active = cycle - START_CYCLE
+        valid = 1 if active >= 0 else 0
+        if 3000 <= active < 3007 or 7001 <= active < 7005:
+            valid = 0
+        samples = []
+        for lane in range(lanes):
+            channel = 2 * lane + (cycle & 1)
+            tone = 0.02 * (channel + 1) + 0.003 * lane
+            samples.append(int(round(6000 * math.sin(2 * math.pi * tone * cycle + lane))))
+        sync = 1 if 4100 <= cycle < 4108 else 0
+        rows.append((valid, samples, sync))
+    return rows
+
+
+NAMES = {0x004: "CTRL", 0x020: "GAIN_KP", 0x024: "GAIN_KI", 0x028: "LOOP_SHIFT",
+         0x02C: "LOCK_LEVEL", 0x030: "PILOT_CTRL", 0x034: "PILOT_SCALE",
+         0x038: "PILOT_NOMINAL_LO", 0x03C: "PILOT_NOMINAL_HI", 0x050: "FREQ_LO",
+         0x054: "FREQ_HI", 0x060: "COEF_ADDR", 0x064: "COEF_DATA"}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=6)
+    parser.add_argument("--cycles", type=int, default=12000)
+    parser.add_argument("--rec-stage", type=int, default=1)
+    parser.add_argument("--out", default="build/top")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    writes = register_writes(args.lanes, args.rec_stage)
+    rows = stimulus(args.lanes, args.cycles)
+
+    # Every write lands before the first enabled cycle.
+    events = {0: [(NAMES[address], word) for address, word in writes]}
+    model = PartinicoModel(args.lanes)
+    result = model.run(rows, events)
+
+    width = 2 + 14 * args.lanes
+    with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:
+        for valid, samples, sync in rows:
+            word = (sync << 1) | valid
+            for lane, sample in enumerate(samples):
+                word |= (sample & 0x3FFF) << (2 + 14 * lane)
+            handle.write("%0*x\n" % ((width + 3) // 4, word))
+    with open(os.path.join(args.out, "writes.hex"), "w") as handle:
+        for address, word in writes:
+            handle.write("%03x%08x\n" % (address, word & 0xFFFFFFFF))
+    with open(os.path.join(args.out, "expected.hex"), "w") as handle:
+        for word in result.records:
+            handle.write("%016x\n" % word)
+    print("lanes %d cycles %d enabled %d records %d" % (
+        args.lanes, args.cycles, result.enabled_cycles, len(result.records)))
+
+
+if __name__ == "__main__":
+    main()
