@@ -1,0 +1,48 @@
+#!/bin/sh
+# ----------------------------------------------------------------------
+# sim_top_unit.sh       Top-level unit bench at 3, 6 and 8 lanes
+# ----------------------------------------------------------------------
+
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$(realpath -m "${BUILD_DIR:-$root/build/top/unit}")
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+cycles=${CYCLES:-12000}
+status=0
+
+mkdir -p "$build"
+{
+    echo "-DFUNCTIONAL"
+    echo "$root/tests/unit/top/tb_top_unit.sv"
+    ls "$root"/rtl/*.v
+    echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+    echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    echo "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
+    echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    echo "$cells/sg13g2_stdcell.v"
+    echo "$cells/sg13g2_udp.v"
+} > "$build/files.f"
+
+for lanes in ${LANES_LIST:-3 6 8}; do
+    case_dir=$build/lanes$lanes
+    mkdir -p "$case_dir"
+    python3 "$root/tests/unit/top/gen_top_vectors.py" \
+        --lanes "$lanes" --cycles "$cycles" --out "$case_dir"
+    writes=$(wc -l < "$case_dir/writes.hex")
+    if (cd "$root" && nice poppy sim -f "$build/files.f" --top tb_top_unit --seed "$lanes" \
+            --threads 4 -G LANES="$lanes" -G CYCLES="$cycles" -G WRITES="$writes" \
+            -G VECTOR_DIR="\"$case_dir\"") > "$case_dir/sim.log" 2>&1 \
+            && grep -q "^PASS" "$case_dir/sim.log"; then
+        grep "^PASS\|^FIGURE" "$case_dir/sim.log"
+    else
+        grep "ERROR\|FAIL" "$case_dir/sim.log" | head -20
+        echo "FAIL lanes $lanes, see $case_dir/sim.log"
+        status=1
+    fi
+done
+
+exit $status
