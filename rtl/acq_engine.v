@@ -69,7 +69,10 @@ module acq_engine (
     wire engine_idle = ~armed_q & ~busy_q & ~start_q;
     wire arm         = ~armed_q & ~busy_q & start_q;
     wire begin_run   = armed_q & frame_tick;
-    wire deliver     = busy_q & frame_tick & (frame_count == 5'd17);
+    // The seed leaves with tap frame start 17, and the top applies it at
+    // the lane's next frame start, which is frame start 18 at the lane
+    // inputs because the monitor tap lags them by less than a frame.
+    wire deliver     = busy_q & frame_tick & (frame_count == 5'd16);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -17,7 +17,9 @@ The first frame start at the tap after the start cycle begins the capture, and t
 A frame start at the tap is a cycle with both ``tap_valid`` and ``tap_frame_start`` high, and one in the same cycle as ``start`` is not taken.
 The capture takes the sample of that cycle and the next 1,023 cycles with ``tap_valid`` high, so it pauses while the enable is low.
 The FFT starts as soon as the last sample is written and needs no further input.
-The seed is delivered with frame start number 18, that is 18 x 300 = 5,400 enabled cycles after the capture start, whatever the FFT took.
+The seed leaves the engine with tap frame start number 17, that is 17 x 300 = 5,100 enabled cycles after the capture start, whatever the FFT took.
+The top holds it and applies it to the lane at the lane's next frame start.
+The tap lags the lane inputs by a few cycles, much less than a frame, so that is frame start number 18 after the capture start at the lane inputs, 5,400 enabled cycles after it.
 A ``start`` while the engine is armed or busy is ignored.
 The ``channel`` input is not used by the engine, because the top selects the tap.
 
@@ -27,16 +29,15 @@ The status outputs follow the sequence as listed below. Cycles are clock cycles,
 Output             Rises                                               Falls
 =================  ==================================================  ===========================================
 ``armed``          2 cycles after ``start``                            with the rise of ``busy``
-``busy``           2 cycles after the capture start                    2 cycles after frame start 18
-``seed_valid``     2 cycles after frame start 18, for one cycle        next cycle
+``busy``           2 cycles after the capture start                    2 cycles after frame start 17
+``seed_valid``     2 cycles after frame start 17, for one cycle        next cycle
 ``done``           with ``seed_valid``                                 next cycle
 ``empty``          when idle and no twiddle access is pending          with ``twid_req``, or 1 cycle after ``start``
 =================  ==================================================  ===========================================
 
-With the enable high throughout, ``busy`` is therefore high for exactly 5,400 cycles.
+With the enable high throughout, ``busy`` is therefore high for exactly 5,100 cycles.
 ``result_bin``, ``result_power`` and ``seed_value`` change in the cycle in which ``seed_valid`` is high and hold until the next delivery.
 Their reset value is 0.
-The top holds the seed from ``seed_valid`` and applies it to the lane's ``freq_load`` at that lane's next frame start.
 
 1.2 Clock and empty
 ~~~~~~~~~~~~~~~~~~~
@@ -173,9 +174,10 @@ FFT total                                   2,878
 From last sample to result                  2,882
 ==============================  ==========  ===============
 
-The seed is delivered 5,400 - 2,047 = 3,353 enabled cycles after the last sample at the latest, and the budget is 3,352 cycles from the capture end, so 470 cycles remain.
+The result must stand when tap frame start 17 arrives, 5,100 - 2,046 = 3,054 enabled cycles after the last sample, because the seed leaves then.
+It stands after 2,882, so 172 cycles remain.
 Because the FFT counts clock cycles and the seed counts enabled cycles, a lower enable rate only adds margin.
-From capture start the result stands after 4,928 cycles with the enable high, and the seed after 5,400, against the limit of 8,000.
+From capture start the result stands after 4,928 cycles with the enable high, the seed leaves after 5,100 and reaches the lane after 5,400, against the limit of 8,000.
 
 6 Peak search and result
 ------------------------
@@ -230,4 +232,4 @@ It follows 3 step by step and is bit-exact with the RTL.
 The unit testbench runs ten acquisitions through the RTL with the kit's memory models and compares bin and power with the model.
 The cases are tones at bins 1, 2, 511, 200.3 and 510.5, two tones, uniform noise, an impulse (every bin has the same power, so the tie rule decides), a full-scale tone at bin 256, and noise with a random twiddle table.
 Three of them drop the enable at random.
-Each acquisition also checks the seed value, the seed cycle (2 cycles after frame start 18), the busy time of 5,400 cycles, the FFT cycles against 3,352, a start while busy, and a table read back.
+Each acquisition also checks the seed value, the seed cycle (2 cycles after tap frame start 17), the busy time of 5,100 cycles, the FFT cycles against 3,054, a start while busy, and a table read back.

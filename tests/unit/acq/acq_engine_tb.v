@@ -8,9 +8,9 @@ module acq_engine_tb;
 
     localparam CASES        = 10;
     localparam FRAME_TAPS   = 150;
-    localparam SEED_FRAMES  = 18;
+    localparam SEED_FRAMES  = 17;
     localparam SEED_LATENCY = 2;
-    localparam FFT_BUDGET   = 3352;
+    localparam FFT_BUDGET   = 3054;
     localparam TOTAL_BUDGET = 8000;
 
     // ------------------------------------------------------------------
