@@ -1,0 +1,271 @@
+Front end, control and records
+==============================
+
+The top level of ``partinico_pm`` takes the ADC samples at its pins, pairs them into enabled cycles and counts them, and feeds every lane through one register stage beside the lane.
+It also holds the pilot correction, the frequency loads, the root clock gates, the core registers, the APB slave and the record path into the FIFO.
+Everything here runs on the control clock (``clk_core`` behind an always-open gate) except the record writer, which has its own gate, and the APB side on ``pclk``.
+The ports, registers and record formats are given in the interface section.
+
+1 Front end
+-----------
+
+1.1 Pipeline
+~~~~~~~~~~~~
+
+The sample path is listed below by register stage.
+A sample that is on the pins in cycle j stands in each stage in the cycle given.
+
+.. list-table:: Sample path
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Stage
+     - Cycle
+     - Content
+   * - Pin
+     - j + 1
+     - ``adc_sample``, ``adc_valid`` and ``time_sync`` as sampled
+   * - Look-ahead
+     - j + 2
+     - sample and valid of cycle j, while the pin stage shows the valid of cycle j + 1
+   * - Enabled cycle
+     - j + 3
+     - enable, channel, frame start, 6-bit index and samples of an accepted pair sample
+   * - Broadcast
+     - j + 4
+     - the lane's input ports, one register set beside each lane
+   * - Lane input
+     - j + 5
+     - the lane's own input register
+   * - Lane monitor
+     - j + 6
+     - ``mon_*`` outputs of the lane
+
+Every stage from the pin to the broadcast stage loads in every cycle, and the enable travels with its sample, so every lane and the time stamp counter see a gap in the same cycle.
+
+1.2 Pairing
+~~~~~~~~~~~
+
+The look-ahead stage decides whether its sample is accepted.
+An even sample is accepted when its own valid and the valid of the next cycle are both high, and the following odd sample is then accepted without a further check.
+A lone even sample at the end of a burst of odd length is dropped.
+Enabled cycles therefore come in pairs, even channel first, and the channel of an enabled cycle is bit 0 of its index.
+
+1.3 Counters
+~~~~~~~~~~~~
+
+``sample_count`` is the 56-bit index of the next enabled cycle.
+It counts up by one with each accepted sample and is cleared only by the core reset.
+The frame counter counts the index modulo 300, and a frame start is an enabled cycle with a frame count of 0.
+At each frame start the index is kept as the start of the current frame, and the previous value as the start of the previous frame.
+
+A rising edge of ``time_sync`` is seen when the pin stage is high and the stage behind it is low.
+``sample_count`` is then latched as the sync stamp.
+For an edge with ``time_sync`` low in cycle r - 1 and high in cycle r, the stamp is the number of accepted samples that were on the pins in cycles up to r - 2.
+
+2 Broadcast stage
+-----------------
+
+2.1 Lane inputs
+~~~~~~~~~~~~~~~
+
+The broadcast stage beside each lane holds every input of that lane.
+The sample, enable, channel and frame start load in every cycle.
+Gains, shifts, lock level and the pilot correction load only in enabled cycles, so a new value applies to every lane from the same enabled cycle on.
+``run`` loads only in frame-start cycles, from the lane's run bit in CTRL.
+``freq_load`` is high only in the frame-start cycle that delivers a load, together with its channel and value.
+
+2.2 Frequency loads
+~~~~~~~~~~~~~~~~~~~
+
+A FREQ_HI write leaves one host load pending, and a later write replaces it.
+An acquisition seed is held from its ``seed_valid`` pulse.
+At the next frame start the seed is delivered to its lane, and the host load is delivered unless it targets the same lane as the seed, in which case it waits for the following frame start.
+
+2.3 Acquisition tap and seed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap takes the monitor outputs of the lane that carries the selected channel and registers them for the acquisition engine, one cycle after the monitor.
+``tap_valid`` is high for a monitor sample of the selected channel from a lane whose ``run`` input was high for that sample.
+For an even channel ``tap_frame_start`` is the monitor's frame start.
+For an odd channel it comes with the odd sample that follows a frame-start sample.
+A monitor pulse that a lane repeats when its clock restarts carries ``run`` low and is ignored.
+
+The top cannot deliver a seed at the frame start at which the engine sees its tap frame start, because the tap lags the broadcast stage by three cycles.
+It therefore holds ``seed_valid`` and applies it at the next frame start.
+The engine must raise ``seed_valid`` at its 17th tap frame start after the capture start (the capture start being number 0), so that the seed is loaded at the 18th frame start, 5,400 enabled cycles after the capture start.
+
+3 Pilot correction
+------------------
+
+3.1 Pipeline
+~~~~~~~~~~~~
+
+The pilot unit takes ``mon_residual`` and ``mon_freq`` from the pilot channel's lane in every enabled cycle of that channel in which the lane runs, and tags them with the enabled-cycle index.
+A seven-stage pipeline that loads in every cycle computes the corrections.
+
+.. list-table:: Pilot pipeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Operation
+   * - 1
+     - capture of r_p, F_p and the index
+   * - 2
+     - F_p - F_nom in 48 bits, r_p times the low and high 12-bit halves of S
+   * - 3
+     - sum of the phase partial products, sat40 of the difference
+   * - 4
+     - c_phase = sat24(product >>> 16), difference times the two halves of S
+   * - 5
+     - low 26 bits of the frequency product sum and their carry
+   * - 6
+     - high bits of the frequency product sum
+   * - 7
+     - c_freq = sat24(product >>> 24)
+
+3.2 Release
+~~~~~~~~~~~
+
+Each result enters an eight-entry release queue with its index.
+The correction for enabled cycle m is taken from the queue when the head holds index m - 12, and otherwise the previous correction holds.
+The broadcast stage loads it with the sample of cycle m, so the lanes use, in enabled cycle m, the correction of the newest pilot sample n with n <= m - 12.
+The delay of 12 enabled cycles holds for any gaps in the enable, because the queue releases by index and not by time.
+It is the shortest delay that covers the path with no gaps: three cycles from the enabled-cycle stage to the monitor, seven pipeline stages, the queue write and the register that holds the next correction.
+While the pilot enable is clear both corrections are zero, and they stay zero after the enable is set until the next release.
+Results of a lane that is stopped are not taken, so the corrections then hold.
+
+4 Decimator input
+-----------------
+
+The lanes deliver their CIC outputs together, 19 enabled cycles after the frame start that ends the frame.
+The first ``cic_valid`` of any lane starts a decimator frame: ``frame_valid`` pulses one cycle later, and the lanes that pulsed are marked live for that frame.
+``frame_stamp`` is the start of the frame before the latest frame start, which is the frame the CIC outputs cover.
+``in_data`` returns stream ``in_select`` one cycle after the request, and reads zero for every stream of a lane that is not live.
+
+5 Clock gating and idle
+-----------------------
+
+5.1 Root gates
+~~~~~~~~~~~~~~
+
+Each unit has one root gate on ``clk_core``, with ``scan_en`` on its test enable.
+A gate is open while its request below is high and for three cycles after it drops, so that a unit's registered ``empty`` flag and its one-cycle outputs settle before its clock stops.
+
+.. list-table:: Root gate requests
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Open while
+   * - Lane k
+     - its CTRL run bit or its ``run`` input is set, it is not ``empty``, a frequency load is pending or delivered for it, it shows ``cic_valid``, or an acquisition on one of its channels is starting, armed or busy
+   * - Acquisition
+     - it is not ``empty``, a start is being issued, a twiddle access is pending, or ``done``, ``seed_valid`` or ``twid_ack`` is high
+   * - Decimator
+     - it is not ``empty``, a coefficient access is pending or acknowledged, any lane gate is open, or ``frame_valid`` or ``out_valid`` is high
+   * - Record writer
+     - the decimator request is high, the writer holds records, or the APB reset is carried into the core
+   * - Control
+     - always
+
+A lane whose run bit is set gets its clock at once, so it is clocked well before the frame start at which it starts.
+
+5.2 Idle
+~~~~~~~~
+
+``status_idle`` is high when every gate except the control gate is closed.
+It is registered, so it follows the gates by one cycle, and it reads 1 once the block has settled after reset.
+
+6 Register handshake
+--------------------
+
+An access to a core register runs as follows:
+
+1. The APB slave sees the setup phase one ``pclk`` cycle after the pins, captures address, write data and direction into held registers and inverts its request toggle.
+2. The core side synchronizes the toggle through three stages, performs the access in the next cycle, stores the read data and an error flag, and inverts its answer toggle.
+3. The APB side synchronizes the answer through three stages and then drives ``pready`` with the stored data and error for one cycle.
+
+A simple register takes about 5 ``pclk`` and 4 ``clk_core`` cycles from the setup phase to ``pready``, about 130 ns.
+A coefficient or twiddle access keeps its request to the unit high until the unit acknowledges, and the answer follows the acknowledge.
+The core side checks the refusal rules of ACQ_CTRL, FREQ_HI and TWID_DATA itself and answers with the error flag.
+The pclk-side registers answer two cycles after the setup phase, and REC_LOW and REC_HIGH answer from the prefetched head record in the same time.
+
+7 Resets
+--------
+
+7.1 Structure
+~~~~~~~~~~~~~
+
+``core_rst_n`` and ``presetn`` each pass through a reset synchronizer in their own domain, which ``test_mode`` bypasses.
+Each pin is also synchronized into the other domain through two stages and used there as a synchronous clear.
+Every incoming toggle and pointer has three synchronizer stages, one more than the carried reset, so the clear always arrives first.
+The request and answer synchronizers and the acknowledge flops take no reset.
+While either reset is active, each acknowledge flop reloads from its synchronized request, so no side replays or invents a transfer when the other leaves reset.
+
+7.2 Minimum lengths
+~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths below cover the carried reset, the synchronizers and the reload of every handshake.
+Both clocks must run during a reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Length
+     - Derivation
+   * - core_rst_n
+     - 10 pclk cycles (30 clk_core cycles)
+     - 2 pclk cycles to carry the reset, 3 for the pointer and toggle synchronizers to show the cleared core, 1 for the read-side clear, and 4 of margin for the asynchronous sampling
+   * - presetn
+     - 10 pclk cycles (30 clk_core cycles)
+     - 2 clk_core cycles to carry the reset, 3 for the request synchronizer, 1 for the answer reload, then 3 pclk cycles for the answer synchronizer and 1 for the reload on the APB side, about 5 pclk cycles, with 5 of margin
+
+7.3 Each reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the core registers, the lanes, the acquisition engine, the decimator, the record writer and the write pointer.
+The APB side clears its read pointer and head record while the carried reset is active, so the FIFO is empty afterwards.
+A core register transfer that waits when the carried reset arrives ends with PSLVERR, and further core accesses end with PSLVERR until the carried reset is released.
+IRQ_ENABLE and the sticky IRQ_STATUS bits are kept.
+
+An APB reset alone clears the APB registers, the read pointer and any transfer in progress.
+In the core the carried reset clears the write pointer and the record writer, so the set being written and the records that arrive meanwhile are dropped without an overflow.
+Core registers, lanes, acquisition and decimator keep running, and a pending sync record stays pending.
+A coefficient or twiddle access already handed to its unit completes, but its answer is not sent.
+
+8 Records and FIFO
+------------------
+
+8.1 Record writer
+~~~~~~~~~~~~~~~~~
+
+Decimator outputs enter a four-entry queue, because a set needs one or two header records beyond its stream records and the decimator can deliver one record a cycle.
+The time stamp and the stage of a set are latched with its first stream record.
+When the first stream record of a set reaches the head of the queue, the writer checks the free entries against the whole set size.
+The free count uses the synchronized read pointer, which lags reads by about four cycles, so the check never overstates the room.
+With room, it writes a pending sync record, the time stamp record and then the stream records, one a cycle.
+Without room, it drops the set to its last stream record and raises ``overflow_event`` for one cycle, which sets STATUS.overflow and IRQ_STATUS bit 2.
+
+A time_sync edge that is seen between the sets goes with the next set.
+An edge seen within a frame of a set's first record can go with that set or the next one, so a testbench keeps sync edges away from set boundaries.
+
+8.2 FIFO
+~~~~~~~~
+
+The two two-port macros ``u_fifo_low`` and ``u_fifo_high`` share one address.
+Port A writes on the record writer's clock from a register stage, and the write pointer is published in Gray code by the same edge that writes the macros.
+Port B reads on ``pclk``.
+The read side prefetches the head record as soon as the FIFO is not empty, and the macros hold their read data until the next read, so REC_LOW and REC_HIGH answer without waiting for the memory.
+FIFO_LEVEL is the synchronized write pointer minus the read pointer, so a record appears about four ``pclk`` cycles after it is written.
+
+9 LANES range
+-------------
+
+``LANES`` can be 3 to 8.
+Lane indices take 3 bits and stream indices 5 bits, so every mux and decoder of the top covers 8 lanes and 32 streams.
+The top elaborates and passes its unit bench at 3, 6 and 8 lanes.
+At 8 lanes the channel field of ACQ_CTRL and FREQ_HI cannot hold an illegal channel, so those refusals do not arise.
