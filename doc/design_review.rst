@@ -5,7 +5,7 @@ Design review
 The architecture of Partinico-PM was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second review then checked the corrected architecture in the same way.
 Findings of the first review are numbered DR, those of the second SR.
-Every finding is fixed in the architecture and in the design described by the specification.
+Each finding is fixed in the architecture and in the design described by the specification.
 
 1 Findings
 ----------
@@ -47,15 +47,15 @@ The findings are listed below with the failing case, the severity, the fix and t
      - dr4_resets
      - fixed
    * - DR-5
-     - With ``adc_valid`` streaming through the release of ``core_rst_n``, the internal release lands on the second or third edge, so every lane may swap channels 2k and 2k+1. An odd-length enable drop swaps them in the same way.
+     - With ``adc_valid`` streaming through the release of ``core_rst_n``, the internal release lands on the second or third edge, so all lanes may swap channels 2k and 2k+1. An odd-length enable drop swaps them in the same way.
      - high
-     - ``adc_valid`` stays low for at least 4 cycles after the release of ``core_rst_n`` and every burst starts with the even channel. The channel comes from the central time base (SR-2) and bursts are paired (SR-3).
+     - ``adc_valid`` stays low for at least 4 cycles after the release of ``core_rst_n`` and each burst starts with the even channel. The channel comes from the central time base (SR-2) and bursts are paired (SR-3).
      - dr5_enable
      - fixed
    * - DR-6
      - Idle gating stops memories that APB loads in idle. At boot 160 coefficients and 256 twiddles are written with everything stopped and are lost, and FIR work and records in flight are stranded.
      - medium
-     - A unit's root gate stays open while it runs, holds queued work or has an APB memory access pending. Idle starts only when every unit reports empty.
+     - The root gate of a unit stays open while the unit runs, holds queued work or has an APB memory access pending. Idle starts only when all units report empty.
      - dr6_idle, idle window of workload
      - fixed
    * - DR-7
@@ -65,27 +65,27 @@ The findings are listed below with the failing case, the severity, the fix and t
      - flat clock script on each routed database
      - fixed
    * - DR-8
-     - The acquisition goal bound one run's figure and not the worst one, which by the architecture's own bound can reach 7,312 cycles. The lane's supply layer allowed TopMetal1, where it would meet the top's straps over the lane.
+     - The acquisition goal bound the figure of one run and not the worst one, which by the bound of the architecture can reach 7,312 cycles. The supply layer of the lane allowed TopMetal1, where it would meet the straps of the top over the lane.
      - medium
      - The goal binds ``bench_max_acquisition_cycles``. The lane's supply layer is Metal5.
      - sign-off at both levels
      - fixed
    * - SR-1
-     - The pilot tone corrected only the phase stream. A deviation of the sampling clock also shifts the pilot's frequency word, and that deviation stayed in every channel's decimated frequency stream and so in the rebuilt total phase.
+     - The pilot tone corrected only the phase stream. A deviation of the sampling clock also shifts the frequency word of the pilot, and that deviation stayed in the decimated frequency stream of each channel and so in the rebuilt total phase.
      - high
-     - The top broadcasts a phase and a frequency correction from the pilot channel, scaled by S, and every lane subtracts both, each times the channel's own frequency.
+     - The top broadcasts a phase and a frequency correction from the pilot channel, scaled by S, and each lane subtracts both, scaled by the frequency of the channel.
      - review_cases
      - fixed
    * - SR-2
-     - Each lane kept its own channel alternation and frame count, restarted with the enable. A lane whose clock was gated, or that started while ``adc_valid`` was high, came back out of step with the other lanes and with the time stamp.
+     - Each lane kept a channel alternation and frame count of its own, restarted with the enable. A lane whose clock was gated, or that started while ``adc_valid`` was high, came back out of step with the other lanes and with the time stamp.
      - high
-     - The channel select and the frame start are made in ungated control beside the time stamp counter and reach every lane with the enable. Lanes start only at a frame start.
+     - The channel select and the frame start are made in ungated control beside the time stamp counter and reach all lanes with the enable. Lanes start only at a frame start.
      - review_cases, dr6_idle
      - fixed
    * - SR-3
      - An odd-length enable burst ends on a lone even-channel sample. The next burst again starts with the even channel, so two even samples follow each other, one channel gets a sample more than the other and the lane's channels leave step with the frame count.
      - high
-     - An even sample is accepted only together with its odd partner in the next cycle, and a lone even sample is dropped, so every burst of the paired enable has even length.
+     - An even sample is accepted only together with its odd partner in the next cycle, and a lone even sample is dropped, so that all bursts of the paired enable have even length.
      - review_cases, dr5_enable
      - fixed
    * - SR-4
@@ -119,14 +119,14 @@ The findings are listed below with the failing case, the severity, the fix and t
 Two requests of the first review were not taken, for the reasons below.
 
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
-* The cell ceiling of each level was not set to the planned size. It stands at twice each level's estimate, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the project's own count and by the choice of ``LANES`` at the first synthesis.
+* The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
 3 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.
 
-* Acquisition takes 4,752 cycles by the planned schedule, or 7,312 if every FFT stage ran at one butterfly per cycle, against 8,000, with a conflict-free bank map (bank from word-index bits 0 and 8). The design delivers the seed at a fixed 5,400 enabled cycles after capture start, which needs the FFT and peak search done within 3,352 cycles of the end of capture.
+* Acquisition takes 4,752 cycles by the planned schedule, or 7,312 if each FFT stage ran at one butterfly per cycle, against 8,000, with a conflict-free bank map (bank from word-index bits 0 and 8). The design delivers the seed at a fixed 5,400 enabled cycles after capture start, which needs the FFT and peak search done within 3,352 cycles of the end of capture.
 * The loop schedule takes 8 of its 12 cycles.
 * ADC input, sample-enable distribution (about 1.2 of 6.4 ns) and the status outputs of the farthest lane (about 1.8 of 3.2 ns) fit their budgets.
 * Idle power is near 4% of full load against 15%.

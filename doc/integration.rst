@@ -3,15 +3,15 @@ Integration notes
 =================
 
 Partinico-PM is delivered to the chip as one hard macro, ``partinico_pm``, on IHP SG13G2.
-It contains ``LANES`` hardened tracking lanes and 11 SRAM macros, and it is placed as a single block with its own power grid and clock trees.
+It contains ``LANES`` hardened tracking lanes and 11 SRAM macros, and it is placed as a single block that brings its power grid and clock trees.
 These notes give what the chip must provide at the boundary and what it receives.
-The ports, registers and records are specified in the Interface document, and every limit named here is the specification's.
+The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
 
 1 Ports and pin edges
 ---------------------
 
 The ports are grouped by interface as listed below.
-Every input other than the clocks, resets and test pins goes straight to a flip-flop next to its pin, and every output comes straight from a flip-flop.
+Inputs other than the clocks, resets and test pins go straight to a flip-flop next to their pin, and outputs come straight from a flip-flop.
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
 
 ================  =============================================================  =====  ==========
@@ -28,25 +28,25 @@ APB clock         ``pclk``, ``presetn``                                         
 Test              ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``          south
 ================  =============================================================  =====  ==========
 
-The 14 bits of lane k's samples enter beside that lane, lane 0 at the north, and ``adc_valid`` enters near the middle of the west edge.
+The 14 sample bits of lane k enter beside that lane, lane 0 at the north, and ``adc_valid`` enters near the middle of the west edge.
 The ADC capture logic should therefore be placed along the west edge of the block.
 
 2 Clocks
 --------
 
 ``clk_core`` runs at 150 MHz, twice the ADC sample rate of one channel, and ``pclk`` at 50 MHz.
-The two clocks are asynchronous, and every crossing between them is inside the block.
+The two clocks are asynchronous, and all crossings between them are inside the block.
 In scan shift both clocks run at 25 MHz.
 
-The insertion delay of ``clk_core`` inside the block is at most 3.0 ns from the clock pin at the slow corner, with at most 0.6 ns of skew over every sink, the macro clock pins included.
-The chip's clock tree ends at the ``clk_core`` pin, and the block's own latency is carried in its Liberty views.
-All port budgets count from the mean clock arrival at the block's registers, so a chip that balances its ADC capture registers to that arrival sees the budgets of section 5 unchanged.
+The insertion delay of ``clk_core`` inside the block is at most 3.0 ns from the clock pin at the slow corner, with at most 0.6 ns of skew over all sinks, the macro clock pins included.
+The clock tree of the chip ends at the ``clk_core`` pin, and the latency inside the block is carried in its Liberty views.
+All port budgets count from the mean clock arrival at the registers of the block, so a chip that balances its ADC capture registers to that arrival sees the budgets of section 5 unchanged.
 
 3 Resets and the sample interface
 ---------------------------------
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released inside the block through synchronizers.
-Both clocks must run while either reset is asserted, and each reset must be held for at least the minimum length given in the specification's chapter on the front end, control and records.
+Both clocks must run while either reset is asserted, and each reset must be held for at least the minimum length given in the chapter on the front end, control and records of the specification.
 A reset of one domain alone is allowed, and its effect on the other domain is given in that chapter.
 
 The ADC capture logic must keep to the following rules:
@@ -60,25 +60,25 @@ Its rising edge is the sync event, and it is registered next to its pin.
 
 In functional use ``scan_en`` and ``test_mode`` are held low.
 In scan shift both are high, the clock gates are open, the reset synchronizers are bypassed, and both resets must be held high.
-The port bits of the chains are given in the specification's clocks chapter.
+The port bits of the chains are given in the clocks chapter of the specification.
 
 4 Supply and power grid
 -----------------------
 
 The block has one supply domain, with the nets ``VDD`` and ``VSS`` at 1.2 V nominal.
 Its supply pins are the vertical TopMetal1 straps of its grid, 3.0 um wide at a pitch of 75.6 um, and its core ring on Metal5 and TopMetal1.
-TopMetal2 is free for the chip over the whole block, and the chip's grid drops onto the TopMetal1 straps through vias from TopMetal2.
+TopMetal2 is free for the chip over the whole block, and the grid of the chip drops onto the TopMetal1 straps through vias from TopMetal2.
 Inside the block the grid uses Metal1 rails, Metal5 straps and the TopMetal1 straps, and the lanes and macros are fed from it.
 Routing inside the block uses Metal1 to Metal5 only.
 
-The static IR drop inside the block is at most 3% of the supply, 2% in the top's grid and 1% in a lane's.
-The chip's own drop to the TopMetal1 straps comes on top of that and is the chip's budget.
+The static IR drop inside the block is at most 3% of the supply, 2% in the grid of the top and 1% in that of a lane.
+The drop in the chip up to the TopMetal1 straps adds to this and is budgeted by the chip.
 
 5 Timing at the boundary
 ------------------------
 
 The port budgets of the functional mode are listed below.
-Each is the delay outside the block, counted from the mean clock arrival at the block's registers, with a minimum of 0 ns.
+Each is the delay outside the block, counted from the mean clock arrival at the registers of the block, with a minimum of 0 ns.
 
 =============================================  =========  ============  ===========
 Ports                                          Clock      Input delay   Output delay
@@ -91,8 +91,8 @@ Ports                                          Clock      Input delay   Output d
 ``prdata``, ``pready``, ``pslverr``, ``irq``   pclk                     9 ns
 =============================================  =========  ============  ===========
 
-The budgets assume a driver of ``sg13g2_buf_4`` strength at every input and a load of 20 fF at every output.
-In shift mode the tester and the chip's pads take 10 ns of each 40 ns cycle at the scan ports, on the way in and on the way out.
+The budgets assume a driver of ``sg13g2_buf_4`` strength at each input and a load of 20 fF at each output.
+In shift mode the tester and the pads of the chip take 10 ns of each 40 ns cycle at the scan ports, on the way in and on the way out.
 The resets have no timing relation to either clock at the boundary.
 
 6 Hand-off views
@@ -113,7 +113,7 @@ SPEF              extracted parasitics of both levels at each corner
 SDC               constraints of the func and shift modes
 ================  ======================================================================
 
-The Liberty views are written from the routed layout in one session per corner, from constraints without the port driving cells, so that the chip's own drivers are timed in their place.
+The Liberty views are written from the routed layout in one session per corner, from constraints without the port driving cells, so that the drivers of the chip are timed in their place.
 
 7 Status
 --------

@@ -3,7 +3,7 @@ Partinico-PM specification
 ==========================
 
 Partinico-PM is the digital core of the phasemeter ASIC on one optical bench of a space gravitational-wave interferometer.
-It tracks the heterodyne beat notes of ``2*LANES`` channels with digital phase-locked loops, finds each tone with a 1,024-point FFT before lock, and decimates the residual phase and the frequency of every channel to 1 kS/s.
+It tracks the heterodyne beat notes of ``2*LANES`` channels with digital phase-locked loops, finds each tone with a 1,024-point FFT before lock, and decimates the residual phase and the frequency of each channel to 1 kS/s.
 The results leave as time-stamped 64-bit records through a FIFO that an APB host reads.
 The block is delivered as a hard macro on IHP SG13G2 and runs at 150 MHz at the slow corner.
 The ports, registers and record formats are given in the Interface document, which is part of this specification.
@@ -15,11 +15,11 @@ Design
 ----------
 
 Each tracking lane takes one 14-bit two's-complement ADC sample per ``clk_core`` cycle.
-The samples alternate between the lane's two channels, so each channel is sampled at 75 MS/s.
-Every channel has a 48-bit NCO, 18-bit sine and cosine, I/Q mixers, low-pass accumulators and a second-order PI loop filter that steers the NCO frequency.
+The samples alternate between the two channels of the lane, and each channel is sampled at 75 MS/s.
+Each channel has a 48-bit NCO, 18-bit sine and cosine, I/Q mixers, low-pass accumulators and a second-order PI loop filter that steers the NCO frequency.
 Beside the loop, a CORDIC gives the residual phase of the channel against its NCO.
 
-Two bounded quantities of every channel are decimated, the 48-bit frequency word and the residual phase, both corrected by a pilot tone.
+Two bounded quantities of each channel are decimated, the 48-bit frequency word and the residual phase, both corrected by a pilot tone.
 The host rebuilds the total phase as the running sum of the decimated frequency plus the decimated residual.
 The decimation chain is listed below.
 
@@ -32,8 +32,8 @@ FIR2, 80 taps                   10          5 kS/s       decimator
 FIR3, 40 taps                   5           1 kS/s       decimator
 ==============================  ==========  ===========  ===============
 
-A host register selects which FIR stage is recorded, so every stage can be observed at its own rate.
-Before a channel can lock, the acquisition engine captures 1,024 samples of it, runs a complex radix-2 FFT, finds the peak bin and loads the channel's NCO frequency with that bin.
+A host register selects which FIR stage is recorded, so that each stage can be observed at its output rate.
+Before a channel can lock, the acquisition engine captures 1,024 samples of it, runs a complex radix-2 FFT, finds the peak bin and loads the NCO frequency of the channel with that bin.
 
 In normal operation the host loads the FIR coefficients and the twiddle table, sets the loop gains and the pilot channel, starts the lanes, acquires each channel in turn and then reads records.
 Acquisition, decimation and record readout run concurrently with tracking.
@@ -79,11 +79,11 @@ The lanes are instantiated as ``gen_lane[k].u_lane``, the acquisition engine as 
 ---------------------
 
 ``LANES`` is a parameter of ``partinico_pm`` alone and sets the number of lanes (default 6, legal 3 to 8).
-It gives ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` decimated streams, and every port width that counts lanes or channels follows from it.
+It gives ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` decimated streams, and all port widths that count lanes or channels follow from it.
 ``tracking_lane`` has no parameter that the top overrides.
 
 The macro count does not change with ``LANES``.
-At 8 lanes FIR2 and FIR3 hold 8 partial sums for each of 32 streams, which is exactly the 256 words of one sum macro.
+At 8 lanes FIR2 and FIR3 hold 8 partial sums for each of 32 streams, which fills the 256 words of one sum macro.
 The size of the block at the ends of the range follows from the planned counts, as listed below (12,000 cells a lane plus 32,000 top cells).
 
 ======  ========  =======  ===============
@@ -100,7 +100,7 @@ The outline of each size is derived in the Floorplan chapter, section 1.
 ------------------------------
 
 The formats of the quantities that pass from one unit to another are listed below.
-Formats inside a unit are given in its own chapter.
+Formats inside a unit are given in the chapter of that unit.
 
 =====================  ==============================================================
 Quantity               Format
@@ -127,9 +127,9 @@ A lone even-channel sample at the end of an odd-length burst is dropped.
 The result is the paired enable, whose bursts always have even length and start with the even channel.
 
 A cycle in which the paired enable is high is an enabled cycle.
-Every lane register, the pilot path, the time stamp counter and the frame counter advance only in enabled cycles.
+All lane registers, the pilot path, the time stamp counter and the frame counter advance only in enabled cycles.
 When the enable drops, all of them freeze in the same cycle.
-Plain delay stages that load every cycle, data and enable together, are allowed anywhere because they keep the order of enabled cycles.
+Plain delay stages that load in each cycle, data and enable together, are allowed anywhere because they keep the order of enabled cycles.
 
 2 Counters, channels and frames
 -------------------------------
@@ -137,18 +137,18 @@ Plain delay stages that load every cycle, data and enable together, are allowed 
 ``sample_count`` is the 56-bit count of enabled cycles since the core reset and serves as the time stamp.
 A frame is 300 enabled cycles, which is 150 samples of each channel and one CIC output.
 ``frame_count`` is ``sample_count`` mod 300, and the frame start is the enabled cycle with ``frame_count`` = 0.
-The channel of an enabled cycle is ``sample_count[0]``, so every frame start is an even-channel cycle.
+The channel of an enabled cycle is ``sample_count[0]``, and a frame start is always an even-channel cycle.
 
 The channel select and the frame start are made once, in ungated control logic beside the time stamp counter.
-They travel with the enable and the samples to every lane through the same register stages.
-A lane therefore never keeps a channel or frame count of its own, and a lane whose clock was gated off rejoins the others in step.
+They travel with the enable and the samples to all lanes through the same register stages.
+A lane keeps no channel or frame count itself, and a lane whose clock was gated off rejoins the others in step.
 
 3 Starts and loads
 ------------------
 
 A lane starts and stops only at a frame start.
 Frequency loads, from an acquisition seed or from the host, also apply only at a frame start.
-The registers, the delays and the lane's behaviour at a start are given in the chapters on the tracking lane and on the front end.
+The registers and delays involved, and the behaviour of a lane at a start, are given in the chapters on the tracking lane and on the front end.
 
 Clocks, modes and resets
 ========================
@@ -169,27 +169,27 @@ Clock         func      shift     Setup        Hold         Role
 ============  ========  ========  ===========  ===========  ============================
 
 Setup is checked at the slow corner (1.08 V, 125 C).
-Hold is checked at the slow corner and at the fast corner (1.32 V, -40 C for the standard cells and -55 C for the SRAM macros, the kit's nearest views).
+Hold is checked at the slow corner and at the fast corner (1.32 V, with -40 C for the standard cells and -55 C for the SRAM macros, as the kit characterizes them).
 
 2 Clock gating and idle
 -----------------------
 
 Root clock gates on ``clk_core`` serve each lane, the acquisition engine, the decimator and the record writer.
-A control gate, which is always enabled, serves the rest of the ``clk_core`` logic, so that every ``clk_core`` sink sits behind exactly one root gate level.
+A control gate, which is always enabled, serves the rest of the ``clk_core`` logic, so that all ``clk_core`` sinks sit behind one level of root gates.
 The gates are latch-based cells with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 Synthesis adds register-bank gates of the same cell inside the units.
 The ``pclk`` domain is not gated.
 
-A unit's root gate stays open while the unit runs, holds queued work, or has an APB memory access pending.
+The root gate of a unit stays open while the unit runs, holds queued work, or has an APB memory access pending.
 Each unit reports ``empty`` when none of these holds, and only then may its gate close.
-Idle means that every root gate except the control gate is closed, and ``status_idle`` shows it.
-Coefficient and twiddle loads during idle open the gate of their unit for the access, and records in flight are written before the record writer's gate closes.
+Idle means that all root gates except the control gate are closed, and ``status_idle`` shows it.
+Coefficient and twiddle loads during idle open the gate of their unit for the access, and records in flight are written before the gate of the record writer closes.
 
 3 Clock budget
 --------------
 
 The insertion delay of ``clk_core`` is at most 3.0 ns and its skew at most 0.6 ns.
-Both limits apply flat, to every ``clk_core`` sink of both levels and to the 11 macro clock pins, at the slow corner.
+Both limits apply flat, to all ``clk_core`` sinks of both levels and to the 11 macro clock pins, at the slow corner.
 Because the lane is hardened before the top is built, the limits are shared between the levels as listed below.
 
 ==================================================================  ===========
@@ -204,15 +204,15 @@ Whole block, flat insertion and skew                                3.0 ns, 0.6 
 ==================================================================  ===========
 
 The numbers follow from the flat limits.
-A lane flip-flop is reached at most 1.5 + 1.4 = 2.9 ns after the clock port, and a top register or macro pin at most 2.9 ns, which leaves 0.1 ns of the 3.0 ns insertion limit for the difference between the lane's own extraction and the flat one.
+A lane flip-flop is reached at most 1.5 + 1.4 = 2.9 ns after the clock port, and a top register or macro pin at most 2.9 ns, which leaves 0.1 ns of the 3.0 ns insertion limit for the difference between the extraction of the lane alone and the flat one.
 For skew, let A be the mean arrival at the lane flip-flops.
-The flip-flops of one lane span at most 0.25 ns, so with the lanes' clock pins matched within 0.175 ns of each other's centre, every lane flip-flop lies within 0.125 + 0.175 = 0.3 ns of A.
-Top registers and macro clock pins are balanced to within 0.3 ns of A, so every sink lies in A +/- 0.3 ns and no two sinks differ by more than 0.6 ns.
+The flip-flops of one lane span at most 0.25 ns, and with the lane clock pins matched so that the centre of each lane lies within 0.175 ns of A, all lane flip-flops lie within 0.125 + 0.175 = 0.3 ns of A.
+Top registers and macro clock pins are balanced to within 0.3 ns of A, which puts all sinks in A +/- 0.3 ns, and no two sinks differ by more than 0.6 ns.
 
 The top sinks are allowed up to 2.9 ns, rather than the 1.5 ns of the lane pins, because they must be delayed to meet the lane flip-flops.
 A top register held to 1.5 ns could not be balanced within 0.3 ns to a lane flip-flop at 2.9 ns.
 The macros are clocked together with their read flip-flops and get no early clock (Memories chapter, section 2).
-Sign-off counts only one level's registers in its latency and skew figures, so a script of the project measures insertion and skew flat on the routed databases.
+The latency and skew figures of sign-off count the registers of one level only, and a script of the project measures insertion and skew flat on the routed databases.
 
 4 Modes and scan
 ----------------
@@ -228,7 +228,7 @@ shift      1            1              scan shift at 25 MHz on both clocks
 
 Scan is full mux-D scan with ``sg13g2_sdfrbpq_1`` cells, inserted after synthesis.
 The RTL of both levels declares the scan ports and ties ``scan_out`` to 0.
-Chains are kept within one clock domain and built separately in each lane, where they are brought to the lane's own scan ports, and in the top.
+Chains are kept within one clock domain and built separately in each lane, where they are brought to the scan ports of the lane, and in the top.
 The chains and their port bits are listed below.
 
 =======================  ======  ===================================
@@ -246,15 +246,15 @@ No chain ends on the first stage of a synchronizer.
 5 Resets
 --------
 
-Each clock domain has its own active-low reset, ``core_rst_n`` for ``clk_core`` and ``presetn`` for ``pclk``.
-Each is asserted asynchronously and released through a synchronizer in its own domain.
+Each clock domain has an active-low reset, ``core_rst_n`` for ``clk_core`` and ``presetn`` for ``pclk``.
+Each is asserted asynchronously and released through a synchronizer in that domain.
 Each is also carried into the other domain, where it is synchronized on assertion and on release and used as a synchronous clear.
-Incoming FIFO pointers and handshake toggles pass one synchronizer stage more than that clear, so that a cleared side never sees a stale value after its clear ends.
+Incoming FIFO pointers and handshake toggles pass one synchronizer stage more than that clear, so that a cleared side cannot see a stale value after its clear ends.
 While either reset is active, no handshake transfers, and no port accepts a transfer while the logic behind it is in reset.
 Either reset empties the FIFO.
 
-The lane's reset is asserted asynchronously and released synchronously by the top.
-The ADC capture logic must keep ``adc_valid`` low for at least 4 ``clk_core`` cycles after ``core_rst_n`` is released, so that the channel order never depends on how the reset synchronizer resolves.
+The reset of a lane is asserted asynchronously and released synchronously by the top.
+The ADC capture logic must keep ``adc_valid`` low for at least 4 ``clk_core`` cycles after ``core_rst_n`` is released, so that the channel order does not depend on how the reset synchronizer resolves.
 The minimum length of each reset and what a reset of one domain alone does are given in the chapter on the front end, control and records.
 
 Timing and power targets
@@ -290,13 +290,13 @@ Sustained input                                    1 sample per lane   testbench
 =================================================  ==================  ===========================================
 
 Minimum input and output delays are 0 ns.
-Every port is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+Inputs are driven by ``sg13g2_buf_4``, and outputs drive 20 fF.
 Delays count from the mean clock arrival at the registers.
 
 2 Port budgets
 --------------
 
-Every input other than the clocks, resets and test pins goes straight to a flip-flop, and every output comes straight from a flip-flop.
+Inputs other than the clocks, resets and test pins go straight to a flip-flop, and outputs come straight from a flip-flop.
 The time left inside the block is therefore only the wire and buffer delay between the pin and one register, as derived below.
 
 ==========================  =========================  ==========================================
@@ -308,16 +308,16 @@ ADC samples and enable      3.77 ns to the register    6.666 - 2.7 - 0.2
 APB inputs and outputs      10.4 ns                    20 - 9 - 0.6
 ==========================  =========================  ==========================================
 
-The register's setup time or clock-to-output delay and the 5% derate come out of these times.
+The setup time or clock-to-output delay of the register and the 5% derate come out of these times.
 The sample registers sit at the west edge beside their lane.
-The registered enable reaches every lane and the time stamp counter through equal register stages, which takes about 1.2 ns of the cycle by the estimate in the Design review.
+The registered enable reaches all lanes and the time stamp counter through equal register stages, which takes about 1.2 ns of the cycle by the estimate in the Design review.
 
 3 Idle power
 ------------
 
 Idle means lanes and acquisition stopped and APB active.
 Idle power, the standard-cell power with the block idle, must be at most 15% of the standard-cell power at full load.
-The full-load and idle windows come from the testbench's sustained workload, which prints their bounds, and the project's idle power script compares the two from the same layout.
+The full-load and idle windows come from the sustained workload of the testbench, which prints their bounds, and the idle power script of the project compares the two on the same layout.
 In idle only the ``pclk`` domain and the logic behind the control gate keep a clock.
 Both lie within the 12,000 planned cells of the front end, records, APB and control, which are 11.5% of the 104,000 in all, and most of that logic toggles far less in idle than at full load.
 The Design review estimates the ratio near 4%.
@@ -326,7 +326,7 @@ The Design review estimates the ratio near 4%.
 ----------------
 
 The limit of 3% per rail is 36 mV at the nominal 1.2 V.
-The top's grid and a lane's grid lie in series between the supply pins and a lane cell, so their drops add.
+The grids of the top and of a lane lie in series between the supply pins and a lane cell, so their drops add.
 The limit is therefore shared as 2% (24 mV) for the top and 1% (12 mV) for the lane, the smaller share going to the lane because its grid is short and ends at Metal5.
 
 Floorplan
@@ -337,8 +337,8 @@ Floorplan
 
 The outline is a 3:2 rectangle, width to height.
 It is first sized from the planned 4.2 mm2 (2,510 x 1,673 um) and fixed at RTL freeze so that all standard-cell area of both levels plus the macros fills 62% of the core.
-The core area is therefore (standard-cell area + 0.922 mm2) / 0.62, and the die adds the margin for the top's power ring on each side.
-Every flip-flop counts with the area of its scan twin, because scan cells replace the flip-flops after the floorplan is fixed.
+The core area is therefore (standard-cell area + 0.922 mm2) / 0.62, and the die adds the margin for the power ring on each side.
+Flip-flops count with the area of their scan twins, because scan cells replace them after the floorplan is fixed.
 
 At the trial size the core holds 0.62 x 4.2 = 2.60 mm2 of cells and macros, so the 104,000 planned cells may use 1.68 mm2, a mean of 16.2 um2 each.
 The next table applies that mean to the ends of the ``LANES`` range, without the ring margin.
@@ -355,8 +355,8 @@ LANES   Planned cells  Cell area (mm2)   Core (mm2)       Core width x height
 -------------
 
 The lanes are stacked in one column against the west edge, lane 0 at the north.
-Narrow gaps between them carry the top's straps and ``adc_valid``.
-A lane's height is (core height - margins - gaps) / ``LANES``, and its width follows from its own cell area at 62%.
+Narrow gaps between them carry straps of the top and ``adc_valid``.
+The lane height is (core height - margins - gaps) / ``LANES``, and the lane width follows from the cell area of the lane at 62%.
 At 6 lanes the planned lane holds 12,000 x 16.2 um2 = 0.194 mm2 of cells in 0.313 mm2, about 1,200 x 270 um with a lane height near 270 um.
 At 8 lanes the height drops to about 210 um, and the lane grows wider to keep its area.
 A lane takes its samples on its west side, and its CIC, monitor and lock outputs leave its east side.
@@ -402,8 +402,8 @@ south     ``clk_core``, ``core_rst_n``, ``time_sync``, ``scan_en``,           37
 -------------------------------
 
 Signals and clocks route on Metal1 to Metal5.
-The top's grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
-A lane's grid ends at Metal5 with its supply pins there, and the top's TopMetal1 straps reach it through vias.
+The grid of the top uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+The grid of a lane ends at Metal5 with its supply pins there, and the TopMetal1 straps of the top reach it through vias.
 The macros' supply pins are on Metal4 and are crossed by Metal5 straps.
 
 Memories
@@ -414,7 +414,7 @@ Memories
 
 The block uses 11 SRAM macros of the kit, each through a wrapper module.
 A wrapper ties the read delay inputs to 1, holds the BIST inputs inactive, ties the bit masks high because whole words are always written, and gates the memory enable with ``scan_en``.
-The macros and their sizes from the kit's abstracts are listed below.
+The macros and their sizes, taken from the abstracts of the kit, are listed below.
 
 ===================  ===================================  ==================  ==========  ==========================================
 Wrapper              Kit macro                            Size (um)           Area (mm2)  Instances
@@ -432,9 +432,9 @@ The two-port macros of the FIFO are written on ``clk_core`` through port A and r
 2 Macro timing
 --------------
 
-The figures below are read from the kit's Liberty views of the macros and are estimates until the routed layout is timed.
-At the slow corner a single-port macro's clock-to-data delay is 5.15 to 5.46 ns of the 6.666 ns period (up to 5.57 ns for the two-port macro), which is about 5.5 ns with 5% OCV.
-Every read data bit is therefore captured by a flip-flop placed next to the macro, with no logic in between.
+The figures below are read from the Liberty views of the kit's macros and are estimates until the routed layout is timed.
+At the slow corner the clock-to-data delay of a single-port macro is 5.15 to 5.46 ns of the 6.666 ns period (up to 5.57 ns for the two-port macro), which is about 5.5 ns with 5% OCV.
+Each read data bit is therefore captured by a flip-flop placed next to the macro, with no logic in between.
 That leaves about 0.7 ns of setup slack when the macro is clocked together with its read flip-flops, so no macro gets an early clock.
 
 Data-input hold is 1.05 ns at the slow corner and 0.41 ns at the fast corner, far more than a flip-flop needs.
@@ -456,19 +456,19 @@ Verification
 
 A bit-exact model in Python comes before the RTL.
 It has one module for each unit (``model.lane``, ``model.fft``, ``model.decimator``) and a whole-block model (``model.partinico``) that takes the per-cycle stimulus and the configuration events and returns the records in FIFO order, the acquisition results and the lock bits.
-The unit chapters define what the model computes, and the model is the expected value of every check below.
+The unit chapters define what the model computes, and the model gives the expected values of the checks below.
 
 2 Testbench
 -----------
 
-The self-checking top-level testbench is written from this specification and from the model, by someone other than the RTL's author.
-It checks every record bit for bit against the model and checks the status outputs, ``pready``, ``pslverr`` and ``irq`` in every cycle in which they are defined.
+The self-checking top-level testbench is written from this specification and from the model, by someone other than the author of the RTL.
+It checks each record bit for bit against the model, and checks the status outputs, ``pready``, ``pslverr`` and ``irq`` in all cycles in which they are defined.
 Its runs are listed below.
 
 ================  ==============================================================================
 Run               Coverage
 ================  ==============================================================================
-workload          every lane at one sample per cycle, records at the FIR1 rate, a full-load window
+workload          all lanes at one sample per cycle, records at the FIR1 rate, a full-load window
                   and then an idle window with coefficient and twiddle loads
 acquisition       acquisitions on two channels, start while busy, start on a stopped lane
 dr1_beats         beat notes of 10 and 20 MHz and a frequency ramp
@@ -479,14 +479,14 @@ dr6_idle          memory loads while idle and idle entry with records in flight
 review_cases      lane start while the enable is high, odd bursts, FIFO overflow, pilot correction
 ================  ==============================================================================
 
-The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with every resulting record verified and none dropped, and must reach 1.0.
-Every run that acquires prints ``FIGURE acquisition_cycles``, measured on ``status_acq_busy`` from capture start to the seeded NCO, and the largest of them is held to the limit.
+The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
+Each run that acquires prints ``FIGURE acquisition_cycles``, measured on ``status_acq_busy`` from capture start to the seeded NCO, and the largest of them is held to the limit.
 The decimator schedule is also simulated at ``LANES`` = 3 and 8.
 
 3 Coverage and mutants
 ----------------------
 
-The testbench's runs are also judged for line and branch coverage of the RTL and for how many injected faults (mutants) of the RTL they catch, in both cases by sign-off.
+The runs of the testbench are also judged for line and branch coverage of the RTL and for how many injected faults (mutants) of the RTL they catch, in both cases by sign-off.
 A surviving mutant is answered with a better test.
 
 4 Checks of the project
@@ -497,16 +497,18 @@ The checks that sign-off does not make are run by scripts of the project, as lis
 ===================================  =======================================================================
 Check                                Passes when
 ===================================  =======================================================================
-Scan shift simulation                a pattern shifts through every chain of both levels unchanged
+Scan shift simulation                a pattern shifts unchanged through each chain of both levels
 Four-state reset simulation          no control output is unknown after reset
-Flat timing                          setup and hold are met across both levels with each level's
+Flat timing                          setup and hold are met across both levels, each level with its
                                      extracted parasitics
-Flat clock insertion and skew        every ``clk_core`` sink and macro clock pin meets section 3 of
-                                     the clocks chapter
-Idle power                           the idle window's cell power is at most 15% of the full-load window's
-Loop latency                         a lane-level simulation shows the loop latency within 12 enabled cycles
+Flat clock insertion and skew        all ``clk_core`` sinks and macro clock pins meet the clock budget
+                                     (clocks chapter, section 3)
+Idle power                           the cell power of the idle window is at most 15% of that of the
+                                     full-load window
+Loop latency                         a lane-level simulation shows the loop latency within 12 enabled
+                                     cycles
 Floorplan and scan targets           utilization, keep-outs, pin sides, macro orientation, chains and
-                                     routing layers match this chapter's floorplan
+                                     routing layers match the floorplan chapter
 ===================================  =======================================================================
 
 5 Sign-off
@@ -524,7 +526,7 @@ Hand-off views
 -------
 
 The views handed to chip integration are listed below.
-All are built by the project's Makefile from a clean checkout.
+All are built by the Makefile of the project from a clean checkout.
 
 =====================  ==============================================================
 View                   Content
