@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------
+# Makefile              Synthesis, layout and checks of Partinico-PM
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+KEY         := scripts/content_key.sh
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 4
+
+LANE        := build/tracking_lane
+TOP         := build/partinico_pm
+
+LANE_RTL    := rtl/tracking_lane.v $(sort $(wildcard rtl/lane_*.v))
+TOP_RTL     := $(sort $(wildcard rtl/*.v))
+
+LANE_SDC    := constraints/tracking_lane.func.sdc
+TOP_SDC     := constraints/partinico_pm.func.sdc
+LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
+
+.PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane \
+        early early-lane early-top check-floorplan bench equiv equiv-lane equiv-top \
+        versions clean FORCE
+
+all: place-lane place-top early check-floorplan equiv
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+synth-lane: $(LANE)/synth.v
+synth-top: $(TOP)/synth.v
+
+$(LANE)/synth.key: FORCE
+	@$(KEY) $@ tools/synth.tcl $(LANE_SDC) $(LANE_RTL)
+
+$(LANE)/synth.v: $(LANE)/synth.key
+	rm -rf $(LANE)/stages
+	$(SYNTHESIZE) tracking_lane $(LANE) $(LANE_SDC) "" $(LANE_RTL) > $(LANE)/synth.log 2>&1 \
+	    || { tail -20 $(LANE)/synth.log; exit 1; }
+	grep -A3 -i "cells" $(LANE)/results.rpt | head -8
+
+# The lane is a black box here, with its RTL still among the sources
+$(TOP)/synth.key: FORCE
+	@$(KEY) $@ tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	rm -rf $(TOP)/stages
+	$(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
+	    || { tail -20 $(TOP)/synth.log; exit 1; }
+	grep -A3 -i "cells" $(TOP)/results.rpt | head -8
+
+# ======================================================================
+# Equivalence of each synthesized netlist with its RTL
+# ======================================================================
+
+equiv: equiv-lane equiv-top
+equiv-lane: $(LANE)/equiv.pass
+equiv-top: $(TOP)/equiv.pass
+
+$(LANE)/equiv.pass: $(LANE)/synth.v
+	$(EQUIVALENCE) tracking_lane $(LANE)/synth.v $(LANE)/stages $(LANE)/equiv "clk_core" "" $(LANE_RTL)
+	touch $@
+
+$(TOP)/equiv.pass: $(TOP)/synth.v
+	$(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
+	touch $@
+
+# ======================================================================
+# Floorplan and placement
+# ======================================================================
+
+# One stock-flow run for a level: $(call orfs,LEVEL,TARGET)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(abspath build/$(1)/orfs) \
+    FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+    PROJECT_ROOT=$(CURDIR) \
+    -o $(abspath build/$(1)/orfs)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+    -o $(abspath build/$(1)/orfs)/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc \
+    $(2)
+
+# The stock flow starts from the synthesized netlist and the SDC
+orfs_start = rm -rf build/$(1)/orfs && \
+    mkdir -p build/$(1)/orfs/results/ihp-sg13g2/$(1)/base && \
+    cp build/$(1)/synth.v build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v && \
+    cp $(2) build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
+
+orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+place-lane: $(LANE)/placed.def
+views-lane: $(LANE_VIEWS)
+
+$(LANE)/place.key: $(LANE)/synth.v FORCE
+	@$(KEY) $@ $(LANE)/synth.v $(LANE_SDC) flow/common flow/tracking_lane NUM_CORES=$(NUM_CORES)
+
+$(LANE)/placed.def: $(LANE)/place.key
+	$(call orfs_start,tracking_lane,$(LANE_SDC))
+	$(call orfs,tracking_lane,place) > $(LANE)/place.log 2>&1 || { tail -40 $(LANE)/place.log; exit 1; }
+	ODB=$(call orfs_result,tracking_lane)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(LANE)/write_def.log 2>&1
+
+# Timing views are written one corner a session, because a session with
+# several corners gives every view the slow clock-to-output.
+$(LANE)/tracking_lane.lef $(LANE)/tracking_lane_slow.lib &: $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
+	CORNER=slow ODB=$(call orfs_result,tracking_lane)/3_place.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
+	    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_slow.log 2>&1
+$(LANE)/tracking_lane_%.lib: $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
+	CORNER=$* ODB=$(call orfs_result,tracking_lane)/3_place.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
+	    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$*.log 2>&1
+
+place-top: $(TOP)/placed.def
+
+$(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) FORCE
+	@$(KEY) $@ $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES)
+
+$(TOP)/placed.def: $(TOP)/place.key
+	$(call orfs_start,partinico_pm,$(TOP_SDC))
+	$(call orfs,partinico_pm,place) > $(TOP)/place.log 2>&1 || { tail -40 $(TOP)/place.log; exit 1; }
+	ODB=$(call orfs_result,partinico_pm)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+early: early-lane early-top
+
+early-lane: $(LANE)/placed.def
+	signoff run signoff/tracking_lane.toml --early $(LANE)/placed.def --out build/signoff/tracking_lane.early
+
+# Until the top is placed its synthesized netlist stands in
+TOP_EARLY := $(if $(wildcard flow/partinico_pm/config.mk),$(TOP)/placed.def,$(TOP)/synth.v)
+early-top: $(TOP_EARLY)
+	signoff run signoff/partinico_pm.toml --early $(TOP_EARLY) --out build/signoff/partinico_pm.early
+
+check-floorplan: $(LANE)/placed.def $(if $(wildcard flow/partinico_pm/config.mk),$(TOP)/placed.def)
+	scripts/check_floorplan.sh tracking_lane $(LANE)/placed.def
+	$(if $(wildcard flow/partinico_pm/config.mk),scripts/check_floorplan.sh partinico_pm $(TOP)/placed.def,@echo "check-floorplan: partinico_pm has no floorplan yet"; exit 1)
+
+bench:
+	signoff run signoff/tracking_lane.toml --only lock,design,bench
+	signoff run signoff/partinico_pm.toml --only lock,design,bench
+
+# ======================================================================
+# CI and sign-off
+# ======================================================================
+
+CI_STEPS := synth-lane synth-top equiv-lane equiv-top place-lane early-lane place-top early-top check-floorplan bench
+
+ci:
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
+
+signoff: place-lane place-top
+	signoff run signoff/tracking_lane.toml
+	signoff run signoff/partinico_pm.toml
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf build/tracking_lane build/partinico_pm build/signoff
+
+FORCE:

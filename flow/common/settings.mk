@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# settings.mk           Stock-flow settings shared by both levels
+# ----------------------------------------------------------------------
+
+export PLATFORM               = ihp-sg13g2
+FLOW_COMMON                  := $(PROJECT_ROOT)/flow/common
+
+# ======================================================================
+# Corners
+# ======================================================================
+
+# Setup is repaired at the slow corner and hold at the fast one
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+# The netlist comes from the project's own synthesis step
+export SYNTH_NETLIST_FILES    = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/synth.v
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Tracks on the cell grid, so that pins line up with routing tracks
+export MAKE_TRACKS            = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export TIE_SEPARATION         = 5
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 0
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Liberty limits every net to a fanout of 8, clock nets too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+
+# Port delays follow the tree, so timing is repaired after the SDC is
+# read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export PROJECT_SDC            = $(SDC_FILE)
+
+# ======================================================================
+# Repair and routing
+# ======================================================================
+
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+# Decap cells break rule M1.b, so only plain fill is placed
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

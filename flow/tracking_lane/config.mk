@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------
+# config.mk             Stock-flow configuration of the tracking lane
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME            = tracking_lane
+export DESIGN_NICKNAME        = tracking_lane
+LANE_FLOW                    := $(PROJECT_ROOT)/flow/tracking_lane
+
+include $(PROJECT_ROOT)/flow/common/settings.mk
+
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/tracking_lane.func.sdc
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# The outline is set from the netlist's cell area before the floorplan
+# is made. The height is the top's core height, less the column's end
+# margins and the gaps between lanes, shared among the lanes.
+export PRE_FLOORPLAN_TCL      = $(LANE_FLOW)/outline.tcl
+export LANES                  = 3
+export TOP_CORE_HEIGHT        = 1940
+export LANE_COLUMN_MARGIN     = 10
+export LANE_GAP               = 15
+export LANE_UTILIZATION       = 0.62
+
+export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
+export IO_PLACER_H            = Metal3
+export IO_PLACER_V            = Metal2
+export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
+
+export PDN_TCL                = $(LANE_FLOW)/grid.tcl
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY          = 0.72

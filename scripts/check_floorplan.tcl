@@ -1,0 +1,284 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl   Placed design held to its floorplan targets
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] floorplan_targets.tcl]
+
+set level   $::env(LEVEL)
+set target  [dict get $targets $level]
+set failed  0
+
+proc verdict {ok name detail} {
+    global failed
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failed
+    }
+}
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# ======================================================================
+# Placement and utilization
+# ======================================================================
+
+set unplaced  0
+set cell_area 0.0
+set macros    {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+    if {[$master isFiller]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+verdict [expr {$unplaced == 0}] placed "$unplaced unplaced instances"
+
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$cell_area / $core_area}]
+lassign [dict get $target utilization] low high
+verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%% of the core, target %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# ======================================================================
+# Pin sides and layers
+# ======================================================================
+
+proc side_of {box} {
+    global die
+    set gaps [list \
+        west  [expr {[$box xMin] - [$die xMin]}] \
+        east  [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] \
+        north [expr {[$die yMax] - [$box yMax]}]]
+    set nearest ""
+    set least ""
+    foreach {side gap} $gaps {
+        if {$least eq "" || $gap < $least} {
+            set least $gap
+            set nearest $side
+        }
+    }
+    return $nearest
+}
+
+proc expected_side {name} {
+    global target
+    foreach {side patterns} [dict get $target pins] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $side
+            }
+        }
+    }
+    return ""
+}
+
+set max_level [[$tech findLayer [dict get $target max_layer]] getRoutingLevel]
+set wrong_side {}
+set high_pins {}
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set type [[$bterm getNet] getSigType]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$type eq "POWER" || $type eq "GROUND"} {
+                dict set supply_pins [$layer getName] 1
+                continue
+            }
+            if {[$layer getRoutingLevel] > $max_level} {
+                lappend high_pins $name
+            }
+            set side [side_of $box]
+            if {$side ne [expected_side $name]} {
+                lappend wrong_side "$name ($side)"
+            }
+        }
+    }
+}
+verdict [expr {[llength $wrong_side] == 0}] pin_sides \
+    "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 7]"
+verdict [expr {[llength $high_pins] == 0}] pin_layers \
+    "[llength $high_pins] signal pins above [dict get $target max_layer] [lrange $high_pins 0 7]"
+verdict [expr {[dict keys $supply_pins] eq [list [dict get $target supply_layer]]}] supply_pins \
+    "supply pins on {[dict keys $supply_pins]}, target [dict get $target supply_layer]"
+
+# ======================================================================
+# Flow settings
+# ======================================================================
+
+foreach {setting key} {MIN_ROUTING_LAYER min_layer MAX_ROUTING_LAYER max_layer} {
+    set value [expr {[info exists ::env($setting)] ? $::env($setting) : "unset"}]
+    verdict [expr {$value eq [dict get $target $key]}] routing_layers \
+        "$setting is $value, target [dict get $target $key]"
+}
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# A macro's pins must not face the core edge nearest to it, and every
+# pair of macros keeps the channel that the targets give.
+set facing_edge {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pin_x 0.0
+    set pin_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {![$iterm getAvgXY x y]} {
+            continue
+        }
+        set pin_x [expr {$pin_x + $x}]
+        set pin_y [expr {$pin_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        continue
+    }
+    set dx [expr {$pin_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$pin_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($dx) * [$box dy] > abs($dy) * [$box dx]} {
+        set pin_side [expr {$dx > 0 ? "east" : "west"}]
+    } else {
+        set pin_side [expr {$dy > 0 ? "north" : "south"}]
+    }
+    set edge [side_of $box]
+    set edge_gap [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax], [$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]
+    if {$pin_side eq $edge && [um $edge_gap] < 100.0} {
+        lappend facing_edge "[$inst getName] ([$inst getOrient], pins $pin_side)"
+    }
+}
+verdict [expr {[llength $facing_edge] == 0}] macro_orientation \
+    "[llength $macros] macros, [llength $facing_edge] with pins toward their core edge [lrange $facing_edge 0 5]"
+
+set keepout [dict get $target macro_keepout]
+set crowded {}
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} {
+            continue
+        }
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set gap_x [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
+        set gap_y [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+        if {max($gap_x, $gap_y) < $keepout * $dbu} {
+            lappend crowded "[$first getName]/[$second getName]"
+        }
+    }
+}
+verdict [expr {[llength $crowded] == 0}] macro_keepout \
+    "[llength $crowded] macro pairs closer than $keepout um [lrange $crowded 0 5]"
+
+set in_keepout 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set halo [expr {round($keepout * $dbu / 2)}]
+        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+            incr in_keepout
+            break
+        }
+    }
+}
+verdict [expr {$in_keepout == 0}] cell_keepout "$in_keepout cells inside a macro keep-out"
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+# A chain runs from a scan_in pin through the SCD pins of scan flops,
+# buffers aside, to a scan_out pin.
+proc next_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set chains 0
+set chained 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_in*" [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+        if {[llength [lsearch -all -inline [lmap term [$net getBTerms] {$term getName}] scan_out*]] > 0} {
+            set ended 1
+            break
+        }
+        set following "NULL"
+        foreach load [next_loads $net] {
+            set inst [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SCD" || [string match "sg13g2_buf*" [[$inst getMaster] getName]] || [string match "sg13g2_dlygate*" [[$inst getMaster] getName]]} {
+                if {$pin eq "SCD"} {
+                    incr length
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        set following [$out getNet]
+                    }
+                }
+                break
+            }
+        }
+        set net $following
+    }
+    if {$ended && $length > 0} {
+        incr chains
+        incr chained $length
+    }
+}
+set wanted [dict get $target scan_chains]
+verdict [expr {$chains == $wanted && $chained == $scan_flops}] scan_chains \
+    "$chains chains through $chained of $scan_flops scan flops, target $wanted chains through all"
+
+puts "check_floorplan $level: $failed failed"
+exit [expr {$failed > 0}]
