@@ -233,3 +233,5 @@ The unit testbench runs ten acquisitions through the RTL with the kit's memory m
 The cases are tones at bins 1, 2, 511, 200.3 and 510.5, two tones, uniform noise, an impulse (every bin has the same power, so the tie rule decides), a full-scale tone at bin 256, and noise with a random twiddle table.
 Three of them drop the enable at random.
 Each acquisition also checks the seed value, the seed cycle (2 cycles after tap frame start 17), the busy time of 5,100 cycles, the FFT cycles against 3,054, a start while busy, and a table read back.
+A reset in the middle of one FFT must clear the engine and keep the table, and a table read in the first cycle after the reset must be served.
+After the first reset every output is checked to be known.

@@ -299,6 +299,49 @@ module acq_engine_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Reset during the FFT
+    // ------------------------------------------------------------------
+
+    // The table must survive the reset, and an access in the first cycle
+    // after it must be served.
+    task reset_during_fft;
+        input integer index;
+        reg [31:0] read_data;
+        begin
+            case_index = index;
+            use_gaps   = 1'b0;
+            capture_index = -1;
+            start_cycle   = cycle;
+            start        <= 1'b1;
+            @(posedge clk);
+            start <= 1'b0;
+            while (!dut.fft_run) @(posedge clk);
+            repeat (1 + ($random & 1023)) @(posedge clk);
+            rst_n <= 1'b0;
+            repeat (3) @(posedge clk);
+            rst_n       <= 1'b1;
+            start_cycle  = -1;
+            twid_req    <= 1'b1;
+            twid_write  <= 1'b0;
+            twid_addr   <= 8'd37;
+            @(posedge clk);
+            while (!twid_ack) @(posedge clk);
+            read_data = twid_rdata;
+            twid_req <= 1'b0;
+            if (read_data !== twiddles[index*256 + 37]) begin
+                $error("twiddle word lost or access refused after reset: %h", read_data);
+                errors = errors + 1;
+            end
+            @(posedge clk);
+            if (busy !== 1'b0 || armed !== 1'b0 || empty !== 1'b1 || result_bin !== 9'd0 || result_power !== 32'd0) begin
+                $error("engine not cleared by reset");
+                errors = errors + 1;
+            end
+            $display("reset during the FFT: engine cleared, table kept");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------
 
@@ -308,13 +351,17 @@ module acq_engine_tb;
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
         repeat (5) @(posedge clk);
-        if (!empty || busy || armed) begin
-            $error("engine not idle after reset");
+        if (empty !== 1'b1 || busy !== 1'b0 || armed !== 1'b0 || done !== 1'b0 || seed_valid !== 1'b0 ||
+            twid_ack !== 1'b0 || ^{seed_value, result_bin, result_power, twid_rdata} === 1'bx) begin
+            $error("engine not idle or outputs unknown after reset");
             errors = errors + 1;
         end
         for (index = 0; index < CASES; index = index + 1) begin
             if (index == 0 || twiddles[index*256 + 1] !== twiddles[(index-1)*256 + 1]) begin
                 load_twiddles(index);
+            end
+            if (index == 5) begin
+                reset_during_fft(index);
             end
             acquire(index, index == 2);
         end
