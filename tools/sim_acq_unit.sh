@@ -30,7 +30,7 @@ sources="$root/tests/unit/acq/acq_engine_tb.v
 # The kit's memory models carry timing checks that zero-delay RTL trips.
 (cd "$build" && nice poppy sim $sources --top acq_engine_tb --threads 4 \
     +notimingchecks +vectors="$build/vectors") > "$build/sim.log" 2>&1 || status=1
-grep -E "^case|FIGURE|ERROR|UNIT" "$build/sim.log" || true
+grep -E "^case|^reset|FIGURE|ERROR|UNIT" "$build/sim.log" || true
 grep -q "ACQ UNIT PASS" "$build/sim.log" || status=1
 
 exit $status
