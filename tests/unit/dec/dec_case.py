@@ -171,7 +171,7 @@ def compare(name, expected_path, actual_path):
 
 def check(args):
     errors = 0
-    for name in ("all", "rec"):
+    for name in ("rec",) if args.records_only else ("all", "rec"):
         expected = os.path.join(args.out, f"expect_{name}.txt")
         actual = os.path.join(args.out, f"seen_{name}.txt")
         if not (os.path.exists(expected) and os.path.exists(actual)):
@@ -198,6 +198,7 @@ def main():
     parser.add_argument("--frames", type=int, default=1100)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reset-frame", type=int, default=0)
+    parser.add_argument("--records-only", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return generate(args) if args.command == "generate" else check(args)

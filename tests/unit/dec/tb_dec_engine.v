@@ -9,6 +9,7 @@ module tb_dec_engine;
     parameter NSTREAMS = 24;
     parameter FRAMES   = 1100;
     parameter RESET_FRAME = 0;
+    parameter GATE_LEVEL  = 0;
 
     localparam FRAME_CYCLES = 300;
 
@@ -132,8 +133,6 @@ module tb_dec_engine;
     integer rec_log;
 
     always @(posedge clk) begin
-        if (dut.finished)
-            $fwrite(all_log, "%0d %0d %h %h\n", dut.retire_stage, dut.retire_stream, dut.output_value, dut.set_stamp);
         if (out_valid) begin
             if (out_first)
                 $fwrite(rec_log, "%0d %h 1 %h\n", out_stream, out_data, out_stamp);
@@ -150,13 +149,23 @@ module tb_dec_engine;
     integer busy_max = 0;
     integer overflow_seen = 0;
 
+    // Internal probes exist only in the RTL, so a netlist run checks records alone.
+    generate
+        if (GATE_LEVEL == 0) begin : probe
+            always @(posedge clk) begin
+                if (dut.finished)
+                    $fwrite(all_log, "%0d %0d %h %h\n", dut.retire_stage, dut.retire_stream, dut.output_value, dut.set_stamp);
+                if (frame_valid)
+                    busy_cycles <= 1;
+                else if (dut.frame_busy | dut.frame_pending)
+                    busy_cycles <= busy_cycles + 1;
+                if (busy_cycles > busy_max)
+                    busy_max = busy_cycles;
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (frame_valid)
-            busy_cycles <= 1;
-        else if (dut.frame_busy | dut.frame_pending)
-            busy_cycles <= busy_cycles + 1;
-        if (busy_cycles > busy_max)
-            busy_max = busy_cycles;
         if (overflow && overflow_seen == 0) begin
             overflow_seen = 1;
             errors = errors + 1;
