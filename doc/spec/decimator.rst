@@ -341,4 +341,4 @@ The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). I
 
 A fourth run at 24 streams resets the unit 150 cycles into frame 503, while FIR2 and FIR3 sets are in work and records of a FIR3 set are leaving. Before the reset the outputs must match the model up to a prefix of the cut frame, and from frame 504 on they must match a model that starts anew. All four runs pass with no mismatch and no overflow, and the sizes of 16, 20 and 28 streams pass as well. The check was seen to fail on each of four faults put into a copy of the RTL: rounding changed to round half up (10 record mismatches at 12 streams), a FIR2 quota of 3 at 32 streams (overflow reported), a reset that does not restart FIR1 from zero, and ``rec_stage`` sampled one cycle after ``frame_valid`` (193 record mismatches).
 
-A trial synthesis at the slow corner gives 7,648 cells at 24 streams (1,422 of them registers) and 7,644 at 32 streams, with the macros outside the count. It meets 6.666 ns by its layout estimate, and a synthesis for a 5.5 ns clock misses it by only 0.02 ns, so the longest path (multiplicand to partial product) has about 1.1 ns of margin. These are estimates before layout. The gate-level netlist has not been simulated.
+A trial synthesis at the slow corner gives 7,648 cells at 24 streams (1,422 of them registers) and 7,644 at 32 streams, with the macros outside the count. It meets 6.666 ns by its layout estimate, and a synthesis for a 5.5 ns clock misses it by only 0.02 ns, so the longest path (multiplicand to partial product) has about 1.1 ns of margin. These are estimates before layout. The synthesized netlists at 24 and 32 streams, run with the kit's cell models and no delays, give the same records as the RTL in the runs at 24 streams (with and without the reset) and at 32 streams. Those runs check records and coefficient reads only, because the internal probes and the frame-time measurement exist only in the RTL.
