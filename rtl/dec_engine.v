@@ -191,8 +191,8 @@ module dec_engine #(
     reg [4:0] a_stream;
     reg [1:0] a_tap;
 
-    // A slot-B operation that uses u_fir_sum0 in its seventh cycle takes the
-    // read of the slot-A issue five cycles later, so slot A skips that issue.
+    // A slot-B operation that uses u_fir_sum0 in its cycle 7 would meet the
+    // cycle-2 read of the slot-A issue five cycles later, so that issue waits.
     wire a_blocked = op4[OP_CLAIM];
     wire a_issue   = ~turn_b & frame_busy & ~a_done & ~a_blocked;
 
