@@ -126,7 +126,7 @@ Two requests of the first review were not taken, for the reasons below.
 
 The reviews also worked the following cases through and found that they close.
 
-* Acquisition takes 4,752 cycles by the planned schedule, or 7,312 if each FFT stage ran at one butterfly per cycle, against 8,000, with a conflict-free bank map (bank from word-index bits 0 and 8). The design delivers the seed at a fixed 5,400 enabled cycles after capture start, which needs the FFT and peak search done within 3,352 cycles of the end of capture.
+* Acquisition takes 4,752 cycles by the planned schedule, or 7,312 if each FFT stage ran at one butterfly per cycle, against 8,000, with a conflict-free bank map (bank from word-index bits 0 and 8). The design loads the seed into the lane at a fixed 5,400 enabled cycles after capture start.
 * The loop schedule takes 8 of its 12 cycles.
 * ADC input, sample-enable distribution (about 1.2 of 6.4 ns) and the status outputs of the farthest lane (about 1.8 of 3.2 ns) fit their budgets.
 * Idle power is near 4% of full load against 15%.

@@ -120,11 +120,10 @@ Time base
 1 Paired sample enable
 ----------------------
 
-``adc_sample`` and ``adc_valid`` are registered at their pins.
-The front end then pairs the samples.
-An even-channel sample is accepted only when ``adc_valid`` is also high in the next cycle, and both samples of the pair are then accepted.
-A lone even-channel sample at the end of an odd-length burst is dropped.
+The ADC capture logic raises ``adc_valid`` with each sample, and each burst starts with an even-channel sample.
+The front end accepts the samples in pairs only, an even-channel sample together with the odd-channel sample of the next cycle, and drops a lone even-channel sample at the end of an odd-length burst.
 The result is the paired enable, whose bursts always have even length and start with the even channel.
+The pairing stages are given in the chapter on the front end, control and records.
 
 A cycle in which the paired enable is high is an enabled cycle.
 All lane registers, the pilot path, the time stamp counter and the frame counter advance only in enabled cycles.
@@ -288,6 +287,8 @@ Acquisition, capture start to seed                 8,000 cycles        testbench
 Sustained input                                    1 sample per lane   testbench workload
                                                    per cycle
 =================================================  ==================  ===========================================
+
+The seed of an acquisition leaves the engine at the 17th frame start after capture start and is loaded into the lane at the 18th, 5,400 enabled cycles after capture start, whatever the FFT took.
 
 Minimum input and output delays are 0 ns.
 Inputs are driven by ``sg13g2_buf_4``, and outputs drive 20 fF.
@@ -480,7 +481,7 @@ review_cases      lane start while the enable is high, odd bursts, FIFO overflow
 ================  ==============================================================================
 
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
-Each run that acquires prints ``FIGURE acquisition_cycles``, measured on ``status_acq_busy`` from capture start to the seeded NCO, and the largest of them is held to the limit.
+Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy``, and the largest of them is held to the limit.
 The decimator schedule is also simulated at ``LANES`` = 3 and 8.
 
 3 Coverage and mutants
