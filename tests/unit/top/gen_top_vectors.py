@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
+from model import fft
 from model.partinico import PartinicoModel
 
 # ----------------------------------------------------------------------
@@ -37,7 +38,7 @@ def coefficients():
     return words
 
 
-def register_writes(lanes, rec_stage):
+def register_writes(lanes, rec_stage, acquire):
     writes = [(0x020, GAIN_KP), (0x024, GAIN_KI), (0x028, LOOP_SHIFT),
               (0x02C, LOCK_LEVEL), (0x034, PILOT_SCALE),
               (0x038, PILOT_NOMINAL & 0xFFFFFFFF), (0x03C, PILOT_NOMINAL >> 32),
@@ -46,6 +47,10 @@ def register_writes(lanes, rec_stage):
     frequency = 3 * (1 << 41) + 12345
     writes += [(0x050, frequency & 0xFFFFFFFF), (0x054, (2 << 24) | (frequency >> 32))]
     writes.append((0x004, (rec_stage << 16) | ((1 << lanes) - 1)))
+    if acquire is not None:
+        writes.append((0x068, 0))
+        writes += [(0x06C, word) for word in fft.standard_twiddles()]
+        writes.append((0x040, 0x100 | acquire))
     return writes
 
 
@@ -69,7 +74,8 @@ def stimulus(lanes, cycles):
 NAMES = {0x004: "CTRL", 0x020: "GAIN_KP", 0x024: "GAIN_KI", 0x028: "LOOP_SHIFT",
          0x02C: "LOCK_LEVEL", 0x030: "PILOT_CTRL", 0x034: "PILOT_SCALE",
          0x038: "PILOT_NOMINAL_LO", 0x03C: "PILOT_NOMINAL_HI", 0x050: "FREQ_LO",
-         0x054: "FREQ_HI", 0x060: "COEF_ADDR", 0x064: "COEF_DATA"}
+         0x054: "FREQ_HI", 0x060: "COEF_ADDR", 0x064: "COEF_DATA",
+         0x040: "ACQ_CTRL", 0x068: "TWID_ADDR", 0x06C: "TWID_DATA"}
 
 
 def main():
@@ -77,11 +83,12 @@ def main():
     parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--cycles", type=int, default=12000)
     parser.add_argument("--rec-stage", type=int, default=1)
+    parser.add_argument("--acquire", type=int, default=None)
     parser.add_argument("--out", default="build/top")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    writes = register_writes(args.lanes, args.rec_stage)
+    writes = register_writes(args.lanes, args.rec_stage, args.acquire)
     rows = stimulus(args.lanes, args.cycles)
 
     # Every write lands before the first enabled cycle.
@@ -102,6 +109,13 @@ def main():
     with open(os.path.join(args.out, "expected.hex"), "w") as handle:
         for word in result.records:
             handle.write("%016x\n" % word)
+    with open(os.path.join(args.out, "acquisition.hex"), "w") as handle:
+        if result.acquisitions:
+            last = result.acquisitions[-1]
+            handle.write("%03x%08x\n" % (last["bin"], last["power"] & 0xFFFFFFFF))
+        else:
+            handle.write("%03x%08x\n" % (0, 0))
+    print("acquisitions %s" % result.acquisitions)
     print("lanes %d cycles %d enabled %d records %d" % (
         args.lanes, args.cycles, result.enabled_cycles, len(result.records)))
 

@@ -165,6 +165,7 @@ module tb_top_unit;
     reg [WIDTH-1:0] stimulus [0:CYCLES-1];
     reg [43:0]      writes   [0:WRITES-1];
     reg [63:0]      expected [0:4095];
+    reg [40:0]      acquisition [0:0];
     integer         expected_count;
     integer         received;
     integer         k;
@@ -175,6 +176,7 @@ module tb_top_unit;
         for (k = 0; k < 4096; k = k + 1)
             expected[k] = 64'hx;
         $readmemh({VECTOR_DIR, "/expected.hex"}, expected);
+        $readmemh({VECTOR_DIR, "/acquisition.hex"}, acquisition);
         expected_count = 0;
         while (expected_count < 4096 && expected[expected_count] !== 64'hx)
             expected_count = expected_count + 1;
@@ -319,6 +321,8 @@ module tb_top_unit;
             $display("ERROR: %0d records received, %0d expected", received, expected_count);
             errors = errors + 1;
         end
+        expect_read(12'h044, {23'd0, acquisition[0][40:32]}, 1'b0);
+        expect_read(12'h048, acquisition[0][31:0], 1'b0);
         $display("FIGURE top_unit_records %0d", received);
         if (errors == 0)
             $display("PASS tb_top_unit LANES=%0d", LANES);
