@@ -28,16 +28,17 @@ module acq_multiplier #(
     wire signed [LOW_BITS-1:0]  low_product  = multiplicand * low_half;
     wire signed [HIGH_BITS-1:0] high_product = multiplicand * high_half;
 
-    reg [LOW_BITS-1:0]  low_q;
-    reg [HIGH_BITS-1:0] high_q;
+    // Bits of the high product above 22 fall outside the 32-bit result.
+    reg [LOW_BITS-1:0] low_q;
+    reg [22:0]         high_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_q  <= {LOW_BITS{1'b0}};
-            high_q <= {HIGH_BITS{1'b0}};
+            high_q <= 23'd0;
         end else begin
             low_q  <= low_product;
-            high_q <= high_product;
+            high_q <= high_product[22:0];
         end
     end
 
@@ -46,7 +47,7 @@ module acq_multiplier #(
     // ------------------------------------------------------------------
 
     wire [31:0] low_wide  = {{(32-LOW_BITS){low_q[LOW_BITS-1]}}, low_q};
-    wire [31:0] high_wide = {high_q[22:0], 9'd0};
+    wire [31:0] high_wide = {high_q, 9'd0};
 
     assign product = high_wide + low_wide;
 
