@@ -79,7 +79,7 @@ The APB slave follows AMBA APB with wait states and error response.
 Inputs are registered at the pins, so every transfer has at least one wait state.
 A transfer to a ``pclk`` register completes in the second cycle of the access phase.
 A transfer to a ``clk_core`` register waits, with ``pready`` low, until the core side has answered through a toggle handshake.
-This takes about 3 ``pclk`` cycles plus 5 ``clk_core`` cycles, and a coefficient or twiddle access also waits for its memory.
+This takes about 8 ``pclk`` cycles in all, and a coefficient or twiddle access also waits for its memory.
 The address and write data are held in ``pclk`` registers for the whole handshake.
 
 ``pslverr`` is asserted with ``pready`` in these cases, and the transfer then has no effect and reads 0:
@@ -135,7 +135,7 @@ Offset  Name              Access  Domain  Reset value  Fields
 0x074   REC_HIGH          RO      pclk    0            head record [63:32], then the record is removed
 ======  ================  ======  ======  ===========  ======================================================
 
-The reset value of STATUS shows idle, because every root clock gate is closed after reset.
+STATUS reads 0x4 after reset, because every root clock gate closes once the block has settled.
 The reset values of ACQ_RESULT and ACQ_POWER stand until the first acquisition delivers its seed.
 
 2.2 Register details

@@ -187,10 +187,10 @@ An access to a core register runs as follows:
 2. The core side synchronizes the toggle through three stages, performs the access in the next cycle, stores the read data and an error flag, and inverts its answer toggle.
 3. The APB side synchronizes the answer through three stages and then drives ``pready`` with the stored data and error for one cycle.
 
-A simple register takes about 5 ``pclk`` and 4 ``clk_core`` cycles from the setup phase to ``pready``, about 130 ns.
+A transfer to a simple core register takes 8 ``pclk`` cycles (160 ns) from the setup phase to the end of the transfer in simulation, against 3 cycles (60 ns) for a ``pclk`` register.
 A coefficient or twiddle access keeps its request to the unit high until the unit acknowledges, and the answer follows the acknowledge.
 The core side checks the refusal rules of ACQ_CTRL, FREQ_HI and TWID_DATA itself and answers with the error flag.
-The pclk-side registers answer two cycles after the setup phase, and REC_LOW and REC_HIGH answer from the prefetched head record in the same time.
+REC_LOW and REC_HIGH answer from the prefetched head record as fast as a ``pclk`` register.
 
 7 Resets
 --------
