@@ -223,6 +223,7 @@ module tb_top_unit;
     reg [31:0] value;
     reg        error;
     integer    cycle;
+    realtime   start_time;
 
     initial begin
         received = 0;
@@ -237,6 +238,12 @@ module tb_top_unit;
 
         // register map
         expect_read(12'h000, {16'h504D, 8'h01, 8'd0} | LANES, 1'b0);
+        start_time = $realtime;
+        expect_read(12'h020, 32'd0, 1'b0);
+        $display("FIGURE apb_core_read_ns %0.1f", $realtime - start_time);
+        start_time = $realtime;
+        expect_read(12'h014, 32'd0, 1'b0);
+        $display("FIGURE apb_local_read_ns %0.1f", $realtime - start_time);
         expect_write(12'h020, 32'h00ABCDEF, 1'b0);
         expect_read(12'h020, 32'h00ABCDEF, 1'b0);
         expect_write(12'h028, 32'hFFFFFFFF, 1'b0);
