@@ -27,11 +27,16 @@ mkdir -p "$build"
     echo "$cells/sg13g2_udp.v"
 } > "$build/files.f"
 
-for lanes in ${LANES_LIST:-3 6 8}; do
-    case_dir=$build/lanes$lanes
+# Each case is lanes:channel, where the channel is acquired and an empty
+# channel means no acquisition.
+for case in ${CASES:-3: 6: 8: 6:3}; do
+    lanes=${case%%:*}
+    channel=${case##*:}
+    case_dir=$build/lanes${lanes}_acq$channel
     mkdir -p "$case_dir"
     python3 "$root/tests/unit/top/gen_top_vectors.py" \
-        --lanes "$lanes" --cycles "$cycles" --out "$case_dir"
+        --lanes "$lanes" --cycles "$cycles" --out "$case_dir" \
+        ${channel:+--acquire "$channel"}
     writes=$(wc -l < "$case_dir/writes.hex")
     if (cd "$root" && nice poppy sim -f "$build/files.f" --top tb_top_unit --seed "$lanes" \
             --threads 4 -G LANES="$lanes" -G CYCLES="$cycles" -G WRITES="$writes" \
@@ -40,7 +45,7 @@ for lanes in ${LANES_LIST:-3 6 8}; do
         grep "^PASS\|^FIGURE" "$case_dir/sim.log"
     else
         grep "ERROR\|FAIL" "$case_dir/sim.log" | head -20
-        echo "FAIL lanes $lanes, see $case_dir/sim.log"
+        echo "FAIL case $case, see $case_dir/sim.log"
         status=1
     fi
 done
