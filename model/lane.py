@@ -13,7 +13,8 @@ SINCOS_ANGLE = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 22)
                 for i in range(SINCOS_ITERATIONS)]
 SINCOS_START = 318356
 
-VECTOR_ITERATIONS = 20
+VECTOR_ITERATIONS = 18
+VECTOR_X_ITERATIONS = 10
 VECTOR_ANGLE = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 26)
                 for i in range(VECTOR_ITERATIONS)]
 
@@ -77,24 +78,27 @@ def vector_start(channel, low_i, low_q):
     z = 0
     if x < 0:
         x, y, z = -x, -y, 1 << 25
-    return (channel, wrap(x, 26), wrap(y, 26), z)
+    return (channel, wrap(x, 25), wrap(y, 25), z)
 
 
 def vector_rotate(state, first):
+    if state is None:
+        return None
     channel, x, y, z = state
     for i in (first, first + 1):
+        step_x = (y >> i) if i < VECTOR_X_ITERATIONS else 0
         if y >= 0:
-            x, y, z = x + (y >> i), y - (x >> i), z + VECTOR_ANGLE[i]
+            x, y, z = x + step_x, y - (x >> i), z + VECTOR_ANGLE[i]
         else:
-            x, y, z = x - (y >> i), y + (x >> i), z - VECTOR_ANGLE[i]
-        x, y, z = wrap(x, 26), wrap(y, 26), wrap(z, 26)
+            x, y, z = x - step_x, y + (x >> i), z - VECTOR_ANGLE[i]
+        x, y, z = wrap(x, 25), wrap(y, 25), wrap(z, 26)
     return (channel, x, y, z)
 
 
 def vector_finish(state):
     channel, x, _, z = state
     residual = wrap((z + 2) >> 2, 24)
-    amplitude = mask(x, 26)
+    amplitude = mask(x, 25)
     return channel, residual, amplitude
 
 
@@ -126,6 +130,7 @@ class LaneModel:
         self.integrator = [0, 0]
         self.mon = dict(mon_valid=0, mon_chan=0, mon_frame_start=0,
                         mon_sample=0, mon_residual=0, mon_freq=0)
+        self.cic = [0, 0, 0, 0]
         self.clear_datapath()
 
     def clear_datapath(self):
@@ -139,7 +144,7 @@ class LaneModel:
         self.low_q = [0, 0]
         self.low_chan = 0
         self.error = (0, 0)
-        self.vector = [(0, 0, 0, 0)] * (VECTOR_STAGES + 1)
+        self.vector = [None] * (VECTOR_STAGES + 1)
         self.residual = [0, 0]
         self.lock = [0, 0]
         self.products = (0, 0, 0)
@@ -158,7 +163,6 @@ class LaneModel:
         self.comb_work = 0
         self.comb_busy = 0
         self.comb_count = 0
-        self.cic = [0, 0, 0, 0]
 
     # ------------------------------------------------------------------
     # One enabled cycle
@@ -255,11 +259,12 @@ class LaneModel:
                                self.low_q[self.low_chan])]
         for j in range(1, VECTOR_STAGES + 1):
             vector.append(vector_rotate(self.vector[j - 1], 2 * (j - 1)))
-        c, residual_value, amplitude = vector_finish(self.vector[-1])
         residual = list(self.residual)
         lock = list(self.lock)
-        residual[c] = residual_value
-        lock[c] = int(amplitude >= lock_level)
+        if self.vector[-1] is not None:
+            c, residual_value, amplitude = vector_finish(self.vector[-1])
+            residual[c] = residual_value
+            lock[c] = int(amplitude >= lock_level)
 
         # pilot correction
         stream_read = (chan, frame_start, self.residual[chan],

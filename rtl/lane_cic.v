@@ -7,7 +7,6 @@ module lane_cic (
     input  wire        rst_n,
     input  wire        advance,
     input  wire        clear,
-    input  wire        stream_chan,
     input  wire        stream_frame,
     input  wire [23:0] stream_phase,
     input  wire [47:0] stream_freq,
@@ -18,115 +17,87 @@ module lane_cic (
     output reg  [47:0] cic_freq1
 );
 
-    localparam integer WIDTH = 70;
+    localparam integer WIDTH       = 70;
+    localparam integer PHASE_WIDTH = 46;
 
     // ------------------------------------------------------------------
     // Integrators
     // ------------------------------------------------------------------
 
-    wire [WIDTH-1:0] input_phase = {{(WIDTH-24){stream_phase[23]}}, stream_phase};
+    // Each integrator pair rotates every enabled cycle. The "next" word
+    // belongs to the channel that the stage serves in this cycle, the
+    // "last" word to the channel that it has just served, which is
+    // exactly the operand the following stage needs. This relies on the
+    // channels alternating in every enabled cycle.
+    // The phase stream is at most 2^23 in magnitude, so its comb results
+    // fit 46 bits and the upper bits of 70-bit arithmetic are copies of
+    // bit 45. Its integrators are kept 46 bits wide, and its outputs are
+    // sign-extended from bit 45, since the shared 70-bit comb leaves
+    // their upper bits undefined.
+    wire [PHASE_WIDTH-1:0] input_phase = {{(PHASE_WIDTH-24){stream_phase[23]}}, stream_phase};
     wire [WIDTH-1:0] input_freq  = {{(WIDTH-48){stream_freq[47]}}, stream_freq};
 
-    reg [WIDTH-1:0] integ1_phase0;
-    reg [WIDTH-1:0] integ1_phase1;
-    reg [WIDTH-1:0] integ1_freq0;
-    reg [WIDTH-1:0] integ1_freq1;
-    reg [WIDTH-1:0] integ2_phase0;
-    reg [WIDTH-1:0] integ2_phase1;
-    reg [WIDTH-1:0] integ2_freq0;
-    reg [WIDTH-1:0] integ2_freq1;
-    reg [WIDTH-1:0] integ3_phase0;
-    reg [WIDTH-1:0] integ3_phase1;
-    reg [WIDTH-1:0] integ3_freq0;
-    reg [WIDTH-1:0] integ3_freq1;
-
-    reg chan2;
-    reg frame2;
-    reg chan3;
-    reg frame3;
-
-    wire [WIDTH-1:0] sum1_phase = (stream_chan ? integ1_phase1 : integ1_phase0) + input_phase;
-    wire [WIDTH-1:0] sum1_freq  = (stream_chan ? integ1_freq1 : integ1_freq0) + input_freq;
-    wire [WIDTH-1:0] sum2_phase = chan2 ? integ2_phase1 + integ1_phase1 : integ2_phase0 + integ1_phase0;
-    wire [WIDTH-1:0] sum2_freq  = chan2 ? integ2_freq1 + integ1_freq1 : integ2_freq0 + integ1_freq0;
-    wire [WIDTH-1:0] sum3_phase = chan3 ? integ3_phase1 + integ2_phase1 : integ3_phase0 + integ2_phase0;
-    wire [WIDTH-1:0] sum3_freq  = chan3 ? integ3_freq1 + integ2_freq1 : integ3_freq0 + integ2_freq0;
+    reg [PHASE_WIDTH-1:0] integ1_phase_next;
+    reg [PHASE_WIDTH-1:0] integ1_phase_last;
+    reg [WIDTH-1:0] integ1_freq_next;
+    reg [WIDTH-1:0] integ1_freq_last;
+    reg [PHASE_WIDTH-1:0] integ2_phase_next;
+    reg [PHASE_WIDTH-1:0] integ2_phase_last;
+    reg [WIDTH-1:0] integ2_freq_next;
+    reg [WIDTH-1:0] integ2_freq_last;
+    reg [PHASE_WIDTH-1:0] integ3_phase_next;
+    reg [PHASE_WIDTH-1:0] integ3_phase_last;
+    reg [WIDTH-1:0] integ3_freq_next;
+    reg [WIDTH-1:0] integ3_freq_last;
+    reg             frame2;
+    reg             frame3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            integ1_phase0 <= {WIDTH{1'b0}};
-            integ1_phase1 <= {WIDTH{1'b0}};
-            integ1_freq0  <= {WIDTH{1'b0}};
-            integ1_freq1  <= {WIDTH{1'b0}};
-            chan2         <= 1'b0;
-            frame2        <= 1'b0;
+            integ1_phase_next <= {PHASE_WIDTH{1'b0}};
+            integ1_phase_last <= {PHASE_WIDTH{1'b0}};
+            integ1_freq_next  <= {WIDTH{1'b0}};
+            integ1_freq_last  <= {WIDTH{1'b0}};
+            integ2_phase_next <= {PHASE_WIDTH{1'b0}};
+            integ2_phase_last <= {PHASE_WIDTH{1'b0}};
+            integ2_freq_next  <= {WIDTH{1'b0}};
+            integ2_freq_last  <= {WIDTH{1'b0}};
+            integ3_phase_next <= {PHASE_WIDTH{1'b0}};
+            integ3_phase_last <= {PHASE_WIDTH{1'b0}};
+            integ3_freq_next  <= {WIDTH{1'b0}};
+            integ3_freq_last  <= {WIDTH{1'b0}};
+            frame2            <= 1'b0;
+            frame3            <= 1'b0;
         end else if (clear) begin
-            integ1_phase0 <= {WIDTH{1'b0}};
-            integ1_phase1 <= {WIDTH{1'b0}};
-            integ1_freq0  <= {WIDTH{1'b0}};
-            integ1_freq1  <= {WIDTH{1'b0}};
-            chan2         <= 1'b0;
-            frame2        <= 1'b0;
+            integ1_phase_next <= {PHASE_WIDTH{1'b0}};
+            integ1_phase_last <= {PHASE_WIDTH{1'b0}};
+            integ1_freq_next  <= {WIDTH{1'b0}};
+            integ1_freq_last  <= {WIDTH{1'b0}};
+            integ2_phase_next <= {PHASE_WIDTH{1'b0}};
+            integ2_phase_last <= {PHASE_WIDTH{1'b0}};
+            integ2_freq_next  <= {WIDTH{1'b0}};
+            integ2_freq_last  <= {WIDTH{1'b0}};
+            integ3_phase_next <= {PHASE_WIDTH{1'b0}};
+            integ3_phase_last <= {PHASE_WIDTH{1'b0}};
+            integ3_freq_next  <= {WIDTH{1'b0}};
+            integ3_freq_last  <= {WIDTH{1'b0}};
+            frame2            <= 1'b0;
+            frame3            <= 1'b0;
         end else if (advance) begin
-            chan2  <= stream_chan;
-            frame2 <= stream_frame;
-            if (stream_chan) begin
-                integ1_phase1 <= sum1_phase;
-                integ1_freq1  <= sum1_freq;
-            end else begin
-                integ1_phase0 <= sum1_phase;
-                integ1_freq0  <= sum1_freq;
-            end
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            integ2_phase0 <= {WIDTH{1'b0}};
-            integ2_phase1 <= {WIDTH{1'b0}};
-            integ2_freq0  <= {WIDTH{1'b0}};
-            integ2_freq1  <= {WIDTH{1'b0}};
-            chan3         <= 1'b0;
-            frame3        <= 1'b0;
-        end else if (clear) begin
-            integ2_phase0 <= {WIDTH{1'b0}};
-            integ2_phase1 <= {WIDTH{1'b0}};
-            integ2_freq0  <= {WIDTH{1'b0}};
-            integ2_freq1  <= {WIDTH{1'b0}};
-            chan3         <= 1'b0;
-            frame3        <= 1'b0;
-        end else if (advance) begin
-            chan3  <= chan2;
-            frame3 <= frame2;
-            if (chan2) begin
-                integ2_phase1 <= sum2_phase;
-                integ2_freq1  <= sum2_freq;
-            end else begin
-                integ2_phase0 <= sum2_phase;
-                integ2_freq0  <= sum2_freq;
-            end
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            integ3_phase0 <= {WIDTH{1'b0}};
-            integ3_phase1 <= {WIDTH{1'b0}};
-            integ3_freq0  <= {WIDTH{1'b0}};
-            integ3_freq1  <= {WIDTH{1'b0}};
-        end else if (clear) begin
-            integ3_phase0 <= {WIDTH{1'b0}};
-            integ3_phase1 <= {WIDTH{1'b0}};
-            integ3_freq0  <= {WIDTH{1'b0}};
-            integ3_freq1  <= {WIDTH{1'b0}};
-        end else if (advance) begin
-            if (chan3) begin
-                integ3_phase1 <= sum3_phase;
-                integ3_freq1  <= sum3_freq;
-            end else begin
-                integ3_phase0 <= sum3_phase;
-                integ3_freq0  <= sum3_freq;
-            end
+            integ1_phase_next <= integ1_phase_last;
+            integ1_phase_last <= integ1_phase_next + input_phase;
+            integ1_freq_next  <= integ1_freq_last;
+            integ1_freq_last  <= integ1_freq_next + input_freq;
+            integ2_phase_next <= integ2_phase_last;
+            integ2_phase_last <= integ2_phase_next + integ1_phase_last;
+            integ2_freq_next  <= integ2_freq_last;
+            integ2_freq_last  <= integ2_freq_next + integ1_freq_last;
+            integ3_phase_next <= integ3_phase_last;
+            integ3_phase_last <= integ3_phase_next + integ2_phase_last;
+            integ3_freq_next  <= integ3_freq_last;
+            integ3_freq_last  <= integ3_freq_next + integ2_freq_last;
+            frame2            <= stream_frame;
+            frame3            <= frame2;
         end
     end
 
@@ -134,12 +105,14 @@ module lane_cic (
     // Comb sequence
     // ------------------------------------------------------------------
 
-    // Snapshot order is phase 0, frequency 0, phase 1, frequency 1. Each
-    // word is overwritten by its own comb result once its third stage is done.
-    reg [WIDTH-1:0] snapshot0;
-    reg [WIDTH-1:0] snapshot1;
-    reg [WIDTH-1:0] snapshot2;
-    reg [WIDTH-1:0] snapshot3;
+    // The snapshot is taken when the frame-start sample reaches the third
+    // integrator, whose "next" words then still hold channel 0 up to the
+    // end of the previous frame. It rotates once per stream, and each
+    // comb result enters at its tail, so that after the fourth stream it
+    // holds the results in stream order (phase 0, frequency 0, phase 1,
+    // frequency 1).
+    reg [WIDTH-1:0] snapshot [0:3];
+    reg [WIDTH-1:0] comb_delay [0:11];
     reg [WIDTH-1:0] comb_work;
     reg             comb_busy;
     reg             comb_final;
@@ -149,62 +122,42 @@ module lane_cic (
     wire snapshot_take = advance & frame3;
     wire comb_step     = advance & comb_busy & ~comb_final;
     wire comb_done     = advance & comb_busy & comb_final;
+    wire stream_done   = comb_step & (comb_stage == 2'd2);
 
-    wire [4*WIDTH-1:0] snapshot_bus = {snapshot3, snapshot2, snapshot1, snapshot0};
-    wire [WIDTH-1:0]   snapshot_sel = snapshot_bus[comb_stream*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] comb_operand = (comb_stage == 2'd0) ? snapshot[0] : comb_work;
+    wire [WIDTH-1:0] comb_result  = comb_operand - comb_delay[0];
 
-    wire [3:0]          delay_index = {comb_stage, comb_stream};
-    wire [12*WIDTH-1:0] delay_bus;
-    wire [WIDTH-1:0]    delay_sel   = delay_bus[delay_index*WIDTH +: WIDTH];
+    integer slot;
 
-    wire [WIDTH-1:0] comb_operand = (comb_stage == 2'd0) ? snapshot_sel : comb_work;
-    wire [WIDTH-1:0] comb_result  = comb_operand - delay_sel;
-
-    genvar index;
-    generate
-        for (index = 0; index < 12; index = index + 1) begin : g_delay
-            reg [WIDTH-1:0] delay_q;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    delay_q <= {WIDTH{1'b0}};
-                else if (clear)
-                    delay_q <= {WIDTH{1'b0}};
-                else if (comb_step && delay_index == index)
-                    delay_q <= comb_operand;
-            end
-
-            assign delay_bus[index*WIDTH +: WIDTH] = delay_q;
+    // The delays form one ring that turns once per subtraction, so every
+    // subtraction finds its own delay word at the head, twelve steps on.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (slot = 0; slot < 12; slot = slot + 1)
+                comb_delay[slot] <= {WIDTH{1'b0}};
+        end else if (clear) begin
+            for (slot = 0; slot < 12; slot = slot + 1)
+                comb_delay[slot] <= {WIDTH{1'b0}};
+        end else if (comb_step) begin
+            for (slot = 0; slot < 11; slot = slot + 1)
+                comb_delay[slot] <= comb_delay[slot+1];
+            comb_delay[11] <= comb_operand;
         end
-    endgenerate
-
-    wire store_result = comb_step & (comb_stage == 2'd2);
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            snapshot0 <= {WIDTH{1'b0}};
-            snapshot1 <= {WIDTH{1'b0}};
-            snapshot2 <= {WIDTH{1'b0}};
-            snapshot3 <= {WIDTH{1'b0}};
-        end else if (clear) begin
-            snapshot0 <= {WIDTH{1'b0}};
-            snapshot1 <= {WIDTH{1'b0}};
-            snapshot2 <= {WIDTH{1'b0}};
-            snapshot3 <= {WIDTH{1'b0}};
+            for (slot = 0; slot < 4; slot = slot + 1)
+                snapshot[slot] <= {WIDTH{1'b0}};
         end else if (snapshot_take) begin
-            snapshot0 <= integ3_phase0;
-            snapshot1 <= integ3_freq0;
-            snapshot2 <= integ3_phase1;
-            snapshot3 <= integ3_freq1;
-        end else if (store_result) begin
-            if (comb_stream == 2'd0)
-                snapshot0 <= comb_result;
-            if (comb_stream == 2'd1)
-                snapshot1 <= comb_result;
-            if (comb_stream == 2'd2)
-                snapshot2 <= comb_result;
-            if (comb_stream == 2'd3)
-                snapshot3 <= comb_result;
+            snapshot[0] <= {{(WIDTH-PHASE_WIDTH){integ3_phase_next[PHASE_WIDTH-1]}}, integ3_phase_next};
+            snapshot[1] <= integ3_freq_next;
+            snapshot[2] <= {{(WIDTH-PHASE_WIDTH){integ3_phase_last[PHASE_WIDTH-1]}}, integ3_phase_last};
+            snapshot[3] <= integ3_freq_last;
+        end else if (stream_done) begin
+            for (slot = 0; slot < 3; slot = slot + 1)
+                snapshot[slot] <= snapshot[slot+1];
+            snapshot[3] <= comb_result;
         end
     end
 
@@ -216,7 +169,6 @@ module lane_cic (
             comb_stream <= 2'd0;
             comb_stage  <= 2'd0;
         end else if (clear) begin
-            comb_work   <= {WIDTH{1'b0}};
             comb_busy   <= 1'b0;
             comb_final  <= 1'b0;
             comb_stream <= 2'd0;
@@ -253,16 +205,11 @@ module lane_cic (
             cic_freq0  <= 48'd0;
             cic_phase1 <= 48'd0;
             cic_freq1  <= 48'd0;
-        end else if (clear) begin
-            cic_phase0 <= 48'd0;
-            cic_freq0  <= 48'd0;
-            cic_phase1 <= 48'd0;
-            cic_freq1  <= 48'd0;
         end else if (comb_done) begin
-            cic_phase0 <= snapshot0[WIDTH-1:22];
-            cic_freq0  <= snapshot1[WIDTH-1:22];
-            cic_phase1 <= snapshot2[WIDTH-1:22];
-            cic_freq1  <= snapshot3[WIDTH-1:22];
+            cic_phase0 <= {{(WIDTH-PHASE_WIDTH){snapshot[0][PHASE_WIDTH-1]}}, snapshot[0][PHASE_WIDTH-1:22]};
+            cic_freq0  <= snapshot[1][WIDTH-1:22];
+            cic_phase1 <= {{(WIDTH-PHASE_WIDTH){snapshot[2][PHASE_WIDTH-1]}}, snapshot[2][PHASE_WIDTH-1:22]};
+            cic_freq1  <= snapshot[3][WIDTH-1:22];
         end
     end
 

@@ -16,20 +16,20 @@ module lane_lowpass (
     output wire signed [31:0] low_q
 );
 
-    reg signed [31:0] low_i0;
-    reg signed [31:0] low_i1;
-    reg signed [31:0] low_q0;
-    reg signed [31:0] low_q1;
+    // The accumulator pair rotates every enabled cycle. "Next" holds the
+    // channel that enters the difference stage now, "last" the channel
+    // whose step is added now, which relies on alternating channels.
+    reg signed [31:0] low_i_next;
+    reg signed [31:0] low_i_last;
+    reg signed [31:0] low_q_next;
+    reg signed [31:0] low_q_last;
 
     // ------------------------------------------------------------------
     // Difference and shift
     // ------------------------------------------------------------------
 
-    wire signed [31:0] state_i = mixed_chan ? low_i1 : low_i0;
-    wire signed [31:0] state_q = mixed_chan ? low_q1 : low_q0;
-
-    wire signed [32:0] diff_i  = {mixed_i[31], mixed_i} - {state_i[31], state_i};
-    wire signed [32:0] diff_q  = {mixed_q[31], mixed_q} - {state_q[31], state_q};
+    wire signed [32:0] diff_i  = {mixed_i[31], mixed_i} - {low_i_next[31], low_i_next};
+    wire signed [32:0] diff_q  = {mixed_q[31], mixed_q} - {low_q_next[31], low_q_next};
     wire signed [32:0] shift_i = diff_i >>> lp_shift;
     wire signed [32:0] shift_q = diff_q >>> lp_shift;
 
@@ -59,30 +59,27 @@ module lane_lowpass (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            low_chan <= 1'b0;
-            low_i0   <= 32'sd0;
-            low_i1   <= 32'sd0;
-            low_q0   <= 32'sd0;
-            low_q1   <= 32'sd0;
+            low_chan   <= 1'b0;
+            low_i_next <= 32'sd0;
+            low_i_last <= 32'sd0;
+            low_q_next <= 32'sd0;
+            low_q_last <= 32'sd0;
         end else if (clear) begin
-            low_chan <= 1'b0;
-            low_i0   <= 32'sd0;
-            low_i1   <= 32'sd0;
-            low_q0   <= 32'sd0;
-            low_q1   <= 32'sd0;
+            low_chan   <= 1'b0;
+            low_i_next <= 32'sd0;
+            low_i_last <= 32'sd0;
+            low_q_next <= 32'sd0;
+            low_q_last <= 32'sd0;
         end else if (advance) begin
-            low_chan <= step_chan;
-            if (step_chan) begin
-                low_i1 <= low_i1 + step_i;
-                low_q1 <= low_q1 + step_q;
-            end else begin
-                low_i0 <= low_i0 + step_i;
-                low_q0 <= low_q0 + step_q;
-            end
+            low_chan   <= step_chan;
+            low_i_next <= low_i_last + step_i;
+            low_i_last <= low_i_next;
+            low_q_next <= low_q_last + step_q;
+            low_q_last <= low_q_next;
         end
     end
 
-    assign low_i = low_chan ? low_i1 : low_i0;
-    assign low_q = low_chan ? low_q1 : low_q0;
+    assign low_i = low_i_next;
+    assign low_q = low_q_next;
 
 endmodule

@@ -33,21 +33,23 @@ module lane_nco (
     // Phase accumulators
     // ------------------------------------------------------------------
 
-    reg [47:0] phase0;
-    reg [47:0] phase1;
+    // The accumulator pair rotates every enabled cycle, so "next" always
+    // holds the channel of this cycle. Channels alternate in every
+    // enabled cycle, and freq selects the same channel.
+    reg  [47:0] phase_next;
+    reg  [47:0] phase_last;
+    wire [47:0] freq = chan ? freq1 : freq0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase0 <= 48'd0;
-            phase1 <= 48'd0;
+            phase_next <= 48'd0;
+            phase_last <= 48'd0;
         end else if (clear) begin
-            phase0 <= 48'd0;
-            phase1 <= 48'd0;
+            phase_next <= 48'd0;
+            phase_last <= 48'd0;
         end else if (advance) begin
-            if (chan)
-                phase1 <= phase1 + freq1;
-            else
-                phase0 <= phase0 + freq0;
+            phase_next <= phase_last;
+            phase_last <= phase_next + freq;
         end
     end
 
@@ -55,7 +57,7 @@ module lane_nco (
     // Quadrant and angle
     // ------------------------------------------------------------------
 
-    wire [47:0] phase = chan ? phase1 : phase0;
+    wire [47:0] phase = phase_next;
 
     wire [1:0]  start_quadrant = phase[47:46] + {1'b0, phase[45]};
     wire [20:0] start_angle    = {phase[45], phase[45:26]};
@@ -64,11 +66,13 @@ module lane_nco (
     // Rotation stages
     // ------------------------------------------------------------------
 
+    wire [STAGES:0]             live_chain;
     wire [2*(STAGES+1)-1:0]     quadrant_chain;
     wire [WIDTH*(STAGES+1)-1:0] x_chain;
     wire [WIDTH*(STAGES+1)-1:0] y_chain;
     wire [WIDTH*(STAGES+1)-1:0] z_chain;
 
+    assign live_chain[0]         = 1'b1;
     assign quadrant_chain[1:0]   = start_quadrant;
     assign x_chain[WIDTH-1:0]    = RADIUS;
     assign y_chain[WIDTH-1:0]    = {WIDTH{1'b0}};
@@ -94,18 +98,23 @@ module lane_nco (
             wire signed [WIDTH-1:0] y_out = z_mid[WIDTH-1] ? y_mid - (x_mid >>> SHIFT_B) : y_mid + (x_mid >>> SHIFT_B);
             wire signed [WIDTH-1:0] z_out = z_mid[WIDTH-1] ? z_mid + ANGLE_B : z_mid - ANGLE_B;
 
+            reg                    live_q;
             reg        [1:0]       quadrant_q;
             reg signed [WIDTH-1:0] x_q;
             reg signed [WIDTH-1:0] y_q;
             reg signed [WIDTH-1:0] z_q;
 
             always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    live_q <= 1'b0;
+                else if (clear)
+                    live_q <= 1'b0;
+                else if (advance)
+                    live_q <= live_chain[stage];
+            end
+
+            always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    quadrant_q <= 2'd0;
-                    x_q        <= {WIDTH{1'b0}};
-                    y_q        <= {WIDTH{1'b0}};
-                    z_q        <= {WIDTH{1'b0}};
-                end else if (clear) begin
                     quadrant_q <= 2'd0;
                     x_q        <= {WIDTH{1'b0}};
                     y_q        <= {WIDTH{1'b0}};
@@ -118,6 +127,7 @@ module lane_nco (
                 end
             end
 
+            assign live_chain[stage+1]              = live_q;
             assign quadrant_chain[2*(stage+1) +: 2] = quadrant_q;
             assign x_chain[(stage+1)*WIDTH +: WIDTH] = x_q;
             assign y_chain[(stage+1)*WIDTH +: WIDTH] = y_q;
@@ -129,7 +139,10 @@ module lane_nco (
     // Rounding and quadrant
     // ------------------------------------------------------------------
 
-    wire        [1:0]       quadrant = quadrant_chain[2*STAGES +: 2];
+    // Only the live flags are cleared at a start. Until the first phase
+    // read after the start reaches the output, the mixer gets zeros.
+    wire                    last_live = live_chain[STAGES];
+    wire        [1:0]       quadrant  = quadrant_chain[2*STAGES +: 2];
     wire signed [WIDTH-1:0] x_last   = x_chain[STAGES*WIDTH +: WIDTH];
     wire signed [WIDTH-1:0] y_last   = y_chain[STAGES*WIDTH +: WIDTH];
 
@@ -172,8 +185,8 @@ module lane_nco (
             cosine  <= 18'sd0;
             negsine <= 18'sd0;
         end else if (advance) begin
-            cosine  <= cosine_next[17:0];
-            negsine <= negsine_next[17:0];
+            cosine  <= last_live ? cosine_next[17:0] : 18'sd0;
+            negsine <= last_live ? negsine_next[17:0] : 18'sd0;
         end
     end
 

@@ -15,17 +15,32 @@ module lane_pilot (
     input  wire        [47:0] freq1,
     input  wire signed [23:0] pilot_phase,
     input  wire signed [23:0] pilot_freq,
-    output reg                stream_chan,
     output reg                stream_frame,
     output reg         [23:0] stream_phase,
     output reg         [47:0] stream_freq
 );
 
     // ------------------------------------------------------------------
+    // Live flags
+    // ------------------------------------------------------------------
+
+    // Only the live flags and the last stage are cleared at a start, so
+    // that words left in the pipeline from before a stop never reach the CIC.
+    reg [2:0] live;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            live <= 3'b000;
+        else if (clear)
+            live <= 3'b000;
+        else if (advance)
+            live <= {live[1:0], 1'b1};
+    end
+
+    // ------------------------------------------------------------------
     // Channel read
     // ------------------------------------------------------------------
 
-    reg               read_chan;
     reg               read_frame;
     reg        [23:0] read_residual;
     reg        [47:0] read_freq;
@@ -34,21 +49,12 @@ module lane_pilot (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_chan       <= 1'b0;
-            read_frame      <= 1'b0;
-            read_residual   <= 24'd0;
-            read_freq       <= 48'd0;
-            read_phase_corr <= 24'sd0;
-            read_freq_corr  <= 24'sd0;
-        end else if (clear) begin
-            read_chan       <= 1'b0;
             read_frame      <= 1'b0;
             read_residual   <= 24'd0;
             read_freq       <= 48'd0;
             read_phase_corr <= 24'sd0;
             read_freq_corr  <= 24'sd0;
         end else if (advance) begin
-            read_chan       <= chan;
             read_frame      <= frame_start;
             read_residual   <= chan ? residual1 : residual0;
             read_freq       <= chan ? freq1 : freq0;
@@ -64,7 +70,6 @@ module lane_pilot (
     wire signed [12:0] freq_high = {1'b0, read_freq[47:36]};
     wire signed [12:0] freq_low  = {1'b0, read_freq[35:24]};
 
-    reg               part_chan;
     reg               part_frame;
     reg        [23:0] part_residual;
     reg        [47:0] part_freq;
@@ -75,16 +80,6 @@ module lane_pilot (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            part_chan       <= 1'b0;
-            part_frame      <= 1'b0;
-            part_residual   <= 24'd0;
-            part_freq       <= 48'd0;
-            part_phase_high <= 37'sd0;
-            part_phase_low  <= 37'sd0;
-            part_freq_high  <= 37'sd0;
-            part_freq_low   <= 37'sd0;
-        end else if (clear) begin
-            part_chan       <= 1'b0;
             part_frame      <= 1'b0;
             part_residual   <= 24'd0;
             part_freq       <= 48'd0;
@@ -93,7 +88,6 @@ module lane_pilot (
             part_freq_high  <= 37'sd0;
             part_freq_low   <= 37'sd0;
         end else if (advance) begin
-            part_chan       <= read_chan;
             part_frame      <= read_frame;
             part_residual   <= read_residual;
             part_freq       <= read_freq;
@@ -116,7 +110,6 @@ module lane_pilot (
     wire signed [47:0] sum_phase = (wide_phase_high <<< 12) + wide_phase_low;
     wire signed [47:0] sum_freq  = (wide_freq_high <<< 12) + wide_freq_low;
 
-    reg               product_chan;
     reg               product_frame;
     reg        [23:0] product_residual;
     reg        [47:0] product_freq;
@@ -125,21 +118,12 @@ module lane_pilot (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_chan     <= 1'b0;
-            product_frame    <= 1'b0;
-            product_residual <= 24'd0;
-            product_freq     <= 48'd0;
-            correction_phase <= 24'd0;
-            correction_freq  <= 32'd0;
-        end else if (clear) begin
-            product_chan     <= 1'b0;
             product_frame    <= 1'b0;
             product_residual <= 24'd0;
             product_freq     <= 48'd0;
             correction_phase <= 24'd0;
             correction_freq  <= 32'd0;
         end else if (advance) begin
-            product_chan     <= part_chan;
             product_frame    <= part_frame;
             product_residual <= part_residual;
             product_freq     <= part_freq;
@@ -157,20 +141,17 @@ module lane_pilot (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stream_chan  <= 1'b0;
             stream_frame <= 1'b0;
             stream_phase <= 24'd0;
             stream_freq  <= 48'd0;
         end else if (clear) begin
-            stream_chan  <= 1'b0;
             stream_frame <= 1'b0;
             stream_phase <= 24'd0;
             stream_freq  <= 48'd0;
         end else if (advance) begin
-            stream_chan  <= product_chan;
-            stream_frame <= product_frame;
-            stream_phase <= phase_next;
-            stream_freq  <= freq_next;
+            stream_frame <= live[2] & product_frame;
+            stream_phase <= live[2] ? phase_next : 24'd0;
+            stream_freq  <= live[2] ? freq_next : 48'd0;
         end
     end
 

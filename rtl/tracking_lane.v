@@ -138,7 +138,6 @@ module tracking_lane (
     wire signed [31:0] low_q;
     wire        [23:0] residual0;
     wire        [23:0] residual1;
-    wire               stream_chan;
     wire               stream_frame_start;
     wire        [23:0] stream_phase;
     wire        [47:0] stream_freq;
@@ -227,7 +226,6 @@ module tracking_lane (
         .freq1        (freq1),
         .pilot_phase  (pilot_phase_q),
         .pilot_freq   (pilot_freq_q),
-        .stream_chan  (stream_chan),
         .stream_frame (stream_frame_start),
         .stream_phase (stream_phase),
         .stream_freq  (stream_freq)
@@ -238,7 +236,6 @@ module tracking_lane (
         .rst_n        (core_rst_n),
         .advance      (advance),
         .clear        (start),
-        .stream_chan  (stream_chan),
         .stream_frame (stream_frame_start),
         .stream_phase (stream_phase),
         .stream_freq  (stream_freq),

@@ -105,9 +105,9 @@ A frequency load (``freq_load`` high in a frame-start cycle) writes ``freq_load_
 2.6 Residual phase, amplitude and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A vectoring CORDIC beside the loop reads yI[c] and yQ[c] in stage 5 and adds no latency to the loop. Its inputs are yI >>> 8 and yQ >>> 8, held in 26-bit signed x and y. A vector with x < 0 is first negated and given z = 2^25, which is half a cycle in units of 2^-26 cycle. Then 20 micro-rotations (i = 0 to 19), two per stage, drive y to zero: for y >= 0 a step is x += y >>> i, y -= x >>> i, z += B(i), and for y < 0 the signs are reversed, with B(i) = round(atan(2^-i) / (2 pi) x 2^26) and x, y, z kept modulo 2^26.
+A vectoring CORDIC beside the loop reads yI[c] and yQ[c] in stage 5 and adds no latency to the loop. Its inputs are yI >>> 8 and yQ >>> 8, held in 25-bit signed x and y, which is enough because the low-pass outputs stay within 2^30 in magnitude. A vector with x < 0 is first negated and given z = 2^25, which is half a cycle in units of 2^-26 cycle. Then 18 micro-rotations (i = 0 to 17), two per stage in 9 stages, drive y to zero: for y >= 0 a step is x += y >>> i, y -= x >>> i, z += B(i), and for y < 0 the signs are reversed, with B(i) = round(atan(2^-i) / (2 pi) x 2^26). The x update is left out from i = 10 on, because it is then below the resolution of the amplitude. x and y are kept modulo 2^25 and z modulo 2^26.
 
-The residual phase of channel c is r = ((z + 2) >>> 2) modulo 2^24, a signed fraction of a cycle in units of 2^-24. The amplitude is the final x, which is 1.6468 sqrt(yI^2 + yQ^2) / 256. Both are written for channel c in the enabled cycle n + 15 of sample n, together with lock[c] = (amplitude >= lock_level).
+The residual phase of channel c is r = ((z + 2) >>> 2) modulo 2^24, a signed fraction of a cycle in units of 2^-24. Its error from the CORDIC is within about 2e-6 cycle. The amplitude is the final x as an unsigned 25-bit value, which is 1.6468 sqrt(yI^2 + yQ^2) / 256. Both are written for channel c in enabled cycle n + 14 of sample n, together with lock[c] = (amplitude >= lock_level).
 
 2.7 Pilot correction and streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +124,7 @@ The products are exact 48-bit signed values. They take two stages and the subtra
 
 Each channel has a three-stage CIC for each of its two streams, with decimation 150 and differential delay 1. The integrators run at the sample rate of the channel, one stage per enabled cycle, in 70-bit modular arithmetic. The integrator of the third stage is copied into a snapshot in the enabled cycle in which the frame-start sample reaches it, so that the snapshot holds exactly the samples up to the end of the previous frame for both channels. One 70-bit subtractor then runs the comb stages of the four streams in the order phase 0, frequency 0, phase 1, frequency 1, one subtraction per enabled cycle (12 in all). In the next enabled cycle the top 48 bits of the four comb results (bits 69 to 22) are written to ``cic_phase0``, ``cic_freq0``, ``cic_phase1`` and ``cic_freq1`` together, and ``cic_valid`` pulses. The outputs then hold for 300 enabled cycles.
 
-The CIC gain is 150^3, about 2^21.69, so an output is about 0.805 times the frame mean of its stream and never overflows.
+The CIC gain is 150^3, about 2^21.69, so an output is about 0.805 times the frame mean of its stream and never overflows. The phase stream is at most 2^23 in magnitude, so its comb results fit 46 bits. Its integrators are therefore built 46 bits wide and its outputs are sign-extended from bit 45, which gives exactly the outputs of 70-bit arithmetic.
 
 3 Output timing
 ---------------
@@ -142,11 +142,11 @@ The output ports relate to the enabled cycles at the input ports as listed below
    * - mon_chan, mon_frame_start, mon_sample
      - ``sample_chan``, ``frame_start`` and ``adc_sample`` of cycle m
    * - mon_residual
-     - residual phase of channel ``mon_chan`` from sample m - 16, uncorrected
+     - residual phase of channel ``mon_chan`` from sample m - 14, uncorrected
    * - mon_freq
      - frequency word of channel ``mon_chan`` after the loop update from sample m - 8 and every earlier load
    * - lock[c]
-     - lock bit from the newest sample n of channel c with n <= m - 15
+     - lock bit from the newest sample n of channel c with n <= m - 14
    * - cic_valid, cic_*
      - pulse and new outputs in cycle m0 + 19, where m0 is the frame start that ends the frame, counting the samples of cycles m0 - 300 to m0 - 1
    * - empty
@@ -157,7 +157,9 @@ The bit-exact model returns these values for each enabled cycle, so that a testb
 4 Start, stop and freeze
 ------------------------
 
-The lane samples ``run`` only in frame-start cycles. When ``run`` is high in a frame-start cycle of a stopped lane, that cycle is a start. It clears the NCO phases, the sine/cosine and loop pipelines, the low-pass accumulators, the error, the CORDIC, the residuals, the lock bits and the whole CIC including its outputs. The frequency words and the integrators keep their values. The sample of the start cycle is not processed, so the first frame after a start holds 149 samples of channel 0 and 150 of channel 1.
+The lane samples ``run`` only in frame-start cycles. When ``run`` is high in a frame-start cycle of a stopped lane, that cycle is a start. It clears the NCO phases, the mixer, the low-pass accumulators, the error and loop pipeline, the residuals, the lock bits and the CIC integrators and comb delays. The frequency words and the integrators of the loop keep their values. The sample of the start cycle is not processed, so the first frame after a start holds 149 samples of channel 0 and 150 of channel 1.
+
+The long pipelines are not cleared. Their stages carry a live flag instead, which a start clears. Until the first live word reaches its end, the sine/cosine pipeline gives zeros to the mixer, the CORDIC writes no residual or lock bit, and the pilot stages give zeros to the CIC. The effect is that of a cleared pipeline, except that the residuals stay 0 until the first vector read after the start comes out. The CIC outputs keep their old values until the first ``cic_valid`` after the start.
 
 When ``run`` is low in a frame-start cycle of a running lane, the lane stops in that cycle, and that sample is not processed. A stopped lane freezes every register except the monitor outputs and the frequency load path. Its CIC outputs are stale, and the top ignores them.
 

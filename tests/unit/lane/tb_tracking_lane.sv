@@ -1,0 +1,168 @@
+// ----------------------------------------------------------------------
+// tb_tracking_lane.sv   Lane ports against the bit-exact model
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_tracking_lane;
+
+    `include "lane_counts.vh"
+
+    localparam integer INPUT_BITS  = 200;
+    localparam integer OUTPUT_BITS = 284;
+
+    // ------------------------------------------------------------------
+    // Vectors
+    // ------------------------------------------------------------------
+
+    reg [INPUT_BITS-1:0]  stimulus [0:INPUT_CYCLES-1];
+    reg [OUTPUT_BITS-1:0] expected [0:EXPECTED_CYCLES-1];
+
+    initial begin
+        $readmemh("lane_inputs.hex", stimulus);
+        $readmemh("lane_expected.hex", expected);
+    end
+
+    // ------------------------------------------------------------------
+    // Lane
+    // ------------------------------------------------------------------
+
+    reg                   clk_core = 1'b0;
+    reg                   core_rst_n = 1'b0;
+    reg  [INPUT_BITS-1:0] drive = {INPUT_BITS{1'b0}};
+
+    wire        mon_valid;
+    wire        mon_chan;
+    wire        mon_frame_start;
+    wire [13:0] mon_sample;
+    wire [23:0] mon_residual;
+    wire [47:0] mon_freq;
+    wire [1:0]  lock;
+    wire        cic_valid;
+    wire [47:0] cic_phase0;
+    wire [47:0] cic_freq0;
+    wire [47:0] cic_phase1;
+    wire [47:0] cic_freq1;
+    wire        empty;
+    wire [1:0]  scan_out;
+
+    tracking_lane dut (
+        .clk_core         (clk_core),
+        .core_rst_n       (core_rst_n),
+        .scan_en          (1'b0),
+        .test_mode        (1'b0),
+        .scan_in          (2'b00),
+        .scan_out         (scan_out),
+        .adc_sample       (drive[192:179]),
+        .sample_en        (drive[196]),
+        .sample_chan      (drive[195]),
+        .frame_start      (drive[194]),
+        .run              (drive[193]),
+        .gain_kp          (drive[178:155]),
+        .gain_ki          (drive[154:131]),
+        .lp_shift         (drive[130:127]),
+        .err_shift        (drive[126:122]),
+        .lock_level       (drive[121:98]),
+        .pilot_phase_corr (drive[97:74]),
+        .pilot_freq_corr  (drive[73:50]),
+        .freq_load        (drive[49]),
+        .freq_load_chan   (drive[48]),
+        .freq_load_value  (drive[47:0]),
+        .mon_valid        (mon_valid),
+        .mon_chan         (mon_chan),
+        .mon_frame_start  (mon_frame_start),
+        .mon_sample       (mon_sample),
+        .mon_residual     (mon_residual),
+        .mon_freq         (mon_freq),
+        .lock             (lock),
+        .cic_valid        (cic_valid),
+        .cic_phase0       (cic_phase0),
+        .cic_freq0        (cic_freq0),
+        .cic_phase1       (cic_phase1),
+        .cic_freq1        (cic_freq1),
+        .empty            (empty)
+    );
+
+    wire [OUTPUT_BITS-1:0] observed = {mon_chan, mon_frame_start, mon_sample, mon_residual,
+                                       mon_freq, lock, cic_valid, cic_phase0, cic_freq0,
+                                       cic_phase1, cic_freq1, empty};
+
+    always #3.333 clk_core = ~clk_core;
+
+    // ------------------------------------------------------------------
+    // Drive and compare
+    // ------------------------------------------------------------------
+
+    // Inputs change on the falling edge. The results of the cycle driven
+    // at falling edge n stand at the ports from the second rising edge
+    // after it, so they are compared at falling edge n + 2.
+    integer cycle;
+    integer compared;
+    integer errors;
+    integer cic_updates;
+    reg     enable_seen [0:1];
+
+    initial begin
+        errors      = 0;
+        compared    = 0;
+        cic_updates = 0;
+        enable_seen[0] = 1'b0;
+        enable_seen[1] = 1'b0;
+
+        for (cycle = 0; cycle < INPUT_CYCLES + 2; cycle = cycle + 1) begin
+            @(negedge clk_core);
+            if (cycle == 3)
+                core_rst_n = 1'b1;
+
+            if (mon_valid !== enable_seen[1]) begin
+                errors = errors + 1;
+                $display("ERROR cycle %0d mon_valid %b, expected %b", cycle, mon_valid, enable_seen[1]);
+            end
+
+            if (enable_seen[1]) begin
+                if (compared >= EXPECTED_CYCLES) begin
+                    errors = errors + 1;
+                    $display("ERROR cycle %0d more enabled cycles than expected", cycle);
+                end else begin
+                    if (observed !== expected[compared]) begin
+                        errors = errors + 1;
+                        if (errors <= 10)
+                            $display("ERROR enabled cycle %0d: got %h, expected %h", compared, observed, expected[compared]);
+                    end
+                    if (cic_valid === 1'b1)
+                        cic_updates = cic_updates + 1;
+                end
+                compared = compared + 1;
+            end else if (cic_valid !== 1'b0) begin
+                errors = errors + 1;
+                $display("ERROR cycle %0d cic_valid outside an enabled cycle", cycle);
+            end
+
+            enable_seen[1] = enable_seen[0];
+            if (cycle < INPUT_CYCLES) begin
+                drive = stimulus[cycle];
+                enable_seen[0] = stimulus[cycle][196];
+            end else begin
+                drive[196] = 1'b0;
+                enable_seen[0] = 1'b0;
+            end
+        end
+
+        if (compared != EXPECTED_CYCLES) begin
+            errors = errors + 1;
+            $display("ERROR compared %0d enabled cycles of %0d", compared, EXPECTED_CYCLES);
+        end
+        if (cic_updates == 0) begin
+            errors = errors + 1;
+            $display("ERROR no CIC output was checked");
+        end
+
+        $display("FIGURE lane_unit_enabled_cycles %0d", compared);
+        $display("FIGURE lane_unit_cic_updates %0d", cic_updates);
+        if (errors != 0)
+            $fatal(1, "FAIL lane unit test, %0d mismatches", errors);
+        $display("PASS lane unit test");
+        $finish;
+    end
+
+endmodule
