@@ -78,12 +78,28 @@ NAMES = {0x004: "CTRL", 0x020: "GAIN_KP", 0x024: "GAIN_KI", 0x028: "LOOP_SHIFT",
          0x040: "ACQ_CTRL", 0x068: "TWID_ADDR", 0x06C: "TWID_DATA"}
 
 
+def without_room(words, nstreams, depth=256):
+    """Records that a FIFO that is never read keeps, whole sets only."""
+    sets = []
+    for word in words:
+        tag = word >> 56
+        if tag in (0x80, 0x81) and (not sets or sets[-1][-1] >> 56 < 0x80):
+            sets.append([])
+        sets[-1].append(word)
+    kept = []
+    for group in sets:
+        if depth - len(kept) >= len(group):
+            kept += group
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--cycles", type=int, default=12000)
     parser.add_argument("--rec-stage", type=int, default=1)
     parser.add_argument("--acquire", type=int, default=None)
+    parser.add_argument("--hold-reads", action="store_true")
     parser.add_argument("--out", default="build/top")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -106,8 +122,11 @@ def main():
     with open(os.path.join(args.out, "writes.hex"), "w") as handle:
         for address, word in writes:
             handle.write("%03x%08x\n" % (address, word & 0xFFFFFFFF))
+    kept = result.records
+    if args.hold_reads:
+        kept = without_room(result.records, 4 * args.lanes)
     with open(os.path.join(args.out, "expected.hex"), "w") as handle:
-        for word in result.records:
+        for word in kept:
             handle.write("%016x\n" % word)
     with open(os.path.join(args.out, "acquisition.hex"), "w") as handle:
         if result.acquisitions:

@@ -10,6 +10,7 @@ module tb_top_unit;
     parameter CYCLES     = 12000;
     parameter WRITES     = 172;
     parameter VECTOR_DIR = "build/top";
+    parameter HOLD_READS = 0;
 
     localparam WIDTH = 2 + 14 * LANES;
 
@@ -270,6 +271,12 @@ module tb_top_unit;
         expect_write(12'h06C, 32'hCAFE1234, 1'b0);
         expect_write(12'h068, 32'd3, 1'b0);
         expect_read(12'h06C, 32'hCAFE1234, 1'b0);
+        repeat (4) @(posedge pclk);
+        expect_read(12'h008, 32'h4, 1'b0);
+        if (status_idle !== 1'b1) begin
+            $display("ERROR: status_idle low after memory accesses");
+            errors = errors + 1;
+        end
 
         // core reset alone: refused during reset, registers cleared after
         fork
@@ -317,12 +324,30 @@ module tb_top_unit;
             end
             begin
                 while (!reading) begin
-                    read_records;
+                    if (!HOLD_READS)
+                        read_records;
                     repeat (20) @(posedge pclk);
                 end
                 read_records;
             end
         join
+
+        // overflow flags after a run without reads
+        if (HOLD_READS) begin
+            expect_read(12'h008, 32'h8 | (status_idle << 2), 1'b0);
+            expect_read(12'h018, 32'h4, 1'b0);
+            if (status_overflow !== 1'b1) begin
+                $display("ERROR: status_overflow low after a dropped set");
+                errors = errors + 1;
+            end
+            expect_write(12'h008, 32'h8, 1'b0);
+            expect_write(12'h018, 32'h4, 1'b0);
+            expect_read(12'h018, 32'h0, 1'b0);
+            if (status_overflow !== 1'b0) begin
+                $display("ERROR: status_overflow not cleared");
+                errors = errors + 1;
+            end
+        end
 
         if (received != expected_count) begin
             $display("ERROR: %0d records received, %0d expected", received, expected_count);
@@ -331,6 +356,74 @@ module tb_top_unit;
         expect_read(12'h044, {23'd0, acquisition[0][40:32]}, 1'b0);
         expect_read(12'h048, acquisition[0][31:0], 1'b0);
         $display("FIGURE top_unit_records %0d", received);
+
+        // core reset in mid-stream with records and an access in flight
+        fork
+            begin
+                for (cycle = 0; cycle < 4000; cycle = cycle + 1) begin
+                    adc_valid  <= stimulus[cycle][0];
+                    adc_sample <= stimulus[cycle][WIDTH-1:2];
+                    @(posedge clk_core);
+                end
+                adc_valid <= 1'b0;
+            end
+            begin
+                repeat (3500) @(posedge clk_core);
+                core_rst_n = 1'b0;
+                repeat (30) @(posedge clk_core);
+                core_rst_n = 1'b1;
+            end
+            begin
+                repeat (3490) @(posedge clk_core);
+                apb_access(12'h020, 1'b0, 32'd0, value, error);
+                apb_access(12'h020, 1'b0, 32'd0, value, error);
+                if (!error) begin
+                    $display("ERROR: core access during core reset not refused");
+                    errors = errors + 1;
+                end
+            end
+        join
+        apb_access(12'h020, 1'b0, 32'd0, value, error);
+        if (!error && value !== 32'd0) begin
+            $display("ERROR: first access after core reset read 0x%08x", value);
+            errors = errors + 1;
+        end
+        repeat (6) @(posedge pclk);
+        expect_read(12'h010, 32'd0, 1'b0);
+        expect_read(12'h070, 32'd0, 1'b1);
+        expect_read(12'h004, 32'd0, 1'b0);
+
+        // APB reset while records wait: FIFO emptied, core registers kept
+        expect_write(12'h024, 32'h77, 1'b0);
+        for (k = 0; k < WRITES; k = k + 1)
+            if (writes[k][43:32] == 12'h004)
+                expect_write(12'h004, writes[k][31:0], 1'b0);
+        fork
+            begin
+                for (cycle = 0; cycle < 6000; cycle = cycle + 1) begin
+                    adc_valid  <= stimulus[cycle][0];
+                    adc_sample <= stimulus[cycle][WIDTH-1:2];
+                    @(posedge clk_core);
+                end
+                adc_valid <= 1'b0;
+            end
+        join
+        repeat (200) @(posedge pclk);
+        apb_access(12'h010, 1'b0, 32'd0, value, error);
+        if (value == 0) begin
+            $display("ERROR: no records before the APB reset test");
+            errors = errors + 1;
+        end
+        presetn = 1'b0;
+        repeat (10) @(posedge pclk);
+        presetn = 1'b1;
+        apb_access(12'h010, 1'b0, 32'd0, value, error);
+        if (error || value !== 32'd0) begin
+            $display("ERROR: first access after APB reset gave 0x%08x err %0d", value, error);
+            errors = errors + 1;
+        end
+        expect_read(12'h024, 32'h77, 1'b0);
+        expect_read(12'h018, 32'h0, 1'b0);
         if (errors == 0)
             $display("PASS tb_top_unit LANES=%0d", LANES);
         else
