@@ -27,20 +27,29 @@ mkdir -p "$build"
     echo "$cells/sg13g2_udp.v"
 } > "$build/files.f"
 
-# Each case is lanes:channel, where the channel is acquired and an empty
-# channel means no acquisition.
-for case in ${CASES:-3: 6: 8: 6:3}; do
+# Each case is lanes:channel:hold. The channel is acquired, an empty
+# channel means no acquisition, and hold leaves the FIFO unread until it
+# overflows, which takes a longer run.
+for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold}; do
     lanes=${case%%:*}
-    channel=${case##*:}
-    case_dir=$build/lanes${lanes}_acq$channel
+    rest=${case#*:}
+    channel=${rest%%:*}
+    hold=${rest#*:}
+    run_cycles=$cycles
+    hold_reads=0
+    if [ -n "$hold" ]; then
+        run_cycles=${HOLD_CYCLES:-36000}
+        hold_reads=1
+    fi
+    case_dir=$build/lanes${lanes}_acq${channel}_$hold
     mkdir -p "$case_dir"
     python3 "$root/tests/unit/top/gen_top_vectors.py" \
-        --lanes "$lanes" --cycles "$cycles" --out "$case_dir" \
-        ${channel:+--acquire "$channel"}
+        --lanes "$lanes" --cycles "$run_cycles" --out "$case_dir" \
+        ${channel:+--acquire "$channel"} ${hold:+--hold-reads}
     writes=$(wc -l < "$case_dir/writes.hex")
     if (cd "$root" && nice poppy sim -f "$build/files.f" --top tb_top_unit --seed "$lanes" \
-            --threads 4 -G LANES="$lanes" -G CYCLES="$cycles" -G WRITES="$writes" \
-            -G VECTOR_DIR="\"$case_dir\"") > "$case_dir/sim.log" 2>&1 \
+            --threads 4 -G LANES="$lanes" -G CYCLES="$run_cycles" -G WRITES="$writes" \
+            -G HOLD_READS="$hold_reads" -G VECTOR_DIR="\"$case_dir\"") > "$case_dir/sim.log" 2>&1 \
             && grep -q "^PASS" "$case_dir/sim.log"; then
         grep "^PASS\|^FIGURE" "$case_dir/sim.log"
     else
