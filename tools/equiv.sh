@@ -49,12 +49,14 @@ cp -r "$hints" "$work/in/hints"
 # ======================================================================
 
 # The top has two asynchronous clocks, so the pulse rule is off there
-clocks=${clocks// /, }
+clocks=$(printf "'%s', " $clocks | sed 's/, $//')
 {
-    echo "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]"
-    echo "verilog_design1_top: $top"
-    echo "verilog_design2_top: $top"
-    echo "liberty_files: [$(IFS=,; echo "${libs[*]}")]"
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
@@ -62,7 +64,7 @@ clocks=${clocks// /, }
     if [[ $clocks == *,* ]]; then
         echo "control_rule: off"
     fi
-    echo "hints: [in/hints]"
+    echo "hints: ['in/hints']"
     echo "threads: 4"
     echo "budget_wall_s: 1500"
     echo "report_json: report.json"
