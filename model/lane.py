@@ -8,7 +8,7 @@ import math
 # Constants
 # ----------------------------------------------------------------------
 
-SINCOS_ITERATIONS = 18
+SINCOS_ITERATIONS = 16
 SINCOS_ANGLE = [round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 22)
                 for i in range(SINCOS_ITERATIONS)]
 SINCOS_START = 318356
@@ -220,7 +220,7 @@ class LaneModel:
                 lp_shift, err_shift, lock_level, pilot_phase, pilot_freq):
         # NCO and sine/cosine
         sincos_out = sincos_finish(self.sincos[-1])
-        sincos = [sincos_rotate(sincos_start(self.phase[chan]), 0)]
+        sincos = [sincos_rotate(sincos_start(self.phase[1 - chan]), 0)]
         for j in range(1, SINCOS_STAGES):
             sincos.append(sincos_rotate(self.sincos[j - 1], 2 * j))
         phase = list(self.phase)
@@ -244,7 +244,7 @@ class LaneModel:
 
         # phase detector and loop filter
         c = self.low_chan
-        error = (c, saturate(self.low_q[c] >> err_shift, 24))
+        error = (c, saturate(self.low_q[c] >> err_shift, 16))
         c, err = self.error
         products = (c, gain_kp * err, gain_ki * err)
         product_sums = self.products

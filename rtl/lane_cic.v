@@ -116,6 +116,7 @@ module lane_cic (
     reg [WIDTH-1:0] comb_work;
     reg             comb_busy;
     reg             comb_final;
+    reg             comb_fresh;
     reg [1:0]       comb_stream;
     reg [1:0]       comb_stage;
 
@@ -125,17 +126,17 @@ module lane_cic (
     wire stream_done   = comb_step & (comb_stage == 2'd2);
 
     wire [WIDTH-1:0] comb_operand = (comb_stage == 2'd0) ? snapshot[0] : comb_work;
-    wire [WIDTH-1:0] comb_result  = comb_operand - comb_delay[0];
+    wire [WIDTH-1:0] comb_delayed = comb_fresh ? {WIDTH{1'b0}} : comb_delay[0];
+    wire [WIDTH-1:0] comb_result  = comb_operand - comb_delayed;
 
     integer slot;
 
     // The delays form one ring that turns once per subtraction, so every
     // subtraction finds its own delay word at the head, twelve steps on.
+    // A start does not clear the ring. The delays read as zero instead
+    // until the first comb sequence after it has rewritten every word.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (slot = 0; slot < 12; slot = slot + 1)
-                comb_delay[slot] <= {WIDTH{1'b0}};
-        end else if (clear) begin
             for (slot = 0; slot < 12; slot = slot + 1)
                 comb_delay[slot] <= {WIDTH{1'b0}};
         end else if (comb_step) begin
@@ -159,6 +160,15 @@ module lane_cic (
                 snapshot[slot] <= snapshot[slot+1];
             snapshot[3] <= comb_result;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            comb_fresh <= 1'b1;
+        else if (clear)
+            comb_fresh <= 1'b1;
+        else if (comb_done)
+            comb_fresh <= 1'b0;
     end
 
     always @(posedge clk or negedge rst_n) begin

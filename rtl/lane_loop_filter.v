@@ -24,20 +24,20 @@ module lane_loop_filter (
     // ------------------------------------------------------------------
 
     wire signed [31:0] scaled   = low_q >>> err_shift;
-    wire               in_range = (scaled[31:23] == {9{scaled[23]}});
+    wire               in_range = (scaled[31:15] == {17{scaled[15]}});
 
-    wire signed [23:0] error_next = in_range ? scaled[23:0] : {scaled[31], {23{~scaled[31]}}};
+    wire signed [15:0] error_next = in_range ? scaled[15:0] : {scaled[31], {15{~scaled[31]}}};
 
     reg               error_chan;
-    reg signed [23:0] error;
+    reg signed [15:0] error;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_chan <= 1'b0;
-            error      <= 24'sd0;
+            error      <= 16'sd0;
         end else if (clear) begin
             error_chan <= 1'b0;
-            error      <= 24'sd0;
+            error      <= 16'sd0;
         end else if (advance) begin
             error_chan <= low_chan;
             error      <= error_next;
@@ -54,24 +54,24 @@ module lane_loop_filter (
     wire signed [12:0] ki_low  = {1'b0, gain_ki[11:0]};
 
     reg               part_chan;
-    reg signed [36:0] part_kp_high;
-    reg signed [36:0] part_kp_low;
-    reg signed [36:0] part_ki_high;
-    reg signed [36:0] part_ki_low;
+    reg signed [28:0] part_kp_high;
+    reg signed [28:0] part_kp_low;
+    reg signed [28:0] part_ki_high;
+    reg signed [28:0] part_ki_low;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             part_chan    <= 1'b0;
-            part_kp_high <= 37'sd0;
-            part_kp_low  <= 37'sd0;
-            part_ki_high <= 37'sd0;
-            part_ki_low  <= 37'sd0;
+            part_kp_high <= 29'sd0;
+            part_kp_low  <= 29'sd0;
+            part_ki_high <= 29'sd0;
+            part_ki_low  <= 29'sd0;
         end else if (clear) begin
             part_chan    <= 1'b0;
-            part_kp_high <= 37'sd0;
-            part_kp_low  <= 37'sd0;
-            part_ki_high <= 37'sd0;
-            part_ki_low  <= 37'sd0;
+            part_kp_high <= 29'sd0;
+            part_kp_low  <= 29'sd0;
+            part_ki_high <= 29'sd0;
+            part_ki_low  <= 29'sd0;
         end else if (advance) begin
             part_chan    <= error_chan;
             part_kp_high <= error * kp_high;

@@ -14,16 +14,15 @@ module lane_nco (
     output reg  signed [17:0] negsine
 );
 
-    localparam integer STAGES = 9;
+    localparam integer STAGES = 8;
     localparam integer WIDTH  = 21;
 
-    // atan(2^-i) in units of 2^-22 cycle, i = 17 down to 0
-    localparam [18*WIDTH-1:0] ANGLES = {
-        21'd5,      21'd10,     21'd20,     21'd41,
-        21'd81,     21'd163,    21'd326,    21'd652,
-        21'd1304,   21'd2608,   21'd5215,   21'd10430,
-        21'd20854,  21'd41667,  21'd83012,  21'd163534,
-        21'd309505, 21'd524288
+    // atan(2^-i) in units of 2^-22 cycle, i = 15 down to 0
+    localparam [16*WIDTH-1:0] ANGLES = {
+        21'd20,     21'd41,     21'd81,     21'd163,
+        21'd326,    21'd652,    21'd1304,   21'd2608,
+        21'd5215,   21'd10430,  21'd20854,  21'd41667,
+        21'd83012,  21'd163534, 21'd309505, 21'd524288
     };
 
     // Starting radius, so that the rotated vector is 131064 after the CORDIC gain
@@ -34,8 +33,8 @@ module lane_nco (
     // ------------------------------------------------------------------
 
     // The accumulator pair rotates every enabled cycle, so "next" always
-    // holds the channel of this cycle. Channels alternate in every
-    // enabled cycle, and freq selects the same channel.
+    // holds the channel of this cycle and "last" the other one. Channels
+    // alternate in every enabled cycle, and freq selects this channel.
     reg  [47:0] phase_next;
     reg  [47:0] phase_last;
     wire [47:0] freq = chan ? freq1 : freq0;
@@ -57,7 +56,9 @@ module lane_nco (
     // Quadrant and angle
     // ------------------------------------------------------------------
 
-    wire [47:0] phase = phase_next;
+    // The pipeline is 9 stages long, so it serves the other channel,
+    // whose next sample reaches the mixer when this phase leaves it.
+    wire [47:0] phase = phase_last;
 
     wire [1:0]  start_quadrant = phase[47:46] + {1'b0, phase[45]};
     wire [20:0] start_angle    = {phase[45], phase[45:26]};

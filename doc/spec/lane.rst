@@ -18,7 +18,7 @@ Enabled cycles are counted at the lane's ports. Enabled cycle m is the m-th cycl
 2.1 Pipeline
 ~~~~~~~~~~~~
 
-The loop pipeline is listed below by register stage. Stage 0 is the input register. A sample that stands in stage 0 in enabled cycle n reaches stage k in enabled cycle n + k. The NCO and sine/cosine pipeline runs 10 stages ahead of the sample, so that the sine and cosine for sample n leave it in the same enabled cycle as sample n leaves stage 0.
+The loop pipeline is listed below by register stage. Stage 0 is the input register. A sample that stands in stage 0 in enabled cycle n reaches stage k in enabled cycle n + k. The sine/cosine pipeline is 9 stages long and runs ahead of the sample, so that the sine and cosine for sample n leave it in the same enabled cycle as sample n leaves stage 0.
 
 .. list-table:: Loop pipeline
    :header-rows: 1
@@ -43,8 +43,8 @@ The loop pipeline is listed below by register stage. Stage 0 is the input regist
      - yI[c], yQ[c] (32 bits)
      - low-pass accumulators
    * - 5
-     - error e (24 bits), CORDIC input
-     - e = sat24(yQ[c] >>> err_shift)
+     - error e (16 bits), CORDIC input
+     - e = sat16(yQ[c] >>> err_shift)
    * - 6
      - loop partial products
      - Kp and Ki split into 12-bit halves, each times e
@@ -60,14 +60,14 @@ The loop pipeline is listed below by register stage. Stage 0 is the input regist
 
 The loop latency, from the sample register to the updated frequency register of the same channel, is 8 enabled cycles (limit 12). Sample n stands in the sample register in enabled cycle n, and the frequency register holds the result from enabled cycle n + 8 on.
 
-The whole loop delay is 20 enabled cycles, which is 10 samples of the channel. The NCO adds the new frequency word into the phase accumulator in enabled cycle n + 8, the sine/cosine pipeline reads that phase in enabled cycle n + 10, and the mixer first uses the corrected phase for sample n + 20. Loop gains must be designed for this delay.
+The whole loop delay is 18 enabled cycles, which is 9 samples of the channel. The NCO adds the new frequency word into the phase accumulator in enabled cycle n + 8, the sine/cosine pipeline reads that phase in enabled cycle n + 9, and the mixer first uses the corrected phase for sample n + 18. Loop gains must be designed for this delay.
 
 2.3 NCO and sine/cosine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In each enabled cycle of channel c the 48-bit phase accumulator takes phase[c] += frequency[c], modulo 2^48. The value of phase[c] before that addition enters the sine/cosine pipeline, which is a rotation CORDIC.
+In each enabled cycle of channel c the 48-bit phase accumulator takes phase[c] += frequency[c], modulo 2^48. In the same enabled cycle the accumulator of the other channel enters the sine/cosine pipeline, which is a rotation CORDIC. Its result reaches the mixer 9 enabled cycles later, with the next sample of that channel.
 
-The upper 22 phase bits p = phase[47:26] are split into a quadrant q = (p[21:20] + p[19]) mod 4 and a signed angle z = p[19:0] in units of 2^-22 cycle, so that z lies within one eighth of a cycle. The CORDIC starts from x = 318356, y = 0 and runs 18 micro-rotations (i = 0 to 17), two in each of 9 stages, on 21-bit signed x, y and z. For z >= 0 a step is x -= y >>> i, y += x >>> i, z -= A(i), and for z < 0 the signs are reversed. A(i) = round(atan(2^-i) / (2 pi) x 2^22). The output stage rounds rx = (x + 2) >>> 2 and ry = (y + 2) >>> 2 and selects cosine and negated sine by quadrant as listed below.
+The upper 22 phase bits p = phase[47:26] are split into a quadrant q = (p[21:20] + p[19]) mod 4 and a signed angle z = p[19:0] in units of 2^-22 cycle, so that z lies within one eighth of a cycle. The CORDIC starts from x = 318356, y = 0 and runs 16 micro-rotations (i = 0 to 15), two in each of 8 stages, on 21-bit signed x, y and z. For z >= 0 a step is x -= y >>> i, y += x >>> i, z -= A(i), and for z < 0 the signs are reversed. A(i) = round(atan(2^-i) / (2 pi) x 2^22). The output stage rounds rx = (x + 2) >>> 2 and ry = (y + 2) >>> 2 and selects cosine and negated sine by quadrant as listed below.
 
 .. list-table:: Quadrant selection
    :header-rows: 1
@@ -88,17 +88,17 @@ The upper 22 phase bits p = phase[47:26] are split into a quadrant q = (p[21:20]
      - ry
      - rx
 
-The amplitude is 131064 within 4 LSB, and no output exceeds 131066 in magnitude over all 2^22 phases, so the 18-bit outputs never wrap.
+The amplitude is 131064 within 7 LSB, and no output exceeds 131065 in magnitude over all 2^22 phases, so the 18-bit outputs never wrap.
 
 2.4 Mixer, low-pass and phase detector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mixer forms I = x cos and Q = x (-sin) exactly, in 32 bits, from the 14-bit sample x. The low-pass accumulators follow y += (u - y) >>> lp_shift on I and Q, with the 33-bit difference shifted arithmetically and the sum kept in 32 bits. The error is e = sat24(yQ >>> err_shift), where sat24 clamps to [-2^23, 2^23 - 1]. Q is positive when the input leads the NCO, so a positive error raises the frequency.
+The mixer forms I = x cos and Q = x (-sin) exactly, in 32 bits, from the 14-bit sample x. The low-pass accumulators follow y += (u - y) >>> lp_shift on I and Q, with the 33-bit difference shifted arithmetically and the sum kept in 32 bits. The error is e = sat16(yQ >>> err_shift), where sat16 clamps to [-2^15, 2^15 - 1]. The phase detector is linear as long as the error stays inside that range, so err_shift is chosen from the signal amplitude (yQ is about A x 65532 sin(phase error) for an input of amplitude A). Q is positive when the input leads the NCO, so a positive error raises the frequency.
 
 2.5 Loop filter and frequency register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gains are unsigned 24-bit values and the products Kp e and Ki e are exact 48-bit signed values. Every update does integrator[c] += Ki e and frequency[c] = integrator[c] + Ki e + Kp e (the old integrator), both modulo 2^48. The gains, shifts and the lock level are taken from the input register in the enabled cycle in which each stage uses them.
+The gains are unsigned 24-bit values and the products Kp e and Ki e are exact 40-bit signed values, sign-extended to 48 bits. Every update does integrator[c] += Ki e and frequency[c] = integrator[c] + Ki e + Kp e (the old integrator), both modulo 2^48. The gains, shifts and the lock level are taken from the input register in the enabled cycle in which each stage uses them.
 
 A frequency load (``freq_load`` high in a frame-start cycle) writes ``freq_load_value`` into both the integrator and the frequency word of channel ``freq_load_chan`` in that enabled cycle, and takes priority over a loop update of the same channel. A load works whether the lane runs or not.
 
@@ -142,7 +142,7 @@ The output ports relate to the enabled cycles at the input ports as listed below
    * - mon_chan, mon_frame_start, mon_sample
      - ``sample_chan``, ``frame_start`` and ``adc_sample`` of cycle m
    * - mon_residual
-     - residual phase of channel ``mon_chan`` from sample m - 14, uncorrected
+     - residual phase of channel ``mon_chan`` from sample m - 16, uncorrected
    * - mon_freq
      - frequency word of channel ``mon_chan`` after the loop update from sample m - 8 and every earlier load
    * - lock[c]
@@ -157,7 +157,7 @@ The bit-exact model returns these values for each enabled cycle, so that a testb
 4 Start, stop and freeze
 ------------------------
 
-The lane samples ``run`` only in frame-start cycles. When ``run`` is high in a frame-start cycle of a stopped lane, that cycle is a start. It clears the NCO phases, the mixer, the low-pass accumulators, the error and loop pipeline, the residuals, the lock bits and the CIC integrators and comb delays. The frequency words and the integrators of the loop keep their values. The sample of the start cycle is not processed, so the first frame after a start holds 149 samples of channel 0 and 150 of channel 1.
+The lane samples ``run`` only in frame-start cycles. When ``run`` is high in a frame-start cycle of a stopped lane, that cycle is a start. It clears the NCO phases, the mixer, the low-pass accumulators, the error and loop pipeline, the residuals, the lock bits and the CIC integrators. The comb delays read as zero until the first comb sequence after the start has rewritten them, which has the effect of a clear. The frequency words and the integrators of the loop keep their values. The sample of the start cycle is not processed, so the first frame after a start holds 149 samples of channel 0 and 150 of channel 1.
 
 The long pipelines are not cleared. Their stages carry a live flag instead, which a start clears. Until the first live word reaches its end, the sine/cosine pipeline gives zeros to the mixer, the CORDIC writes no residual or lock bit, and the pilot stages give zeros to the CIC. The effect is that of a cleared pipeline, except that the residuals stay 0 until the first vector read after the start comes out. The CIC outputs keep their old values until the first ``cic_valid`` after the start.
 

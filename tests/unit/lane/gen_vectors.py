@@ -95,12 +95,12 @@ class Scenario:
             load, load_chan, load_value = 1, 0, freq_word(10.02e6)
         if start and frame == 31:
             load, load_chan, load_value = 1, 1, freq_word(20.5e6)
-        gain_kp = 450000 if frame < 24 else 300000
-        gain_ki = 450 if frame < 24 else 900
+        gain_kp = 7200000 if frame < 24 else 4800000
+        gain_ki = 7200 if frame < 24 else 14400
         lock_level = 1500000 if frame < 26 else 1000000
         return dict(run=run, freq_load=load, freq_load_chan=load_chan,
                     freq_load_value=load_value, gain_kp=gain_kp,
-                    gain_ki=gain_ki, lp_shift=3, err_shift=8,
+                    gain_ki=gain_ki, lp_shift=3, err_shift=12,
                     lock_level=lock_level)
 
     def pilot(self, index):
