@@ -46,8 +46,8 @@ All port budgets count from the mean clock arrival at the registers of the block
 ---------------------------------
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released inside the block through synchronizers.
-Both clocks must run while either reset is asserted, and each reset must be held for at least the minimum length given in the chapter on the front end, control and records of the specification.
-A reset of one domain alone is allowed, and its effect on the other domain is given in that chapter.
+Both clocks must run while either reset is asserted, and each reset must be held for at least the minimum length given in the chapter on the front end, control and records of the specification (section 7.2).
+A reset of one domain alone is allowed, and its effect on the other domain is given in section 7.3 of that chapter.
 
 The ADC capture logic must keep to the following rules:
 

@@ -58,20 +58,23 @@ Data flows from west to east as sketched below.
                       |                                 +-------+   +-------------+      |
                       +------------------------ time stamps and sync ---------------------+
 
-The units, their planned sizes and their memories are given in the next table.
-Cell counts are the planned estimates and are replaced by the synthesized counts at the first synthesis.
+The units, their sizes and their memories are given in the next table.
+The planned counts are the estimates that the architecture started from.
+The first-synthesis counts are taken at the slow corner before scan and layout, each engine synthesized alone and the lane and the top each as one level.
 
-=================================  ===========================  =============  ====================================
-Unit                               Module and level             Planned cells  Memories
-=================================  ===========================  =============  ====================================
-Tracking lane, two channels        ``tracking_lane``, hardened  12,000 each    none
-Acquisition engine                 ``acq_engine``, top          12,000         ``u_fft_bank0`` .. ``u_fft_bank3``,
-                                                                               ``u_twiddle``
-Decimator                          ``dec_engine``, top          8,000          ``u_fir_sum0`` .. ``u_fir_sum2``,
-                                                                               ``u_fir_coef``
-Front end, records, APB, control   ``partinico_pm``, top        12,000         ``u_fifo_low``, ``u_fifo_high``
-Total at ``LANES`` = 6                                          104,000        11 macros
-=================================  ===========================  =============  ====================================
+=================================  ===========================  =============  ===============  ====================================
+Unit                               Module and level             Planned cells  First synthesis  Memories
+=================================  ===========================  =============  ===============  ====================================
+Tracking lane, two channels        ``tracking_lane``, hardened  12,000 each    37,960 each      none
+Acquisition engine                 ``acq_engine``, top          12,000         about 14,300     ``u_fft_bank0`` .. ``u_fft_bank3``,
+                                                                                                ``u_twiddle``
+Decimator                          ``dec_engine``, top          8,000          7,663            ``u_fir_sum0`` .. ``u_fir_sum2``,
+                                                                                                ``u_fir_coef``
+Front end, records, APB, control   ``partinico_pm``, top        12,000         about 22,000     ``u_fifo_low``, ``u_fifo_high``
+Top level at ``LANES`` = 6         ``partinico_pm``             32,000         44,011           11 macros
+=================================  ===========================  =============  ===============  ====================================
+
+The count for the front end, records, APB and control is the top level less the two engines.
 
 The lanes are instantiated as ``gen_lane[k].u_lane``, the acquisition engine as ``u_acq`` and the decimator as ``u_dec``.
 
@@ -84,16 +87,18 @@ It gives ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` decimated streams
 
 The macro count does not change with ``LANES``.
 At 8 lanes FIR2 and FIR3 hold 8 partial sums for each of 32 streams, which fills the 256 words of one sum macro.
-The size of the block at the ends of the range follows from the planned counts, as listed below (12,000 cells a lane plus 32,000 top cells).
+The size of the block over the range is listed below, planned as 12,000 cells a lane plus 32,000 top cells, and at the first synthesis as 37,960 cells a lane plus the 44,011 cells of the top at 6 lanes.
 
-======  ========  =======  ===============
-LANES   Channels  Streams  Planned cells
-======  ========  =======  ===============
-3       6         12       68,000
-6       12        24       104,000
-8       16        32       128,000
-======  ========  =======  ===============
+======  ========  =======  =============  ===============
+LANES   Channels  Streams  Planned cells  First synthesis
+======  ========  =======  =============  ===============
+3       6         12       68,000         about 157,900
+6       12        24       104,000        271,771
+8       16        32       128,000        about 347,700
+======  ========  =======  =============  ===============
 
+At the first synthesis a lane is about three times its planned size, and flip-flops take 43% of its area.
+The legal value of ``LANES`` nearest the target of about 104,000 cells is then 3.
 The outline of each size is derived in the Floorplan chapter, section 1.
 
 4 Number formats between units
@@ -123,7 +128,7 @@ Time base
 The ADC capture logic raises ``adc_valid`` with each sample, and each burst starts with an even-channel sample.
 The front end accepts the samples in pairs only, an even-channel sample together with the odd-channel sample of the next cycle, and drops a lone even-channel sample at the end of an odd-length burst.
 The result is the paired enable, whose bursts always have even length and start with the even channel.
-The pairing stages are given in the chapter on the front end, control and records.
+The pairing stages are given in the chapter on the front end, control and records (section 1).
 
 A cycle in which the paired enable is high is an enabled cycle.
 All lane registers, the pilot path, the time stamp counter and the frame counter advance only in enabled cycles.
@@ -254,7 +259,7 @@ Either reset empties the FIFO.
 
 The reset of a lane is asserted asynchronously and released synchronously by the top.
 The ADC capture logic must keep ``adc_valid`` low for at least 4 ``clk_core`` cycles after ``core_rst_n`` is released, so that the channel order does not depend on how the reset synchronizer resolves.
-The minimum length of each reset and what a reset of one domain alone does are given in the chapter on the front end, control and records.
+The minimum length of each reset and what a reset of one domain alone does are given in the chapter on the front end, control and records (section 7).
 
 Timing and power targets
 ========================
@@ -337,49 +342,62 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, width to height.
-It is first sized from the planned 4.2 mm2 (2,510 x 1,673 um) and fixed at RTL freeze so that all standard-cell area of both levels plus the macros fills 62% of the core.
-The core area is therefore (standard-cell area + 0.922 mm2) / 0.62, and the die adds the margin for the power ring on each side.
-Flip-flops count with the area of their scan twins, because scan cells replace them after the floorplan is fixed.
+It is fixed at RTL freeze so that all standard-cell area of both levels plus the macros fills 62% of the core.
+The core area is therefore (standard-cell area + 0.922 mm2) / 0.62, and the die adds a margin of 20 um on each side for the power ring.
+The starting utilization counts the synthesized cells.
+Scan insertion after the floorplan replaces each ``sg13g2_dfrbpq_1`` (49.0 um2) with a ``sg13g2_sdfrbpq_1`` (63.5 um2), which adds 14.5 um2 for each flip-flop.
 
-At the trial size the core holds 0.62 x 4.2 = 2.60 mm2 of cells and macros, so the 104,000 planned cells may use 1.68 mm2, a mean of 16.2 um2 each.
-The next table applies that mean to the ends of the ``LANES`` range, without the ring margin.
+The trial outline was sized from the planned 4.2 mm2, a die of 2,510.08 x 1,672.96 um with a core of 2,470.08 x 1,632.96 um (5,146 sites by 432 rows).
+Its core holds 0.62 x 4.03 = 2.50 mm2 of cells and macros, so the 104,000 planned cells could use 1.58 mm2, a mean of 15.2 um2 each.
+The first synthesis gives 0.591 mm2 for a lane (15.6 um2 a cell) and 0.691 mm2 of standard cells for the top at 6 lanes.
+The outlines that follow from these areas are listed below.
 
-======  =============  ================  ===============  ======================
-LANES   Planned cells  Cell area (mm2)   Core (mm2)       Core width x height
-======  =============  ================  ===============  ======================
-3       68,000         1.10              3.26             2,210 x 1,474 um
-6       104,000        1.68              4.20             2,510 x 1,673 um
-8       128,000        2.07              4.83             2,692 x 1,795 um
-======  =============  ================  ===============  ======================
+======  ================  ==========  =====================  =====================
+LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
+======  ================  ==========  =====================  =====================
+3       2.46              5.46        2,872 x 1,901          2,912 x 1,941
+6       4.24              8.32        3,542 x 2,348          3,582 x 2,388
+8       5.42              10.22       3,926 x 2,604          3,966 x 2,644
+======  ================  ==========  =====================  =====================
+
+The rows for 3 and 8 lanes take the top at its 6-lane area, which slightly overstates the top at 3 lanes and understates it at 8.
 
 2 Lane column
 -------------
 
 The lanes are stacked in one column against the west edge, lane 0 at the north.
-Narrow gaps between them carry straps of the top and ``adc_valid``.
-The lane height is (core height - margins - gaps) / ``LANES``, and the lane width follows from the cell area of the lane at 62%.
-At 6 lanes the planned lane holds 12,000 x 16.2 um2 = 0.194 mm2 of cells in 0.313 mm2, about 1,200 x 270 um with a lane height near 270 um.
-At 8 lanes the height drops to about 210 um, and the lane grows wider to keep its area.
+A strip of 42 sites (20.16 um) west of the column holds the ADC capture and pairing registers.
+Gaps of at least 3 rows between the lanes carry straps of the top and ``adc_valid`` and are kept free of cells.
+The lane height is (core height - margins - gaps) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 62%.
+At the first synthesis the lane core is 0.591 / 0.62 = 0.953 mm2.
+At 3 lanes in a core about 1,900 um high this gives a lane near 1,540 x 630 um, and the scan cells of its 5,215 flip-flops then raise its utilization from 62% to about 70%.
 A lane takes its samples on its west side, and its CIC, monitor and lock outputs leave its east side.
 
 3 Spine and macro groups
 ------------------------
 
-A spine of top logic runs north to south beside the lanes' east sides.
+A spine of top logic runs north to south beside the east sides of the lanes.
 It holds the lane clock gates, the broadcast registers for gains, pilot corrections, run and frequency loads, and the collection of CIC outputs and monitor samples.
 
 The macros are placed in three groups, as listed below.
-Each macro lies along a core edge or faces another one, with its pin edge toward its logic and a channel wide enough for its read registers.
+Each macro lies along the east edge of the core or faces another one, with its pin edge toward a channel that holds its read registers.
 
-==============================  ===========================================  =================
-Group                           Macros                                       Place
-==============================  ===========================================  =================
-Acquisition engine              ``u_fft_bank0`` .. ``u_fft_bank3``,          north-east
-                                ``u_twiddle``
-Records, APB and control        ``u_fifo_low``, ``u_fifo_high``              east edge, middle
-Decimator                       ``u_fir_sum0`` .. ``u_fir_sum2``,            south-east
-                                ``u_fir_coef``
-==============================  ===========================================  =================
+==========================  ============================================================  =================
+Group                       Macros, north to south                                        Place
+==========================  ============================================================  =================
+Acquisition engine          ``u_fft_bank0`` facing ``u_fft_bank1``, then ``u_fft_bank2``  north-east
+                            facing ``u_fft_bank3``
+Records, APB and control    ``u_fifo_low`` facing ``u_fifo_high``, with ``u_twiddle``     east edge, middle
+                            west of ``u_fifo_low``
+Decimator                   ``u_fir_sum2``, then ``u_fir_sum1`` facing ``u_fir_sum0``     south-east
+                            and ``u_fir_coef``, which sits west of ``u_fir_sum0``
+==========================  ============================================================  =================
+
+The seven 256x64 macros and the two FIFO macros are stacked against the east edge.
+They take 7 x 118.78 + 2 x 136.97 + 3 x 8 = 1,129.4 um of core height, with 8 um between the backs of neighbouring macros, and the five pin channels share the rest in whole rows.
+In the trial core of 1,632.96 um each channel is 26 rows (98.28 um), against a least channel of 80 um.
+The twiddle table sits beside the FIFO rather than beside ``u_fft_bank0``, because there it would close the spine next to lane 0.
+A keep-out of 20 um surrounds each macro.
 
 4 Pins
 ------
