@@ -198,3 +198,27 @@ When ``run`` is low in a frame-start cycle of a running lane, the lane stops in 
 ``empty`` tells the top that the lane may lose its clock. When the clock restarts, the input register still holds the inputs of the last cycle before it stopped and uses them once more at the first edge. With ``run`` and ``freq_load`` low in that cycle, this only repeats one monitor output with ``mon_valid``. The top therefore ignores a ``mon_valid`` pulse that follows the first clock edge after it opens the lane's gate.
 
 ``core_rst_n`` clears every register of the lane asynchronously, the frequency words and integrators included. The scan ports are declared in the RTL, and ``scan_out`` is tied to 0 until scan insertion.
+
+6 Verification
+--------------
+
+The lane testbench drives the lane from vectors that the bit-exact model writes and compares every output port in every enabled cycle. Its scenario holds beat notes of 10 MHz on channel 0 and 20 MHz with a ramp of 2 MHz per millisecond on channel 1, frequency loads of a stopped and of a running lane, a stop and a restart, gain and lock-level changes, pilot corrections that include both full-scale words, and enable gaps of 1, 2, 3 and 6 cycles, during which the other inputs carry random values. The scenario must end with channel 0 locked and its decimated frequency within 100 Hz of the tone. A second testbench runs two lanes side by side, applies a quarter-cycle phase step to one of them and counts the cycles from the stepped sample in the sample register to the first difference of the frequency registers. Both run with ``tools/sim_lane_unit.sh``.
+
+The results are listed below.
+
+.. list-table:: Lane verification results
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Result
+   * - RTL against the model, 48 frames (14,400 enabled cycles, 40 CIC outputs)
+     - no mismatch
+   * - RTL against the model, 80 frames, two further seeds
+     - no mismatch
+   * - synthesized netlist against the model, 48 frames, from reset, four-state
+     - no mismatch
+   * - loop latency, sample register to frequency register
+     - 8 cycles
+
+The loop latency check fails when its limit is set below the measured figure, and the port comparison fails on one altered expected word.
