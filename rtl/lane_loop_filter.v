@@ -81,10 +81,10 @@ module lane_loop_filter (
         end
     end
 
-    wire signed [47:0] wide_kp_high = part_kp_high;
-    wire signed [47:0] wide_kp_low  = part_kp_low;
-    wire signed [47:0] wide_ki_high = part_ki_high;
-    wire signed [47:0] wide_ki_low  = part_ki_low;
+    wire signed [47:0] wide_kp_high = {{19{part_kp_high[28]}}, part_kp_high};
+    wire signed [47:0] wide_kp_low  = {{19{part_kp_low[28]}}, part_kp_low};
+    wire signed [47:0] wide_ki_high = {{19{part_ki_high[28]}}, part_ki_high};
+    wire signed [47:0] wide_ki_low  = {{19{part_ki_low[28]}}, part_ki_low};
 
     wire signed [47:0] sum_kp = (wide_kp_high <<< 12) + wide_kp_low;
     wire signed [47:0] sum_ki = (wide_ki_high <<< 12) + wide_ki_low;

@@ -57,10 +57,10 @@ module lane_mixer (
     // Product sums
     // ------------------------------------------------------------------
 
-    wire signed [31:0] wide_i_high = part_i_high;
-    wire signed [31:0] wide_i_low  = part_i_low;
-    wire signed [31:0] wide_q_high = part_q_high;
-    wire signed [31:0] wide_q_low  = part_q_low;
+    wire signed [31:0] wide_i_high = {{9{part_i_high[22]}}, part_i_high};
+    wire signed [31:0] wide_i_low  = {{8{part_i_low[23]}}, part_i_low};
+    wire signed [31:0] wide_q_high = {{9{part_q_high[22]}}, part_q_high};
+    wire signed [31:0] wide_q_low  = {{8{part_q_low[23]}}, part_q_low};
 
     wire signed [31:0] sum_i = (wide_i_high <<< 9) + wide_i_low;
     wire signed [31:0] sum_q = (wide_q_high <<< 9) + wide_q_low;

@@ -102,10 +102,10 @@ module lane_pilot (
     // Product sums
     // ------------------------------------------------------------------
 
-    wire signed [47:0] wide_phase_high = part_phase_high;
-    wire signed [47:0] wide_phase_low  = part_phase_low;
-    wire signed [47:0] wide_freq_high  = part_freq_high;
-    wire signed [47:0] wide_freq_low   = part_freq_low;
+    wire signed [47:0] wide_phase_high = {{11{part_phase_high[36]}}, part_phase_high};
+    wire signed [47:0] wide_phase_low  = {{11{part_phase_low[36]}}, part_phase_low};
+    wire signed [47:0] wide_freq_high  = {{11{part_freq_high[36]}}, part_freq_high};
+    wire signed [47:0] wide_freq_low   = {{11{part_freq_low[36]}}, part_freq_low};
 
     wire signed [47:0] sum_phase = (wide_phase_high <<< 12) + wide_phase_low;
     wire signed [47:0] sum_freq  = (wide_freq_high <<< 12) + wide_freq_low;

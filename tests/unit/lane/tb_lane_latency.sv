@@ -31,6 +31,8 @@ module tb_lane_latency #(parameter integer LATENCY_MAX = 12);
     integer            cycle;
     integer            enabled;
     real               angle;
+    integer            level_reference;
+    integer            level_stepped;
 
     wire [47:0] tone_word = 48'd37529996894754;
 
@@ -151,8 +153,10 @@ module tb_lane_latency #(parameter integer LATENCY_MAX = 12);
             run         = (enabled >= 300);
             freq_load   = frame_start && (enabled == 0);
             angle       = 6.283185307179586 * 10.0e6 / 75.0e6 * (enabled / 2);
-            sample_reference = sample_chan ? 14'sd0 : $rtoi(4000.0 * $cos(angle));
-            sample_stepped   = sample_chan ? 14'sd0 : $rtoi(4000.0 * $cos(angle + (cycle >= STEP_CYCLE ? 1.5707963 : 0.0)));
+            level_reference  = $rtoi(4000.0 * $cos(angle));
+            level_stepped    = $rtoi(4000.0 * $cos(angle + (cycle >= STEP_CYCLE ? 1.5707963 : 0.0)));
+            sample_reference = sample_chan ? 14'sd0 : level_reference[13:0];
+            sample_stepped   = sample_chan ? 14'sd0 : level_stepped[13:0];
             if (sample_en)
                 enabled = enabled + 1;
         end
