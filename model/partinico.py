@@ -32,7 +32,7 @@ from . import lane as lane_model
 from . import records
 
 FRAME = 300
-PILOT_DELAY = 12
+PILOT_DELAY = 16
 SEED_FRAMES = 18
 CAPTURE_POINTS = 1024
 

@@ -29,7 +29,7 @@ module pilot_unit #(
 
     // Every correction is released to the lanes exactly DELAY enabled
     // cycles after the pilot sample, whatever the gaps in the enable.
-    localparam DELAY = 12;
+    localparam DELAY = 16;
     localparam DEPTH = 8;
 
     // ------------------------------------------------------------------
@@ -104,186 +104,333 @@ module pilot_unit #(
     end
 
     // ------------------------------------------------------------------
-    // Stage 2: frequency difference, phase partial products
+    // Stage 2: low half of the difference, phase partial products
     // ------------------------------------------------------------------
 
-    wire signed [12:0] scale_low  = {1'b0, pilot_scale[11:0]};
-    wire signed [12:0] scale_high = {1'b0, pilot_scale[23:12]};
+    // The scale is taken in three 8-bit digits and every wide sum is split
+    // in halves, so no stage holds more than a 33-bit carry chain.
+    wire signed [8:0] digit0 = {1'b0, pilot_scale[7:0]};
+    wire signed [8:0] digit1 = {1'b0, pilot_scale[15:8]};
+    wire signed [8:0] digit2 = {1'b0, pilot_scale[23:16]};
+
+    wire [24:0] difference_low = {1'b0, s1_freq[23:0]} - {1'b0, pilot_nominal[23:0]};
 
     reg               s2_valid;
     reg [5:0]         s2_index;
-    reg signed [47:0] s2_difference;
-    reg signed [36:0] s2_phase_low;
-    reg signed [36:0] s2_phase_high;
+    reg [23:0]        s2_difference_low;
+    reg               s2_borrow;
+    reg [23:0]        s2_freq_high;
+    reg signed [32:0] s2_phase0;
+    reg signed [32:0] s2_phase1;
+    reg signed [32:0] s2_phase2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s2_valid      <= 1'b0;
-            s2_index      <= 6'd0;
-            s2_difference <= 48'sd0;
-            s2_phase_low  <= 37'sd0;
-            s2_phase_high <= 37'sd0;
+            s2_valid          <= 1'b0;
+            s2_index          <= 6'd0;
+            s2_difference_low <= 24'd0;
+            s2_borrow         <= 1'b0;
+            s2_freq_high      <= 24'd0;
+            s2_phase0         <= 33'sd0;
+            s2_phase1         <= 33'sd0;
+            s2_phase2         <= 33'sd0;
         end else begin
-            s2_valid      <= s1_valid;
-            s2_index      <= s1_index;
-            s2_difference <= s1_freq - pilot_nominal;
-            s2_phase_low  <= s1_residual * scale_low;
-            s2_phase_high <= s1_residual * scale_high;
+            s2_valid          <= s1_valid;
+            s2_index          <= s1_index;
+            s2_difference_low <= difference_low[23:0];
+            s2_borrow         <= difference_low[24];
+            s2_freq_high      <= s1_freq[47:24];
+            s2_phase0         <= s1_residual * digit0;
+            s2_phase1         <= s1_residual * digit1;
+            s2_phase2         <= s1_residual * digit2;
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 3: phase product, saturated difference
+    // Stage 3: high half of the difference, first phase sum
     // ------------------------------------------------------------------
 
-    wire signed [48:0] phase_product = ({{12{s2_phase_high[36]}}, s2_phase_high} <<< 12)
-                                     + {{12{s2_phase_low[36]}}, s2_phase_low};
-
-    wire difference_high = (s2_difference > 48'sh007F_FFFF_FFFF);
-    wire difference_low  = (s2_difference < -48'sh0080_0000_0000);
+    wire [23:0] difference_high = s2_freq_high - pilot_nominal[47:24] - {23'd0, s2_borrow};
 
     reg               s3_valid;
     reg [5:0]         s3_index;
-    reg signed [48:0] s3_phase_product;
-    reg signed [39:0] s3_difference;
+    reg signed [47:0] s3_difference;
+    reg signed [33:0] s3_phase_sum;
+    reg signed [32:0] s3_phase2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s3_valid         <= 1'b0;
-            s3_index         <= 6'd0;
-            s3_phase_product <= 49'sd0;
-            s3_difference    <= 40'sd0;
+            s3_valid      <= 1'b0;
+            s3_index      <= 6'd0;
+            s3_difference <= 48'sd0;
+            s3_phase_sum  <= 34'sd0;
+            s3_phase2     <= 33'sd0;
         end else begin
-            s3_valid         <= s2_valid;
-            s3_index         <= s2_index;
-            s3_phase_product <= phase_product;
-            if (difference_high)
-                s3_difference <= 40'sh7F_FFFF_FFFF;
-            else if (difference_low)
-                s3_difference <= -40'sh80_0000_0000;
-            else
-                s3_difference <= s2_difference[39:0];
+            s3_valid      <= s2_valid;
+            s3_index      <= s2_index;
+            s3_difference <= {difference_high, s2_difference_low};
+            s3_phase_sum  <= (s2_phase0 >>> 8) + s2_phase1;
+            s3_phase2     <= s2_phase2;
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 4: phase correction, frequency partial products
+    // Stage 4: saturated difference, phase product >>> 16
     // ------------------------------------------------------------------
 
-    wire signed [32:0] phase_shifted = s3_phase_product[48:16];
+    wire difference_high_limit = (s3_difference > 48'sh007F_FFFF_FFFF);
+    wire difference_low_limit  = (s3_difference < -48'sh0080_0000_0000);
 
     reg               s4_valid;
     reg [5:0]         s4_index;
-    reg signed [23:0] s4_phase;
-    reg signed [52:0] s4_freq_low;
-    reg signed [52:0] s4_freq_high;
+    reg signed [39:0] s4_difference;
+    reg signed [34:0] s4_phase_shifted;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s4_valid     <= 1'b0;
-            s4_index     <= 6'd0;
-            s4_phase     <= 24'sd0;
-            s4_freq_low  <= 53'sd0;
-            s4_freq_high <= 53'sd0;
+            s4_valid         <= 1'b0;
+            s4_index         <= 6'd0;
+            s4_difference    <= 40'sd0;
+            s4_phase_shifted <= 35'sd0;
         end else begin
-            s4_valid     <= s3_valid;
-            s4_index     <= s3_index;
-            s4_freq_low  <= s3_difference * scale_low;
-            s4_freq_high <= s3_difference * scale_high;
-            if (phase_shifted > 33'sd8388607)
-                s4_phase <= 24'sh7FFFFF;
-            else if (phase_shifted < -33'sd8388608)
-                s4_phase <= 24'sh800000;
+            s4_valid         <= s3_valid;
+            s4_index         <= s3_index;
+            s4_phase_shifted <= (s3_phase_sum >>> 8) + s3_phase2;
+            if (difference_high_limit)
+                s4_difference <= 40'sh7F_FFFF_FFFF;
+            else if (difference_low_limit)
+                s4_difference <= -40'sh80_0000_0000;
             else
-                s4_phase <= phase_shifted[23:0];
+                s4_difference <= s3_difference[39:0];
         end
     end
 
     // ------------------------------------------------------------------
-    // Stages 5 and 6: frequency product in two halves
+    // Stage 5: phase correction, frequency digit products in halves
     // ------------------------------------------------------------------
 
-    // The product is (high << 12) + low, and the 12 bits below the
-    // partial sum are dropped by the shift of 24 that follows.
-    wire signed [52:0] low_shifted = s4_freq_low >>> 12;
-    wire [26:0]        sum_low     = {1'b0, s4_freq_high[25:0]} + {1'b0, low_shifted[25:0]};
+    wire signed [20:0] difference_lower = {1'b0, s4_difference[19:0]};
+    wire signed [19:0] difference_upper = s4_difference[39:20];
 
     reg               s5_valid;
     reg [5:0]         s5_index;
     reg signed [23:0] s5_phase;
-    reg [25:0]        s5_sum_low;
-    reg               s5_carry;
-    reg signed [26:0] s5_high_a;
-    reg signed [26:0] s5_high_b;
+    reg signed [29:0] s5_lower0;
+    reg signed [29:0] s5_lower1;
+    reg signed [29:0] s5_lower2;
+    reg signed [28:0] s5_upper0;
+    reg signed [28:0] s5_upper1;
+    reg signed [28:0] s5_upper2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s5_valid   <= 1'b0;
-            s5_index   <= 6'd0;
-            s5_phase   <= 24'sd0;
-            s5_sum_low <= 26'd0;
-            s5_carry   <= 1'b0;
-            s5_high_a  <= 27'sd0;
-            s5_high_b  <= 27'sd0;
+            s5_valid  <= 1'b0;
+            s5_index  <= 6'd0;
+            s5_phase  <= 24'sd0;
+            s5_lower0 <= 30'sd0;
+            s5_lower1 <= 30'sd0;
+            s5_lower2 <= 30'sd0;
+            s5_upper0 <= 29'sd0;
+            s5_upper1 <= 29'sd0;
+            s5_upper2 <= 29'sd0;
         end else begin
-            s5_valid   <= s4_valid;
-            s5_index   <= s4_index;
-            s5_phase   <= s4_phase;
-            s5_sum_low <= sum_low[25:0];
-            s5_carry   <= sum_low[26];
-            s5_high_a  <= s4_freq_high[52:26];
-            s5_high_b  <= low_shifted[52:26];
+            s5_valid  <= s4_valid;
+            s5_index  <= s4_index;
+            s5_lower0 <= difference_lower * digit0;
+            s5_lower1 <= difference_lower * digit1;
+            s5_lower2 <= difference_lower * digit2;
+            s5_upper0 <= difference_upper * digit0;
+            s5_upper1 <= difference_upper * digit1;
+            s5_upper2 <= difference_upper * digit2;
+            if (s4_phase_shifted > 35'sd8388607)
+                s5_phase <= 24'sh7FFFFF;
+            else if (s4_phase_shifted < -35'sd8388608)
+                s5_phase <= 24'sh800000;
+            else
+                s5_phase <= s4_phase_shifted[23:0];
         end
     end
 
-    wire signed [26:0] sum_high = s5_high_a + s5_high_b + {26'd0, s5_carry};
+    // ------------------------------------------------------------------
+    // Stage 6: digit products
+    // ------------------------------------------------------------------
+
+    // Each product is {upper + (lower >> 20), lower[19:0]}, so only the
+    // upper part needs an adder.
+    wire [28:0] upper_sum0 = s5_upper0 + (s5_lower0 >>> 20);
+    wire [28:0] upper_sum1 = s5_upper1 + (s5_lower1 >>> 20);
+    wire [28:0] upper_sum2 = s5_upper2 + (s5_lower2 >>> 20);
 
     reg               s6_valid;
     reg [5:0]         s6_index;
     reg signed [23:0] s6_phase;
-    reg signed [52:0] s6_freq_product;
+    reg signed [48:0] s6_product0;
+    reg signed [48:0] s6_product1;
+    reg signed [48:0] s6_product2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s6_valid        <= 1'b0;
-            s6_index        <= 6'd0;
-            s6_phase        <= 24'sd0;
-            s6_freq_product <= 53'sd0;
+            s6_valid    <= 1'b0;
+            s6_index    <= 6'd0;
+            s6_phase    <= 24'sd0;
+            s6_product0 <= 49'sd0;
+            s6_product1 <= 49'sd0;
+            s6_product2 <= 49'sd0;
         end else begin
-            s6_valid        <= s5_valid;
-            s6_index        <= s5_index;
-            s6_phase        <= s5_phase;
-            s6_freq_product <= {sum_high, s5_sum_low};
+            s6_valid    <= s5_valid;
+            s6_index    <= s5_index;
+            s6_phase    <= s5_phase;
+            s6_product0 <= {upper_sum0, s5_lower0[19:0]};
+            s6_product1 <= {upper_sum1, s5_lower1[19:0]};
+            s6_product2 <= {upper_sum2, s5_lower2[19:0]};
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 7: frequency correction
+    // Stages 7 and 8: first frequency sum in halves
     // ------------------------------------------------------------------
 
-    wire signed [40:0] freq_shifted = s6_freq_product[52:12];
+    wire signed [48:0] first_a  = s6_product0 >>> 8;
+    wire [24:0]        first_lo = {1'b0, first_a[23:0]} + {1'b0, s6_product1[23:0]};
 
     reg               s7_valid;
     reg [5:0]         s7_index;
     reg signed [23:0] s7_phase;
-    reg signed [23:0] s7_freq;
+    reg [23:0]        s7_sum_low;
+    reg               s7_carry;
+    reg signed [24:0] s7_high_a;
+    reg signed [24:0] s7_high_b;
+    reg signed [48:0] s7_product2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s7_valid <= 1'b0;
-            s7_index <= 6'd0;
-            s7_phase <= 24'sd0;
-            s7_freq  <= 24'sd0;
+            s7_valid    <= 1'b0;
+            s7_index    <= 6'd0;
+            s7_phase    <= 24'sd0;
+            s7_sum_low  <= 24'd0;
+            s7_carry    <= 1'b0;
+            s7_high_a   <= 25'sd0;
+            s7_high_b   <= 25'sd0;
+            s7_product2 <= 49'sd0;
         end else begin
-            s7_valid <= s6_valid;
-            s7_index <= s6_index;
-            s7_phase <= s6_phase;
+            s7_valid    <= s6_valid;
+            s7_index    <= s6_index;
+            s7_phase    <= s6_phase;
+            s7_sum_low  <= first_lo[23:0];
+            s7_carry    <= first_lo[24];
+            s7_high_a   <= first_a[48:24];
+            s7_high_b   <= s6_product1[48:24];
+            s7_product2 <= s6_product2;
+        end
+    end
+
+    wire [24:0] first_high = s7_high_a + s7_high_b + {24'd0, s7_carry};
+
+    reg               s8_valid;
+    reg [5:0]         s8_index;
+    reg signed [23:0] s8_phase;
+    reg signed [48:0] s8_sum;
+    reg signed [48:0] s8_product2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s8_valid    <= 1'b0;
+            s8_index    <= 6'd0;
+            s8_phase    <= 24'sd0;
+            s8_sum      <= 49'sd0;
+            s8_product2 <= 49'sd0;
+        end else begin
+            s8_valid    <= s7_valid;
+            s8_index    <= s7_index;
+            s8_phase    <= s7_phase;
+            s8_sum      <= {first_high, s7_sum_low};
+            s8_product2 <= s7_product2;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stages 9 and 10: second frequency sum in halves
+    // ------------------------------------------------------------------
+
+    wire signed [48:0] second_a  = s8_sum >>> 8;
+    wire [24:0]        second_lo = {1'b0, second_a[23:0]} + {1'b0, s8_product2[23:0]};
+
+    reg               s9_valid;
+    reg [5:0]         s9_index;
+    reg signed [23:0] s9_phase;
+    reg [23:0]        s9_sum_low;
+    reg               s9_carry;
+    reg signed [24:0] s9_high_a;
+    reg signed [24:0] s9_high_b;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s9_valid   <= 1'b0;
+            s9_index   <= 6'd0;
+            s9_phase   <= 24'sd0;
+            s9_sum_low <= 24'd0;
+            s9_carry   <= 1'b0;
+            s9_high_a  <= 25'sd0;
+            s9_high_b  <= 25'sd0;
+        end else begin
+            s9_valid   <= s8_valid;
+            s9_index   <= s8_index;
+            s9_phase   <= s8_phase;
+            s9_sum_low <= second_lo[23:0];
+            s9_carry   <= second_lo[24];
+            s9_high_a  <= second_a[48:24];
+            s9_high_b  <= s8_product2[48:24];
+        end
+    end
+
+    wire [24:0] second_high = s9_high_a + s9_high_b + {24'd0, s9_carry};
+
+    reg               s10_valid;
+    reg [5:0]         s10_index;
+    reg signed [23:0] s10_phase;
+    reg signed [48:0] s10_sum;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s10_valid <= 1'b0;
+            s10_index <= 6'd0;
+            s10_phase <= 24'sd0;
+            s10_sum   <= 49'sd0;
+        end else begin
+            s10_valid <= s9_valid;
+            s10_index <= s9_index;
+            s10_phase <= s9_phase;
+            s10_sum   <= {second_high, s9_sum_low};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 11: frequency correction
+    // ------------------------------------------------------------------
+
+    wire signed [40:0] freq_shifted = s10_sum[48:8];
+
+    reg               s11_valid;
+    reg [5:0]         s11_index;
+    reg signed [23:0] s11_phase;
+    reg signed [23:0] s11_freq;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s11_valid <= 1'b0;
+            s11_index <= 6'd0;
+            s11_phase <= 24'sd0;
+            s11_freq  <= 24'sd0;
+        end else begin
+            s11_valid <= s10_valid;
+            s11_index <= s10_index;
+            s11_phase <= s10_phase;
             if (freq_shifted > 41'sd8388607)
-                s7_freq <= 24'sh7FFFFF;
+                s11_freq <= 24'sh7FFFFF;
             else if (freq_shifted < -41'sd8388608)
-                s7_freq <= 24'sh800000;
+                s11_freq <= 24'sh800000;
             else
-                s7_freq <= freq_shifted[23:0];
+                s11_freq <= freq_shifted[23:0];
         end
     end
 
@@ -299,7 +446,7 @@ module pilot_unit #(
     wire [53:0] head       = queue[read_pointer];
     wire [5:0]  due_index  = sample_index - DELAY[5:0];
     wire        head_due   = (queue_count != 4'd0) & (head[53:48] == due_index);
-    wire        push       = s7_valid;
+    wire        push       = s11_valid;
     wire        pop        = head_due & pair;
 
     always @(posedge clk or negedge rst_n) begin
@@ -323,7 +470,7 @@ module pilot_unit #(
             for (entry = 0; entry < DEPTH; entry = entry + 1)
                 queue[entry] <= 54'd0;
         end else if (push) begin
-            queue[write_pointer] <= {s7_index, s7_phase, s7_freq};
+            queue[write_pointer] <= {s11_index, s11_phase, s11_freq};
         end
     end
 

@@ -102,7 +102,9 @@ The engine must raise ``seed_valid`` at its 17th tap frame start after the captu
 ~~~~~~~~~~~~
 
 The pilot unit takes ``mon_residual`` and ``mon_freq`` from the pilot channel's lane in every enabled cycle of that channel in which the lane runs, and tags them with the enabled-cycle index.
-A seven-stage pipeline that loads in every cycle computes the corrections.
+An eleven-stage pipeline that loads in every cycle computes the corrections.
+S is taken in three 8-bit digits, the 40-bit difference in two 20-bit halves, and every wide sum is split in halves, so that no stage holds more than a 33-bit carry chain.
+The partial sums drop low bits with floor shifts of 8 between the digits, which gives exactly the floor of the full product.
 
 .. list-table:: Pilot pipeline
    :header-rows: 1
@@ -113,26 +115,31 @@ A seven-stage pipeline that loads in every cycle computes the corrections.
    * - 1
      - capture of r_p, F_p and the index
    * - 2
-     - F_p - F_nom in 48 bits, r_p times the low and high 12-bit halves of S
+     - low 24 bits of F_p - F_nom with the borrow, r_p times each digit of S
    * - 3
-     - sum of the phase partial products, sat40 of the difference
+     - high 24 bits of the difference, first phase sum
    * - 4
-     - c_phase = sat24(product >>> 16), difference times the two halves of S
+     - sat40 of the difference, second phase sum, which is (r_p x S) >>> 16
    * - 5
-     - low 26 bits of the frequency product sum and their carry
+     - c_phase by sat24, each half of the difference times each digit of S
    * - 6
-     - high bits of the frequency product sum
-   * - 7
+     - the three digit products of the difference
+   * - 7, 8
+     - first frequency sum, low and high halves
+   * - 9, 10
+     - second frequency sum, low and high halves
+   * - 11
      - c_freq = sat24(product >>> 24)
 
 3.2 Release
 ~~~~~~~~~~~
 
 Each result enters an eight-entry release queue with its index.
-The correction for enabled cycle m is taken from the queue when the head holds index m - 12, and otherwise the previous correction holds.
-The broadcast stage loads it with the sample of cycle m, so the lanes use, in enabled cycle m, the correction of the newest pilot sample n with n <= m - 12.
-The delay of 12 enabled cycles holds for any gaps in the enable, because the queue releases by index and not by time.
-It is the shortest delay that covers the path with no gaps: three cycles from the enabled-cycle stage to the monitor, seven pipeline stages, the queue write and the register that holds the next correction.
+The correction for enabled cycle m is taken from the queue when the head holds index m - 16, and otherwise the previous correction holds.
+The broadcast stage loads it with the sample of cycle m, so the lanes use, in enabled cycle m, the correction of the newest pilot sample n with n <= m - 16.
+The delay of 16 enabled cycles holds for any gaps in the enable, because the queue releases by index and not by time.
+It is the shortest delay that covers the path with no gaps: three cycles from the enabled-cycle stage to the monitor, eleven pipeline stages, the queue write and the register that holds the next correction.
+At most eight results wait in the queue, one for each pilot sample of the last 16 enabled cycles.
 While the pilot enable is clear both corrections are zero, and they stay zero after the enable is set until the next release.
 Results of a lane that is stopped are not taken, so the corrections then hold.
 
