@@ -27,6 +27,20 @@ mkdir -p "$build"
     echo "$cells/sg13g2_udp.v"
 } > "$build/files.f"
 
+# Pilot arithmetic against the model
+pilot_dir=$build/pilot
+mkdir -p "$pilot_dir"
+python3 "$root/tests/unit/top/gen_pilot_vectors.py" --out "$pilot_dir"
+if (cd "$root" && nice poppy sim "$root/tests/unit/top/tb_pilot_unit.sv" "$root/rtl/pilot_unit.v" \
+        --top tb_pilot_unit --seed 1 -G VECTOR_DIR="\"$pilot_dir\"") > "$pilot_dir/sim.log" 2>&1 \
+        && grep -q "^PASS" "$pilot_dir/sim.log"; then
+    grep "^PASS\|^FIGURE" "$pilot_dir/sim.log"
+else
+    grep "ERROR\|FAIL" "$pilot_dir/sim.log" | head -20
+    echo "FAIL pilot arithmetic, see $pilot_dir/sim.log"
+    status=1
+fi
+
 # Each case is lanes:channel:hold. The channel is acquired, an empty
 # channel means no acquisition, and hold leaves the FIFO unread until it
 # overflows, which takes a longer run.
