@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# config.mk             Stock-flow configuration of the top level
+# ----------------------------------------------------------------------
+
+PROJECT_ROOT                 ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME            = partinico_pm
+export DESIGN_NICKNAME        = partinico_pm
+TOP_FLOW                     := $(PROJECT_ROOT)/flow/partinico_pm
+
+include $(PROJECT_ROOT)/flow/common/settings.mk
+
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/partinico_pm.func.sdc
+
+# ======================================================================
+# Macros and the hardened lane
+# ======================================================================
+
+SRAM_DIR                      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS                    = RM_IHPSG13_1P_256x64_c2_bm_bist \
+                                RM_IHPSG13_1P_256x32_c2_bm_bist \
+                                RM_IHPSG13_1P_256x16_c2_bm_bist \
+                                RM_IHPSG13_2P_256x32_c2_bm_bist
+LANE_VIEWS                   ?= $(PROJECT_ROOT)/build/tracking_lane
+
+export ADDITIONAL_LEFS        = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) \
+                                $(LANE_VIEWS)/tracking_lane.lef
+export ADDITIONAL_GDS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) \
+                                $(LANE_VIEWS)/tracking_lane_slow.lib
+export ADDITIONAL_FAST_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) \
+                                $(LANE_VIEWS)/tracking_lane_fast.lib
+export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) \
+                                $(LANE_VIEWS)/tracking_lane_typ.lib
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# A 3:2 outline whose core is 6011 sites by 506 rows (2885.28 x
+# 1912.68 um), holding three lanes of 166 rows with two gaps of 4 rows.
+# The margins of 42 sites and 5 rows carry the supply ring, and every
+# edge lies on the site and row grid.
+export DIE_AREA               = 0 0 2925.60 1950.48
+export CORE_AREA              = 20.16 18.90 2905.44 1931.58
+
+export MACRO_PLACEMENT_TCL    = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO       = 20 20
+export TAPCELL_TCL            = $(TOP_FLOW)/rows.tcl
+export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY          = 0.62
