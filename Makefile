@@ -63,11 +63,17 @@ equiv: equiv-lane equiv-top
 equiv-lane: $(LANE)/equiv.pass
 equiv-top: $(TOP)/equiv.pass
 
-$(LANE)/equiv.pass: $(LANE)/synth.v
+$(LANE)/equiv.key: $(LANE)/synth.v FORCE
+	@$(KEY) $@ tools/equiv.sh $(LANE)/synth.v $(LANE_RTL)
+
+$(LANE)/equiv.pass: $(LANE)/equiv.key
 	$(EQUIVALENCE) tracking_lane $(LANE)/synth.v $(LANE)/stages $(LANE)/equiv "clk_core" "" $(LANE_RTL)
 	touch $@
 
-$(TOP)/equiv.pass: $(TOP)/synth.v
+$(TOP)/equiv.key: $(TOP)/synth.v FORCE
+	@$(KEY) $@ tools/equiv.sh $(TOP)/synth.v $(TOP_RTL)
+
+$(TOP)/equiv.pass: $(TOP)/equiv.key
 	$(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
 	touch $@
 
@@ -106,12 +112,16 @@ $(LANE)/placed.def: $(LANE)/place.key
 
 # Timing views are written one corner a session, because a session with
 # several corners gives every view the slow clock-to-output.
-$(LANE)/tracking_lane.lef $(LANE)/tracking_lane_slow.lib &: $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
-	CORNER=slow ODB=$(call orfs_result,tracking_lane)/3_place.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
-	    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_slow.log 2>&1
-$(LANE)/tracking_lane_%.lib: $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
-	CORNER=$* ODB=$(call orfs_result,tracking_lane)/3_place.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
-	    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$*.log 2>&1
+LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,tracking_lane)/3_place.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
+    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$(1).log 2>&1
+
+$(LANE)/views.key: $(LANE)/placed.def FORCE
+	@$(KEY) $@ $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
+
+$(LANE_VIEWS) &: $(LANE)/views.key
+	$(call LANE_VIEW_RUN,slow)
+	$(call LANE_VIEW_RUN,typ)
+	$(call LANE_VIEW_RUN,fast)
 
 place-top: $(TOP)/placed.def
 

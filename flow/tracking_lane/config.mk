@@ -19,9 +19,9 @@ export SDC_FILE               = $(PROJECT_ROOT)/constraints/tracking_lane.func.s
 # margins and the gaps between lanes, shared among the lanes.
 export PRE_FLOORPLAN_TCL      = $(LANE_FLOW)/outline.tcl
 export LANES                  = 3
-export TOP_CORE_HEIGHT        = 1940
-export LANE_COLUMN_MARGIN     = 10
-export LANE_GAP               = 15
+export TOP_CORE_HEIGHT        = 1912
+export LANE_COLUMN_MARGIN     = 0
+export LANE_GAP               = 11.34
 export LANE_UTILIZATION       = 0.62
 
 export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
