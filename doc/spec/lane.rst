@@ -136,7 +136,7 @@ A frequency load (``freq_load`` high in a frame-start cycle) writes ``freq_load_
 
 A vectoring CORDIC beside the loop reads yI[c] and yQ[c] in stage 5 and adds no latency to the loop. Its inputs are yI >>> 8 and yQ >>> 8, held in 25-bit signed x and y, which is enough because the low-pass outputs stay within 2^30 in magnitude. A vector with x < 0 is first negated and given z = 2^25, which is half a cycle in units of 2^-26 cycle. Then 18 micro-rotations (i = 0 to 17), two per stage in 9 stages, drive y to zero: for y >= 0 a step is x += y >>> i, y -= x >>> i, z += B(i), and for y < 0 the signs are reversed, with B(i) = round(atan(2^-i) / (2 pi) x 2^26). The x update is left out from i = 10 on, because it is then below the resolution of the amplitude. x and y are kept modulo 2^25 and z modulo 2^26.
 
-The residual phase of channel c is r = ((z + 2) >>> 2) modulo 2^24, a signed fraction of a cycle in units of 2^-24. Its error from the CORDIC is within about 2e-6 cycle. The amplitude is the final x as an unsigned 25-bit value, which is 1.6468 sqrt(yI^2 + yQ^2) / 256. The residual register of channel c holds the result of sample n from enabled cycle n + 15 on, together with lock[c] = (amplitude >= lock_level).
+The residual phase of channel c is r = ((z + 2) >>> 2) modulo 2^24, a signed fraction of a cycle in units of 2^-24. Its error from the CORDIC is within 3e-6 cycle while the low-pass outputs exceed 2^26 in magnitude. The amplitude is the final x as an unsigned 25-bit value, which is 1.6468 sqrt(yI^2 + yQ^2) / 256. The residual register of channel c holds the result of sample n from enabled cycle n + 15 on, together with lock[c] = (amplitude >= lock_level).
 
 2.7 Pilot correction and streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
