@@ -50,6 +50,7 @@ module partinico_pm_tb;
     localparam bit [7:0] OP_HANDSHAKE = 8'h12;
     localparam bit [7:0] OP_FIRST     = 8'h13;
     localparam bit [7:0] OP_PCYCLES   = 8'h14;
+    localparam bit [7:0] OP_APPROX    = 8'h15;
 
     localparam int PROGRAM_WORDS = 16384;
     localparam int RECORD_WORDS  = 16384;
@@ -488,6 +489,24 @@ module partinico_pm_tb;
                          $signed(record[55:0]));
     endfunction
 
+    // Physical bounds on chosen records, besides the exact comparison
+    longint approx_value [int];
+    longint approx_limit [int];
+
+    task automatic check_bounds(input int index, input logic [63:0] record);
+        longint value;
+        longint error;
+        if (!approx_value.exists(index))
+            return;
+        value = longint'({{8{record[55]}}, record[55:0]});
+        error = value - approx_value[index];
+        if (error < 0)
+            error = -error;
+        if (error > approx_limit[index])
+            fail($sformatf("record %0d (%s) is %0d away from %0d, more than %0d", index, describe(record),
+                           error, approx_value[index], approx_limit[index]));
+    endtask
+
     task automatic check_record(input logic [63:0] record);
         records_read++;
         if (resync) begin
@@ -510,6 +529,7 @@ module partinico_pm_tb;
         if (record !== expected[record_index])
             fail($sformatf("record %0d is %016h (%s), expected %016h (%s)", record_index, record,
                            describe(record), expected[record_index], describe(expected[record_index])));
+        check_bounds(record_index, record);
         record_index++;
     endtask
 
@@ -530,6 +550,10 @@ module partinico_pm_tb;
                     continue;
             end
             apb_read(REG_FIFO_LEVEL, level, error);
+            if (apb_aborted) begin
+                resync = 1'b1;
+                continue;
+            end
             if (error)
                 fail("FIFO_LEVEL read refused");
             if (level > 256)
@@ -542,9 +566,13 @@ module partinico_pm_tb;
             end
             for (int i = 0; i < level && reader_on; i++) begin
                 apb_read(REG_REC_LOW, low, error);
+                if (apb_aborted || (error && resync))
+                    break;
                 if (error)
                     fail($sformatf("REC_LOW refused with FIFO_LEVEL %0d", level));
                 apb_read(REG_REC_HIGH, high, error);
+                if (apb_aborted || (error && resync))
+                    break;
                 if (error)
                     fail($sformatf("REC_HIGH refused with FIFO_LEVEL %0d", level));
                 check_record({high, low});
@@ -659,8 +687,10 @@ module partinico_pm_tb;
             length = APB_RESET_CYCLES * apb_period;
         if (core)
             core_rst_n = 1'b0;
-        if (apb)
+        if (apb) begin
             presetn = 1'b0;
+            irq_enable_shadow = 3'b000;
+        end
         #(length);
         if (core)
             core_rst_n = 1'b1;
@@ -785,6 +815,10 @@ module partinico_pm_tb;
                 OP_IDLE_WAIT: idle_wait(c, b);
                 OP_HANDSHAKE: handshake_reset(a, b, c);
                 OP_FIRST: first_access(a, b, c);
+                OP_APPROX: begin
+                    approx_value[b] = longint'({{8{c[55]}}, c[55:0]});
+                    approx_limit[b] = longint'(1) << c[61:56];
+                end
                 default: fail($sformatf("bad program operation %02h", op));
             endcase
             program_counter++;

@@ -25,8 +25,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # Loop settings and tones
 # ----------------------------------------------------------------------
 
-KP = 300000
-KI = 750
+KP = 1000000
+KI = 4000
 LP_SHIFT = 4
 ERR_SHIFT = 8
 LOCK_THRESHOLD = 1000000
@@ -76,25 +76,60 @@ def model_events(program, first=0, last=None):
     return events
 
 
-def run_model(program):
-    """Records of the whole program; a core reset starts a fresh model."""
+def stretches(program):
+    """(first, last) cycle ranges between core resets."""
     cuts = [0] + [cycle for cycle, _, kind, arguments in program.events
                   if kind == "reset" and arguments[0]] + [len(program.cycles)]
+    return list(zip(cuts, cuts[1:]))
+
+
+def enabled_before(program, cycle):
+    return sum(1 for index in range(cycle) if program.paired[index])
+
+
+def model_stretch(program, first, last):
+    model = PartinicoModel(lanes=program.lanes, coefficients=program.coefficients,
+                           twiddles=program.twiddles)
+    offset = enabled_before(program, first)
+    events = {}
+    for enabled, writes in model_events(program, first, last).items():
+        events.setdefault(max(0, enabled - offset), []).extend(writes)
+    return model.run(program.cycles[first:last], events)
+
+
+def run_model(program):
+    """Records of the whole program, a fresh model after each core reset, and deferred checks."""
+    program.paired = paired_cycles(program.cycles)
     records = []
-    results = []
-    offset_enabled = 0
-    for first, last in zip(cuts, cuts[1:]):
-        model = PartinicoModel(lanes=program.lanes, coefficients=program.coefficients)
-        stretch = program.cycles[first:last]
-        events = {}
-        for enabled, writes in model_events(program, first, last).items():
-            events.setdefault(enabled - offset_enabled, []).extend(writes)
-        result = model.run(stretch, events)
-        records += result.records
-        results.append(result)
-        offset_enabled += result.enabled_cycles
+    program.boundaries = []
+    for first, last in stretches(program):
         program.boundaries.append(len(records))
-    return records, results
+        records += model_stretch(program, first, last).records
+    cache = {}
+    for index, cycle, word in program.deferred:
+        if cycle not in cache:
+            first = max(start for start, _ in stretches(program) if start <= cycle)
+            cache[cycle] = model_stretch(program, first, cycle)
+        program.words[index] = word(cache[cycle])
+    for index, function in program.bound_blocks:
+        for offset, (record, value, tolerance) in enumerate(function(records)):
+            program.words[index + offset] = ((OP_APPROX << 120) | ((record & 0xFFFFFFFF) << 64)
+                                             | ((tolerance & 0x3F) << 56) | (value & (2 ** 56 - 1)))
+    return records
+
+
+def paired_cycles(cycles):
+    """Whether the sample of each cycle is accepted, as the front end pairs them."""
+    paired = [False] * len(cycles)
+    odd_next = False
+    for index, (valid, _, _) in enumerate(cycles):
+        if odd_next:
+            paired[index] = True
+            odd_next = False
+        elif valid and index + 1 < len(cycles) and cycles[index + 1][0]:
+            paired[index] = True
+            odd_next = True
+    return paired
 
 
 # ----------------------------------------------------------------------
@@ -104,9 +139,17 @@ def run_model(program):
 def new_program(name):
     program = Program(name)
     program.coefficients = None
+    program.twiddles = None
     program.boundaries = []
-    program.writing = True
+    program.bound_blocks = []
     return program
+
+
+def bounds(program, count, function):
+    """Room for physical bounds on records, filled in once the model has run."""
+    program.bound_blocks.append((len(program.words), function))
+    for _ in range(count):
+        program.word(OP_CYCLES, 0, 0, 0)
 
 
 def start_checks(program):
@@ -226,8 +269,169 @@ def workload():
     return program
 
 
+def acquisition_read(program, number):
+    """ACQ_RESULT and ACQ_POWER of acquisition number (from 0), as the model gives them."""
+    program.read_model(ACQ_RESULT, lambda result: result.acquisitions[number]["bin"], 0x1FF)
+    program.read_model(ACQ_POWER, lambda result: result.acquisitions[number]["power"])
+
+
+def load_twiddles(program, words):
+    program.write(TWID_ADDR, 0)
+    for word in words:
+        program.write(TWID_DATA, word)
+    program.twiddles = list(words)
+    program.write(TWID_ADDR, 0)
+    for address in (0, 1, 2, 3):
+        program.read(TWID_DATA, words[address], 0xFFFFFFFF)
+    program.read(TWID_ADDR, 4, 0xFF)
+
+
+def bin_step(bin_value):
+    """32-bit tone step of a tone at an FFT bin (1,024 points at the channel rate)."""
+    return round(bin_value * 2 ** 22) & 0xFFFFFFFF
+
+
+def acquisition():
+    """Two acquisitions on running lanes, one on a stopped lane, and the refusals."""
+    program = new_program("acquisition")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    load_twiddles(program, fft_model.standard_twiddles())
+    program.write(IRQ_ENABLE, 2)
+    set_tones(program)
+    program.tone(3, bin_step(77.3), 6000)
+    program.tone(8, bin_step(300), 5000)
+    program.tone(10, bin_step(411.6), 6500)
+    program.noise(0xACE1)
+    program.reader(True)
+
+    # Lanes 0 to 4 run, lane 5 stays stopped
+    program.write(CTRL, 0x1F | (1 << 16))
+    program.stream(FRAME * 2)
+    program.drain()
+
+    # Channel 3, with a twiddle access and a second start refused while busy
+    program.write(ACQ_CTRL, 0x100 | 3)
+    program.expect(EXPECT_BUSY, DONT_CARE)
+    program.read(ACQ_CTRL, 3, 0xFFFF)
+    program.stream(FRAME * 21)
+    program.at(program.position + FRAME + 100)
+    program.write(ACQ_CTRL, 0x100 | 4, error=1)
+    program.write(TWID_DATA, 0x12345678, error=1)
+    program.read(TWID_DATA, 0, 0xFFFFFFFF, error=1)
+    program.read(TWID_ADDR, 4, 0xFF)
+    program.read(STATUS, 0x1, 0x3)
+    program.acquisition_wait(60000)
+    program.drain()
+    program.expect(EXPECT_BUSY, 0)
+    program.read(STATUS, 0x2, 0x3)
+    program.read(IRQ_STATUS, 0x2, 0x6)
+    program.pclk_wait(4)
+    acquisition_read(program, 0)
+    program.write(IRQ_STATUS, 0x2)
+    program.read(IRQ_STATUS, 0x0, 0x6)
+    program.lock_model()
+    program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
+    program.lock(0, checked=False)
+
+    # Channel 8, then a refused channel number
+    program.write(ACQ_CTRL, 0x100 | NCH, error=1)
+    program.write(FREQ_HI, NCH << 24, error=1)
+    program.write(ACQ_CTRL, 0x100 | 8)
+    program.expect(EXPECT_BUSY, DONT_CARE)
+    program.stream(FRAME * 21)
+    program.acquisition_wait(60000)
+    program.drain()
+    program.expect(EXPECT_BUSY, 0)
+    acquisition_read(program, 1)
+
+    # Channel 10 on the stopped lane stays armed until the lane starts
+    program.write(ACQ_CTRL, 0x100 | 10)
+    program.stream(FRAME * 3)
+    program.drain()
+    program.read(STATUS, 0x0, 0x3)
+    program.write(ACQ_CTRL, 0x100 | 10, error=1)
+    program.write(TWID_ADDR, 9)
+    program.write(TWID_DATA, 0, error=1)
+    program.read(TWID_ADDR, 9, 0xFF)
+    program.write(CTRL, 0x3F | (1 << 16))
+    program.expect(EXPECT_BUSY, DONT_CARE)
+    program.stream(FRAME * 24)
+    program.acquisition_wait(60000)
+    program.drain()
+    program.expect(EXPECT_BUSY, 0)
+    acquisition_read(program, 2)
+    program.lock_model()
+    program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
+    program.lock(0, checked=False)
+    return program
+
+
+def beat():
+    """Beat notes of 10 and 20 MHz and a frequency ramp, at the FIR1 rate."""
+    program = new_program("beat")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.tone(RAMP_CHANNEL, tone_step(TONES_MHZ[RAMP_CHANNEL] * 1e6), AMPLITUDES[RAMP_CHANNEL], ramp=RAMP_STEP)
+    program.noise(0xBEA7)
+    program.reader(True)
+    bounds(program, 4 * NCH, beat_bounds)
+    seed_channels(program, list(range(NCH)))
+    begin = program.enabled
+    program.stream(FRAME * 112)
+    program.at(begin + 60)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+    program.drain()
+    program.lock_model()
+    program.read(LOCK, (1 << NCH) - 1, (1 << NCH) - 1)
+    program.lock(0, checked=False)
+    return program
+
+
+# The decimated frequency of a steady tone is its frequency word times the
+# CIC gain 150^3 / 2^22 and the DC gains of the FIR stages, which are 1 here.
+CIC_GAIN = 150 ** 3 / 2 ** 22
+BEAT_FIRST_SET = 9
+
+# Frequency bounds: 2^22 LSB of the 48-bit word is 1.1 Hz, 2^26 is 17 Hz, and
+# the residual bound of 2^16 LSB is 0.005 cycle.
+RAMP_CHANNEL = 2
+RAMP_STEP = 3
+
+
+def beat_bounds(records):
+    """Bounds on the FIR1 sets whose 40-tap window holds only settled loops."""
+    found = []
+    sets = 0
+    ramp_start = tone_step(TONES_MHZ[RAMP_CHANNEL] * 1e6)
+    for index, record in enumerate(records):
+        tag = record >> 56
+        if tag == 0x80:
+            sets += 1
+            stamp = record & (2 ** 56 - 1)
+        if tag & 0x80 or sets < BEAT_FIRST_SET:
+            continue
+        stream = tag & 31
+        channel = stream >> 1
+        if stream & 1 and channel == RAMP_CHANNEL:
+            # The FIR1 window centre lies 19.5 frames before the middle of the stamped frame.
+            sample = (stamp + FRAME // 2 - 39 * FRAME // 2) // 2
+            word = (ramp_start + RAMP_STEP * sample) << 16
+            found.append((index, round(word * CIC_GAIN), 26))
+        elif stream & 1:
+            found.append((index, round(channel_word(channel) * CIC_GAIN), 22))
+        else:
+            found.append((index, 0, 16))
+    return found[:4 * NCH]
+
+
 RUNS = {
     "workload": workload,
+    "acquisition": acquisition,
+    "beat": beat,
 }
 
 
@@ -243,7 +447,7 @@ def main():
     for name in arguments.runs or RUNS:
         program = RUNS[name]()
         program.end()
-        records, results = run_model(program)
+        records = run_model(program)
         program.write_files(CASES, records, SCRIPT)
         print(f"{name}: {len(program.words)} steps, {len(program.cycles)} cycles, "
               f"{program.enabled} enabled, {len(records)} records")

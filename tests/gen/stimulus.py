@@ -37,6 +37,7 @@ OP_IDLE_WAIT = 0x11
 OP_HANDSHAKE = 0x12
 OP_FIRST = 0x13
 OP_PCYCLES = 0x14
+OP_APPROX = 0x15
 
 EXPECT_OVERFLOW = 0
 EXPECT_BUSY = 1
@@ -162,6 +163,7 @@ class Program:
         self.events = []        # (cycle index, enabled index, kind, arguments)
         self.enabled = 0
         self.position = 0       # enabled cycle at which the bench does its next register access
+        self.deferred = []      # (word index, cycle index, function of the model result giving the word)
 
     def word(self, op, a=0, b=0, c=0):
         self.words.append((op << 120) | ((a & 0xFF) << 112) | ((b & 0xFFFFFFFF) << 64) | (c & (2 ** 64 - 1)))
@@ -253,6 +255,26 @@ class Program:
     def first_access(self, kind, value, before):
         self.word(OP_FIRST, kind, value, before)
         self.event("reset", bool(kind & 1), bool(kind & 2))
+
+    def read_model(self, address, value_of, mask=0xFFFFFFFF, error=0):
+        """A read whose expected value the model gives, as it stands at this point of the stimulus."""
+        self.read(address, 0, mask, error)
+        index = len(self.words) - 1
+
+        def word(result):
+            return ((OP_READ << 120) | ((error & 0xFF) << 112) | ((address & 0xFFFFFFFF) << 64)
+                    | ((mask & 0xFFFFFFFF) << 32) | (value_of(result) & 0xFFFFFFFF))
+        self.deferred.append((index, len(self.cycles), word))
+
+    def lock_model(self):
+        """Check status_lock in every cycle against the model until the next stream."""
+        self.word(OP_LOCK, 1, 0, 0)
+        index = len(self.words) - 1
+        self.deferred.append((index, len(self.cycles), lambda result: (OP_LOCK << 120) | (1 << 112) | result.lock))
+
+    def approx(self, index, value, tolerance_log2):
+        """Bound record number index (of the expected list) to value within 2^tolerance_log2."""
+        self.word(OP_APPROX, 0, index, ((tolerance_log2 & 0x3F) << 56) | (value & (2 ** 56 - 1)))
 
     def end(self):
         self.word(OP_END)
