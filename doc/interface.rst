@@ -27,7 +27,7 @@ adc_sample         in   14*LANES         clk_core  west   Samples, lane k on bit
 adc_valid          in   1                clk_core  west   Sample enable
 time_sync          in   1                clk_core  south  Sync input, a rising edge is a sync event
 status_lock        out  2*LANES          clk_core  east   Bit c is high while channel c is locked
-status_acq_busy    out  1                clk_core  east   Acquisition from start until the seed is delivered
+status_acq_busy    out  1                clk_core  east   Acquisition from capture start until the seed is loaded
 status_overflow    out  1                clk_core  east   Sticky record overflow (STATUS.overflow)
 status_idle        out  1                clk_core  east   Every root clock gate except control is closed
 paddr              in   12               pclk      east   Byte address, bits [1:0] are ignored
@@ -174,7 +174,9 @@ ACQ_CTRL.
 A write with bit 8 set starts an acquisition of the given channel.
 A write is refused with PSLVERR when an acquisition is busy or armed, or when the channel is 2*LANES or more, and then has no effect on the channel field either.
 Capture starts at the next frame start of the selected channel and takes 1,024 of its samples.
-The seed F = bin x 2^38 is loaded into the channel at the 18th frame start after capture start, and ACQ_RESULT and ACQ_POWER are updated at the same time.
+The seed F = bin x 2^38 is loaded into the channel at the 18th frame start after capture start, which ends acq_busy and sets acq_done.
+ACQ_RESULT and ACQ_POWER are updated one frame earlier, when the engine hands the seed over.
+A new start is refused until the seed is loaded.
 
 FREQ_LO and FREQ_HI.
 A write to FREQ_HI commits F = {FREQ_HI[15:0], FREQ_LO} for the channel in FREQ_HI[27:24], and the load is applied at the next frame start.

@@ -21,6 +21,8 @@ module load_control #(
     output wire [LANES-1:0]  load_request,
     output wire [LANES-1:0]  load_from_seed,
     output wire [LANES-1:0]  load_pending,
+    output wire              seed_waiting,
+    output wire              seed_delivered,
     output reg               seed_chan,
     output reg  [47:0]       seed_value,
     output reg               host_chan,
@@ -53,6 +55,9 @@ module load_control #(
     endgenerate
 
     wire host_blocked = seed_pending & (seed_lane == host_lane);
+
+    assign seed_waiting   = seed_pending;
+    assign seed_delivered = seed_pending & frame_edge;
 
     // ------------------------------------------------------------------
     // Pending loads

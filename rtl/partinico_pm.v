@@ -163,6 +163,8 @@ module partinico_pm #(
     wire [8:0]         acq_result_bin;
     wire [31:0]        acq_result_power;
     wire               acq_empty;
+    wire               seed_waiting;
+    wire               seed_delivered;
 
     wire               host_load;
     wire [3:0]         host_load_channel;
@@ -214,9 +216,9 @@ module partinico_pm #(
         .acq_channel       (acq_channel),
         .acq_start         (acq_start),
         .acq_kick          (acq_kick),
-        .acq_busy          (acq_busy),
+        .acq_busy          (acq_busy | acq_seed_valid | seed_waiting),
         .acq_armed         (acq_armed),
-        .acq_done          (acq_done),
+        .acq_done          (seed_delivered),
         .acq_result_bin    (acq_result_bin),
         .acq_result_power  (acq_result_power),
         .host_load         (host_load),
@@ -271,6 +273,8 @@ module partinico_pm #(
         .load_request      (load_request),
         .load_from_seed    (load_from_seed),
         .load_pending      (load_pending),
+        .seed_waiting      (seed_waiting),
+        .seed_delivered    (seed_delivered),
         .seed_chan         (seed_chan),
         .seed_value        (seed_value),
         .host_chan         (host_chan),
@@ -482,13 +486,15 @@ module partinico_pm #(
     // Status outputs
     // ------------------------------------------------------------------
 
+    // The acquisition counts as busy until its seed reaches the lane at
+    // the frame start after the engine raised it.
     always @(posedge control_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             status_lock     <= {2*LANES{1'b0}};
             status_acq_busy <= 1'b0;
         end else begin
             status_lock     <= lane_lock;
-            status_acq_busy <= acq_busy;
+            status_acq_busy <= acq_busy | acq_seed_valid | seed_waiting;
         end
     end
 

@@ -94,6 +94,7 @@ A monitor pulse that a lane repeats when its clock restarts carries ``run`` low 
 The top cannot deliver a seed at the frame start at which the engine sees its tap frame start, because the tap lags the broadcast stage by three cycles.
 It therefore holds ``seed_valid`` and applies it at the next frame start.
 The engine must raise ``seed_valid`` at its 17th tap frame start after the capture start (the capture start being number 0), so that the seed is loaded at the 18th frame start, 5,400 enabled cycles after the capture start.
+``status_acq_busy`` and STATUS.acq_busy stay high while the seed waits, and STATUS.acq_done is set when it is loaded.
 
 3 Pilot correction
 ------------------
