@@ -184,6 +184,25 @@ module tb_top_unit;
     end
 
     // ------------------------------------------------------------------
+    // Acquisition time
+    // ------------------------------------------------------------------
+
+    integer busy_cycles = 0;
+    reg     busy_seen   = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (status_acq_busy === 1'b1)
+            busy_cycles <= busy_cycles + 1;
+        if (status_acq_busy === 1'b1)
+            busy_seen <= 1'b1;
+        if (busy_seen && status_acq_busy === 1'b0 && busy_cycles != 0) begin
+            $display("FIGURE acquisition_cycles %0d", busy_cycles);
+            busy_cycles <= 0;
+            busy_seen   <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Record reader
     // ------------------------------------------------------------------
 
