@@ -25,6 +25,40 @@ module lane_nco (
         21'd83012,  21'd163534, 21'd309505, 21'd524288
     };
 
+    // Widths that hold the angle after the first and the second step of
+    // each stage, found over all 2^20 starting angles. The angle is not
+    // needed after the last stage.
+    function integer mid_width;
+        input integer index;
+        begin
+            case (index)
+                0:       mid_width = 20;
+                1:       mid_width = 19;
+                2:       mid_width = 17;
+                3:       mid_width = 15;
+                4:       mid_width = 13;
+                5:       mid_width = 11;
+                6:       mid_width = 9;
+                default: mid_width = 7;
+            endcase
+        end
+    endfunction
+
+    function integer out_width;
+        input integer index;
+        begin
+            case (index)
+                0:       out_width = 20;
+                1:       out_width = 18;
+                2:       out_width = 16;
+                3:       out_width = 14;
+                4:       out_width = 12;
+                5:       out_width = 10;
+                default: out_width = 8;
+            endcase
+        end
+    endfunction
+
     // Starting radius, so that the rotated vector is 131064 after the CORDIC gain
     localparam signed [WIDTH-1:0] RADIUS = 21'sd318356;
 
@@ -86,6 +120,8 @@ module lane_nco (
             localparam integer SHIFT_B = 2 * stage + 1;
             localparam [WIDTH-1:0] ANGLE_A = ANGLES[SHIFT_A*WIDTH +: WIDTH];
             localparam [WIDTH-1:0] ANGLE_B = ANGLES[SHIFT_B*WIDTH +: WIDTH];
+            localparam integer     Z_MID   = mid_width(stage);
+            localparam integer     Z_OUT   = out_width(stage);
 
             wire signed [WIDTH-1:0] x_in = x_chain[stage*WIDTH +: WIDTH];
             wire signed [WIDTH-1:0] y_in = y_chain[stage*WIDTH +: WIDTH];
@@ -95,15 +131,16 @@ module lane_nco (
             wire signed [WIDTH-1:0] y_mid = z_in[WIDTH-1] ? y_in - (x_in >>> SHIFT_A) : y_in + (x_in >>> SHIFT_A);
             wire signed [WIDTH-1:0] z_mid = z_in[WIDTH-1] ? z_in + ANGLE_A : z_in - ANGLE_A;
 
-            wire signed [WIDTH-1:0] x_out = z_mid[WIDTH-1] ? x_mid + (y_mid >>> SHIFT_B) : x_mid - (y_mid >>> SHIFT_B);
-            wire signed [WIDTH-1:0] y_out = z_mid[WIDTH-1] ? y_mid - (x_mid >>> SHIFT_B) : y_mid + (x_mid >>> SHIFT_B);
-            wire signed [WIDTH-1:0] z_out = z_mid[WIDTH-1] ? z_mid + ANGLE_B : z_mid - ANGLE_B;
+            wire                    mid_negative = z_mid[Z_MID-1];
+
+            wire signed [WIDTH-1:0] x_out = mid_negative ? x_mid + (y_mid >>> SHIFT_B) : x_mid - (y_mid >>> SHIFT_B);
+            wire signed [WIDTH-1:0] y_out = mid_negative ? y_mid - (x_mid >>> SHIFT_B) : y_mid + (x_mid >>> SHIFT_B);
+            wire signed [WIDTH-1:0] z_out = mid_negative ? z_mid + ANGLE_B : z_mid - ANGLE_B;
 
             reg                    live_q;
             reg        [1:0]       quadrant_q;
             reg signed [WIDTH-1:0] x_q;
             reg signed [WIDTH-1:0] y_q;
-            reg signed [WIDTH-1:0] z_q;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
@@ -119,20 +156,32 @@ module lane_nco (
                     quadrant_q <= 2'd0;
                     x_q        <= {WIDTH{1'b0}};
                     y_q        <= {WIDTH{1'b0}};
-                    z_q        <= {WIDTH{1'b0}};
                 end else if (advance) begin
                     quadrant_q <= quadrant_chain[2*stage +: 2];
                     x_q        <= x_out;
                     y_q        <= y_out;
-                    z_q        <= z_out;
                 end
+            end
+
+            if (stage < STAGES - 1) begin : g_angle
+                reg [Z_OUT-1:0] z_q;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        z_q <= {Z_OUT{1'b0}};
+                    else if (advance)
+                        z_q <= z_out[Z_OUT-1:0];
+                end
+
+                assign z_chain[(stage+1)*WIDTH +: WIDTH] = {{(WIDTH-Z_OUT){z_q[Z_OUT-1]}}, z_q};
+            end else begin : g_no_angle
+                assign z_chain[(stage+1)*WIDTH +: WIDTH] = {WIDTH{1'b0}};
             end
 
             assign live_chain[stage+1]              = live_q;
             assign quadrant_chain[2*(stage+1) +: 2] = quadrant_q;
             assign x_chain[(stage+1)*WIDTH +: WIDTH] = x_q;
             assign y_chain[(stage+1)*WIDTH +: WIDTH] = y_q;
-            assign z_chain[(stage+1)*WIDTH +: WIDTH] = z_q;
         end
     endgenerate
 

@@ -34,6 +34,43 @@ module lane_vector (
 
     localparam signed [WIDTH-1:0] NO_STEP = 25'sd0;
 
+    // Widths that hold y after the first and the second step of each
+    // stage. Step i leaves |y| below x 2^-i + i + 2, and x stays below
+    // 2^23.22, so these hold it with one bit to spare. y is not needed
+    // after the last stage.
+    function integer mid_width;
+        input integer index;
+        begin
+            case (index)
+                0:       mid_width = 25;
+                1:       mid_width = 24;
+                2:       mid_width = 22;
+                3:       mid_width = 20;
+                4:       mid_width = 18;
+                5:       mid_width = 16;
+                6:       mid_width = 14;
+                7:       mid_width = 12;
+                default: mid_width = 10;
+            endcase
+        end
+    endfunction
+
+    function integer out_width;
+        input integer index;
+        begin
+            case (index)
+                0:       out_width = 25;
+                1:       out_width = 23;
+                2:       out_width = 21;
+                3:       out_width = 19;
+                4:       out_width = 17;
+                5:       out_width = 15;
+                6:       out_width = 13;
+                default: out_width = 11;
+            endcase
+        end
+    endfunction
+
     // ------------------------------------------------------------------
     // Right half-plane
     // ------------------------------------------------------------------
@@ -102,6 +139,8 @@ module lane_vector (
             localparam integer SHIFT_B = 2 * stage + 1;
             localparam [Z_WIDTH-1:0] ANGLE_A = ANGLES[SHIFT_A*Z_WIDTH +: Z_WIDTH];
             localparam [Z_WIDTH-1:0] ANGLE_B = ANGLES[SHIFT_B*Z_WIDTH +: Z_WIDTH];
+            localparam integer       Y_MID   = mid_width(stage);
+            localparam integer       Y_OUT   = out_width(stage);
 
             wire signed [WIDTH-1:0]   x_in = x_chain[stage*WIDTH +: WIDTH];
             wire signed [WIDTH-1:0]   y_in = y_chain[stage*WIDTH +: WIDTH];
@@ -115,16 +154,17 @@ module lane_vector (
             wire signed [WIDTH-1:0]   y_mid = y_in[WIDTH-1] ? y_in + (x_in >>> SHIFT_A) : y_in - (x_in >>> SHIFT_A);
             wire        [Z_WIDTH-1:0] z_mid = y_in[WIDTH-1] ? z_in - ANGLE_A : z_in + ANGLE_A;
 
-            wire signed [WIDTH-1:0] step_x_b = (SHIFT_B < X_STEPS) ? (y_mid >>> SHIFT_B) : NO_STEP;
+            wire                    mid_negative = y_mid[Y_MID-1];
+            wire signed [WIDTH-1:0] y_mid_held   = {{(WIDTH-Y_MID+1){mid_negative}}, y_mid[Y_MID-2:0]};
+            wire signed [WIDTH-1:0] step_x_b     = (SHIFT_B < X_STEPS) ? (y_mid_held >>> SHIFT_B) : NO_STEP;
 
-            wire signed [WIDTH-1:0]   x_out = y_mid[WIDTH-1] ? x_mid - step_x_b : x_mid + step_x_b;
-            wire signed [WIDTH-1:0]   y_out = y_mid[WIDTH-1] ? y_mid + (x_mid >>> SHIFT_B) : y_mid - (x_mid >>> SHIFT_B);
-            wire        [Z_WIDTH-1:0] z_out = y_mid[WIDTH-1] ? z_mid - ANGLE_B : z_mid + ANGLE_B;
+            wire signed [WIDTH-1:0]   x_out = mid_negative ? x_mid - step_x_b : x_mid + step_x_b;
+            wire signed [WIDTH-1:0]   y_out = mid_negative ? y_mid_held + (x_mid >>> SHIFT_B) : y_mid_held - (x_mid >>> SHIFT_B);
+            wire        [Z_WIDTH-1:0] z_out = mid_negative ? z_mid - ANGLE_B : z_mid + ANGLE_B;
 
             reg                      live_q;
             reg                      chan_q;
             reg signed [WIDTH-1:0]   x_q;
-            reg signed [WIDTH-1:0]   y_q;
             reg        [Z_WIDTH-1:0] z_q;
 
             always @(posedge clk or negedge rst_n) begin
@@ -140,20 +180,32 @@ module lane_vector (
                 if (!rst_n) begin
                     chan_q <= 1'b0;
                     x_q    <= {WIDTH{1'b0}};
-                    y_q    <= {WIDTH{1'b0}};
                     z_q    <= {Z_WIDTH{1'b0}};
                 end else if (advance) begin
                     chan_q <= chan_chain[stage];
                     x_q    <= x_out;
-                    y_q    <= y_out;
                     z_q    <= z_out;
                 end
+            end
+
+            if (stage < STAGES - 1) begin : g_y
+                reg [Y_OUT-1:0] y_q;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        y_q <= {Y_OUT{1'b0}};
+                    else if (advance)
+                        y_q <= y_out[Y_OUT-1:0];
+                end
+
+                assign y_chain[(stage+1)*WIDTH +: WIDTH] = {{(WIDTH-Y_OUT){y_q[Y_OUT-1]}}, y_q};
+            end else begin : g_no_y
+                assign y_chain[(stage+1)*WIDTH +: WIDTH] = {WIDTH{1'b0}};
             end
 
             assign live_chain[stage+1]                   = live_q;
             assign chan_chain[stage+1]                   = chan_q;
             assign x_chain[(stage+1)*WIDTH +: WIDTH]     = x_q;
-            assign y_chain[(stage+1)*WIDTH +: WIDTH]     = y_q;
             assign z_chain[(stage+1)*Z_WIDTH +: Z_WIDTH] = z_q;
         end
     endgenerate
