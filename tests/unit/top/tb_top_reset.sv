@@ -1,0 +1,197 @@
+// ----------------------------------------------------------------------
+// tb_top_reset.sv       Single resets swept across a register transfer
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_top_reset;
+
+    parameter LANES = 3;
+    parameter STEPS = 48;
+
+    // ------------------------------------------------------------------
+    // Clocks and pins
+    // ------------------------------------------------------------------
+
+    reg clk_core = 1'b0;
+    reg pclk     = 1'b0;
+
+    always #3.333 clk_core = ~clk_core;
+
+    initial begin
+        #4.3;
+        forever #10.0 pclk = ~pclk;
+    end
+
+    reg         core_rst_n = 1'b0;
+    reg         presetn    = 1'b0;
+    reg [11:0]  paddr      = 12'd0;
+    reg         psel       = 1'b0;
+    reg         penable    = 1'b0;
+    reg         pwrite     = 1'b0;
+    reg [31:0]  pwdata     = 32'd0;
+
+    wire [31:0] prdata;
+    wire        pready;
+    wire        pslverr;
+
+    partinico_pm #(
+        .LANES (LANES)
+    ) dut (
+        .clk_core        (clk_core),
+        .core_rst_n      (core_rst_n),
+        .pclk            (pclk),
+        .presetn         (presetn),
+        .adc_sample      ({14*LANES{1'b0}}),
+        .adc_valid       (1'b0),
+        .time_sync       (1'b0),
+        .status_lock     (),
+        .status_acq_busy (),
+        .status_overflow (),
+        .status_idle     (),
+        .paddr           (paddr),
+        .psel            (psel),
+        .penable         (penable),
+        .pwrite          (pwrite),
+        .pwdata          (pwdata),
+        .prdata          (prdata),
+        .pready          (pready),
+        .pslverr         (pslverr),
+        .irq             (),
+        .scan_en         (1'b0),
+        .test_mode       (1'b0),
+        .scan_in         ({(2*LANES+4){1'b0}}),
+        .scan_out        ()
+    );
+
+    // ------------------------------------------------------------------
+    // APB master
+    // ------------------------------------------------------------------
+
+    integer errors = 0;
+
+    // A transfer ends with pready, or is abandoned when the APB reset
+    // takes the slave away.
+    task apb_access(input [11:0] address, input write, input [31:0] data,
+                    output [31:0] rdata, output error, output done);
+        integer wait_cycles;
+        begin
+            @(posedge pclk);
+            paddr   <= address;
+            pwrite  <= write;
+            pwdata  <= data;
+            psel    <= 1'b1;
+            penable <= 1'b0;
+            @(posedge pclk);
+            penable <= 1'b1;
+            wait_cycles = 0;
+            done = 1'b0;
+            @(posedge pclk);
+            while (pready !== 1'b1 && presetn && wait_cycles < 500) begin
+                wait_cycles = wait_cycles + 1;
+                @(posedge pclk);
+            end
+            if (pready === 1'b1)
+                done = 1'b1;
+            else if (presetn) begin
+                $display("ERROR: transfer to 0x%03x hung", address);
+                errors = errors + 1;
+            end
+            rdata = prdata;
+            error = pslverr;
+            psel    <= 1'b0;
+            penable <= 1'b0;
+        end
+    endtask
+
+    reg [31:0] rdata;
+    reg        error;
+    reg        done;
+
+    task read_kp(output [31:0] value);
+        begin
+            apb_access(12'h020, 1'b0, 32'd0, value, error, done);
+            while (error) begin
+                repeat (4) @(posedge pclk);
+                apb_access(12'h020, 1'b0, 32'd0, value, error, done);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Sweep
+    // ------------------------------------------------------------------
+
+    integer step;
+    reg [31:0] value;
+    reg [23:0] old_value;
+    reg [23:0] new_value;
+
+    initial begin
+        repeat (12) @(posedge pclk);
+        core_rst_n = 1'b1;
+        presetn    = 1'b1;
+        repeat (8) @(posedge pclk);
+
+        // APB reset at every offset of a write: old or new value, never a
+        // third one, and the next transfer works
+        for (step = 0; step < STEPS; step = step + 1) begin
+            old_value = 24'h100000 + step;
+            new_value = 24'h200000 + step;
+            apb_access(12'h020, 1'b1, old_value, rdata, error, done);
+            fork
+                apb_access(12'h020, 1'b1, new_value, rdata, error, done);
+                begin
+                    repeat (step) @(posedge clk_core);
+                    presetn = 1'b0;
+                    repeat (10) @(posedge pclk);
+                    presetn = 1'b1;
+                end
+            join
+            wait (presetn);
+            repeat (1) @(posedge pclk);
+            read_kp(value);
+            if (value !== {8'd0, old_value} && value !== {8'd0, new_value}) begin
+                $display("ERROR: APB reset at step %0d left GAIN_KP 0x%06x", step, value);
+                errors = errors + 1;
+            end
+            apb_access(12'h020, 1'b1, 24'h0ABCDE, rdata, error, done);
+            read_kp(value);
+            if (value !== 32'h000ABCDE) begin
+                $display("ERROR: write after APB reset at step %0d read 0x%06x", step, value);
+                errors = errors + 1;
+            end
+        end
+
+        // core reset at every offset of a write: the register is cleared
+        // and the write is never replayed after the release
+        for (step = 0; step < STEPS; step = step + 1) begin
+            apb_access(12'h020, 1'b1, 24'h300000 + step, rdata, error, done);
+            fork
+                apb_access(12'h020, 1'b1, 24'h400000 + step, rdata, error, done);
+                begin
+                    repeat (step) @(posedge clk_core);
+                    core_rst_n = 1'b0;
+                    repeat (30) @(posedge clk_core);
+                    core_rst_n = 1'b1;
+                end
+            join
+            wait (core_rst_n);
+            apb_access(12'h020, 1'b0, 32'd0, rdata, error, done);
+            repeat (40) @(posedge clk_core);
+            read_kp(value);
+            if (value !== 32'd0) begin
+                $display("ERROR: core reset at step %0d left GAIN_KP 0x%06x", step, value);
+                errors = errors + 1;
+            end
+        end
+
+        $display("FIGURE reset_steps %0d", 2 * STEPS);
+        if (errors == 0)
+            $display("PASS tb_top_reset");
+        else
+            $fatal(1, "FAIL tb_top_reset with %0d errors", errors);
+        $finish;
+    end
+
+endmodule
