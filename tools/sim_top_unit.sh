@@ -41,6 +41,22 @@ else
     status=1
 fi
 
+# Single resets swept over a register transfer, from a random start state
+reset_dir=$build/reset
+mkdir -p "$reset_dir"
+sed "s#tests/unit/top/tb_top_unit.sv#tests/unit/top/tb_top_reset.sv#" "$build/files.f" > "$reset_dir/files.f"
+for seed in 1 2; do
+    if (cd "$root" && nice poppy sim -f "$reset_dir/files.f" --top tb_top_reset --seed "$seed" \
+            --threads 4 --two-state=random:$seed --two-state-module partinico_pm) \
+            > "$reset_dir/sim$seed.log" 2>&1 && grep -q "^PASS" "$reset_dir/sim$seed.log"; then
+        grep "^PASS\|^FIGURE" "$reset_dir/sim$seed.log"
+    else
+        grep "ERROR\|FAIL" "$reset_dir/sim$seed.log" | head -20
+        echo "FAIL reset sweep, seed $seed, see $reset_dir/sim$seed.log"
+        status=1
+    fi
+done
+
 # Each case is lanes:channel:hold. The channel is acquired, an empty
 # channel means no acquisition, and hold leaves the FIFO unread until it
 # overflows, which takes a longer run.
