@@ -145,7 +145,7 @@ CTRL.
 A lane run bit is applied at the next frame start.
 A lane that is started clears its NCO phase, filters, CORDIC and CIC state and keeps its frequency words and integrators.
 A lane that is stopped freezes, and its streams read as zero at the decimator from the next CIC output on.
-rec_stage selects the records that are written: 0 none, 1 FIR1 outputs, 2 FIR2 outputs, 3 FIR3 outputs.
+rec_stage selects the records that are written, with 0 for none and 1, 2 or 3 for the outputs of FIR1, FIR2 or FIR3.
 Every record of a set carries the stage that was selected when the first record of the set was written.
 
 STATUS.

@@ -139,7 +139,7 @@ Each result enters an eight-entry release queue with its index.
 The correction for enabled cycle m is taken from the queue when the head holds index m - 16, and otherwise the previous correction holds.
 The broadcast stage loads it with the sample of cycle m, so the lanes use, in enabled cycle m, the correction of the newest pilot sample n with n <= m - 16.
 The delay of 16 enabled cycles holds for any gaps in the enable, because the queue releases by index and not by time.
-It is the shortest delay that covers the path with no gaps: three cycles from the enabled-cycle stage to the monitor, eleven pipeline stages, the queue write and the register that holds the next correction.
+It is the shortest delay that covers the path with no gaps, which is three cycles from the enabled-cycle stage to the monitor, eleven pipeline stages, the queue write and the register that holds the next correction.
 At most eight results wait in the queue, one for each pilot sample of the last 16 enabled cycles.
 While the pilot enable is clear both corrections are zero, and they stay zero after the enable is set until the next release.
 Results of a lane that is stopped are not taken, so the corrections then hold.
@@ -148,7 +148,8 @@ Results of a lane that is stopped are not taken, so the corrections then hold.
 -----------------
 
 The lanes deliver their CIC outputs together, 19 enabled cycles after the frame start that ends the frame.
-The first ``cic_valid`` of any lane starts a decimator frame: ``frame_valid`` pulses one cycle later, and the lanes that pulsed are marked live for that frame.
+The first ``cic_valid`` of any lane starts a decimator frame.
+``frame_valid`` pulses one cycle later, and the lanes that pulsed are marked live for that frame.
 ``frame_stamp`` is the start of the frame before the latest frame start, which is the frame the CIC outputs cover.
 ``in_data`` returns stream ``in_select`` one cycle after the request, and reads zero for every stream of a lane that is not live.
 
