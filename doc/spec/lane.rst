@@ -199,7 +199,27 @@ When ``run`` is low in a frame-start cycle of a running lane, the lane stops in 
 
 ``core_rst_n`` clears every register of the lane asynchronously, the frequency words and integrators included. The scan ports are declared in the RTL, and ``scan_out`` is tied to 0 until scan insertion.
 
-6 Verification
+6 Size
+------
+
+The lane was synthesized for the slow corner at 150 MHz with the project's synthesis script, with clock gating and every register kept. The result is listed below. It is an estimate before scan insertion and layout.
+
+.. list-table:: Lane size after synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - cells
+     - 33,225
+   * - registers
+     - 5,008
+   * - cell area
+     - 0.537 mm2
+
+The registers are dominated by the CIC (2,088, most of them the 70-bit integrators, comb delays and snapshot), the residual CORDIC and the sine/cosine CORDIC. The six 24-bit and 14-bit multipliers of the mixer, the loop filter and the pilot correction take about a third of the logic.
+
+7 Verification
 --------------
 
 The lane testbench drives the lane from vectors that the bit-exact model writes and compares every output port in every enabled cycle. Its scenario holds beat notes of 10 MHz on channel 0 and 20 MHz with a ramp of 2 MHz per millisecond on channel 1, frequency loads of a stopped and of a running lane, a stop and a restart, gain and lock-level changes, pilot corrections that include both full-scale words, and enable gaps of 1, 2, 3 and 6 cycles, during which the other inputs carry random values. The scenario must end with channel 0 locked and its decimated frequency within 100 Hz of the tone. A second testbench runs two lanes side by side, applies a quarter-cycle phase step to one of them and counts the cycles from the stepped sample in the sample register to the first difference of the frequency registers. Both run with ``tools/sim_lane_unit.sh``.
