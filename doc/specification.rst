@@ -293,7 +293,7 @@ Sustained input                                    1 sample per lane   testbench
                                                    per cycle
 =================================================  ==================  ===========================================
 
-The seed of an acquisition leaves the engine at the 17th frame start after capture start and is loaded into the lane at the 18th, 5,400 enabled cycles after capture start, whatever the FFT took.
+The seed of an acquisition is loaded into the lane at the 18th frame start after capture start, 5,400 enabled cycles after it, whatever the FFT took, and ``status_acq_busy`` stays high until then.
 
 Minimum input and output delays are 0 ns.
 Inputs are driven by ``sg13g2_buf_4``, and outputs drive 20 fF.
@@ -343,12 +343,12 @@ Floorplan
 
 The outline is a 3:2 rectangle, width to height.
 It is fixed at RTL freeze so that all standard-cell area of both levels plus the macros fills 62% of the core.
-The core area is therefore (standard-cell area + 0.922 mm2) / 0.62, and the die adds a margin of 20 um on each side for the power ring.
+The core area is therefore (standard-cell area + 0.922 mm2) / 0.62, and the die adds a margin of about 20 um on each side for the power ring.
 The starting utilization counts the synthesized cells.
 Scan insertion after the floorplan replaces each ``sg13g2_dfrbpq_1`` (49.0 um2) with a ``sg13g2_sdfrbpq_1`` (63.5 um2), which adds 14.5 um2 for each flip-flop.
 
-The trial outline was sized from the planned 4.2 mm2, a die of 2,510.08 x 1,672.96 um with a core of 2,470.08 x 1,632.96 um (5,146 sites by 432 rows).
-Its core holds 0.62 x 4.03 = 2.50 mm2 of cells and macros, so the 104,000 planned cells could use 1.58 mm2, a mean of 15.2 um2 each.
+The first trial outline was sized from the planned 4.2 mm2 (2,510 x 1,673 um).
+Its core of 4.03 mm2 holds 0.62 x 4.03 = 2.50 mm2 of cells and macros, so the 104,000 planned cells could use 1.58 mm2, a mean of 15.2 um2 each.
 The first synthesis gives 0.591 mm2 for a lane (15.6 um2 a cell) and 0.691 mm2 of standard cells for the top at 6 lanes.
 The outlines that follow from these areas are listed below.
 
@@ -361,16 +361,19 @@ LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
 ======  ================  ==========  =====================  =====================
 
 The rows for 3 and 8 lanes take the top at its 6-lane area, which slightly overstates the top at 3 lanes and understates it at 8.
+The trial floorplan for 3 lanes puts this outline on the site and row grid.
+Its die is 2,925.60 x 1,950.48 um, and its core of 2,885.28 x 1,912.68 um is 6,011 sites by 506 rows, inside margins of 42 sites and 5 rows.
 
 2 Lane column
 -------------
 
 The lanes are stacked in one column against the west edge, lane 0 at the north.
 A strip of 42 sites (20.16 um) west of the column holds the ADC capture and pairing registers.
-Gaps of at least 3 rows between the lanes carry straps of the top and ``adc_valid`` and are kept free of cells.
+Gaps of at least 3 rows between the lanes carry straps of the top and ``adc_valid`` and hold no rows.
 The lane height is (core height - margins - gaps) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 62%.
-At the first synthesis the lane core is 0.591 / 0.62 = 0.953 mm2.
-At 3 lanes in a core about 1,900 um high this gives a lane near 1,540 x 630 um, and the scan cells of its 5,215 flip-flops then raise its utilization from 62% to about 70%.
+In the trial core of 506 rows, three lanes of up to 166 rows (627.48 um) leave two gaps of at least 4 rows.
+At the first synthesis the lane core is 0.591 / 0.62 = 0.953 mm2, which at that height gives a lane about 1,540 um wide.
+The scan cells of its 5,215 flip-flops then raise its utilization from 62% to about 70%.
 A lane takes its samples on its west side, and its CIC, monitor and lock outputs leave its east side.
 
 3 Spine and macro groups
@@ -394,27 +397,30 @@ Decimator                   ``u_fir_sum2``, then ``u_fir_sum1`` facing ``u_fir_s
 ==========================  ============================================================  =================
 
 The seven 256x64 macros and the two FIFO macros are stacked against the east edge.
-They take 7 x 118.78 + 2 x 136.97 + 3 x 8 = 1,129.4 um of core height, with 8 um between the backs of neighbouring macros, and the five pin channels share the rest in whole rows.
-In the trial core of 1,632.96 um each channel is 26 rows (98.28 um), against a least channel of 80 um.
+Each macro takes a slot of whole rows, 32 rows (120.96 um) for a 256x64 macro and 37 rows (139.86 um) for a FIFO macro, and back-to-back neighbours stand 3 rows apart.
+The stack then takes 7 x 120.96 + 2 x 139.86 + 3 x 11.34 = 1,160.46 um of core height, and the five pin channels share the rest in whole rows.
+In the trial core of 1,912.68 um each channel is 39 rows (147.42 um), against a least channel of 80 um.
 The twiddle table sits beside the FIFO rather than beside ``u_fft_bank0``, because there it would close the spine next to lane 0.
 A keep-out of 20 um surrounds each macro.
 
 4 Pins
 ------
 
-The pins are placed by interface, as listed below.
-The counts are at ``LANES`` = 6.
+The pins are placed by interface, as listed below with their counts.
 
-========  ==================================================================  =====
-Edge      Pins                                                                Count
-========  ==================================================================  =====
-west      ``adc_sample`` in channel order, each lane's 14 bits beside that    85
-          lane, and ``adc_valid`` near the middle of the column
-east      APB, ``pclk``, ``presetn``, ``irq`` and the ``status_*`` outputs    99
-south     ``clk_core``, ``core_rst_n``, ``time_sync``, ``scan_en``,           37
-          ``test_mode``, ``scan_in``, ``scan_out``
-========  ==================================================================  =====
+========  ==================================================================  =========  =========
+Edge      Pins                                                                LANES = 3  LANES = 6
+========  ==================================================================  =========  =========
+west      ``adc_sample`` in channel order, the 14 bits of each lane beside    43         85
+          that lane, and ``adc_valid`` between the middle lanes
+east      APB, ``pclk``, ``presetn``, ``irq`` and the ``status_*`` outputs,   93         99
+          APB beside the FIFO channel and status below it
+south     ``clk_core``, ``core_rst_n``, ``time_sync``, ``scan_en``,           25         37
+          ``test_mode``, ``scan_in``, ``scan_out``, between the lane column
+          and the decimator macros
+========  ==================================================================  =========  =========
 
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
 ``time_sync`` is registered next to its pin.
 
 5 Routing layers and power grid
@@ -499,7 +505,7 @@ review_cases      lane start while the enable is high, odd bursts, FIFO overflow
 ================  ==============================================================================
 
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
-Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy``, and the largest of them is held to the limit.
+Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` from capture start until the seed is loaded into the lane, and the largest of them is held to the limit.
 The decimator schedule is also simulated at ``LANES`` = 3 and 8.
 
 3 Coverage and mutants
