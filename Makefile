@@ -24,7 +24,8 @@ TOP_SDC     := constraints/partinico_pm.func.sdc
 LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
 
 .PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane \
-        early early-lane early-top check-floorplan bench equiv equiv-lane equiv-top \
+        early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
+        bench bench-lane bench-top equiv equiv-lane equiv-top \
         versions clean FORCE
 
 all: place-lane place-top early check-floorplan equiv
@@ -106,6 +107,7 @@ $(LANE)/place.key: $(LANE)/synth.v FORCE
 	@$(KEY) $@ $(LANE)/synth.v $(LANE_SDC) flow/common flow/tracking_lane NUM_CORES=$(NUM_CORES)
 
 $(LANE)/placed.def: $(LANE)/place.key
+	rm -f $@
 	$(call orfs_start,tracking_lane,$(LANE_SDC))
 	$(call orfs,tracking_lane,place) > $(LANE)/place.log 2>&1 || { tail -40 $(LANE)/place.log; exit 1; }
 	ODB=$(call orfs_result,tracking_lane)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(LANE)/write_def.log 2>&1
@@ -129,6 +131,7 @@ $(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) FORCE
 	@$(KEY) $@ $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES)
 
 $(TOP)/placed.def: $(TOP)/place.key
+	rm -f $@
 	$(call orfs_start,partinico_pm,$(TOP_SDC))
 	$(call orfs,partinico_pm,place) > $(TOP)/place.log 2>&1 || { tail -40 $(TOP)/place.log; exit 1; }
 	ODB=$(call orfs_result,partinico_pm)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
@@ -138,28 +141,36 @@ $(TOP)/placed.def: $(TOP)/place.key
 # ======================================================================
 
 early: early-lane early-top
+check-floorplan: check-floorplan-lane check-floorplan-top
+bench: bench-lane bench-top
 
 early-lane: $(LANE)/placed.def
 	signoff run signoff/tracking_lane.toml --early $(LANE)/placed.def --out build/signoff/tracking_lane.early
 
-# Until the top is placed its synthesized netlist stands in
-TOP_EARLY := $(if $(wildcard flow/partinico_pm/config.mk),$(TOP)/placed.def,$(TOP)/synth.v)
-early-top: $(TOP_EARLY)
-	signoff run signoff/partinico_pm.toml --early $(TOP_EARLY) --out build/signoff/partinico_pm.early
+# The top's placed DEF is judged where the last placement of the current
+# netlist passed, and its synthesized netlist otherwise.
+early-top: $(TOP)/synth.v
+	if [[ $(TOP)/placed.def -nt $(TOP)/synth.v ]]; then design=$(TOP)/placed.def; else design=$(TOP)/synth.v; fi; \
+	signoff run signoff/partinico_pm.toml --early $$design --out build/signoff/partinico_pm.early
 
-check-floorplan: $(LANE)/placed.def $(if $(wildcard flow/partinico_pm/config.mk),$(TOP)/placed.def)
+check-floorplan-lane: $(LANE)/placed.def
 	scripts/check_floorplan.sh tracking_lane $(LANE)/placed.def
-	$(if $(wildcard flow/partinico_pm/config.mk),scripts/check_floorplan.sh partinico_pm $(TOP)/placed.def,@echo "check-floorplan: partinico_pm has no floorplan yet"; exit 1)
 
-bench:
+check-floorplan-top: $(TOP)/placed.def
+	scripts/check_floorplan.sh partinico_pm $(TOP)/placed.def
+
+bench-lane:
 	signoff run signoff/tracking_lane.toml --only lock,design,bench
+
+bench-top:
 	signoff run signoff/partinico_pm.toml --only lock,design,bench
 
 # ======================================================================
 # CI and sign-off
 # ======================================================================
 
-CI_STEPS := synth-lane synth-top equiv-lane equiv-top place-lane early-lane place-top early-top check-floorplan bench
+CI_STEPS := synth-lane synth-top equiv-lane equiv-top place-lane early-lane check-floorplan-lane \
+            place-top early-top check-floorplan-top bench-lane bench-top
 
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
