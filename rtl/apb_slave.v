@@ -208,6 +208,13 @@ module apb_slave #(
                             request_write  <= pin_write;
                             request_word   <= pin_word;
                             request_wdata  <= pin_wdata;
+                        end else if (record_access & ~pin_write & (fifo_empty | hold)) begin
+                            pready  <= 1'b1;
+                            pslverr <= 1'b1;
+                        end else if (record_access & ~pin_write & head_valid) begin
+                            pready   <= 1'b1;
+                            prdata   <= record_high ? head_record[63:32] : head_record[31:0];
+                            fifo_pop <= record_high;
                         end else if (record_access & ~pin_write) begin
                             state <= STATE_RECORD;
                         end else if (record_access) begin

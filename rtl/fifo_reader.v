@@ -58,9 +58,14 @@ module fifo_reader (
     reg [8:0] read_binary;
     reg       fetching;
 
+    // A pop fetches the next record at once, so a read that follows a
+    // pop finds its head record ready.
+    wire fetch_next = pop & (level > 9'd1);
+    wire fetch_cold = ~head_valid & ~fetching & (level != 9'd0);
+
     assign level        = core_hold ? 9'd0 : write_binary - read_binary;
-    assign read_enable  = ~head_valid & ~fetching & (level != 9'd0);
-    assign read_address = read_binary[7:0];
+    assign read_enable  = fetch_cold | fetch_next;
+    assign read_address = fetch_next ? read_binary[7:0] + 8'd1 : read_binary[7:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -74,10 +79,10 @@ module fifo_reader (
             head_valid        <= 1'b0;
             fetching          <= 1'b0;
         end else begin
-            fetching <= read_enable;
+            fetching <= fetch_cold;
             if (fetching)
                 head_valid <= 1'b1;
-            else if (pop)
+            else if (pop & ~fetch_next)
                 head_valid <= 1'b0;
             if (pop)
                 read_binary <= read_binary + 9'd1;

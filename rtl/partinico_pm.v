@@ -165,6 +165,8 @@ module partinico_pm #(
     wire               acq_empty;
     wire               seed_waiting;
     wire               seed_delivered;
+    wire               acq_status_busy;
+    reg  [2:0]         seed_loading;
 
     wire               host_load;
     wire [3:0]         host_load_channel;
@@ -216,9 +218,9 @@ module partinico_pm #(
         .acq_channel       (acq_channel),
         .acq_start         (acq_start),
         .acq_kick          (acq_kick),
-        .acq_busy          (acq_busy | acq_seed_valid | seed_waiting),
+        .acq_busy          (acq_status_busy),
         .acq_armed         (acq_armed),
-        .acq_done          (seed_delivered),
+        .acq_done          (seed_loading[2]),
         .acq_result_bin    (acq_result_bin),
         .acq_result_power  (acq_result_power),
         .host_load         (host_load),
@@ -486,15 +488,25 @@ module partinico_pm #(
     // Status outputs
     // ------------------------------------------------------------------
 
-    // The acquisition counts as busy until its seed reaches the lane at
-    // the frame start after the engine raised it.
+    // The acquisition counts as busy until its seed stands in the lane's
+    // frequency register, three cycles after the frame start that loads it.
+
+    assign acq_status_busy = acq_busy | acq_seed_valid | seed_waiting | (|seed_loading);
+
+    always @(posedge control_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            seed_loading <= 3'd0;
+        else
+            seed_loading <= {seed_loading[1:0], seed_delivered};
+    end
+
     always @(posedge control_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             status_lock     <= {2*LANES{1'b0}};
             status_acq_busy <= 1'b0;
         end else begin
             status_lock     <= lane_lock;
-            status_acq_busy <= acq_busy | acq_seed_valid | seed_waiting;
+            status_acq_busy <= acq_status_busy;
         end
     end
 

@@ -94,7 +94,8 @@ A monitor pulse that a lane repeats when its clock restarts carries ``run`` low 
 The top cannot deliver a seed at the frame start at which the engine sees its tap frame start, because the tap lags the broadcast stage by three cycles.
 It therefore holds ``seed_valid`` and applies it at the next frame start.
 The engine must raise ``seed_valid`` at its 17th tap frame start after the capture start (the capture start being number 0), so that the seed is loaded at the 18th frame start, 5,400 enabled cycles after the capture start.
-``status_acq_busy`` and STATUS.acq_busy stay high while the seed waits, and STATUS.acq_done is set when it is loaded.
+``status_acq_busy`` and STATUS.acq_busy stay high while the seed waits and until it stands in the lane's frequency register, three cycles after the frame start that loads it, and STATUS.acq_done is set then.
+Busy rises through the tap, engine and status registers and falls through the load path, which are of nearly equal length, so it lasts 5,398 cycles in simulation when the enable has no gaps.
 
 3 Pilot correction
 ------------------
@@ -269,6 +270,7 @@ The two two-port macros ``u_fifo_low`` and ``u_fifo_high`` share one address.
 Port A writes on the record writer's clock from a register stage, and the write pointer is published in Gray code by the same edge that writes the macros.
 Port B reads on ``pclk``.
 The read side prefetches the head record as soon as the FIFO is not empty, and the macros hold their read data until the next read, so REC_LOW and REC_HIGH answer without waiting for the memory.
+A read of REC_HIGH fetches the next record in the cycle that removes the head, so back-to-back record reads never wait either.
 FIFO_LEVEL is the synchronized write pointer minus the read pointer, so a record appears about four ``pclk`` cycles after it is written.
 
 9 LANES range
