@@ -7,7 +7,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(realpath -m "${BUILD_DIR:-$root/build/lane_unit}")
-frames=${FRAMES:-48}
+frames=${FRAMES:-60}
 status=0
 
 sources="$root/rtl/tracking_lane.v
