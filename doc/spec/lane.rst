@@ -222,7 +222,7 @@ The registers are dominated by the CIC (2,088, most of them the 70-bit integrato
 7 Verification
 --------------
 
-The lane testbench drives the lane from vectors that the bit-exact model writes and compares every output port in every enabled cycle. Its scenario holds beat notes of 10 MHz on channel 0 and 20 MHz with a ramp of 2 MHz per millisecond on channel 1, frequency loads of a stopped and of a running lane, a stop and a restart, gain and lock-level changes, pilot corrections that include both full-scale words, and enable gaps of 1, 2, 3 and 6 cycles, during which the other inputs carry random values. The scenario must end with channel 0 locked and its decimated frequency within 100 Hz of the tone. A second testbench runs two lanes side by side, applies a quarter-cycle phase step to one of them and counts the cycles from the stepped sample in the sample register to the first difference of the frequency registers. Both run with ``tools/sim_lane_unit.sh``.
+The lane testbench drives the lane from vectors that the bit-exact model writes and compares every output port in every enabled cycle. Its scenario holds beat notes of 10 MHz on channel 0 and 20 MHz with a ramp of 2 MHz per millisecond on channel 1, frequency loads of a stopped and of a running lane, a stop and a restart, a core reset in mid-stream followed by new loads, gain and lock-level changes, pilot corrections that include both full-scale words, and enable gaps of 1, 2, 3 and 6 cycles, during which the other inputs carry random values. The scenario must end with channel 0 locked and its decimated frequency within 100 Hz of the tone. A second testbench runs two lanes side by side, applies a quarter-cycle phase step to one of them and counts the cycles from the stepped sample in the sample register to the first difference of the frequency registers. Both run with ``tools/sim_lane_unit.sh``.
 
 The results are listed below.
 
@@ -232,11 +232,11 @@ The results are listed below.
 
    * - Run
      - Result
-   * - RTL against the model, 48 frames (14,400 enabled cycles, 40 CIC outputs)
+   * - RTL against the model, 60 frames (18,000 enabled cycles, 51 CIC outputs)
      - no mismatch
    * - RTL against the model, 80 frames, two further seeds
      - no mismatch
-   * - synthesized netlist against the model, 48 frames, from reset, four-state
+   * - synthesized netlist against the model, 60 frames, four-state
      - no mismatch
    * - loop latency, sample register to frequency register
      - 8 cycles

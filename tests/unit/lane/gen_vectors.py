@@ -20,7 +20,7 @@ FRAME = 300
 # ----------------------------------------------------------------------
 
 INPUT_FIELDS = [
-    ("sample_en", 1), ("sample_chan", 1), ("frame_start", 1), ("run", 1),
+    ("reset", 1), ("sample_en", 1), ("sample_chan", 1), ("frame_start", 1), ("run", 1),
     ("adc_sample", 14), ("gain_kp", 24), ("gain_ki", 24), ("lp_shift", 4),
     ("err_shift", 5), ("lock_level", 24), ("pilot_phase_corr", 24),
     ("pilot_freq_corr", 24), ("freq_load", 1), ("freq_load_chan", 1),
@@ -84,6 +84,17 @@ class Scenario:
         start = offset == 0
         # run: on from frame 2, off for frames 30 to 33, on again after
         run = int(2 <= frame < 30 or frame >= 34)
+        # after the reset at frame 36 the frequency words are reloaded
+        if start and frame == 37:
+            return dict(run=run, freq_load=1, freq_load_chan=0,
+                        freq_load_value=freq_word(10.01e6), gain_kp=4800000,
+                        gain_ki=14400, lp_shift=3, err_shift=12,
+                        lock_level=1000000)
+        if start and frame == 38:
+            return dict(run=run, freq_load=1, freq_load_chan=1,
+                        freq_load_value=freq_word(20.2e6), gain_kp=4800000,
+                        gain_ki=14400, lp_shift=3, err_shift=12,
+                        lock_level=1000000)
         load = 0
         load_chan = 0
         load_value = 0
@@ -128,6 +139,7 @@ class Scenario:
 def build(frames, seed):
     scenario = Scenario(frames, seed)
     scenario.phase_step_at = FRAME * 12 + 40
+    scenario.reset_after = FRAME * 36 + 122
     model = LaneModel()
     inputs = []
     expected = []
@@ -166,6 +178,15 @@ def build(frames, seed):
         for _ in range(scenario.gap_after(index)):
             inputs.append(pack(INPUT_FIELDS, idle_cycle(last), field_width(INPUT_FIELDS)))
 
+        # A core reset in mid-stream, with the enable low around it so
+        # that no result is in flight to the ports when it is asserted
+        if index == scenario.reset_after:
+            for cycle in range(8):
+                values = idle_cycle(last)
+                values["reset"] = int(2 <= cycle < 5)
+                inputs.append(pack(INPUT_FIELDS, values, field_width(INPUT_FIELDS)))
+            model.reset()
+
     for _ in range(8):
         inputs.append(pack(INPUT_FIELDS, idle_cycle(last), field_width(INPUT_FIELDS)))
     return inputs, expected, model
@@ -174,7 +195,7 @@ def build(frames, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--frames", type=int, default=48)
+    parser.add_argument("--frames", type=int, default=60)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 

@@ -111,8 +111,6 @@ module tb_tracking_lane;
 
         for (cycle = 0; cycle < INPUT_CYCLES + 2; cycle = cycle + 1) begin
             @(negedge clk_core);
-            if (cycle == 3)
-                core_rst_n = 1'b1;
 
             if (mon_valid !== enable_seen[1]) begin
                 errors = errors + 1;
@@ -142,6 +140,7 @@ module tb_tracking_lane;
             if (cycle < INPUT_CYCLES) begin
                 drive = stimulus[cycle];
                 enable_seen[0] = stimulus[cycle][196];
+                core_rst_n = (cycle >= 3) && !stimulus[cycle][197];
             end else begin
                 drive[196] = 1'b0;
                 enable_seen[0] = 1'b0;
