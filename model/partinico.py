@@ -2,28 +2,6 @@
 # partinico.py          Whole-block model of Partinico-PM
 # ----------------------------------------------------------------------
 
-"""Whole-block reference model.
-
-The model is driven by the pins of ``partinico_pm`` cycle by cycle and
-by register writes keyed by enabled-cycle index.  ``PartinicoModel.run``
-returns the records in FIFO order (no drops), the acquisition results
-and the lock bits.
-
-Stimulus
-    An iterable with one entry per ``clk_core`` cycle, each a tuple
-    ``(adc_valid, samples, time_sync)``.  ``samples`` holds LANES signed
-    14-bit values, lane k first being ``adc_sample[14k+13:14k]``.
-
-Events
-    A dict from enabled-cycle index n to a list of register writes
-    ``(name, word)`` using the register names of the interface section.
-    A write keyed by n is in effect for enabled cycle n at the lanes, so
-    a run bit or frequency load applies at the first frame start at or
-    after n, and an acquisition start arms at n.  ``("COEF", address,
-    word)`` and ``("TWID", address, word)`` write one memory word
-    directly.
-"""
-
 from collections import namedtuple
 
 from . import decimator as decimator_model
@@ -193,6 +171,22 @@ class PartinicoModel:
     # ------------------------------------------------------------------
 
     def run(self, stimulus, events=None):
+        """Records, acquisitions and lock bits of one run from reset.
+
+        stimulus holds one tuple (adc_valid, samples, time_sync) per
+        clk_core cycle, samples being LANES signed 14-bit values with
+        lane k on adc_sample[14k+13:14k].
+
+        events maps an enabled-cycle index n to a list of register
+        writes (name, word) named as in the register map. A write keyed
+        by n is in effect for enabled cycle n at the lanes, so a run bit
+        or a frequency load applies at the first frame start at or after
+        n and an acquisition start arms at n. ("COEF", address, word) and
+        ("TWID", address, word) write one memory word directly.
+
+        The records come in FIFO order with no drops, as seen by a host
+        that reads fast enough.
+        """
         events = events or {}
         accepted, syncs = pair_samples(stimulus)
 
