@@ -146,7 +146,7 @@ The stream pipeline reads, in enabled cycle m, the residual r and frequency word
 - phase stream = r - ((c_phase F_hi) >>> 24), modulo 2^24, sign-extended to 48 bits,
 - frequency stream = F - ((c_freq F_hi) >>> 16), modulo 2^48, read as a signed 48-bit word.
 
-The products are exact 48-bit signed values. They take two stages and the subtractions a third, so the stream inputs reach the CIC in enabled cycle m + 4. The delay of the top's pilot path, from the pilot channel's monitor outputs to the lane's ``pilot_*`` ports, sets how many enabled cycles older the pilot sample is than the channel sample that it corrects. It is stated in the top's section.
+The products are exact 48-bit signed values. They take two stages and the subtractions a third, so the stream inputs reach the CIC in enabled cycle m + 4. The delay of the top's pilot path, from the pilot channel's monitor outputs to the lane's ``pilot_*`` ports, sets how many enabled cycles older the pilot sample is than the channel sample that it corrects. The top's section gives it as 16 enabled cycles. A stream value of enabled cycle m then holds the channel's residual of sample m - 16 and a correction from the pilot's residual of sample m - 32, or m - 33 when the pilot channel has the other parity, so the pilot sample is 16 or 17 enabled cycles older than the channel sample.
 
 2.8 CIC decimator
 ~~~~~~~~~~~~~~~~~
