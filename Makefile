@@ -38,23 +38,23 @@ synth-lane: $(LANE)/synth.v
 synth-top: $(TOP)/synth.v
 
 $(LANE)/synth.key: FORCE
-	@$(KEY) $@ tools/synth.tcl $(LANE_SDC) $(LANE_RTL)
+	@$(KEY) $@ tools/tools.mk tools/synth.tcl $(LANE_SDC) $(LANE_RTL)
 
 $(LANE)/synth.v: $(LANE)/synth.key
 	rm -rf $(LANE)/stages
 	$(SYNTHESIZE) tracking_lane $(LANE) $(LANE_SDC) "" $(LANE_RTL) > $(LANE)/synth.log 2>&1 \
 	    || { tail -20 $(LANE)/synth.log; exit 1; }
-	grep -A3 -i "cells" $(LANE)/results.rpt | head -8
+	sed -n 2,4p $(LANE)/results.rpt
 
 # The lane is a black box here, with its RTL still among the sources
 $(TOP)/synth.key: FORCE
-	@$(KEY) $@ tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
+	@$(KEY) $@ tools/tools.mk tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
 
 $(TOP)/synth.v: $(TOP)/synth.key
 	rm -rf $(TOP)/stages
 	$(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
-	grep -A3 -i "cells" $(TOP)/results.rpt | head -8
+	sed -n 2,4p $(TOP)/results.rpt
 
 # ======================================================================
 # Equivalence of each synthesized netlist with its RTL
@@ -65,14 +65,14 @@ equiv-lane: $(LANE)/equiv.pass
 equiv-top: $(TOP)/equiv.pass
 
 $(LANE)/equiv.key: $(LANE)/synth.v FORCE
-	@$(KEY) $@ tools/equiv.sh $(LANE)/synth.v $(LANE_RTL)
+	@$(KEY) $@ tools/tools.mk tools/equiv.sh $(LANE)/synth.v $(LANE_RTL)
 
 $(LANE)/equiv.pass: $(LANE)/equiv.key
 	$(EQUIVALENCE) tracking_lane $(LANE)/synth.v $(LANE)/stages $(LANE)/equiv "clk_core" "" $(LANE_RTL)
 	touch $@
 
 $(TOP)/equiv.key: $(TOP)/synth.v FORCE
-	@$(KEY) $@ tools/equiv.sh $(TOP)/synth.v $(TOP_RTL)
+	@$(KEY) $@ tools/tools.mk tools/equiv.sh $(TOP)/synth.v $(TOP_RTL)
 
 $(TOP)/equiv.pass: $(TOP)/equiv.key
 	$(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
@@ -82,7 +82,7 @@ $(TOP)/equiv.pass: $(TOP)/equiv.key
 # Floorplan and placement
 # ======================================================================
 
-# One stock-flow run for a level: $(call orfs,LEVEL,TARGET)
+# Stock-flow run of one level, as $(call orfs,LEVEL,TARGET)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
     WORK_HOME=$(abspath build/$(1)/orfs) \
@@ -104,7 +104,7 @@ place-lane: $(LANE)/placed.def
 views-lane: $(LANE_VIEWS)
 
 $(LANE)/place.key: $(LANE)/synth.v FORCE
-	@$(KEY) $@ $(LANE)/synth.v $(LANE_SDC) flow/common flow/tracking_lane NUM_CORES=$(NUM_CORES)
+	@$(KEY) $@ tools/tools.mk $(LANE)/synth.v $(LANE_SDC) flow/common flow/tracking_lane NUM_CORES=$(NUM_CORES)
 
 $(LANE)/placed.def: $(LANE)/place.key
 	rm -f $@
@@ -118,7 +118,7 @@ LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,tracking_lane)/3_place.odb SD
     $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$(1).log 2>&1
 
 $(LANE)/views.key: $(LANE)/placed.def FORCE
-	@$(KEY) $@ $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
+	@$(KEY) $@ tools/tools.mk $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
 
 $(LANE_VIEWS) &: $(LANE)/views.key
 	$(call LANE_VIEW_RUN,slow)
@@ -128,7 +128,7 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) FORCE
-	@$(KEY) $@ $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES)
+	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES)
 
 $(TOP)/placed.def: $(TOP)/place.key
 	rm -f $@
