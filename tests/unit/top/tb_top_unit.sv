@@ -414,9 +414,7 @@ module tb_top_unit;
 
         // APB reset while records wait: FIFO emptied, core registers kept
         expect_write(12'h024, 32'h77, 1'b0);
-        for (k = 0; k < WRITES; k = k + 1)
-            if (writes[k][43:32] == 12'h004)
-                expect_write(12'h004, writes[k][31:0], 1'b0);
+        expect_write(12'h004, (32'd1 << 16) | ((32'd1 << LANES) - 1), 1'b0);
         fork
             begin
                 for (cycle = 0; cycle < 6000; cycle = cycle + 1) begin
