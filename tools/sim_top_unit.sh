@@ -57,25 +57,32 @@ for seed in 1 2; do
     fi
 done
 
-# Each case is lanes:channel:hold. The channel is acquired, an empty
-# channel means no acquisition, and hold leaves the FIFO unread until it
-# overflows, which takes a longer run.
-for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold}; do
+# Each case is lanes:channel:mode. The channel is acquired, an empty
+# channel means no acquisition, and the mode is empty, hold (the FIFO is
+# left unread until it overflows) or fir2 (FIR2 records). Both modes
+# need longer runs.
+for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold 6::fir2}; do
     lanes=${case%%:*}
     rest=${case#*:}
     channel=${rest%%:*}
-    hold=${rest#*:}
+    mode=${rest#*:}
     run_cycles=$cycles
     hold_reads=0
-    if [ -n "$hold" ]; then
-        run_cycles=${HOLD_CYCLES:-36000}
-        hold_reads=1
-    fi
-    case_dir=$build/lanes${lanes}_acq${channel}_$hold
+    options=""
+    case $mode in
+        hold)
+            run_cycles=${LONG_CYCLES:-36000}
+            hold_reads=1
+            options="--hold-reads" ;;
+        fir2)
+            run_cycles=${LONG_CYCLES:-40000}
+            options="--rec-stage 2" ;;
+    esac
+    case_dir=$build/lanes${lanes}_acq${channel}_$mode
     mkdir -p "$case_dir"
     python3 "$root/tests/unit/top/gen_top_vectors.py" \
         --lanes "$lanes" --cycles "$run_cycles" --out "$case_dir" \
-        ${channel:+--acquire "$channel"} ${hold:+--hold-reads}
+        ${channel:+--acquire "$channel"} $options
     writes=$(wc -l < "$case_dir/writes.hex")
     if (cd "$root" && nice poppy sim -f "$build/files.f" --top tb_top_unit --seed "$lanes" \
             --threads 4 -G LANES="$lanes" -G CYCLES="$run_cycles" -G WRITES="$writes" \
