@@ -44,9 +44,10 @@ export SKIP_REPORT_METRICS    = 0
 # Clock tree
 # ======================================================================
 
-# Liberty limits every net to a fanout of 8, clock nets too
+# Liberty limits every net to a fanout of 8, clock nets too. The tree
+# builder spaces its own buffers: a fixed distance of 100 um took the
+# lane's tree from 6 to 21 levels and its latency from 1.16 to 1.47 ns.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
 
 # Port delays follow the tree, so timing is repaired after the SDC is
 # read again with the tree built.
