@@ -313,6 +313,7 @@ Lane frequency words are cleared, so every channel must be loaded again.
 
 An APB reset clears IRQ_ENABLE and IRQ_STATUS and ends any transfer in progress without a response.
 ``pready`` stays low while the reset is active, so no transfer is accepted.
+A transfer that the master still holds when the reset is released, or that starts in the first cycles after the release, is served normally.
 The FIFO is emptied and the set being written is discarded without setting overflow, and records that arrive while the reset is carried into the core are dropped in the same way.
 Core registers, lanes, the acquisition engine and the decimator keep running.
 A pending sync record stays pending.

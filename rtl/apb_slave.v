@@ -75,8 +75,13 @@ module apb_slave #(
         end
     end
 
-    // Every transfer has exactly one setup cycle, so it starts here once.
-    wire setup = pin_sel & ~pin_enable;
+    // A transfer starts at its setup phase, or at its access phase when
+    // the setup phase fell into the release of the APB reset. The flag
+    // keeps a transfer from starting again once it has been answered.
+    reg  responded;
+    reg  [1:0] state;
+
+    wire start = (state == 2'd0) & pin_sel & (~pin_enable | ~responded);
 
     // ------------------------------------------------------------------
     // Answer and event synchronizers
@@ -175,10 +180,8 @@ module apb_slave #(
     localparam STATE_CORE   = 2'd1;
     localparam STATE_RECORD = 2'd2;
 
-    reg [1:0] state;
-
     wire record_high = (pin_word == WORD_REC_HIGH);
-    wire local_write = setup & local_access & pin_write;
+    wire local_write = start & local_access & pin_write;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -198,7 +201,7 @@ module apb_slave #(
             fifo_pop <= 1'b0;
             case (state)
                 STATE_IDLE: begin
-                    if (setup) begin
+                    if (start) begin
                         if (local_access) begin
                             pready <= 1'b1;
                             prdata <= pin_write ? 32'd0 : local_rdata;
@@ -251,6 +254,15 @@ module apb_slave #(
                 end
             endcase
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            responded <= 1'b0;
+        else if (start)
+            responded <= 1'b1;
+        else if (~pin_sel | ~pin_enable)
+            responded <= 1'b0;
     end
 
     // ------------------------------------------------------------------

@@ -194,6 +194,7 @@ It is registered, so it follows the gates by one cycle, and it reads 1 once the 
 An access to a core register runs as follows:
 
 1. The APB slave sees the setup phase one ``pclk`` cycle after the pins, captures address, write data and direction into held registers and inverts its request toggle.
+   A transfer whose setup phase fell into the release of the APB reset starts at its access phase instead.
 2. The core side synchronizes the toggle through three stages, performs the access in the next cycle, stores the read data and an error flag, and inverts its answer toggle.
 3. The APB side synchronizes the answer through three stages and then drives ``pready`` with the stored data and error for one cycle.
 
