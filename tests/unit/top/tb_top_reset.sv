@@ -123,6 +123,7 @@ module tb_top_reset;
     // ------------------------------------------------------------------
 
     integer step;
+    integer k;
     reg [31:0] value;
     reg [23:0] old_value;
     reg [23:0] new_value;
@@ -184,6 +185,35 @@ module tb_top_reset;
                 $display("ERROR: core reset at step %0d left GAIN_KP 0x%06x", step, value);
                 errors = errors + 1;
             end
+        end
+
+        // an access whose setup phase falls on each of the first cycles
+        // after the APB reset is released
+        for (step = 0; step < 4; step = step + 1) begin
+            presetn = 1'b0;
+            repeat (10) @(posedge pclk);
+            #1 presetn = 1'b1;
+            repeat (step) @(posedge pclk);
+            paddr   <= 12'h000;
+            pwrite  <= 1'b0;
+            psel    <= 1'b1;
+            penable <= 1'b0;
+            @(posedge pclk);
+            penable <= 1'b1;
+            @(posedge pclk);
+            k = 0;
+            while (pready !== 1'b1 && k < 100) begin
+                k = k + 1;
+                @(posedge pclk);
+            end
+            if (pready !== 1'b1 || pslverr !== 1'b0 || prdata !== ({16'h504D, 8'h01, 8'd0} | LANES)) begin
+                $display("ERROR: access %0d cycles after the APB reset gave ready %b err %b data %08x",
+                         step, pready, pslverr, prdata);
+                errors = errors + 1;
+            end
+            psel    <= 1'b0;
+            penable <= 1'b0;
+            @(posedge pclk);
         end
 
         $display("FIGURE reset_steps %0d", 2 * STEPS);
