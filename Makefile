@@ -23,12 +23,12 @@ LANE_SDC    := constraints/tracking_lane.func.sdc
 TOP_SDC     := constraints/partinico_pm.func.sdc
 LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
 
-.PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane \
+.PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane route-lane route-top \
         early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
         versions clean FORCE
 
-all: place-lane place-top early check-floorplan equiv
+all: route-lane route-top early check-floorplan equiv
 
 # ======================================================================
 # Synthesis
@@ -125,6 +125,16 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 	$(call LANE_VIEW_RUN,typ)
 	$(call LANE_VIEW_RUN,fast)
 
+# Routing carries on in the placed level's own stock-flow folder
+route-lane: $(LANE)/final.def
+
+$(LANE)/final.def $(LANE)/final.gds &: $(LANE)/placed.def
+	rm -f $(LANE)/final.def $(LANE)/final.gds
+	$(call orfs,tracking_lane,finish) > $(LANE)/route.log 2>&1 || { tail -40 $(LANE)/route.log; exit 1; }
+	cp $(call orfs_result,tracking_lane)/6_final.gds $(LANE)/final.gds
+	cp $(call orfs_result,tracking_lane)/6_final.def $(LANE)/final.def
+	scripts/check_route.sh tracking_lane build/tracking_lane/orfs
+
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) FORCE
@@ -135,6 +145,15 @@ $(TOP)/placed.def: $(TOP)/place.key
 	$(call orfs_start,partinico_pm,$(TOP_SDC))
 	$(call orfs,partinico_pm,place) > $(TOP)/place.log 2>&1 || { tail -40 $(TOP)/place.log; exit 1; }
 	ODB=$(call orfs_result,partinico_pm)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
+
+route-top: $(TOP)/final.def
+
+$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
+	rm -f $(TOP)/final.def $(TOP)/final.gds
+	$(call orfs,partinico_pm,finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
+	cp $(call orfs_result,partinico_pm)/6_final.gds $(TOP)/final.gds
+	cp $(call orfs_result,partinico_pm)/6_final.def $(TOP)/final.def
+	scripts/check_route.sh partinico_pm build/partinico_pm/orfs
 
 # ======================================================================
 # Checks
@@ -169,13 +188,15 @@ bench-top:
 # CI and sign-off
 # ======================================================================
 
-CI_STEPS := synth-lane synth-top equiv-lane equiv-top place-lane early-lane check-floorplan-lane \
-            place-top early-top check-floorplan-top bench-lane bench-top
+CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
+            place-lane early-lane check-floorplan-lane route-lane \
+            place-top early-top check-floorplan-top route-top \
+            bench-lane bench-top
 
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
 
-signoff: place-lane place-top
+signoff: route-lane route-top
 	signoff run signoff/tracking_lane.toml
 	signoff run signoff/partinico_pm.toml
 
