@@ -51,6 +51,7 @@ module partinico_pm_tb;
     localparam bit [7:0] OP_FIRST     = 8'h13;
     localparam bit [7:0] OP_PCYCLES   = 8'h14;
     localparam bit [7:0] OP_APPROX    = 8'h15;
+    localparam bit [7:0] OP_IRQ       = 8'h16;
 
     localparam int PROGRAM_WORDS = 16384;
     localparam int RECORD_WORDS  = 16384;
@@ -514,7 +515,8 @@ module partinico_pm_tb;
             // first whole set decides where the expected list goes on.
             if (record[63:56] != 8'h80 && record[63:56] != 8'h81)
                 return;
-            for (int j = record_index; j < expected_count; j++) begin
+            // At most the set in writing and the next one may be lost.
+            for (int j = record_index; j < expected_count && j <= record_index + 2 * (NSTREAMS + 2); j++) begin
                 if (expected[j] === record) begin
                     record_index = j + 1;
                     resync = 1'b0;
@@ -691,6 +693,8 @@ module partinico_pm_tb;
             presetn = 1'b0;
             irq_enable_shadow = 3'b000;
         end
+        if (core || apb)
+            resync = 1'b1;
         #(length);
         if (core)
             core_rst_n = 1'b1;
@@ -788,9 +792,14 @@ module partinico_pm_tb;
                 end
                 OP_RESET: apply_reset(a[0], a[1]);
                 OP_RESYNC: begin
-                    resync = 1'b1;
-                    if (c[31:0] > record_index)
+                    if (a[0]) begin
+                        resync       = 1'b0;
                         record_index = c[31:0];
+                    end else begin
+                        resync = 1'b1;
+                        if (c[31:0] > record_index)
+                            record_index = c[31:0];
+                    end
                 end
                 OP_EXPECT: begin
                     case (b[3:0])
@@ -815,6 +824,11 @@ module partinico_pm_tb;
                 OP_IDLE_WAIT: idle_wait(c, b);
                 OP_HANDSHAKE: handshake_reset(a, b, c);
                 OP_FIRST: first_access(a, b, c);
+                OP_IRQ: begin
+                    repeat (4) @(negedge pclk);
+                    if (irq !== a[0])
+                        fail($sformatf("irq is %b, expected %0d", irq, a[0]));
+                end
                 OP_APPROX: begin
                     approx_value[b] = longint'({{8{c[55]}}, c[55:0]});
                     approx_limit[b] = longint'(1) << c[61:56];
@@ -947,6 +961,7 @@ module partinico_pm_tb;
         if (expected_count == 0 && program_words[0] === 128'h0)
             fail($sformatf("no vectors for run %s in tests/cases", test_name));
         apply_reset(1'b1, 1'b1);
+        resync = 1'b0;
         wait_core(8);
         checks_on     = 1'b1;
         apb_checks_on = 1'b1;

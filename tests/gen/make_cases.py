@@ -64,11 +64,11 @@ def channel_word(channel):
 # Model runs
 # ----------------------------------------------------------------------
 
-def model_events(program, first=0, last=None):
-    """Register writes of one reset-free stretch, keyed by enabled cycle."""
+def model_events(program, first, last):
+    """Register writes among events first to last - 1, keyed by enabled cycle."""
     events = {}
-    for cycle, enabled, kind, arguments in program.events:
-        if kind != "write" or cycle < first or (last is not None and cycle >= last):
+    for cycle, enabled, kind, arguments in program.events[first:last]:
+        if kind != "write":
             continue
         address, data = arguments
         if address in REGISTER_NAMES:
@@ -77,22 +77,25 @@ def model_events(program, first=0, last=None):
 
 
 def stretches(program):
-    """(first, last) cycle ranges between core resets."""
-    cuts = [0] + [cycle for cycle, _, kind, arguments in program.events
-                  if kind == "reset" and arguments[0]] + [len(program.cycles)]
-    return list(zip(cuts, cuts[1:]))
+    """(first cycle, last cycle, first event, last event) between core resets, in program order."""
+    cuts = [(0, 0)] + [(cycle, order) for order, (cycle, _, kind, arguments) in enumerate(program.events)
+                       if kind == "reset" and arguments[0]] + [(len(program.cycles), len(program.events))]
+    return [(start[0], end[0], start[1], end[1]) for start, end in zip(cuts, cuts[1:])]
 
 
 def enabled_before(program, cycle):
     return sum(1 for index in range(cycle) if program.paired[index])
 
 
-def model_stretch(program, first, last):
+def model_stretch(program, stretch, last_cycle=None, last_event=None):
+    first, last, first_event, end_event = stretch
+    last = last if last_cycle is None else last_cycle
+    end_event = end_event if last_event is None else last_event
     model = PartinicoModel(lanes=program.lanes, coefficients=program.coefficients,
                            twiddles=program.twiddles)
     offset = enabled_before(program, first)
     events = {}
-    for enabled, writes in model_events(program, first, last).items():
+    for enabled, writes in model_events(program, first_event, end_event).items():
         events.setdefault(max(0, enabled - offset), []).extend(writes)
     return model.run(program.cycles[first:last], events)
 
@@ -102,15 +105,19 @@ def run_model(program):
     program.paired = paired_cycles(program.cycles)
     records = []
     program.boundaries = []
-    for first, last in stretches(program):
+    for stretch in stretches(program):
         program.boundaries.append(len(records))
-        records += model_stretch(program, first, last).records
+        records += model_stretch(program, stretch).records
+    for function in program.filters:
+        records = function(records)
     cache = {}
-    for index, cycle, word in program.deferred:
-        if cycle not in cache:
-            first = max(start for start, _ in stretches(program) if start <= cycle)
-            cache[cycle] = model_stretch(program, first, cycle)
-        program.words[index] = word(cache[cycle])
+    for index, cycle, events, word in program.deferred:
+        if (cycle, events) not in cache:
+            stretch = [entry for entry in stretches(program) if entry[2] <= events][-1]
+            cache[cycle, events] = model_stretch(program, stretch, cycle, events)
+        program.words[index] = word(cache[cycle, events])
+    for index, stretch in program.deferred_resync:
+        program.words[index] = (OP_RESYNC << 120) | (1 << 112) | program.boundaries[stretch]
     for index, function in program.bound_blocks:
         for offset, (record, value, tolerance) in enumerate(function(records)):
             program.words[index + offset] = ((OP_APPROX << 120) | ((record & 0xFFFFFFFF) << 64)
@@ -142,6 +149,7 @@ def new_program(name):
     program.twiddles = None
     program.boundaries = []
     program.bound_blocks = []
+    program.filters = []
     return program
 
 
@@ -428,10 +436,166 @@ def beat_bounds(records):
     return found[:4 * NCH]
 
 
+def start_lanes(program, lanes_mask, stage, frames):
+    """Start lanes in mid-frame while the samples run, then stream some frames."""
+    begin = program.enabled
+    program.stream(FRAME * frames)
+    program.at(begin + 60)
+    program.write(CTRL, lanes_mask | (stage << 16))
+    return begin
+
+
+def rates():
+    """Records at the FIR1, FIR2 and then FIR3 rate, up to the first FIR3 set."""
+    program = new_program("rates")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.noise(0x5EED)
+    program.reader(True)
+    seed_channels(program, list(range(NCH)))
+    begin = start_lanes(program, (1 << LANES) - 1, 1, 545)
+    start = begin // FRAME + 1
+
+    # Stage changes fall half-way between two FIR1 sets and far from any FIR2 set.
+    program.at((start + 35) * FRAME + 150)
+    program.write(CTRL, (1 << LANES) - 1 | (2 << 16))
+    program.at((start + 255) * FRAME + 150)
+    program.write(CTRL, (1 << LANES) - 1 | (3 << 16))
+    program.drain()
+    program.read(STATUS, 0x0, 0x19)
+    program.read(IRQ_STATUS, 0x0, 0x6)
+    return program
+
+
+def reconfigure(program, stage=1):
+    """Settings, frequency loads and lane start after a core reset."""
+    loop_settings(program)
+    program.write(IRQ_ENABLE, 0)
+    seed_channels(program, list(range(NCH)))
+    return start_lanes(program, (1 << LANES) - 1, stage, 45)
+
+
+def resets():
+    """Each reset alone and both, across every cycle of a handshake and in mid-traffic."""
+    program = new_program("resets")
+    start_checks(program)
+    program.expect(EXPECT_IDLE, DONT_CARE)
+
+    # A reset in each pclk cycle of a coefficient write
+    for kind in (1, 2, 3):
+        for delay in range(12):
+            program.handshake(kind, delay, 16 + delay)
+            program.event("reset", bool(kind & 1), bool(kind & 2))
+        program.read(FIFO_LEVEL, 0, 0x1FF)
+        program.read(STATUS, 0x0, 0x18)
+
+    # An access in the first cycle after each reset
+    program.write(COEF_ADDR, 0x21)
+    program.first_access(2, 0x33, 0x21)
+    program.first_access(1, 0x44, 0x00)
+    program.first_access(3, 0x55, 0x00)
+    program.read(IRQ_ENABLE, 0, 0x7)
+    program.read(FIFO_LEVEL, 0, 0x1FF)
+    program.resync(0, strict=True)
+
+    # Traffic: lanes at the FIR1 rate, then an APB reset alone in mid-frame
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.noise(0x2EE7)
+    program.write(IRQ_ENABLE, 4)
+    program.reader(True)
+    seed_channels(program, list(range(NCH)))
+    begin = start_lanes(program, (1 << LANES) - 1, 1, 45)
+    start = begin // FRAME + 1
+    program.at((start + 21) * FRAME + 120)
+    program.reset(False, True)
+    program.read(IRQ_ENABLE, 0, 0x7)
+    program.read_core_ready()
+    program.read(GAIN_KP, KP, 0xFFFFFF)
+    program.read(CTRL, (1 << LANES) - 1 | (1 << 16), 0x3FFFF)
+    program.at((start + 31) * FRAME + 120)
+    program.read(STATUS, 0x0, 0x8)
+
+    # A core reset alone in mid-stream, with the samples ending inside it
+    program.at(program.enabled - 20)
+    program.reader(False)
+    program.reset(True, False)
+    program.expect(EXPECT_OVERFLOW, 0)
+    program.read_core_ready()
+    program.read(FIFO_LEVEL, 0, 0x1FF)
+    program.read(CTRL, 0, 0x3FFFF)
+    program.read(GAIN_KP, 0, 0xFFFFFF)
+    program.resync_model()
+    program.reader(True)
+    reconfigure(program)
+
+    # Both resets in mid-stream
+    program.at(program.enabled - 20)
+    program.reader(False)
+    program.reset(True, True)
+    program.read_core_ready()
+    program.read(FIFO_LEVEL, 0, 0x1FF)
+    program.read(IRQ_ENABLE, 0, 0x7)
+    program.resync_model()
+    program.reader(True)
+    reconfigure(program)
+    program.drain()
+    return program
+
+
+def bursts(program, frames, seed, longest=60, gap=5):
+    """Bursts of random odd and even length with random gaps, for frames of enabled cycles."""
+    generator = np.random.default_rng(seed)
+    target = program.enabled + FRAME * frames
+    while program.enabled < target:
+        program.stream(int(generator.integers(1, longest + 1)))
+        program.stream(int(generator.integers(1, gap + 1)), valid=False)
+
+
+def enable():
+    """Enable drops of odd and even length and a core reset in mid-stream."""
+    program = new_program("enable")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.noise(0xE4AB)
+    program.reader(True)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+    for channel in range(NCH):
+        program.at(program.enabled)
+        frequency_load(program, channel, channel_word(channel))
+        bursts(program, 1, channel)
+    bursts(program, 44, 100)
+    program.stream(200)
+
+    program.at(program.enabled - 20)
+    program.reader(False)
+    program.reset(True, False)
+    program.read_core_ready()
+    program.resync_model()
+    program.reader(True)
+    loop_settings(program)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+    for channel in range(NCH):
+        program.at(program.enabled)
+        frequency_load(program, channel, channel_word(channel))
+        bursts(program, 1, 200 + channel, longest=9, gap=3)
+    bursts(program, 24, 300, longest=9, gap=3)
+    program.drain()
+    return program
+
+
 RUNS = {
     "workload": workload,
     "acquisition": acquisition,
     "beat": beat,
+    "rates": rates,
+    "resets": resets,
+    "enable": enable,
 }
 
 

@@ -38,6 +38,7 @@ OP_HANDSHAKE = 0x12
 OP_FIRST = 0x13
 OP_PCYCLES = 0x14
 OP_APPROX = 0x15
+OP_IRQ = 0x16
 
 EXPECT_OVERFLOW = 0
 EXPECT_BUSY = 1
@@ -164,6 +165,7 @@ class Program:
         self.enabled = 0
         self.position = 0       # enabled cycle at which the bench does its next register access
         self.deferred = []      # (word index, cycle index, function of the model result giving the word)
+        self.deferred_resync = []
 
     def word(self, op, a=0, b=0, c=0):
         self.words.append((op << 120) | ((a & 0xFF) << 112) | ((b & 0xFFFFFFFF) << 64) | (c & (2 ** 64 - 1)))
@@ -231,8 +233,8 @@ class Program:
         self.word(OP_RESET, int(bool(core)) | (int(bool(apb)) << 1))
         self.event("reset", bool(core), bool(apb))
 
-    def resync(self, index):
-        self.word(OP_RESYNC, 0, 0, index)
+    def resync(self, index, strict=False):
+        self.word(OP_RESYNC, int(strict), 0, index)
 
     def expect(self, what, value):
         self.word(OP_EXPECT, 0, what, value)
@@ -264,17 +266,32 @@ class Program:
         def word(result):
             return ((OP_READ << 120) | ((error & 0xFF) << 112) | ((address & 0xFFFFFFFF) << 64)
                     | ((mask & 0xFFFFFFFF) << 32) | (value_of(result) & 0xFFFFFFFF))
-        self.deferred.append((index, len(self.cycles), word))
+        self.deferred.append((index, len(self.cycles), len(self.events), word))
 
     def lock_model(self):
         """Check status_lock in every cycle against the model until the next stream."""
         self.word(OP_LOCK, 1, 0, 0)
         index = len(self.words) - 1
-        self.deferred.append((index, len(self.cycles), lambda result: (OP_LOCK << 120) | (1 << 112) | result.lock))
+        self.deferred.append((index, len(self.cycles), len(self.events),
+                              lambda result: (OP_LOCK << 120) | (1 << 112) | result.lock))
 
     def approx(self, index, value, tolerance_log2):
         """Bound record number index (of the expected list) to value within 2^tolerance_log2."""
         self.word(OP_APPROX, 0, index, ((tolerance_log2 & 0x3F) << 56) | (value & (2 ** 56 - 1)))
+
+    def read_core_ready(self):
+        """Give the pclk side time to see the core leave reset (about 3 pclk cycles)."""
+        self.pclk_wait(8)
+
+    def irq(self, level):
+        self.word(OP_IRQ, int(bool(level)))
+
+    def resync_model(self):
+        """Go on from the first records after the latest core reset, once the model has run."""
+        self.word(OP_RESYNC, 1)
+        index = len(self.words) - 1
+        stretch = sum(1 for event in self.events if event[2] == "reset" and event[3][0])
+        self.deferred_resync.append((index, stretch))
 
     def end(self):
         self.word(OP_END)
