@@ -403,6 +403,7 @@ module partinico_pm #(
                 .fe_chan          (fe_chan),
                 .fe_frame_start   (fe_frame_start),
                 .fe_sample        (fe_sample[14*lane +: 14]),
+                .active           (lane_request[lane]),
                 .run_request      (ctrl_run[lane]),
                 .cfg_gain_kp      (gain_kp),
                 .cfg_gain_ki      (gain_ki),

@@ -10,6 +10,7 @@ module spine_lane (
     input  wire        fe_chan,
     input  wire        fe_frame_start,
     input  wire [13:0] fe_sample,
+    input  wire        active,
 
     input  wire        run_request,
     input  wire [23:0] cfg_gain_kp,
@@ -50,6 +51,8 @@ module spine_lane (
     // Sample and enable
     // ------------------------------------------------------------------
 
+    // The sample of a lane whose clock is off is held to save power. The
+    // gate opens with the run bit, before the frame start that starts it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             adc_sample  <= 14'd0;
@@ -60,10 +63,10 @@ module spine_lane (
         end else begin
             sample_en   <= fe_enable;
             frame_start <= fe_enable & fe_frame_start;
-            if (fe_enable) begin
-                adc_sample  <= fe_sample;
+            if (fe_enable)
                 sample_chan <= fe_chan;
-            end
+            if (fe_enable & active)
+                adc_sample <= fe_sample;
             if (fe_enable & fe_frame_start)
                 run <= run_request;
         end
