@@ -185,7 +185,10 @@ class PartinicoModel:
         ("TWID", address, word) write one memory word directly.
 
         The records come in FIFO order with no drops, as seen by a host
-        that reads fast enough.
+        that reads fast enough. Each acquisition is a dict with channel,
+        bin, power, capture_start (the enabled cycle of the first
+        captured sample) and seed_frame (the frame start that loads the
+        seed). lock holds the lock bits after the last enabled cycle.
         """
         events = events or {}
         accepted, syncs = pair_samples(stimulus)

@@ -281,3 +281,29 @@ FIFO_LEVEL is the synchronized write pointer minus the read pointer, so a record
 Lane indices take 3 bits and stream indices 5 bits, so every mux and decoder of the top covers 8 lanes and 32 streams.
 The top elaborates and passes its unit bench at 3, 6 and 8 lanes.
 At 8 lanes the channel field of ACQ_CTRL and FREQ_HI cannot hold an illegal channel, so those refusals do not arise.
+
+10 Verification of this section
+-------------------------------
+
+Three unit benches check the top against the whole-block model, and the script that runs them is listed with the tools.
+Their results on the RTL are given below.
+
+.. list-table:: Unit bench results
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Bench
+     - Cases
+     - Result
+   * - tb_top_unit
+     - register map and refusals, each reset alone, every FIR1 record with enable gaps, a sync pulse and the pilot correction at 3, 6 and 8 lanes, an acquisition, a FIFO overflow, FIR2 records
+     - all records equal to the model, acquisition 5,404 cycles with gaps
+   * - tb_pilot_unit
+     - 2,000 random pilot operands, half near the nominal frequency
+     - every correction equal to the model
+   * - tb_top_reset
+     - each reset alone at 48 clk_core offsets of a register write, from two random start states, and accesses in the first cycles after the APB reset
+     - no replayed or invented write, no hung transfer
+
+Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18 and a request synchronizer that takes the core reset.
+The benches ran on the RTL only, with the kit's behavioural SRAM models. Gate-level simulation, the clock-domain crossing check and a formal proof of the handshake were not run for this section.
