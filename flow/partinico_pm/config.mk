@@ -44,8 +44,10 @@ export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c
 export DIE_AREA               = 0 0 2925.60 1950.48
 export CORE_AREA              = 20.16 18.90 2905.44 1931.58
 
+# Every SRAM keeps 20 um free of cells around it for its pin escape.
+export SRAM_KEEPOUT           = 20.0
 export MACRO_PLACEMENT_TCL    = $(TOP_FLOW)/floorplan.tcl
-export MACRO_PLACE_HALO       = 20 20
+export MACRO_PLACE_HALO       = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
 export TAPCELL_TCL            = $(TOP_FLOW)/rows.tcl
 export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
 
@@ -54,3 +56,5 @@ export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
 # ======================================================================
 
 export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/read_registers.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW)/place.tcl

@@ -27,10 +27,11 @@ set row_height  [microns [$site getHeight]]
 # Layout parameters
 # ======================================================================
 
-# The strip west of the lanes holds the ADC capture and pairing registers.
-set front_end_width  [expr {42 * $site_width}]
+# The strip west of the lanes holds the ADC capture and pairing registers
+# in about 20 um of rows.
+set front_end_width  [expr {54 * $site_width}]
 set min_lane_gap     [expr {3 * $row_height}]
-set sram_halo        20.0
+set sram_halo        $::env(SRAM_KEEPOUT)
 set back_gap         [expr {3 * $row_height}]
 set side_gap         [expr {21 * $site_width}]
 set min_channel      80.0
@@ -129,8 +130,7 @@ set y_bank1 [expr {$y_bank0 - $channel - $bank_slot}]
 set y_bank2 [expr {$y_bank1 - $back_gap - $bank_slot}]
 set y_bank3 [expr {$y_bank2 - $channel - $bank_slot}]
 
-# Record FIFO, east middle: one facing pair around channel F, with the
-# twiddle table to the west
+# Record FIFO, east middle: one facing pair around channel F
 set y_fifo_low  [expr {$y_bank3 - $back_gap - $fifo_slot}]
 set y_fifo_high [expr {$y_fifo_low - $channel - $fifo_slot}]
 
@@ -139,10 +139,11 @@ set y_sum0 $core_y0
 set y_sum1 [expr {$y_sum0 + $bank_slot + $channel}]
 set y_sum2 [expr {$y_sum1 + $bank_slot + $back_gap}]
 
-# The twiddle table sits west of fifo_low, top edges aligned, and faces
-# south like it. Beside bank0 it would close the spine next to lane 0.
-set twiddle_x [snap [expr {$fifo_x - $side_gap - $twiddle_w}] $core_x0 $site_width]
-set y_twiddle [expr {$y_fifo_low + $fifo_slot - [rows_of $twiddle_h $row_height]}]
+# The twiddle table sits west of fft_bank2 and faces south like it, in
+# the middle of the butterfly logic. Beside the FIFO its address and read
+# paths ran about 600 um and missed timing by 1.6 ns at placement.
+set twiddle_x [snap [expr {$east_x - $side_gap - $twiddle_w}] $core_x0 $site_width]
+set y_twiddle $y_bank2
 set coef_x    [snap [expr {$east_x - $side_gap - $coef_w}] $core_x0 $site_width]
 if {$twiddle_x - $sram_halo - $lane_x1 < $min_spine} {
     utl::error FLW 906 "The twiddle macro leaves under $min_spine um beside the lanes."

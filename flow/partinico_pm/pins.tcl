@@ -67,9 +67,9 @@ foreach entry $lanes {
         [expr {$y1 - 0.25 * $height}] [expr {$y0 + 0.25 * $height}]
 }
 
-set upper [box_of [lindex $lanes [expr {$lane_count / 2 - 1}] 1]]
-set lower [box_of [lindex $lanes [expr {$lane_count / 2}] 1]]
-set valid_y [expr {([lindex $upper 1] + [lindex $lower 3]) / 2.0}]
+set column_top    [lindex [box_of [lindex $lanes 0 1]] 3]
+set column_bottom [lindex [box_of [lindex $lanes end 1]] 1]
+set valid_y [expr {($column_top + $column_bottom) / 2.0}]
 spread_pins [port_bits adc_valid] west Metal3 $valid_y $valid_y
 
 # ======================================================================
