@@ -70,10 +70,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acquisition",
+      "+test=beat",
+      "+test=rates",
+      "+test=resets +seed=3",
+      "+test=enable +seed=5",
+      "+test=review +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -589,6 +589,104 @@ def enable():
     return program
 
 
+def odd_bursts(program, frames, seed):
+    """Bursts of odd length only, so every burst loses its last even sample."""
+    generator = np.random.default_rng(seed)
+    target = program.enabled + FRAME * frames
+    while program.enabled < target:
+        program.stream(2 * int(generator.integers(0, 24)) + 1)
+        program.stream(int(generator.integers(1, 4)), valid=False)
+
+
+PILOT_CHANNEL = 6
+PILOT_OFFSET_HZ = 40.0
+PAUSED_AFTER = 2        # FIR1 sets read before the reader pauses
+DROPPED = (10, 11)      # sets, counted from the pause, that find the FIFO full
+
+
+def review():
+    """Staggered lane starts, odd bursts, pilot correction and a full FIFO."""
+    program = new_program("review")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.tone(PILOT_CHANNEL, tone_step(TONES_MHZ[PILOT_CHANNEL] * 1e6 + PILOT_OFFSET_HZ),
+                 AMPLITUDES[PILOT_CHANNEL])
+    program.noise(0x9E1)
+    nominal = channel_word(PILOT_CHANNEL)
+    program.write(PILOT_NOMINAL_LO, nominal & 0xFFFFFFFF)
+    program.write(PILOT_NOMINAL_HI, nominal >> 32)
+    program.write(PILOT_SCALE, round(2 ** 40 / (nominal >> 24)))
+    program.write(PILOT_CTRL, 0x100 | PILOT_CHANNEL)
+    program.read(PILOT_CTRL, 0x100 | PILOT_CHANNEL, 0x10F)
+    program.write(IRQ_ENABLE, 4)
+    program.reader(True)
+    seed_channels(program, list(range(NCH)))
+
+    # Lanes 0 to 2 start in mid-frame, lanes 3 to 5 three frames later
+    start = program.enabled // FRAME + 1
+    program.stream(FRAME * 4)
+    program.at(program.enabled - FRAME * 4 + 60)
+    program.write(CTRL, 0x07 | (1 << 16))
+    program.at((start + 2) * FRAME + 100)
+    program.write(CTRL, 0x3F | (1 << 16))
+    odd_bursts(program, 16, 77)
+
+    # Set j has the stamp of frame start + 9 + 10 j and is written in frame start + 10 + 10 j.
+    def arrival(set_number):
+        return (start + 10 + 10 * set_number) * FRAME
+
+    # A sync edge five frames ahead of the first dropped set stays pending
+    # through both drops and goes with the next set that fits.
+    paused = PAUSED_AFTER
+    program.stream(arrival(paused + DROPPED[0]) - FRAME * 5 - program.enabled)
+    program.stream(40, sync=True)
+    program.stream(arrival(paused + DROPPED[-1] + 4) - program.enabled)
+    program.at(arrival(paused) - FRAME * 5)
+    program.records(paused * (NSTREAMS + 1))
+    program.reader(False)
+    program.at(arrival(paused + DROPPED[0]) - FRAME * 2)
+    program.expect(EXPECT_OVERFLOW, DONT_CARE)
+    program.at(arrival(paused + DROPPED[0]) + FRAME * 2)
+    program.expect(EXPECT_OVERFLOW, 1)
+    program.read(STATUS, 0x8, 0x8)
+    program.irq(1)
+    program.read(IRQ_STATUS, 0x4, 0x6)
+    program.at(arrival(paused + DROPPED[-1]) + FRAME * 2)
+    program.reader(True)
+    program.write(IRQ_STATUS, 0x4)
+    program.irq(0)
+    program.expect(EXPECT_OVERFLOW, DONT_CARE)
+    program.write(STATUS, 0x8)
+    program.cycles_wait(40)
+    program.expect(EXPECT_OVERFLOW, 0)
+    program.read(STATUS, 0x0, 0x18)
+    program.drain()
+
+    def drop_sets(records):
+        sets = []
+        for record in records:
+            if record >> 56 == 0x81 or (record >> 56 == 0x80 and not (sets and sets[-1][-1] >> 56 == 0x81)):
+                sets.append([])
+            sets[-1].append(record)
+        kept = []
+        pending = None
+        for number, members in enumerate(sets):
+            if number - paused in DROPPED:
+                if members[0] >> 56 == 0x81:
+                    pending = members[0]
+                continue
+            if pending is not None and members[0] >> 56 != 0x81:
+                members = [pending] + members
+                pending = None
+            kept += members
+        return kept
+
+    program.filters.append(drop_sets)
+    return program
+
+
 RUNS = {
     "workload": workload,
     "acquisition": acquisition,
@@ -596,6 +694,7 @@ RUNS = {
     "rates": rates,
     "resets": resets,
     "enable": enable,
+    "review": review,
 }
 
 
