@@ -18,7 +18,7 @@ module record_writer #(
 
     input  wire        sync_pending,
     input  wire [55:0] sync_stamp,
-    output reg         sync_taken,
+    output wire        sync_taken,
     output reg         overflow_event,
 
     input  wire [8:0]  read_pointer_gray,
@@ -139,6 +139,10 @@ module record_writer #(
     reg        write_now;
     reg [63:0] record_now;
 
+    // The pending flag clears in the cycle its record is written, so a
+    // sync edge in that cycle stays pending for the next set.
+    assign sync_taken = new_set & room & sync_pending & ~preset_hold;
+
     always @(*) begin
         write_now  = 1'b0;
         record_now = {1'b0, set_stage, head[52:48], {8{head[47]}}, head[47:0]};
@@ -165,17 +169,14 @@ module record_writer #(
             header_active  <= 1'b0;
             stamp_next     <= 1'b0;
             accepting      <= 1'b0;
-            sync_taken     <= 1'b0;
             overflow_event <= 1'b0;
         end else if (preset_hold) begin
             write_binary   <= 9'd0;
             header_active  <= 1'b0;
             stamp_next     <= 1'b0;
             accepting      <= 1'b0;
-            sync_taken     <= 1'b0;
             overflow_event <= 1'b0;
         end else begin
-            sync_taken     <= new_set & room & sync_pending;
             overflow_event <= new_set & ~room;
             if (write_now)
                 write_binary <= write_binary + 9'd1;
@@ -215,6 +216,6 @@ module record_writer #(
         end
     end
 
-    assign empty = ~queue_busy & ~header_active & ~write_enable;
+    assign empty = ~queue_busy & ~header_active & ~write_enable & ~overflow_event;
 
 endmodule
