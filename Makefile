@@ -112,19 +112,6 @@ $(LANE)/placed.def: $(LANE)/place.key
 	$(call orfs,tracking_lane,place) > $(LANE)/place.log 2>&1 || { tail -40 $(LANE)/place.log; exit 1; }
 	ODB=$(call orfs_result,tracking_lane)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(LANE)/write_def.log 2>&1
 
-# Timing views are written one corner a session, because a session with
-# several corners gives every view the slow clock-to-output.
-LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,tracking_lane)/3_place.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
-    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$(1).log 2>&1
-
-$(LANE)/views.key: $(LANE)/placed.def FORCE
-	@$(KEY) $@ tools/tools.mk $(LANE)/placed.def flow/tracking_lane/views.tcl $(LANE_SDC)
-
-$(LANE_VIEWS) &: $(LANE)/views.key
-	$(call LANE_VIEW_RUN,slow)
-	$(call LANE_VIEW_RUN,typ)
-	$(call LANE_VIEW_RUN,fast)
-
 # Routing carries on in the placed level's own stock-flow folder
 route-lane: $(LANE)/final.def
 
@@ -134,6 +121,20 @@ $(LANE)/final.def $(LANE)/final.gds &: $(LANE)/placed.def
 	cp $(call orfs_result,tracking_lane)/6_final.gds $(LANE)/final.gds
 	cp $(call orfs_result,tracking_lane)/6_final.def $(LANE)/final.def
 	scripts/check_route.sh tracking_lane build/tracking_lane/orfs
+
+# Timing views of the routed lane are written one corner a session,
+# because a session with several corners gives every view the slow
+# clock-to-output.
+LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,tracking_lane)/6_final.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
+    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$(1).log 2>&1
+
+$(LANE)/views.key: $(LANE)/final.def FORCE
+	@$(KEY) $@ tools/tools.mk $(LANE)/final.def flow/tracking_lane/views.tcl $(LANE_SDC)
+
+$(LANE_VIEWS) &: $(LANE)/views.key
+	$(call LANE_VIEW_RUN,slow)
+	$(call LANE_VIEW_RUN,typ)
+	$(call LANE_VIEW_RUN,fast)
 
 place-top: $(TOP)/placed.def
 
@@ -189,7 +190,7 @@ bench-top:
 # ======================================================================
 
 CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
-            place-lane early-lane check-floorplan-lane route-lane \
+            place-lane early-lane check-floorplan-lane route-lane views-lane \
             place-top early-top check-floorplan-top route-top \
             bench-lane bench-top
 
