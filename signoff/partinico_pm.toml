@@ -55,6 +55,35 @@ stage            = "layout"
 reason           = "mux-D scan is stitched after placement, so the chains exist only in the layout"
 
 # --------------------------------------------------------------------
+# Crossings between pclk and clk_core
+# --------------------------------------------------------------------
+
+[[crossing]]
+scheme           = "reset"
+from             = ["core_rst_n", "presetn"]
+reason           = "each reset pin is released through a synchronizer in its own domain and carried into the other through two stages"
+
+[[crossing]]
+scheme           = "synchroniser"
+from             = ["u_apb.request_toggle", "u_core_regs.answer_toggle", "u_core_regs.acq_done_toggle", "u_core_regs.overflow_toggle"]
+reason           = "handshake and event toggles, three stages each, one more than the carried reset"
+
+[[crossing]]
+scheme           = "synchroniser"
+from             = ["u_writer.write_pointer_gray", "u_reader.read_pointer_gray"]
+reason           = "Gray-coded FIFO pointers, one synchronizer a bit"
+
+[[crossing]]
+scheme           = "qualified"
+from             = ["u_apb.request_write", "u_apb.request_word", "u_apb.request_wdata", "u_core_regs.answer_error", "u_core_regs.answer_rdata"]
+reason           = "held for the whole handshake and taken only after the synchronized toggle has changed"
+
+[[crossing]]
+scheme           = "static"
+from             = ["test_mode", "scan_en"]
+reason           = "held low in functional use and set only with both clocks in shift mode"
+
+# --------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------
 
