@@ -139,11 +139,11 @@ set y_sum0 $core_y0
 set y_sum1 [expr {$y_sum0 + $bank_slot + $channel}]
 set y_sum2 [expr {$y_sum1 + $bank_slot + $back_gap}]
 
-# The twiddle table sits west of fft_bank2 and faces south like it, in
-# the middle of the butterfly logic. Beside the FIFO its address and read
-# paths ran about 600 um and missed timing by 1.6 ns at placement.
+# The twiddle table sits west of fft_bank0 on the north edge and faces
+# south like it. Beside fft_bank2 it split the spine at the height of the
+# butterflies, and beside the FIFO its address path ran about 600 um.
 set twiddle_x [snap [expr {$east_x - $side_gap - $twiddle_w}] $core_x0 $site_width]
-set y_twiddle $y_bank2
+set y_twiddle $y_bank0
 set coef_x    [snap [expr {$east_x - $side_gap - $coef_w}] $core_x0 $site_width]
 if {$twiddle_x - $sram_halo - $lane_x1 < $min_spine} {
     utl::error FLW 906 "The twiddle macro leaves under $min_spine um beside the lanes."
