@@ -26,37 +26,37 @@ The findings are listed below with the failing case, the severity, the fix and t
      - Phase decimated as a wrapping quantity. A 70-bit phase in a 70-bit CIC of gain 150^3 is known only modulo 1.24 cycles, so a 10 MHz beat that advances 20 cycles per output reads 0.116 cycle, and a wrap inside a FIR window adds a tap sum times 2^33 LSB to the output. A model with the same arithmetic matches it bit for bit and hides the error.
      - high
      - Only bounded quantities are decimated, the 48-bit frequency word and the residual phase from a CORDIC beside the loop, both corrected by the pilot tone. The host rebuilds the total phase from them.
-     - dr1_beats
+     - beat
      - fixed
    * - DR-2
      - The lanes decimate in lockstep. Every 10th frame all 24 streams finish FIR1 together and need 240 FIR2 read-modify-writes (480 macro cycles) in one 300-cycle frame, and every 100th frame FIR3 adds 240 more.
      - medium
      - Finished outputs wait in pending lists in free words of ``u_fir_sum0``. Each frame does its FIR1 work first and then fixed quotas of FIR2 and FIR3 inputs, which empty the lists within 10 and 100 frames up to 8 lanes.
-     - dr2_rates, decimator unit runs at 12, 24 and 32 streams, overflow assertion
+     - rates, decimator unit runs at 12, 24 and 32 streams, overflow flag
      - fixed
    * - DR-3
      - At 7 or 8 lanes, FIR2 and FIR3 with 10 sums per stream need 280 and 320 words of a 256-word macro. Eight lanes of 270 um (2,160 um) do not fit a core about 1,800 um high.
      - high
      - FIR2 has 80 taps and FIR3 40, so both keep 8 sums per stream and fit 256 words up to 8 lanes. The lane height is derived from the core height and ``LANES``.
-     - elaboration and short runs at ``LANES`` = 3 and 8, floorplan check at 6
+     - top unit bench at ``LANES`` = 3, 6 and 8, floorplan check
      - fixed
    * - DR-4
      - A reset of one domain alone breaks the register handshake. ``presetn`` alone clears the request toggle, so the core sees a false request (a write of 0 to address 0). ``core_rst_n`` alone clears the acknowledge and replays an acquisition start.
      - high
      - Each reset is carried into the other domain. While either reset is active the acknowledge reloads from the synchronized request and no write is done. Core registers answer PSLVERR until the ``pclk`` side has seen the core leave reset.
-     - dr4_resets
+     - resets
      - fixed
    * - DR-5
      - With ``adc_valid`` streaming through the release of ``core_rst_n``, the internal release lands on the second or third edge, so all lanes may swap channels 2k and 2k+1. An odd-length enable drop swaps them in the same way.
      - high
      - ``adc_valid`` stays low for at least 4 cycles after the release of ``core_rst_n`` and each burst starts with the even channel. The channel comes from the central time base (SR-2) and bursts are paired (SR-3).
-     - dr5_enable
+     - enable
      - fixed
    * - DR-6
      - Idle gating stops memories that APB loads in idle. At boot 160 coefficients and 256 twiddles are written with everything stopped and are lost, and FIR work and records in flight are stranded.
      - medium
      - The root gate of a unit stays open while the unit runs, holds queued work or has an APB memory access pending. Idle starts only when all units report empty.
-     - dr6_idle, idle window of workload
+     - workload (idle window)
      - fixed
    * - DR-7
      - The clock budget was not split between the levels. Macro pins clocked 0.4 ns early left 0.2 ns of the 0.6 ns skew for six separately built lane trees and the top. A lane flip-flop at 2.75 ns, a top flip-flop at 2.45 ns and a bank pin at 2.05 ns give 0.70 ns.
@@ -74,25 +74,25 @@ The findings are listed below with the failing case, the severity, the fix and t
      - The pilot tone corrected only the phase stream. A deviation of the sampling clock also shifts the frequency word of the pilot, and that deviation stayed in the decimated frequency stream of each channel and so in the rebuilt total phase.
      - high
      - The top broadcasts a phase and a frequency correction from the pilot channel, scaled by S, and each lane subtracts both, scaled by the frequency of the channel.
-     - review_cases
+     - review
      - fixed
    * - SR-2
      - Each lane kept a channel alternation and frame count of its own, restarted with the enable. A lane whose clock was gated, or that started while ``adc_valid`` was high, came back out of step with the other lanes and with the time stamp.
      - high
      - The channel select and the frame start are made in ungated control beside the time stamp counter and reach all lanes with the enable. Lanes start only at a frame start.
-     - review_cases, dr6_idle
+     - review, workload
      - fixed
    * - SR-3
      - An odd-length enable burst ends on a lone even-channel sample. The next burst again starts with the even channel, so two even samples follow each other, one channel gets a sample more than the other and the lane's channels leave step with the frame count.
      - high
      - An even sample is accepted only together with its odd partner in the next cycle, and a lone even sample is dropped, so that all bursts of the paired enable have even length.
-     - review_cases, dr5_enable
+     - review, enable
      - fixed
    * - SR-4
      - A reset carried into the other domain cleared that side at any point of its clock, while the incoming pointer and toggle synchronizers still held values from before the reset. When the clear ended first, the cleared logic could take such a stale value as new.
      - high
      - Each carried reset is synchronized on assertion and release and used as a synchronous clear. Incoming pointers and toggles pass one stage more than the clear, and the minimum reset length covers this.
-     - dr4_resets
+     - resets
      - fixed
    * - SR-5
      - The 1.5 ns limit from the clock port applied to top registers and macro clock pins as well as to lane clock pins. A top register at 1.5 ns cannot be balanced within 0.3 ns to a lane flip-flop at 1.5 + 1.4 = 2.9 ns.
@@ -110,7 +110,7 @@ The findings are listed below with the failing case, the severity, the fix and t
      - A full FIFO dropped single records. A set could lose some of its records and keep others, so that records of two output instants stood under one time stamp.
      - medium
      - The record writer reserves room for the whole set when its first record arrives and drops the whole set if it does not fit, setting overflow. A pending sync record stays pending.
-     - review_cases
+     - review
      - fixed
 
 2 Requests not taken

@@ -491,19 +491,20 @@ It checks each record bit for bit against the model, and checks the status outpu
 Its runs are listed below.
 
 ================  ==============================================================================
-Run               Coverage
+Run               Content
 ================  ==============================================================================
-workload          all lanes at one sample per cycle, records at the FIR1 rate, a full-load window
-                  and then an idle window with coefficient and twiddle loads
-acquisition       acquisitions on two channels, start while busy, start on a stopped lane
-dr1_beats         beat notes of 10 and 20 MHz and a frequency ramp
-dr2_rates         records at the FIR1, FIR2 and FIR3 rates, none dropped
-dr4_resets        each reset alone and both together, in mid-traffic and in each handshake cycle
-dr5_enable        enable drops of odd and even length and a reset in mid-stream
-dr6_idle          memory loads while idle and idle entry with records in flight
-review_cases      lane start while the enable is high, odd bursts, FIFO overflow, pilot correction
+workload          all lanes at one sample per cycle with records at the FIR1 rate read on the
+                  interrupt, then idle with a set left in the FIFO and coefficient and twiddle
+                  accesses, the full-load and idle windows marked
+acquisition       two acquisitions on running lanes, one on a stopped lane, and the refusals
+beat              beat notes of 10 and 20 MHz and a frequency ramp, at the FIR1 rate
+rates             records at the FIR1, FIR2 and FIR3 rates up to the first FIR3 set
+resets            each reset alone and both, in mid-traffic and across each cycle of a handshake
+enable            enable drops of odd and even length and a core reset in mid-stream
+review            staggered lane starts, odd bursts, pilot correction and a full FIFO
 ================  ==============================================================================
 
+Every channel carries a tone of its own, so that a swapped channel shows in its records.
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
 Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` from capture start until the seed is loaded into the lane, and the largest of them is held to the limit.
 The decimator schedule is also simulated at ``LANES`` = 3 and 8.
