@@ -388,10 +388,9 @@ Each macro lies along the east edge of the core or faces another one, with its p
 ==========================  ============================================================  =================
 Group                       Macros, north to south                                        Place
 ==========================  ============================================================  =================
-Acquisition engine          ``u_fft_bank0`` facing ``u_fft_bank1``, then ``u_fft_bank2``  north-east
-                            facing ``u_fft_bank3``
-Records, APB and control    ``u_fifo_low`` facing ``u_fifo_high``, with ``u_twiddle``     east edge, middle
-                            west of ``u_fifo_low``
+Acquisition engine          ``u_fft_bank0``, with ``u_twiddle`` west of it, facing        north-east
+                            ``u_fft_bank1``, then ``u_fft_bank2`` facing ``u_fft_bank3``
+Records, APB and control    ``u_fifo_low`` facing ``u_fifo_high``                         east edge, middle
 Decimator                   ``u_fir_sum2``, then ``u_fir_sum1`` facing ``u_fir_sum0``     south-east
                             and ``u_fir_coef``, which sits west of ``u_fir_sum0``
 ==========================  ============================================================  =================
@@ -400,7 +399,7 @@ The seven 256x64 macros and the two FIFO macros are stacked against the east edg
 Each macro takes a slot of whole rows, 32 rows (120.96 um) for a 256x64 macro and 37 rows (139.86 um) for a FIFO macro, and back-to-back neighbours stand 3 rows apart.
 The stack then takes 7 x 120.96 + 2 x 139.86 + 3 x 11.34 = 1,160.46 um of core height, and the five pin channels share the rest in whole rows.
 In the trial core of 1,912.68 um each channel is 39 rows (147.42 um), against a least channel of 80 um.
-The twiddle table sits beside the FIFO rather than beside ``u_fft_bank0``, because there it would close the spine next to lane 0.
+The twiddle table sits on the north edge beside ``u_fft_bank0`` and faces south like it, which keeps its address path short and leaves the spine open at the height of the butterflies.
 A keep-out of 20 um surrounds each macro.
 
 4 Pins
