@@ -288,7 +288,7 @@ Idle power against full-load cell power            15%                 idle powe
 Static IR drop per rail                            3% (top 2%, lane    sign-off power grid, each level
                                                    1%)
 Lane loop latency                                  12 enabled cycles   lane loop latency simulation
-Acquisition, capture start to seed                 8,000 cycles        testbench, worst run
+Acquisition, capture start to seed load            8,000 cycles        testbench, worst run
 Sustained input                                    1 sample per lane   testbench workload
                                                    per cycle
 =================================================  ==================  ===========================================
@@ -325,8 +325,9 @@ Idle means lanes and acquisition stopped and APB active.
 Idle power, the standard-cell power with the block idle, must be at most 15% of the standard-cell power at full load.
 The full-load and idle windows come from the sustained workload of the testbench, which prints their bounds, and the idle power script of the project compares the two on the same layout.
 In idle only the ``pclk`` domain and the logic behind the control gate keep a clock.
-Both lie within the 12,000 planned cells of the front end, records, APB and control, which are 11.5% of the 104,000 in all, and most of that logic toggles far less in idle than at full load.
-The Design review estimates the ratio near 4%.
+Both lie within the front end, records, APB and control, planned at 12,000 of 104,000 cells (11.5%), for which the Design review estimates the ratio near 4%.
+At the first synthesis this logic holds about 22,000 cells, 14% of the block at 3 lanes, although much of it toggles far less in idle than at full load.
+The margin is therefore smaller than the planned figures suggest, and the idle power script decides.
 
 4 Static IR drop
 ----------------
@@ -485,7 +486,7 @@ The unit chapters define what the model computes, and the model gives the expect
 2 Testbench
 -----------
 
-The self-checking top-level testbench is written from this specification and from the model, by someone other than the author of the RTL.
+The self-checking top-level testbench is written from this specification and from the model, independently of the RTL.
 It checks each record bit for bit against the model, and checks the status outputs, ``pready``, ``pslverr`` and ``irq`` in all cycles in which they are defined.
 Its runs are listed below.
 
@@ -506,7 +507,7 @@ review            staggered lane starts, odd bursts, pilot correction and a full
 Every channel carries a tone of its own, so that a swapped channel shows in its records.
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
 Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` from capture start until the seed is loaded into the lane, and the largest of them is held to the limit.
-The decimator schedule is also simulated at ``LANES`` = 3 and 8.
+The unit testbench of the decimator also runs its schedule at 12 and 32 streams (``LANES`` = 3 and 8).
 
 3 Coverage and mutants
 ----------------------
