@@ -130,7 +130,7 @@ class DecimatorModel:
         if len(values) != self.nstreams:
             raise ValueError("one value per stream")
         outputs = []
-        stats = {"mac": 0, "fetch": 0, "list3_writes": 0}
+        stats = {"mac": 0, "fetch": 0, "list3_writes": 0, "drain": False}
 
         coefs1 = self.stage_coefficients(0)
         completed = []
@@ -144,9 +144,32 @@ class DecimatorModel:
             self.list2.append((stream, total, stamp))
         if len(self.list2) > self.nstreams:
             self.overflow = True
+        return self._list_work(outputs, stats, None)
+
+    def has_work(self):
+        """True while a pending list holds entries, the condition for a drain frame."""
+        return bool(self.list2) or bool(self.list3)
+
+    def drain_frame(self, entries=None):
+        """A frame without FIR1 work, run after 300 cycles without frame_valid.
+
+        entries limits the list entries taken, for a drain frame that a
+        frame_valid cut short. The outputs of each stage and their order do
+        not depend on how the entries are spread over frames.
+        """
+        stats = {"mac": 0, "fetch": 0, "list3_writes": 0, "drain": True}
+        return self._list_work([], stats, entries)
+
+    def _list_work(self, outputs, stats, entries):
+        budget = [entries if entries is not None else self.quota2 + self.quota3]
+
+        def take(wanted):
+            count = min(wanted, budget[0])
+            budget[0] -= count
+            return count
 
         coefs2 = self.stage_coefficients(1)
-        for _ in range(min(self.quota2, len(self.list2))):
+        for _ in range(take(min(self.quota2, len(self.list2)))):
             stream, total, set_stamp = self.list2.popleft()
             stats["fetch"] += 1
             stats["mac"] += SUMS[1]
@@ -159,7 +182,7 @@ class DecimatorModel:
             self.overflow = True
 
         coefs3 = self.stage_coefficients(2)
-        for _ in range(min(self.quota3, len(self.list3))):
+        for _ in range(take(min(self.quota3, len(self.list3)))):
             stream, total, set_stamp = self.list3.popleft()
             stats["fetch"] += 1
             stats["mac"] += SUMS[2]

@@ -43,6 +43,7 @@ module dec_engine #(
     localparam [7:0] LIST3_BASE = 8'd160;
     localparam [7:0] COEF2_BASE = 8'd40;
     localparam [7:0] COEF3_BASE = 8'd120;
+    localparam [8:0] FRAME_LAST = 9'd299;
 
     localparam [1:0] B_IDLE = 2'd0;
     localparam [1:0] B_NEXT = 2'd1;
@@ -73,13 +74,29 @@ module dec_engine #(
     reg [55:0] pending_stamp;
     reg [1:0]  pending_rec_stage;
     reg        frame_busy;
+    reg        drain;
+    reg [8:0]  quiet_cycles;
     reg [55:0] current_stamp;
     reg        a_done;
     reg [1:0]  b_state;
+    reg [2:0]  b_tap;
     reg        turn_b;
+    reg        rec_active;
     wire       pipe_active;
+    wire       output_in_flight;
+    wire       work_waiting;
 
-    wire frame_start = frame_pending & ~frame_busy;
+    // A frame that arrives during a drain frame cuts it short. The new frame
+    // starts once the output of the entry in work has retired, and the rest
+    // of that entry's slot-B operations overlap the new frame.
+    wire drain_cut     = drain & frame_pending;
+    wire drain_release = frame_busy & drain_cut & (b_state != B_WAIT) &
+                         ~((b_state == B_MAC) & (b_tap == 3'd0)) & ~output_in_flight;
+
+    wire frame_start = frame_pending & (~frame_busy | drain_release);
+    wire drain_start = ~frame_valid & ~frame_pending & ~frame_busy &
+                       (quiet_cycles == FRAME_LAST) & work_waiting;
+    wire work_start  = frame_start | drain_start;
     wire b_done      = (b_state == B_IDLE);
     wire frame_end   = frame_busy & a_done & b_done & ~pipe_active;
 
@@ -107,13 +124,29 @@ module dec_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_busy    <= 1'b0;
+            drain         <= 1'b0;
             current_stamp <= 56'd0;
         end else if (frame_start) begin
             frame_busy    <= 1'b1;
+            drain         <= 1'b0;
             current_stamp <= pending_stamp;
+        end else if (drain_start) begin
+            frame_busy    <= 1'b1;
+            drain         <= 1'b1;
         end else if (frame_end) begin
             frame_busy    <= 1'b0;
+            drain         <= 1'b0;
         end
+    end
+
+    // Drain frames follow every 300 cycles without a frame_valid
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            quiet_cycles <= 9'd0;
+        else if (frame_valid | drain_start)
+            quiet_cycles <= 9'd0;
+        else if (quiet_cycles != FRAME_LAST)
+            quiet_cycles <= quiet_cycles + 9'd1;
     end
 
     // ------------------------------------------------------------------
@@ -151,7 +184,7 @@ module dec_engine #(
     // Frame quotas
     // ------------------------------------------------------------------
 
-    wire [5:0] fir1_completes = (phase1 == 4'd9) ? STREAMS : 6'd0;
+    wire [5:0] fir1_completes = (frame_start & (phase1 == 4'd9)) ? STREAMS : 6'd0;
     wire [5:0] list2_avail    = list2_pending + fir1_completes;
     wire [2:0] quota2_now     = (list2_avail < {3'd0, QUOTA2}) ? list2_avail[2:0] : QUOTA2;
     wire       fir2_completes = (phase2 == 4'd9) & (quota2_now != 3'd0);
@@ -179,10 +212,13 @@ module dec_engine #(
                          op3[OP_MAC] | op3[OP_FETCH] |
                          op4[OP_MAC] | op4[OP_FETCH] |
                          op5[OP_MAC] | op5[OP_FETCH] |
-                         op7[OP_MAC] | op7[OP_FETCH] |
+                         op6[OP_MAC] | op6[OP_FETCH] |
                          op7[OP_MAC] | op7[OP_FETCH] |
                          op8[OP_FETCH] |
                          op9[OP_FETCH];
+
+    assign output_in_flight = op0[OP_LAST] | op1[OP_LAST] | op2[OP_LAST] | op3[OP_LAST] |
+                              op4[OP_LAST] | op5[OP_LAST] | op6[OP_LAST] | op7[OP_LAST];
 
     // ------------------------------------------------------------------
     // Issue slot A: FIR1
@@ -246,30 +282,46 @@ module dec_engine #(
     reg       b_left3;
     reg       b_fir3;
     reg [4:0] b_stream;
-    reg [2:0] b_tap;
     reg [1:0] b_wait;
+    reg [3:0] b_phase;
+    reg [2:0] b_group;
+    reg       b_fresh;
 
     wire b_turn      = turn_b;
-    wire b_fetch2    = b_turn & (b_state == B_NEXT) & (b_left2 != 3'd0) & list2_ready;
-    wire b_fetch3    = b_turn & (b_state == B_NEXT) & (b_left2 == 3'd0) & b_left3 & list3_ready;
+    wire b_fetch2    = b_turn & (b_state == B_NEXT) & (b_left2 != 3'd0) & list2_ready & ~drain_cut;
+    wire b_fetch3    = b_turn & (b_state == B_NEXT) & (b_left2 == 3'd0) & b_left3 & list3_ready & ~drain_cut;
     wire b_fetch     = b_fetch2 | b_fetch3;
     wire b_finish    = b_turn & (b_state == B_NEXT) & (b_left2 == 3'd0) & ~b_left3;
     wire b_issue     = b_turn & (b_state == B_MAC);
+    wire b_unfetch   = drain_cut & (b_state == B_WAIT);
+    wire b_begin     = b_turn & (b_state == B_WAIT) & (b_wait == 2'd0);
 
-    wire [3:0] b_phase   = b_fir3 ? {1'b0, phase3} : phase2;
-    wire [2:0] b_group   = b_fir3 ? group3 : group2;
     wire [6:0] b_k_tens  = {1'b0, b_tap, 3'd0} + {3'd0, b_tap, 1'b0};
     wire [6:0] b_k_fives = {2'd0, b_tap, 2'd0} + {4'd0, b_tap};
     wire [6:0] b_k       = b_fir3 ? (b_k_fives + 7'd4 - {3'd0, b_phase})
                                   : (b_k_tens + 7'd9 - {3'd0, b_phase});
     wire [2:0] b_slot    = b_group + b_tap;
-    wire       b_fresh   = b_fir3 ? fresh3 : fresh2;
     wire [3:0] b_end     = b_fir3 ? 4'd4 : 4'd9;
     wire       b_first   = b_fresh | ((b_tap == 3'd7) & (b_phase == 4'd0));
     wire       b_last    = (b_tap == 3'd0) & (b_phase == b_end);
     wire [7:0] b_addr    = {b_stream, b_slot};
     wire [7:0] b_coef    = (b_fir3 ? COEF3_BASE : COEF2_BASE) + {1'b0, b_k};
-    wire       b_round   = (b_stream == LAST) & (b_tap == 3'd7);
+    wire       b_round   = (b_stream == LAST) & (b_tap == 3'd0);
+
+    // An entry keeps the stage counters it started with, and the counters
+    // move on at its first operation, so that quotas taken while the rest
+    // of the entry is still in work already see them.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_phase <= 4'd0;
+            b_group <= 3'd0;
+            b_fresh <= 1'b0;
+        end else if (b_begin) begin
+            b_phase <= b_fir3 ? {1'b0, phase3} : phase2;
+            b_group <= b_fir3 ? group3 : group2;
+            b_fresh <= b_fir3 ? fresh3 : fresh2;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -280,45 +332,60 @@ module dec_engine #(
             b_stream <= 5'd0;
             b_tap    <= 3'd0;
             b_wait   <= 2'd0;
-        end else if (frame_start) begin
-            b_state  <= B_NEXT;
-            b_left2  <= quota2_now;
-            b_left3  <= quota3_now;
-        end else if (b_turn) begin
-            case (b_state)
-                B_NEXT: begin
-                    if (b_fetch2) begin
-                        b_left2  <= b_left2 - 3'd1;
-                        b_fir3   <= 1'b0;
-                        b_stream <= list2_read[4:0];
-                        b_wait   <= 2'd3;
-                        b_state  <= B_WAIT;
-                    end else if (b_fetch3) begin
-                        b_left3  <= 1'b0;
-                        b_fir3   <= 1'b1;
-                        b_stream <= list3_read[4:0];
-                        b_wait   <= 2'd3;
-                        b_state  <= B_WAIT;
-                    end else if (b_finish) begin
-                        b_state  <= B_IDLE;
+        end else begin
+            if (b_turn) begin
+                case (b_state)
+                    B_NEXT: begin
+                        if (b_fetch2) begin
+                            b_left2  <= b_left2 - 3'd1;
+                            b_fir3   <= 1'b0;
+                            b_stream <= list2_read[4:0];
+                            b_wait   <= 2'd3;
+                            b_state  <= B_WAIT;
+                        end else if (b_fetch3) begin
+                            b_left3  <= 1'b0;
+                            b_fir3   <= 1'b1;
+                            b_stream <= list3_read[4:0];
+                            b_wait   <= 2'd3;
+                            b_state  <= B_WAIT;
+                        end else if (b_finish) begin
+                            b_state  <= B_IDLE;
+                        end
                     end
-                end
-                B_WAIT: begin
-                    b_wait <= b_wait - 2'd1;
-                    if (b_wait == 2'd0) begin
-                        b_tap   <= 3'd0;
-                        b_state <= B_MAC;
+                    B_WAIT: begin
+                        b_wait <= b_wait - 2'd1;
+                        if (b_wait == 2'd0) begin
+                            b_tap   <= 3'd0;
+                            b_state <= B_MAC;
+                        end
                     end
-                end
-                B_MAC: begin
-                    b_tap <= b_tap + 3'd1;
-                    if (b_tap == 3'd7)
-                        b_state <= B_NEXT;
-                end
-                default: begin
-                    b_state <= B_IDLE;
-                end
-            endcase
+                    B_MAC: begin
+                        b_tap <= b_tap + 3'd1;
+                        if (b_tap == 3'd7)
+                            b_state <= B_NEXT;
+                    end
+                    default: begin
+                        b_state <= B_IDLE;
+                    end
+                endcase
+            end
+
+            // Cut drain: drop the rest of its quota and give back an entry
+            // that has been fetched but has not started.
+            if (drain_cut) begin
+                b_left2 <= 3'd0;
+                b_left3 <= 1'b0;
+            end
+            if (b_unfetch)
+                b_state <= B_IDLE;
+
+            // An entry that overlaps the new frame runs on to its end
+            if (work_start) begin
+                b_left2 <= quota2_now;
+                b_left3 <= quota3_now;
+                if (b_state != B_MAC)
+                    b_state <= B_NEXT;
+            end
         end
     end
 
@@ -688,6 +755,8 @@ module dec_engine #(
                     list2_written <= list2_written + 6'd1;
                 if (b_fetch2)
                     list2_read <= list2_read + 6'd1;
+                else if (b_unfetch & ~b_fir3)
+                    list2_read <= list2_read - 6'd1;
             end
         end
     end
@@ -707,6 +776,8 @@ module dec_engine #(
                     list3_written <= list3_written + 6'd1;
                 if (b_fetch3)
                     list3_read <= list3_read + 6'd1;
+                else if (b_unfetch & b_fir3)
+                    list3_read <= list3_read - 6'd1;
             end
         end
     end
@@ -726,7 +797,6 @@ module dec_engine #(
     // Records
     // ------------------------------------------------------------------
 
-    reg       rec_active;
     reg [1:0] rec_active_stage;
     reg [1:0] rec_frame_stage;
     reg       rec_may_start;
@@ -749,6 +819,8 @@ module dec_engine #(
             rec_may_start   <= 1'b0;
         end else if (frame_start) begin
             rec_frame_stage <= pending_rec_stage;
+            rec_may_start   <= ~rec_active;
+        end else if (drain_start) begin
             rec_may_start   <= ~rec_active;
         end
     end
@@ -798,8 +870,9 @@ module dec_engine #(
     // Status
     // ------------------------------------------------------------------
 
-    assign empty = ~frame_pending & ~frame_busy &
-                   (list2_read == list2_written) & (list3_read == list3_written) &
+    assign work_waiting = list2_ready | list3_ready | rec_active;
+
+    assign empty = ~frame_pending & ~frame_busy & ~work_waiting &
                    ~coef_req & ~coef_busy;
 
 endmodule

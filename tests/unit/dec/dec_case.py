@@ -28,6 +28,38 @@ REC_SCHEDULE = (
 )
 
 
+# Frames stop after frame f for g frame periods and o more cycles. The long
+# stops cut into FIR2 and FIR3 drains, and the others end with a frame_valid
+# o cycles into a drain frame, where rec_stage has long been steady.
+STOPS = (
+    (101, 45, 0),
+    (205, 1, 21),
+    (305, 2, 47),
+    (352, 1, 9),
+    (405, 3, 70),
+    (503, 45, 0),
+    (612, 1, 33),
+    (705, 2, 100),
+    (902, 1, 15),
+)
+
+
+def sweep_stops():
+    """Short stops whose cut falls at every point of a drain frame."""
+    stops = []
+    for index, round_index in enumerate(list(range(11, 43)) + list(range(62, 108))):
+        frame = 10 * round_index + 1 + round_index % 5
+        if any(abs(frame - other) < 12 for other, _, _ in STOPS):
+            continue
+        stops.append((frame, index % 2, 1 + (index * 13) % 140))
+    return stops
+
+
+def empty_bound(streams):
+    """Cycles from the last frame_valid until empty at the latest."""
+    return (streams + 9) * FRAME_CYCLES
+
+
 def rec_stage_at(frame):
     stage = 0
     for first, value in REC_SCHEDULE:
@@ -76,6 +108,9 @@ def generate(args):
     frames = open(os.path.join(args.out, "frames.hex"), "w")
     stamps = open(os.path.join(args.out, "stamps.hex"), "w")
     stages = open(os.path.join(args.out, "rec_stage.hex"), "w")
+    gaps = open(os.path.join(args.out, "gaps.hex"), "w")
+    stop_list = list(STOPS) + sweep_stops() if args.stops else []
+    stops = {frame: (periods, offset) for frame, periods, offset in stop_list}
     expect_all = open(os.path.join(args.out, "expect_all.txt"), "w")
     expect_rec = open(os.path.join(args.out, "expect_rec.txt"), "w")
     counts = [0, 0, 0, 0]
@@ -83,10 +118,12 @@ def generate(args):
         stamp = (STAMP_START + frame * FRAME_CYCLES) & MASK56
         values = [wrap(stream_value(rng, frame, s), 48) for s in range(args.streams)]
         stage = rec_stage_at(frame)
+        periods, offset = stops.get(frame, (0, 0))
         for value in values:
             frames.write(f"{value & MASK48:012x}\n")
         stamps.write(f"{stamp:014x}\n")
         stages.write(f"{stage:x}\n")
+        gaps.write(f"{periods * FRAME_CYCLES + offset:08x}\n")
 
         # The reset cuts this frame short, so only a prefix of its outputs is seen.
         if args.reset_frame and frame == args.reset_frame:
@@ -97,14 +134,24 @@ def generate(args):
             expect_rec.write("reset\n")
             model = DecimatorModel(args.streams, coefs[:COEF_WORDS])
             selector = RecordSelector(args.streams)
-        outputs = model.push_frame(stamp, values)
-        for out_stage, stream, value, set_stamp in outputs:
-            expect_all.write(f"{out_stage} {stream} {value & MASK48:012x} {set_stamp:014x}\n")
-        for out_stage, stream, value, set_stamp, first in selector.select(outputs, stage):
-            counts[out_stage] += 1
-            shown = f"{set_stamp:014x}" if first else "-"
-            expect_rec.write(f"{stream} {value & MASK48:012x} {int(first)} {shown}\n")
-    for handle in (frames, stamps, stages, expect_all, expect_rec):
+        batches = [model.push_frame(stamp, values)]
+
+        # One drain frame per quiet frame period, the last one possibly cut
+        # short, which changes no output with rec_stage steady.
+        drains = periods + (1 if offset else 0)
+        if frame == args.frames - 1:
+            drains = 10 * args.streams
+        for _ in range(drains):
+            if model.has_work() or selector.active:
+                batches.append(model.drain_frame())
+        for outputs in batches:
+            for out_stage, stream, value, set_stamp in outputs:
+                expect_all.write(f"{out_stage} {stream} {value & MASK48:012x} {set_stamp:014x}\n")
+            for out_stage, stream, value, set_stamp, first in selector.select(outputs, stage):
+                counts[out_stage] += 1
+                shown = f"{set_stamp:014x}" if first else "-"
+                expect_rec.write(f"{stream} {value & MASK48:012x} {int(first)} {shown}\n")
+    for handle in (frames, stamps, stages, gaps, expect_all, expect_rec):
         handle.close()
     if model.overflow:
         print("FAIL model pending list overflow")
@@ -169,6 +216,30 @@ def compare(name, expected_path, actual_path):
     return errors
 
 
+def check_empty(args):
+    """empty must rise within the bound after the last frame of every long stop."""
+    path = os.path.join(args.out, "seen_empty.txt")
+    if not os.path.exists(path):
+        print(f"FAIL missing {path}")
+        return 1
+    seen = {}
+    for line in open(path).read().split("\n"):
+        if line:
+            frame, cycles = (int(field) for field in line.split())
+            seen[frame] = cycles
+    bound = empty_bound(args.streams)
+    long_stops = [frame for frame, periods, _ in STOPS if args.stops and periods * FRAME_CYCLES >= bound]
+    errors = 0
+    for frame in long_stops + [args.frames - 1]:
+        cycles = seen.get(frame)
+        if cycles is None or cycles > bound:
+            errors += 1
+            print(f"  empty after frame {frame}: {cycles} cycles, bound {bound}")
+        else:
+            print(f"empty after frame {frame}: {cycles} cycles, bound {bound}")
+    return errors
+
+
 def check(args):
     errors = 0
     for name in ("rec",) if args.records_only else ("all", "rec"):
@@ -178,6 +249,7 @@ def check(args):
             print(f"FAIL missing {expected} or {actual}")
             return 1
         errors += compare(name, expected, actual)
+    errors += check_empty(args)
     summary = os.path.join(args.out, "summary.txt")
     if not os.path.exists(summary):
         print("FAIL no simulation summary")
@@ -199,6 +271,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reset-frame", type=int, default=0)
     parser.add_argument("--records-only", action="store_true")
+    parser.add_argument("--stops", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return generate(args) if args.command == "generate" else check(args)

@@ -26,6 +26,7 @@ module tb_dec_engine;
     reg [47:0] frame_image [0:FRAMES*NSTREAMS-1];
     reg [55:0] stamp_image [0:FRAMES-1];
     reg [3:0]  stage_image [0:FRAMES-1];
+    reg [31:0] gap_image   [0:FRAMES-1];
 
     // ------------------------------------------------------------------
     // Device under test
@@ -92,6 +93,7 @@ module tb_dec_engine;
     integer coef_writes = 0;
     integer coef_wait_max = 0;
     integer wait_cycles;
+    integer tail_cycles;
 
     task coef_access;
         input       write;
@@ -131,6 +133,7 @@ module tb_dec_engine;
 
     integer all_log;
     integer rec_log;
+    integer empty_log;
 
     always @(posedge clk) begin
         if (out_valid) begin
@@ -148,6 +151,12 @@ module tb_dec_engine;
     integer busy_cycles = 0;
     integer busy_max = 0;
     integer overflow_seen = 0;
+    integer start_max = 0;
+    integer read_max = 0;
+    integer drain_frames = 0;
+    integer drain_cuts = 0;
+    integer drain_returns = 0;
+    reg     booted = 1'b0;
 
     // Internal probes exist only in the RTL, so a netlist run checks records alone.
     generate
@@ -157,13 +166,42 @@ module tb_dec_engine;
                     $fwrite(all_log, "%0d %0d %h %h\n", dut.retire_stage, dut.retire_stream, dut.output_value, dut.set_stamp);
                 if (frame_valid)
                     busy_cycles <= 1;
-                else if (dut.frame_busy | dut.frame_pending)
+                else if ((dut.frame_busy & ~dut.drain) | dut.frame_pending)
                     busy_cycles <= busy_cycles + 1;
                 if (busy_cycles > busy_max)
                     busy_max = busy_cycles;
+                if (dut.frame_start && busy_cycles > start_max)
+                    start_max = busy_cycles;
+                if (dut.a_issue && busy_cycles + 2 > read_max)
+                    read_max = busy_cycles + 2;
+                if (dut.drain_start)
+                    drain_frames = drain_frames + 1;
+                if (dut.drain_release)
+                    drain_cuts = drain_cuts + 1;
+                if (dut.b_unfetch)
+                    drain_returns = drain_returns + 1;
             end
         end
     endgenerate
+
+    // Cycles from each frame_valid until empty next rises
+    integer quiet = 0;
+    integer empty_frame = -1;
+    reg     empty_seen = 1'b1;
+
+    always @(posedge clk) begin
+        if (frame_valid) begin
+            quiet       <= 0;
+            empty_frame <= current_frame;
+            empty_seen  <= 1'b0;
+        end else begin
+            quiet <= quiet + 1;
+            if (booted && !empty_seen && empty && rst_n) begin
+                empty_seen <= 1'b1;
+                $fwrite(empty_log, "%0d %0d\n", empty_frame, quiet);
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (overflow && overflow_seen == 0) begin
@@ -177,7 +215,6 @@ module tb_dec_engine;
     // Sequence
     // ------------------------------------------------------------------
 
-    reg     booted = 1'b0;
     reg     frames_done = 1'b0;
     integer index;
     integer summary;
@@ -188,8 +225,10 @@ module tb_dec_engine;
         $readmemh("frames.hex", frame_image);
         $readmemh("stamps.hex", stamp_image);
         $readmemh("rec_stage.hex", stage_image);
+        $readmemh("gaps.hex", gap_image);
         all_log = $fopen("seen_all.txt", "w");
         rec_log = $fopen("seen_rec.txt", "w");
+        empty_log = $fopen("seen_empty.txt", "w");
 
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
@@ -236,13 +275,23 @@ module tb_dec_engine;
                 rst_n <= 1'b1;
                 repeat (FRAME_CYCLES - 155) @(posedge clk);
             end else begin
-                repeat (FRAME_CYCLES - 2) @(posedge clk);
+                repeat (FRAME_CYCLES - 2 + gap_image[current_frame]) @(posedge clk);
             end
         end
         current_frame = FRAMES - 1;
-        repeat (FRAME_CYCLES) @(posedge clk);
+
+        // The lists drain without frames, one drain frame every 300 cycles
+        tail_cycles = 0;
+        while (!(empty_seen && empty) && tail_cycles < 45 * FRAME_CYCLES) begin
+            tail_cycles = tail_cycles + 1;
+            @(posedge clk);
+        end
         frames_done = 1'b1;
         repeat (1000) @(posedge clk);
+        if (!empty) begin
+            errors = errors + 1;
+            $display("ERROR not empty at the end");
+        end
 
         if (busy_max >= FRAME_CYCLES) begin
             errors = errors + 1;
@@ -254,9 +303,12 @@ module tb_dec_engine;
         end
         $fclose(all_log);
         $fclose(rec_log);
+        $fclose(empty_log);
         summary = $fopen("summary.txt", "w");
         $fwrite(summary, "frame_cycles_max %0d\n", busy_max);
         $fwrite(summary, "coef_reads %0d coef_writes %0d coef_wait_max %0d\n", coef_reads, coef_writes, coef_wait_max);
+        $fwrite(summary, "frame_start_max %0d stream_read_max %0d\n", start_max, read_max);
+        $fwrite(summary, "drain_frames %0d cut %0d entries_returned %0d\n", drain_frames, drain_cuts, drain_returns);
         $fwrite(summary, "overflow %0d errors %0d\n", overflow, errors);
         $fwrite(summary, "%s\n", (errors == 0) ? "PASS" : "FAIL");
         $fclose(summary);
