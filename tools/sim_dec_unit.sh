@@ -34,15 +34,23 @@ else
          $root/rtl/sram_sp_256x16.v"
 fi
 
-# Each case is streams:reset frame, where frame 0 means no reset.
-for case in ${CASES:-12:0 24:0 32:0 24:503}; do
+# Each case is streams:reset frame[:s], where frame 0 means no reset and s
+# adds the stops in the frame stream.
+for case in ${CASES:-12:0 24:0 32:0 24:503 12:0:s 24:0:s 32:0:s}; do
     streams=${case%%:*}
-    reset_frame=${case##*:}
-    case_dir=$build/n${streams}_r$reset_frame
+    rest=${case#*:}
+    reset_frame=${rest%%:*}
+    stop_options=""
+    suffix=""
+    if [ "$rest" != "$reset_frame" ]; then
+        stop_options="--stops"
+        suffix="_s"
+    fi
+    case_dir=$build/n${streams}_r$reset_frame$suffix
     rm -rf "$case_dir"
     mkdir -p "$case_dir"
 
-    python3 "$root/tests/unit/dec/dec_case.py" generate \
+    python3 "$root/tests/unit/dec/dec_case.py" generate $stop_options \
         --streams "$streams" --frames "$frames" --reset-frame "$reset_frame" --out "$case_dir"
 
     # Run in the resolved folder, because the build link would reach the sources by a detour.
@@ -51,7 +59,7 @@ for case in ${CASES:-12:0 24:0 32:0 24:503}; do
         -G GATE_LEVEL="$gate_level" --threads 4) > "$case_dir/sim.log" 2>&1 || status=1
     tail -n 3 "$case_dir/sim.log"
 
-    python3 "$root/tests/unit/dec/dec_case.py" check $check_options \
+    python3 "$root/tests/unit/dec/dec_case.py" check $check_options $stop_options \
         --streams "$streams" --out "$case_dir" || status=1
 done
 
