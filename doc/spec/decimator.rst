@@ -145,7 +145,7 @@ The ports are listed below. Every input is sampled on the rising edge of ``clk``
    * - empty
      - out
      - 1
-     - no frame in work or waiting, both pending lists empty, no coefficient access requested or in flight
+     - no frame or drain frame in work or waiting, both pending lists empty, no set being recorded, no coefficient access requested or in flight
 
 Records of one set are at least 8 cycles apart. ``coef_req`` must be low in the cycle after ``coef_ack``. ``empty`` is combinational from ``coef_req`` so that a request opens the clock gate at once.
 
@@ -235,7 +235,20 @@ The FIR1 work of a frame comes first, and the quotas of a frame are taken after 
 * FIR2 inputs = min(quota, FIR2 entries waiting + N if FIR1 finishes outputs in this frame)
 * FIR3 inputs = min(1, FIR3 entries waiting + the FIR2 inputs of this frame if they finish outputs)
 
-Slot B waits for an entry until it has been written, so the hardware takes exactly these inputs in every frame, and the result does not depend on the cycle in which a list entry is written. The next frame starts only when the pipeline of the last one is empty. A frame that arrives while the previous one is still in work waits in the frame register.
+Slot B waits for an entry until it has been written, so the hardware takes exactly these inputs in every frame, and the result does not depend on the cycle in which a list entry is written. The next frame starts only when the pipeline of the last one is empty, except after a drain frame that was cut short (section 4.5). A frame that arrives while the previous one is still in work waits in the frame register.
+
+An entry takes the stage counters (phase, slot group and the first-input flag) into its own registers when its first multiply-accumulate is issued, and the counters advance at that issue for the last stream. Quotas set while the rest of an entry is still in work therefore see the counters that follow it.
+
+4.5 Drain frames
+~~~~~~~~~~~~~~~~
+
+When 300 cycles pass after a ``frame_valid`` with no new one, and a list holds entries or a set is being recorded, the decimator runs a drain frame. It is a frame without FIR1 work, whose quotas are set as in section 4.4 with no FIR1 outputs added. A drain frame follows every 300 cycles, counted from the start of the last one, until both lists are empty. No drain frame starts in a cycle with ``frame_valid`` or while a frame waits. A drain frame keeps the ``rec_stage`` sampled with the last ``frame_valid``, and it decides whether a set may start as a frame does (section 7.2). Output values and stamps do not depend on the frame in which a list entry is taken, so drain frames change only the cycle in which FIR2 and FIR3 outputs leave.
+
+A ``frame_valid`` during a drain frame cuts it short. Slot B fetches no further entry. An entry that has been fetched but has no multiply-accumulate issued yet is given back to its list, and an entry whose first multiply-accumulate has been issued is finished. The waiting frame starts as soon as the output of that entry has left the pipeline, and the remaining seven operations of the entry run in slot B alongside the new frame's slot A. They use only ``u_fir_sum1`` or ``u_fir_sum2`` and claim no ``u_fir_sum0`` cycle, so slot A loses nothing to them. The new frame's slot B takes its quotas after them. Because the output leaves before the new frame starts, the record rule sees the drain frame's outputs first, as the model does.
+
+The worst case at 32 streams is counted as follows. The entry's first operation is issued at most 2 cycles after the frame waits, and its output leaves the pipeline 8 cycles later, so the frame starts at most 11 cycles after ``frame_valid`` instead of 1. A fetch given back still claims one ``u_fir_sum0`` cycle, which costs slot A 2 cycles, and it excludes the first case. The busiest frame (section 5) thus ends at most 284 + 10 = 294 cycles after ``frame_valid``, and its last stream value is taken within 276 + 10 = 286 cycles, inside the 300 cycles that the stream values are held. Slot B needs at most 14 cycles for the rest of the entry and 130 cycles for its quotas, well within the frame. At 12 and 24 streams the same count leaves more than 70 cycles of margin.
+
+A cut drain frame takes fewer list entries than its quotas. The next frames take the remaining entries at their full quotas, so every output still leaves in the same order. The number of entries taken moves the frame in which a FIR2 or FIR3 set starts, which matters to the record rule only if ``rec_stage`` changes while a set of the recorded stage is still waiting in a list.
 
 5 Loads
 -------
@@ -271,9 +284,9 @@ The lanes decimate in lockstep, so every stream brings one FIR1 input per frame,
      - 104
      - 130
    * - Measured frame cycles
-     - 121
-     - 214
-     - 282
+     - 123
+     - 216
+     - 284
    * - Frames to empty the FIR2 list (limit 10)
      - 4
      - 8
@@ -282,13 +295,19 @@ The lanes decimate in lockstep, so every stream brings one FIR1 input per frame,
      - 12
      - 24
      - 32
+   * - Bound on ``empty`` after the last ``frame_valid`` (cycles)
+     - 6,300
+     - 9,900
+     - 12,300
 
-The slot-A figure is 2 x (4N + list accesses of slot B) + 8. Both lists reserve 32 words, which is the largest N, and neither list ever holds more than N entries because it is empty before the next round arrives. The busiest frame takes 282 of its 300 cycles, and the last stream value of a frame is taken within 280 cycles of ``frame_valid``.
+The slot-A figure is 2 x (4N + list accesses of slot B) + 8. Both lists reserve 32 words, which is the largest N, and neither list ever holds more than N entries because it is empty before the next round arrives. The measured figure counts from the cycle after ``frame_valid`` to the cycle in which the pipeline is empty. The busiest frame takes 284 of its 300 cycles, and the last stream value of a frame is taken within 276 cycles of ``frame_valid``.
+
+When the frames stop, the FIR2 list empties within 8 frames or drain frames, and the FIR3 list, which takes one entry a frame and never holds more than N, within N more. The last drain frame ends within 300 cycles of its start. ``empty`` therefore rises at most (N + 9) x 300 cycles after the last ``frame_valid``, with no coefficient access pending.
 
 6 Pending lists
 ---------------
 
-A list holds one round, the finished sums of one FIR1 or FIR2 output set in stream order. Entries are written in stream order and read in stream order. The entry of stream 0 opens a new round. A new round that opens before the previous round has been read completely sets ``overflow``, and so does a ``frame_valid`` while another frame is still waiting. Neither happens at any legal size, and the unit testbench treats a set ``overflow`` as an error. The decimator takes list entries only in frames, so entries that are waiting when the frames stop stay there, and ``empty`` stays low, until frames resume.
+A list holds one round, the finished sums of one FIR1 or FIR2 output set in stream order. Entries are written in stream order and read in stream order. The entry of stream 0 opens a new round. A new round that opens before the previous round has been read completely sets ``overflow``, and so does a ``frame_valid`` while another frame is still waiting. Neither happens at any legal size, and the unit testbench treats a set ``overflow`` as an error. Entries that are waiting when the frames stop are taken by drain frames (section 4.5), so the records of a stopped block still leave and ``empty`` rises afterwards.
 
 7 Records
 ---------
@@ -311,12 +330,12 @@ An access is taken in the first cycle in which the slot whose turn it is issues 
 9 Reset
 -------
 
-``rst_n`` clears every register, including the frame register, the stage counters and both lists. The memories keep their contents, but every filter restarts from x[n] = 0 for n < 0 because the first input after reset starts every sum. An entry that was waiting in a list at reset is lost. An access in flight at reset ends without ``coef_ack``, and a request that is still held when the reset ends is served after it.
+``rst_n`` clears every register, including the frame register, the drain timer, the stage counters and both lists. The memories keep their contents, but every filter restarts from x[n] = 0 for n < 0 because the first input after reset starts every sum. An entry that was waiting in a list at reset is lost. An access in flight at reset ends without ``coef_ack``, and a request that is still held when the reset ends is served after it.
 
 10 Verification
 ---------------
 
-The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). It computes every output in direct form and applies the quotas frame by frame. The unit testbench drives 1,100 frames back to back every 300 cycles with random full-range values, alternating extreme values, ramps and steps, and random coefficients including -32768 and 32767, all loaded through the coefficient port. ``rec_stage`` switches between all four values, once while a FIR3 set is being recorded, and it takes the next frame's value in the cycle after each ``frame_valid``. Every FIR output of every stage and every record is compared with the model, and coefficients are read back and rewritten at random times during the run. The results are listed below.
+The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). It computes every output in direct form and applies the quotas frame by frame. Its method ``drain_frame`` runs one drain frame, and ``has_work`` tells whether one is due. A caller must run a drain frame wherever the hardware does, which is every 300 cycles without ``frame_valid`` while ``has_work`` holds or a set is being recorded, and select its outputs with the ``rec_stage`` of the last frame. A drain frame cut short can be given the number of entries it took. The unit testbench drives 1,100 frames back to back every 300 cycles with random full-range values, alternating extreme values, ramps and steps, and random coefficients including -32768 and 32767, all loaded through the coefficient port. ``rec_stage`` switches between all four values, once while a FIR3 set is being recorded, and it takes the next frame's value in the cycle after each ``frame_valid``. After the last frame the lists drain without frames. Every FIR output of every stage and every record is compared with the model, and coefficients are read back and rewritten at random times during the run. The results are listed below.
 
 .. list-table:: Unit testbench results
    :header-rows: 1
@@ -327,18 +346,51 @@ The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). I
      - Records (FIR1, FIR2, FIR3)
      - Coefficient accesses
    * - 12
-     - 1,467
+     - 1,476
      - 108, 48, 24
-     - 869
+     - 873
    * - 24
-     - 2,931
+     - 2,952
      - 192, 96, 48
-     - 868
+     - 879
    * - 32
-     - 3,908
+     - 3,936
      - 224, 128, 64
-     - 868
+     - 882
 
-A fourth run at 24 streams resets the unit 150 cycles into frame 503, while FIR2 and FIR3 sets are in work and records of a FIR3 set are leaving. Before the reset the outputs must match the model up to a prefix of the cut frame, and from frame 504 on they must match a model that starts anew. All four runs pass with no mismatch and no overflow, and the sizes of 16, 20 and 28 streams pass as well. The check was seen to fail on each of four faults put into a copy of the RTL: rounding changed to round half up (10 record mismatches at 12 streams), a FIR2 quota of 3 at 32 streams (overflow reported), a reset that does not restart FIR1 from zero, and ``rec_stage`` sampled one cycle after ``frame_valid`` (193 record mismatches).
+A fourth run at 24 streams resets the unit 150 cycles into frame 503, while FIR2 and FIR3 sets are in work and records of a FIR3 set are leaving. Before the reset the outputs must match the model up to a prefix of the cut frame, and from frame 504 on they must match a model that starts anew. All four runs pass with no mismatch and no overflow.
 
-A trial synthesis at the slow corner gives 7,648 cells at 24 streams (1,422 of them registers) and 7,644 at 32 streams, with the macros outside the count. It meets 6.666 ns by its layout estimate, and a synthesis for a 5.5 ns clock misses it by only 0.02 ns, so the longest path (multiplicand to partial product) has about 1.1 ns of margin. These are estimates before layout. The synthesized netlists at 24 and 32 streams, run with the kit's cell models and no delays, give the same records as the RTL in the runs at 24 streams (with and without the reset) and at 32 streams. Those runs check records and coefficient reads only, because the internal probes and the frame-time measurement exist only in the RTL.
+Three more runs, at 12, 24 and 32 streams, stop the frames 67 times. Two stops last 45 frame periods, after frame 101 (FIR2 list partly read, FIR3 list filling, FIR2 set being recorded) and after frame 503 (FIR3 list partly read, FIR2 list too at 24 and 32 streams, FIR3 set being recorded). In the others the next ``frame_valid`` arrives 1 to 140 cycles into a drain frame, where ``rec_stage`` has not changed for at least 40 frames, so a drain frame is cut at every point of its schedule. The model runs the same drain frames, with the cut ones taken whole, and at the end of every run the lists are drained without frames. ``empty`` must rise within the bound of section 5 after each long stop and after the last frame. The results are listed below.
+
+.. list-table:: Stop runs
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Streams
+     - Drain frames
+     - Cut, entries given back
+     - Latest frame start after ``frame_valid``
+     - Latest stream value taken
+     - Latest ``empty`` (cycles)
+   * - 12
+     - 50
+     - 6, 0
+     - 2
+     - 113
+     - 3,335
+   * - 24
+     - 165
+     - 44, 13
+     - 5
+     - 213
+     - 6,935
+   * - 32
+     - 189
+     - 52, 16
+     - 8
+     - 284
+     - 9,335
+
+All seven runs pass with no mismatch and no overflow, and the stop runs at 16, 20 and 28 streams pass as well. The check was seen to fail on each of six faults put into a copy of the RTL: rounding changed to round half up (10 record mismatches at 12 streams), a FIR2 quota of 3 at 32 streams (overflow reported), a reset that does not restart FIR1 from zero, ``rec_stage`` sampled one cycle after ``frame_valid`` (193 record mismatches), no drain frames (65 mismatches, 96 records missing and ``empty`` never rising at 32 streams) and a cut drain frame that keeps an entry it has fetched but not started (289 output mismatches at 32 streams).
+
+A trial synthesis at the slow corner gives 7,732 cells at 24 streams (1,440 of them registers) and 7,741 at 32 streams, with the macros outside the count. It meets 6.666 ns by its layout estimate with 0.08 ns and 0.13 ns to spare, the longest path running through the low half of the accumulator. These are estimates before layout. The synthesized netlists, run with the kit's cell models and no delays, give the same records as the RTL in the stop runs at 24 and 32 streams and in the reset run at 24 streams, and ``empty`` rises within the bound in each. Those runs check records and coefficient reads only, because the internal probes and the frame-time measurement exist only in the RTL.
