@@ -23,6 +23,22 @@ name             = "shift"
 sdc              = ["constraints/tracking_lane.shift.sdc"]
 
 # --------------------------------------------------------------------
+# Macros of the top-level bench
+# --------------------------------------------------------------------
+
+[[macro]]
+name             = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name             = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name             = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name             = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# --------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------
 

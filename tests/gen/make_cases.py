@@ -105,12 +105,14 @@ def run_model(program):
     program.paired = paired_cycles(program.cycles)
     records = []
     program.boundaries = []
+    cache = {}
     for stretch in stretches(program):
         program.boundaries.append(len(records))
-        records += model_stretch(program, stretch).records
+        result = model_stretch(program, stretch)
+        cache[stretch[1], stretch[3]] = result
+        records += result.records
     for function in program.filters:
         records = function(records)
-    cache = {}
     for index, cycle, events, word in program.deferred:
         if (cycle, events) not in cache:
             stretch = [entry for entry in stretches(program) if entry[2] <= events][-1]
@@ -160,15 +162,31 @@ def bounds(program, count, function):
         program.word(OP_CYCLES, 0, 0, 0)
 
 
+RESET_VALUES = [
+    (ID, 0x504D0100 | LANES), (CTRL, 0), (STATUS, 0x4), (LOCK, 0), (FIFO_LEVEL, 0),
+    (IRQ_ENABLE, 0), (IRQ_STATUS, 0), (GAIN_KP, 0), (GAIN_KI, 0), (LOOP_SHIFT, 0),
+    (LOCK_LEVEL, 0), (PILOT_CTRL, 0), (PILOT_SCALE, 0), (PILOT_NOMINAL_LO, 0),
+    (PILOT_NOMINAL_HI, 0), (ACQ_CTRL, 0), (ACQ_RESULT, 0), (ACQ_POWER, 0), (FREQ_LO, 0),
+    (FREQ_HI, 0), (COEF_ADDR, 0), (TWID_ADDR, 0),
+]
+
+
 def start_checks(program):
+    """Reset values, refusals and the idle flag before any memory access."""
     program.expect(EXPECT_OVERFLOW, 0)
     program.expect(EXPECT_BUSY, 0)
     program.pclk_wait(12)
-    program.read(ID, 0x504D0100 | LANES, 0xFFFFFFFF)
-    program.read(STATUS, 0x4, 0x1F)
-    program.read(FIFO_LEVEL, 0, 0x1FF)
+    program.expect(EXPECT_IDLE, 1)
+    for address, value in RESET_VALUES:
+        program.read(address, value, 0xFFFFFFFF)
     program.read(REC_LOW, 0, 0xFFFFFFFF, error=1)
+    program.read(REC_HIGH, 0, 0xFFFFFFFF, error=1)
     program.read(0x0FC, 0, 0xFFFFFFFF, error=1)
+    program.read(0x04C, 0, 0xFFFFFFFF, error=1)
+    program.write(0x0F0, 0x1234, error=1)
+    program.write(ID, 0)
+    program.read(ID, 0x504D0100 | LANES, 0xFFFFFFFF)
+    program.expect(EXPECT_IDLE, DONT_CARE)
 
 
 def load_coefficients(program, check=True):
@@ -275,6 +293,13 @@ def workload():
     program.expect(EXPECT_IDLE, DONT_CARE)
     program.drain()
     return program
+
+
+def final_lock(program):
+    """status_lock and LOCK against the model with the samples stopped."""
+    program.lock_model()
+    program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
+    program.lock(0, checked=False)
 
 
 def acquisition_read(program, number):
@@ -442,6 +467,8 @@ def start_lanes(program, lanes_mask, stage, frames):
     program.stream(FRAME * frames)
     program.at(begin + 60)
     program.write(CTRL, lanes_mask | (stage << 16))
+    program.at(begin + FRAME + 60)
+    program.expect(EXPECT_IDLE, 0)
     return begin
 
 
@@ -466,6 +493,7 @@ def rates():
     program.drain()
     program.read(STATUS, 0x0, 0x19)
     program.read(IRQ_STATUS, 0x0, 0x6)
+    final_lock(program)
     return program
 
 
@@ -522,6 +550,7 @@ def resets():
     # A core reset alone in mid-stream, with the samples ending inside it
     program.at(program.enabled - 20)
     program.reader(False)
+    program.expect(EXPECT_IDLE, DONT_CARE)
     program.reset(True, False)
     program.expect(EXPECT_OVERFLOW, 0)
     program.read_core_ready()
@@ -535,6 +564,7 @@ def resets():
     # Both resets in mid-stream
     program.at(program.enabled - 20)
     program.reader(False)
+    program.expect(EXPECT_IDLE, DONT_CARE)
     program.reset(True, True)
     program.read_core_ready()
     program.read(FIFO_LEVEL, 0, 0x1FF)
@@ -543,6 +573,7 @@ def resets():
     program.reader(True)
     reconfigure(program)
     program.drain()
+    final_lock(program)
     return program
 
 
@@ -574,6 +605,7 @@ def enable():
 
     program.at(program.enabled - 20)
     program.reader(False)
+    program.expect(EXPECT_IDLE, DONT_CARE)
     program.reset(True, False)
     program.read_core_ready()
     program.resync_model()
@@ -586,6 +618,7 @@ def enable():
         bursts(program, 1, 200 + channel, longest=9, gap=3)
     bursts(program, 24, 300, longest=9, gap=3)
     program.drain()
+    final_lock(program)
     return program
 
 
@@ -663,6 +696,7 @@ def review():
     program.expect(EXPECT_OVERFLOW, 0)
     program.read(STATUS, 0x0, 0x18)
     program.drain()
+    final_lock(program)
 
     def drop_sets(records):
         sets = []
