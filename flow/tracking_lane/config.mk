@@ -19,9 +19,9 @@ export SDC_FILE               = $(PROJECT_ROOT)/constraints/tracking_lane.func.s
 # margins and the gaps between lanes, shared among the lanes.
 export PRE_FLOORPLAN_TCL      = $(LANE_FLOW)/outline.tcl
 export LANES                  = 3
-export TOP_CORE_HEIGHT        = 1872
+export TOP_CORE_HEIGHT        = 1912.68
 export LANE_COLUMN_MARGIN     = 0
-export LANE_GAP               = 11.34
+export LANE_GAP               = 15.12
 export LANE_UTILIZATION       = 0.62
 
 export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
