@@ -26,6 +26,9 @@ FRAME_CYCLES = 300
 PIPELINE_DRAIN = 8
 FETCH_SLOTS = 5
 
+# A frame that cuts a drain frame starts up to this many cycles later
+CUT_START_DELAY = 10
+
 
 def quotas(nstreams):
     """FIR2 and FIR3 inputs taken from the pending lists in one frame."""
@@ -161,15 +164,12 @@ class DecimatorModel:
         return self._list_work([], stats, entries)
 
     def _list_work(self, outputs, stats, entries):
-        budget = [entries if entries is not None else self.quota2 + self.quota3]
-
-        def take(wanted):
-            count = min(wanted, budget[0])
-            budget[0] -= count
-            return count
+        left = self.quota2 + self.quota3 if entries is None else entries
 
         coefs2 = self.stage_coefficients(1)
-        for _ in range(take(min(self.quota2, len(self.list2)))):
+        fir2_inputs = min(self.quota2, len(self.list2), left)
+        left -= fir2_inputs
+        for _ in range(fir2_inputs):
             stream, total, set_stamp = self.list2.popleft()
             stats["fetch"] += 1
             stats["mac"] += SUMS[1]
@@ -182,7 +182,7 @@ class DecimatorModel:
             self.overflow = True
 
         coefs3 = self.stage_coefficients(2)
-        for _ in range(take(min(self.quota3, len(self.list3)))):
+        for _ in range(min(self.quota3, len(self.list3), left)):
             stream, total, set_stamp = self.list3.popleft()
             stats["fetch"] += 1
             stats["mac"] += SUMS[2]
@@ -263,15 +263,17 @@ def schedule_summary(nstreams, frames=1100):
         worst["second"] = max(worst["second"], second_slot_cycles(fir2, fir3))
         worst["list2"] = max(worst["list2"], stats["list2"])
         worst["list3"] = max(worst["list3"], stats["list3"])
+    worst["cut"] = worst["cycles"] + CUT_START_DELAY
     drain2 = -(-nstreams // quota2)
     drain3 = -(-nstreams // quota3)
     return worst, drain2, drain3, model.overflow
 
 
 if __name__ == "__main__":
-    print("streams  busiest_cycles  mac_ops  sum0_cycles  odd_slot_cycles  list2_drain  list3_drain  overflow")
+    print("streams  busiest_cycles  after_cut  mac_ops  sum0_cycles  odd_slot_cycles  "
+          "list2_drain  list3_drain  overflow")
     for lanes in (3, 6, 8):
         streams = 4 * lanes
         worst, drain2, drain3, overflow = schedule_summary(streams)
-        print(f"{streams:7d}  {worst['cycles']:14d}  {worst['mac']:7d}  {worst['sum0']:11d}  "
-              f"{worst['second']:15d}  {drain2:11d}  {drain3:11d}  {overflow}")
+        print(f"{streams:7d}  {worst['cycles']:14d}  {worst['cut']:9d}  {worst['mac']:7d}  "
+              f"{worst['sum0']:11d}  {worst['second']:15d}  {drain2:11d}  {drain3:11d}  {overflow}")
