@@ -56,5 +56,5 @@ export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
 # ======================================================================
 
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/read_registers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/anchors.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW)/place.tcl
