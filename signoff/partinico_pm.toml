@@ -23,6 +23,55 @@ name             = "shift"
 sdc              = ["constraints/partinico_pm.shift.sdc"]
 
 # --------------------------------------------------------------------
+# Port budgets of the scan ports and of shift mode
+# --------------------------------------------------------------------
+
+[[timing.port]]
+name             = ["scan_in*"]
+modes            = ["func"]
+input_ns         = [0.0, 2.0]
+
+[[timing.port]]
+name             = ["scan_out*"]
+modes            = ["func"]
+output_ns        = [0.0, 2.0]
+
+[[timing.port]]
+name             = ["adc_sample*", "adc_valid"]
+modes            = ["shift"]
+input_ns         = [0.0, 2.7]
+
+[[timing.port]]
+name             = ["time_sync"]
+modes            = ["shift"]
+input_ns         = [0.0, 3.3]
+
+[[timing.port]]
+name             = ["status_*"]
+modes            = ["shift"]
+output_ns        = [0.0, 3.3]
+
+[[timing.port]]
+name             = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes            = ["shift"]
+input_ns         = [0.0, 9.0]
+
+[[timing.port]]
+name             = ["prdata*", "pready", "pslverr", "irq"]
+modes            = ["shift"]
+output_ns        = [0.0, 9.0]
+
+[[timing.port]]
+name             = ["scan_in*"]
+modes            = ["shift"]
+input_ns         = [0.0, 10.0]
+
+[[timing.port]]
+name             = ["scan_out*"]
+modes            = ["shift"]
+output_ns        = [0.0, 10.0]
+
+# --------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------
 

@@ -23,6 +23,49 @@ name             = "shift"
 sdc              = ["constraints/tracking_lane.shift.sdc"]
 
 # --------------------------------------------------------------------
+# Port budgets, own to the lane
+# --------------------------------------------------------------------
+
+[[timing.port]]
+name             = ["*"]
+driver           = "sg13g2_buf_4"
+load_ff          = 20.0
+
+[[timing.port]]
+name             = ["adc_sample*", "sample_en", "sample_chan", "frame_start", "run", "freq_load*",
+                    "gain_kp*", "gain_ki*", "lp_shift*", "err_shift*", "lock_level*", "pilot_*"]
+input_ns         = [0.0, 2.5]
+
+[[timing.port]]
+name             = ["mon_*", "lock*", "cic_*", "empty"]
+output_ns        = [0.0, 4.0]
+
+[[timing.port]]
+name             = ["core_rst_n"]
+modes            = ["func"]
+input_ns         = [0.0, 3.0]
+
+[[timing.port]]
+name             = ["scan_in*"]
+modes            = ["func"]
+input_ns         = [0.0, 2.0]
+
+[[timing.port]]
+name             = ["scan_out*"]
+modes            = ["func"]
+output_ns        = [0.0, 2.0]
+
+[[timing.port]]
+name             = ["core_rst_n", "scan_in*"]
+modes            = ["shift"]
+input_ns         = [0.0, 20.0]
+
+[[timing.port]]
+name             = ["scan_out*"]
+modes            = ["shift"]
+output_ns        = [0.0, 20.0]
+
+# --------------------------------------------------------------------
 # Macros of the top-level bench
 # --------------------------------------------------------------------
 

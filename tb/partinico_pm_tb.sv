@@ -218,7 +218,6 @@ module partinico_pm_tb;
     logic [31:0]  tone_ramp  [0:NCH-1];
     logic [13:0]  tone_amp   [0:NCH-1];
     logic [31:0]  noise_state;
-    logic [2:0]   noise_bits;
     logic [31:0]  garbage;
 
     int           segment_left;
@@ -269,7 +268,6 @@ module partinico_pm_tb;
         core_cycles   = 0;
         driver_idle   = 1'b1;
         noise_state   = 32'h1;
-        noise_bits    = 3'd4;
         garbage       = 32'h2545_F491 ^ seed;
         for (int c = 0; c < NCH; c++) begin
             tone_phase[c] = '0;
@@ -469,7 +467,6 @@ module partinico_pm_tb;
     int     record_index;
     int     records_read;
     bit     resync;
-    longint last_stamp;
     bit     use_irq;
 
     initial begin
