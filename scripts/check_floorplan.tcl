@@ -46,13 +46,17 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         incr unplaced
     }
-    if {[$master isBlock]} {
-        lappend macros $inst
-    }
     if {[$master isFiller]} {
         continue
     }
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        if {![string match "RM_IHPSG13_*" [$master getName]]} {
+            set area [expr {$area * [dict get $target block_fill]}]
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
 }
 verdict [expr {$unplaced == 0}] placed "$unplaced unplaced instances"
 
@@ -141,9 +145,10 @@ foreach {setting key} {MIN_ROUTING_LAYER min_layer MAX_ROUTING_LAYER max_layer} 
 # Macros
 # ======================================================================
 
-# A macro's pins must not face the core edge nearest to it, and every
-# pair of macros keeps the channel that the targets give.
+# A macro's pins face its logic, so the core edge in front of them
+# keeps at least the edge channel.
 set facing_edge {}
+set pin_sides {}
 foreach inst $macros {
     set box [$inst getBBox]
     set pin_x 0.0
@@ -154,7 +159,8 @@ foreach inst $macros {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        if {![$iterm getAvgXY x y]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
             continue
         }
         set pin_x [expr {$pin_x + $x}]
@@ -166,21 +172,30 @@ foreach inst $macros {
     }
     set dx [expr {$pin_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
     set dy [expr {$pin_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
-    if {abs($dx) * [$box dy] > abs($dy) * [$box dx]} {
+    if {abs($dx) * [$box getDY] > abs($dy) * [$box getDX]} {
         set pin_side [expr {$dx > 0 ? "east" : "west"}]
     } else {
         set pin_side [expr {$dy > 0 ? "north" : "south"}]
     }
-    set edge [side_of $box]
-    set edge_gap [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax], [$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]
-    if {$pin_side eq $edge && [um $edge_gap] < 100.0} {
-        lappend facing_edge "[$inst getName] ([$inst getOrient], pins $pin_side)"
+    dict set pin_sides [$inst getName] $pin_side
+    switch $pin_side {
+        west  { set room [expr {[$box xMin] - [$core xMin]}] }
+        east  { set room [expr {[$core xMax] - [$box xMax]}] }
+        south { set room [expr {[$box yMin] - [$core yMin]}] }
+        north { set room [expr {[$core yMax] - [$box yMax]}] }
+    }
+    if {[um $room] < [dict get $target edge_channel]} {
+        lappend facing_edge [format "%s (%s, pins %s, %.1f um to the core edge)" [$inst getName] [$inst getOrient] $pin_side [um $room]]
     }
 }
 verdict [expr {[llength $facing_edge] == 0}] macro_orientation \
     "[llength $macros] macros, [llength $facing_edge] with pins toward their core edge [lrange $facing_edge 0 5]"
 
-set keepout [dict get $target macro_keepout]
+proc side_or_none {name} {
+    global pin_sides
+    expr {[dict exists $pin_sides $name] ? [dict get $pin_sides $name] : "none"}
+}
+
 set crowded {}
 foreach first $macros {
     foreach second $macros {
@@ -191,31 +206,55 @@ foreach first $macros {
         set b [$second getBBox]
         set gap_x [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax])}]
         set gap_y [expr {max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
-        if {max($gap_x, $gap_y) < $keepout * $dbu} {
-            lappend crowded "[$first getName]/[$second getName]"
+        set side_a [side_or_none [$first getName]]
+        set side_b [side_or_none [$second getName]]
+        set facing 0
+        if {$gap_y >= 0 && $gap_x < 0} {
+            set a_above [expr {[$a yMin] >= [$b yMax]}]
+            set facing [expr {$a_above ? ($side_a eq "south" && $side_b eq "north") : ($side_a eq "north" && $side_b eq "south")}]
+        } elseif {$gap_x >= 0 && $gap_y < 0} {
+            set a_right [expr {[$a xMin] >= [$b xMax]}]
+            set facing [expr {$a_right ? ($side_a eq "west" && $side_b eq "east") : ($side_a eq "east" && $side_b eq "west")}]
+        }
+        set least [expr {$facing ? [dict get $target facing_channel] : [dict get $target back_gap]}]
+        set gap [um [expr {max($gap_x, $gap_y)}]]
+        if {$gap < $least} {
+            lappend crowded [format "%s/%s %.1f um" [$first getName] [$second getName] $gap]
         }
     }
 }
-verdict [expr {[llength $crowded] == 0}] macro_keepout \
-    "[llength $crowded] macro pairs closer than $keepout um [lrange $crowded 0 5]"
+verdict [expr {[llength $crowded] == 0}] macro_spacing \
+    "[llength $crowded] macro pairs under their channel or back gap [lrange $crowded 0 5]"
 
-set in_keepout 0
+# Standard cells stay out of the keep-out ring around each macro
+proc keepout_of {master} {
+    global target
+    foreach {pattern width} [dict get $target keepouts] {
+        if {[string match $pattern [$master getName]]} {
+            return $width
+        }
+    }
+    return 0.0
+}
+
+set in_keepout {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
     set cell [$inst getBBox]
     foreach macro $macros {
-        set box [$macro getBBox]
-        set halo [expr {round($keepout * $dbu / 2)}]
+        set box  [$macro getBBox]
+        set halo [expr {round([keepout_of [$macro getMaster]] * $dbu)}]
         if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
             [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
-            incr in_keepout
+            lappend in_keepout "[$inst getName] near [$macro getName]"
             break
         }
     }
 }
-verdict [expr {$in_keepout == 0}] cell_keepout "$in_keepout cells inside a macro keep-out"
+verdict [expr {[llength $in_keepout] == 0}] cell_keepout \
+    "[llength $in_keepout] cells inside a macro keep-out [lrange $in_keepout 0 3]"
 
 # ======================================================================
 # Scan chains

@@ -2,14 +2,23 @@
 # floorplan_targets.tcl Floorplan targets of both levels
 # ----------------------------------------------------------------------
 
-# Placed utilization counts cells and macros over the core. The outline
+# Macros whose pins face each other keep a channel for their read
+# registers, pins that face the core edge keep the edge channel, and
+# any other pair of macros keeps the back gap.
+#
+# Placed utilization counts cells and SRAMs over the core, and a lane
+# with its own cell area, taken as its outline's 62%. Each outline
 # starts at 62%, and placement adds buffers and resizing on top.
 dict set targets tracking_lane {
     utilization      {0.60 0.70}
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     Metal5
-    macro_keepout    0
+    block_fill       0.62
+    facing_channel   0.0
+    edge_channel     0.0
+    back_gap         0.0
+    keepouts         {}
     scan_chains      0
     pins {
         west  {adc_sample* sample_en sample_chan frame_start}
@@ -22,7 +31,11 @@ dict set targets partinico_pm {
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     TopMetal1
-    macro_keepout    10.0
+    block_fill       0.62
+    facing_channel   80.0
+    edge_channel     40.0
+    back_gap         8.0
+    keepouts         {RM_IHPSG13_* 20.0 tracking_lane 4.0}
     scan_chains      0
     pins {
         west  {adc_sample* adc_valid}
