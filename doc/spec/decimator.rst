@@ -237,14 +237,14 @@ The FIR1 work of a frame comes first, and the quotas of a frame are taken after 
 
 Slot B waits for an entry until it has been written, so the hardware takes exactly these inputs in every frame, and the result does not depend on the cycle in which a list entry is written. The next frame starts only when the pipeline of the last one is empty, except after a drain frame that was cut short (section 4.5). A frame that arrives while the previous one is still in work waits in the frame register.
 
-An entry takes the stage counters (phase, slot group and the first-input flag) into its own registers when its first multiply-accumulate is issued, and the counters advance at that issue for the last stream. Quotas set while the rest of an entry is still in work therefore see the counters that follow it.
+An entry takes the stage counters (phase, slot group and the first-input flag) into its own registers as its multiply-accumulates begin, and for the last stream the counters advance at its first multiply-accumulate. Quotas set while the rest of an entry is still in work therefore see the counters that follow it.
 
 4.5 Drain frames
 ~~~~~~~~~~~~~~~~
 
 When 300 cycles pass after a ``frame_valid`` with no new one, and a list holds entries or a set is being recorded, the decimator runs a drain frame. It is a frame without FIR1 work, whose quotas are set as in section 4.4 with no FIR1 outputs added. A drain frame follows every 300 cycles, counted from the start of the last one, until both lists are empty. No drain frame starts in a cycle with ``frame_valid`` or while a frame waits. A drain frame keeps the ``rec_stage`` sampled with the last ``frame_valid``, and it decides whether a set may start as a frame does (section 7.2). Output values and stamps do not depend on the frame in which a list entry is taken, so drain frames change only the cycle in which FIR2 and FIR3 outputs leave.
 
-A ``frame_valid`` during a drain frame cuts it short. Slot B fetches no further entry. An entry that has been fetched but has no multiply-accumulate issued yet is given back to its list, and an entry whose first multiply-accumulate has been issued is finished. The waiting frame starts as soon as the output of that entry has left the pipeline, and the remaining seven operations of the entry run in slot B alongside the new frame's slot A. They use only ``u_fir_sum1`` or ``u_fir_sum2`` and claim no ``u_fir_sum0`` cycle, so slot A loses nothing to them. The new frame's slot B takes its quotas after them. Because the output leaves before the new frame starts, the record rule sees the drain frame's outputs first, as the model does.
+A ``frame_valid`` during a drain frame cuts it short. Slot B fetches no further entry. An entry that has been fetched but has no multiply-accumulate issued yet is given back to its list, and an entry whose first multiply-accumulate has been issued is finished. The waiting frame starts as soon as the output of that entry has left the pipeline, and the remaining operations of the entry (seven at most) run in slot B alongside the new frame's slot A. They use only ``u_fir_sum1`` or ``u_fir_sum2`` and claim no ``u_fir_sum0`` cycle, so slot A loses nothing to them. The new frame's slot B takes its quotas after them. Because the output leaves before the new frame starts, the record rule sees the drain frame's outputs first, as the model does.
 
 The worst case at 32 streams is counted as follows. The entry's first operation is issued at most 2 cycles after the frame waits, and its output leaves the pipeline 8 cycles later, so the frame starts at most 11 cycles after ``frame_valid`` instead of 1. A fetch given back still claims one ``u_fir_sum0`` cycle, which costs slot A 2 cycles, and it excludes the first case. The busiest frame (section 5) thus ends at most 284 + 10 = 294 cycles after ``frame_valid``, and its last stream value is taken within 276 + 10 = 286 cycles, inside the 300 cycles that the stream values are held. Slot B needs at most 14 cycles for the rest of the entry and 130 cycles for its quotas, well within the frame. At 12 and 24 streams the same count leaves more than 70 cycles of margin.
 
