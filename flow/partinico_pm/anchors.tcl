@@ -38,7 +38,7 @@ proc pin_xy {iterm} {
 # of its pin. Neighbouring bits alternate between two bands of three
 # rows, because the pins are closer together than a register is wide.
 
-# Cells from a read pin to the first register, through at most three gates
+# Cells from a pin to the first register, through at most six gates
 proc capture_path {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -52,7 +52,7 @@ proc capture_path {net depth} {
         if {[$master isSequential]} {
             return [list $inst]
         }
-        if {$depth >= 3} {
+        if {$depth >= 6} {
             continue
         }
         foreach out [$inst getITerms] {
