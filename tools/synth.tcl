@@ -2,8 +2,8 @@
 # synth.tcl             Synthesis of one level to scan-ready gates
 # ----------------------------------------------------------------------
 
-lassign $argv top out_dir sdc_file blackboxes
-set rtl_files [lrange $argv 4 end]
+lassign $argv top out_dir sdc_file blackboxes resets
+set rtl_files [lrange $argv 5 end]
 
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells   $kit/sg13g2_stdcell
@@ -56,6 +56,8 @@ if {[info exists ::env(TOP_PARAMETERS)]} {
     }
 }
 read_rtl {*}$rtl_options {*}$rtl_files
+
+set_reset_inputs $resets
 
 # Registers keep their source names and polarity so that the
 # equivalence check and the sign-off register check can pair them.
