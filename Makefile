@@ -42,7 +42,7 @@ $(LANE)/synth.key: FORCE
 
 $(LANE)/synth.v: $(LANE)/synth.key
 	rm -rf $(LANE)/stages
-	$(SYNTHESIZE) tracking_lane $(LANE) $(LANE_SDC) "" $(LANE_RTL) > $(LANE)/synth.log 2>&1 \
+	$(SYNTHESIZE) tracking_lane $(LANE) $(LANE_SDC) "" "core_rst_n" $(LANE_RTL) > $(LANE)/synth.log 2>&1 \
 	    || { tail -20 $(LANE)/synth.log; exit 1; }
 	sed -n 2,4p $(LANE)/results.rpt
 
@@ -52,7 +52,7 @@ $(TOP)/synth.key: FORCE
 
 $(TOP)/synth.v: $(TOP)/synth.key
 	rm -rf $(TOP)/stages
-	$(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
+	$(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
 	sed -n 2,4p $(TOP)/results.rpt
 
