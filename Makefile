@@ -138,8 +138,8 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 
 place-top: $(TOP)/placed.def
 
-$(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) FORCE
-	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES)
+$(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) $(LANE)/final.gds FORCE
+	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) $(LANE)/final.gds flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES)
 
 $(TOP)/placed.def: $(TOP)/place.key
 	rm -f $@
