@@ -38,9 +38,9 @@ export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c
 # ======================================================================
 
 # A 3:2 outline whose core is 6011 sites by 506 rows (2885.28 x
-# 1912.68 um), holding three lanes of 166 rows with two gaps of 4 rows.
-# The margins of 42 sites and 5 rows carry the supply ring, and every
-# edge lies on the site and row grid.
+# 1912.68 um), the height to which the lane column is sized. The margins
+# of 42 sites and 5 rows carry the supply ring, and every edge lies on
+# the site and row grid.
 export DIE_AREA               = 0 0 2925.60 1950.48
 export CORE_AREA              = 20.16 18.90 2905.44 1931.58
 
