@@ -17,6 +17,7 @@ module dec_engine #(
     input  wire [1:0]  rec_stage,
     output reg         out_valid,
     output reg         out_first,
+    output reg  [1:0]  out_stage,
     output reg  [55:0] out_stamp,
     output reg  [4:0]  out_stream,
     output reg  [47:0] out_data,
@@ -852,6 +853,7 @@ module dec_engine #(
         if (!rst_n) begin
             out_valid  <= 1'b0;
             out_first  <= 1'b0;
+            out_stage  <= 2'd0;
             out_stamp  <= 56'd0;
             out_stream <= 5'd0;
             out_data   <= 48'd0;
@@ -859,6 +861,7 @@ module dec_engine #(
             out_valid <= recorded;
             out_first <= recorded & (retire_stream == 5'd0);
             if (recorded) begin
+                out_stage  <= retire_stage;
                 out_stamp  <= set_stamp;
                 out_stream <= retire_stream;
                 out_data   <= output_value;

@@ -568,6 +568,7 @@ module partinico_pm #(
     wire [4:0]  in_select;
     wire [47:0] in_data;
     wire        dec_out_first;
+    wire [1:0]  dec_out_stage;
     wire [55:0] dec_out_stamp;
     wire [4:0]  dec_out_stream;
     wire [47:0] dec_out_data;
@@ -602,6 +603,7 @@ module partinico_pm #(
         .rec_stage   (rec_stage),
         .out_valid   (dec_out_valid),
         .out_first   (dec_out_first),
+        .out_stage   (dec_out_stage),
         .out_stamp   (dec_out_stamp),
         .out_stream  (dec_out_stream),
         .out_data    (dec_out_data),
@@ -642,7 +644,7 @@ module partinico_pm #(
         .out_stamp          (dec_out_stamp),
         .out_stream         (dec_out_stream),
         .out_data           (dec_out_data),
-        .rec_stage          (rec_stage),
+        .out_stage          (dec_out_stage),
         .sync_pending       (sync_pending),
         .sync_stamp         (sync_stamp),
         .sync_taken         (sync_taken),

@@ -14,7 +14,7 @@ module record_writer #(
     input  wire [55:0] out_stamp,
     input  wire [4:0]  out_stream,
     input  wire [47:0] out_data,
-    input  wire [1:0]  rec_stage,
+    input  wire [1:0]  out_stage,
 
     input  wire        sync_pending,
     input  wire [55:0] sync_stamp,
@@ -105,7 +105,7 @@ module record_writer #(
             queue_count <= queue_count + {2'd0, out_valid} - {2'd0, queue_pop};
             if (out_valid & out_first) begin
                 set_stamp <= out_stamp;
-                set_stage <= rec_stage;
+                set_stage <= out_stage;
             end
         end
     end
