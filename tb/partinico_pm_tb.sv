@@ -189,15 +189,18 @@ module partinico_pm_tb;
     logic [63:0]  expected      [0:RECORD_WORDS-1];
     logic [15:0]  sine_table    [0:4095];
     int           expected_count;
+    string        cases;
 
     initial begin
         for (int i = 0; i < PROGRAM_WORDS; i++)
             program_words[i] = '0;
         for (int i = 0; i < RECORD_WORDS; i++)
             expected[i] = 64'hFFFF_FFFF_FFFF_FFFF;
-        $readmemh("tests/cases/sine.hex", sine_table);
-        $readmemh({"tests/cases/", test_name, ".prog.hex"}, program_words);
-        $readmemh({"tests/cases/", test_name, ".records.hex"}, expected);
+        if (!$value$plusargs("cases=%s", cases))
+            cases = "tests/cases";
+        $readmemh({cases, "/sine.hex"}, sine_table);
+        $readmemh({cases, "/", test_name, ".prog.hex"}, program_words);
+        $readmemh({cases, "/", test_name, ".records.hex"}, expected);
         expected_count = 0;
         while (expected_count < RECORD_WORDS && expected[expected_count] !== 64'hFFFF_FFFF_FFFF_FFFF)
             expected_count++;
@@ -594,6 +597,7 @@ module partinico_pm_tb;
     int           expect_busy;
     int           expect_idle;
     int           expect_lock_mode;
+    int           expect_irq;
     logic [NCH-1:0] expect_lock;
     bit           checks_on;
     bit           apb_checks_on;
@@ -611,6 +615,7 @@ module partinico_pm_tb;
         expect_busy      = 2;
         expect_idle      = 2;
         expect_lock_mode = 0;
+        expect_irq       = 2;
         expect_lock      = '0;
         checks_on        = 1'b0;
         apb_checks_on    = 1'b0;
@@ -668,6 +673,8 @@ module partinico_pm_tb;
                 fail("irq or pready is unknown");
             if (irq_enable_shadow == 3'b000 && irq !== 1'b0)
                 fail("irq is high with every interrupt disabled");
+            if (expect_irq != 2 && irq !== expect_irq[0])
+                fail($sformatf("irq is %b, expected %0d", irq, expect_irq));
         end
     end
 
@@ -689,6 +696,8 @@ module partinico_pm_tb;
         if (apb) begin
             presetn = 1'b0;
             irq_enable_shadow = 3'b000;
+            if (expect_irq == 1)
+                expect_irq = 0;
         end
         if (core || apb)
             resync = 1'b1;
@@ -805,6 +814,7 @@ module partinico_pm_tb;
                         2: expect_idle     = c;
                         3: checks_on       = c[0];
                         4: apb_checks_on   = c[0];
+                        5: expect_irq      = c;
                         default: fail("bad expectation");
                     endcase
                 end
@@ -956,7 +966,7 @@ module partinico_pm_tb;
         program_counter = 0;
         #2;
         if (expected_count == 0 && program_words[0] === 128'h0)
-            fail($sformatf("no vectors for run %s in tests/cases", test_name));
+            fail($sformatf("no vectors for run %s in %s", test_name, cases));
         apply_reset(1'b1, 1'b1);
         resync = 1'b0;
         wait_core(8);

@@ -55,6 +55,10 @@ def lowpass(taps, cutoff):
 
 COEFFICIENTS = lowpass(40, 0.04) + lowpass(80, 0.04) + lowpass(40, 0.08)
 
+# Two taps of one half each, so that half of all outputs fall exactly half-way
+# and the rounding to even decides them.
+TIE_COEFFICIENTS = ([16384, 16384] + [0] * 38) + ([16384, 0, 16384] + [0] * 77) + ([16384, 16384] + [0] * 38)
+
 
 def channel_word(channel):
     return tone_step(TONES_MHZ[channel] * 1e6) << 16
@@ -189,16 +193,17 @@ def start_checks(program):
     program.expect(EXPECT_IDLE, DONT_CARE)
 
 
-def load_coefficients(program, check=True):
+def load_coefficients(program, check=True, words=None):
+    words = COEFFICIENTS if words is None else words
     program.write(COEF_ADDR, 0)
-    for word in COEFFICIENTS:
+    for word in words:
         program.write(COEF_DATA, word & 0xFFFF)
-    program.coefficients = list(COEFFICIENTS)
+    program.coefficients = list(words)
     if check:
         program.write(COEF_ADDR, 0)
-        for word in COEFFICIENTS:
+        for word in words:
             program.read(COEF_DATA, word & 0xFFFF, 0xFFFF)
-        program.read(COEF_ADDR, len(COEFFICIENTS), 0xFF)
+        program.read(COEF_ADDR, len(words), 0xFF)
 
 
 def loop_settings(program):
@@ -274,6 +279,10 @@ def workload():
     program.idle_wait(3000, 300)
     program.mark(MARK_IDLE_START)
     program.expect(EXPECT_IDLE, 1)
+    program.read(FIFO_LEVEL, NSTREAMS + 1, 0x1FF)
+    program.write(REC_HIGH, 0, model=False)
+    program.write(REC_LOW, 0, model=False)
+    program.read(FIFO_LEVEL, NSTREAMS + 1, 0x1FF)
     program.reader(True)
     program.cycles_wait(1500)
     program.expect(EXPECT_IDLE, DONT_CARE)
@@ -302,6 +311,16 @@ def final_lock(program):
     program.lock(0, checked=False)
 
 
+def acquisition_end(program):
+    """Wait for the seed; irq then rises and stays until the host clears it."""
+    program.expect(EXPECT_IRQ, DONT_CARE)
+    program.acquisition_wait(60000)
+    program.drain()
+    program.expect(EXPECT_BUSY, 0)
+    program.pclk_wait(8)
+    program.expect(EXPECT_IRQ, 1)
+
+
 def acquisition_read(program, number):
     """ACQ_RESULT and ACQ_POWER of acquisition number (from 0), as the model gives them."""
     program.read_model(ACQ_RESULT, lambda result: result.acquisitions[number]["bin"], 0x1FF)
@@ -324,6 +343,9 @@ def bin_step(bin_value):
     return round(bin_value * 2 ** 22) & 0xFFFFFFFF
 
 
+STOPPED_LANE = 2
+
+
 def acquisition():
     """Two acquisitions on running lanes, one on a stopped lane, and the refusals."""
     program = new_program("acquisition")
@@ -332,19 +354,24 @@ def acquisition():
     loop_settings(program)
     load_twiddles(program, fft_model.standard_twiddles())
     program.write(IRQ_ENABLE, 2)
+    program.expect(EXPECT_IRQ, 0)
     set_tones(program)
-    program.tone(3, bin_step(77.3), 6000)
-    program.tone(8, bin_step(300), 5000)
-    program.tone(10, bin_step(411.6), 6500)
+    # A sweep of two bins during the capture makes the peak depend on the order of the samples.
+    program.tone(3, bin_step(77.3), 6000, ramp=8192)
+    # Between two bins, so the odd bin wins over the even one by little
+    program.tone(8, bin_step(250.6), 5000)
+    program.tone(2 * STOPPED_LANE + 1, bin_step(411.6), 6500)
     program.noise(0xACE1)
     program.reader(True)
 
-    # Lanes 0 to 4 run, lane 5 stays stopped
-    program.write(CTRL, 0x1F | (1 << 16))
+    # Every lane but one runs
+    running = ((1 << LANES) - 1) & ~(1 << STOPPED_LANE)
+    program.write(CTRL, running | (1 << 16))
     program.stream(FRAME * 2)
     program.drain()
 
     # Channel 3, with a twiddle access and a second start refused while busy
+    capture = program.enabled
     program.write(ACQ_CTRL, 0x100 | 3)
     program.expect(EXPECT_BUSY, DONT_CARE)
     program.read(ACQ_CTRL, 3, 0xFFFF)
@@ -355,14 +382,19 @@ def acquisition():
     program.read(TWID_DATA, 0, 0xFFFFFFFF, error=1)
     program.read(TWID_ADDR, 4, 0xFF)
     program.read(STATUS, 0x1, 0x3)
-    program.acquisition_wait(60000)
-    program.drain()
-    program.expect(EXPECT_BUSY, 0)
+
+    # A host load to the other channel of the seeded lane, due at the seed's
+    # frame start, waits one frame behind the seed.
+    program.at(capture + FRAME * 17 + 40)
+    frequency_load(program, 2, channel_word(2) + (1 << 30))
+    acquisition_end(program)
     program.read(STATUS, 0x2, 0x3)
     program.read(IRQ_STATUS, 0x2, 0x6)
-    program.pclk_wait(4)
     acquisition_read(program, 0)
+    program.expect(EXPECT_IRQ, DONT_CARE)
     program.write(IRQ_STATUS, 0x2)
+    program.pclk_wait(2)
+    program.expect(EXPECT_IRQ, 0)
     program.read(IRQ_STATUS, 0x0, 0x6)
     program.lock_model()
     program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
@@ -374,26 +406,28 @@ def acquisition():
     program.write(ACQ_CTRL, 0x100 | 8)
     program.expect(EXPECT_BUSY, DONT_CARE)
     program.stream(FRAME * 21)
-    program.acquisition_wait(60000)
-    program.drain()
-    program.expect(EXPECT_BUSY, 0)
+    acquisition_end(program)
     acquisition_read(program, 1)
+    program.expect(EXPECT_IRQ, DONT_CARE)
+    program.write(IRQ_STATUS, 0x2)
+    program.pclk_wait(2)
+    program.expect(EXPECT_IRQ, 0)
 
-    # Channel 10 on the stopped lane stays armed until the lane starts
-    program.write(ACQ_CTRL, 0x100 | 10)
+    # The odd channel of the stopped lane stays armed until that lane starts,
+    # while the other lanes run.
+    channel = 2 * STOPPED_LANE + 1
+    program.write(ACQ_CTRL, 0x100 | channel)
     program.stream(FRAME * 3)
     program.drain()
     program.read(STATUS, 0x0, 0x3)
-    program.write(ACQ_CTRL, 0x100 | 10, error=1)
+    program.write(ACQ_CTRL, 0x100 | channel, error=1)
     program.write(TWID_ADDR, 9)
     program.write(TWID_DATA, 0, error=1)
     program.read(TWID_ADDR, 9, 0xFF)
-    program.write(CTRL, 0x3F | (1 << 16))
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
     program.expect(EXPECT_BUSY, DONT_CARE)
     program.stream(FRAME * 24)
-    program.acquisition_wait(60000)
-    program.drain()
-    program.expect(EXPECT_BUSY, 0)
+    acquisition_end(program)
     acquisition_read(program, 2)
     program.lock_model()
     program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
@@ -417,6 +451,10 @@ def beat():
     program.stream(FRAME * 112)
     program.at(begin + 60)
     program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+
+    # A load in mid-frame on a running lane takes effect at the next frame start.
+    program.at(begin + FRAME * 15 + 120)
+    frequency_load(program, 5, channel_word(5) + (1 << 31))
     program.drain()
     program.lock_model()
     program.read(LOCK, (1 << NCH) - 1, (1 << NCH) - 1)
@@ -482,8 +520,20 @@ def rates():
     program.noise(0x5EED)
     program.reader(True)
     seed_channels(program, list(range(NCH)))
-    begin = start_lanes(program, (1 << LANES) - 1, 1, 545)
+    begin = program.enabled
     start = begin // FRAME + 1
+
+    # The samples stop for a while one and two frames after FIR1 and FIR3
+    # outputs, so the decimator drains its lists and a frame can arrive
+    # during a drain.
+    for frame, gap in ((start + 21, 700), (start + 32, 420), (start + 43, 350), (start + 515, 900), (start + 518, 380)):
+        program.stream(frame * FRAME + 90 - program.enabled)
+        program.stream(gap, valid=False)
+    program.stream((start + 545) * FRAME - program.enabled)
+    program.at(begin + 60)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+    program.at(begin + FRAME + 60)
+    program.expect(EXPECT_IDLE, 0)
 
     # Stage changes fall half-way between two FIR1 sets and far from any FIR2 set.
     program.at((start + 35) * FRAME + 150)
@@ -529,11 +579,12 @@ def resets():
     program.resync(0, strict=True)
 
     # Traffic: lanes at the FIR1 rate, then an APB reset alone in mid-frame
-    load_coefficients(program, check=False)
+    load_coefficients(program, check=False, words=TIE_COEFFICIENTS)
     loop_settings(program)
     set_tones(program)
     program.noise(0x2EE7)
     program.write(IRQ_ENABLE, 4)
+    program.expect(EXPECT_IRQ, 0)
     program.reader(True)
     seed_channels(program, list(range(NCH)))
     begin = start_lanes(program, (1 << LANES) - 1, 1, 45)
@@ -654,6 +705,7 @@ def review():
     program.write(PILOT_CTRL, 0x100 | PILOT_CHANNEL)
     program.read(PILOT_CTRL, 0x100 | PILOT_CHANNEL, 0x10F)
     program.write(IRQ_ENABLE, 4)
+    program.expect(EXPECT_IRQ, 0)
     program.reader(True)
     seed_channels(program, list(range(NCH)))
 
@@ -681,14 +733,19 @@ def review():
     program.reader(False)
     program.at(arrival(paused + DROPPED[0]) - FRAME * 2)
     program.expect(EXPECT_OVERFLOW, DONT_CARE)
+    program.expect(EXPECT_IRQ, DONT_CARE)
     program.at(arrival(paused + DROPPED[0]) + FRAME * 2)
     program.expect(EXPECT_OVERFLOW, 1)
+    program.expect(EXPECT_IRQ, 1)
     program.read(STATUS, 0x8, 0x8)
     program.irq(1)
     program.read(IRQ_STATUS, 0x4, 0x6)
     program.at(arrival(paused + DROPPED[-1]) + FRAME * 2)
     program.reader(True)
+    program.expect(EXPECT_IRQ, DONT_CARE)
     program.write(IRQ_STATUS, 0x4)
+    program.pclk_wait(2)
+    program.expect(EXPECT_IRQ, 0)
     program.irq(0)
     program.expect(EXPECT_OVERFLOW, DONT_CARE)
     program.write(STATUS, 0x8)
@@ -735,9 +792,10 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the bench programs and expected records")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=CASES, help="folder for the files (default: tests/cases)")
     arguments = parser.parse_args()
-    os.makedirs(CASES, exist_ok=True)
-    with open(os.path.join(CASES, "sine.hex"), "w") as out:
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "sine.hex"), "w") as out:
         out.write(f"// generated by {SCRIPT}, do not edit\n")
         for value in sine_table():
             out.write(f"{value & 0xFFFF:04x}\n")
@@ -745,7 +803,7 @@ def main():
         program = RUNS[name]()
         program.end()
         records = run_model(program)
-        program.write_files(CASES, records, SCRIPT)
+        program.write_files(arguments.out, records, SCRIPT)
         print(f"{name}: {len(program.words)} steps, {len(program.cycles)} cycles, "
               f"{program.enabled} enabled, {len(records)} records")
 
