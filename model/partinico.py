@@ -38,8 +38,8 @@ def pair_samples(stimulus):
     """Paired enabled cycles and sync stamps from the per-cycle pins.
 
     Returns (accepted, syncs): accepted lists (cycle, samples) for every
-    enabled cycle in order, syncs lists the sample_count latched by each
-    rising edge of time_sync.
+    enabled cycle in order, syncs lists (stamp, cycle) for each rising
+    edge of time_sync, the stamp being the sample_count it latches.
     """
     cycles = list(stimulus)
     accepted = []
@@ -57,7 +57,7 @@ def pair_samples(stimulus):
             odd_next = True
         sync = 1 if sync else 0
         if sync and not previous_sync:
-            syncs.append(count_before[index - 1] if index >= 1 else 0)
+            syncs.append((count_before[index - 1] if index >= 1 else 0, index))
         previous_sync = sync
     return accepted, syncs
 
@@ -185,11 +185,18 @@ class PartinicoModel:
         ("TWID", address, word) write one memory word directly.
 
         The records come in FIFO order with no drops, as seen by a host
-        that reads fast enough. Each acquisition is a dict with channel,
+        that reads fast enough. The decimator runs a drain frame every 300
+        cycles without CIC outputs while it holds work, up to the last
+        stimulus cycle, so a caller that wants the records of a stopped
+        block appends idle cycles. A drain frame that the next frame cuts
+        short is taken whole. Each acquisition is a dict with channel,
         bin, power, capture_start (the enabled cycle of the first
         captured sample) and seed_frame (the frame start that loads the
         seed). lock holds the lock bits after the last enabled cycle.
+        frame_log lists every decimator frame as (kind, enabled cycle,
+        stimulus cycle, outputs), kind being "frame" or "drain".
         """
+        stimulus = list(stimulus)
         events = events or {}
         accepted, syncs = pair_samples(stimulus)
 
@@ -220,8 +227,38 @@ class PartinicoModel:
         sync_pending = None
         out_records = []
         lock = 0
+        frame_rec_stage = 0
+        next_drain = None
+        self.frame_log = []
+
+        def record(produced, rec_stage):
+            nonlocal sync_pending
+            for stage, stream, value, stamp, first in selector.select(produced, rec_stage):
+                if first:
+                    if sync_pending is not None:
+                        out_records.append(records.sync_record(sync_pending))
+                        sync_pending = None
+                    out_records.append(records.stamp_record(stamp))
+                out_records.append(records.stream_record(stage, stream, value))
+
+        def drain_until(limit):
+            nonlocal next_drain, sync_index, sync_pending
+            while next_drain is not None and next_drain < limit:
+                if not (self.decimator.has_work() or selector.active):
+                    next_drain = None
+                    break
+                while sync_index < len(syncs) and syncs[sync_index][1] <= next_drain:
+                    sync_pending = syncs[sync_index][0]
+                    sync_index += 1
+                produced = self.decimator.drain_frame()
+                self.frame_log.append(("drain", None, next_drain, produced))
+                record(produced, frame_rec_stage)
+                next_drain += FRAME
 
         for n, (cycle, samples) in enumerate(accepted):
+            # drain frames due before this cycle
+            drain_until(cycle)
+
             for event in events.get(n, []):
                 self.write(n, event)
 
@@ -305,8 +342,8 @@ class PartinicoModel:
                 capture.append(wrap(samples[tap_lane], 14))
 
             # sync events seen by now
-            while sync_index < len(syncs) and syncs[sync_index] <= n:
-                sync_pending = syncs[sync_index]
+            while sync_index < len(syncs) and syncs[sync_index][0] <= n:
+                sync_pending = syncs[sync_index][0]
                 sync_index += 1
 
             # CIC outputs to the decimator and records
@@ -319,13 +356,14 @@ class PartinicoModel:
                     else:
                         values += [0, 0, 0, 0]
                 produced = self.decimator.push_frame(frame_previous, values)
-                for stage, stream, value, stamp, first in selector.select(produced, self.rec_stage):
-                    if first:
-                        if sync_pending is not None:
-                            out_records.append(records.sync_record(sync_pending))
-                            sync_pending = None
-                        out_records.append(records.stamp_record(stamp))
-                    out_records.append(records.stream_record(stage, stream, value))
+                frame_rec_stage = self.rec_stage
+                self.frame_log.append(("frame", n, cycle, produced))
+                record(produced, frame_rec_stage)
+
+                # A frame in this cycle holds the drain timer at zero.
+                next_drain = cycle + FRAME
+
+        drain_until(len(stimulus))
 
         return Result(records=out_records, acquisitions=acquisitions, lock=lock,
                       enabled_cycles=len(accepted),
