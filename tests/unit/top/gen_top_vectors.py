@@ -25,6 +25,9 @@ PILOT_CHANNEL = 2
 PILOT_NOMINAL = 0x0C00_0000_0000
 PILOT_SCALE = round(2 ** 40 / (PILOT_NOMINAL >> 24))
 START_CYCLE = 40
+TAIL_CYCLES = 2000
+ARM_LEAD = 100
+WRITE_OFFSET = 150
 
 
 def coefficients():
@@ -93,6 +96,35 @@ def without_room(words, nstreams, depth=256):
     return kept
 
 
+def set_frames(model, stage):
+    """Decimator frames from the first one that starts a set of the stage."""
+    frames = [entry for entry in model.frame_log if entry[0] == "frame"]
+    for index, (_, _, _, produced) in enumerate(frames):
+        if any(out[0] == stage and out[1] == 0 for out in produced):
+            return frames[index:]
+    raise SystemExit("no set of stage %d starts in this run" % stage)
+
+
+def timed_writes(model, args, run_bits):
+    """CTRL writes issued by the bench just after a chosen frame_valid.
+
+    The bench arms each write ARM_LEAD cycles before the model's frame and
+    writes as soon as the next frame_valid is seen. The model applies it
+    WRITE_OFFSET enabled cycles into that frame, far from both frame starts.
+    """
+    timed = []
+    frames = set_frames(model, args.rec_stage)
+    if args.stage_switch is not None:
+        _, n, cycle, _ = frames[0]
+        word = (args.stage_switch << 16) | run_bits
+        timed.append((cycle - ARM_LEAD, 0x004, word, 1, n + WRITE_OFFSET))
+    if args.stop_after is not None:
+        _, n, cycle, _ = frames[args.stop_after]
+        stage = args.rec_stage if args.stage_switch is None else args.stage_switch
+        timed.append((cycle - ARM_LEAD, 0x004, stage << 16, 0, n + WRITE_OFFSET))
+    return timed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=6)
@@ -100,6 +132,10 @@ def main():
     parser.add_argument("--rec-stage", type=int, default=1)
     parser.add_argument("--acquire", type=int, default=None)
     parser.add_argument("--hold-reads", action="store_true")
+    parser.add_argument("--stage-switch", type=int, default=None,
+                        help="rec_stage written just after the frame_valid that starts the first set")
+    parser.add_argument("--stop-after", type=int, default=None,
+                        help="stop every lane this many frames after that frame_valid")
     parser.add_argument("--out", default="build/top")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -107,10 +143,19 @@ def main():
     writes = register_writes(args.lanes, args.rec_stage, args.acquire)
     rows = stimulus(args.lanes, args.cycles)
 
-    # Every write lands before the first enabled cycle.
+    # Every setup write lands before the first enabled cycle. The bench
+    # waits TAIL_CYCLES after the stimulus before its last reads, so the
+    # model runs the drain frames of those idle cycles too.
     events = {0: [(NAMES[address], word) for address, word in writes]}
+    idle = [(0, [0] * args.lanes, 0)] * TAIL_CYCLES
     model = PartinicoModel(args.lanes)
-    result = model.run(rows, events)
+    result = model.run(rows + idle, events)
+    timed = []
+    if args.stage_switch is not None or args.stop_after is not None:
+        timed = timed_writes(model, args, (1 << args.lanes) - 1)
+        for _, address, word, _, n in timed:
+            events.setdefault(n, []).append((NAMES[address], word))
+        result = model.run(rows + idle, events)
 
     width = 2 + 14 * args.lanes
     with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:
@@ -122,6 +167,11 @@ def main():
     with open(os.path.join(args.out, "writes.hex"), "w") as handle:
         for address, word in writes:
             handle.write("%03x%08x\n" % (address, word & 0xFFFFFFFF))
+    with open(os.path.join(args.out, "timed.hex"), "w") as handle:
+        for arm, address, word, check, _ in timed:
+            handle.write("%08x%03x%08x%x\n" % (arm, address, word, check))
+        if not timed:
+            handle.write("%08x%03x%08x%x\n" % (0xFFFFFFFF, 0, 0, 0))
     kept = result.records
     if args.hold_reads:
         kept = without_room(result.records, 4 * args.lanes)
@@ -135,6 +185,8 @@ def main():
         else:
             handle.write("%03x%08x\n" % (0, 0))
     print("acquisitions %s" % result.acquisitions)
+    drains = sum(1 for entry in model.frame_log if entry[0] == "drain")
+    print("timed writes %s drain frames %d" % ([entry[:4] for entry in timed], drains))
     print("lanes %d cycles %d enabled %d records %d" % (
         args.lanes, args.cycles, result.enabled_cycles, len(result.records)))
 

@@ -11,6 +11,8 @@ module tb_top_unit;
     parameter WRITES     = 172;
     parameter VECTOR_DIR = "build/top";
     parameter HOLD_READS = 0;
+    parameter TIMED      = 0;
+    parameter IDLE_AT_END = 0;
 
     localparam WIDTH = 2 + 14 * LANES;
 
@@ -167,6 +169,7 @@ module tb_top_unit;
     reg [43:0]      writes   [0:WRITES-1];
     reg [63:0]      expected [0:4095];
     reg [40:0]      acquisition [0:0];
+    reg [79:0]      timed    [0:7];
     integer         expected_count;
     integer         received;
     integer         k;
@@ -178,6 +181,7 @@ module tb_top_unit;
             expected[k] = 64'hx;
         $readmemh({VECTOR_DIR, "/expected.hex"}, expected);
         $readmemh({VECTOR_DIR, "/acquisition.hex"}, acquisition);
+        $readmemh({VECTOR_DIR, "/timed.hex"}, timed);
         expected_count = 0;
         while (expected_count < 4096 && expected[expected_count] !== 64'hx)
             expected_count = expected_count + 1;
@@ -203,6 +207,40 @@ module tb_top_unit;
     end
 
     // ------------------------------------------------------------------
+    // Writes timed to a frame
+    // ------------------------------------------------------------------
+
+    // A timed write goes out in the first pclk cycle after a frame_valid,
+    // so the record reader stands aside from the arm cycle on.
+    reg        timed_hold  = 1'b0;
+    reg        watch_first = 1'b0;
+    reg [1:0]  stage_before;
+    integer    core_cycles = 0;
+    integer    trigger_cycle;
+    integer    change_cycle;
+
+    always @(posedge clk_core)
+        core_cycles <= core_cycles + 1;
+
+    // The case is void unless rec_stage changes before the set's first record.
+    always @(posedge clk_core) begin
+        if (watch_first) begin
+            if (change_cycle < 0 && dut.rec_stage !== stage_before)
+                change_cycle = core_cycles;
+            if (dut.dec_out_valid === 1'b1 && dut.dec_out_first === 1'b1) begin
+                watch_first <= 1'b0;
+                if (change_cycle < 0) begin
+                    $display("ERROR: rec_stage changed only after the first record of the set");
+                    errors = errors + 1;
+                end else begin
+                    $display("FIGURE stage_change_after_frame_valid %0d", change_cycle - trigger_cycle);
+                    $display("FIGURE first_record_after_frame_valid %0d", core_cycles - trigger_cycle);
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Record reader
     // ------------------------------------------------------------------
 
@@ -214,8 +252,12 @@ module tb_top_unit;
         reg [31:0] high;
         reg        error;
         begin
+            while (timed_hold)
+                @(posedge pclk);
             apb_access(12'h010, 1'b0, 32'd0, level, error);
             while (level != 0) begin
+                while (timed_hold)
+                    @(posedge pclk);
                 apb_access(12'h070, 1'b0, 32'd0, low, error);
                 if (error) begin
                     $display("ERROR: REC_LOW refused with level %0d", level);
@@ -243,6 +285,7 @@ module tb_top_unit;
     reg [31:0] value;
     reg        error;
     integer    cycle;
+    integer    timed_index;
     realtime   start_time;
 
     initial begin
@@ -349,7 +392,32 @@ module tb_top_unit;
                 end
                 read_records;
             end
+            begin
+                for (timed_index = 0; timed_index < TIMED; timed_index = timed_index + 1) begin
+                    wait (cycle >= timed[timed_index][79:48]);
+                    timed_hold = 1'b1;
+                    @(posedge dut.frame_valid);
+                    trigger_cycle = core_cycles;
+                    $display("FIGURE timed_write_frame_after_arm %0d",
+                             cycle - timed[timed_index][79:48]);
+                    stage_before = dut.rec_stage;
+                    change_cycle = -1;
+                    watch_first  = timed[timed_index][0];
+                    expect_write(timed[timed_index][47:36], timed[timed_index][35:4], 1'b0);
+                    timed_hold = 1'b0;
+                end
+            end
         join
+
+        if (watch_first) begin
+            $display("ERROR: no set started after the timed write");
+            errors = errors + 1;
+        end
+
+        if (IDLE_AT_END && status_idle !== 1'b1) begin
+            $display("ERROR: status_idle low after every lane stopped and the decimator drained");
+            errors = errors + 1;
+        end
 
         // overflow flags after a run without reads
         if (HOLD_READS) begin
