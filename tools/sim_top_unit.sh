@@ -59,15 +59,19 @@ done
 
 # Each case is lanes:channel:mode. The channel is acquired, an empty
 # channel means no acquisition, and the mode is empty, hold (the FIFO is
-# left unread until it overflows) or fir2 (FIR2 records). Both modes
+# left unread until it overflows), fir2 (FIR2 records), switch (FIR2
+# records, rec_stage set to 1 just after the frame_valid that starts the
+# first FIR2 set) or stop (FIR2 records, every lane stopped halfway
+# through that set, so the rest leaves in drain frames). The last four
 # need longer runs.
-for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold 6::fir2}; do
+for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold 6::fir2 6::switch 6::stop 3::stop 8::stop}; do
     lanes=${case%%:*}
     rest=${case#*:}
     channel=${rest%%:*}
     mode=${rest#*:}
     run_cycles=$cycles
     hold_reads=0
+    idle_at_end=0
     options=""
     case $mode in
         hold)
@@ -77,6 +81,13 @@ for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold 6::fir2}; do
         fir2)
             run_cycles=${LONG_CYCLES:-40000}
             options="--rec-stage 2" ;;
+        switch)
+            run_cycles=${LONG_CYCLES:-40000}
+            options="--rec-stage 2 --stage-switch 1" ;;
+        stop)
+            run_cycles=${STOP_CYCLES:-44000}
+            idle_at_end=1
+            options="--rec-stage 2 --stop-after $((lanes > 3 ? 3 : 1))" ;;
     esac
     case_dir=$build/lanes${lanes}_acq${channel}_$mode
     mkdir -p "$case_dir"
@@ -84,9 +95,11 @@ for case in ${CASES:-3:: 6:: 8:: 6:3: 6::hold 6::fir2}; do
         --lanes "$lanes" --cycles "$run_cycles" --out "$case_dir" \
         ${channel:+--acquire "$channel"} $options
     writes=$(wc -l < "$case_dir/writes.hex")
+    timed=$(grep -vc "^ffffffff" "$case_dir/timed.hex" || true)
     if (cd "$root" && nice poppy sim -f "$build/files.f" --top tb_top_unit --seed "$lanes" \
             --threads 4 -G LANES="$lanes" -G CYCLES="$run_cycles" -G WRITES="$writes" \
-            -G HOLD_READS="$hold_reads" -G VECTOR_DIR="\"$case_dir\"") > "$case_dir/sim.log" 2>&1 \
+            -G HOLD_READS="$hold_reads" -G TIMED="$timed" -G IDLE_AT_END="$idle_at_end" \
+            -G VECTOR_DIR="\"$case_dir\"") > "$case_dir/sim.log" 2>&1 \
             && grep -q "^PASS" "$case_dir/sim.log"; then
         grep "^PASS\|^FIGURE" "$case_dir/sim.log"
     else
