@@ -146,7 +146,9 @@ A lane run bit is applied at the next frame start.
 A lane that is started clears its NCO phase, filters, CORDIC and CIC state and keeps its frequency words and integrators.
 A lane that is stopped freezes, and its streams read as zero at the decimator from the next CIC output on.
 rec_stage selects the records that are written, with 0 for none and 1, 2 or 3 for the outputs of FIR1, FIR2 or FIR3.
-Every record of a set carries the stage that was selected when the first record of the set was written.
+The value is sampled once per decimator frame, and a set is recorded whole or not at all.
+Every record of a set carries the stage for which the set was started, even when CTRL changes while the set leaves.
+When every lane is stopped, the decimator finishes the FIR2 and FIR3 work still waiting in frames of its own, so a set that has started is completed.
 
 STATUS.
 acq_busy follows ``status_acq_busy``.

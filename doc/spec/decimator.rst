@@ -114,6 +114,10 @@ The ports are listed below. Every input is sampled on the rising edge of ``clk``
      - out
      - 1
      - with ``out_valid``, the record of stream 0 that opens a set
+   * - out_stage
+     - out
+     - 2
+     - with ``out_first``, the stage of the set (1 to 3)
    * - out_stamp
      - out
      - 56
@@ -320,7 +324,7 @@ A set is the N outputs of one stage that share one output index. Its records lea
 7.2 Selection
 ~~~~~~~~~~~~~
 
-``rec_stage`` is sampled with ``frame_valid`` and applies to the work of that frame. A set is recorded when its stream-0 output comes in a frame whose sampled ``rec_stage`` names its stage and no other set was still being recorded when that frame started. A set that has started is recorded to its last stream, whatever ``rec_stage`` does meanwhile. Sets are therefore recorded whole or not at all, and the records of two sets never interleave. The model class ``RecordSelector`` applies the same rule frame by frame. The stage field of a stream record must be taken from the same sample, that is ``rec_stage`` as it stood at the last ``frame_valid`` before the set's ``out_first``, because the live value can change while a set leaves.
+``rec_stage`` is sampled with ``frame_valid`` and applies to the work of that frame. A set is recorded when its stream-0 output comes in a frame whose sampled ``rec_stage`` names its stage and no other set was still being recorded when that frame started. A set that has started is recorded to its last stream, whatever ``rec_stage`` does meanwhile. Sets are therefore recorded whole or not at all, and the records of two sets never interleave. The model class ``RecordSelector`` applies the same rule frame by frame. The stage field of a stream record must be taken from the same sample, because the live value can change while a set leaves. ``out_stage`` gives it with ``out_first``, and it holds the stage of the last record until the next one.
 
 8 Coefficient access
 --------------------

@@ -154,6 +154,11 @@ The first ``cic_valid`` of any lane starts a decimator frame.
 ``frame_stamp`` is the start of the frame before the latest frame start, which is the frame the CIC outputs cover.
 ``in_data`` returns stream ``in_select`` one cycle after the request, and reads zero for every stream of a lane that is not live.
 
+When every lane has stopped, or the enable pauses for more than a frame, no ``frame_valid`` arrives and the decimator runs its drain frames, every 300 cycles while FIR2 or FIR3 work waits.
+The decimator gate stays open for them because the decimator is not ``empty``, and so does the record writer gate.
+The records of a set that was being recorded when the lanes stopped therefore still leave, and ``status_idle`` rises after the last drain frame.
+The whole-block model runs the same drain frames at the same stimulus cycles and takes a drain frame that a new frame cuts short whole, which changes a result only if ``rec_stage`` changes while a set waits in a list.
+
 5 Clock gating and idle
 -----------------------
 
@@ -255,7 +260,8 @@ A coefficient or twiddle access already handed to its unit completes, but its an
 ~~~~~~~~~~~~~~~~~
 
 Decimator outputs enter a four-entry queue, because a set needs one or two header records beyond its stream records and the decimator can deliver one record a cycle.
-The time stamp and the stage of a set are latched with its first stream record.
+The time stamp and the stage of a set are latched with its first stream record, from the decimator's ``out_stamp`` and ``out_stage``.
+The stage is never taken from CTRL, because the decimator decided on the set with ``rec_stage`` as it stood at an earlier ``frame_valid``.
 When the first stream record of a set reaches the head of the queue, the writer checks the free entries against the whole set size.
 The free count uses the synchronized read pointer, which lags reads by about four cycles, so the check never overstates the room.
 With room, it writes a pending sync record, the time stamp record and then the stream records, one a cycle.
@@ -296,8 +302,8 @@ Their results on the RTL are given below.
      - Cases
      - Result
    * - tb_top_unit
-     - register map and refusals, each reset alone, every FIR1 record with enable gaps, a sync pulse and the pilot correction at 3, 6 and 8 lanes, an acquisition, a FIFO overflow, FIR2 records
-     - all records equal to the model, acquisition 5,404 cycles with gaps
+     - register map and refusals, each reset alone, every FIR1 record with enable gaps, a sync pulse and the pilot correction at 3, 6 and 8 lanes, an acquisition, a FIFO overflow, FIR2 records, a rec_stage change just after the frame_valid that starts a FIR2 set, and every lane stopped halfway through a FIR2 set at 3, 6 and 8 lanes
+     - all records equal to the model, acquisition 5,404 cycles with gaps, ``status_idle`` high after each stop
    * - tb_pilot_unit
      - 2,000 random pilot operands, half near the nominal frequency
      - every correction equal to the model
@@ -305,5 +311,9 @@ Their results on the RTL are given below.
      - each reset alone at 48 clk_core offsets of a register write, from two random start states, and accesses in the first cycles after the APB reset
      - no replayed or invented write, no hung transfer
 
-Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18 and a request synchronizer that takes the core reset.
+In the rec_stage case the new value reaches the core 10 cycles after ``frame_valid`` and the set's first record leaves 31 cycles after it, and the bench fails the case if the change comes later than that record.
+CTRL then selects FIR1, and the 24 FIR2 records must still carry stage 2.
+In the stop cases the lanes stop at the frame start after a CTRL write, and the rest of the set (6, 12 and 16 records at 3, 6 and 8 lanes) leaves in drain frames.
+
+Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18, a request synchronizer that takes the core reset, a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case) and a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes).
 The benches ran on the RTL only, with the kit's behavioural SRAM models. Gate-level simulation, the clock-domain crossing check and a formal proof of the handshake were not run for this section.
