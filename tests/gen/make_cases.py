@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 import argparse
-import math
 import os
 import sys
 
@@ -215,9 +214,9 @@ def loop_settings(program):
     program.read(LOOP_SHIFT, LP_SHIFT | (ERR_SHIFT << 8), 0xFFFFFFFF)
 
 
-def set_tones(program, channels=range(NCH), offset=0):
-    for channel in channels:
-        program.tone(channel, tone_step(TONES_MHZ[channel] * 1e6) + offset, AMPLITUDES[channel])
+def set_tones(program):
+    for channel in range(NCH):
+        program.tone(channel, tone_step(TONES_MHZ[channel] * 1e6), AMPLITUDES[channel])
 
 
 def frequency_load(program, channel, word):
@@ -225,13 +224,13 @@ def frequency_load(program, channel, word):
     program.write(FREQ_HI, ((word >> 32) & 0xFFFF) | (channel << 24))
 
 
-def seed_channels(program, channels, words=None):
+def seed_channels(program, channels):
     """One frequency load a frame, written in mid-frame while the samples run."""
     start = program.enabled
     program.stream(FRAME * len(channels))
     for index, channel in enumerate(channels):
         program.at(start + FRAME * index + 40)
-        frequency_load(program, channel, channel_word(channel) if words is None else words[index])
+        frequency_load(program, channel, channel_word(channel))
 
 
 # ----------------------------------------------------------------------
