@@ -108,6 +108,12 @@ reason           = "mux-D scan is stitched after placement, so the chains exist 
 # --------------------------------------------------------------------
 
 [[crossing]]
+scheme           = "other"
+modes            = ["shift"]
+from             = ["core_rst_n", "presetn"]
+reason           = "test_mode bypasses the reset synchronizers, and the tester changes a reset only with the clocks stopped"
+
+[[crossing]]
 scheme           = "reset"
 from             = ["core_rst_n", "presetn"]
 reason           = "each reset pin is released through a synchronizer in its own domain and carried into the other through two stages"
