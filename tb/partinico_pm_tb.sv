@@ -358,17 +358,17 @@ module partinico_pm_tb;
     logic [2:0] irq_enable_shadow;
 
     initial begin
-        psel      = 1'b0;
-        penable   = 1'b0;
-        pwrite    = 1'b0;
-        paddr     = '0;
-        pwdata    = '0;
-        apb_lock  = 1'b0;
-        apb_timeout = 4000;
+        psel              = 1'b0;
+        penable           = 1'b0;
+        pwrite            = 1'b0;
+        paddr             = '0;
+        pwdata            = '0;
+        apb_lock          = 1'b0;
+        apb_timeout       = 4000;
         irq_enable_shadow = '0;
-        scan_en   = 1'b0;
-        test_mode = 1'b0;
-        scan_in   = '0;
+        scan_en           = 1'b0;
+        test_mode         = 1'b0;
+        scan_in           = '0;
     end
 
     function automatic bit is_pclk_register(input logic [11:0] address);
