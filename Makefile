@@ -48,7 +48,7 @@ $(LANE)/synth.v: $(LANE)/synth.key
 
 # The lane is a black box here, with its RTL still among the sources
 $(TOP)/synth.key: FORCE
-	@$(KEY) $@ tools/tools.mk tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
+	@$(KEY) $@ tools/tools.mk tools/synth.tcl $(TOP_SDC) $(TOP_RTL) TOP_PARAMETERS=$(TOP_PARAMETERS)
 
 $(TOP)/synth.v: $(TOP)/synth.key
 	rm -rf $(TOP)/stages

@@ -25,7 +25,8 @@ LANE_VIEWS                   ?= $(PROJECT_ROOT)/build/tracking_lane
 
 export ADDITIONAL_LEFS        = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) \
                                 $(LANE_VIEWS)/tracking_lane.lef
-export ADDITIONAL_GDS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_GDS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds) \
+                                $(LANE_VIEWS)/final.gds
 export ADDITIONAL_SLOW_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) \
                                 $(LANE_VIEWS)/tracking_lane_slow.lib
 export ADDITIONAL_FAST_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) \

@@ -21,7 +21,7 @@ export PRE_FLOORPLAN_TCL      = $(LANE_FLOW)/outline.tcl
 export LANES                  = 3
 export TOP_CORE_HEIGHT        = 1912.68
 export LANE_COLUMN_MARGIN     = 0
-export LANE_GAP               = 15.12
+export LANE_GAP               = 37.80
 export LANE_UTILIZATION       = 0.62
 
 export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
