@@ -62,7 +62,13 @@
     "timescale": "1ns/1ps",
     "instance": "dut.gen_lane[0].u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acquisition",
+      "+test=beat",
+      "+test=rates",
+      "+test=resets +seed=3",
+      "+test=enable +seed=5",
+      "+test=review +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
