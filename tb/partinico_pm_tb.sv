@@ -888,7 +888,7 @@ module partinico_pm_tb;
     // Resets across a register handshake
     // ------------------------------------------------------------------
 
-    // A coefficient write is started and one reset cuts it after delay pclk
+    // A coefficient write is started and one reset cuts it after delay clk_core
     // cycles. COEF_ADDR then tells whether the write was done once, never or
     // twice, because every done access increments it.
     task automatic handshake_reset(input logic [7:0] kind, input logic [31:0] delay, input logic [63:0] base);
@@ -908,8 +908,8 @@ module partinico_pm_tb;
                 apb_transfer(1'b1, REG_COEF_DATA, 32'h0000_5A5A ^ delay, ignored, refused, waits);
             end
             begin
-                repeat (delay) @(posedge pclk);
-                #(apb_period * 0.3);
+                repeat (delay) @(posedge clk_core);
+                #(core_period * 0.3);
                 apply_reset(core, apb);
             end
         join

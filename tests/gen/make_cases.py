@@ -219,7 +219,13 @@ def set_tones(program):
         program.tone(channel, tone_step(TONES_MHZ[channel] * 1e6), AMPLITUDES[channel])
 
 
+# Loads carry a pattern in the 16 bits below the tone's step, a frequency
+# error of 10 uHz, so that every bit of the load path is seen in the records.
+LOAD_PATTERN = 0xA5A5
+
+
 def frequency_load(program, channel, word):
+    word |= LOAD_PATTERN
     program.write(FREQ_LO, word & 0xFFFFFFFF)
     program.write(FREQ_HI, ((word >> 32) & 0xFFFF) | (channel << 24))
 
@@ -560,9 +566,10 @@ def resets():
     start_checks(program)
     program.expect(EXPECT_IDLE, DONT_CARE)
 
-    # A reset in each pclk cycle of a coefficient write
+    # A reset in each clk_core cycle of a coefficient write, which spans
+    # about 5 pclk and 4 clk_core cycles
     for kind in (1, 2, 3):
-        for delay in range(12):
+        for delay in range(40):
             program.handshake(kind, delay, 16 + delay)
             program.event("reset", bool(kind & 1), bool(kind & 2))
         program.read(FIFO_LEVEL, 0, 0x1FF)
