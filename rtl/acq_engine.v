@@ -237,7 +237,6 @@ module acq_engine (
     reg  [3:0]   bank_write_q;
     reg  [31:0]  bank_addr_q;
     reg  [127:0] half_wdata_q;
-    reg  [3:0]   bank_read_d;
     reg  [255:0] bank_data_q;
     wire [255:0] bank_rdata;
     wire [63:0]  result_word0;
@@ -257,26 +256,25 @@ module acq_engine (
 
             wire [7:0] read_addr = {bank_half != pair_index[0], pair_index[7:1]};
 
+            // The read data register loads every cycle so that A_DOUT
+            // reaches its D pin with no mux. The macro holds A_DOUT until
+            // its next read, writes included.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     bank_enable_q[bank]        <= 1'b0;
                     bank_write_q[bank]         <= 1'b0;
                     bank_addr_q[8*bank +: 8]   <= 8'd0;
-                    bank_read_d[bank]          <= 1'b0;
                     bank_data_q[64*bank +: 64] <= 64'd0;
                 end else begin
-                    bank_enable_q[bank] <= capture_sel | read_sel | write_sel;
-                    bank_write_q[bank]  <= capture_sel | write_sel;
-                    bank_read_d[bank]   <= bank_enable_q[bank] & ~bank_write_q[bank];
+                    bank_enable_q[bank]        <= capture_sel | read_sel | write_sel;
+                    bank_write_q[bank]         <= capture_sel | write_sel;
+                    bank_data_q[64*bank +: 64] <= bank_rdata[64*bank +: 64];
                     if (capture_sel) begin
                         bank_addr_q[8*bank +: 8] <= capture_word[8:1];
                     end else if (read_sel) begin
                         bank_addr_q[8*bank +: 8] <= read_addr;
                     end else if (write_sel) begin
                         bank_addr_q[8*bank +: 8] <= index_write;
-                    end
-                    if (bank_read_d[bank]) begin
-                        bank_data_q[64*bank +: 64] <= bank_rdata[64*bank +: 64];
                     end
                 end
             end
@@ -362,6 +360,7 @@ module acq_engine (
     reg  [7:0]  twiddle_addr_q;
     reg  [31:0] twiddle_wdata_q;
     reg         twiddle_read_d;
+    reg         twiddle_read_seen;
     reg  [31:0] twiddle_q;
     reg  [31:0] twiddle_prev;
     wire [31:0] twiddle_rdata;
@@ -370,15 +369,16 @@ module acq_engine (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            twid_state       <= TWID_IDLE;
-            twid_ack_q       <= 1'b0;
-            twiddle_enable_q <= 1'b0;
-            twiddle_write_q  <= 1'b0;
-            twiddle_addr_q   <= 8'd0;
-            twiddle_wdata_q  <= 32'd0;
-            twiddle_read_d   <= 1'b0;
-            twiddle_q        <= 32'd0;
-            twiddle_prev     <= 32'd0;
+            twid_state        <= TWID_IDLE;
+            twid_ack_q        <= 1'b0;
+            twiddle_enable_q  <= 1'b0;
+            twiddle_write_q   <= 1'b0;
+            twiddle_addr_q    <= 8'd0;
+            twiddle_wdata_q   <= 32'd0;
+            twiddle_read_d    <= 1'b0;
+            twiddle_read_seen <= 1'b0;
+            twiddle_q         <= 32'd0;
+            twiddle_prev      <= 32'd0;
         end else begin
             twid_ack_q       <= (twid_state == TWID_RETURN);
             twiddle_enable_q <= twiddle_now | twid_issue;
@@ -396,9 +396,11 @@ module acq_engine (
                 twiddle_addr_q  <= twid_addr;
                 twiddle_wdata_q <= twid_wdata;
             end
+            // Loads every cycle, as the bank read data registers do.
+            twiddle_q <= twiddle_rdata;
             if (twiddle_read_d) begin
-                twiddle_q    <= twiddle_rdata;
-                twiddle_prev <= twiddle_q;
+                twiddle_read_seen <= 1'b1;
+                twiddle_prev      <= twiddle_q;
             end
         end
     end
@@ -413,7 +415,9 @@ module acq_engine (
         .scan_en (scan_en)
     );
 
-    assign twid_rdata = twiddle_q;
+    // The port reads 0 from reset until the next read, because the macro
+    // output is unknown before its first read.
+    assign twid_rdata = twiddle_q & {32{twiddle_read_seen}};
     assign twid_ack   = twid_ack_q;
     assign empty      = engine_idle & ~twid_req & (twid_state == TWID_IDLE);
 

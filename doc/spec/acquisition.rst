@@ -129,7 +129,9 @@ Stage 9                Q      none (peak search)
 ~~~~~~~~~~~~~~~
 
 Every macro input comes from a register, and every macro read data bit is captured by a register with no logic in between, because the macro's clock-to-data at the slow corner takes most of the cycle.
-The four read data registers load in the cycle after a read of their own bank and hold otherwise.
+The four bank read data registers and the twiddle read data register load in every cycle.
+A macro holds its output from one read to the next, writes included, so each register still changes only in the cycle after a read of its own macro.
+The twiddle read data port reads 0 from reset until the next read, because the macro output is unknown before its first read.
 Banks 0 and 2 share one write data register, as do banks 1 and 3, because only one pair is written in any cycle.
 The memory contents are not cleared by a reset.
 
