@@ -16,13 +16,9 @@ module partinico_pm_tb;
     localparam int NSCAN    = 2 * LANES + 4;
 
     localparam bit [11:0] REG_ID          = 12'h000;
-    localparam bit [11:0] REG_CTRL        = 12'h004;
-    localparam bit [11:0] REG_STATUS      = 12'h008;
-    localparam bit [11:0] REG_LOCK        = 12'h00C;
     localparam bit [11:0] REG_FIFO_LEVEL  = 12'h010;
     localparam bit [11:0] REG_IRQ_ENABLE  = 12'h014;
     localparam bit [11:0] REG_IRQ_STATUS  = 12'h018;
-    localparam bit [11:0] REG_ACQ_CTRL    = 12'h040;
     localparam bit [11:0] REG_COEF_ADDR   = 12'h060;
     localparam bit [11:0] REG_COEF_DATA   = 12'h064;
     localparam bit [11:0] REG_REC_LOW     = 12'h070;
@@ -164,7 +160,6 @@ module partinico_pm_tb;
     // ------------------------------------------------------------------
 
     int  program_counter;
-    bit  failed;
 
     // The first failure ends the run, unless +keep_going asks for a list of them.
     int  failures;
@@ -175,7 +170,6 @@ module partinico_pm_tb;
         failures++;
         $display("ERROR: %s (run %s, step %0d, %0t)", reason, test_name, program_counter, $time);
         if (!keep_going || failures >= 40) begin
-            failed = 1'b1;
             $display("BENCH FAIL %s", reason);
             $finish;
         end
@@ -962,7 +956,6 @@ module partinico_pm_tb;
     initial begin : main
         logic [31:0] data;
         bit          error;
-        failed = 1'b0;
         program_counter = 0;
         #2;
         if (expected_count == 0 && program_words[0] === 128'h0)
