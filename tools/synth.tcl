@@ -74,6 +74,19 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The top's reset synchronizers pass the reset pin to the clear pins in
+# test mode. Synthesis finds no enable behind a clear that an untimed pin
+# reaches, so it times the reset and test_mode pins as clocked inputs
+# here and leaves the crossing bounds of the reset pins to the layout.
+if {$top eq "partinico_pm"} {
+    set reset_ports [get_ports $resets]
+    unset_path_exceptions -from $reset_ports
+    set_input_delay 0.0 -clock clk_core [get_ports core_rst_n]
+    set_input_delay 0.0 -clock pclk     [get_ports presetn]
+    set_logic_dc [get_ports test_mode]
+    set_input_delay 0.0 -clock clk_core [get_ports test_mode]
+}
+
 file mkdir $out_dir/stages
 synthesize -effort medium -stages $out_dir/stages
 
