@@ -59,3 +59,9 @@ export PDN_TCL                = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/anchors.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW)/place.tcl
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/antennas.tcl

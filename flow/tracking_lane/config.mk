@@ -27,7 +27,9 @@ export LANE_UTILIZATION       = 0.62
 export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
-export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
+# The east pins are spread three tracks apart over most of the edge, so
+# the top's spine is not crowded at their middle.
+export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks
 
 export PDN_TCL                = $(LANE_FLOW)/grid.tcl
 
