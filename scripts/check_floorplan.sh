@@ -28,5 +28,13 @@ settings() {
 }
 read -r min_layer max_layer < <(settings)
 
-LEVEL=$level DEF=$def LEFS=$lefs MIN_ROUTING_LAYER=$min_layer MAX_ROUTING_LAYER=$max_layer \
+# A lane counts at the cell area of its own placed layout
+block_area=0
+if [[ $level == partinico_pm ]]; then
+    block_area=$(DEF=$root/build/tracking_lane/placed.def LEFS="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef" \
+        openroad -no_init -no_splash -exit "$root/scripts/cell_area.tcl" | awk '/^cell area/ {print $3}')
+    [[ -n $block_area ]] || { echo "FAIL utilization: no cell area for the lane"; exit 1; }
+fi
+
+LEVEL=$level DEF=$def LEFS=$lefs MIN_ROUTING_LAYER=$min_layer MAX_ROUTING_LAYER=$max_layer BLOCK_CELL_AREA=$block_area \
     openroad -no_init -no_splash -exit "$root/scripts/check_floorplan.tcl"

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         if {![string match "RM_IHPSG13_*" [$master getName]]} {
-            set area [expr {$area * [dict get $target block_fill]}]
+            set area $::env(BLOCK_CELL_AREA)
         }
     }
     set cell_area [expr {$cell_area + $area}]

@@ -6,15 +6,14 @@
 # registers, pins that face the core edge keep the edge channel, and
 # any other pair of macros keeps the back gap.
 #
-# Placed utilization counts cells and SRAMs over the core, and a lane
-# with its own cell area, taken as its outline's 62%. Each outline
-# starts at 62%, and placement adds buffers and resizing on top.
+# Placed utilization counts cells and SRAMs over the core, and each
+# lane with the cell area of its own placed layout. Each outline starts
+# at 62%, and placement adds buffers and resizing on top.
 dict set targets tracking_lane {
     utilization      {0.60 0.70}
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     Metal5
-    block_fill       0.62
     facing_channel   0.0
     edge_channel     0.0
     back_gap         0.0
@@ -31,7 +30,6 @@ dict set targets partinico_pm {
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     TopMetal1
-    block_fill       0.62
     facing_channel   80.0
     edge_channel     40.0
     back_gap         8.0
