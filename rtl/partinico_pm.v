@@ -48,6 +48,10 @@ module partinico_pm #(
     wire apb_reset_n;
     wire preset_in_core;
     wire core_in_apb;
+    wire acq_reset_n;
+    wire dec_reset_n;
+    reg  acq_reset_q;
+    reg  dec_reset_q;
 
     clock_gate u_control_gate (
         .clk         (clk_core),
@@ -85,6 +89,23 @@ module partinico_pm #(
         .d     (core_rst_n),
         .q     (core_in_apb)
     );
+
+    // Each engine takes its reset from a copy of the synchronizer beside
+    // it. The pin asserts the copy at once, and the copy releases one
+    // cycle after the synchronizer, so the long reset nets are timed as
+    // plain data.
+    always @(posedge control_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            acq_reset_q <= 1'b0;
+            dec_reset_q <= 1'b0;
+        end else begin
+            acq_reset_q <= core_reset_n;
+            dec_reset_q <= core_reset_n;
+        end
+    end
+
+    assign acq_reset_n = test_mode ? core_rst_n : acq_reset_q;
+    assign dec_reset_n = test_mode ? core_rst_n : dec_reset_q;
 
     wire preset_hold = ~preset_in_core & ~test_mode;
     wire core_hold   = ~core_in_apb & ~test_mode;
@@ -394,11 +415,15 @@ module partinico_pm #(
             wire        freq_load_chan_port;
             wire [47:0] freq_load_value_port;
             wire [1:0]  lane_scan_out;
+            wire        lane_reset_n;
             reg  [1:0]  run_delay;
 
             spine_lane u_spine (
                 .clk              (control_clk),
                 .rst_n            (core_reset_n),
+                .reset_pin_n      (core_rst_n),
+                .test_mode        (test_mode),
+                .lane_rst_n       (lane_reset_n),
                 .fe_enable        (fe_enable),
                 .fe_chan          (fe_chan),
                 .fe_frame_start   (fe_frame_start),
@@ -437,7 +462,7 @@ module partinico_pm #(
 
             tracking_lane u_lane (
                 .clk_core         (lane_clk[lane]),
-                .core_rst_n       (core_reset_n),
+                .core_rst_n       (lane_reset_n),
                 .scan_en          (scan_en),
                 .test_mode        (test_mode),
                 .scan_in          (scan_in[2*lane +: 2]),
@@ -474,8 +499,8 @@ module partinico_pm #(
 
             // The run bit reaches the monitor outputs two cycles after
             // the lane ports, together with the sample it applies to.
-            always @(posedge control_clk or negedge core_reset_n) begin
-                if (!core_reset_n)
+            always @(posedge control_clk or negedge lane_reset_n) begin
+                if (!lane_reset_n)
                     run_delay <= 2'd0;
                 else
                     run_delay <= {run_delay[0], lane_run[lane]};
@@ -537,7 +562,7 @@ module partinico_pm #(
 
     acq_engine u_acq (
         .clk             (acq_clk),
-        .rst_n           (core_reset_n),
+        .rst_n           (acq_reset_n),
         .scan_en         (scan_en),
         .start           (acq_start),
         .channel         (acq_channel),
@@ -594,7 +619,7 @@ module partinico_pm #(
         .NSTREAMS (NSTREAMS)
     ) u_dec (
         .clk         (dec_clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (dec_reset_n),
         .scan_en     (scan_en),
         .frame_valid (frame_valid),
         .frame_stamp (frame_stamp),

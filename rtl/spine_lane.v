@@ -5,6 +5,9 @@
 module spine_lane (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        reset_pin_n,
+    input  wire        test_mode,
+    output wire        lane_rst_n,
 
     input  wire        fe_enable,
     input  wire        fe_chan,
@@ -45,6 +48,23 @@ module spine_lane (
     output reg  [47:0] freq_load_value
 );
 
+    // ------------------------------------------------------------------
+    // Local reset
+    // ------------------------------------------------------------------
+
+    // The pin asserts this copy at once and the synchronized reset
+    // releases it one cycle later, so the lane's reset net stays short.
+    reg lane_reset_q;
+
+    always @(posedge clk or negedge reset_pin_n) begin
+        if (!reset_pin_n)
+            lane_reset_q <= 1'b0;
+        else
+            lane_reset_q <= rst_n;
+    end
+
+    assign lane_rst_n = test_mode ? reset_pin_n : lane_reset_q;
+
     wire load_now = fe_enable & fe_frame_start & load_request;
 
     // ------------------------------------------------------------------
@@ -53,8 +73,8 @@ module spine_lane (
 
     // The sample of a lane whose clock is off is held to save power. The
     // gate opens with the run bit, before the frame start that starts it.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
             adc_sample  <= 14'd0;
             sample_en   <= 1'b0;
             sample_chan <= 1'b0;
@@ -78,8 +98,8 @@ module spine_lane (
 
     // These load only in enabled cycles, so every lane sees a new value
     // from the same sample on.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
             gain_kp          <= 24'd0;
             gain_ki          <= 24'd0;
             lp_shift         <= 4'd0;
@@ -102,8 +122,8 @@ module spine_lane (
     // Frequency load
     // ------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge lane_rst_n) begin
+        if (!lane_rst_n) begin
             freq_load       <= 1'b0;
             freq_load_chan  <= 1'b0;
             freq_load_value <= 48'd0;
