@@ -424,6 +424,7 @@ module partinico_pm #(
                 .reset_pin_n      (core_rst_n),
                 .test_mode        (test_mode),
                 .lane_rst_n       (lane_reset_n),
+                .pair             (pair),
                 .fe_enable        (fe_enable),
                 .fe_chan          (fe_chan),
                 .fe_frame_start   (fe_frame_start),

@@ -9,6 +9,7 @@ module spine_lane (
     input  wire        test_mode,
     output wire        lane_rst_n,
 
+    input  wire        pair,
     input  wire        fe_enable,
     input  wire        fe_chan,
     input  wire        fe_frame_start,
@@ -71,21 +72,29 @@ module spine_lane (
     // Sample and enable
     // ------------------------------------------------------------------
 
-    // The sample of a lane whose clock is off is held to save power. The
-    // gate opens with the run bit, before the frame start that starts it.
+    // The sample of a lane whose clock is off is held to save power. Its
+    // load enable is registered here from the lane request of the cycle
+    // before, and a run bit that rises in a frame-start cycle adds that
+    // cycle, which is the only one the late request would miss.
+    reg sample_load;
+
+    wire sample_take = sample_load | (fe_frame_start & run_request);
+
     always @(posedge clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
+            sample_load <= 1'b0;
             adc_sample  <= 14'd0;
             sample_en   <= 1'b0;
             sample_chan <= 1'b0;
             frame_start <= 1'b0;
             run         <= 1'b0;
         end else begin
+            sample_load <= pair & active;
             sample_en   <= fe_enable;
             frame_start <= fe_enable & fe_frame_start;
             if (fe_enable)
                 sample_chan <= fe_chan;
-            if (fe_enable & active)
+            if (sample_take)
                 adc_sample <= fe_sample;
             if (fe_enable & fe_frame_start)
                 run <= run_request;

@@ -70,7 +70,10 @@ For an edge with ``time_sync`` low in cycle r - 1 and high in cycle r, the stamp
 ~~~~~~~~~~~~~~~
 
 The broadcast stage beside each lane holds every input of that lane.
-The sample, enable, channel and frame start load in every cycle.
+The enable and frame start load in every cycle and the channel in enabled cycles.
+The sample loads in enabled cycles while the lane requests its clock, so the sample register beside a stopped lane does not toggle.
+Its load enable is a register beside the lane, set from the enable and clock request one cycle ahead, which keeps the request logic out of the sample path.
+Because a run bit can rise in the frame-start cycle itself, a frame start with the lane's run bit set in CTRL also loads the sample, which is the first one the lane uses.
 Gains, shifts, lock level and the pilot correction load only in enabled cycles, so a new value applies to every lane from the same enabled cycle on.
 ``run`` loads only in frame-start cycles, from the lane's run bit in CTRL.
 ``freq_load`` is high only in the frame-start cycle that delivers a load, together with its channel and value.
