@@ -41,6 +41,19 @@ else
     status=1
 fi
 
+# Broadcast sample load against the clock request
+spine_dir=$build/spine
+mkdir -p "$spine_dir"
+if (cd "$spine_dir" && nice poppy sim "$root/tests/unit/top/tb_spine_load.sv" "$root/rtl/spine_lane.v" \
+        --top tb_spine_load --seed 1) > "$spine_dir/sim.log" 2>&1 \
+        && grep -q "^PASS" "$spine_dir/sim.log"; then
+    grep "^PASS\|^FIGURE" "$spine_dir/sim.log"
+else
+    grep "ERROR\|FAIL" "$spine_dir/sim.log" | head -20
+    echo "FAIL spine sample load, see $spine_dir/sim.log"
+    status=1
+fi
+
 # Single resets swept over a register transfer, from a random start state
 reset_dir=$build/reset
 mkdir -p "$reset_dir"
