@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# scan_hold.tcl         Hold repair on the scan shift paths
+# ----------------------------------------------------------------------
+
+# The functional constraints hold scan_en and test_mode at 0, which
+# leaves every path into a scan data pin untimed. Both are freed for one
+# hold repair at the fast corner, then held again for the rest of the
+# flow, so that shift timing needs no repair at sign-off.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+set_case_analysis 0 $test_ports
