@@ -38,3 +38,14 @@ export PDN_TCL                = $(LANE_FLOW)/grid.tcl
 # ======================================================================
 
 export PLACE_DENSITY          = 0.72
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# Two chains on the clk_core domain, swapped on the floorplan, stitched
+# after the first placement and hold-repaired before global routing
+export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/flow/common/scan_hold.tcl
+export SCAN_DOMAINS                  = clk_core:2
