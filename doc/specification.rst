@@ -60,21 +60,21 @@ Data flows from west to east as sketched below.
 
 The units, their sizes and their memories are given in the next table.
 The planned counts are the estimates that the architecture started from.
-The first-synthesis counts are taken at the slow corner before scan and layout, each engine synthesized alone and the lane and the top each as one level.
+The synthesized counts are taken at the slow corner before scan and layout, with each engine synthesized alone and the lane and the top each as one level.
 
 =================================  ===========================  =============  ===============  ====================================
-Unit                               Module and level             Planned cells  First synthesis  Memories
+Unit                               Module and level             Planned cells  Synthesized      Memories
 =================================  ===========================  =============  ===============  ====================================
-Tracking lane, two channels        ``tracking_lane``, hardened  12,000 each    37,960 each      none
+Tracking lane, two channels        ``tracking_lane``, hardened  12,000 each    33,225 each      none
 Acquisition engine                 ``acq_engine``, top          12,000         about 14,300     ``u_fft_bank0`` .. ``u_fft_bank3``,
                                                                                                 ``u_twiddle``
-Decimator                          ``dec_engine``, top          8,000          7,663            ``u_fir_sum0`` .. ``u_fir_sum2``,
+Decimator                          ``dec_engine``, top          8,000          7,732            ``u_fir_sum0`` .. ``u_fir_sum2``,
                                                                                                 ``u_fir_coef``
-Front end, records, APB, control   ``partinico_pm``, top        12,000         about 22,000     ``u_fifo_low``, ``u_fifo_high``
-Top level at ``LANES`` = 6         ``partinico_pm``             32,000         44,011           11 macros
+Front end, records, APB, control   ``partinico_pm``, top        12,000         about 15,000     ``u_fifo_low``, ``u_fifo_high``
+Top level at ``LANES`` = 3         ``partinico_pm``             32,000         37,207           11 macros
 =================================  ===========================  =============  ===============  ====================================
 
-The count for the front end, records, APB and control is the top level less the two engines.
+The count for the front end, records, APB and control is the top level less the two engines, and is only approximate because synthesis of the whole top gates register banks that the engines alone do not share.
 
 The lanes are instantiated as ``gen_lane[k].u_lane``, the acquisition engine as ``u_acq`` and the decimator as ``u_dec``.
 
@@ -87,18 +87,18 @@ It gives ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` decimated streams
 
 The macro count does not change with ``LANES``.
 At 8 lanes FIR2 and FIR3 hold 8 partial sums for each of 32 streams, which fills the 256 words of one sum macro.
-The size of the block over the range is listed below, planned as 12,000 cells a lane plus 32,000 top cells, and at the first synthesis as 37,960 cells a lane plus the 44,011 cells of the top at 6 lanes.
+The size of the block over the range is listed below, planned as 12,000 cells a lane plus 32,000 top cells, and synthesized as 33,225 cells a lane plus the 37,207 cells of the top at 3 lanes.
 
 ======  ========  =======  =============  ===============
-LANES   Channels  Streams  Planned cells  First synthesis
+LANES   Channels  Streams  Planned cells  Synthesized
 ======  ========  =======  =============  ===============
-3       6         12       68,000         about 157,900
-6       12        24       104,000        271,771
-8       16        32       128,000        about 347,700
+3       6         12       68,000         136,882
+6       12        24       104,000        about 236,600
+8       16        32       128,000        about 303,000
 ======  ========  =======  =============  ===============
 
-At the first synthesis a lane is about three times its planned size, and flip-flops take 43% of its area.
-The legal value of ``LANES`` nearest the target of about 104,000 cells is then 3.
+A synthesized lane is almost three times its planned size, and flip-flops take 46% of its area.
+The legal value of ``LANES`` nearest the target of about 104,000 cells is therefore 3, and the floorplan below is built for 3 lanes.
 The outline of each size is derived in the Floorplan chapter, section 1.
 
 4 Number formats between units
@@ -326,8 +326,7 @@ Idle power, the standard-cell power with the block idle, must be at most 15% of 
 The full-load and idle windows come from the sustained workload of the testbench, which prints their bounds, and the idle power script of the project compares the two on the same layout.
 In idle only the ``pclk`` domain and the logic behind the control gate keep a clock.
 Both lie within the front end, records, APB and control, planned at 12,000 of 104,000 cells (11.5%), for which the Design review estimates the ratio near 4%.
-At the first synthesis this logic holds about 22,000 cells, 14% of the block at 3 lanes, although much of it toggles far less in idle than at full load.
-The margin is therefore smaller than the planned figures suggest, and the idle power script decides.
+Synthesis gives this logic about 15,000 cells, 11% of the block at 3 lanes, and much of it toggles far less in idle than at full load.
 
 4 Static IR drop
 ----------------
@@ -350,31 +349,32 @@ Scan insertion after the floorplan replaces each ``sg13g2_dfrbpq_1`` (49.0 um2) 
 
 The first trial outline was sized from the planned 4.2 mm2 (2,510 x 1,673 um).
 Its core of 4.03 mm2 holds 0.62 x 4.03 = 2.50 mm2 of cells and macros, so the 104,000 planned cells could use 1.58 mm2, a mean of 15.2 um2 each.
-The first synthesis gives 0.591 mm2 for a lane (15.6 um2 a cell) and 0.691 mm2 of standard cells for the top at 6 lanes.
+Synthesis gives 0.537 mm2 for a lane (16.2 um2 a cell) and 0.641 mm2 of standard cells for the top at 3 lanes.
 The outlines that follow from these areas are listed below.
 
 ======  ================  ==========  =====================  =====================
 LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
 ======  ================  ==========  =====================  =====================
-3       2.46              5.46        2,872 x 1,901          2,912 x 1,941
-6       4.24              8.32        3,542 x 2,348          3,582 x 2,388
-8       5.42              10.22       3,926 x 2,604          3,966 x 2,644
+3       2.25              5.12        2,779 x 1,842          2,820 x 1,880
+6       3.86              7.72        3,410 x 2,263          3,451 x 2,300
+8       4.94              9.45        3,773 x 2,504          3,813 x 2,542
 ======  ================  ==========  =====================  =====================
 
-The rows for 3 and 8 lanes take the top at its 6-lane area, which slightly overstates the top at 3 lanes and understates it at 8.
-The trial floorplan for 3 lanes puts this outline on the site and row grid.
+The rows for 6 and 8 lanes take the top at its 3-lane area, which understates it slightly.
+The floorplan for 3 lanes puts its outline on the site and row grid with room for the gaps of the lane column.
 Its die is 2,925.60 x 1,950.48 um, and its core of 2,885.28 x 1,912.68 um is 6,011 sites by 506 rows, inside margins of 42 sites and 5 rows.
+Counted with the cell area of the lanes, this core starts at (2.25 + 0.92) / 5.52 = 57%, below the 62% of the derivation, and the outline is fitted to 62% at RTL freeze.
 
 2 Lane column
 -------------
 
 The lanes are stacked in one column against the west edge, lane 0 at the north.
-A strip of 42 sites (20.16 um) west of the column holds the ADC capture and pairing registers.
-Gaps of at least 3 rows between the lanes carry straps of the top and ``adc_valid`` and hold no rows.
-The lane height is (core height - margins - gaps) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 62%.
-In the trial core of 506 rows, three lanes of up to 166 rows (627.48 um) leave two gaps of at least 4 rows.
-At the first synthesis the lane core is 0.591 / 0.62 = 0.953 mm2, which at that height gives a lane about 1,540 um wide.
-The scan cells of its 5,215 flip-flops then raise its utilization from 62% to about 70%.
+A strip of 54 sites (25.92 um) west of the column holds the ADC capture and pairing registers.
+Gaps between the lanes carry straps of the top and ``adc_valid`` and hold no rows.
+The lane height is (core height - 2 x margin - (``LANES`` - 1) x gap) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 62%.
+With the core of 1,912.68 um, no column margin and gaps of 37.80 um, a lane is 162 rows (612.36 um) high.
+Its core of 0.537 / 0.62 = 0.866 mm2 is then 1,431.84 x 604.80 um, inside a die of 1,437.60 x 612.36 um with one row and six sites of margin.
+The scan cells of its 5,008 flip-flops raise its utilization from 62% to about 70%.
 A lane takes its samples on its west side, and its CIC, monitor and lock outputs leave its east side.
 
 3 Spine and macro groups
