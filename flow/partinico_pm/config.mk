@@ -65,3 +65,15 @@ export POST_RESIZE_TCL        = $(TOP_FLOW)/place.tcl
 # ======================================================================
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/antennas.tcl
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# Three chains on clk_core and one on pclk, in the top bits of the scan
+# ports above the lanes' chains. Each lane's chain outputs are joined to
+# their top ports during stitching.
+export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/flow/common/scan_hold.tcl
+export SCAN_DOMAINS                  = clk_core:3 pclk:1
