@@ -28,7 +28,7 @@ APB clock         ``pclk``, ``presetn``                                         
 Test              ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``          south
 ================  =============================================================  =====  ==========
 
-The 14 sample bits of lane k enter beside that lane, lane 0 at the north, and ``adc_valid`` enters near the middle of the west edge.
+The 14 sample bits of lane k enter beside that lane, lane 0 at the north, and ``adc_valid`` enters in the gap between the two middle lanes (lanes 0 and 1 at 3 lanes).
 The ADC capture logic should therefore be placed along the west edge of the block.
 
 2 Clocks
