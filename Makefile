@@ -186,6 +186,23 @@ bench-top:
 	signoff run signoff/partinico_pm.toml --only lock,design,bench
 
 # ======================================================================
+# Scan shift through every chain of the routed netlists
+# ======================================================================
+
+.PHONY: scan-sim scan-sim-lane scan-sim-top
+
+scan_chains = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.rpt
+
+scan-sim: scan-sim-lane scan-sim-top
+
+scan-sim-lane: $(LANE)/final.def
+	tools/sim_scan.sh build/scan/lane $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
+
+scan-sim-top: $(TOP)/final.def $(LANE)/final.def
+	tools/sim_scan.sh build/scan/top $(call orfs_result,partinico_pm)/6_final.v $(call scan_chains,partinico_pm) \
+	    $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
+
+# ======================================================================
 # CI and sign-off
 # ======================================================================
 
@@ -193,6 +210,7 @@ CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
             place-lane early-lane check-floorplan-lane route-lane views-lane \
             place-top early-top check-floorplan-top route-top \
             bench-lane bench-top
+CI_STEPS += scan-sim-lane scan-sim-top
 
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
