@@ -126,3 +126,6 @@ Level          State
 tracking_lane  not signed off
 partinico_pm   not signed off
 =============  ============================================================
+
+The Makefile builds the routed GDS of both levels and the LEF and Liberty views of the lane.
+The LEF, Liberty and SPEF views of ``partinico_pm`` are not yet built.

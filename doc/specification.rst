@@ -438,7 +438,7 @@ Memories
 --------
 
 The block uses 11 SRAM macros of the kit, each through a wrapper module.
-A wrapper ties the read delay inputs to 1, holds the BIST inputs inactive, ties the bit masks high because whole words are always written, and gates the memory enable with ``scan_en``.
+A wrapper ties the delay-select inputs (``A_DLY``, ``B_DLY``) to 1, holds the BIST inputs inactive, ties the bit masks high because whole words are always written, and gates the memory enable with ``scan_en``.
 The macros and their sizes, taken from the abstracts of the kit, are listed below.
 
 ===================  ===================================  ==================  ==========  ==========================================
