@@ -53,18 +53,25 @@ module spine_lane (
     // Local reset
     // ------------------------------------------------------------------
 
-    // The pin asserts this copy at once and the synchronized reset
-    // releases it one cycle later, so the lane's reset net stays short.
-    reg lane_reset_q;
+    // The pin asserts these copies at once and the synchronized reset
+    // releases them one cycle later, so each reset net stays short. The
+    // lane pin has a copy of its own because its reset budget is tight.
+    reg  lane_reset_q;
+    reg  spine_reset_q;
+    wire spine_rst_n;
 
     always @(posedge clk or negedge reset_pin_n) begin
-        if (!reset_pin_n)
-            lane_reset_q <= 1'b0;
-        else
-            lane_reset_q <= rst_n;
+        if (!reset_pin_n) begin
+            lane_reset_q  <= 1'b0;
+            spine_reset_q <= 1'b0;
+        end else begin
+            lane_reset_q  <= rst_n;
+            spine_reset_q <= rst_n;
+        end
     end
 
-    assign lane_rst_n = test_mode ? reset_pin_n : lane_reset_q;
+    assign lane_rst_n  = test_mode ? reset_pin_n : lane_reset_q;
+    assign spine_rst_n = test_mode ? reset_pin_n : spine_reset_q;
 
     wire load_now = fe_enable & fe_frame_start & load_request;
 
@@ -80,8 +87,8 @@ module spine_lane (
 
     wire sample_take = sample_load | (fe_frame_start & run_request);
 
-    always @(posedge clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always @(posedge clk or negedge spine_rst_n) begin
+        if (!spine_rst_n) begin
             sample_load <= 1'b0;
             adc_sample  <= 14'd0;
             sample_en   <= 1'b0;
@@ -107,8 +114,8 @@ module spine_lane (
 
     // These load only in enabled cycles, so every lane sees a new value
     // from the same sample on.
-    always @(posedge clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always @(posedge clk or negedge spine_rst_n) begin
+        if (!spine_rst_n) begin
             gain_kp          <= 24'd0;
             gain_ki          <= 24'd0;
             lp_shift         <= 4'd0;
@@ -131,8 +138,8 @@ module spine_lane (
     // Frequency load
     // ------------------------------------------------------------------
 
-    always @(posedge clk or negedge lane_rst_n) begin
-        if (!lane_rst_n) begin
+    always @(posedge clk or negedge spine_rst_n) begin
+        if (!spine_rst_n) begin
             freq_load       <= 1'b0;
             freq_load_chan  <= 1'b0;
             freq_load_value <= 48'd0;

@@ -218,8 +218,9 @@ REC_LOW and REC_HIGH answer from the prefetched head record as fast as a ``pclk`
 ~~~~~~~~~~~~~
 
 ``core_rst_n`` and ``presetn`` each pass through a reset synchronizer in their own domain, which ``test_mode`` bypasses.
-Every lane with its broadcast stage, the acquisition engine and the decimator take the core reset from a distribution register of their own, placed beside them.
-The pin asserts each distribution register at once, as it does the synchronizer, and the synchronized reset releases it one ``clk_core`` cycle later, so each long reset net is a plain register path and ``test_mode`` bypasses these registers too.
+Each lane, each broadcast stage, the acquisition engine and the decimator take the core reset from a distribution register of their own, placed beside them.
+The pin asserts each distribution register at once, as it does the synchronizer, and the synchronized reset releases it one ``clk_core`` cycle later, so each long reset net is a plain register path.
+``test_mode`` bypasses these registers as well.
 Each pin is also synchronized into the other domain through two stages and used there as a synchronous clear.
 Every incoming toggle and pointer has three synchronizer stages, one more than the carried reset, so the clear always arrives first.
 The request and answer synchronizers and the acknowledge flops take no reset.
@@ -231,10 +232,6 @@ While either reset is active, each acknowledge flop reloads from its synchronize
 The minimum lengths below cover the carried reset, the synchronizers and the reload of every handshake.
 Both clocks must run during a reset.
 The distribution registers assert with the pin, so they leave the minimum lengths unchanged.
-
-The release is counted in ``clk_core`` edges after ``core_rst_n`` rises.
-The control registers and the front end first change at edge 3, and the lanes, broadcast stages and engines at edge 4.
-With ``adc_valid`` low for the first 4 cycles, the earliest accepted sample sets the broadcast load enable at edge 7 and enters the lane at edge 9, so the last released registers still have 3 edges of margin.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -249,6 +246,10 @@ With ``adc_valid`` low for the first 4 cycles, the earliest accepted sample sets
    * - presetn
      - 10 pclk cycles (30 clk_core cycles)
      - 2 clk_core cycles to carry the reset, 3 for the request synchronizer, 1 for the answer reload, then 3 pclk cycles for the answer synchronizer and 1 for the reload on the APB side, about 5 pclk cycles, with 5 of margin
+
+The release is counted in ``clk_core`` edges after ``core_rst_n`` rises.
+The control registers and the front end first change at edge 3, and the lanes, broadcast stages and engines at edge 4.
+With ``adc_valid`` low for the first 4 cycles, the earliest accepted sample sets the broadcast load enable at edge 7 and enters the lane at edge 9, so the last released registers still have 3 edges of margin.
 
 7.3 Each reset alone
 ~~~~~~~~~~~~~~~~~~~~

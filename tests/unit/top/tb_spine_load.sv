@@ -83,7 +83,7 @@ module tb_spine_load;
     // Reference
     // ------------------------------------------------------------------
 
-    // The sample register as it loaded before its enable was registered
+    // Sample register under the plain enable and request rule
     reg [13:0] reference;
     reg        active_d;
     reg        active_dd;
