@@ -1,0 +1,150 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# idle_power.sh         Idle against full-load standard-cell power
+# ----------------------------------------------------------------------
+
+# Usage: idle_power.sh TOP_NETLIST LANE_NETLIST
+# The top netlist must be synthesized at the lane count of the testbench.
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$(realpath -m "${BUILD_DIR:-$root/build/checks/idle_power}")
+limit=${IDLE_POWER_LIMIT:-15}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+fail() {
+    echo "idle_power_ratio_pct missing"
+    echo "FAIL idle power, $*"
+    exit 1
+}
+
+(( $# == 2 )) || fail "give the top and lane netlists"
+top_netlist=$(realpath -m "$1")
+lane_netlist=$(realpath -m "$2")
+for file in "$top_netlist" "$lane_netlist"; do
+    [[ -s $file ]] || fail "no netlist $file"
+done
+mkdir -p "$build"
+
+# ======================================================================
+# Window bounds
+# ======================================================================
+
+"$root/tools/sim_workload_activity.sh" "$build/windows" "" "" "" "$lane_netlist" "$top_netlist" \
+    > "$build/windows.log" 2>&1
+grep -q "^BENCH PASS" "$build/windows.log" || { grep -m 5 "ERROR\|FAIL" "$build/windows.log"; fail "the workload run failed, see $build/windows.log"; }
+
+figure() {
+    sed -n "s/^FIGURE $1 \([0-9]*\)\$/\1/p" "$build/windows.log" | tail -n 1
+}
+full_start=$(figure full_start_ns)
+full_end=$(figure full_end_ns)
+idle_start=$(figure idle_start_ns)
+idle_end=$(figure idle_end_ns)
+[[ -n $full_start && -n $full_end && -n $idle_start && -n $idle_end ]] || fail "the workload printed no window bounds"
+
+# ======================================================================
+# Activity of each window
+# ======================================================================
+
+for window in full idle; do
+    if [[ $window == full ]]; then
+        from=$full_start to=$full_end
+    else
+        from=$idle_start to=$idle_end
+    fi
+    rm -f "$build/$window.saif"
+    "$root/tools/sim_workload_activity.sh" "$build/$window" "$build/$window.saif" "$from" "$to" \
+        "$lane_netlist" "$top_netlist" > "$build/$window.sim.log" 2>&1
+    [[ -s $build/$window.saif ]] || fail "no activity for the $window window, see $build/$window.sim.log"
+
+    # Activity is moved from the nets onto the cell pins that drive them
+    python3 "$root/scripts/idle_power.py" --saif "$build/$window.saif" --scope partinico_pm_tb/dut \
+        --top partinico_pm --liberty "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+        --netlist "$lane_netlist" --netlist "$top_netlist" --out "$build/$window.pins.saif" \
+        > "$build/$window.pins.log" 2>&1 || { cat "$build/$window.pins.log"; fail "the $window activity could not be mapped"; }
+done
+
+# ======================================================================
+# Power
+# ======================================================================
+
+rm -f "$build"/*.power.rpt "$build"/*.lanes.rpt
+OUT=$build NETLISTS="$lane_netlist $top_netlist" \
+    FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
+    nice sta -no_init -no_splash -exit -threads 4 "$root/scripts/idle_power.tcl" > "$build/power.log" 2>&1
+[[ -s $build/full.power.rpt && -s $build/idle.power.rpt ]] || { tail -n 20 "$build/power.log"; fail "no power report, see $build/power.log"; }
+
+BUILD=$build LIMIT=$limit FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
+import os
+import re
+import sys
+
+build = os.environ['BUILD']
+limit = float(os.environ['LIMIT'])
+
+
+def groups(path):
+    values = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] in ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad', 'Total'):
+            values[fields[0]] = float(fields[4])
+    return values
+
+
+def lanes(path):
+    totals = []
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 5 and 'u_lane' in fields[4]:
+            totals.append(float(fields[3]))
+    return totals
+
+
+def annotated(path):
+    match = re.search(r'saif\s+(\d+)', open(path).read())
+    return int(match.group(1)) if match else 0
+
+
+power = {}
+for window in ('full', 'idle'):
+    group = groups('%s/%s.power.rpt' % (build, window))
+    if 'Total' not in group or 'Macro' not in group:
+        sys.exit('FAIL idle power, no totals in the %s report' % window)
+    lane = lanes('%s/%s.lanes.rpt' % (build, window))
+    pins = annotated('%s/%s.annotation.rpt' % (build, window))
+    if not lane or pins == 0:
+        sys.exit('FAIL idle power, no lane power or no annotated pins in the %s window' % window)
+    power[window] = (group['Total'] - group['Macro'] - group['Pad'], lane, pins)
+
+full, full_lanes, full_pins = power['full']
+idle, idle_lanes, idle_pins = power['idle']
+ratio = 100.0 * idle / full
+
+# At the delivered size of 3 lanes, three lanes' own power comes off
+# both windows. The top logic is taken as it is at 6 lanes.
+count = len(full_lanes)
+full_lane = sum(full_lanes) / count
+idle_lane = sum(idle_lanes) / count
+full_three = full - (count - 3) * full_lane
+idle_three = idle - (count - 3) * idle_lane
+ratio_three = 100.0 * idle_three / full_three
+
+print('idle_power_run workload, gate level on the synthesized netlists, %d lanes' % count)
+print('idle_power_basis estimate: no wires or clock tree, typical corner, SRAM power left out')
+print('idle_power_windows_ns full %s-%s idle %s-%s' % (os.environ['FULL_START'], os.environ['FULL_END'],
+                                                   os.environ['IDLE_START'], os.environ['IDLE_END']))
+print('idle_power_annotated_pins %d %d' % (full_pins, idle_pins))
+print('full_load_cell_power_mw %.3f' % (1000 * full))
+print('idle_cell_power_mw %.3f' % (1000 * idle))
+print('lane_cell_power_mw full %.3f idle %.4f' % (1000 * full_lane, 1000 * idle_lane))
+print('idle_power_ratio_pct %.2f' % ratio)
+print('idle_power_ratio_3_lanes_pct %.2f (derived estimate)' % ratio_three)
+print('idle_power_limit_pct %g' % limit)
+if ratio > limit or ratio_three > limit:
+    print('FAIL idle power above %g%%' % limit)
+    sys.exit(1)
+print('PASS idle power')
+PYTHON

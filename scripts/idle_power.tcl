@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# idle_power.tcl        Cell power of the full-load and idle windows
+# ----------------------------------------------------------------------
+
+set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+            RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set out    $::env(OUT)
+
+# ======================================================================
+# Design
+# ======================================================================
+
+# Power is taken at the typical corner, the only one with SRAM power
+# that matches the cells.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
+
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design partinico_pm
+
+create_clock -name clk_core -period 6.666 [get_ports clk_core]
+create_clock -name pclk     -period 20.0  [get_ports pclk]
+
+set lanes [get_cells {gen_lane[*].u_lane}]
+
+# ======================================================================
+# Windows
+# ======================================================================
+
+foreach window {full idle} saif [list $::env(FULL_SAIF) $::env(IDLE_SAIF)] {
+    read_saif -scope dut $saif
+    report_activity_annotation > $out/$window.annotation.rpt
+    report_power > $out/$window.power.rpt
+    report_power -instances $lanes > $out/$window.lanes.rpt
+}
