@@ -302,7 +302,7 @@ At 8 lanes the channel field of ACQ_CTRL and FREQ_HI cannot hold an illegal chan
 10 Verification of this section
 -------------------------------
 
-Three unit benches check the top against the whole-block model, and the script that runs them is listed with the tools.
+Three unit benches check the top against the whole-block model and a fourth checks the broadcast sample load, and the script that runs them is listed with the tools.
 Their results on the RTL are given below.
 
 .. list-table:: Unit bench results
@@ -321,10 +321,13 @@ Their results on the RTL are given below.
    * - tb_top_reset
      - each reset alone at 48 clk_core offsets of a register write, from two random start states, and accesses in the first cycles after the APB reset
      - no replayed or invented write, no hung transfer
+   * - tb_spine_load
+     - one broadcast stage for 200,000 cycles with random enables, frame starts, run bits and clock requests, 319 of them a run bit that rises in a frame-start cycle without an earlier request
+     - every sample that a running lane takes equal to the plain enable rule, and no change of the sample register after two cycles without a request
 
 In the rec_stage case the new value reaches the core 10 cycles after ``frame_valid`` and the set's first record leaves 31 cycles after it, and the bench fails the case if the change comes later than that record.
 CTRL then selects FIR1, and the 24 FIR2 records must still carry stage 2.
 In the stop cases the lanes stop at the frame start after a CTRL write, and the rest of the set (6, 12 and 16 records at 3, 6 and 8 lanes) leaves in drain frames.
 
-Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18, a request synchronizer that takes the core reset, a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case) and a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes).
+Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18, a request synchronizer that takes the core reset, a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case), a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes), and a broadcast stage that either drops the frame-start term of its sample load or ignores the clock request.
 The benches ran on the RTL only, with the kit's behavioural SRAM models. Gate-level simulation, the clock-domain crossing check and a formal proof of the handshake were not run for this section.
