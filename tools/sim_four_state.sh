@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 # Usage: sim_four_state.sh BUILD_DIR [DESIGN_FILE...]
-# Without design files the top runs from the RTL of the checkout.
+# Without design files the top runs from the RTL of the checkout. LANES
+# gives the lane count of the design (6 unless set).
 
 set -eu
 
@@ -40,4 +41,4 @@ mkdir -p "$build"
 # initial value is forced. poppy refuses paths through the build link,
 # so it runs in the real folder.
 cd "$build"
-nice poppy sim -f "$build/files.f" --top tb_four_state --seed 1 --threads 4 -nospecify
+nice poppy sim -f "$build/files.f" --top tb_four_state --seed 1 --threads 4 -nospecify -G LANES="${LANES:-6}"
