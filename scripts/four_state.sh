@@ -22,7 +22,14 @@ for file in "$@"; do
     [[ -f $file ]] || { echo "four_state_unknown_outputs missing"; echo "FAIL four-state, no file $file"; exit 1; }
 done
 
-"$root/tools/sim_four_state.sh" "$build" "$@" > "$log" 2>&1
+# A netlist is run at its own lane count, read off its lock outputs
+lanes=6
+if (( $# > 0 )); then
+    width=$(sed -n 's/^ *output \[\([0-9]*\):0\] status_lock;.*/\1/p' "$@" | head -n 1)
+    [[ -n $width ]] && lanes=$(( (width + 1) / 2 ))
+fi
+
+LANES=$lanes "$root/tools/sim_four_state.sh" "$build" "$@" > "$log" 2>&1
 status=$?
 
 figure() {
@@ -33,7 +40,7 @@ core_samples=$(figure four_state_core_samples)
 apb_samples=$(figure four_state_apb_samples)
 timeouts=$(figure four_state_timeouts)
 
-echo "four_state_design $design"
+echo "four_state_design $design, $lanes lanes"
 if [[ -z $unknown || -z $core_samples || -z $apb_samples || -z $timeouts ]]; then
     tail -n 20 "$log"
     echo "four_state_unknown_outputs missing"
