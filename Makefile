@@ -203,6 +203,39 @@ scan-sim-top: $(TOP)/final.def $(LANE)/final.def
 	    $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
 
 # ======================================================================
+# Checks of the project that sign-off does not make
+# ======================================================================
+
+.PHONY: checks idle-power four-state loop-latency utilization
+
+checks: loop-latency four-state utilization idle-power
+
+loop-latency:
+	scripts/loop_latency.sh
+
+four-state: $(LANE)/synth.v $(TOP)/synth.v
+	scripts/four_state.sh
+	BUILD_DIR=build/checks/four_state_netlist scripts/four_state.sh $(TOP)/synth.v $(LANE)/synth.v
+
+utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
+	scripts/utilization.sh $(LANE)/placed.def $(TOP)/placed.def $(LANE)/synth.v $(TOP)/synth.v $(LANE)/tracking_lane.lef
+
+# The workload of the testbench drives 6 lanes, so idle power is taken
+# on a top synthesized at that count beside the lane's own netlist.
+IDLE_TOP := build/checks/idle_power/partinico_pm
+
+$(IDLE_TOP)/synth.key: FORCE
+	@$(KEY) $@ tools/tools.mk tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
+
+$(IDLE_TOP)/synth.v: $(IDLE_TOP)/synth.key
+	rm -rf $(IDLE_TOP)/stages
+	TOP_PARAMETERS=LANES=6 $(SYNTHESIZE) partinico_pm $(IDLE_TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) \
+	    > $(IDLE_TOP)/synth.log 2>&1 || { tail -20 $(IDLE_TOP)/synth.log; exit 1; }
+
+idle-power: $(IDLE_TOP)/synth.v $(LANE)/synth.v
+	scripts/idle_power.sh $(IDLE_TOP)/synth.v $(LANE)/synth.v
+
+# ======================================================================
 # CI and sign-off
 # ======================================================================
 
