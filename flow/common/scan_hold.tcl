@@ -15,3 +15,8 @@ detailed_placement
 check_placement -verbose
 
 set_case_analysis 0 $test_ports
+
+# The hook that this one displaced, if the level has one
+if {[info exists ::env(SCAN_HOLD_NEXT_TCL)] && $::env(SCAN_HOLD_NEXT_TCL) ne ""} {
+    source $::env(SCAN_HOLD_NEXT_TCL)
+}

@@ -72,8 +72,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/antennas.tcl
 
 # Three chains on clk_core and one on pclk, in the top bits of the scan
 # ports above the lanes' chains. Each lane's chain outputs are joined to
-# their top ports during stitching.
+# their top ports during stitching. The hold repair takes the place of
+# any earlier hook before global routing and runs that hook after it.
 export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_HOLD_NEXT_TCL            := $(PRE_GLOBAL_ROUTE_TCL)
 export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/flow/common/scan_hold.tcl
 export SCAN_DOMAINS                  = clk_core:3 pclk:1

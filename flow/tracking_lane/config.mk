@@ -44,8 +44,10 @@ export PLACE_DENSITY          = 0.72
 # ======================================================================
 
 # Two chains on the clk_core domain, swapped on the floorplan, stitched
-# after the first placement and hold-repaired before global routing
+# after the first placement and hold-repaired before global routing,
+# ahead of any other hook of that step
 export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_HOLD_NEXT_TCL            := $(PRE_GLOBAL_ROUTE_TCL)
 export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/flow/common/scan_hold.tcl
 export SCAN_DOMAINS                  = clk_core:2
