@@ -13,7 +13,9 @@ build=${BUILD_DIR:-$root/build/checks/four_state}
 mkdir -p "$(dirname "$build")"
 log=$build.log
 
-if (( $# > 0 )); then
+if (( $# > 3 )); then
+    design="$# files in $(dirname "$1")"
+elif (( $# > 0 )); then
     design="$*"
 else
     design="RTL of the checkout"

@@ -105,7 +105,7 @@ module tb_four_state #(
     task report(input [8*24-1:0] name, input [63:0] value);
         begin
             if (reported < 20)
-                $display("UNKNOWN %0s = %b at %0d ns", name, value, $time);
+                $display("UNKNOWN %0s = %0b at %0d ns", name, value, $time);
             reported = reported + 1;
         end
     endtask
