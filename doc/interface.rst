@@ -84,7 +84,7 @@ The address and write data are held in ``pclk`` registers for the whole handshak
 
 ``pslverr`` is asserted with ``pready`` in these cases, and the transfer then has no effect and reads 0:
 
-* the address is not in the register map,
+* the address is not in the register map, or is not word aligned (``paddr[1:0]`` not 0),
 * a ``clk_core`` register is accessed before the ``pclk`` side has seen the core leave reset,
 * the access is refused by a rule given with the register (ACQ_CTRL, FREQ_HI, TWID_DATA, REC_LOW, REC_HIGH).
 

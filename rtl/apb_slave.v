@@ -54,6 +54,7 @@ module apb_slave #(
     // ------------------------------------------------------------------
 
     reg [9:0]  pin_word;
+    reg        pin_unaligned;
     reg        pin_sel;
     reg        pin_enable;
     reg        pin_write;
@@ -62,12 +63,14 @@ module apb_slave #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pin_word   <= 10'd0;
+            pin_unaligned <= 1'b0;
             pin_sel    <= 1'b0;
             pin_enable <= 1'b0;
             pin_write  <= 1'b0;
             pin_wdata  <= 32'd0;
         end else begin
             pin_word   <= paddr[11:2];
+            pin_unaligned <= |paddr[1:0];
             pin_sel    <= psel;
             pin_enable <= penable;
             pin_write  <= pwrite;
@@ -170,6 +173,13 @@ module apb_slave #(
             end
             default:         local_access = 1'b0;
         endcase
+
+        // An address that is not word aligned is unmapped.
+        if (pin_unaligned) begin
+            local_access  = 1'b0;
+            core_access   = 1'b0;
+            record_access = 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------
