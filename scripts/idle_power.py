@@ -60,57 +60,60 @@ def plain(name):
 
 
 def netlist_drivers(paths, outputs):
-    """Map module -> net -> (instance, pin), module -> child instances and module -> port bits."""
+    """Map module -> net -> (instance, pin), and give each module's children, port bits and cell count."""
+    leaves = {}
     drivers = {}
     children = {}
     ports = {}
-    port_pattern = re.compile(r'^\s*(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);')
-    module_pattern = re.compile(r'^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)')
-    instance_pattern = re.compile(r'^\s*(\S+)\s+(\\\S+|\S+)\s*\($')
-    connection_pattern = re.compile(r'^\s*\.(\w+)\((.*)\),?$')
+    module_pattern = re.compile(r'module\s+([A-Za-z_][A-Za-z0-9_$]*)')
+    port_pattern = re.compile(r'(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$')
+    instance_pattern = re.compile(r'(\S+)\s+(\\\S+|[^\s(]+)\s*\((.*)\)$', re.S)
+    connection_pattern = re.compile(r'\.(\w+)\(\s*(\\\S+|[^()]*?)\s*\)')
     for path in paths:
         module = None
-        cell = None
-        instance = None
         with open(path) as netlist:
-            for line in netlist:
-                match = module_pattern.match(line)
-                if match:
-                    module = match.group(1)
-                    drivers.setdefault(module, {})
-                    children.setdefault(module, {})
-                    ports.setdefault(module, set())
-                    continue
-                if module is None:
-                    continue
-                match = port_pattern.match(line)
-                if match:
-                    name = plain(match.group(3))
-                    if match.group(1) is None:
-                        ports[module].add(name)
-                    else:
-                        high, low = int(match.group(1)), int(match.group(2))
-                        for bit in range(min(high, low), max(high, low) + 1):
-                            ports[module].add('%s[%d]' % (name, bit))
-                    continue
-                match = instance_pattern.match(line)
-                if match and match.group(1) not in ('module', 'input', 'output', 'wire', 'assign'):
-                    cell = match.group(1)
-                    instance = plain(match.group(2))
-                    if cell not in outputs:
-                        children[module][instance] = cell
-                    continue
-                if cell is None:
-                    continue
-                if line.strip() == ');':
-                    cell = None
-                    continue
-                match = connection_pattern.match(line)
-                if match and match.group(1) in outputs.get(cell, ()):
-                    net = match.group(2).strip()
-                    if net and not net.startswith('{') and "'" not in net:
-                        drivers[module][plain(net)] = (instance, match.group(1))
-    return drivers, children, ports
+            text = netlist.read()
+        text = re.sub(r'/\*.*?\*/|\(\*.*?\*\)', ' ', text, flags=re.S)
+
+        # Escaped names end at white space, so no statement break hides in one
+        for statement in text.split(';'):
+            statement = re.sub(r'//[^\n]*', '', statement).strip()
+            if statement.startswith('endmodule'):
+                module = None
+                statement = statement[len('endmodule'):].strip()
+            match = module_pattern.match(statement)
+            if match:
+                module = match.group(1)
+                drivers.setdefault(module, {})
+                children.setdefault(module, {})
+                ports.setdefault(module, set())
+                continue
+            if module is None:
+                continue
+            match = port_pattern.match(statement)
+            if match:
+                name = plain(match.group(3))
+                if match.group(1) is None:
+                    ports[module].add(name)
+                else:
+                    high, low = int(match.group(1)), int(match.group(2))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[module].add('%s[%d]' % (name, bit))
+                continue
+            match = instance_pattern.match(statement)
+            if not match or match.group(1) in ('wire', 'assign', 'reg', 'supply0', 'supply1'):
+                continue
+            cell = match.group(1)
+            instance = plain(match.group(2))
+            if cell not in outputs:
+                children[module][instance] = cell
+                continue
+            if outputs[cell]:
+                leaves[module] = leaves.get(module, 0) + 1
+            for pin, net in connection_pattern.findall(match.group(3)):
+                if pin in outputs[cell] and net and "'" not in net:
+                    drivers[module][plain(net)] = (instance, pin)
+    return drivers, children, ports, leaves
 
 
 # ======================================================================
@@ -182,8 +185,9 @@ def entry(name, values):
         name, values.get('T0', 0), values.get('T1', 0), values.get('TX', 0), values.get('TC', 0))
 
 
-def write_pins(out, module, path, nets, drivers, children, top_ports, indent, counts):
+def write_pins(out, module, path, nets, drivers, children, leaves, top_ports, indent, counts):
     local = nets.get(path, {})
+    counts['cells'] += leaves.get(module, 0)
     by_instance = {}
     for net, values in local.items():
         driver = drivers.get(module, {}).get(net)
@@ -200,7 +204,7 @@ def write_pins(out, module, path, nets, drivers, children, top_ports, indent, co
         if cell in drivers:
             child_path = instance if not path else path + '/' + instance
             out.write('%s(INSTANCE %s\n' % (indent, instance))
-            write_pins(out, cell, child_path, nets, drivers, children, None, indent + '  ', counts)
+            write_pins(out, cell, child_path, nets, drivers, children, leaves, None, indent + '  ', counts)
             out.write('%s)\n' % indent)
 
 
@@ -215,7 +219,7 @@ def main():
     args = parser.parse_args()
 
     outputs = output_pins(args.liberty)
-    drivers, children, ports = netlist_drivers(args.netlist, outputs)
+    drivers, children, ports, leaves = netlist_drivers(args.netlist, outputs)
     if args.top not in drivers:
         sys.exit('module %s not in the netlists' % args.top)
     top_ports = ports[args.top]
@@ -223,16 +227,24 @@ def main():
     if not nets:
         sys.exit('no nets under %s in %s' % (args.scope, args.saif))
 
-    counts = {'pins': 0, 'ports': 0}
+    counts = {'pins': 0, 'ports': 0, 'cells': 0}
     with open(args.out, 'w') as out:
         out.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN )\n')
         out.write('(DIVIDER / )\n(TIMESCALE 1 ps)\n(DURATION %d)\n' % duration)
         out.write('(INSTANCE dut\n')
-        write_pins(out, args.top, '', nets, drivers, children, top_ports, '  ', counts)
+        write_pins(out, args.top, '', nets, drivers, children, leaves, top_ports, '  ', counts)
         out.write(')\n)\n')
+    coverage = 100.0 * counts['pins'] / max(counts['cells'], 1)
     print('saif_driver_pins %d' % counts['pins'])
+    print('saif_cells %d' % counts['cells'])
+    print('saif_driver_coverage_pct %.1f' % coverage)
     print('saif_port_bits %d' % counts['ports'])
     print('saif_duration_ps %d' % duration)
+
+    # Cells without activity would take a default one and swamp both
+    # windows. A few cells (tie cells, spare outputs) drive no named net.
+    if coverage < 95.0:
+        sys.exit('only %.1f%% of the cells have activity on an output' % coverage)
 
 
 if __name__ == '__main__':

@@ -3,8 +3,9 @@
 # idle_power.sh         Idle against full-load standard-cell power
 # ----------------------------------------------------------------------
 
-# Usage: idle_power.sh TOP_NETLIST LANE_NETLIST
+# Usage: idle_power.sh TOP_NETLIST LANE_NETLIST [LANE_SPEF]
 # The top netlist must be synthesized at the lane count of the testbench.
+# With a SPEF the lane netlist is the routed one, and its wires count.
 
 set -uo pipefail
 
@@ -19,9 +20,16 @@ fail() {
     exit 1
 }
 
-(( $# == 2 )) || fail "give the top and lane netlists"
+(( $# == 2 || $# == 3 )) || fail "give the top and lane netlists, and the lane's SPEF if it is routed"
 top_netlist=$(realpath -m "$1")
 lane_netlist=$(realpath -m "$2")
+lane_spef=""
+basis="no wires or clock tree"
+if (( $# == 3 )); then
+    lane_spef=$(realpath -m "$3")
+    [[ -s $lane_spef ]] || fail "no SPEF $lane_spef"
+    basis="routed lanes with their wires and clock tree, top synthesized without wires"
+fi
 for file in "$top_netlist" "$lane_netlist"; do
     [[ -s $file ]] || fail "no netlist $file"
 done
@@ -71,12 +79,12 @@ done
 # ======================================================================
 
 rm -f "$build"/*.power.rpt "$build"/*.lanes.rpt
-OUT=$build NETLISTS="$lane_netlist $top_netlist" \
+OUT=$build NETLISTS="$lane_netlist $top_netlist" LANE_SPEF=$lane_spef \
     FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
     nice sta -no_init -no_splash -exit -threads 4 "$root/scripts/idle_power.tcl" > "$build/power.log" 2>&1
 [[ -s $build/full.power.rpt && -s $build/idle.power.rpt ]] || { tail -n 20 "$build/power.log"; fail "no power report, see $build/power.log"; }
 
-BUILD=$build LIMIT=$limit FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
+BUILD=$build LIMIT=$limit BASIS="$basis" FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
 import os
 import re
 import sys
@@ -115,8 +123,10 @@ for window in ('full', 'idle'):
         sys.exit('FAIL idle power, no totals in the %s report' % window)
     lane = lanes('%s/%s.lanes.rpt' % (build, window))
     pins = annotated('%s/%s.annotation.rpt' % (build, window))
-    if not lane or pins == 0:
-        sys.exit('FAIL idle power, no lane power or no annotated pins in the %s window' % window)
+    match = re.search(r'saif_driver_pins (\d+)', open('%s/%s.pins.log' % (build, window)).read())
+    mapped = int(match.group(1)) if match else 0
+    if not lane or mapped == 0 or pins < mapped:
+        sys.exit('FAIL idle power, %d of %d driver pins annotated in the %s window' % (pins, mapped, window))
     power[window] = (group['Total'] - group['Macro'] - group['Pad'], lane, pins)
 
 full, full_lanes, full_pins = power['full']
@@ -132,8 +142,8 @@ full_three = full - (count - 3) * full_lane
 idle_three = idle - (count - 3) * idle_lane
 ratio_three = 100.0 * idle_three / full_three
 
-print('idle_power_run workload, gate level on the synthesized netlists, %d lanes' % count)
-print('idle_power_basis estimate: no wires or clock tree, typical corner, SRAM power left out')
+print('idle_power_run workload, gate level, %d lanes' % count)
+print('idle_power_basis estimate: %s, typical corner, SRAM power left out' % os.environ['BASIS'])
 print('idle_power_windows_ns full %s-%s idle %s-%s' % (os.environ['FULL_START'], os.environ['FULL_END'],
                                                    os.environ['IDLE_START'], os.environ['IDLE_END']))
 print('idle_power_annotated_pins %d %d' % (full_pins, idle_pins))
