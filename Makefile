@@ -221,7 +221,8 @@ utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
 	scripts/utilization.sh $(LANE)/placed.def $(TOP)/placed.def $(LANE)/synth.v $(TOP)/synth.v $(LANE)/tracking_lane.lef
 
 # The workload of the testbench drives 6 lanes, so idle power is taken
-# on a top synthesized at that count beside the lane's own netlist.
+# on a top synthesized at that count beside the routed lane and its
+# parasitics.
 IDLE_TOP := build/checks/idle_power/partinico_pm
 
 $(IDLE_TOP)/synth.key: FORCE
@@ -232,8 +233,9 @@ $(IDLE_TOP)/synth.v: $(IDLE_TOP)/synth.key
 	TOP_PARAMETERS=LANES=6 $(SYNTHESIZE) partinico_pm $(IDLE_TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) \
 	    > $(IDLE_TOP)/synth.log 2>&1 || { tail -20 $(IDLE_TOP)/synth.log; exit 1; }
 
-idle-power: $(IDLE_TOP)/synth.v $(LANE)/synth.v
-	scripts/idle_power.sh $(IDLE_TOP)/synth.v $(LANE)/synth.v
+idle-power: $(IDLE_TOP)/synth.v $(LANE)/final.def
+	scripts/idle_power.sh $(IDLE_TOP)/synth.v $(call orfs_result,tracking_lane)/6_final.v \
+	    $(call orfs_result,tracking_lane)/6_final.spef
 
 # ======================================================================
 # CI and sign-off
