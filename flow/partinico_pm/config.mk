@@ -67,6 +67,22 @@ export POST_RESIZE_TCL        = $(TOP_FLOW)/place.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/antennas.tcl
 
 # ======================================================================
+# Clock tree and repair
+# ======================================================================
+
+# Left alone, the tree builder spent 0.9 ns of skew on timing and clocked
+# top registers 0.7 ns before the lane registers. The lanes' budgets
+# need 0.3 ns, so its skew is bounded.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25
+
+# Hold into the SRAMs needs a margin of its own, given after the tree.
+# Routing added up to 2% to the load of SRAM outputs, so repair keeps
+# 10% in hand.
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.10
+export CAP_MARGIN             = 10
+
+# ======================================================================
 # Scan
 # ======================================================================
 
