@@ -57,4 +57,47 @@ else
     judge slack "$([[ ${hold:-x} == 0 ]] && echo yes || echo no)" "${hold:-unread} hold violations"
 fi
 
+# ======================================================================
+# Placement, supplies, wiring and constraints of the final layout
+# ======================================================================
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
+libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+if [[ $level == partinico_pm ]]; then
+    for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+        lefs="$lefs $kit/sg13g2_sram/lef/$macro.lef"
+        libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
+    done
+    lefs="$lefs $root/build/tracking_lane/tracking_lane.lef"
+    libs="$libs $root/build/tracking_lane/tracking_lane_slow.lib"
+fi
+
+log=$work/check_route.log
+LEFS=$lefs LIBS=$libs DEF=$work/results/ihp-sg13g2/$level/base/6_final.def SDC=${ROUTE_SDC:-$root/constraints/$level.func.sdc} \
+    openroad -no_init -no_splash -exit "$root/scripts/check_route.tcl" > "$log" 2>&1
+
+figure() {
+    awk -v name="$1" '$1 == "figure" && $2 == name {print $3}' "$log"
+}
+count_ok() {
+    [[ ${1:-x} =~ ^[0-9]+$ && $1 -eq 0 ]] && echo yes || echo no
+}
+
+for name in illegal_placement unconnected_supply_pins unrouted_nets; do
+    value=$(figure $name)
+    judge layout "$(count_ok "$value")" "${value:-unread} ${name//_/ }"
+done
+
+unmatched=$(grep -c -i "not found" "$log")
+judge constraints "$(count_ok "$unmatched")" "$unmatched constraints that match nothing"
+unconstrained=$(figure unconstrained_endpoints)
+judge constraints "$(count_ok "$unconstrained")" "${unconstrained:-unread} unconstrained endpoints"
+if ! grep -q "^check_route done" "$log"; then
+    judge layout no "the layout check did not finish, see $log"
+fi
+
 exit $((failed > 0))
