@@ -23,10 +23,13 @@ LANE_SDC    := constraints/tracking_lane.func.sdc
 TOP_SDC     := constraints/partinico_pm.func.sdc
 LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
 
+# The floorplan is sized for three lanes, whatever the RTL default
+TOP_PARAMETERS ?= LANES=3
+
 .PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane route-lane route-top \
         early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
-        versions clean FORCE
+        pictures flat-timing flat-clock versions clean FORCE
 
 all: route-lane route-top early check-floorplan equiv
 
@@ -42,7 +45,7 @@ $(LANE)/synth.key: FORCE
 
 $(LANE)/synth.v: $(LANE)/synth.key
 	rm -rf $(LANE)/stages
-	$(SYNTHESIZE) tracking_lane $(LANE) $(LANE_SDC) "" "core_rst_n" $(LANE_RTL) > $(LANE)/synth.log 2>&1 \
+	TOP_PARAMETERS= $(SYNTHESIZE) tracking_lane $(LANE) $(LANE_SDC) "" "core_rst_n" $(LANE_RTL) > $(LANE)/synth.log 2>&1 \
 	    || { tail -20 $(LANE)/synth.log; exit 1; }
 	sed -n 2,4p $(LANE)/results.rpt
 
@@ -52,7 +55,7 @@ $(TOP)/synth.key: FORCE
 
 $(TOP)/synth.v: $(TOP)/synth.key
 	rm -rf $(TOP)/stages
-	$(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
+	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
 	sed -n 2,4p $(TOP)/results.rpt
 
@@ -236,6 +239,51 @@ $(IDLE_TOP)/synth.v: $(IDLE_TOP)/synth.key
 idle-power: $(IDLE_TOP)/synth.v $(LANE)/final.def
 	scripts/idle_power.sh $(IDLE_TOP)/synth.v $(call orfs_result,tracking_lane)/6_final.v \
 	    $(call orfs_result,tracking_lane)/6_final.spef
+
+# ======================================================================
+# Pictures of the placed and routed levels
+# ======================================================================
+
+CELL_LEFS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS   := $(foreach cell,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                   RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(cell).lef)
+PICTURE      = QT_QPA_PLATFORM=offscreen LEFS="$(1)" DEF=$(2) PNG=$(3) \
+    nice openroad -no_init -no_splash -exit flow/partinico_pm/picture.tcl > $(3:.png=_png.log) 2>&1
+
+pictures: $(LANE)/placed.png $(LANE)/final.png $(TOP)/placed.png $(TOP)/final.png
+
+$(LANE)/placed.png: $(LANE)/placed.def
+	$(call PICTURE,$(CELL_LEFS),$<,$@)
+
+$(LANE)/final.png: $(LANE)/final.def
+	$(call PICTURE,$(CELL_LEFS),$<,$@)
+
+$(TOP)/placed.png: $(TOP)/placed.def
+	$(call PICTURE,$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef,$<,$@)
+
+$(TOP)/final.png: $(TOP)/final.def
+	$(call PICTURE,$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef,$<,$@)
+
+# ======================================================================
+# Flat timing and clock across both levels
+# ======================================================================
+
+FLAT        := build/flat
+FLAT_INPUTS  = CORNER=$(1) TOP_SDC=$(TOP_SDC) \
+    LANE_NETLIST=$(call orfs_result,tracking_lane)/6_final.v LANE_SPEF=$(call orfs_result,tracking_lane)/6_final.spef \
+    TOP_NETLIST=$(call orfs_result,partinico_pm)/6_final.v TOP_SPEF=$(call orfs_result,partinico_pm)/6_final.spef
+STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
+FLAT_RUN     = mkdir -p $(FLAT) && status=0 && $(FLAT_INPUTS) REPORT=$(FLAT)/$(2)_$(1).rpt \
+    $(STA_SCRIPT) scripts/$(2).tcl > $(FLAT)/$(2)_$(1).log 2>&1 || status=$$?; \
+    grep -E '^(PASS|FAIL|flat_)' $(FLAT)/$(2)_$(1).log || tail -5 $(FLAT)/$(2)_$(1).log; exit $$status
+
+flat-timing: $(LANE)/final.def $(TOP)/final.def
+	$(call FLAT_RUN,slow,flat_timing)
+	$(call FLAT_RUN,fast,flat_timing)
+
+flat-clock: $(LANE)/final.def $(TOP)/final.def
+	$(call FLAT_RUN,slow,flat_clock)
 
 # ======================================================================
 # CI and sign-off

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------
+# flat_load.tcl         Both routed levels linked flat at one corner
+# ----------------------------------------------------------------------
+
+set corner $::env(CORNER)
+set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+            RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+switch $corner {
+    slow    { set cell_corner slow_1p08V_125C ; set sram_corner slow_1p08V_125C }
+    fast    { set cell_corner fast_1p32V_m40C ; set sram_corner fast_1p32V_m55C }
+    default { puts "unknown corner $corner" ; exit 2 }
+}
+
+# ======================================================================
+# Views
+# ======================================================================
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+
+# The lane's netlist is read as a module, so its Liberty view stays out
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design partinico_pm
+
+set lanes [get_cells -filter "ref_name == tracking_lane" *]
+if {[llength $lanes] == 0} {
+    puts "no lane instance in the linked design"
+    exit 2
+}
+
+# ======================================================================
+# Constraints and parasitics
+# ======================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+    read_spef -path [string map {[ \\[ ] \\]} [get_full_name $lane]] $::env(LANE_SPEF)
+}
