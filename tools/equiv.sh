@@ -39,7 +39,12 @@ for lib in "${libs[@]}"; do
     lib_options+=(--lib "$lib")
 done
 
-gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" \
+parameter_options=()
+for setting in ${TOP_PARAMETERS:-}; do
+    parameter_options+=(-G "$setting")
+done
+
+gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${parameter_options[@]}" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]}"
 cp "$netlist" "$work/in/net.v"
 cp -r "$hints" "$work/in/hints"
