@@ -71,14 +71,14 @@ $(LANE)/equiv.key: $(LANE)/synth.v FORCE
 	@$(KEY) $@ tools/tools.mk tools/equiv.sh $(LANE)/synth.v $(LANE_RTL)
 
 $(LANE)/equiv.pass: $(LANE)/equiv.key
-	$(EQUIVALENCE) tracking_lane $(LANE)/synth.v $(LANE)/stages $(LANE)/equiv "clk_core" "" $(LANE_RTL)
+	TOP_PARAMETERS= $(EQUIVALENCE) tracking_lane $(LANE)/synth.v $(LANE)/stages $(LANE)/equiv "clk_core" "" $(LANE_RTL)
 	touch $@
 
 $(TOP)/equiv.key: $(TOP)/synth.v FORCE
-	@$(KEY) $@ tools/tools.mk tools/equiv.sh $(TOP)/synth.v $(TOP_RTL)
+	@$(KEY) $@ tools/tools.mk tools/equiv.sh $(TOP)/synth.v $(TOP_RTL) TOP_PARAMETERS=$(TOP_PARAMETERS)
 
 $(TOP)/equiv.pass: $(TOP)/equiv.key
-	$(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
+	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
 	touch $@
 
 # ======================================================================
@@ -183,10 +183,10 @@ check-floorplan-top: $(TOP)/placed.def
 	scripts/check_floorplan.sh partinico_pm $(TOP)/placed.def
 
 bench-lane:
-	signoff run signoff/tracking_lane.toml --only lock,design,bench
+	signoff run signoff/tracking_lane.toml --only lock,design,bench,mutants
 
 bench-top:
-	signoff run signoff/partinico_pm.toml --only lock,design,bench
+	signoff run signoff/partinico_pm.toml --only lock,design,bench,mutants
 
 # ======================================================================
 # Scan shift through every chain of the routed netlists
