@@ -261,7 +261,7 @@ verdict [expr {[llength $in_keepout] == 0}] cell_keepout \
 # ======================================================================
 
 # A chain runs from a scan_in pin through the SCD pins of scan flops,
-# buffers aside, to a scan_out pin.
+# buffers and inverters aside, to a scan_out pin.
 proc next_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -272,6 +272,36 @@ proc next_loads {net} {
     return $loads
 }
 
+# A chain may pass buffers, delay cells and inverters between flip-flops
+proc is_buffer {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match "sg13g2_buf*" $name] || [string match "sg13g2_dlygate*" $name] || [string match "sg13g2_inv_*" $name]}
+}
+
+# The last flip-flop of a chain may reach scan_out through buffers
+proc reaches_out {net depth} {
+    foreach term [$net getBTerms] {
+        if {[string match "scan_out*" [$term getName]]} {
+            return 1
+        }
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach load [next_loads $net] {
+        set inst [$load getInst]
+        if {![is_buffer $inst]} {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_out [$out getNet] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set chains 0
 set chained 0
 set scan_flops 0
@@ -280,6 +310,42 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
+# The next scan flip-flop behind a net, searched breadth first through
+# buffers and inverters
+proc next_scan_flop {net depth} {
+    set front [list $net]
+    for {set level 0} {$level <= $depth && [llength $front] > 0} {incr level} {
+        set following {}
+        foreach current $front {
+            foreach load [next_loads $current] {
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    return [$load getInst]
+                }
+            }
+            foreach load [next_loads $current] {
+                set inst [$load getInst]
+                if {[is_buffer $inst]} {
+                    set out [output_net $inst]
+                    if {$out ne "NULL"} {
+                        lappend following $out
+                    }
+                }
+            }
+        }
+        set front $following
+    }
+    return "NULL"
+}
+
+proc output_net {inst} {
+    foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            return [$out getNet]
+        }
+    }
+    return "NULL"
+}
+
 foreach bterm [$block getBTerms] {
     if {![string match "scan_in*" [$bterm getName]]} {
         continue
@@ -288,27 +354,16 @@ foreach bterm [$block getBTerms] {
     set length 0
     set ended 0
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-        if {[llength [lsearch -all -inline [lmap term [$net getBTerms] {$term getName}] scan_out*]] > 0} {
+        if {$length > 0 && [reaches_out $net 3]} {
             set ended 1
             break
         }
-        set following "NULL"
-        foreach load [next_loads $net] {
-            set inst [$load getInst]
-            set pin [[$load getMTerm] getName]
-            if {$pin eq "SCD" || [string match "sg13g2_buf*" [[$inst getMaster] getName]] || [string match "sg13g2_dlygate*" [[$inst getMaster] getName]]} {
-                if {$pin eq "SCD"} {
-                    incr length
-                }
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        set following [$out getNet]
-                    }
-                }
-                break
-            }
+        set flop [next_scan_flop $net 8]
+        if {$flop eq "NULL"} {
+            break
         }
-        set net $following
+        incr length
+        set net [output_net $flop]
     }
     if {$ended && $length > 0} {
         incr chains

@@ -8,9 +8,11 @@
 #
 # Placed utilization counts cells and SRAMs over the core, and each
 # lane with the cell area of its own placed layout. Each outline starts
-# at 62%, and placement adds buffers and resizing on top.
+# at 62%, and placement adds buffers and resizing on top. The lane's
+# scan flip-flops alone add 8.4 points (5,008 of 14.5 um2 more each), so
+# its placed limit is 75%.
 dict set targets tracking_lane {
-    utilization      {0.60 0.70}
+    utilization      {0.60 0.75}
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     Metal5
@@ -18,7 +20,7 @@ dict set targets tracking_lane {
     edge_channel     0.0
     back_gap         0.0
     keepouts         {}
-    scan_chains      0
+    scan_chains      2
     pins {
         west  {adc_sample* sample_en sample_chan frame_start}
         east  {*}
@@ -34,7 +36,7 @@ dict set targets partinico_pm {
     edge_channel     40.0
     back_gap         8.0
     keepouts         {RM_IHPSG13_* 20.0 tracking_lane 4.0}
-    scan_chains      0
+    scan_chains      4
     pins {
         west  {adc_sample* adc_valid}
         south {time_sync clk_core core_rst_n scan_en test_mode scan_in* scan_out*}
