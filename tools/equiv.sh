@@ -44,9 +44,21 @@ for setting in ${TOP_PARAMETERS:-}; do
     parameter_options+=(-G "$setting")
 done
 
-gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${parameter_options[@]}" \
+# A netlist with stitched chains is compared in functional mode, with
+# scan_out taken off both sides, since the RTL ties it low.
+scan_options=()
+if [[ ${EQUIV_SCAN:-0} == 1 ]]; then
+    scan_options=(--remove-port scan_out)
+fi
+
+gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${parameter_options[@]}" "${scan_options[@]}" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]}"
-cp "$netlist" "$work/in/net.v"
+if [[ ${EQUIV_SCAN:-0} == 1 ]]; then
+    perl -0pe "s/,\n(\s*)scan_out\);/);/; s/\n\s*scan_out,//; s/\boutput (\[[0-9]+:0\] )?scan_out;/wire \1scan_out;/" \
+        "$netlist" > "$work/in/net.v"
+else
+    cp "$netlist" "$work/in/net.v"
+fi
 cp -r "$hints" "$work/in/hints"
 
 # ======================================================================
@@ -70,6 +82,9 @@ clocks=$(printf "'%s', " $clocks | sed 's/, $//')
         echo "control_rule: off"
     fi
     echo "hints: ['in/hints']"
+    if [[ ${EQUIV_SCAN:-0} == 1 ]]; then
+        echo "constants: {scan_en: 0, test_mode: 0}"
+    fi
     echo "threads: 4"
     echo "budget_wall_s: 1500"
     echo "report_json: report.json"
