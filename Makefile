@@ -29,6 +29,7 @@ TOP_PARAMETERS ?= LANES=3
 .PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane route-lane route-top \
         early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
+        equiv-final equiv-final-lane equiv-final-top \
         pictures flat-timing flat-clock versions clean FORCE
 
 all: route-lane route-top early check-floorplan equiv
@@ -79,6 +80,21 @@ $(TOP)/equiv.key: $(TOP)/synth.v FORCE
 
 $(TOP)/equiv.pass: $(TOP)/equiv.key
 	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
+	touch $@
+
+# The last netlist of each flow is proved too, in functional mode
+equiv-final: equiv-final-lane equiv-final-top
+equiv-final-lane: $(LANE)/equiv_final.pass
+equiv-final-top: $(TOP)/equiv_final.pass
+
+$(LANE)/equiv_final.pass: $(LANE)/final.def
+	EQUIV_SCAN=1 TOP_PARAMETERS= $(EQUIVALENCE) tracking_lane $(call orfs_result,tracking_lane)/6_final.v \
+	    $(LANE)/stages $(LANE)/equiv_final "clk_core" "" $(LANE_RTL)
+	touch $@
+
+$(TOP)/equiv_final.pass: $(TOP)/final.def
+	EQUIV_SCAN=1 TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) partinico_pm $(call orfs_result,partinico_pm)/6_final.v \
+	    $(TOP)/stages $(TOP)/equiv_final "clk_core pclk" "tracking_lane" $(TOP_RTL)
 	touch $@
 
 # ======================================================================
@@ -292,7 +308,7 @@ flat-clock: $(LANE)/final.def $(TOP)/final.def
 CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
             place-lane early-lane check-floorplan-lane route-lane views-lane \
             place-top early-top check-floorplan-top route-top \
-            bench-lane bench-top
+            equiv-final-lane equiv-final-top bench-lane bench-top
 CI_STEPS += scan-sim-lane scan-sim-top
 
 ci:
