@@ -55,7 +55,7 @@ Data are 48-bit and coefficients 16-bit two's complement. Each product is exact,
 
 .. math::
 
-   y = \left( \lfloor s / 2^{15} \rfloor + i \right) \bmod 2^{48}, \qquad
+   y = \left( \lfloor s / 2^{15} \rfloor + i \right) \operatorname{mod} 2^{48}, \qquad
    i = s_{14} \wedge \left( s_{15} \vee (s_{13:0} \neq 0) \right)
 
 The same rounding turns a FIR1 sum into the FIR2 input and a FIR2 sum into the FIR3 input. Because the arithmetic is modular, the order in which the products of one output are added does not change the result, so the transposed form below matches the direct form bit for bit.
