@@ -64,7 +64,7 @@ export POST_RESIZE_TCL        = $(TOP_FLOW)/place.tcl
 # Routing
 # ======================================================================
 
-export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route.tcl
 
 # ======================================================================
 # Clock tree and repair
@@ -76,11 +76,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/antennas.tcl
 export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25
 
 # Hold into the SRAMs needs a margin of its own, given after the tree.
-# Routing added up to 2% to the load of SRAM outputs, so repair keeps
-# 10% in hand.
+# Sign-off extracts its slow corner with 12% more capacitance than the
+# flow, and an SRAM output left with 10% in hand still ended 0.06 fF
+# over its 64 fF limit, so repair keeps 30% in hand.
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.10
-export CAP_MARGIN             = 10
+export CAP_MARGIN             = 30
 
 # ======================================================================
 # Scan
