@@ -4,7 +4,7 @@ Interface
 
 Partinico-PM is a phasemeter core with ``LANES`` tracking lanes of two channels each, an FFT acquisition engine, a three-stage FIR decimator and a record FIFO read over APB.
 This section gives what is seen at the ports and registers of ``partinico_pm``.
-``LANES`` is 6 by default and can be set from 3 to 8, so the block has ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` streams.
+``LANES`` is 3 by default and can be set from 3 to 8, so the block has ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` streams.
 
 1 Ports
 =======

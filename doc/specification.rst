@@ -81,7 +81,7 @@ The lanes are instantiated as ``gen_lane[k].u_lane``, the acquisition engine as 
 3 The LANES parameter
 ---------------------
 
-``LANES`` is a parameter of ``partinico_pm`` alone and sets the number of lanes (legal 3 to 8, with 6 as the default of the RTL).
+``LANES`` is a parameter of ``partinico_pm`` alone and sets the number of lanes (legal 3 to 8, with 3 as the default of the RTL, the size chosen at the first synthesis).
 It gives ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` decimated streams, and all port widths that count lanes or channels follow from it.
 ``tracking_lane`` has no parameter that the top overrides.
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module partinico_pm #(
-    parameter LANES = 6
+    parameter LANES = 3
 ) (
     input  wire                  clk_core,
     input  wire                  core_rst_n,
