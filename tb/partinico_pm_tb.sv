@@ -10,7 +10,7 @@ module partinico_pm_tb;
     // Sizes and register offsets
     // ------------------------------------------------------------------
 
-    localparam int LANES    = 6;
+    localparam int LANES    = 3;
     localparam int NCH      = 2 * LANES;
     localparam int NSTREAMS = 4 * LANES;
     localparam int NSCAN    = 2 * LANES + 4;
@@ -247,6 +247,16 @@ module partinico_pm_tb;
         return value[13:0];
     endfunction
 
+    // Noise on every lane while adc_valid is low
+    function automatic logic [14*LANES-1:0] garbage_word();
+        logic [14*LANES-1:0] word;
+        for (int lane = 0; lane < LANES; lane++) begin
+            garbage = xorshift(garbage);
+            word[14*lane +: 14] = garbage[27:14];
+        end
+        return word;
+    endfunction
+
     task automatic queue_push(input logic [127:0] word);
         if (queue_tail - queue_head >= QUEUE_WORDS)
             fail("stimulus queue overflow");
@@ -329,15 +339,13 @@ module partinico_pm_tb;
                     enabled_count = enabled_count + 2;
                 sample_chan = ~sample_chan;
             end else begin
-                garbage     = xorshift(garbage);
-                adc_sample  = {3{garbage[27:0]}};
+                adc_sample  = garbage_word();
                 sample_chan = 1'b0;
             end
         end else begin
-            garbage     = xorshift(garbage);
             adc_valid   = 1'b0;
             time_sync   = 1'b0;
-            adc_sample  = {3{garbage[27:0]}};
+            adc_sample  = garbage_word();
             sample_chan = 1'b0;
             driver_idle = 1'b1;
         end

@@ -189,6 +189,14 @@ def start_checks(program):
     program.write(0x0F0, 0x1234, error=1)
     program.write(ID, 0)
     program.read(ID, 0x504D0100 | LANES, 0xFFFFFFFF)
+
+    # Unaligned accesses, refused in both domains
+    program.read(ID + 1, 0, 0xFFFFFFFF, error=1)
+    program.read(STATUS + 2, 0, 0xFFFFFFFF, error=1)
+    program.write(GAIN_KP + 3, 0x5A5A5A, error=1)
+    program.write(IRQ_ENABLE + 1, 0x7, error=1)
+    program.read(GAIN_KP, 0, 0xFFFFFFFF)
+    program.read(IRQ_ENABLE, 0, 0xFFFFFFFF)
     program.expect(EXPECT_IDLE, DONT_CARE)
 
 
@@ -202,6 +210,7 @@ def load_coefficients(program, check=True, words=None):
         program.write(COEF_ADDR, 0)
         for word in words:
             program.read(COEF_DATA, word & 0xFFFF, 0xFFFF)
+        program.read(COEF_DATA + 2, 0, 0xFFFFFFFF, error=1)
         program.read(COEF_ADDR, len(words), 0xFF)
 
 
@@ -265,6 +274,9 @@ def workload():
     program.at(begin + FRAME * 3)
     program.expect(EXPECT_IDLE, 0)
     program.mark(MARK_FULL_START)
+    program.read(CTRL + 1, 0, 0xFFFFFFFF, error=1)
+    program.write(CTRL + 2, 0, error=1)
+    program.read(CTRL, (1 << LANES) - 1 | (1 << 16), 0x3FFFF)
 
     # Leave one set waiting in the FIFO across the idle entry
     program.at(begin + FRAME * 29 + 200)
@@ -287,6 +299,8 @@ def workload():
     program.read(FIFO_LEVEL, NSTREAMS + 1, 0x1FF)
     program.write(REC_HIGH, 0, model=False)
     program.write(REC_LOW, 0, model=False)
+    program.read(REC_HIGH + 1, 0, 0xFFFFFFFF, error=1)
+    program.read(REC_LOW + 3, 0, 0xFFFFFFFF, error=1)
     program.read(FIFO_LEVEL, NSTREAMS + 1, 0x1FF)
     program.reader(True)
     program.cycles_wait(1500)
@@ -349,6 +363,7 @@ def bin_step(bin_value):
 
 
 STOPPED_LANE = 2
+SECOND_CHANNEL = 0
 
 
 def acquisition():
@@ -364,7 +379,7 @@ def acquisition():
     # A sweep of two bins during the capture makes the peak depend on the order of the samples.
     program.tone(3, bin_step(77.3), 6000, ramp=8192)
     # Between two bins, so the odd bin wins over the even one by little
-    program.tone(8, bin_step(250.6), 5000)
+    program.tone(SECOND_CHANNEL, bin_step(250.6), 5000)
     program.tone(2 * STOPPED_LANE + 1, bin_step(411.6), 6500)
     program.noise(0xACE1)
     program.reader(True)
@@ -405,10 +420,10 @@ def acquisition():
     program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
     program.lock(0, checked=False)
 
-    # Channel 8, then a refused channel number
+    # An even channel, then a refused channel number
     program.write(ACQ_CTRL, 0x100 | NCH, error=1)
     program.write(FREQ_HI, NCH << 24, error=1)
-    program.write(ACQ_CTRL, 0x100 | 8)
+    program.write(ACQ_CTRL, 0x100 | SECOND_CHANNEL)
     program.expect(EXPECT_BUSY, DONT_CARE)
     program.stream(FRAME * 21)
     acquisition_end(program)
@@ -688,10 +703,16 @@ def odd_bursts(program, frames, seed):
         program.stream(int(generator.integers(1, 4)), valid=False)
 
 
-PILOT_CHANNEL = 6
+EARLY_LANES = (LANES + 1) // 2
+PILOT_CHANNEL = 2 * EARLY_LANES
 PILOT_OFFSET_HZ = 40.0
 PAUSED_AFTER = 2        # FIR1 sets read before the reader pauses
-DROPPED = (10, 11)      # sets, counted from the pause, that find the FIFO full
+
+# Sets, counted from the pause, that find the FIFO full. The first one also
+# carries the pending sync record.
+FITTING = 256 // (NSTREAMS + 1)
+DROPPED = (FITTING, FITTING + 1)
+assert 256 - FITTING * (NSTREAMS + 1) < NSTREAMS + 2
 
 
 def review():
@@ -715,13 +736,13 @@ def review():
     program.reader(True)
     seed_channels(program, list(range(NCH)))
 
-    # Lanes 0 to 2 start in mid-frame, lanes 3 to 5 three frames later
+    # The lower lanes start in mid-frame, the pilot's lane and those above three frames later
     start = program.enabled // FRAME + 1
     program.stream(FRAME * 4)
     program.at(program.enabled - FRAME * 4 + 60)
-    program.write(CTRL, 0x07 | (1 << 16))
+    program.write(CTRL, (1 << EARLY_LANES) - 1 | (1 << 16))
     program.at((start + 2) * FRAME + 100)
-    program.write(CTRL, 0x3F | (1 << 16))
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
     odd_bursts(program, 16, 77)
 
     # Set j has the stamp of frame start + 9 + 10 j and is written in frame start + 10 + 10 j.

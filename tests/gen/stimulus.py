@@ -4,7 +4,7 @@
 
 import math
 
-LANES = 6
+LANES = 3
 NCH = 2 * LANES
 NSTREAMS = 4 * LANES
 FRAME = 300
