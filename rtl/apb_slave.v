@@ -201,9 +201,6 @@ module apb_slave #(
             pslverr        <= 1'b0;
             fifo_pop       <= 1'b0;
             request_toggle <= 1'b0;
-            request_write  <= 1'b0;
-            request_word   <= 10'd0;
-            request_wdata  <= 32'd0;
         end else begin
             pready   <= 1'b0;
             pslverr  <= 1'b0;
@@ -218,9 +215,6 @@ module apb_slave #(
                         end else if (core_access & ~hold) begin
                             state          <= STATE_CORE;
                             request_toggle <= ~request_toggle;
-                            request_write  <= pin_write;
-                            request_word   <= pin_word;
-                            request_wdata  <= pin_wdata;
                         end else if (record_access & ~pin_write & (fifo_empty | hold)) begin
                             pready  <= 1'b1;
                             pslverr <= 1'b1;
@@ -263,6 +257,18 @@ module apb_slave #(
                     end
                 end
             endcase
+        end
+    end
+
+    // The held request takes no reset. The core may be sampling it when
+    // the APB reset falls, and only the toggle tells it when to look.
+    wire request_load = start & core_access & ~hold;
+
+    always @(posedge clk) begin
+        if (request_load) begin
+            request_write <= pin_write;
+            request_word  <= pin_word;
+            request_wdata <= pin_wdata;
         end
     end
 

@@ -182,26 +182,27 @@ module core_regs #(
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            answer_error <= 1'b0;
-            answer_rdata <= 32'd0;
-            memory_wait  <= 1'b0;
-        end else begin
-            if (coef_access | twid_access)
-                memory_wait <= 1'b1;
-            else if (memory_done)
-                memory_wait <= 1'b0;
+        if (!rst_n)
+            memory_wait <= 1'b0;
+        else if (coef_access | twid_access)
+            memory_wait <= 1'b1;
+        else if (memory_done)
+            memory_wait <= 1'b0;
+    end
 
-            if (request_new & ~coef_access & ~twid_access) begin
-                answer_error <= immediate_error;
-                answer_rdata <= (immediate_error | request_write) ? 32'd0 : immediate_rdata;
-            end else if (memory_done) begin
-                answer_error <= 1'b0;
-                if (coef_req)
-                    answer_rdata <= coef_write ? 32'd0 : {16'd0, coef_rdata};
-                else
-                    answer_rdata <= twid_write ? 32'd0 : twid_rdata;
-            end
+    // The stored answer takes no reset, so a core reset cannot change it
+    // while the APB side samples it. Both loads invert the answer toggle
+    // in the same cycle, and the toggle alone qualifies the data.
+    always @(posedge clk) begin
+        if (request_new & ~coef_access & ~twid_access) begin
+            answer_error <= immediate_error;
+            answer_rdata <= (immediate_error | request_write) ? 32'd0 : immediate_rdata;
+        end else if (memory_done & ~hold) begin
+            answer_error <= 1'b0;
+            if (coef_req)
+                answer_rdata <= coef_write ? 32'd0 : {16'd0, coef_rdata};
+            else
+                answer_rdata <= twid_write ? 32'd0 : twid_rdata;
         end
     end
 

@@ -171,6 +171,9 @@ module record_writer #(
             accepting      <= 1'b0;
             overflow_event <= 1'b0;
         end else if (preset_hold) begin
+            // A clear ends the set being written. The rest of its stream
+            // records are dropped until the next first record, because
+            // they would reach the host without their time stamp.
             write_binary   <= 9'd0;
             header_active  <= 1'b0;
             stamp_next     <= 1'b0;

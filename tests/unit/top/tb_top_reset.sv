@@ -127,6 +127,7 @@ module tb_top_reset;
     reg [31:0] value;
     reg [23:0] old_value;
     reg [23:0] new_value;
+    integer    read_okay = 0;
 
     initial begin
         repeat (12) @(posedge pclk);
@@ -187,6 +188,33 @@ module tb_top_reset;
             end
         end
 
+        // core reset at every offset of a read: the stored answer or
+        // PSLVERR, never cleared data with OKAY
+        for (step = 0; step < STEPS; step = step + 1) begin
+            new_value = 24'h500000 + step;
+            error = 1'b1;
+            while (error) begin
+                repeat (4) @(posedge pclk);
+                apb_access(12'h020, 1'b1, new_value, rdata, error, done);
+            end
+            fork
+                apb_access(12'h020, 1'b0, 32'd0, rdata, error, done);
+                begin
+                    repeat (step) @(posedge clk_core);
+                    core_rst_n = 1'b0;
+                    repeat (30) @(posedge clk_core);
+                    core_rst_n = 1'b1;
+                end
+            join
+            if (!error && rdata !== {8'd0, new_value}) begin
+                $display("ERROR: read cut by a core reset at step %0d gave 0x%08x with OKAY", step, rdata);
+                errors = errors + 1;
+            end
+            if (!error)
+                read_okay = read_okay + 1;
+            wait (core_rst_n);
+        end
+
         // an access whose setup phase falls on each of the first cycles
         // after the APB reset is released
         for (step = 0; step < 4; step = step + 1) begin
@@ -216,7 +244,8 @@ module tb_top_reset;
             @(posedge pclk);
         end
 
-        $display("FIGURE reset_steps %0d", 2 * STEPS);
+        $display("FIGURE reset_steps %0d", 3 * STEPS);
+        $display("FIGURE reset_reads_okay %0d", read_okay);
         if (errors == 0)
             $display("PASS tb_top_reset");
         else
