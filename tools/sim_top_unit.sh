@@ -54,6 +54,19 @@ else
     status=1
 fi
 
+# Record writer cleared by each reset in the middle of a FIR2 set
+record_dir=$build/record
+mkdir -p "$record_dir"
+if (cd "$record_dir" && nice poppy sim "$root/tests/unit/top/tb_record_reset.sv" "$root/rtl/record_writer.v" \
+        "$root/rtl/sync_bit.v" "$root/rtl/reset_sync.v" --top tb_record_reset --seed 1) \
+        > "$record_dir/sim.log" 2>&1 && grep -q "^PASS" "$record_dir/sim.log"; then
+    grep "^PASS\|^FIGURE" "$record_dir/sim.log"
+else
+    grep "ERROR\|FAIL" "$record_dir/sim.log" | head -20
+    echo "FAIL record writer clear, see $record_dir/sim.log"
+    status=1
+fi
+
 # Single resets swept over a register transfer, from a random start state
 reset_dir=$build/reset
 mkdir -p "$reset_dir"
