@@ -71,10 +71,12 @@ Acquisition engine                 ``acq_engine``, top          12,000         a
 Decimator                          ``dec_engine``, top          8,000          7,732            ``u_fir_sum0`` .. ``u_fir_sum2``,
                                                                                                 ``u_fir_coef``
 Front end, records, APB, control   ``partinico_pm``, top        12,000         about 15,000     ``u_fifo_low``, ``u_fifo_high``
-Top level at ``LANES`` = 3         ``partinico_pm``             32,000         37,207           11 macros
+Top level at ``LANES`` = 3         ``partinico_pm``             32,000         37,207 to        11 macros
+                                                                                42,511
 =================================  ===========================  =============  ===============  ====================================
 
 The count for the front end, records, APB and control is the top level less the two engines, and is only approximate because synthesis of the whole top gates register banks that the engines alone do not share.
+The top level was counted at 42,511 cells in the first synthesis and at 37,207 in the later build of its layout.
 
 The lanes are instantiated as ``gen_lane[k].u_lane``, the acquisition engine as ``u_acq`` and the decimator as ``u_dec``.
 
@@ -87,19 +89,26 @@ It gives ``NCH = 2*LANES`` channels and ``NSTREAMS = 4*LANES`` decimated streams
 
 The macro count does not change with ``LANES``.
 At 8 lanes FIR2 and FIR3 hold 8 partial sums for each of 32 streams, which fills the 256 words of one sum macro.
-The size of the block over the range is listed below, planned as 12,000 cells a lane plus 32,000 top cells, and synthesized as 33,225 cells a lane plus the 37,207 cells of the top at 3 lanes.
 
-======  ========  =======  =============  ===============
-LANES   Channels  Streams  Planned cells  Synthesized
-======  ========  =======  =============  ===============
-3       6         12       68,000         136,882
-6       12        24       104,000        about 236,600
-8       16        32       128,000        about 303,000
-======  ========  =======  =============  ===============
+The requirements give the block at about 104,000 standard cells, planned as six lanes of 12,000 cells and 32,000 cells of top logic.
+The design review of the plan fixed that this size target is met by the cell count of the project and by the choice of ``LANES`` at the first synthesis, and the architects accept 3 to 8 lanes.
+Synthesis gave 33,225 cells for a lane, 2.8 times its estimate, with flip-flops in 46% of its area, and 37,207 to 42,511 cells for the top at 3 lanes.
+The counts of each level and of the whole block are listed below.
 
-A synthesized lane is almost three times its planned size, and flip-flops take 46% of its area.
-The legal value of ``LANES`` nearest the target of about 104,000 cells is therefore 3, and the floorplan below is built for 3 lanes.
-The outline of each size is derived in the Floorplan chapter, section 1.
+======  ========  =======  =============  ==========  ==================  ====================
+LANES   Channels  Streams  Planned cells  Lanes       Top                 Whole block
+======  ========  =======  =============  ==========  ==================  ====================
+3       6         12       68,000         99,675      37,207 to 42,511    137,000 to 142,000
+6       12        24       104,000        199,350     about 37,000        about 237,000
+8       16        32       128,000        265,800     about 37,000        about 303,000
+======  ========  =======  =============  ==========  ==================  ====================
+
+The rows for 6 and 8 lanes take the top at its 3-lane count, although the broadcast stage of each added lane raises it by about a thousand cells.
+Every legal value of ``LANES`` exceeds the target, and 3, the smallest, is the nearest to it.
+``LANES`` is therefore 3, and the block has 6 channels, not the 12 channels of the first line of the requirements.
+The capacity of sign-off, 150,000 cells in one level at 130 nm, would have allowed 6 lanes, because neither level reaches it there, so the choice follows from the size target alone.
+A 6-lane build would need a core of about 7.72 mm2 (3,410 x 2,263 um), against 5.12 mm2 at 3 lanes.
+The outline of each size is derived in the Floorplan chapter, section 1, and the floorplan below is built for 3 lanes.
 
 4 Number formats between units
 ------------------------------
@@ -202,20 +211,27 @@ Budget                                                              Limit
 Lane, clock pin to any register                                     1.4 ns
 Lane, skew inside one lane                                          0.25 ns
 Top, clock port to any lane clock pin                               1.5 ns
+Top, lane clock pins against each other                             within 0.35 ns
 Top, clock port to any top register or macro clock pin              2.9 ns
 Top registers and macro clock pins against lane flip-flops          within 0.3 ns
+Macro clock pin later than its read flip-flops                      at most 0.1 ns
 Whole block, flat insertion and skew                                3.0 ns, 0.6 ns
 ==================================================================  ===========
 
 The numbers follow from the flat limits.
 A lane flip-flop is reached at most 1.5 + 1.4 = 2.9 ns after the clock port, and a top register or macro pin at most 2.9 ns, which leaves 0.1 ns of the 3.0 ns insertion limit for the difference between the extraction of the lane alone and the flat one.
-For skew, let A be the mean arrival at the lane flip-flops.
-The flip-flops of one lane span at most 0.25 ns, and with the lane clock pins matched so that the centre of each lane lies within 0.175 ns of A, all lane flip-flops lie within 0.125 + 0.175 = 0.3 ns of A.
+For skew, let A be the midpoint between the earliest and the latest lane centre, the centre of a lane being the middle of the span of its flip-flops.
+The lane is hardened once, so every lane has the same tree behind its clock pin, and matching the lane clock pins within 0.35 ns puts the centre of each lane within 0.175 ns of A.
+The flip-flops of one lane span at most 0.25 ns, so each lies within 0.125 ns of its centre, and all lane flip-flops lie within 0.125 + 0.175 = 0.3 ns of A on either side.
 Top registers and macro clock pins are balanced to within 0.3 ns of A, which puts all sinks in A +/- 0.3 ns, and no two sinks differ by more than 0.6 ns.
+Without the row for the lane pins the other rows do not bound the skew.
+Lane pins at 0.9, 1.2 and 1.5 ns with lane trees of 1.15 to 1.40 ns meet every other row, yet they spread the lane flip-flops from 2.05 to 2.90 ns, which is 0.85 ns.
 
 The top sinks are allowed up to 2.9 ns, rather than the 1.5 ns of the lane pins, because they must be delayed to meet the lane flip-flops.
 A top register held to 1.5 ns could not be balanced within 0.3 ns to a lane flip-flop at 2.9 ns.
-The macros are clocked together with their read flip-flops and get no early clock (Memories chapter, section 2).
+The macros are clocked together with their read flip-flops and get no early clock.
+A macro clock pin may lie up to 0.3 ns from A on one side and its read flip-flops 0.3 ns on the other, and the read path of section 2 of the Memories chapter cannot afford that 0.6 ns.
+Each macro clock pin is therefore held to at most 0.1 ns later than the flip-flops that capture its read data, and both are taken from the same leaf buffer, so that the derate acts on little unshared clock path.
 The latency and skew figures of sign-off count the registers of one level only, and a script of the project measures insertion and skew flat on the routed databases.
 
 4 Modes and scan
@@ -294,6 +310,9 @@ Sustained input                                    1 sample per lane   testbench
 =================================================  ==================  ===========================================
 
 The seed of an acquisition is loaded into the lane at the 18th frame start after capture start, 5,400 enabled cycles after it, whatever the FFT took, and ``status_acq_busy`` stays high until then.
+The acquisition limit of 8,000 cycles is counted in clock cycles with the enable high, and the testbench measures it so.
+Each clock cycle in which the enable is low between capture start and seed load adds one cycle to the acquisition time.
+The limit therefore holds when the enable is low for at most 2,600 cycles in total during an acquisition, and a longer pause of the ADC delays the seed by its full length.
 
 Minimum input and output delays are 0 ns.
 Inputs are driven by ``sg13g2_buf_4``, and outputs drive 20 fF.
@@ -458,9 +477,23 @@ The two-port macros of the FIFO are written on ``clk_core`` through port A and r
 --------------
 
 The figures below are read from the Liberty views of the kit's macros and are estimates until the routed layout is timed.
-At the slow corner the clock-to-data delay of a single-port macro is 5.15 to 5.46 ns of the 6.666 ns period (up to 5.57 ns for the two-port macro), which is about 5.5 ns with 5% OCV.
+At the slow corner the clock-to-data delay of a single-port macro is 5.15 to 5.46 ns of the 6.666 ns period, and up to 5.57 ns for the two-port macro.
+With 5% OCV the worst reads take 5.46 x 1.05 = 5.73 ns and 5.57 x 1.05 = 5.85 ns.
 Each read data bit is therefore captured by a flip-flop placed next to the macro, with no logic in between.
-That leaves about 0.7 ns of setup slack when the macro is clocked together with its read flip-flops, so no macro gets an early clock.
+The slack of a ``clk_core`` read is worked below for a macro clock pin at the limit of 0.1 ns after its read flip-flops.
+
+=========================================  ===========  ===========
+Term                                       Single-port  Two-port
+=========================================  ===========  ===========
+Clock period                               6.666 ns     6.666 ns
+Setup uncertainty                          -0.2 ns      -0.2 ns
+Read with 5% OCV                           -5.73 ns     -5.85 ns
+Macro clock pin after its read flip-flop   -0.1 ns      -0.1 ns
+Slack before the flip-flop setup time      0.63 ns      0.52 ns
+=========================================  ===========  ===========
+
+The setup time of ``sg13g2_dfrbpq_1`` at the slew of a macro output is about 0.2 to 0.4 ns at the slow corner and comes out of this slack, so no macro gets an early clock.
+The two-port macros of the FIFO are read on ``pclk``, whose 20 ns period leaves far more slack, and their ``clk_core`` port only writes.
 
 Data-input hold is 1.05 ns at the slow corner and 0.41 ns at the fast corner, far more than a flip-flop needs.
 Hold at the macro inputs is repaired with delay cells, and the bit masks tied high halve the number of hold-critical pins.
@@ -506,7 +539,7 @@ review            staggered lane starts, odd bursts, pilot correction and a full
 
 Every channel carries a tone of its own, so that a swapped channel shows in its records.
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
-Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` from capture start until the seed is loaded into the lane, and the largest of them is held to the limit.
+Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` in clock cycles from capture start until the seed is loaded into the lane, taken with the enable high, and the largest of them is held to the limit.
 The unit testbench of the decimator also runs its schedule at 12 and 32 streams (``LANES`` = 3 and 8).
 
 3 Coverage and mutants
