@@ -4,8 +4,10 @@ Design review
 
 The architecture of Partinico-PM was reviewed before design work against the requirements alone, by working concrete cases through it.
 A second review then checked the corrected architecture in the same way.
-Findings of the first review are numbered DR, those of the second SR.
-Each finding is fixed in the architecture and in the design described by the specification.
+A third review checked the changes of the second, reading only the requirements and the specification.
+Findings of the first review are numbered DR, those of the second SR and those of the third R.
+Each finding is answered in the architecture and in the design described by the specification.
+The state of each finding is given against the specification and the tests as they stand.
 
 1 Findings
 ----------
@@ -101,11 +103,11 @@ The findings are listed below with the failing case, the severity, the fix and t
      - flat clock script on each routed database
      - fixed
    * - SR-5R
-     - The clock budget change of SR-5 changes the architecture, so it is reviewed against the same insertion, skew, port and macro timing budgets.
+     - The clock budget change of SR-5 was reviewed against the insertion, skew, port and macro timing budgets. The review found two rows missing, which R-1 and R-2 give.
      - high
-     - Review of the changed budget.
+     - The budget gains a row for the lane clock pins against each other and one for each macro clock pin against its read flip-flops.
      - flat clock script
-     - open
+     - fixed
    * - SR-6
      - A full FIFO dropped single records. A set could lose some of its records and keep others, so that records of two output instants stood under one time stamp.
      - medium
@@ -113,7 +115,83 @@ The findings are listed below with the failing case, the severity, the fix and t
      - review
      - fixed
 
-2 Requests not taken
+2 Findings on the architecture changes
+--------------------------------------
+
+The findings of the third review are listed below in the same form.
+
+.. list-table:: Findings on the architecture changes
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - R-1
+     - The budget held each macro clock pin and each top register only to 0.3 ns of the lane flip-flops, so a macro pin could be 0.6 ns later than its own read flip-flop. The worst read is 5.46 x 1.05 = 5.73 ns, not about 5.5 ns, and with the derate on the unshared clock path the read misses setup.
+     - medium
+     - Each macro clock pin is at most 0.1 ns later than its read flip-flops, from the same leaf buffer. The read slack is worked with 5.73 ns for the single-port and 5.85 ns for the two-port macro.
+     - flat clock script, with a check added
+     - fixed
+   * - R-2
+     - Lane clock pins at 0.9, 1.2 and 1.5 ns with lane trees of 1.15 to 1.40 ns meet every row of the budget and still spread the lane flip-flops over 0.85 ns, against the flat skew of 0.6 ns.
+     - medium
+     - The lane clock pins are matched within 0.35 ns of each other, which keeps every lane flip-flop within 0.125 + 0.175 = 0.3 ns of the centre on either side.
+     - flat clock script, with a check added
+     - fixed
+   * - R-3
+     - The choice of 3 lanes read the size of about 104,000 cells as binding, although sign-off capacity would allow 6 lanes, and it halved the 12 channels of the requirements without saying so.
+     - medium
+     - No design change. The decision is restated with the counts of each level and of the whole block, the 6 channels that result and the size of a 6-lane build.
+     - restated decision
+     - fixed
+   * - R-4
+     - The interface gave 6 lanes as the default while the layout was built for 3.
+     - low
+     - The RTL default of ``LANES`` is 3.
+     - RTL default
+     - fixed
+   * - R-5
+     - The decimator timed its drain frames in clock cycles, while frames are 300 enabled cycles. With a one-cycle enable gap in each frame the hardware cut a drain frame and took no entry from it, while the model took it whole, so the two recorded different sets after a change of ``rec_stage``.
+     - medium
+     - Drain frames follow the frame start of the front end in enabled cycles, with a clock-cycle timeout only while the enable is stopped, in the decimator and in the model.
+     - decimator and model fix, top unit case
+     - not built yet
+   * - R-6
+     - The acquisition figure counts clock cycles while the seed waits 5,400 enabled cycles, so an enable dropout of 2,601 cycles after capture gives 8,001 cycles against 8,000.
+     - low
+     - The limit and the figure are in clock cycles with the enable high, and the enable may be low for at most 2,600 cycles in total during an acquisition.
+     - statement in the specification
+     - fixed
+   * - R-7
+     - The carried resets cleared held address, write data and answer registers that the other domain samples without a synchronizer. A ``presetn`` in the setup window could turn a GAIN_KI write into a write to CTRL, and a ``core_rst_n`` just before the answer was sampled could end a read OKAY with zero data.
+     - medium
+     - The held address, write data, direction, stored read data and error flag have no reset, because the toggles qualify them.
+     - handshake data without reset
+     - fixed
+   * - R-8
+     - A coefficient, twiddle or core register write cut by a reset could end with PSLVERR and still be written and kept.
+     - low
+     - A write cut by either reset may or may not take effect, and the host writes it again.
+     - interface statement, reset runs
+     - not built yet
+   * - R-9
+     - A ``presetn`` clear of the record writer in the middle of a spread set let the later stream records of that set arrive without ``out_first``, and they could be written with no time stamp record.
+     - low
+     - After a clear the writer drops stream records until the next ``out_first``.
+     - writer rule, its unit case
+     - fixed
+   * - R-10
+     - The minimum length of ``presetn`` was derived as about 5 ``pclk`` cycles, but its terms sum to 6 ``clk_core`` and 4 ``pclk`` cycles, which is 120 ns or 6 ``pclk`` cycles, 7 with alignment.
+     - low
+     - The derivation is corrected and given once. The limit of 10 ``pclk`` cycles keeps 3 cycles of margin.
+     - corrected derivation
+     - not built yet
+
+3 Requests not taken
 --------------------
 
 Two requests of the first review were not taken, for the reasons below.
@@ -121,7 +199,7 @@ Two requests of the first review were not taken, for the reasons below.
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
 * The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
-3 Cases checked and found to close
+4 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.
