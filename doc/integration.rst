@@ -4,6 +4,7 @@ Integration notes
 
 Partinico-PM is delivered to the chip as one hard macro, ``partinico_pm``, on IHP SG13G2.
 It contains ``LANES`` hardened tracking lanes and 11 SRAM macros, and it is placed as a single block that brings its power grid and clock trees.
+The block is built with 3 lanes, so it tracks 6 channels.
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
 
@@ -48,12 +49,17 @@ All port budgets count from the mean clock arrival at the registers of the block
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released inside the block through synchronizers.
 Both clocks must run while either reset is asserted, and each reset must be held for at least the minimum length given in the chapter on the front end, control and records of the specification (section 7.2).
 A reset of one domain alone is allowed, and its effect on the other domain is given in section 7.3 of that chapter.
+A register, coefficient or twiddle write that a reset cuts may or may not take effect, so the host software must write it again after the reset.
 
 The ADC capture logic must keep to the following rules:
 
 * ``adc_valid`` stays low for at least 4 ``clk_core`` cycles after ``core_rst_n`` is released.
 * Every burst of ``adc_valid`` starts with an even-channel sample.
 * A burst of odd length loses its last sample, which is an unpaired even-channel sample.
+
+``adc_valid`` may pause at any time.
+A pause during an acquisition delays the seed by its length, because the seed waits a fixed number of enabled cycles.
+The acquisition limit of 8,000 cycles holds when at most 2,600 cycles in total pass without an accepted sample between capture start and seed load.
 
 ``time_sync`` must be synchronous to ``clk_core``.
 Its rising edge is the sync event, and it is registered next to its pin.
