@@ -63,7 +63,7 @@ The findings are listed below with the failing case, the severity, the fix and t
    * - DR-7
      - The clock budget was not split between the levels. Macro pins clocked 0.4 ns early left 0.2 ns of the 0.6 ns skew for six separately built lane trees and the top. A lane flip-flop at 2.75 ns, a top flip-flop at 2.45 ns and a bank pin at 2.05 ns give 0.70 ns.
      - high
-     - Macros are clocked with their read flip-flops, which keeps about 0.7 ns of read slack. Hold at macro inputs is repaired with delay cells and the bit masks are tied high. The budget is split between lane and top, as revised by SR-5.
+     - Macros are clocked with their read flip-flops, which keeps 0.63 ns of read slack before the setup time, as revised by R-1. Hold at macro inputs is repaired with delay cells and the bit masks are tied high. The budget is split between lane and top, as revised by SR-5.
      - flat clock script on each routed database
      - fixed
    * - DR-8
@@ -135,13 +135,13 @@ The findings of the third review are listed below in the same form.
      - medium
      - Each macro clock pin is at most 0.1 ns later than its read flip-flops, from the same leaf buffer. The read slack is worked with 5.73 ns for the single-port and 5.85 ns for the two-port macro.
      - flat clock script, with a check added
-     - fixed
+     - not built yet
    * - R-2
      - Lane clock pins at 0.9, 1.2 and 1.5 ns with lane trees of 1.15 to 1.40 ns meet every row of the budget and still spread the lane flip-flops over 0.85 ns, against the flat skew of 0.6 ns.
      - medium
      - The lane clock pins are matched within 0.35 ns of each other, which keeps every lane flip-flop within 0.125 + 0.175 = 0.3 ns of the centre on either side.
      - flat clock script, with a check added
-     - fixed
+     - not built yet
    * - R-3
      - The choice of 3 lanes read the size of about 104,000 cells as binding, although sign-off capacity would allow 6 lanes, and it halved the 12 channels of the requirements without saying so.
      - medium
@@ -157,7 +157,7 @@ The findings of the third review are listed below in the same form.
    * - R-5
      - The decimator timed its drain frames in clock cycles, while frames are 300 enabled cycles. With a one-cycle enable gap in each frame the hardware cut a drain frame and took no entry from it, while the model took it whole, so the two recorded different sets after a change of ``rec_stage``.
      - medium
-     - Drain frames follow the frame start of the front end in enabled cycles, with a clock-cycle timeout only while the enable is stopped, in the decimator and in the model.
+     - The first drain frame waits 600 clock cycles after ``frame_valid``, so that enable gaps of less than a frame never start one between frames, and the model takes from a cut drain frame exactly the entries that the decimator keeps.
      - decimator and model fix, top unit case
      - not built yet
    * - R-6
