@@ -480,7 +480,7 @@ The figures below are read from the Liberty views of the kit's macros and are es
 At the slow corner the clock-to-data delay of a single-port macro is 5.15 to 5.46 ns of the 6.666 ns period, and up to 5.57 ns for the two-port macro.
 With 5% OCV the worst reads take 5.46 x 1.05 = 5.73 ns and 5.57 x 1.05 = 5.85 ns.
 Each read data bit is therefore captured by a flip-flop placed next to the macro, with no logic in between.
-The slack of a ``clk_core`` read is worked below for a macro clock pin at the limit of 0.1 ns after its read flip-flops.
+The slack of a read at the ``clk_core`` period is worked below for a macro clock pin at the limit of 0.1 ns after its read flip-flops.
 
 =========================================  ===========  ===========
 Term                                       Single-port  Two-port
@@ -492,8 +492,8 @@ Macro clock pin after its read flip-flop   -0.1 ns      -0.1 ns
 Slack before the flip-flop setup time      0.63 ns      0.52 ns
 =========================================  ===========  ===========
 
-The setup time of ``sg13g2_dfrbpq_1`` at the slew of a macro output is about 0.2 to 0.4 ns at the slow corner and comes out of this slack, so no macro gets an early clock.
-The two-port macros of the FIFO are read on ``pclk``, whose 20 ns period leaves far more slack, and their ``clk_core`` port only writes.
+The setup time of ``sg13g2_dfrbpq_1`` at the slew of a macro output is about 0.3 to 0.4 ns at the slow corner and comes out of this slack, so no macro gets an early clock.
+The two-port column is a bound only, because the FIFO macros are read on ``pclk`` with its 20 ns period and their ``clk_core`` port only writes.
 
 Data-input hold is 1.05 ns at the slow corner and 0.41 ns at the fast corner, far more than a flip-flop needs.
 Hold at the macro inputs is repaired with delay cells, and the bit masks tied high halve the number of hold-critical pins.
