@@ -285,19 +285,15 @@ Decimator input streams of a lane read as zero while the lane produces no CIC ou
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
 Each reset is also carried into the other domain, where it is synchronized on assertion and release and used as a synchronous clear.
-The minimum lengths are given below.
+The minimum lengths are given below, and they are derived in the resets section of the front end, control and records specification.
 Both clocks must run during a reset.
 
-==========  ===========  ============  ======================================================
-Reset       pclk cycles  clk_core      Must cover
-                         cycles
-==========  ===========  ============  ======================================================
-core_rst_n  10 (200 ns)  30            carried reset into pclk (2 cycles), pointer and toggle
-                                       synchronizers (3), clear of the read side (1), margin
-presetn     10 (200 ns)  30            carried reset into clk_core (2 clk_core cycles),
-                                       handshake reload on both sides (about 6 clk_core and
-                                       4 pclk cycles), margin
-==========  ===========  ============  ======================================================
+==========  ===========  ===============
+Reset       pclk cycles  clk_core cycles
+==========  ===========  ===============
+core_rst_n  10 (200 ns)  30
+presetn     10 (200 ns)  30
+==========  ===========  ===============
 
 5.2 Core reset alone
 --------------------
@@ -305,7 +301,7 @@ presetn     10 (200 ns)  30            carried reset into clk_core (2 clk_core c
 A core reset clears every core register, stops every lane, cancels an acquisition and clears the decimator and the record writer.
 The FIFO is emptied, so FIFO_LEVEL and IRQ_STATUS bit 0 drop to 0, and reads of REC_LOW and REC_HIGH are refused.
 IRQ_ENABLE and the sticky bits of IRQ_STATUS keep their values.
-A core register transfer that is waiting when the reset arrives ends with PSLVERR and has no effect.
+A core register transfer that is waiting when the reset arrives ends with PSLVERR.
 Until the ``pclk`` side has seen the release, about 3 ``pclk`` cycles after it, every core register access ends at once with PSLVERR.
 An access in the first cycle after that is served normally.
 Lane frequency words are cleared, so every channel must be loaded again.
@@ -316,12 +312,21 @@ Lane frequency words are cleared, so every channel must be loaded again.
 An APB reset clears IRQ_ENABLE and IRQ_STATUS and ends any transfer in progress without a response.
 ``pready`` stays low while the reset is active, so no transfer is accepted.
 A transfer that the master still holds when the reset is released, or that starts in the first cycles after the release, is served normally.
-The FIFO is emptied and the set being written is discarded without setting overflow, and records that arrive while the reset is carried into the core are dropped in the same way.
+The FIFO is emptied and the set being written is discarded without setting overflow, together with the stream records of that set that the decimator delivers after the release.
+Recording resumes with the next whole set.
 Core registers, lanes, the acquisition engine and the decimator keep running.
 A pending sync record stays pending.
 A coefficient or twiddle access that the core had already handed to its unit completes, but no new core register access starts.
 
-5.4 Both resets
+5.4 Transfers cut by a reset
+----------------------------
+
+A write that either reset cuts short may or may not have taken effect, whether it ends with PSLVERR or without a response, so the host writes it again after the release.
+A coefficient or twiddle word can already be written when a core reset ends its transfer with PSLVERR, and it is kept because the memories are not cleared.
+A core register write can still be performed in the core about 20 ns after an APB reset has ended its transfer.
+A read that a core reset cuts short ends with PSLVERR or returns the value read before the reset.
+
+5.5 Both resets
 ---------------
 
 Asserting both resets together returns the block to its reset state.

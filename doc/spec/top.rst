@@ -224,6 +224,9 @@ The pin asserts each distribution register at once, as it does the synchronizer,
 Each pin is also synchronized into the other domain through two stages and used there as a synchronous clear.
 Every incoming toggle and pointer has three synchronizer stages, one more than the carried reset, so the clear always arrives first.
 The request and answer synchronizers and the acknowledge flops take no reset.
+The held request on the APB side (address, write data and direction) and the stored answer on the core side (read data and error flag) take no reset either.
+Each of them loads only in the cycle that inverts its toggle, and the other domain takes it only after the synchronized toggle has changed, so a reset of one domain never changes a word that the other domain is sampling.
+The outputs are still known after reset, because ``prdata``, ``pslverr`` and ``pready`` are ``pclk`` registers with a reset and ``prdata`` takes the stored answer only on a new answer toggle.
 While either reset is active, each acknowledge flop reloads from its synchronized request, so no side replays or invents a transfer when the other leaves reset.
 
 7.2 Minimum lengths
@@ -245,7 +248,7 @@ The distribution registers assert with the pin, so they leave the minimum length
      - 2 pclk cycles to carry the reset, 3 for the pointer and toggle synchronizers to show the cleared core, 1 for the read-side clear, and 4 of margin for the asynchronous sampling
    * - presetn
      - 10 pclk cycles (30 clk_core cycles)
-     - 2 clk_core cycles to carry the reset, 3 for the request synchronizer, 1 for the answer reload, then 3 pclk cycles for the answer synchronizer and 1 for the reload on the APB side, about 5 pclk cycles, with 5 of margin
+     - 2 clk_core cycles to carry the reset, 3 for the request synchronizer and 1 for the answer reload (6 clk_core cycles, 40 ns), then 3 pclk cycles for the answer synchronizer and 1 for the reload on the APB side (80 ns), which is 120 ns or 6 pclk cycles, 7 with the alignment to ``pclk``, and 3 of margin
 
 The release is counted in ``clk_core`` edges after ``core_rst_n`` rises.
 The control registers and the front end first change at edge 3, and the lanes, broadcast stages and engines at edge 4.
@@ -260,9 +263,14 @@ A core register transfer that waits when the carried reset arrives ends with PSL
 IRQ_ENABLE and the sticky IRQ_STATUS bits are kept.
 
 An APB reset alone clears the APB registers, the read pointer and any transfer in progress.
-In the core the carried reset clears the write pointer and the record writer, so the set being written and the records that arrive meanwhile are dropped without an overflow.
+In the core the carried reset clears the write pointer and the record writer, so the set being written is dropped without an overflow, together with the rest of its stream records (section 8.1).
 Core registers, lanes, acquisition and decimator keep running, and a pending sync record stays pending.
 A coefficient or twiddle access already handed to its unit completes, but its answer is not sent.
+
+A write that either reset cuts short may or may not have taken effect, and the host must write it again after the release.
+For example, a COEF_DATA write that reaches ``u_fir_coef`` in cycle c, with its acknowledge due at c + 4, ends with PSLVERR after a core reset at c + 2, but the word is written and kept, because the memories have no reset.
+The same holds for a twiddle word, and a core register write whose toggle was inverted one ``pclk`` cycle before an APB reset is still performed in the core about 20 ns later.
+A read that a core reset cuts short ends with PSLVERR or returns the value read before the reset.
 
 8 Records and FIFO
 ------------------
@@ -277,6 +285,10 @@ When the first stream record of a set reaches the head of the queue, the writer 
 The free count uses the synchronized read pointer, which lags reads by about four cycles, so the check never overstates the room.
 With room, it writes a pending sync record, the time stamp record and then the stream records, one a cycle.
 Without room, it drops the set to its last stream record and raises ``overflow_event`` for one cycle, which sets STATUS.overflow and IRQ_STATUS bit 2.
+
+A clear of the writer by either reset ends the set being written, and the writer then drops stream records until the next first record of a set.
+With an APB reset the decimator keeps running, so the rest of a FIR2 or FIR3 set that is spread over several frames still arrives and is dropped, rather than entering the FIFO without its time stamp record.
+The next set is written whole, and the clear raises no overflow.
 
 A time_sync edge that is seen between the sets goes with the next set.
 An edge seen within a frame of a set's first record can go with that set or the next one, so a testbench keeps sync edges away from set boundaries.
@@ -302,7 +314,8 @@ At 8 lanes the channel field of ACQ_CTRL and FREQ_HI cannot hold an illegal chan
 10 Verification of this section
 -------------------------------
 
-Three unit benches check the top against the whole-block model and a fourth checks the broadcast sample load, and the script that runs them is listed with the tools.
+Two unit benches check the top against the whole-block model, two check its behaviour under each reset, and a fifth checks the broadcast sample load.
+The script that runs them is listed with the tools.
 Their results on the RTL are given below.
 
 .. list-table:: Unit bench results
@@ -319,8 +332,11 @@ Their results on the RTL are given below.
      - 2,000 random pilot operands, half near the nominal frequency
      - every correction equal to the model
    * - tb_top_reset
-     - each reset alone at 48 clk_core offsets of a register write, from two random start states, and accesses in the first cycles after the APB reset
-     - no replayed or invented write, no hung transfer
+     - each reset alone at 48 clk_core offsets of a register write, a core reset at 48 offsets of a register read, from two random start states, and accesses in the first cycles after the APB reset
+     - no replayed or invented write, no hung transfer, every cut read ends with PSLVERR or its data (29 of 48 with data)
+   * - tb_record_reset
+     - the record writer with its reset synchronizers, a 12-stream FIR2 set at 3 records a frame, cut after its first frame by a 30-cycle APB reset and then by a core reset, between whole sets
+     - 47 writes as expected, the 9 later records of each cut set dropped, no overflow
    * - tb_spine_load
      - one broadcast stage for 200,000 cycles with random enables, frame starts, run bits and clock requests, 319 of them a run bit that rises in a frame-start cycle without an earlier request
      - every sample that a running lane takes equal to the plain enable rule, and no change of the sample register after two cycles without a request
@@ -329,5 +345,5 @@ In the rec_stage case the new value reaches the core 10 cycles after ``frame_val
 CTRL then selects FIR1, and the 24 FIR2 records must still carry stage 2.
 In the stop cases the lanes stop at the frame start after a CTRL write, and the rest of the set (6, 12 and 16 records at 3, 6 and 8 lanes) leaves in drain frames.
 
-Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18, a request synchronizer that takes the core reset, a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case), a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes), and a broadcast stage that either drops the frame-start term of its sample load or ignores the clock request.
+Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18, a request synchronizer that takes the core reset, a stored answer that takes the core reset (reads cut at offsets 19 to 24 ended OKAY with 0), a record writer whose clear keeps accepting stream records (9 extra records after the APB reset), a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case), a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes), and a broadcast stage that either drops the frame-start term of its sample load or ignores the clock request.
 The benches ran on the RTL only, with the kit's behavioural SRAM models. Gate-level simulation, the clock-domain crossing check and a formal proof of the handshake were not run for this section.
