@@ -332,8 +332,8 @@ Their results on the RTL are given below.
      - 2,000 random pilot operands, half near the nominal frequency
      - every correction equal to the model
    * - tb_top_reset
-     - each reset alone at 48 clk_core offsets of a register write, a core reset at 48 offsets of a register read, from two random start states, and accesses in the first cycles after the APB reset
-     - no replayed or invented write, no hung transfer, every cut read ends with PSLVERR or its data (29 of 48 with data)
+     - each reset alone at 48 clk_core offsets of a register write, a core reset at 48 offsets of a register read and of a coefficient write, from two random start states, and accesses in the first cycles after the APB reset
+     - no replayed or invented write, no hung transfer, every cut read ends with PSLVERR or its data (29 of 48 with data), every cut coefficient old or new (33 new, 7 of them after PSLVERR)
    * - tb_record_reset
      - the record writer with its reset synchronizers, a 12-stream FIR2 set at 3 records a frame, cut after its first frame by a 30-cycle APB reset and then by a core reset, between whole sets
      - 47 writes as expected, the 9 later records of each cut set dropped, no overflow
@@ -345,5 +345,5 @@ In the rec_stage case the new value reaches the core 10 cycles after ``frame_val
 CTRL then selects FIR1, and the 24 FIR2 records must still carry stage 2.
 In the stop cases the lanes stop at the frame start after a CTRL write, and the rest of the set (6, 12 and 16 records at 3, 6 and 8 lanes) leaves in drain frames.
 
-Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a model pilot delay of 18, a request synchronizer that takes the core reset, a stored answer that takes the core reset (reads cut at offsets 19 to 24 ended OKAY with 0), a record writer whose clear keeps accepting stream records (9 extra records after the APB reset), a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case), a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes), and a broadcast stage that either drops the frame-start term of its sample load or ignores the clock request.
+Each check was seen to fail once on a bad input, namely a corrupted expected record, a corrupted pilot result, a corrupted expected coefficient, a model pilot delay of 18, a request synchronizer that takes the core reset, a stored answer that takes the core reset (reads cut at offsets 19 to 24 ended OKAY with 0), a record writer whose clear keeps accepting stream records (9 extra records after the APB reset), a record writer that takes the stage from CTRL (24 stage tags wrong in the rec_stage case), a model without drain frames (12 records missing from the expected list in the stop case at 6 lanes), and a broadcast stage that either drops the frame-start term of its sample load or ignores the clock request.
 The benches ran on the RTL only, with the kit's behavioural SRAM models. Gate-level simulation, the clock-domain crossing check and a formal proof of the handshake were not run for this section.

@@ -118,6 +118,34 @@ module tb_top_reset;
         end
     endtask
 
+    // Word COEFFICIENT of the coefficient memory, retried while the core
+    // side refuses
+    localparam COEFFICIENT = 32'd7;
+
+    task write_coefficient(input [15:0] data);
+        begin
+            error = 1'b1;
+            while (error) begin
+                repeat (4) @(posedge pclk);
+                apb_access(12'h060, 1'b1, COEFFICIENT, rdata, error, done);
+                if (!error)
+                    apb_access(12'h064, 1'b1, {16'd0, data}, rdata, error, done);
+            end
+        end
+    endtask
+
+    task read_coefficient(output [31:0] data);
+        begin
+            error = 1'b1;
+            while (error) begin
+                repeat (4) @(posedge pclk);
+                apb_access(12'h060, 1'b1, COEFFICIENT, rdata, error, done);
+                if (!error)
+                    apb_access(12'h064, 1'b0, 32'd0, data, error, done);
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Sweep
     // ------------------------------------------------------------------
@@ -128,6 +156,9 @@ module tb_top_reset;
     reg [23:0] old_value;
     reg [23:0] new_value;
     integer    read_okay = 0;
+    integer    coefficient_kept = 0;
+    integer    coefficient_refused = 0;
+    reg        cut_error;
 
     initial begin
         repeat (12) @(posedge pclk);
@@ -215,6 +246,36 @@ module tb_top_reset;
             wait (core_rst_n);
         end
 
+        // core reset at every offset of a coefficient write: the word
+        // keeps its old value or takes the new one, because the memory
+        // has no reset
+        for (step = 0; step < STEPS; step = step + 1) begin
+            old_value = 24'h001000 + step;
+            new_value = 24'h002000 + step;
+            write_coefficient(old_value[15:0]);
+            apb_access(12'h060, 1'b1, COEFFICIENT, rdata, error, done);
+            fork
+                apb_access(12'h064, 1'b1, new_value, rdata, error, done);
+                begin
+                    repeat (step) @(posedge clk_core);
+                    core_rst_n = 1'b0;
+                    repeat (30) @(posedge clk_core);
+                    core_rst_n = 1'b1;
+                end
+            join
+            cut_error = error | ~done;
+            wait (core_rst_n);
+            read_coefficient(value);
+            if (value !== {16'd0, old_value[15:0]} && value !== {16'd0, new_value[15:0]}) begin
+                $display("ERROR: core reset at step %0d left coefficient 0x%04x", step, value);
+                errors = errors + 1;
+            end
+            if (value === {16'd0, new_value[15:0]})
+                coefficient_kept = coefficient_kept + 1;
+            if (value === {16'd0, new_value[15:0]} && cut_error)
+                coefficient_refused = coefficient_refused + 1;
+        end
+
         // an access whose setup phase falls on each of the first cycles
         // after the APB reset is released
         for (step = 0; step < 4; step = step + 1) begin
@@ -244,8 +305,10 @@ module tb_top_reset;
             @(posedge pclk);
         end
 
-        $display("FIGURE reset_steps %0d", 3 * STEPS);
+        $display("FIGURE reset_steps %0d", 4 * STEPS);
         $display("FIGURE reset_reads_okay %0d", read_okay);
+        $display("FIGURE reset_coefficients_written %0d", coefficient_kept);
+        $display("FIGURE reset_coefficients_written_refused %0d", coefficient_refused);
         if (errors == 0)
             $display("PASS tb_top_reset");
         else
