@@ -26,6 +26,14 @@ FRAME_CYCLES = 300
 PIPELINE_DRAIN = 8
 FETCH_SLOTS = 5
 
+# Drain frames: the first one 600 cycles after the last frame_valid, then
+# one every 300 cycles. Slot B issues the first multiply-accumulate of list
+# entry i in cycle 10 + 26 i after the drain frame starts.
+DRAIN_FIRST = 2 * FRAME_CYCLES
+DRAIN_REPEAT = FRAME_CYCLES
+ENTRY_CYCLES = 26
+KEEP_CYCLES = 9
+
 # A frame that cuts a drain frame starts up to this many cycles later
 CUT_START_DELAY = 10
 
@@ -33,6 +41,24 @@ CUT_START_DELAY = 10
 def quotas(nstreams):
     """FIR2 and FIR3 inputs taken from the pending lists in one frame."""
     return (3, 1) if nstreams <= 24 else (4, 1)
+
+
+def cut_entries(cycles):
+    """List entries kept by a drain frame that frame_valid cuts this many cycles after its start.
+
+    An entry is kept once its first multiply-accumulate has been issued,
+    which for entry i is the case when frame_valid comes 9 + 26 i cycles
+    or more after the start.
+    """
+    if cycles < KEEP_CYCLES:
+        return 0
+    return (cycles - KEEP_CYCLES) // ENTRY_CYCLES + 1
+
+
+def whole_drain_cycles(nstreams):
+    """Cycles after its start from which a cut keeps every entry of a drain frame."""
+    quota2, quota3 = quotas(nstreams)
+    return KEEP_CYCLES + ENTRY_CYCLES * (quota2 + quota3 - 1)
 
 
 # ----------------------------------------------------------------------
@@ -154,11 +180,12 @@ class DecimatorModel:
         return bool(self.list2) or bool(self.list3)
 
     def drain_frame(self, entries=None):
-        """A frame without FIR1 work, run after 300 cycles without frame_valid.
+        """A frame without FIR1 work, run while frames have stopped.
 
         entries limits the list entries taken, for a drain frame that a
-        frame_valid cut short. The outputs of each stage and their order do
-        not depend on how the entries are spread over frames.
+        frame_valid cut short (see cut_entries). The outputs of each stage
+        and their order do not depend on how the entries are spread over
+        frames, but the frame in which a set starts does.
         """
         stats = {"mac": 0, "fetch": 0, "list3_writes": 0, "drain": True}
         return self._list_work([], stats, entries)

@@ -185,12 +185,13 @@ class PartinicoModel:
         ("TWID", address, word) write one memory word directly.
 
         The records come in FIFO order with no drops, as seen by a host
-        that reads fast enough. The decimator runs a drain frame every 300
-        cycles without CIC outputs while it holds work, up to the last
-        stimulus cycle, so a caller that wants the records of a stopped
-        block appends idle cycles. A drain frame that the next frame cuts
-        short is taken whole. Each acquisition is a dict with channel,
-        bin, power, capture_start (the enabled cycle of the first
+        that reads fast enough. While it holds work, the decimator runs a
+        drain frame 600 cycles after the last CIC outputs and then every
+        300 cycles, up to the last stimulus cycle, so a caller that wants
+        the records of a stopped block appends idle cycles. A drain frame
+        that the next CIC outputs cut short keeps the list entries that
+        the hardware has started by then. Each acquisition is a dict with
+        channel, bin, power, capture_start (the enabled cycle of the first
         captured sample) and seed_frame (the frame start that loads the
         seed). lock holds the lock bits after the last enabled cycle.
         frame_log lists every decimator frame as (kind, enabled cycle,
@@ -229,6 +230,8 @@ class PartinicoModel:
         lock = 0
         frame_rec_stage = 0
         next_drain = None
+        drain_started = None
+        drain_whole = decimator_model.whole_drain_cycles(self.nstreams)
         self.frame_log = []
 
         def record(produced, rec_stage):
@@ -241,19 +244,30 @@ class PartinicoModel:
                     out_records.append(records.stamp_record(stamp))
                 out_records.append(records.stream_record(stage, stream, value))
 
+        # A drain frame stays open until no frame can cut it any more, so
+        # that the entries it keeps are known.
+        def close_drain(entries):
+            nonlocal drain_started
+            produced = self.decimator.drain_frame(entries)
+            self.frame_log.append(("drain", None, drain_started, produced))
+            record(produced, frame_rec_stage)
+            drain_started = None
+
         def drain_until(limit):
-            nonlocal next_drain, sync_index, sync_pending
-            while next_drain is not None and next_drain < limit:
+            nonlocal next_drain, sync_index, sync_pending, drain_started
+            while True:
+                if drain_started is not None and limit - drain_started >= drain_whole:
+                    close_drain(None)
+                if next_drain is None or next_drain >= limit:
+                    break
                 if not (self.decimator.has_work() or selector.active):
                     next_drain = None
                     break
                 while sync_index < len(syncs) and syncs[sync_index][1] <= next_drain:
                     sync_pending = syncs[sync_index][0]
                     sync_index += 1
-                produced = self.decimator.drain_frame()
-                self.frame_log.append(("drain", None, next_drain, produced))
-                record(produced, frame_rec_stage)
-                next_drain += FRAME
+                drain_started = next_drain
+                next_drain += decimator_model.DRAIN_REPEAT
 
         for n, (cycle, samples) in enumerate(accepted):
             # drain frames due before this cycle
@@ -341,13 +355,19 @@ class PartinicoModel:
             if hit and self.acq_state == "busy" and len(capture) < CAPTURE_POINTS:
                 capture.append(wrap(samples[tap_lane], 14))
 
-            # sync events seen by now
-            while sync_index < len(syncs) and syncs[sync_index][0] <= n:
+            # cut of an open drain frame
+            cic_now = any(out["cic_valid"] for out in outputs)
+            if cic_now and drain_started is not None:
+                close_drain(decimator_model.cut_entries(cycle - drain_started))
+
+            # sync events seen by now, held back while a drain frame is open
+            while (drain_started is None and sync_index < len(syncs)
+                   and syncs[sync_index][0] <= n):
                 sync_pending = syncs[sync_index][0]
                 sync_index += 1
 
             # CIC outputs to the decimator and records
-            if any(out["cic_valid"] for out in outputs):
+            if cic_now:
                 values = []
                 for out in outputs:
                     if out["cic_valid"]:
@@ -361,9 +381,11 @@ class PartinicoModel:
                 record(produced, frame_rec_stage)
 
                 # A frame in this cycle holds the drain timer at zero.
-                next_drain = cycle + FRAME
+                next_drain = cycle + decimator_model.DRAIN_FIRST
 
         drain_until(len(stimulus))
+        if drain_started is not None:
+            close_drain(None)
 
         return Result(records=out_records, acquisitions=acquisitions, lock=lock,
                       enabled_cycles=len(accepted),

@@ -44,7 +44,8 @@ module dec_engine #(
     localparam [7:0] LIST3_BASE = 8'd160;
     localparam [7:0] COEF2_BASE = 8'd40;
     localparam [7:0] COEF3_BASE = 8'd120;
-    localparam [8:0] FRAME_LAST = 9'd299;
+    localparam [9:0] DRAIN_DUE  = 10'd599;
+    localparam [9:0] DRAIN_NEXT = 10'd300;
 
     localparam [1:0] B_IDLE = 2'd0;
     localparam [1:0] B_NEXT = 2'd1;
@@ -76,7 +77,7 @@ module dec_engine #(
     reg [1:0]  pending_rec_stage;
     reg        frame_busy;
     reg        drain;
-    reg [8:0]  quiet_cycles;
+    reg [9:0]  quiet_cycles;
     reg [55:0] current_stamp;
     reg        a_done;
     reg [1:0]  b_state;
@@ -96,14 +97,19 @@ module dec_engine #(
 
     wire frame_start = frame_pending & (~frame_busy | drain_release);
     wire drain_start = ~frame_valid & ~frame_pending & ~frame_busy &
-                       (quiet_cycles == FRAME_LAST) & work_waiting;
+                       (quiet_cycles == DRAIN_DUE) & work_waiting;
     wire work_start  = frame_start | drain_start;
     wire b_done      = (b_state == B_IDLE);
     wire frame_end   = frame_busy & a_done & b_done & ~pipe_active;
 
+    // A drain frame starts with the pipeline empty, so slot B can take the
+    // next cycle. This makes the entries that a cut drain frame keeps depend
+    // only on the cycles from its start to the cutting frame_valid.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             turn_b <= 1'b0;
+        else if (drain_start)
+            turn_b <= 1'b1;
         else
             turn_b <= ~turn_b;
     end
@@ -140,14 +146,18 @@ module dec_engine #(
         end
     end
 
-    // Drain frames follow every 300 cycles without a frame_valid
+    // The first drain frame waits 600 cycles after frame_valid, so enable
+    // gaps of less than a frame in total never start one between frames.
+    // Later drain frames follow every 300 cycles.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            quiet_cycles <= 9'd0;
-        else if (frame_valid | drain_start)
-            quiet_cycles <= 9'd0;
-        else if (quiet_cycles != FRAME_LAST)
-            quiet_cycles <= quiet_cycles + 9'd1;
+            quiet_cycles <= 10'd0;
+        else if (frame_valid)
+            quiet_cycles <= 10'd0;
+        else if (drain_start)
+            quiet_cycles <= DRAIN_NEXT;
+        else if (quiet_cycles != DRAIN_DUE)
+            quiet_cycles <= quiet_cycles + 10'd1;
     end
 
     // ------------------------------------------------------------------

@@ -10,7 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
-from model.decimator import DecimatorModel, RecordSelector, COEF_WORDS, wrap  # noqa: E402
+from model.decimator import (DecimatorModel, RecordSelector, COEF_WORDS, DRAIN_FIRST,  # noqa: E402
+                             DRAIN_REPEAT, cut_entries, whole_drain_cycles, wrap)
 
 FRAME_CYCLES = 300
 STAMP_START = 0x00A5_0000_0001_2C
@@ -25,12 +26,16 @@ REC_SCHEDULE = (
     (505, 1),
     (541, 0),
     (561, 3),
+    (1008, 1),
 )
 
 
 # Frames stop after frame f for g frame periods and o more cycles. The long
 # stops cut into FIR2 and FIR3 drains, and the others end with a frame_valid
-# o cycles into a drain frame, where rec_stage has long been steady.
+# o - 300 cycles into a drain frame (none for g = 0, because the first drain
+# frame waits two frame periods). The cuts after frame 1003 fall into a FIR3
+# set while rec_stage moves to 1, so the entries that each cut keeps decide
+# which FIR1 sets are recorded.
 STOPS = (
     (101, 45, 0),
     (205, 1, 21),
@@ -41,6 +46,12 @@ STOPS = (
     (612, 1, 33),
     (705, 2, 100),
     (902, 1, 15),
+    (1004, 1, 5),
+    (1006, 1, 9),
+    (1009, 1, 61),
+    (1011, 1, 96),
+    (1013, 1, 130),
+    (1015, 1, 5),
 )
 
 
@@ -51,13 +62,13 @@ def sweep_stops():
         frame = 10 * round_index + 1 + round_index % 5
         if any(abs(frame - other) < 12 for other, _, _ in STOPS):
             continue
-        stops.append((frame, index % 2, 1 + (index * 13) % 140))
+        stops.append((frame, 1 + index % 2, 1 + (index * 13) % 140))
     return stops
 
 
 def empty_bound(streams):
     """Cycles from the last frame_valid until empty at the latest."""
-    return (streams + 9) * FRAME_CYCLES
+    return (streams + 10) * FRAME_CYCLES
 
 
 def rec_stage_at(frame):
@@ -136,14 +147,18 @@ def generate(args):
             selector = RecordSelector(args.streams)
         batches = [model.push_frame(stamp, values)]
 
-        # One drain frame per quiet frame period, the last one possibly cut
-        # short, which changes no output with rec_stage steady.
-        drains = periods + (1 if offset else 0)
-        if frame == args.frames - 1:
-            drains = 10 * args.streams
-        for _ in range(drains):
-            if model.has_work() or selector.active:
-                batches.append(model.drain_frame())
+        # Drain frames from two frame periods after this frame_valid until
+        # the next one, which may cut the last of them short
+        next_valid = FRAME_CYCLES + periods * FRAME_CYCLES + offset
+        start = DRAIN_FIRST
+        whole = whole_drain_cycles(args.streams)
+        while frame == args.frames - 1 or start < next_valid:
+            if not (model.has_work() or selector.active):
+                break
+            cut = next_valid - start
+            entries = cut_entries(cut) if frame < args.frames - 1 and cut < whole else None
+            batches.append(model.drain_frame(entries))
+            start += DRAIN_REPEAT
         for outputs in batches:
             for out_stage, stream, value, set_stamp in outputs:
                 expect_all.write(f"{out_stage} {stream} {value & MASK48:012x} {set_stamp:014x}\n")
