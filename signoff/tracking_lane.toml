@@ -92,6 +92,15 @@ stage            = "layout"
 reason           = "mux-D scan is stitched after placement, so the chains exist only in the layout"
 
 # --------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------
+
+[[allow]]
+what             = "unread_input"
+names            = ["test_mode"]
+reason           = "the lane has no reset bypass of its own and keeps the port so that the top wires test_mode to every block alike"
+
+# --------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------
 

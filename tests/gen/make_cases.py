@@ -367,7 +367,7 @@ SECOND_CHANNEL = 0
 
 
 def acquisition():
-    """Two acquisitions on running lanes, one on a stopped lane, and the refusals."""
+    """Three acquisitions on running lanes, one on a stopped lane, and the refusals."""
     program = new_program("acquisition")
     start_checks(program)
     load_coefficients(program, check=False)
@@ -420,7 +420,8 @@ def acquisition():
     program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
     program.lock(0, checked=False)
 
-    # An even channel, then a refused channel number
+    # An even channel with the lanes above its own stopped, then a refused channel number
+    program.write(CTRL, 1 << (SECOND_CHANNEL >> 1) | (1 << 16))
     program.write(ACQ_CTRL, 0x100 | NCH, error=1)
     program.write(FREQ_HI, NCH << 24, error=1)
     program.write(ACQ_CTRL, 0x100 | SECOND_CHANNEL)
@@ -436,6 +437,7 @@ def acquisition():
     # The odd channel of the stopped lane stays armed until that lane starts,
     # while the other lanes run.
     channel = 2 * STOPPED_LANE + 1
+    program.write(CTRL, running | (1 << 16))
     program.write(ACQ_CTRL, 0x100 | channel)
     program.stream(FRAME * 3)
     program.drain()
@@ -449,6 +451,19 @@ def acquisition():
     program.stream(FRAME * 24)
     acquisition_end(program)
     acquisition_read(program, 2)
+
+    # Tones at bins 100 and 356 for half a capture each, one candidate pair of
+    # the peak search, so the odd bin wins by less than 2^23 of power.
+    channel = 2
+    assert program.enabled % FRAME == 0
+    program.tone(channel, bin_step(100), 5793)
+    program.write(ACQ_CTRL, 0x100 | channel)
+    program.expect(EXPECT_BUSY, DONT_CARE)
+    program.stream(1024)
+    program.tone(channel, bin_step(356), 7094)
+    program.stream(FRAME * 21 - 1024)
+    acquisition_end(program)
+    acquisition_read(program, 3)
     program.lock_model()
     program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
     program.lock(0, checked=False)
@@ -658,6 +673,15 @@ def bursts(program, frames, seed, longest=60, gap=5):
         program.stream(int(generator.integers(1, gap + 1)), valid=False)
 
 
+def pilot_settings(program, channel):
+    nominal = channel_word(channel)
+    program.write(PILOT_NOMINAL_LO, nominal & 0xFFFFFFFF)
+    program.write(PILOT_NOMINAL_HI, nominal >> 32)
+    program.write(PILOT_SCALE, round(2 ** 40 / (nominal >> 24)))
+    program.write(PILOT_CTRL, 0x100 | channel)
+    program.read(PILOT_CTRL, 0x100 | channel, 0x10F)
+
+
 def enable():
     """Enable drops of odd and even length and a core reset in mid-stream."""
     program = new_program("enable")
@@ -666,6 +690,9 @@ def enable():
     loop_settings(program)
     set_tones(program)
     program.noise(0xE4AB)
+
+    # A pilot in the lowest lane until the reset
+    pilot_settings(program, 1)
     program.reader(True)
     program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
     for channel in range(NCH):
@@ -725,12 +752,7 @@ def review():
     program.tone(PILOT_CHANNEL, tone_step(TONES_MHZ[PILOT_CHANNEL] * 1e6 + PILOT_OFFSET_HZ),
                  AMPLITUDES[PILOT_CHANNEL])
     program.noise(0x9E1)
-    nominal = channel_word(PILOT_CHANNEL)
-    program.write(PILOT_NOMINAL_LO, nominal & 0xFFFFFFFF)
-    program.write(PILOT_NOMINAL_HI, nominal >> 32)
-    program.write(PILOT_SCALE, round(2 ** 40 / (nominal >> 24)))
-    program.write(PILOT_CTRL, 0x100 | PILOT_CHANNEL)
-    program.read(PILOT_CTRL, 0x100 | PILOT_CHANNEL, 0x10F)
+    pilot_settings(program, PILOT_CHANNEL)
     program.write(IRQ_ENABLE, 4)
     program.expect(EXPECT_IRQ, 0)
     program.reader(True)
@@ -758,6 +780,9 @@ def review():
     program.at(arrival(paused) - FRAME * 5)
     program.records(paused * (NSTREAMS + 1))
     program.reader(False)
+
+    # The last core write before the drops has bit 3 set, which must not clear the overflow.
+    program.write(FREQ_LO, 0x8)
     program.at(arrival(paused + DROPPED[0]) - FRAME * 2)
     program.expect(EXPECT_OVERFLOW, DONT_CARE)
     program.expect(EXPECT_IRQ, DONT_CARE)
