@@ -158,8 +158,8 @@ The findings of the third review are listed below in the same form.
      - The decimator timed its drain frames in clock cycles, while frames are 300 enabled cycles. With a one-cycle enable gap in each frame the hardware cut a drain frame and took no entry from it, while the model took it whole, so the two recorded different sets after a change of ``rec_stage``.
      - medium
      - The first drain frame waits 600 clock cycles after ``frame_valid``, so that enable gaps of less than a frame never start one between frames, and the model takes from a cut drain frame exactly the entries that the decimator keeps.
-     - decimator and model fix, top unit case
-     - not built yet
+     - decimator and model fix, top unit case with an enable gap in each frame
+     - fixed
    * - R-6
      - The acquisition figure counts clock cycles while the seed waits 5,400 enabled cycles, so an enable dropout of 2,601 cycles after capture gives 8,001 cycles against 8,000.
      - low
@@ -170,26 +170,26 @@ The findings of the third review are listed below in the same form.
      - The carried resets cleared held address, write data and answer registers that the other domain samples without a synchronizer. A ``presetn`` in the setup window could turn a GAIN_KI write into a write to CTRL, and a ``core_rst_n`` just before the answer was sampled could end a read OKAY with zero data.
      - medium
      - The held address, write data, direction, stored read data and error flag have no reset, because the toggles qualify them.
-     - handshake data without reset
+     - handshake data without reset, reset unit case of a read cut by a core reset
      - fixed
    * - R-8
      - A coefficient, twiddle or core register write cut by a reset could end with PSLVERR and still be written and kept.
      - low
      - A write cut by either reset may or may not take effect, and the host writes it again.
-     - interface statement, reset runs
-     - not built yet
+     - interface statement, reset unit case sweeping a core reset across a coefficient write
+     - fixed
    * - R-9
      - A ``presetn`` clear of the record writer in the middle of a spread set let the later stream records of that set arrive without ``out_first``, and they could be written with no time stamp record.
      - low
      - After a clear the writer drops stream records until the next ``out_first``.
-     - writer rule, its unit case
+     - writer rule, record writer reset unit case
      - fixed
    * - R-10
      - The minimum length of ``presetn`` was derived as about 5 ``pclk`` cycles, but its terms sum to 6 ``clk_core`` and 4 ``pclk`` cycles, which is 120 ns or 6 ``pclk`` cycles, 7 with alignment.
      - low
      - The derivation is corrected and given once. The limit of 10 ``pclk`` cycles keeps 3 cycles of margin.
      - corrected derivation
-     - not built yet
+     - fixed
 
 3 Requests not taken
 --------------------
