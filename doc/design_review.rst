@@ -106,7 +106,7 @@ The findings are listed below with the failing case, the severity, the fix and t
      - The clock budget change of SR-5 was reviewed against the insertion, skew, port and macro timing budgets. The review found two rows missing, which R-1 and R-2 give.
      - high
      - The budget gains a row for the lane clock pins against each other and one for each macro clock pin against its read flip-flops.
-     - flat clock script
+     - R-1 and R-2 in section 2
      - fixed
    * - SR-6
      - A full FIFO dropped single records. A set could lose some of its records and keep others, so that records of two output instants stood under one time stamp.
