@@ -63,4 +63,43 @@ for case in ${CASES:-12:0 24:0 32:0 24:503 12:0:s 24:0:s 32:0:s}; do
         --streams "$streams" --out "$case_dir" || status=1
 done
 
+# Top bench with a one-cycle enable gap in every frame while a FIR3 set is
+# recorded and rec_stage changes, checked record by record against the model
+# TOP_LANES set empty skips it.
+top_lanes=${TOP_LANES-3 6}
+if [ -n "$top_lanes" ]; then
+    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    for lanes in $top_lanes; do
+        case_dir=$build/top_gap_lanes$lanes
+        mkdir -p "$case_dir"
+        {
+            echo "-DFUNCTIONAL"
+            echo "$root/tests/unit/top/tb_top_unit.sv"
+            ls "$root"/rtl/*.v
+            echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+            echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+            echo "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
+            echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+            echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+            echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+            echo "$cells/sg13g2_stdcell.v"
+            echo "$cells/sg13g2_udp.v"
+        } > "$case_dir/files.f"
+        python3 "$root/tests/unit/dec/top_gap_case.py" --lanes "$lanes" --out "$case_dir"
+        read -r run_cycles writes < "$case_dir/cycles.txt"
+        if (cd "$root" && nice poppy sim -f "$case_dir/files.f" --top tb_top_unit --seed "$lanes" \
+                --threads 4 -G LANES="$lanes" -G CYCLES="$run_cycles" -G WRITES="$writes" \
+                -G HOLD_READS=0 -G TIMED=1 -G IDLE_AT_END=0 \
+                -G VECTOR_DIR="\"$case_dir\"") > "$case_dir/sim.log" 2>&1 \
+                && grep -q "^PASS" "$case_dir/sim.log"; then
+            grep "^PASS\|^FIGURE" "$case_dir/sim.log"
+        else
+            grep "ERROR\|FAIL" "$case_dir/sim.log" | head -20
+            echo "FAIL top gap case, $lanes lanes, see $case_dir/sim.log"
+            status=1
+        fi
+    done
+fi
+
 exit $status
