@@ -246,13 +246,21 @@ An entry takes the stage counters (phase, slot group and the first-input flag) i
 4.5 Drain frames
 ~~~~~~~~~~~~~~~~
 
-When 300 cycles pass after a ``frame_valid`` with no new one, and a list holds entries or a set is being recorded, the decimator runs a drain frame. It is a frame without FIR1 work, whose quotas are set as in section 4.4 with no FIR1 outputs added. A drain frame follows every 300 cycles, counted from the start of the last one, until both lists are empty. No drain frame starts in a cycle with ``frame_valid`` or while a frame waits. A drain frame keeps the ``rec_stage`` sampled with the last ``frame_valid``, and it decides whether a set may start as a frame does (section 7.2). Output values and stamps do not depend on the frame in which a list entry is taken, so drain frames change only the cycle in which FIR2 and FIR3 outputs leave.
+When 600 cycles pass after a ``frame_valid`` with no new one, and a list holds entries or a set is being recorded, the decimator runs a drain frame. It is a frame without FIR1 work, whose quotas are set as in section 4.4 with no FIR1 outputs added. A drain frame follows every 300 cycles, counted from the start of the last one, until both lists are empty. No drain frame starts in a cycle with ``frame_valid`` or while a frame waits.
+
+Frames are 300 enabled cycles, so the time between two ``frame_valid`` pulses is 300 cycles plus the cycles in which the enable was low. The first drain frame waits two frame periods to avoid starting one between frames that follow each other with short enable gaps. A drain frame can therefore only start when the enable has been low for more than 300 cycles within one frame, or when the lanes have stopped. A drain frame keeps the ``rec_stage`` sampled with the last ``frame_valid``, and it decides whether a set may start as a frame does (section 7.2). Output values and stamps do not depend on the frame in which a list entry is taken, so drain frames change only the cycle in which FIR2 and FIR3 outputs leave.
 
 A ``frame_valid`` during a drain frame cuts it short. Slot B fetches no further entry. An entry that has been fetched but has no multiply-accumulate issued yet is given back to its list, and an entry whose first multiply-accumulate has been issued is finished. The waiting frame starts as soon as the output of that entry has left the pipeline, and the remaining operations of the entry (seven at most) run in slot B alongside the new frame's slot A. They use only ``u_fir_sum1`` or ``u_fir_sum2`` and claim no ``u_fir_sum0`` cycle, so slot A loses nothing to them. The new frame's slot B takes its quotas after them. Because the output leaves before the new frame starts, the record rule sees the drain frame's outputs first, as the model does.
 
 The worst case at 32 streams is counted as follows. The entry's first operation is issued at most 2 cycles after the frame waits, and its output leaves the pipeline 8 cycles later, so the frame starts at most 11 cycles after ``frame_valid`` instead of 1. A fetch given back still claims one ``u_fir_sum0`` cycle, which costs slot A 2 cycles, and it excludes the first case. The busiest frame (section 5) thus ends at most 284 + 10 = 294 cycles after ``frame_valid``, and its last stream value is taken within 276 + 10 = 286 cycles, inside the 300 cycles that the stream values are held. Slot B needs at most 14 cycles for the rest of the entry and 130 cycles for its quotas, well within the frame. At 12 and 24 streams the same count leaves more than 70 cycles of margin.
 
-A cut drain frame takes fewer list entries than its quotas. The next frames take the remaining entries at their full quotas, so every output still leaves in the same order. The number of entries taken moves the frame in which a FIR2 or FIR3 set starts, which matters to the record rule only if ``rec_stage`` changes while a set of the recorded stage is still waiting in a list.
+A cut drain frame takes fewer list entries than its quotas. The next frames take the remaining entries at their full quotas, so every output still leaves in the same order. The number of entries taken moves the frame in which a FIR2 or FIR3 set starts, and with it the record rule, so the model must take exactly the entries that the hardware keeps. That number depends only on the cycles d from the start of the drain frame to the ``frame_valid`` that cuts it, because the drain frame starts with an empty pipeline and gives slot B the cycle after its start. Entry i (counted from 0, FIR2 entries first) has its first multiply-accumulate issued 10 + 26 i cycles after the start, so the cut keeps
+
+.. math::
+
+   e(d) = \min\left(E, \; \left\lfloor (d - 9) / 26 \right\rfloor + 1\right) \text{ for } d \geq 9, \qquad e(d) = 0 \text{ for } d < 9
+
+entries, where E is the number of entries the drain frame takes when it is not cut. Slot B never waits for an entry in a drain frame, because an entry of the FIR3 list that the frame's own FIR2 inputs write is ready 7 cycles after their first multiply-accumulate. The model function ``cut_entries`` gives e(d).
 
 5 Loads
 -------
@@ -300,13 +308,13 @@ The lanes decimate in lockstep, so every stream brings one FIR1 input per frame,
      - 24
      - 32
    * - Bound on ``empty`` after the last ``frame_valid`` (cycles)
-     - 6,300
-     - 9,900
-     - 12,300
+     - 6,600
+     - 10,200
+     - 13,200
 
 The slot-A figure is 2 x (4N + list accesses of slot B) + 8. Both lists reserve 32 words, which is the largest N, and neither list ever holds more than N entries because it is empty before the next round arrives. The measured figure counts from the cycle after ``frame_valid`` to the cycle in which the pipeline is empty. The busiest frame takes 284 of its 300 cycles, and the last stream value of a frame is taken within 276 cycles of ``frame_valid``.
 
-When the frames stop, the FIR2 list empties within 8 frames or drain frames, and the FIR3 list, which takes one entry a frame and never holds more than N, within N more. The last drain frame ends within 300 cycles of its start. ``empty`` therefore rises at most (N + 9) x 300 cycles after the last ``frame_valid``, with no coefficient access pending.
+When the frames stop, the FIR2 list empties within 8 frames or drain frames, and the FIR3 list, which takes one entry a frame and never holds more than N, within N more. The first drain frame starts 600 cycles after the last ``frame_valid`` and the others follow every 300 cycles, and the last drain frame ends within 300 cycles of its start. ``empty`` therefore rises at most (N + 10) x 300 cycles after the last ``frame_valid``, with no coefficient access pending.
 
 6 Pending lists
 ---------------
@@ -339,7 +347,7 @@ An access is taken in the first cycle in which the slot whose turn it is issues 
 10 Verification
 ---------------
 
-The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). It computes every output in direct form and applies the quotas frame by frame. Its method ``drain_frame`` runs one drain frame, and ``has_work`` tells whether one is due. A caller must run a drain frame wherever the hardware does, which is every 300 cycles without ``frame_valid`` while ``has_work`` holds or a set is being recorded, and select its outputs with the ``rec_stage`` of the last frame. A drain frame cut short can be given the number of entries it took. The unit testbench drives 1,100 frames back to back every 300 cycles with random full-range values, alternating extreme values, ramps and steps, and random coefficients including -32768 and 32767, all loaded through the coefficient port. ``rec_stage`` switches between all four values, once while a FIR3 set is being recorded, and it takes the next frame's value in the cycle after each ``frame_valid``. After the last frame the lists drain without frames. Every FIR output of every stage and every record is compared with the model, and coefficients are read back and rewritten at random times during the run. The results are listed below.
+The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). It computes every output in direct form and applies the quotas frame by frame. Its method ``drain_frame`` runs one drain frame, and ``has_work`` tells whether one is due. A caller must run a drain frame wherever the hardware does, which is 600 cycles after the last ``frame_valid`` and then every 300 cycles while ``has_work`` holds or a set is being recorded, and select its outputs with the ``rec_stage`` of the last frame. A drain frame cut short d cycles after its start is given ``cut_entries(d)`` entries, and the whole-block model does the same. The unit testbench drives 1,100 frames back to back every 300 cycles with random full-range values, alternating extreme values, ramps and steps, and random coefficients including -32768 and 32767, all loaded through the coefficient port. ``rec_stage`` switches between all four values, twice while a FIR3 set is being recorded, and it takes the next frame's value in the cycle after each ``frame_valid``. After the last frame the lists drain without frames. Every FIR output of every stage and every record is compared with the model, and coefficients are read back and rewritten at random times during the run. The results are listed below.
 
 .. list-table:: Unit testbench results
    :header-rows: 1
@@ -351,20 +359,20 @@ The bit-exact model is ``DecimatorModel`` (Python module ``model.decimator``). I
      - Coefficient accesses
    * - 12
      - 1,476
-     - 108, 48, 24
+     - 216, 48, 24
      - 873
    * - 24
      - 2,952
-     - 192, 96, 48
+     - 384, 96, 48
      - 879
    * - 32
      - 3,936
-     - 224, 128, 64
-     - 882
+     - 448, 128, 64
+     - 883
 
 A fourth run at 24 streams resets the unit 150 cycles into frame 503, while FIR2 and FIR3 sets are in work and records of a FIR3 set are leaving. Before the reset the outputs must match the model up to a prefix of the cut frame, and from frame 504 on they must match a model that starts anew. All four runs pass with no mismatch and no overflow.
 
-Three more runs, at 12, 24 and 32 streams, stop the frames 67 times. Two stops last 45 frame periods, after frame 101 (FIR2 list partly read, FIR3 list filling, FIR2 set being recorded) and after frame 503 (FIR3 list partly read, FIR2 list too at 24 and 32 streams, FIR3 set being recorded). In the others the next ``frame_valid`` arrives 1 to 140 cycles into a drain frame, where ``rec_stage`` has not changed for at least 40 frames, so a drain frame is cut at every point of its schedule. The model runs the same drain frames, with the cut ones taken whole, and at the end of every run the lists are drained without frames. ``empty`` must rise within the bound of section 5 after each long stop and after the last frame. The results are listed below.
+Three more runs, at 12, 24 and 32 streams, stop the frames 69 times. Two stops last 45 frame periods, after frame 101 (FIR2 list partly read, FIR3 list filling, FIR2 set being recorded) and after frame 503 (FIR3 list partly read, FIR2 list too at 24 and 32 streams, FIR3 set being recorded). In the others the next ``frame_valid`` arrives 1 to 140 cycles into the first or second drain frame, so a drain frame is cut at every point of its schedule. Six of these cuts fall between frames 1004 and 1015, while a FIR3 set is being recorded and ``rec_stage`` changes from 3 to 1 at frame 1008, so the entries that these cuts keep decide which FIR1 sets after it are recorded. The model runs the same drain frames, with ``cut_entries`` for the cut ones, and at the end of every run the lists are drained without frames. ``empty`` must rise within the bound of section 5 after each long stop and after the last frame. The results are listed below.
 
 .. list-table:: Stop runs
    :header-rows: 1
@@ -377,24 +385,26 @@ Three more runs, at 12, 24 and 32 streams, stop the frames 67 times. Two stops l
      - Latest stream value taken
      - Latest ``empty`` (cycles)
    * - 12
-     - 50
-     - 6, 0
-     - 2
+     - 47
+     - 8, 2
+     - 11
      - 113
-     - 3,335
+     - 3,634
    * - 24
-     - 165
-     - 44, 13
-     - 5
+     - 159
+     - 46, 13
+     - 11
      - 213
-     - 6,935
+     - 7,234
    * - 32
-     - 189
-     - 52, 16
-     - 8
-     - 284
-     - 9,335
+     - 183
+     - 54, 16
+     - 11
+     - 283
+     - 9,634
 
-All seven runs pass with no mismatch and no overflow, and the stop runs at 16, 20 and 28 streams pass as well. The check was seen to fail on each of six faults put into a copy of the RTL: rounding changed to round half up (10 record mismatches at 12 streams), a FIR2 quota of 3 at 32 streams (overflow reported), a reset that does not restart FIR1 from zero, ``rec_stage`` sampled one cycle after ``frame_valid`` (193 record mismatches), no drain frames (65 mismatches, 96 records missing and ``empty`` never rising at 32 streams) and a cut drain frame that keeps an entry it has fetched but not started (289 output mismatches at 32 streams).
+All seven runs pass with no mismatch and no overflow. The stop runs at 16, 20 and 28 streams passed as well with drain frames 300 cycles after ``frame_valid`` and have not been repeated since.
+
+The same rule is checked at the top level with the whole-block model. The top-level testbench drives the enable low for one cycle after every 300 enabled cycles, so that frames are 301 cycles apart. Records start with FIR3, and ``rec_stage`` is set to 1 five frames after the first FIR3 set starts, while that set is still leaving. At 3 and 6 lanes the runs take 159,736 cycles and give 40 and 51 records (the sync record, the FIR3 set and the two FIR1 sets after it), all equal to the model's. With the first drain frame 300 cycles after ``frame_valid``, the same case fails, because the model records a FIR1 set that the decimator does not. The check was seen to fail on each of six faults put into a copy of the RTL: rounding changed to round half up (10 record mismatches at 12 streams), a FIR2 quota of 3 at 32 streams (overflow reported), a reset that does not restart FIR1 from zero, ``rec_stage`` sampled one cycle after ``frame_valid`` (193 record mismatches), no drain frames (65 mismatches, 96 records missing and ``empty`` never rising at 32 streams) and a cut drain frame that keeps an entry it has fetched but not started (289 output mismatches at 32 streams). Two faults in the model change the expected records of the stop runs against the same RTL, namely a cut drain frame taken whole (12 records differ at 12 streams) and cuts that keep an entry only from 10 cycles on (24 records differ at 24 streams). A decimator that leaves the slot alternation free at a drain start still passes, because no cut in these runs falls where the alternation decides the count.
 
 A trial synthesis at the slow corner gives 7,732 cells at 24 streams (1,440 of them registers) and 7,741 at 32 streams, with the macros outside the count. It meets 6.666 ns by its layout estimate with 0.08 ns and 0.13 ns to spare, the longest path running through the low half of the accumulator. These are estimates before layout. The synthesized netlists, run with the kit's cell models and no delays, give the same records as the RTL in the stop runs at 24 and 32 streams and in the reset run at 24 streams, and ``empty`` rises within the bound in each. Those runs check records and coefficient reads only, because the internal probes and the frame-time measurement exist only in the RTL.
