@@ -278,7 +278,8 @@ proc is_buffer {inst} {
     expr {[string match "sg13g2_buf*" $name] || [string match "sg13g2_dlygate*" $name] || [string match "sg13g2_inv_*" $name]}
 }
 
-# The last flip-flop of a chain may reach scan_out through buffers
+# The last flip-flop of a chain may reach scan_out through a few buffers
+# and the inverter pairs that repair adds
 proc reaches_out {net depth} {
     foreach term [$net getBTerms] {
         if {[string match "scan_out*" [$term getName]]} {
@@ -354,7 +355,7 @@ foreach bterm [$block getBTerms] {
     set length 0
     set ended 0
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-        if {$length > 0 && [reaches_out $net 3]} {
+        if {$length > 0 && [reaches_out $net 8]} {
             set ended 1
             break
         }
