@@ -5,9 +5,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 
-# The SRAMs hold their inputs for about 0.95 ns at the slow corner, and
-# the repaired hold at their pins shrank by up to 0.13 ns after routing.
-# Their clock pins get 0.20 ns of hold uncertainty for this repair, and
+# The SRAMs hold their inputs for up to 1.04 ns at the slow corner, and
+# the repaired hold at their pins shrank by up to 0.23 ns after routing.
+# Their clock pins get 0.35 ns of hold uncertainty for this repair, and
 # the constraint's 0.05 ns again for the later stages and reports.
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-set_clock_uncertainty -hold 0.20 [get_pins $sram_clocks]
+set_clock_uncertainty -hold 0.35 [get_pins $sram_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper
