@@ -157,10 +157,10 @@ The first ``cic_valid`` of any lane starts a decimator frame.
 ``frame_stamp`` is the start of the frame before the latest frame start, which is the frame the CIC outputs cover.
 ``in_data`` returns stream ``in_select`` one cycle after the request, and reads zero for every stream of a lane that is not live.
 
-When every lane has stopped, or the enable pauses for more than a frame, no ``frame_valid`` arrives and the decimator runs its drain frames, every 300 cycles while FIR2 or FIR3 work waits.
+When every lane has stopped, or the enable is low for more than 300 cycles within one frame, no ``frame_valid`` arrives in time and the decimator runs its drain frames, the first 600 cycles after the last ``frame_valid`` and then every 300 cycles while FIR2 or FIR3 work waits.
 The decimator gate stays open for them because the decimator is not ``empty``, and so does the record writer gate.
 The records of a set that was being recorded when the lanes stopped therefore still leave, and ``status_idle`` rises after the last drain frame.
-The whole-block model runs the same drain frames at the same stimulus cycles and takes a drain frame that a new frame cuts short whole, which changes a result only if ``rec_stage`` changes while a set waits in a list.
+The whole-block model runs the same drain frames at the same stimulus cycles, and from a drain frame that a new frame cuts short it takes exactly the list entries that the decimator keeps.
 
 5 Clock gating and idle
 -----------------------
