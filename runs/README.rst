@@ -1,0 +1,45 @@
+=====================================================================
+Runs
+=====================================================================
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below, with the stage it
+reached. Slack is at the slow corner with 5% OCV and the locked
+uncertainty. Hold counts the endpoints that miss. Overflow is the global
+router's, in tracks. DRC is the router's own count. Area is the
+standard-cell area of that level (the top's without the lanes) in um2.
+
+=====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
+No.    Run                                    Level   Stage           WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area
+=====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
+1      First synthesis, 21:43                 lane    synthesis       n/a       n/a       n/a        n/a       n/a    646,497
+2      Narrowed CORDICs, 22:20                lane    synthesis       n/a       n/a       n/a        n/a       n/a    536,715
+3      Lane trial                             lane    placement       +0.50     0         0          n/a       n/a    n/a
+4      Lane trial                             lane    detailed route  +0.67     0         0          0         0      n/a
+5      Top floorplan trial 1                  top     placement       -1.64     -5.5      n/a        n/a       n/a    n/a
+6      Top floorplan trial 2                  top     global route    -0.04     -0.04     n/a        10,282    n/a    n/a
+7      Top floorplan trial 3                  top     global route    +0.28     0         n/a        179       n/a    n/a
+8      Top floorplan trial 5                  top     global route    +0.38     0         n/a        3,324     n/a    723,024
+9      Top floorplan trial 6, gaps 37.80 um   top     global route    +0.56     0         n/a        171       n/a    n/a
+10     Top floorplan at 62%                   top     global route    +0.06     0         n/a        1,310     n/a    n/a
+11     Clean clone at 90e539c                 lane    detailed route  +0.44     0         0          0         0      n/a
+12     Clean clone at 90e539c                 top     detailed route  +0.37     0         0          15        0      n/a
+=====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
+
+n/a marks a figure that the run did not give.
+
+2 Records
+=========
+
+The records below hold the failing paths or report lines, the diagnosis,
+the fix and the figures before and after. They are named by title.
+
+* First synthesis and the choice of LANES (runs 1 and 2)
+* Top floorplan trials at placement (runs 5 to 10)
+* Lane clock tree depth
+* Register clock gates at the top
+* Scan insertion at both levels
+* Flat clock skew of the top
+* First full sign-off of the routed top
