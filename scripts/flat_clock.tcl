@@ -16,6 +16,8 @@ set limits {
     lane_skew        0.25
     top_insertion    2.90
     top_to_lane      0.30
+    lane_pin_spread  0.35
+    macro_to_reader  0.10
 }
 if {[info exists ::env(CLOCK_LIMITS)]} {
     set limits [dict merge $limits $::env(CLOCK_LIMITS)]
@@ -64,12 +66,71 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
+set macro_pins {}
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
         if {[get_property $pin is_clock] && [on_core_clock $pin]} {
             lappend macro_arrivals [arrival $pin]
+            lappend macro_pins $pin
         }
     }
+}
+
+# ======================================================================
+# Read flip-flops of each macro
+# ======================================================================
+
+# The read flip-flops of a macro clock pin are the clk_core registers
+# that its port's read data reaches through buffers and delay cells.
+# The two-port FIFO macros only write on clk_core, so their clk_core
+# pins have none.
+proc clock_pin_of {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc readers {pin} {
+    set macro [get_cells -of_objects $pin]
+    set port  [string index [get_name $pin] 0]
+    set front {}
+    foreach out [get_pins -of_objects $macro -filter "direction == output"] {
+        if {[string match "${port}_DOUT*" [get_name $out]]} {
+            lappend front $out
+        }
+    }
+    set clocks {}
+    for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+        set next {}
+        foreach driver $front {
+            set net [get_nets -quiet -of_objects $driver]
+            if {$net eq ""} {
+                continue
+            }
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set clock [clock_pin_of $cell]
+                if {$clock ne ""} {
+                    if {[on_core_clock $clock]} {
+                        dict set clocks [get_full_name $clock] $clock
+                    }
+                } else {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
+        }
+        set front $next
+    }
+    dict values $clocks
+}
+
+set macro_readers {}
+foreach pin $macro_pins {
+    set reader_arrivals [lmap clock [readers $pin] {arrival $clock}]
+    dict set macro_readers [get_full_name $pin] [list [arrival $pin] $reader_arrivals]
 }
 
 # A lane's clock pin is taken at the first cells that its clock net
@@ -130,6 +191,31 @@ foreach {group values} [list top $top_arrivals macro $macro_arrivals] {
     set apart [expr {max($lane_min - $low, $high - $lane_max, 0.0)}]
     judge top_to_lane $apart [dict get $limits top_to_lane] \
         [format "%s sinks %.3f to %.3f ns, lane registers %.3f to %.3f ns" $group $low $high $lane_min $lane_max]
+}
+
+lassign [span [dict values $lane_pins]] pin_min pin_max
+judge lane_pin_spread [expr {$pin_max - $pin_min}] [dict get $limits lane_pin_spread] \
+    [format "%d lane clock pins %.3f to %.3f ns" [dict size $lane_pins] $pin_min $pin_max]
+
+# A macro pin is judged against its earliest read flip-flop
+set judged 0
+dict for {name entry} $macro_readers {
+    lassign $entry pin_arrival reader_arrivals
+    if {[llength $reader_arrivals] == 0} {
+        puts [format "flat_clock %s macro pin %s: no clk_core read flip-flops" $corner $name]
+        continue
+    }
+    incr judged
+    lassign [span $reader_arrivals] low high
+    judge macro_to_reader [expr {$pin_arrival - $low}] [dict get $limits macro_to_reader] \
+        [format "%s at %.3f ns, %d read flip-flops %.3f to %.3f ns" $name $pin_arrival [llength $reader_arrivals] $low $high]
+}
+
+# Single-port macros are read on clk_core, so finding no reader at all
+# means the tracing failed.
+if {$judged == 0} {
+    puts "FAIL flat_clock $corner macro_to_reader no macro read flip-flops found"
+    incr misses
 }
 
 puts "flat_clock $corner: $misses misses"
