@@ -27,7 +27,7 @@ LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/
 TOP_PARAMETERS ?= LANES=3
 
 .PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane route-lane route-top \
-        early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
+        views early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
         equiv-final equiv-final-lane equiv-final-top \
         pictures flat-timing flat-clock versions clean FORCE
@@ -174,6 +174,35 @@ $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 	cp $(call orfs_result,partinico_pm)/6_final.gds $(TOP)/final.gds
 	cp $(call orfs_result,partinico_pm)/6_final.def $(TOP)/final.def
 	scripts/check_route.sh partinico_pm build/partinico_pm/orfs
+
+# ======================================================================
+# Hand-off views of the top
+# ======================================================================
+
+# The timing views are written from the constraints without the driving
+# cell, which would otherwise be counted into every arc, and one corner
+# a session as for the lane.
+VIEWS        := $(TOP)/views
+VIEWS_WORK   := $(TOP)/views_work
+TOP_VIEW_RUN  = CORNER=$(1) ODB=$(call orfs_result,partinico_pm)/6_final.odb SDC=$(VIEWS_WORK)/partinico_pm.views.sdc \
+    SPEF=$(call orfs_result,partinico_pm)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
+    $(PNR_SCRIPT) scripts/top_views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
+
+views: $(TOP)/final.def $(LANE_VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(VIEWS_WORK)/partinico_pm.views.sdc
+	$(call TOP_VIEW_RUN,slow)
+	$(call TOP_VIEW_RUN,typ)
+	$(call TOP_VIEW_RUN,fast)
+	cp $(TOP)/final.gds $(VIEWS)/partinico_pm.gds
+	cp $(call orfs_result,partinico_pm)/6_final.v $(VIEWS)/partinico_pm.v
+	cp $(call orfs_result,partinico_pm)/6_final.spef $(VIEWS)/partinico_pm.spef
+	cp constraints/partinico_pm.func.sdc constraints/partinico_pm.shift.sdc $(VIEWS)/
+	for corner in slow typ fast; do grep -q "cell *( *\"*partinico_pm\"* *)" $(VIEWS)/partinico_pm_$$corner.lib \
+	    || { echo "FAIL views: no partinico_pm cell in the $$corner Liberty"; exit 1; }; done
+	grep -q "^MACRO partinico_pm" $(VIEWS)/partinico_pm.lef || { echo "FAIL views: no partinico_pm abstract"; exit 1; }
+	ls -l $(VIEWS)
 
 # ======================================================================
 # Checks

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# top_views.tcl         Top abstract and timing view of one corner
+# ----------------------------------------------------------------------
+
+set corner $::env(CORNER)
+set out    $::env(OUT)
+set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+            RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+array set cell_corner {
+    slow slow_1p08V_125C
+    typ  typ_1p20V_25C
+    fast fast_1p32V_m40C
+}
+array set sram_corner {
+    slow slow_1p08V_125C
+    typ  typ_1p20V_25C
+    fast fast_1p32V_m55C
+}
+
+# ======================================================================
+# Design
+# ======================================================================
+
+# One corner is loaded a session, because with several every view gets
+# the slow clock-to-output.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+foreach sram $srams {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+}
+read_liberty $::env(LANE_VIEWS)/tracking_lane_$corner.lib
+read_db $::env(ODB)
+
+# ======================================================================
+# Constraints and parasitics
+# ======================================================================
+
+# The ports count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# ======================================================================
+# Views
+# ======================================================================
+
+write_timing_model -library_name partinico_pm_$corner $out/partinico_pm_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/partinico_pm.lef
+}
