@@ -268,22 +268,11 @@ four-state: $(LANE)/synth.v $(TOP)/synth.v
 utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
 	scripts/utilization.sh $(LANE)/placed.def $(TOP)/placed.def $(LANE)/synth.v $(TOP)/synth.v $(LANE)/tracking_lane.lef
 
-# The workload of the testbench drives 6 lanes, so idle power is taken
-# on a top synthesized at that count beside the routed lane and its
-# parasitics.
-IDLE_TOP := build/checks/idle_power/partinico_pm
-
-$(IDLE_TOP)/synth.key: FORCE
-	@$(KEY) $@ tools/tools.mk tools/synth.tcl $(TOP_SDC) $(TOP_RTL)
-
-$(IDLE_TOP)/synth.v: $(IDLE_TOP)/synth.key
-	rm -rf $(IDLE_TOP)/stages
-	TOP_PARAMETERS=LANES=6 $(SYNTHESIZE) partinico_pm $(IDLE_TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) \
-	    > $(IDLE_TOP)/synth.log 2>&1 || { tail -20 $(IDLE_TOP)/synth.log; exit 1; }
-
-idle-power: $(IDLE_TOP)/synth.v $(LANE)/final.def
-	scripts/idle_power.sh $(IDLE_TOP)/synth.v $(call orfs_result,tracking_lane)/6_final.v \
-	    $(call orfs_result,tracking_lane)/6_final.spef
+# Idle power is taken on the routed top and lane with their parasitics,
+# at the lane count of the testbench workload.
+idle-power: $(TOP)/final.def $(LANE)/final.def
+	scripts/idle_power.sh $(call orfs_result,partinico_pm)/6_final.v $(call orfs_result,tracking_lane)/6_final.v \
+	    $(call orfs_result,partinico_pm)/6_final.spef $(call orfs_result,tracking_lane)/6_final.spef
 
 # ======================================================================
 # Pictures of the placed and routed levels

@@ -3,9 +3,9 @@
 # idle_power.sh         Idle against full-load standard-cell power
 # ----------------------------------------------------------------------
 
-# Usage: idle_power.sh TOP_NETLIST LANE_NETLIST [LANE_SPEF]
-# The top netlist must be synthesized at the lane count of the testbench.
-# With a SPEF the lane netlist is the routed one, and its wires count.
+# Usage: idle_power.sh TOP_NETLIST LANE_NETLIST [TOP_SPEF LANE_SPEF]
+# Both netlists must be at the lane count of the testbench. With the
+# SPEFs they are the routed ones, and their wires count.
 
 set -uo pipefail
 
@@ -20,15 +20,19 @@ fail() {
     exit 1
 }
 
-(( $# == 2 || $# == 3 )) || fail "give the top and lane netlists, and the lane's SPEF if it is routed"
+(( $# == 2 || $# == 4 )) || fail "give the top and lane netlists, and both SPEFs if they are routed"
 top_netlist=$(realpath -m "$1")
 lane_netlist=$(realpath -m "$2")
+top_spef=""
 lane_spef=""
-basis="no wires or clock tree"
-if (( $# == 3 )); then
-    lane_spef=$(realpath -m "$3")
-    [[ -s $lane_spef ]] || fail "no SPEF $lane_spef"
-    basis="routed lanes with their wires and clock tree, top synthesized without wires"
+basis="synthesized netlists without wires or clock tree"
+if (( $# == 4 )); then
+    top_spef=$(realpath -m "$3")
+    lane_spef=$(realpath -m "$4")
+    for file in "$top_spef" "$lane_spef"; do
+        [[ -s $file ]] || fail "no SPEF $file"
+    done
+    basis="routed top and lanes with their wires and clock trees"
 fi
 for file in "$top_netlist" "$lane_netlist"; do
     [[ -s $file ]] || fail "no netlist $file"
@@ -51,6 +55,8 @@ full_end=$(figure full_end_ns)
 idle_start=$(figure idle_start_ns)
 idle_end=$(figure idle_end_ns)
 [[ -n $full_start && -n $full_end && -n $idle_start && -n $idle_end ]] || fail "the workload printed no window bounds"
+bench_lanes=$(sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' "$root/tb/partinico_pm_tb.sv" | head -n 1)
+[[ -n $bench_lanes ]] || fail "no lane count in the testbench"
 
 # ======================================================================
 # Activity of each window
@@ -79,18 +85,19 @@ done
 # ======================================================================
 
 rm -f "$build"/*.power.rpt "$build"/*.lanes.rpt
-OUT=$build NETLISTS="$lane_netlist $top_netlist" LANE_SPEF=$lane_spef \
+OUT=$build NETLISTS="$lane_netlist $top_netlist" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
     FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
     nice sta -no_init -no_splash -exit -threads 4 "$root/scripts/idle_power.tcl" > "$build/power.log" 2>&1
 [[ -s $build/full.power.rpt && -s $build/idle.power.rpt ]] || { tail -n 20 "$build/power.log"; fail "no power report, see $build/power.log"; }
 
-BUILD=$build LIMIT=$limit BASIS="$basis" FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
+BUILD=$build LIMIT=$limit LANES=$bench_lanes BASIS="$basis" FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
 import os
 import re
 import sys
 
 build = os.environ['BUILD']
 limit = float(os.environ['LIMIT'])
+bench_lanes = int(os.environ['LANES'])
 
 
 def groups(path):
@@ -132,28 +139,23 @@ for window in ('full', 'idle'):
 full, full_lanes, full_pins = power['full']
 idle, idle_lanes, idle_pins = power['idle']
 ratio = 100.0 * idle / full
-
-# At the delivered size of 3 lanes, three lanes' own power comes off
-# both windows. The top logic is taken as it is at 6 lanes.
 count = len(full_lanes)
-full_lane = sum(full_lanes) / count
-idle_lane = sum(idle_lanes) / count
-full_three = full - (count - 3) * full_lane
-idle_three = idle - (count - 3) * idle_lane
-ratio_three = 100.0 * idle_three / full_three
 
-print('idle_power_run workload, gate level, %d lanes' % count)
-print('idle_power_basis estimate: %s, typical corner, SRAM power left out' % os.environ['BASIS'])
+print('idle_power_run workload of the testbench, gate level, %d lanes' % count)
+print('idle_power_basis %s' % os.environ['BASIS'])
+print('idle_power_estimate typical corner, SRAM power left out, activity from a zero-delay simulation')
 print('idle_power_windows_ns full %s-%s idle %s-%s' % (os.environ['FULL_START'], os.environ['FULL_END'],
                                                    os.environ['IDLE_START'], os.environ['IDLE_END']))
 print('idle_power_annotated_pins %d %d' % (full_pins, idle_pins))
 print('full_load_cell_power_mw %.3f' % (1000 * full))
 print('idle_cell_power_mw %.3f' % (1000 * idle))
-print('lane_cell_power_mw full %.3f idle %.4f' % (1000 * full_lane, 1000 * idle_lane))
+print('lane_cell_power_mw full %.3f idle %.4f' % (1000 * sum(full_lanes) / count, 1000 * sum(idle_lanes) / count))
 print('idle_power_ratio_pct %.2f' % ratio)
-print('idle_power_ratio_3_lanes_pct %.2f (derived estimate)' % ratio_three)
 print('idle_power_limit_pct %g' % limit)
-if ratio > limit or ratio_three > limit:
+if count != bench_lanes:
+    print('FAIL idle power, %d lanes in the netlist and %d in the testbench' % (count, bench_lanes))
+    sys.exit(1)
+if ratio > limit:
     print('FAIL idle power above %g%%' % limit)
     sys.exit(1)
 print('PASS idle power')

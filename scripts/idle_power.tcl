@@ -28,8 +28,11 @@ create_clock -name pclk     -period 20.0  [get_ports pclk]
 
 set lanes [get_cells {gen_lane[*].u_lane}]
 
-# A routed lane brings its own parasitics, placed under every instance
-if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+# Routed levels bring their parasitics, the lane's under every instance
+if {$::env(TOP_SPEF) ne ""} {
+    read_spef $::env(TOP_SPEF)
+}
+if {$::env(LANE_SPEF) ne ""} {
     foreach lane $lanes {
         read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
     }
