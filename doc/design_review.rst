@@ -135,13 +135,13 @@ The findings of the third review are listed below in the same form.
      - medium
      - Each macro clock pin is at most 0.1 ns later than its read flip-flops, from the same leaf buffer. The read slack is worked with 5.73 ns for the single-port and 5.85 ns for the two-port macro.
      - flat clock script, with a check added
-     - not built yet
+     - fixed
    * - R-2
      - Lane clock pins at 0.9, 1.2 and 1.5 ns with lane trees of 1.15 to 1.40 ns meet every row of the budget and still spread the lane flip-flops over 0.85 ns, against the flat skew of 0.6 ns.
      - medium
      - The lane clock pins are matched within 0.35 ns of each other, which keeps every lane flip-flop within 0.125 + 0.175 = 0.3 ns of the centre on either side.
      - flat clock script, with a check added
-     - not built yet
+     - fixed
    * - R-3
      - The choice of 3 lanes read the size of about 104,000 cells as binding, although sign-off capacity would allow 6 lanes, and it halved the 12 channels of the requirements without saying so.
      - medium
