@@ -529,15 +529,19 @@ Run               Content
 workload          all lanes at one sample per cycle with records at the FIR1 rate read on the
                   interrupt, then idle with a set left in the FIFO and coefficient and twiddle
                   accesses, the full-load and idle windows marked
-acquisition       two acquisitions on running lanes, one on a stopped lane, and the refusals
+acquisition       three acquisitions on running lanes (one with the lanes above its own stopped,
+                  one with two half-length tones a pair of bins apart), one on a stopped lane,
+                  and the refusals
 beat              beat notes of 10 and 20 MHz and a frequency ramp, at the FIR1 rate
 rates             records at the FIR1, FIR2 and FIR3 rates up to the first FIR3 set
 resets            each reset alone and both, in mid-traffic and across each cycle of a handshake
-enable            enable drops of odd and even length and a core reset in mid-stream
+enable            enable drops of odd and even length, a pilot in the lowest lane, and a core
+                  reset in mid-stream
 review            staggered lane starts, odd bursts, pilot correction and a full FIFO
 ================  ==============================================================================
 
 Every channel carries a tone of its own, so that a swapped channel shows in its records.
+The runs are made at ``LANES`` = 3. Both resets start high and fall once, so that every asynchronous reset net sees a falling edge. Unaligned APB addresses are refused in both domains, and the runs check it.
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
 Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` in clock cycles from capture start until the seed is loaded into the lane, taken with the enable high, and the largest of them is held to the limit.
 The unit testbench of the decimator also runs its schedule at 12 and 32 streams (``LANES`` = 3 and 8).
