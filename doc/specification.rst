@@ -541,7 +541,9 @@ review            staggered lane starts, odd bursts, pilot correction and a full
 ================  ==============================================================================
 
 Every channel carries a tone of its own, so that a swapped channel shows in its records.
-The runs are made at ``LANES`` = 3. Both resets start high and fall once, so that every asynchronous reset net sees a falling edge. Unaligned APB addresses are refused in both domains, and the runs check it.
+The runs are made at ``LANES`` = 3.
+Both resets start high and fall once, so that every asynchronous reset net sees a falling edge.
+Unaligned APB addresses are refused in both domains, and the runs check it.
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.
 Each run that acquires prints ``FIGURE acquisition_cycles``, the high time of ``status_acq_busy`` in clock cycles from capture start until the seed is loaded into the lane, taken with the enable high, and the largest of them is held to the limit.
 The unit testbench of the decimator also runs its schedule at 12 and 32 streams (``LANES`` = 3 and 8).
