@@ -42,6 +42,18 @@ export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c
 # 1912.68 um), the height to which the lane column is sized. The margins
 # of 42 sites and 5 rows carry the supply ring, and every edge lies on
 # the site and row grid.
+#
+# At RTL freeze the synthesized cells (top 641,380 um2, lane 536,821 um2
+# three times) and the SRAMs (922,413 um2) come to 3,174,255 um2, which
+# fills 57.5% of this core. A 62% start needs 5,119,767 um2, or a core of
+# 5787 sites by 487 rows (2777.76 x 1840.86 um) with the die at 3:2.
+# That outline and one of 5846 sites by 492 rows (60.8%) both routed
+# without violations, but left 4,100 to 7,500 tracks of global-route
+# overflow against 20 here. At 62% setup missed by 1.4 to 2.5 ns at
+# global route and by up to 0.20 ns after routing, and at 60.8% by
+# 0.01 ns after routing. The shorter lanes also leave the twiddle table
+# under 60 um of spine, and their east pins fit only two tracks apart.
+# This outline is therefore kept.
 export DIE_AREA               = 0 0 2925.60 1950.48
 export CORE_AREA              = 20.16 18.90 2905.44 1931.58
 
