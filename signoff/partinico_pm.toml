@@ -146,3 +146,13 @@ reason           = "held low in functional use and set only with both clocks in 
 workload         = "test=workload"
 from_ns          = "full_start_ns"
 to_ns            = "full_end_ns"
+
+# --------------------------------------------------------------------
+# Layout decks
+# --------------------------------------------------------------------
+
+# The extra rules run on one core and took over 20 minutes for one of
+# the five decks of this die. They are left out here as at a release,
+# which the top's 50,000 cells allow, and the lane runs them all.
+[decks]
+extra_rules      = false
