@@ -600,7 +600,7 @@ GDS                    the merged layout of the top with the lanes and macros
 LEF                    the abstract of ``partinico_pm``, pins and obstructions
 Liberty                timing models at the slow, typical and fast corners
 Netlist                the final Verilog netlist of both levels
-SPEF                   the extracted parasitics of both levels at each corner
+SPEF                   the extracted parasitics of both levels, from the kit's one extraction corner
 SDC                    the constraints of the func and shift modes
 =====================  ==============================================================
 
