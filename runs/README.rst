@@ -43,3 +43,4 @@ the fix and the figures before and after. They are named by title.
 * Scan insertion at both levels
 * Flat clock skew of the top
 * First full sign-off of the routed top
+* RTL freeze and outline
