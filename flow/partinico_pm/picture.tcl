@@ -7,5 +7,10 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
+set width 1600
+if {[info exists ::env(PNG_WIDTH)]} {
+    set width $::env(PNG_WIDTH)
+}
+
 # VDD straps are left out so that the cells show between them
-save_image -width 1600 -display_option {Nets/Power false} $::env(PNG)
+save_image -width $width -display_option {Nets/Power false} $::env(PNG)
