@@ -30,7 +30,7 @@ TOP_PARAMETERS ?= LANES=3
         views early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
         equiv-final equiv-final-lane equiv-final-top \
-        pictures flat-timing flat-clock versions clean FORCE
+        pictures readme-picture flat-timing flat-clock versions clean FORCE
 
 all: route-lane route-top early check-floorplan equiv
 
@@ -298,6 +298,12 @@ $(TOP)/placed.png: $(TOP)/placed.def
 
 $(TOP)/final.png: $(TOP)/final.def
 	$(call PICTURE,$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef,$<,$@)
+
+# The README's small picture of the routed top is this target's output, committed as it is
+readme-picture: $(TOP)/final.def
+	PNG_WIDTH=800 $(call PICTURE,$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef,$<,$(TOP)/readme.png)
+	mkdir -p doc/images
+	cp $(TOP)/readme.png doc/images/partinico_pm.png
 
 # ======================================================================
 # Flat timing and clock across both levels
