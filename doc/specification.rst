@@ -382,7 +382,8 @@ LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
 The rows for 6 and 8 lanes take the top at its 3-lane area, which understates it slightly.
 The floorplan for 3 lanes puts its outline on the site and row grid with room for the gaps of the lane column.
 Its die is 2,925.60 x 1,950.48 um, and its core of 2,885.28 x 1,912.68 um is 6,011 sites by 506 rows, inside margins of 42 sites and 5 rows.
-Counted with the cell area of the lanes, this core starts at (2.25 + 0.92) / 5.52 = 57%, below the 62% of the derivation, and the outline is fitted to 62% at RTL freeze.
+Counted with the cell area of the lanes, this core starts at (2.25 + 0.92) / 5.52 = 57.5%, below the 62% of the derivation.
+Cores sized for 62% and 60.8% were routed at RTL freeze and left 4,100 to 7,500 tracks of global-route overflow and negative setup slack, so this outline is kept and the 62% start is an open item.
 
 2 Lane column
 -------------

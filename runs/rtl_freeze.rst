@@ -34,21 +34,23 @@ its own cells at 62% (1,402.56 x 612.36 um at the present core).
 3 Tries
 =======
 
-The outlines that were routed are listed below.
+The outlines that were routed are listed below, each in a clone of the
+flow. WNS is in ns, overflow in tracks of the global router.
 
-=============================  ===========  ===================  ==================
-Core                           Start        Global-route         Setup after
-                                            overflow (tracks)    routing (ns)
-=============================  ===========  ===================  ==================
-5,787 x 487 sites and rows     62.0%        4,100 to 7,500       down to -0.20
-5,846 x 492                    60.8%        4,100 to 7,500       -0.01
-6,011 x 506 (kept)             57.5%        20                   +0.37
-=============================  ===========  ===================  ==================
+============================  ======  =========  ==========  ========  =========  ====  ===
+Core (sites x rows)           Start   WNS place  WNS global  Overflow  WNS final  Hold  DRC
+============================  ======  =========  ==========  ========  =========  ====  ===
+A: 5,787 x 487                62.08%  -1.56      -2.48       5,447     +0.16      0     0
+B: 5,846 x 492                60.83%  +0.28      +0.22       4,141     -0.01      6     0
+D: 5,787 x 487, read-net fix  62.08%  +0.20      -1.36       7,466     -0.20      0     0
+Kept: 6,011 x 506             57.52%  +0.40      +0.01       20        +0.35      0     0
+============================  ======  =========  ==========  ========  =========  ====  ===
 
-At 62% setup also missed by 1.4 to 2.5 ns at global route. The shorter
-lanes leave the twiddle table under 60 um of spine, and the lanes' east
-pins fit only two tracks apart, so the overflow gathers in the lane gaps
-and at the twiddle table.
+To fit the 62% core the spine beside the twiddle table fell from 60 um to
+17.8 um, and the lanes' 473 east pins fit only two tracks apart. The
+overflow gathers between the twiddle table and ``u_fft_bank0`` in the
+north-east corner, along the west side of the FFT bank column and at the
+pin strip on the east edge.
 
 4 Decision
 ==========
@@ -57,4 +59,4 @@ The outline of 2,925.60 x 1,950.48 um (core 2,885.28 x 1,912.68 um) is
 kept. The 62% start is missed at 57.5%, and the miss stands in the list of
 open items with this figure and cause. A later try would have to give the
 lane gaps and the spine beside the twiddle table more tracks, for example
-by moving the twiddle table into the south-east group.
+by moving the twiddle table out of the north-east corner.
