@@ -338,9 +338,12 @@ CI_STEPS += scan-sim-lane scan-sim-top
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
 
+# The project's own scripts run after the sign-off command, and any miss
+# among them fails the target.
 signoff: route-lane route-top
 	signoff run signoff/tracking_lane.toml
 	signoff run signoff/partinico_pm.toml
+	$(MAKE) scan-sim flat-timing flat-clock checks
 
 versions:
 	@$(TOOL_VERSIONS)
