@@ -26,6 +26,11 @@ No.    Run                                    Level   Stage           WNS (ns)  
 10     Top floorplan at 62%                   top     global route    +0.06     0         n/a        1,310     n/a    n/a
 11     Clean clone at 90e539c                 lane    detailed route  +0.44     0         0          0         0      n/a
 12     Clean clone at 90e539c                 top     detailed route  +0.37     0         0          15        0      n/a
+13     Outline A at 62%                       top     detailed route  +0.16     0         0          5,447     0      n/a
+14     Outline B at 60.8%                     top     detailed route  -0.01     n/a       6          4,141     0      n/a
+15     Outline D at 62%, read-net fix         top     detailed route  -0.20     n/a       0          7,466     0      n/a
+16     Sign-off at ca858f7                    lane    sign-off        +0.345    0         0          12        0      649,472
+17     Sign-off at ca858f7                    top     sign-off        +0.105    0         0          20        0      861,706
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give.
@@ -43,4 +48,5 @@ the fix and the figures before and after. They are named by title.
 * Scan insertion at both levels
 * Flat clock skew of the top
 * First full sign-off of the routed top
-* RTL freeze and outline
+* RTL freeze and outline (runs 13 to 15)
+* Sign-off of both levels at RTL freeze (runs 16 and 17)

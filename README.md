@@ -10,13 +10,15 @@ The block is a hard macro on IHP SG13G2 at 150 MHz, built in two levels: the top
 
 ## Status
 
-The design is **not signed off**.
-The open items, each with its figure and cause, are listed in `signoff/pending`.
-RTL freeze is declared at commit ba7ac16 (run record "RTL freeze and outline").
+Both levels give SIGNOFF PASS from the `signoff` command on the layouts built from commit ca858f7 (run record "Sign-off of both levels at RTL freeze").
+The design is **not yet signed off as a whole**, because one of the project's own checks misses: the starting utilization is 57.5% against the specification's 62%, since cores sized for 62% and 60.8% did not route clean with timing met (run record "RTL freeze and outline").
+The miss stands in `signoff/pending` with its figure and cause.
+RTL freeze is declared at commit ba7ac16.
+`LANES` is 3, so the block has six channels where the requirements name twelve: the lane came out at 33,225 cells, 2.8 times its estimate, and three lanes is the size nearest the 104,000-cell target (specification, Design, section 3 "The LANES parameter").
 
 ## Targets and results
 
-The figures below come from the full sign-off runs on the layouts built from commit ca858f7 (top run of 01:15 UTC, lane run of 01:10 UTC), and from the project's own checks on the same layouts.
+The figures below come from the full sign-off runs with `--record` on the layouts built from commit ca858f7 (lane run finished 01:39 UTC, top run 01:56 UTC), and from the project's own checks on the same layouts.
 The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 
 | Target | Limit | Measured | Source |
@@ -40,7 +42,7 @@ The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 | DRC, LVS, antennas, router violations | none | none | sign-off drc, lvs, antenna, routing |
 | Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | top 93 / 85%, lane 97 / 90% | sign-off mutants |
-| Size | about 104,000 cells | 134,342 logic cells over both levels at `LANES` = 3 | sign-off levels |
+| Size | about 104,000 cells | 134,342 logic cells over both levels at `LANES` = 3 (missed: the lane is 2.8 times its estimate) | sign-off levels |
 | Starting utilization | 62% | 57.5% (missed, see `signoff/pending`) | `make utilization` |
 
 ## Building and testing
