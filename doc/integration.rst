@@ -125,13 +125,16 @@ The Liberty views are written from the routed layout in one session per corner, 
 --------
 
 The sign-off state of the delivered views is recorded here for each hand-off.
+Both levels below were built from commit ca858f7 with the RTL frozen at ba7ac16.
 
-=============  ============================================================
+=============  ==================================================================
 Level          State
-=============  ============================================================
-tracking_lane  not signed off
-partinico_pm   not signed off
-=============  ============================================================
+=============  ==================================================================
+tracking_lane  SIGNOFF PASS from the sign-off command
+partinico_pm   SIGNOFF PASS from the sign-off command, with the lane as a macro
+=============  ==================================================================
 
-The Makefile builds the routed GDS of both levels and the LEF and Liberty views of the lane.
-The LEF, Liberty and SPEF views of ``partinico_pm`` are not yet built.
+The block as a whole is not yet signed off, because the starting utilization of its outline is 57.5% against the 62% of the specification.
+``make views`` writes the hand-off views of ``partinico_pm`` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC by mode), and the lane's LEF and Liberty views are built with its layout.
+The delivered SDC files source the port-delay helper of the sign-off installation (``at_mean_arrival``), so a chip flow without that installation must replace those lines with the input and output delays that they give.
+The parasitics come from the kit's one extraction corner.
