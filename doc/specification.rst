@@ -91,7 +91,7 @@ The macro count does not change with ``LANES``.
 At 8 lanes FIR2 and FIR3 hold 8 partial sums for each of 32 streams, which fills the 256 words of one sum macro.
 
 The requirements give the block at about 104,000 standard cells, planned as six lanes of 12,000 cells and 32,000 cells of top logic.
-The design review of the plan fixed that this size target is met by the cell count of the project and by the choice of ``LANES`` at the first synthesis, and the architects accept 3 to 8 lanes.
+The design review of the architecture fixed that this size target is met by the cell count of the project and by the choice of ``LANES`` at the first synthesis, and the architects accept 3 to 8 lanes.
 Synthesis gave 33,225 cells for a lane, 2.8 times its estimate, with flip-flops in 46% of its area, and 37,207 to 42,511 cells for the top at 3 lanes.
 The counts of each level and of the whole block are listed below.
 
