@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 set corner $::env(CORNER)
+set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
             RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -37,6 +38,11 @@ if {[llength $lanes] == 0} {
 # Constraints and parasitics
 # ======================================================================
 
+# Each mode has its own top-level SDC, and the lanes are timed inside it
+if {![string match "*.$mode.sdc" [file tail $::env(TOP_SDC)]]} {
+    puts "constraints $::env(TOP_SDC) are not those of mode $mode"
+    exit 2
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -6,26 +6,85 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 # A margin above zero tightens the check
 set margin [expr {[info exists ::env(SLACK_MARGIN)] ? $::env(SLACK_MARGIN) : 0.0}]
+set run    "$mode $corner"
 
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold_wns  [worst_slack -min]
-set hold_tns  [total_negative_slack -min]
+# ======================================================================
+# Worst slack
+# ======================================================================
 
-puts [format "flat_timing %-4s setup WNS %8.3f ns  TNS %9.3f ns" $corner $setup_wns $setup_tns]
-puts [format "flat_timing %-4s hold  WNS %8.3f ns  TNS %9.3f ns" $corner $hold_wns $hold_tns]
+set slacks [dict create]
+foreach {check path_delay} {setup max hold min} {
+    dict set slacks $check worst [worst_slack -$path_delay]
+    dict set slacks $check total [total_negative_slack -$path_delay]
+    puts [format "flat_timing %s %-5s WNS %8.3f ns  TNS %9.3f ns" \
+        $run $check [dict get $slacks $check worst] [dict get $slacks $check total]]
+}
 
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORT)
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORT)
+# ======================================================================
+# Path report
+# ======================================================================
 
-set misses 0
-foreach {check slack} [list setup $setup_wns hold $hold_wns] {
-    if {$slack < $margin} {
-        puts [format "FAIL flat_timing %s %s: worst slack %.3f ns under %.3f ns" $corner $check $slack $margin]
-        incr misses
-    } else {
-        puts [format "PASS flat_timing %s %s: worst slack %.3f ns" $corner $check $slack]
+set report $::env(REPORT)
+file delete -force $report
+report_checks -path_delay max -group_path_count 5 -digits 3 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -digits 3 -format full_clock_expanded >> $report
+
+# The report is read back, and its worst paths must give the slack
+# judged below, so that a run without constrained paths cannot pass.
+set reported {max {} min {}}
+set unparsed {}
+set path_type ""
+if {[file exists $report]} {
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+} else {
+    set lines {}
+}
+foreach line $lines {
+    if {[regexp {^\s*Path Type:\s+(max|min)\s*$} $line -> type]} {
+        set path_type $type
+    } elseif {[string match "*slack*" $line]} {
+        if {$path_type ne "" && [regexp {^\s*(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)\s*$} $line -> value]} {
+            dict lappend reported $path_type $value
+        } else {
+            lappend unparsed $line
+        }
     }
 }
-puts "flat_timing $corner: $misses misses"
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+set misses 0
+proc verdict {result text} {
+    global misses run
+    if {$result eq "FAIL"} {
+        incr misses
+    }
+    puts "$result flat_timing $run $text"
+}
+
+foreach line $unparsed {
+    verdict FAIL "unparsed report line: [string trim $line]"
+}
+
+foreach {check path_delay} {setup max hold min} {
+    set worst [dict get $slacks $check worst]
+    set paths [dict get $reported $path_delay]
+    if {![string is double -strict $worst] || abs($worst) > 1e6} {
+        verdict FAIL "$check: no constrained path (worst slack $worst)"
+    } elseif {[llength $paths] == 0} {
+        verdict FAIL "$check: no $path_delay path in $report"
+    } elseif {abs([tcl::mathfunc::min {*}$paths] - $worst) > 0.002} {
+        verdict FAIL [format "%s: report gives %.3f ns, timer %.3f ns" $check [tcl::mathfunc::min {*}$paths] $worst]
+    } elseif {$worst < $margin} {
+        verdict FAIL [format "%s: worst slack %.3f ns under %.3f ns" $check $worst $margin]
+    } else {
+        verdict PASS [format "%s: worst slack %.3f ns" $check $worst]
+    }
+}
+
+puts "flat_timing $run: $misses misses"
 exit [expr {$misses > 0}]
