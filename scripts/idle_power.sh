@@ -84,13 +84,19 @@ done
 # Power
 # ======================================================================
 
-rm -f "$build"/*.power.rpt "$build"/*.lanes.rpt
-OUT=$build NETLISTS="$lane_netlist $top_netlist" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
-    FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
-    nice sta -no_init -no_splash -exit -threads 4 "$root/scripts/idle_power.tcl" > "$build/power.log" 2>&1
-[[ -s $build/full.power.rpt && -s $build/idle.power.rpt ]] || { tail -n 20 "$build/power.log"; fail "no power report, see $build/power.log"; }
+# The slow corner is the target's, and the typical one stands beside it
+corners="slow typ"
+for corner in $corners; do
+    rm -f "$build"/*."$corner".power.rpt "$build"/*."$corner".lanes.rpt "$build"/*."$corner".annotation.rpt
+    OUT=$build CORNER=$corner NETLISTS="$lane_netlist $top_netlist" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
+        FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
+        nice sta -no_init -no_splash -exit -threads 4 "$root/scripts/idle_power.tcl" > "$build/power_$corner.log" 2>&1
+    [[ -s $build/full.$corner.power.rpt && -s $build/idle.$corner.power.rpt ]] \
+        || { tail -n 20 "$build/power_$corner.log"; fail "no $corner power report, see $build/power_$corner.log"; }
+done
 
-BUILD=$build LIMIT=$limit LANES=$bench_lanes BASIS="$basis" FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
+BUILD=$build LIMIT=$limit LANES=$bench_lanes BASIS="$basis" CORNERS="$corners" \
+    FULL_START=$full_start FULL_END=$full_end IDLE_START=$idle_start IDLE_END=$idle_end python3 - <<'PYTHON'
 import os
 import re
 import sys
@@ -98,6 +104,14 @@ import sys
 build = os.environ['BUILD']
 limit = float(os.environ['LIMIT'])
 bench_lanes = int(os.environ['LANES'])
+corners = os.environ['CORNERS'].split()
+conditions = {'slow': '1.08 V 125 C', 'typ': '1.20 V 25 C'}
+
+
+def fail(text):
+    print('idle_power_ratio_pct missing')
+    print('FAIL idle power, ' + text)
+    sys.exit(1)
 
 
 def groups(path):
@@ -105,7 +119,7 @@ def groups(path):
     for line in open(path):
         fields = line.split()
         if len(fields) >= 5 and fields[0] in ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad', 'Total'):
-            values[fields[0]] = float(fields[4])
+            values[fields[0]] = [float(field) for field in fields[1:5]]
     return values
 
 
@@ -123,40 +137,53 @@ def annotated(path):
     return int(match.group(1)) if match else 0
 
 
+# Cell power is the total less the SRAMs and pads
 power = {}
-for window in ('full', 'idle'):
-    group = groups('%s/%s.power.rpt' % (build, window))
-    if 'Total' not in group or 'Macro' not in group:
-        sys.exit('FAIL idle power, no totals in the %s report' % window)
-    lane = lanes('%s/%s.lanes.rpt' % (build, window))
-    pins = annotated('%s/%s.annotation.rpt' % (build, window))
-    match = re.search(r'saif_driver_pins (\d+)', open('%s/%s.pins.log' % (build, window)).read())
-    mapped = int(match.group(1)) if match else 0
-    if not lane or mapped == 0 or pins < mapped:
-        sys.exit('FAIL idle power, %d of %d driver pins annotated in the %s window' % (pins, mapped, window))
-    power[window] = (group['Total'] - group['Macro'] - group['Pad'], lane, pins)
+for corner in corners:
+    for window in ('full', 'idle'):
+        group = groups('%s/%s.%s.power.rpt' % (build, window, corner))
+        if any(name not in group for name in ('Total', 'Macro', 'Pad')):
+            fail('no totals in the %s %s report' % (corner, window))
+        lane = lanes('%s/%s.%s.lanes.rpt' % (build, window, corner))
+        pins = annotated('%s/%s.%s.annotation.rpt' % (build, window, corner))
+        match = re.search(r'saif_driver_pins (\d+)', open('%s/%s.pins.log' % (build, window)).read())
+        mapped = int(match.group(1)) if match else 0
+        if not lane or mapped == 0 or pins < mapped:
+            fail('%d of %d driver pins annotated in the %s %s window' % (pins, mapped, corner, window))
+        cells = [total - macro - pad for total, macro, pad in zip(group['Total'], group['Macro'], group['Pad'])]
+        power[corner, window] = (cells, lane, pins)
 
-full, full_lanes, full_pins = power['full']
-idle, idle_lanes, idle_pins = power['idle']
-ratio = 100.0 * idle / full
-count = len(full_lanes)
-
+count = len(power[corners[0], 'full'][1])
 print('idle_power_run workload of the testbench, gate level, %d lanes' % count)
 print('idle_power_basis %s' % os.environ['BASIS'])
-print('idle_power_estimate typical corner, SRAM power left out, activity from a zero-delay simulation')
+print('idle_power_estimate activity from a zero-delay simulation, so glitches are not counted')
+print('idle_power_estimate SRAM power left out of both windows')
+print('idle_power_estimate parasitics from the one extraction corner, read at both corners')
 print('idle_power_windows_ns full %s-%s idle %s-%s' % (os.environ['FULL_START'], os.environ['FULL_END'],
                                                    os.environ['IDLE_START'], os.environ['IDLE_END']))
-print('idle_power_annotated_pins %d %d' % (full_pins, idle_pins))
-print('full_load_cell_power_mw %.3f' % (1000 * full))
-print('idle_cell_power_mw %.3f' % (1000 * idle))
-print('lane_cell_power_mw full %.3f idle %.4f' % (1000 * sum(full_lanes) / count, 1000 * sum(idle_lanes) / count))
-print('idle_power_ratio_pct %.2f' % ratio)
+
+ratios = {}
+for corner in corners:
+    full, full_lanes, full_pins = power[corner, 'full']
+    idle, idle_lanes, idle_pins = power[corner, 'idle']
+    ratios[corner] = 100.0 * idle[3] / full[3]
+    name = '%s %s' % (corner, conditions[corner])
+    print('idle_power_annotated_pins %s %d %d' % (corner, full_pins, idle_pins))
+    print('full_load_cell_power_mw %-22s %9.3f  leakage %7.3f' % (name, 1000 * full[3], 1000 * full[2]))
+    print('idle_cell_power_mw      %-22s %9.3f  leakage %7.3f' % (name, 1000 * idle[3], 1000 * idle[2]))
+    print('lane_cell_power_mw      %-22s full %.3f idle %.4f' % (name, 1000 * sum(full_lanes) / len(full_lanes),
+                                                                 1000 * sum(idle_lanes) / len(idle_lanes)))
+
+for corner in corners:
+    role = 'judged' if corner == 'slow' else 'for comparison'
+    print('idle_power_ratio_%s_pct %.2f at %s, %s' % (corner, ratios[corner], conditions[corner], role))
+print('idle_power_ratio_pct %.2f' % ratios['slow'])
 print('idle_power_limit_pct %g' % limit)
 if count != bench_lanes:
     print('FAIL idle power, %d lanes in the netlist and %d in the testbench' % (count, bench_lanes))
     sys.exit(1)
-if ratio > limit:
-    print('FAIL idle power above %g%%' % limit)
+if ratios['slow'] > limit:
+    print('FAIL idle power at the slow corner, %.2f%% above %g%%' % (ratios['slow'], limit))
     sys.exit(1)
-print('PASS idle power')
+print('PASS idle power at the slow corner, %.2f%% within %g%%' % (ratios['slow'], limit))
 PYTHON

@@ -6,16 +6,21 @@ set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
             RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set out    $::env(OUT)
+set corner $::env(CORNER)
 
 # ======================================================================
 # Design
 # ======================================================================
 
-# Power is taken at the typical corner, the only one with SRAM power
-# that matches the cells.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# One corner a session, so that no view mixes two corners
+switch $corner {
+    slow    { set cell_corner slow_1p08V_125C ; set sram_corner slow_1p08V_125C }
+    typ     { set cell_corner typ_1p20V_25C   ; set sram_corner typ_1p20V_25C }
+    default { puts "unknown corner $corner" ; exit 2 }
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 
 foreach netlist $::env(NETLISTS) {
@@ -44,7 +49,7 @@ if {$::env(LANE_SPEF) ne ""} {
 
 foreach window {full idle} saif [list $::env(FULL_SAIF) $::env(IDLE_SAIF)] {
     read_saif -scope dut $saif
-    report_activity_annotation > $out/$window.annotation.rpt
-    report_power > $out/$window.power.rpt
-    report_power -instances $lanes > $out/$window.lanes.rpt
+    report_activity_annotation > $out/$window.$corner.annotation.rpt
+    report_power > $out/$window.$corner.power.rpt
+    report_power -instances $lanes > $out/$window.$corner.lanes.rpt
 }
