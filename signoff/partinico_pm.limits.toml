@@ -86,3 +86,14 @@ min              = 1.0
 [[goal]]
 figure           = "bench_max_acquisition_cycles"
 max              = 8000
+
+# --------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------------
+
+# 62% starting utilization of the areas at freeze (3,174,255 um2 of
+# cells and macros) gives a 5,119,767 um2 core, in a 3:2 die of about
+# 2,818 x 1,879 um with the present core margins.
+[[goal]]
+figure           = "die_area_um2"
+max              = 5300000
