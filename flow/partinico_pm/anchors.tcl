@@ -16,6 +16,10 @@ set moved  0
 proc stack_cells {cells x y step} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach cell $cells {
+        # A gate shared by two read paths may already be fixed by the other
+        if {[$cell getPlacementStatus] eq "FIRM"} {
+            continue
+        }
         $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $cell setPlacementStatus PLACED
         set y [expr {$y + $step}]

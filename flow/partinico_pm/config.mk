@@ -38,24 +38,16 @@ export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c
 # Floorplan
 # ======================================================================
 
-# A 3:2 outline whose core is 6011 sites by 506 rows (2885.28 x
-# 1912.68 um), the height to which the lane column is sized. The margins
+# A 3:2 outline whose core is 5787 sites by 487 rows (2777.76 x
+# 1840.86 um), the height to which the lane column is sized. The margins
 # of 42 sites and 5 rows carry the supply ring, and every edge lies on
-# the site and row grid.
-#
-# At RTL freeze the synthesized cells (top 641,380 um2, lane 536,821 um2
-# three times) and the SRAMs (922,413 um2) come to 3,174,255 um2, which
-# fills 57.5% of this core. A 62% start needs 5,119,767 um2, or a core of
-# 5787 sites by 487 rows (2777.76 x 1840.86 um) with the die at 3:2.
-# That outline and one of 5846 sites by 492 rows (60.8%) both routed
-# without violations, but left 4,100 to 7,500 tracks of global-route
-# overflow against 20 here. At 62% setup missed by 1.4 to 2.5 ns at
-# global route and by up to 0.20 ns after routing, and at 60.8% by
-# 0.01 ns after routing. The shorter lanes also leave the twiddle table
-# under 60 um of spine, and their east pins fit only two tracks apart.
-# This outline is therefore kept.
-export DIE_AREA               = 0 0 2925.60 1950.48
-export CORE_AREA              = 20.16 18.90 2905.44 1931.58
+# the site and row grid. The synthesized cells at RTL freeze (top
+# 641,380 um2, lane 536,821 um2 three times) and the SRAMs (922,413 um2)
+# fill 62.1% of this core. The lanes start at 70% of their own outline,
+# which leaves the macro region the room that it lacked when both levels
+# started at 62%.
+export DIE_AREA               = 0 0 2818.08 1878.66
+export CORE_AREA              = 20.16 18.90 2797.92 1859.76
 
 # Every SRAM keeps 20 um free of cells around it for its pin escape.
 export SRAM_KEEPOUT           = 20.0
@@ -87,7 +79,8 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route.tcl
 # need 0.3 ns, so its skew is bounded.
 export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25
 
-# Hold into the SRAMs needs a margin of its own, given after the tree.
+# Hold is repaired with 100 ps in hand, given after the tree, because
+# hold into the SRAMs' pins missed at sign-off with the shared 50 ps.
 # Sign-off extracts its slow corner with 12% more capacitance than the
 # flow, and an SRAM output left with 10% in hand still ended 0.06 fF
 # over its 64 fF limit, so repair keeps 30% in hand.

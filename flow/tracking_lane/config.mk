@@ -16,20 +16,23 @@ export SDC_FILE               = $(PROJECT_ROOT)/constraints/tracking_lane.func.s
 
 # The outline is set from the netlist's cell area before the floorplan
 # is made. The height is the top's core height, less the column's end
-# margins and the gaps between lanes, shared among the lanes.
+# margins and the gaps between lanes, shared among the lanes. The lane
+# starts at 70%, above the block's 62%, so that the top's macro region
+# gets the room that it lacked at 62% in both levels. At 70% the lane
+# routed without global-route overflow.
 export PRE_FLOORPLAN_TCL      = $(LANE_FLOW)/outline.tcl
 export LANES                  = 3
-export TOP_CORE_HEIGHT        = 1912.68
+export TOP_CORE_HEIGHT        = 1840.86
 export LANE_COLUMN_MARGIN     = 0
 export LANE_GAP               = 37.80
-export LANE_UTILIZATION       = 0.62
+export LANE_UTILIZATION       = 0.70
 
 export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
-# The east pins are spread three tracks apart over most of the edge, so
-# the top's spine is not crowded at their middle.
-export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks
+# The east pins are placed by pins.tcl, and the placer takes only the
+# west edge's samples.
+export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks
 
 export PDN_TCL                = $(LANE_FLOW)/grid.tcl
 
@@ -37,7 +40,18 @@ export PDN_TCL                = $(LANE_FLOW)/grid.tcl
 # Placement
 # ======================================================================
 
-export PLACE_DENSITY          = 0.72
+# Scan flip-flops bring the lane to 79% before global placement
+export PLACE_DENSITY          = 0.84
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+# Hold is repaired with 80 ps in hand. With the shared 50 ps the lane
+# signed off 31 ps above zero at the fast corner, because sign-off's
+# extraction gives the short paths less delay than the flow's estimate,
+# and the top's timing reads the lane's arcs with its own input slews.
+export HOLD_SLACK_MARGIN      = 0.08
 
 # ======================================================================
 # Scan
