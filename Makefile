@@ -11,7 +11,8 @@ SHELL       := bash
 
 KEY         := scripts/content_key.sh
 FLOW_HOME   ?= /opt/orfs/flow
-NUM_CORES   ?= 4
+# Layout runs repeat exactly only at one thread count
+NUM_CORES   := 8
 
 LANE        := build/tracking_lane
 TOP         := build/partinico_pm
@@ -339,10 +340,12 @@ ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
 
 # The project's own scripts run after the sign-off command, and any miss
-# among them fails the target.
+# among them fails the target. SIGNOFF_ARGS=--record renews the record.
+SIGNOFF_ARGS ?=
+
 signoff: route-lane route-top
-	signoff run signoff/tracking_lane.toml
-	signoff run signoff/partinico_pm.toml
+	signoff run signoff/tracking_lane.toml $(SIGNOFF_ARGS)
+	signoff run signoff/partinico_pm.toml $(SIGNOFF_ARGS)
 	$(MAKE) scan-sim flat-timing flat-clock checks
 
 versions:
