@@ -31,7 +31,7 @@ TOP_PARAMETERS ?= LANES=3
         views early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
         equiv-final equiv-final-lane equiv-final-top \
-        pictures readme-picture flat-timing flat-clock versions clean FORCE
+        pictures readme-picture congestion-map flat-timing flat-clock versions clean FORCE
 
 all: route-lane route-top early check-floorplan equiv
 
@@ -119,6 +119,7 @@ orfs_start = rm -rf build/$(1)/orfs && \
     cp $(2) build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
 
 orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 
 place-lane: $(LANE)/placed.def
 views-lane: $(LANE_VIEWS)
@@ -299,6 +300,11 @@ $(TOP)/placed.png: $(TOP)/placed.def
 
 $(TOP)/final.png: $(TOP)/final.def
 	$(call PICTURE,$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef,$<,$@)
+
+# Overflow of the top's first global route, by region, over the floorplan
+congestion-map: $(TOP)/placed.def
+	python3 scripts/congestion_map.py $(TOP)/placed.def $(call orfs_report,partinico_pm)/congestion.rpt $(TOP)/congestion.png \
+	    $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
 
 # The README's small picture of the routed top is this target's output, committed as it is
 readme-picture: $(TOP)/final.def
