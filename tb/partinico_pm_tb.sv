@@ -48,6 +48,7 @@ module partinico_pm_tb;
     localparam bit [7:0] OP_PCYCLES   = 8'h14;
     localparam bit [7:0] OP_APPROX    = 8'h15;
     localparam bit [7:0] OP_IRQ       = 8'h16;
+    localparam bit [7:0] OP_LATENCY   = 8'h17;
 
     localparam int PROGRAM_WORDS = 16384;
     localparam int RECORD_WORDS  = 16384;
@@ -223,6 +224,8 @@ module partinico_pm_tb;
     bit           sample_chan;
     longint       enabled_count;
     longint       core_cycles;
+    longint       latency_sample;
+    longint       latency_pin_cycle;
     bit           driver_idle;
 
     function automatic logic [31:0] xorshift(input logic [31:0] x);
@@ -273,6 +276,8 @@ module partinico_pm_tb;
         sample_chan   = 1'b0;
         enabled_count = 0;
         core_cycles   = 0;
+        latency_sample    = -1;
+        latency_pin_cycle = -1;
         driver_idle   = 1'b1;
         noise_state   = 32'h1;
         garbage       = 32'h2545_F491 ^ seed;
@@ -335,6 +340,8 @@ module partinico_pm_tb;
                     tone_step[channel]  = tone_step[channel] + tone_ramp[channel];
                 end
                 adc_sample = word;
+                if (!sample_chan && enabled_count == latency_sample)
+                    latency_pin_cycle = core_cycles;
                 if (sample_chan)
                     enabled_count = enabled_count + 2;
                 sample_chan = ~sample_chan;
@@ -841,6 +848,7 @@ module partinico_pm_tb;
                     if (irq !== a[0])
                         fail($sformatf("irq is %b, expected %0d", irq, a[0]));
                 end
+                OP_LATENCY: set_latency(a, b, c);
                 OP_APPROX: begin
                     approx_value[b] = longint'({{8{c[55]}}, c[55:0]});
                     approx_limit[b] = longint'(1) << c[61:56];
@@ -887,6 +895,50 @@ module partinico_pm_tb;
                 return;
             end
         end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Record set latency
+    // ------------------------------------------------------------------
+
+    // The first record of a set raises irq (records waiting) in an empty FIFO.
+    // Its delay from the frame-start sample that ends the frame is taken once
+    // as the reference, and later sets may exceed it by at most extra cycles.
+    longint latency_reference;
+
+    task automatic set_latency(input logic [7:0] kind, input logic [31:0] extra, input logic [63:0] sample);
+        longint start;
+        longint latency;
+        latency_pin_cycle = -1;
+        latency_sample    = sample;
+        start = core_cycles;
+        while (latency_pin_cycle < 0) begin
+            @(posedge clk_core);
+            if (core_cycles - start > 400000) begin
+                fail($sformatf("enabled sample %0d never came", sample));
+                return;
+            end
+        end
+        @(negedge pclk);
+        if (irq !== 1'b0) begin
+            fail($sformatf("irq is %b at the frame start of sample %0d, so the set latency cannot be taken", irq, sample));
+            return;
+        end
+        while (irq !== 1'b1) begin
+            @(negedge pclk);
+            if (core_cycles - latency_pin_cycle > 3000) begin
+                fail($sformatf("no record within 3000 cycles of sample %0d", sample));
+                return;
+            end
+        end
+        latency = core_cycles - latency_pin_cycle;
+        latency_sample = -1;
+        $display("set latency after sample %0d: %0d cycles", sample, latency);
+        if (kind == 0)
+            latency_reference = latency;
+        else if (latency > latency_reference + extra)
+            fail($sformatf("set after sample %0d came %0d cycles after its frame start, more than %0d + %0d",
+                           sample, latency, latency_reference, extra));
     endtask
 
     // ------------------------------------------------------------------

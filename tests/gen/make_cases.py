@@ -367,7 +367,7 @@ SECOND_CHANNEL = 0
 
 
 def acquisition():
-    """Three acquisitions on running lanes, one on a stopped lane, and the refusals."""
+    """Three acquisitions on running lanes, two on stopped lanes, and the refusals."""
     program = new_program("acquisition")
     start_checks(program)
     load_coefficients(program, check=False)
@@ -464,14 +464,41 @@ def acquisition():
     program.stream(FRAME * 21 - 1024)
     acquisition_end(program)
     acquisition_read(program, 3)
+
+    # The lowest lane stops while the others run, and a start on its odd
+    # channel stays armed with busy low until the lane starts again.
+    channel = 1
+    program.write(CTRL, ((1 << LANES) - 2) | (1 << 16))
+    program.write(ACQ_CTRL, 0x100 | channel)
+    program.expect(EXPECT_BUSY, 0)
+    program.stream(FRAME * 3)
+    program.drain()
+    program.read(STATUS, 0x0, 0x3)
+    program.read(ACQ_CTRL, channel, 0xFFFF)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+    program.expect(EXPECT_BUSY, DONT_CARE)
+    program.stream(FRAME * 24)
+    acquisition_end(program)
+    acquisition_read(program, 4)
     program.lock_model()
     program.read_model(LOCK, lambda result: result.lock, (1 << NCH) - 1)
     program.lock(0, checked=False)
     return program
 
 
+# Frame 109 after the lane start ends with a FIR1 set while the FIR3 list
+# still holds entries from the first FIR2 outputs. An enable gap of 312 cycles
+# in that frame lets a drain frame start, and the frame_valid of the set cuts
+# it 12 cycles later, just after its FIR3 entry has issued its first
+# multiply-accumulate. The cut frame may start up to 10 cycles later than an
+# uncut one. Sampling irq on pclk adds up to 3 cycles and the slot turn 1.
+CUT_FRAME = 109
+CUT_GAP = 312
+CUT_EXTRA = 14
+
+
 def beat():
-    """Beat notes of 10 and 20 MHz and a frequency ramp, at the FIR1 rate."""
+    """Beat notes of 10 and 20 MHz and a frequency ramp at the FIR1 rate, and a cut drain frame."""
     program = new_program("beat")
     start_checks(program)
     load_coefficients(program, check=False)
@@ -479,17 +506,27 @@ def beat():
     set_tones(program)
     program.tone(RAMP_CHANNEL, tone_step(TONES_MHZ[RAMP_CHANNEL] * 1e6), AMPLITUDES[RAMP_CHANNEL], ramp=RAMP_STEP)
     program.noise(0xBEA7)
+    program.write(IRQ_ENABLE, 1)
     program.reader(True)
     bounds(program, 4 * NCH, beat_bounds)
     seed_channels(program, list(range(NCH)))
     begin = program.enabled
-    program.stream(FRAME * 112)
+    start = begin // FRAME + 1
+    cut = start + CUT_FRAME
+    program.stream(cut * FRAME + 90 - program.enabled)
+    program.stream(CUT_GAP, valid=False)
+    program.stream(begin + FRAME * 112 - program.enabled)
     program.at(begin + 60)
     program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
 
     # A load in mid-frame on a running lane takes effect at the next frame start.
     program.at(begin + FRAME * 15 + 120)
     frequency_load(program, 5, channel_word(5) + (1 << 31))
+
+    # The FIR1 set after the cut drain frame may leave at most CUT_EXTRA cycles
+    # later than the set ten frames before it.
+    program.latency((cut - 9) * FRAME)
+    program.latency((cut + 1) * FRAME, CUT_EXTRA)
     program.drain()
     program.lock_model()
     program.read(LOCK, (1 << NCH) - 1, (1 << NCH) - 1)
@@ -683,7 +720,7 @@ def pilot_settings(program, channel):
 
 
 def enable():
-    """Enable drops of odd and even length and a core reset in mid-stream."""
+    """Enable drops of odd and even length, a core reset in mid-stream and a lane restart."""
     program = new_program("enable")
     start_checks(program)
     load_coefficients(program, check=False)
@@ -706,6 +743,7 @@ def enable():
     program.reader(False)
     program.expect(EXPECT_IDLE, DONT_CARE)
     program.reset(True, False)
+    base = program.enabled
     program.read_core_ready()
     program.resync_model()
     program.reader(True)
@@ -716,6 +754,19 @@ def enable():
         frequency_load(program, channel, channel_word(channel))
         bursts(program, 1, 200 + channel, longest=9, gap=3)
     bursts(program, 24, 300, longest=9, gap=3)
+
+    # The lowest lane stops for one frame and starts again at a frame start
+    # whose pair is followed by a gap, while both its frequency words still
+    # hold the proportional term of their last update.
+    start = base + ((program.enabled - base) // FRAME + 1) * FRAME
+    program.stream(start + FRAME * 2 - program.enabled)
+    program.stream(2)
+    program.stream(5, valid=False)
+    program.stream(FRAME * 12)
+    program.at(start + 100)
+    program.write(CTRL, ((1 << LANES) - 2) | (1 << 16))
+    program.at(start + FRAME + 100)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
     program.drain()
     final_lock(program)
     return program

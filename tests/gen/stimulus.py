@@ -39,6 +39,7 @@ OP_FIRST = 0x13
 OP_PCYCLES = 0x14
 OP_APPROX = 0x15
 OP_IRQ = 0x16
+OP_LATENCY = 0x17
 
 EXPECT_OVERFLOW = 0
 EXPECT_BUSY = 1
@@ -283,6 +284,10 @@ class Program:
     def read_core_ready(self):
         """Give the pclk side time to see the core leave reset (about 3 pclk cycles)."""
         self.pclk_wait(8)
+
+    def latency(self, sample, extra=None):
+        """Time from the frame-start sample to the next set's irq, as the reference or held to it plus extra."""
+        self.word(OP_LATENCY, int(extra is not None), extra or 0, sample)
 
     def irq(self, level):
         self.word(OP_IRQ, int(bool(level)))
