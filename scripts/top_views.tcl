@@ -48,6 +48,65 @@ read_spef $::env(SPEF)
 
 write_timing_model -library_name partinico_pm_$corner $out/partinico_pm_$corner.lib
 
+# ======================================================================
+# Abstract
+# ======================================================================
+
+# Every TopMetal1 shape of the grid lies on a supply pin, so those shapes
+# are taken out of this session's copy before the abstract is written.
+# Left in, they would cover TopMetal1 with an obstruction over the pins
+# that the chip's grid drops onto.
+proc within {box pins} {
+    foreach pin $pins {
+        if {[$box xMin] >= [$pin xMin] && [$box xMax] <= [$pin xMax] &&
+            [$box yMin] >= [$pin yMin] && [$box yMax] <= [$pin yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc top_layer {box} {
+    if {![$box isVia]} {
+        return [[$box getTechLayer] getName]
+    }
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+        set via [$box getTechVia]
+    }
+    return [[$via getTopLayer] getName]
+}
+
+proc supply_pins_only {} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        set pins {}
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                        lappend pins $box
+                    }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[top_layer $box] ne "TopMetal1"} continue
+                if {![within $box $pins]} {
+                    utl::error FLW 921 "[$net getName] has TopMetal1 metal off its pins at\
+                        ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])."
+                }
+                odb::dbSBox_destroy $box
+                incr taken
+            }
+        }
+    }
+    utl::info FLW 923 "$taken TopMetal1 grid shapes stand as supply pins in the abstract."
+}
+
 if {$corner eq "slow"} {
+    supply_pins_only
     write_abstract_lef -bloat_occupied_layers $out/partinico_pm.lef
 }
