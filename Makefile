@@ -186,25 +186,70 @@ $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 # a session as for the lane.
 VIEWS        := $(TOP)/views
 VIEWS_WORK   := $(TOP)/views_work
-TOP_VIEW_RUN  = CORNER=$(1) ODB=$(call orfs_result,partinico_pm)/6_final.odb SDC=$(VIEWS_WORK)/partinico_pm.views.sdc \
-    SPEF=$(call orfs_result,partinico_pm)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
+TOP_RESULT    = $(call orfs_result,partinico_pm)
+LANE_RESULT   = $(call orfs_result,tracking_lane)
+TOP_VIEW_RUN  = CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/partinico_pm.views.sdc \
+    SPEF=$(TOP_RESULT)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
     $(PNR_SCRIPT) scripts/top_views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
 
-views: $(TOP)/final.def $(LANE_VIEWS)
+# A chip flow lacks the sign-off procedure that places the port budgets
+# at the mean clock arrival, so the hand-off constraints carry each port
+# delay as a number, taken from the routed top at the slow and fast
+# corners.
+PORT_REFERENCE = CORNER=$(2) ODB=$(TOP_RESULT)/6_final.odb SPEF=$(TOP_RESULT)/6_final.spef \
+    SDC=constraints/partinico_pm.$(1).sdc LANE_VIEWS=$(LANE) OUT=$(VIEWS_WORK)/reference_$(1)_$(2).txt \
+    $(PNR_SCRIPT) scripts/port_reference.tcl > $(VIEWS_WORK)/reference_$(1)_$(2).log 2>&1 \
+    || { tail -20 $(VIEWS_WORK)/reference_$(1)_$(2).log; exit 1; }
+HANDOFF_SDC    = $(call PORT_REFERENCE,$(1),slow) && $(call PORT_REFERENCE,$(1),fast) && \
+    tclsh scripts/handoff_sdc.tcl constraints/partinico_pm.$(1).sdc $(VIEWS_WORK)/reference_$(1)_slow.txt \
+    $(VIEWS_WORK)/reference_$(1)_fast.txt $(VIEWS)/partinico_pm.$(1).sdc
+
+views: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(VIEWS_WORK)/partinico_pm.views.sdc
 	$(call TOP_VIEW_RUN,slow)
 	$(call TOP_VIEW_RUN,typ)
 	$(call TOP_VIEW_RUN,fast)
+	$(call HANDOFF_SDC,func)
+	$(call HANDOFF_SDC,shift)
 	cp $(TOP)/final.gds $(VIEWS)/partinico_pm.gds
-	cp $(call orfs_result,partinico_pm)/6_final.v $(VIEWS)/partinico_pm.v
-	cp $(call orfs_result,partinico_pm)/6_final.spef $(VIEWS)/partinico_pm.spef
-	cp constraints/partinico_pm.func.sdc constraints/partinico_pm.shift.sdc $(VIEWS)/
+	cp $(TOP_RESULT)/6_final.v $(VIEWS)/partinico_pm.v
+	cp $(LANE_RESULT)/6_final.v $(VIEWS)/tracking_lane.v
+	cp $(TOP_RESULT)/6_final.spef $(VIEWS)/partinico_pm.spef
+	cp $(LANE_RESULT)/6_final.spef $(VIEWS)/tracking_lane.spef
+	sed -i '1{/generated-by:/d}' $(VIEWS)/partinico_pm.lef $(VIEWS)/partinico_pm_*.lib
 	for corner in slow typ fast; do grep -q "cell *( *\"*partinico_pm\"* *)" $(VIEWS)/partinico_pm_$$corner.lib \
 	    || { echo "FAIL views: no partinico_pm cell in the $$corner Liberty"; exit 1; }; done
 	grep -q "^MACRO partinico_pm" $(VIEWS)/partinico_pm.lef || { echo "FAIL views: no partinico_pm abstract"; exit 1; }
 	ls -l $(VIEWS)
+
+# The views are checked as the chip reads them: the abstract against the
+# DEF and the pin script, and a netlist holding only the macro, timed
+# with each corner's Liberty and compared port by port with flat timing
+# of the hand-off netlists and parasitics. A model arc may differ from
+# flat timing by 50 ps, under 1% of the longest clock-to-output arc.
+.PHONY: views-check
+VIEWS_TOLERANCE := 0.050
+VIEWS_LEFS       = $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
+VIEWS_VERDICT    = grep -E '^(PASS|FAIL|readback_)' $(1) || tail -5 $(1)
+VIEWS_FLAT       = CORNER=$(1) TOP_SDC=$(VIEWS)/partinico_pm.func.sdc \
+    TOP_NETLIST=$(VIEWS)/partinico_pm.v TOP_SPEF=$(VIEWS)/partinico_pm.spef \
+    LANE_NETLIST=$(VIEWS)/tracking_lane.v LANE_SPEF=$(VIEWS)/tracking_lane.spef OUT=$(VIEWS_WORK)/flat_$(1).txt \
+    $(STA_SCRIPT) scripts/readback_flat.tcl > $(VIEWS_WORK)/flat_$(1).log 2>&1 || { tail -5 $(VIEWS_WORK)/flat_$(1).log; exit 1; }
+VIEWS_READBACK   = status=0; CORNER=$(1) LEF=$(VIEWS)/partinico_pm.lef LIB=$(VIEWS)/partinico_pm_$(1).lib \
+    SDC=$(VIEWS)/partinico_pm.func.sdc FLAT=$(VIEWS_WORK)/flat_$(1).txt TOLERANCE=$(VIEWS_TOLERANCE) \
+    WORK=$(VIEWS_WORK)/readback $(PNR_SCRIPT) scripts/readback.tcl > $(VIEWS_WORK)/readback_$(1).log 2>&1 || status=$$?; \
+    $(call VIEWS_VERDICT,$(VIEWS_WORK)/readback_$(1).log); exit $$status
+
+views-check: views
+	status=0; LEFS="$(VIEWS_LEFS)" DEF=$(TOP)/final.def LEF=$(VIEWS)/partinico_pm.lef PIN_SCRIPT=flow/partinico_pm/pins.tcl \
+	    $(PNR_SCRIPT) scripts/check_lef.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=$$?; \
+	$(call VIEWS_VERDICT,$(VIEWS_WORK)/check_lef.log); exit $$status
+	$(call VIEWS_FLAT,slow)
+	$(call VIEWS_READBACK,slow)
+	$(call VIEWS_FLAT,fast)
+	$(call VIEWS_READBACK,fast)
 
 # ======================================================================
 # Checks
