@@ -554,6 +554,61 @@ The unit testbench of the decimator also runs its schedule at 12 and 32 streams 
 
 The runs of the testbench are also judged for line and branch coverage of the RTL and for how many injected faults (mutants) of the RTL they catch, in both cases by sign-off.
 A surviving mutant is answered with a better test.
+The lane is judged through its instance ``gen_lane[0]`` in the top-level testbench, and also by the lane testbench ``tracking_lane_tb``.
+That testbench runs one enabled-cycle stimulus twice from reset, first with every gap between pairs and then also with gaps after even samples and after the frame-start sample of a restart, and requires equal outputs in every enabled cycle (tracking lane chapter, section 1).
+
+The survivors of earlier mutant runs that a test now catches are listed below, with the mutant as sign-off names it.
+
+======  =================================================  ========================================================
+Level   Mutant                                             Caught by
+======  =================================================  ========================================================
+top     ``tap_select.v:33``, ``lane_valid`` of lane 0      acquisition run, a start on channel 1 while lane 0 is
+        held high                                          stopped must leave ``status_acq_busy`` low
+top     ``dec_engine.v:231``, ``output_in_flight`` held    beat run, the FIR1 set whose ``frame_valid`` cuts a
+        high                                               drain frame 12 cycles after its start must raise
+                                                           ``irq`` no more than 14 cycles later, counted from
+                                                           its frame start, than the set ten frames before
+                                                           (section 4.5 of the decimator chapter allows 10,
+                                                           sampling on ``pclk`` 3 and the slot turn 1)
+lane    ``lane_vector.v:108``, ``entry_live`` set outside  lane testbench, a gap after the frame-start sample
+        enabled cycles                                     of a restart
+lane    ``lane_loop_filter.v:41``, ``error_chan`` set      enable run, lane 0 restarts at a frame start whose
+        outside enabled cycles                             pair is followed by a gap
+======  =================================================  ========================================================
+
+The survivors listed below change nothing at the ports for any stimulus that the interface allows, for the reasons given.
+
+======  =================================================  ========================================================
+Level   Mutant                                             Reason
+======  =================================================  ========================================================
+top     ``sync_bit.v:17``, ``meta`` of                     Both clocks run through a reset of at least 10
+        ``u_reader.gen_sync[6]`` takes no reset            ``pclk`` cycles. Either reset holds the write pointer
+                                                           at 0 from at most 3 ``clk_core`` cycles after the pin
+                                                           falls, and bit 6 of its Gray code needs 64 records
+                                                           after the carried clear ends. The flop therefore
+                                                           samples 0 before ``apb_reset_n`` is released, which
+                                                           is its reset value.
+top     ``spine_lane.v:76``, frame start held high in      The lane takes ``freq_load`` only with an enabled
+        ``load_now`` of lane 2                             frame start, and the stage registers ``frame_start``
+                                                           and ``freq_load`` from the same cycle, so the extra
+                                                           pulses inside a frame are never taken. They come only
+                                                           while the load is pending, when ``load_pending``
+                                                           already holds the lane clock on, and the one sample
+                                                           they add to a stopped lane's input is replaced at the
+                                                           frame start that starts the lane.
+top     ``dec_engine.v:760``, ``list2_stamp`` loaded in    ``list2_stamp`` is read only when the stream-0 entry
+        every cycle except the new-round one               of a FIR2 round leaves, as a set stamp or into the
+                                                           FIR3 list. That entry is always taken in the frame
+                                                           whose FIR1 outputs open the round, because the list
+                                                           empties within 8 of the 10 frames between rounds and
+                                                           slot B takes entries in stream order. In that frame
+                                                           ``current_stamp`` is the stamp that the round loads.
+lane    ``lane_nco.v:137``, bit 11 of                      Stage 0 starts from the constant vector (318,356, 0),
+        ``y_mid - (x_mid >>> 1)`` in stage 0 held high     so the difference is selected only for a positive
+                                                           angle, where it is always 159,178, whose bit 11 is 1.
+======  =================================================  ========================================================
+
+The mutant of ``lane_vector.v:108`` cannot show in the top either, because the front end passes every pair whole, so the odd sample of the frame-start pair always follows the start in the next cycle.
 
 4 Checks of the project
 -----------------------
