@@ -531,13 +531,14 @@ workload          all lanes at one sample per cycle with records at the FIR1 rat
                   interrupt, then idle with a set left in the FIFO and coefficient and twiddle
                   accesses, the full-load and idle windows marked
 acquisition       three acquisitions on running lanes (one with the lanes above its own stopped,
-                  one with two half-length tones a pair of bins apart), one on a stopped lane,
+                  one with two half-length tones a pair of bins apart), two on stopped lanes,
                   and the refusals
-beat              beat notes of 10 and 20 MHz and a frequency ramp, at the FIR1 rate
+beat              beat notes of 10 and 20 MHz and a frequency ramp, at the FIR1 rate, and a
+                  drain frame cut by the frame of a FIR1 set, with the set latency checked
 rates             records at the FIR1, FIR2 and FIR3 rates up to the first FIR3 set
 resets            each reset alone and both, in mid-traffic and across each cycle of a handshake
-enable            enable drops of odd and even length, a pilot in the lowest lane, and a core
-                  reset in mid-stream
+enable            enable drops of odd and even length, a pilot in the lowest lane, a restart of
+                  lane 0 with a gap after its first pair, and a core reset in mid-stream
 review            staggered lane starts, odd bursts, pilot correction and a full FIFO
 ================  ==============================================================================
 

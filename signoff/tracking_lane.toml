@@ -66,6 +66,17 @@ modes            = ["shift"]
 output_ns        = [0.0, 20.0]
 
 # --------------------------------------------------------------------
+# Lane testbench
+# --------------------------------------------------------------------
+
+# Gaps after an even sample reach the lane only through its own ports,
+# because the top's front end passes pairs whole.
+[[extra_bench]]
+top              = "tracking_lane_tb"
+files            = ["tb/tracking_lane_tb.sv"]
+plusargs         = ["+test=restart"]
+
+# --------------------------------------------------------------------
 # Macros of the top-level bench
 # --------------------------------------------------------------------
 
