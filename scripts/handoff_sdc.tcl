@@ -2,17 +2,20 @@
 # handoff_sdc.tcl       Stand-alone constraints with port delays as numbers
 # ----------------------------------------------------------------------
 
-# Usage: tclsh handoff_sdc.tcl MODE_SDC SLOW_REFERENCES FAST_REFERENCES OUT_SDC
+# Usage: tclsh handoff_sdc.tcl MODE_SDC SLOW_REFERENCES FAST_REFERENCES OUT_SDC CORNER
 
 proc fail {message} {
     puts "FAIL handoff_sdc: $message"
     exit 1
 }
 
-if {[llength $argv] != 4} {
-    fail "give the mode's constraints, the slow and fast reference arrivals and the output file"
+if {[llength $argv] != 5} {
+    fail "give the mode's constraints, the slow and fast reference arrivals, the output file and the corner"
 }
-lassign $argv sdc_file slow_file fast_file out_file
+lassign $argv sdc_file slow_file fast_file out_file out_corner
+if {$out_corner ni {slow fast}} {
+    fail "corner $out_corner is neither slow nor fast"
+}
 
 foreach file [list $sdc_file $slow_file $fast_file] {
     if {![file isfile $file] || [file size $file] == 0} {
@@ -41,16 +44,15 @@ foreach {file corner} [list $slow_file slow $fast_file fast] {
     close $channel
 }
 
-# Setup is signed off at the slow corner and hold at the fast one, so a
-# -max delay takes the slow arrival and a -min delay the fast one. An
-# input is launched at the late arrival for setup and the early one for
-# hold. An output is captured at the early arrival for setup and the
-# late one for hold, so its delay drops by that arrival. The timer takes
-# a reference pin's arrival the same way, so only the common-path credit
-# of the output paths is lost.
+# Each corner gets constraints of its own, because the clock arrives
+# about 1 ns later at the slow corner than at the fast one. An input is
+# launched at the late arrival for setup and the early one for hold. An
+# output is captured at the early arrival for setup and the late one for
+# hold, so its delay drops by that arrival. The timer takes a reference
+# pin's arrival the same way, so only the common-path credit of the
+# output paths is lost.
 proc resolve {name direction side budget} {
-    upvar #0 arrival arrival
-    set corner [expr {$side eq "max" ? "slow" : "fast"}]
+    upvar #0 arrival arrival out_corner corner
     if {![info exists arrival($name,$corner,early)]} {
         fail "no $corner arrival for $name"
     }
@@ -82,13 +84,12 @@ foreach line $lines {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
         lappend output "# Port delays count from each clock's edge at its port. Each is the"
         lappend output "# budget moved by the clock arrival (ns) at the register nearest the"
-        lappend output "# mean arrival of the routed layout, slow for -max and fast for -min."
+        lappend output "# mean arrival of the routed layout at the $out_corner corner, for which"
+        lappend output "# alone these constraints hold."
         lappend output [format "#   %-9s %-6s %-44s %7s %7s" clock corner register early late]
         foreach name [lsort $names] {
-            foreach corner {slow fast} {
-                lappend output [format "#   %-9s %-6s %-44s %7.3f %7.3f" $clocks($name) $corner $pins($name,$corner) \
-                    $arrival($name,$corner,early) $arrival($name,$corner,late)]
-            }
+            lappend output [format "#   %-9s %-6s %-44s %7.3f %7.3f" $clocks($name) $out_corner $pins($name,$out_corner) \
+                $arrival($name,$out_corner,early) $arrival($name,$out_corner,late)]
         }
         continue
     }
