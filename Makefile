@@ -203,7 +203,7 @@ PORT_REFERENCE = CORNER=$(2) ODB=$(TOP_RESULT)/6_final.odb SPEF=$(TOP_RESULT)/6_
 HANDOFF_SDC    = $(call PORT_REFERENCE,$(1),slow) && $(call PORT_REFERENCE,$(1),fast) && \
     for corner in slow fast; do tclsh scripts/handoff_sdc.tcl constraints/partinico_pm.$(1).sdc \
     $(VIEWS_WORK)/reference_$(1)_slow.txt $(VIEWS_WORK)/reference_$(1)_fast.txt \
-    $(VIEWS)/partinico_pm.$(1).$$corner.sdc $$corner || exit 1; done
+    $(VIEWS)/partinico_pm_$$corner.$(1).sdc $$corner || exit 1; done
 
 views: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
@@ -234,12 +234,12 @@ views: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)
 VIEWS_TOLERANCE := 0.050
 VIEWS_LEFS       = $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
 VIEWS_VERDICT    = grep -E '^(PASS|FAIL|readback_)' $(1) || tail -5 $(1)
-VIEWS_FLAT       = CORNER=$(1) TOP_SDC=$(VIEWS)/partinico_pm.func.$(1).sdc \
+VIEWS_FLAT       = CORNER=$(1) TOP_SDC=$(VIEWS)/partinico_pm_$(1).func.sdc \
     TOP_NETLIST=$(VIEWS)/partinico_pm.v TOP_SPEF=$(VIEWS)/partinico_pm.spef \
     LANE_NETLIST=$(VIEWS)/tracking_lane.v LANE_SPEF=$(VIEWS)/tracking_lane.spef OUT=$(VIEWS_WORK)/flat_$(1).txt \
     $(STA_SCRIPT) scripts/readback_flat.tcl > $(VIEWS_WORK)/flat_$(1).log 2>&1 || { tail -5 $(VIEWS_WORK)/flat_$(1).log; exit 1; }
 VIEWS_READBACK   = status=0; CORNER=$(1) LEF=$(VIEWS)/partinico_pm.lef LIB=$(VIEWS)/partinico_pm_$(1).lib \
-    SDC=$(VIEWS)/partinico_pm.func.$(1).sdc FLAT=$(VIEWS_WORK)/flat_$(1).txt TOLERANCE=$(VIEWS_TOLERANCE) \
+    SDC=$(VIEWS)/partinico_pm_$(1).func.sdc FLAT=$(VIEWS_WORK)/flat_$(1).txt TOLERANCE=$(VIEWS_TOLERANCE) \
     WORK=$(VIEWS_WORK)/readback $(PNR_SCRIPT) scripts/readback.tcl > $(VIEWS_WORK)/readback_$(1).log 2>&1 || status=$$?; \
     $(call VIEWS_VERDICT,$(VIEWS_WORK)/readback_$(1).log); exit $$status
 
