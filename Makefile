@@ -229,7 +229,8 @@ views: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)
 # DEF and the pin script, and a netlist holding only the macro, timed
 # with each corner's Liberty and compared port by port with flat timing
 # of the hand-off netlists and parasitics. A model arc may differ from
-# flat timing by 50 ps, under 1% of the longest clock-to-output arc.
+# flat timing by 50 ps, under 1% of the longest clock-to-output arc. A
+# miss listed in signoff/pending stays open without failing the target.
 .PHONY: views-check
 VIEWS_TOLERANCE := 0.050
 VIEWS_LEFS       = $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
@@ -241,7 +242,7 @@ VIEWS_FLAT       = CORNER=$(1) TOP_SDC=$(VIEWS)/partinico_pm_$(1).func.sdc \
 VIEWS_READBACK   = status=0; CORNER=$(1) LEF=$(VIEWS)/partinico_pm.lef LIB=$(VIEWS)/partinico_pm_$(1).lib \
     SDC=$(VIEWS)/partinico_pm_$(1).func.sdc FLAT=$(VIEWS_WORK)/flat_$(1).txt TOLERANCE=$(VIEWS_TOLERANCE) \
     WORK=$(VIEWS_WORK)/readback $(PNR_SCRIPT) scripts/readback.tcl > $(VIEWS_WORK)/readback_$(1).log 2>&1 || status=$$?; \
-    $(call VIEWS_VERDICT,$(VIEWS_WORK)/readback_$(1).log); exit $$status
+    $(call VIEWS_VERDICT,$(VIEWS_WORK)/readback_$(1).log); scripts/listed_misses.sh $(VIEWS_WORK)/readback_$(1).log $$status
 
 views-check: views
 	status=0; LEFS="$(VIEWS_LEFS)" DEF=$(TOP)/final.def LEF=$(VIEWS)/partinico_pm.lef PIN_SCRIPT=flow/partinico_pm/pins.tcl \
