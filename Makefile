@@ -220,6 +220,8 @@ views: $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)
 	cp $(TOP_RESULT)/6_final.spef $(VIEWS)/partinico_pm.spef
 	cp $(LANE_RESULT)/6_final.spef $(VIEWS)/tracking_lane.spef
 	sed -i '1{/generated-by:/d}' $(VIEWS)/partinico_pm.lef $(VIEWS)/partinico_pm_*.lib
+	sed -i '1i # Abstract of the routed top, written by make views (scripts/top_views.tcl)' $(VIEWS)/partinico_pm.lef
+	sed -i '1i /* Timing view of the routed top, written by make views (scripts/top_views.tcl) */' $(VIEWS)/partinico_pm_*.lib
 	for corner in slow typ fast; do grep -q "cell *( *\"*partinico_pm\"* *)" $(VIEWS)/partinico_pm_$$corner.lib \
 	    || { echo "FAIL views: no partinico_pm cell in the $$corner Liberty"; exit 1; }; done
 	grep -q "^MACRO partinico_pm" $(VIEWS)/partinico_pm.lef || { echo "FAIL views: no partinico_pm abstract"; exit 1; }

@@ -148,6 +148,18 @@ from_ns          = "full_start_ns"
 to_ns            = "full_end_ns"
 
 # --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+[[rebuilt]]
+committed        = "views/partinico_pm.lef"
+built            = "build/partinico_pm/views/partinico_pm.lef"
+
+[[rebuilt]]
+committed        = "views/partinico_pm_*.lib"
+built            = "build/partinico_pm/views/partinico_pm_*.lib"
+
+# --------------------------------------------------------------------
 # Layout decks
 # --------------------------------------------------------------------
 
