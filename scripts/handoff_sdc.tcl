@@ -81,6 +81,10 @@ set names [array names clocks]
 set output {}
 set resolved 0
 foreach line $lines {
+    if {[regexp {^# \S+\.sdc\s+(.*)$} $line -> description]} {
+        lappend output [format "# %-21s %s" [file tail $out_file] "$description, $out_corner corner"]
+        continue
+    }
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
         lappend output "# Port delays count from each clock's edge at its port. Each is the"
         lappend output "# budget moved by the clock arrival (ns) at the register nearest the"
