@@ -366,20 +366,41 @@ readme-picture: $(TOP)/final.def
 # ======================================================================
 
 FLAT        := build/flat
-FLAT_INPUTS  = CORNER=$(1) TOP_SDC=$(TOP_SDC) \
+FLAT_INPUTS  = MODE=$(2) CORNER=$(1) TOP_SDC=constraints/partinico_pm.$(2).sdc \
     LANE_NETLIST=$(call orfs_result,tracking_lane)/6_final.v LANE_SPEF=$(call orfs_result,tracking_lane)/6_final.spef \
     TOP_NETLIST=$(call orfs_result,partinico_pm)/6_final.v TOP_SPEF=$(call orfs_result,partinico_pm)/6_final.spef
 STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
-FLAT_RUN     = mkdir -p $(FLAT) && status=0 && $(FLAT_INPUTS) REPORT=$(FLAT)/$(2)_$(1).rpt \
-    $(STA_SCRIPT) scripts/$(2).tcl > $(FLAT)/$(2)_$(1).log 2>&1 || status=$$?; \
-    grep -E '^(PASS|FAIL|flat_)' $(FLAT)/$(2)_$(1).log || tail -5 $(FLAT)/$(2)_$(1).log; exit $$status
+
+# $(call FLAT_RUN,CORNER,SCRIPT,MODE) passes only with PASS lines and no FAIL line
+FLAT_RUN     = mkdir -p $(FLAT) && log=$(FLAT)/$(2)_$(3)_$(1).log && status=0 && \
+    $(call FLAT_INPUTS,$(1),$(3)) REPORT=$(FLAT)/$(2)_$(3)_$(1).rpt \
+    $(STA_SCRIPT) scripts/$(2).tcl > $$log 2>&1 || status=$$?; \
+    grep -E '^(PASS|FAIL|flat_)' $$log || tail -5 $$log; \
+    { grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; } || status=1; exit $$status
+
+# Scan chains cross the lane edge, so shift mode is timed flat too
+FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 
 flat-timing: $(LANE)/final.def $(TOP)/final.def
-	$(call FLAT_RUN,slow,flat_timing)
-	$(call FLAT_RUN,fast,flat_timing)
+	misses=0; \
+	for run in $(FLAT_TIMING_RUNS); do \
+	    ( $(call FLAT_RUN,$${run#*:},flat_timing,$${run%:*}) ) || misses=$$((misses + 1)); \
+	done; \
+	echo "flat-timing: $$misses of $(words $(FLAT_TIMING_RUNS)) runs missed"; exit $$((misses > 0))
 
 flat-clock: $(LANE)/final.def $(TOP)/final.def
-	$(call FLAT_RUN,slow,flat_clock)
+	$(call FLAT_RUN,slow,flat_clock,func)
+
+# ======================================================================
+# Antennas across the lane edge
+# ======================================================================
+
+# Sign-off reads no antenna across a hardened block's edge, so the top's
+# GDS gets the stricter reading of the kit's deck, which takes over
+# twenty minutes and is left out of CI.
+.PHONY: antenna-strict
+antenna-strict: $(TOP)/final.gds
+	scripts/antenna_strict.sh $(TOP)/final.gds partinico_pm build/antenna
 
 # ======================================================================
 # CI and sign-off
@@ -402,7 +423,7 @@ SIGNOFF_ARGS ?=
 signoff: route-lane route-top views
 	signoff run signoff/tracking_lane.toml $(SIGNOFF_ARGS)
 	signoff run signoff/partinico_pm.toml $(SIGNOFF_ARGS)
-	$(MAKE) scan-sim flat-timing flat-clock checks views-check
+	$(MAKE) -k scan-sim flat-timing flat-clock checks views-check antenna-strict
 
 versions:
 	@$(TOOL_VERSIONS)
