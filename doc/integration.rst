@@ -5,32 +5,38 @@ Integration notes
 Partinico-PM is delivered to the chip as one hard macro, ``partinico_pm``, on IHP SG13G2.
 It contains ``LANES`` hardened tracking lanes and 11 SRAM macros, and it is placed as a single block that brings its power grid and clock trees.
 The block is built with 3 lanes, so it tracks 6 channels.
+Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.1% utilization.
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
+Figures name the run that made them, and the runs are described in the run records named in brackets.
+The layouts are those built from commit b1ce302.
 
 1 Ports and pin edges
 ---------------------
 
 The ports are grouped by interface as listed below.
 Inputs other than the clocks, resets and test pins go straight to a flip-flop next to their pin, and outputs come straight from a flip-flop.
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
+Positions are pin centres in um from the south-west corner of the block, taken from the routed layout.
 
-================  =============================================================  =====  ==========
-Interface         Ports                                                          Edge   Clock
-================  =============================================================  =====  ==========
-ADC               ``adc_sample[14*LANES-1:0]`` in channel order, ``adc_valid``   west   clk_core
-Time sync         ``time_sync``                                                  south  clk_core
-Status            ``status_lock[2*LANES-1:0]``, ``status_acq_busy``,             east   clk_core
-                  ``status_overflow``, ``status_idle``
-APB               ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,      east   pclk
-                  ``prdata``, ``pready``, ``pslverr``, ``irq``
-Core clock        ``clk_core``, ``core_rst_n``                                   south
-APB clock         ``pclk``, ``presetn``                                          east
-Test              ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``          south
-================  =============================================================  =====  ==========
+================  ============================================================  =====  ======  ======================
+Interface         Ports                                                         Edge   Layer   Position (um)
+================  ============================================================  =====  ======  ======================
+ADC               ``adc_sample[41:0]`` in channel order, lane 0 at the north    west   Metal3  y 165.48 to 1,713.18
+ADC enable        ``adc_valid``                                                 west   Metal3  y 939.54
+Status            ``status_idle``, ``status_overflow``, ``status_acq_busy``,    east   Metal3  y 529.20 to 663.18
+                  ``status_lock[5:0]``
+APB               ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``,           east   Metal3  y 804.30 to 939.12
+                  ``presetn``, ``pclk``, ``pwdata[31:0]``, ``paddr[11:0]``,
+                  ``pwrite``, ``penable``, ``psel``
+Test in           ``scan_in[9:0]``, ``scan_en``, ``test_mode``                  south  Metal2  x 1,388.16 to 1,547.52
+Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,561.92, 1,576.32
+Time sync         ``time_sync``                                                 south  Metal2  x 1,591.20
+Test out          ``scan_out[9:0]``                                             south  Metal2  x 1,605.60 to 1,736.16
+================  ============================================================  =====  ======  ======================
 
-The 14 sample bits of lane k enter beside that lane, lane 0 at the north, and ``adc_valid`` enters in the gap between the two middle lanes (lanes 0 and 1 at 3 lanes).
+The 14 sample bits of lane k enter beside that lane, and ``adc_valid`` enters in the gap between lanes 0 and 1.
 The ADC capture logic should therefore be placed along the west edge of the block.
+``make views-check`` holds the abstract's pins to these edges and layers and to the routed layout.
 
 2 Clocks
 --------
@@ -39,16 +45,27 @@ The ADC capture logic should therefore be placed along the west edge of the bloc
 The two clocks are asynchronous, and all crossings between them are inside the block.
 In scan shift both clocks run at 25 MHz.
 
-The insertion delay of ``clk_core`` inside the block is at most 3.0 ns from the clock pin at the slow corner, with at most 0.6 ns of skew over all sinks, the macro clock pins included.
-The clock tree of the chip ends at the ``clk_core`` pin, and the latency inside the block is carried in its Liberty views.
-All port budgets count from the mean clock arrival at the registers of the block, so a chip that balances its ADC capture registers to that arrival sees the budgets of section 5 unchanged.
+The clock tree of the chip ends at the clock pins, and the trees inside the block start there.
+The insertion delays inside the block are listed below, from each clock pin to the registers that serve the ports (mean) and to all sinks (range).
+
+==========  ===========================  ==========  ==========  ==========  ==================
+Clock       Pin                          Mean, slow  Mean, typ.  Mean, fast  All sinks, slow
+==========  ===========================  ==========  ==========  ==========  ==================
+clk_core    south, Metal2, x 1,561.92    1.991 ns    1.323 ns    0.940 ns    1.690 to 2.149 ns
+pclk        east, Metal3, y 862.68       0.640 ns    0.403 ns    0.269 ns    not measured
+==========  ===========================  ==========  ==========  ==========  ==================
+
+The means come from the top's sign-off (clocks check, run record "Sign-off at the 62% outline"), and the range from ``make flat-clock``, which found 0.458 ns of skew over all 21,923 ``clk_core`` flip-flops and 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
+The lanes' clock pins see 0.843 to 0.881 ns.
+The Liberty views carry these latencies, so the chip balances its tree to the clock pin and times the ports with the views.
 
 3 Resets and the sample interface
 ---------------------------------
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released inside the block through synchronizers.
-Both clocks must run while either reset is asserted, and each reset must be held for at least the minimum length given in the chapter on the front end, control and records of the specification (section 7.2).
-A reset of one domain alone is allowed, and its effect on the other domain is given in section 7.3 of that chapter.
+Both clocks must run while either reset is asserted.
+Each reset must be held for at least 10 ``pclk`` cycles (30 ``clk_core`` cycles), as derived in the chapter on the front end, control and records of the specification (section 7.2).
+The two resets may be asserted and released in either order, and a reset of one domain alone is allowed, with the effect given in section 7.3 of that chapter.
 A register, coefficient or twiddle write that a reset cuts may or may not take effect, so the host software must write it again after the reset.
 
 The ADC capture logic must keep to the following rules:
@@ -56,6 +73,7 @@ The ADC capture logic must keep to the following rules:
 * ``adc_valid`` stays low for at least 4 ``clk_core`` cycles after ``core_rst_n`` is released.
 * Every burst of ``adc_valid`` starts with an even-channel sample.
 * A burst of odd length loses its last sample, which is an unpaired even-channel sample.
+* During an ADC resynchronization ``adc_valid`` is dropped, which freezes every lane, CIC and time stamp in the same cycle, and the first burst after it starts with an even-channel sample again.
 
 ``adc_valid`` may pause at any time.
 A pause during an acquisition delays the seed by its length, because the seed waits a fixed number of enabled cycles.
@@ -72,13 +90,24 @@ The port bits of the chains are given in the clocks chapter of the specification
 -----------------------
 
 The block has one supply domain, with the nets ``VDD`` and ``VSS`` at 1.2 V nominal.
-Its supply pins are the vertical TopMetal1 straps of its grid, 3.0 um wide at a pitch of 75.6 um, and its core ring on Metal5 and TopMetal1.
-TopMetal2 is free for the chip over the whole block, and the grid of the chip drops onto the TopMetal1 straps through vias from TopMetal2.
-Inside the block the grid uses Metal1 rails, Metal5 straps and the TopMetal1 straps, and the lanes and macros are fed from it.
+Its supply pins are the vertical TopMetal1 straps of its grid, 3.0 um wide, alternating between ``VDD`` and ``VSS`` every 37.8 um, and the two TopMetal1 sides of its core ring, 5.0 um wide.
+The abstract has 75 ``VDD`` and 76 ``VSS`` pin shapes, all on TopMetal1.
+The grid of the chip drops onto the straps through vias from TopMetal2.
+Inside the block the grid uses Metal1 rails, Metal5 straps and the TopMetal1 straps, and the lanes and SRAMs are fed from it.
 Routing inside the block uses Metal1 to Metal5 only.
 
-The static IR drop inside the block is at most 3% of the supply, 2% in the grid of the top and 1% in that of a lane.
-The drop in the chip up to the TopMetal1 straps adds to this and is budgeted by the chip.
+The static IR drop measured inside the block is listed below, at the typical corner with the workload's activity and ideal supplies at the TopMetal1 straps.
+The drops of the top and of a lane add, and the rest of the specification's 3% per rail is left to the chip up to the TopMetal1 straps.
+
+======  ============  ============  ===========  ================
+Rail    Top grid      Lane grid     Block        Left to the chip
+======  ============  ============  ===========  ================
+VDD     0.165%        0.092%        0.257%       2.74%
+VSS     0.100%        0.088%        0.188%       2.81%
+======  ============  ============  ===========  ================
+
+The figures come from the sign-off ir check of each level (run record "Sign-off at the 62% outline").
+The block draws 242.8 mW at the typical corner in the workload (sign-off power check), which the chip's grid must carry.
 
 5 Timing at the boundary
 ------------------------
@@ -101,31 +130,63 @@ The budgets assume a driver of ``sg13g2_buf_4`` strength at each input and a loa
 In shift mode the tester and the pads of the chip take 10 ns of each 40 ns cycle at the scan ports, on the way in and on the way out.
 The resets have no timing relation to either clock at the boundary.
 
+The hand-off constraints give the same budgets as numbers counted from each clock's edge at its port, one file per mode and corner.
+Each moves the budget by the clock arrival at the register nearest the mean arrival of the routed layout, which its header lists.
+For the functional mode they are listed below, in ns.
+
+=============================  ==============  ==============  ==============  ==============
+Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
+=============================  ==============  ==============  ==============  ==============
+``adc_sample``, ``adc_valid``  4.642           1.565           3.630           0.744
+``time_sync``                  5.242           1.565           4.230           0.744
+``status_*``                   1.735           -1.942          2.556           -0.930
+APB inputs                     9.654           0.519           9.290           0.225
+APB outputs                    8.481           -0.654          8.775           -0.290
+=============================  ==============  ==============  ==============  ==============
+
+``make views-check`` times a netlist that holds only the macro with these constraints and the Liberty view of each corner.
+The worst port setup slack was 0.615 ns at the slow corner (``status_lock[1]``) and the worst port hold slack 0.019 ns at the fast corner (``adc_sample[7]``).
+The Liberty views hold nominal delays, so the chip applies its own 5% on-chip variation to the macro, as the flat timing of the block does.
+
 6 Hand-off views
 ----------------
 
 The views handed to the chip are listed below.
-They are built from a clean checkout of the project.
+``make views`` builds them from the routed layout, and ``make signoff`` holds the committed abstract and Liberty views in ``views/`` to the rebuilt ones.
 
 ================  ======================================================================
 View              Content
 ================  ======================================================================
 GDS               merged layout of the block, lanes and SRAM macros included
-LEF               abstract with signal pins, supply straps and obstructions
+LEF               abstract with signal pins, supply pins on TopMetal1, obstructions on
+                  Metal1 to Metal5 and nothing on TopMetal2
 Liberty           timing models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-                  fast (1.32 V) corners
-Netlist           final Verilog netlist of the top with the lane netlist
-SPEF              extracted parasitics of both levels at each corner
-SDC               constraints of the func and shift modes
+                  fast (1.32 V, -40 C) corners
+Netlist           final Verilog netlists of the top and of the lane
+SPEF              extracted parasitics of the top and of the lane, at the kit's one
+                  extraction corner
+SDC               stand-alone constraints of the func and shift modes at the slow and
+                  fast corners
 ================  ======================================================================
 
 The Liberty views are written from the routed layout in one session per corner, from constraints without the port driving cells, so that the drivers of the chip are timed in their place.
+The hand-off constraints read without the sign-off installation, because their port delays are numbers.
+The netlists leave out the physical cells (fill, taps and antenna diodes), whose connections the SPEF still names.
 
-7 Status
+7 Chip layers, fill and antennas
+--------------------------------
+
+TopMetal2 is free for the chip over the whole block.
+The block's GDS holds filler cells but no metal or active fill, and the kit's density rules were not run on it, so the chip's fill and density check must cover the block's area.
+Every input pin of the block drives its first cell through a short wire, and the abstract carries the antenna gate and diffusion areas of each pin (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's router can judge the wires that it adds.
+Inside the block the sign-off antenna check found no net over the rule, and each net that crosses a lane's edge has a diode (``sg13g2_antennanp``) beside its lane pin or beside each gate that a lane output drives.
+The stricter reading of the kit's antenna deck, in which a diode that only a higher metal joins protects no lower layer, flagged no gate in the block's GDS against the allowance of 220 (``make antenna-strict``).
+
+8 Status
 --------
 
 The sign-off state of the delivered views is recorded here for each hand-off.
-Both levels below were built from commit ca858f7 with the RTL frozen at ba7ac16.
+Both levels below were built from commit b1ce302 with the RTL frozen at ba7ac16.
 
 =============  ==================================================================
 Level          State
@@ -134,7 +195,15 @@ tracking_lane  SIGNOFF PASS from the sign-off command
 partinico_pm   SIGNOFF PASS from the sign-off command, with the lane as a macro
 =============  ==================================================================
 
-The block as a whole is not yet signed off, because the starting utilization of its outline is 57.5% against the 62% of the specification.
-``make views`` writes the hand-off views of ``partinico_pm`` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC by mode), and the lane's LEF and Liberty views are built with its layout.
-The delivered SDC files source the port-delay helper of the sign-off installation (``at_mean_arrival``), so a chip flow without that installation must replace those lines with the input and output delays that they give.
-The parasitics come from the kit's one extraction corner.
+The items that are open at this hand-off are listed below, each with its figure.
+
+==================================  =====================================================================
+Item                                State
+==================================  =====================================================================
+Read-back of the slow Liberty view  72 ps more pessimistic than flat timing at ``scan_in[0]`` (tolerance
+                                    50 ps), listed in ``signoff/pending``
+Channel count                       ``LANES`` = 3 gives 6 channels where the requirements name 12, chosen
+                                    by the size rule at the first synthesis
+Density and the kit's extra rules   not run at the top, left to the chip's checks
+Extraction corners                  one, the kit's only extraction rule file
+==================================  =====================================================================
