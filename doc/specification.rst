@@ -343,6 +343,7 @@ The registered enable reaches all lanes and the time stamp counter through equal
 Idle means lanes and acquisition stopped and APB active.
 Idle power, the standard-cell power with the block idle, must be at most 15% of the standard-cell power at full load.
 The full-load and idle windows come from the sustained workload of the testbench, which prints their bounds, and the idle power script of the project compares the two on the same layout.
+The ratio is judged at the slow corner of the targets (1.08 V, 125 C), where leakage is the largest share, and the typical corner is given beside it.
 In idle only the ``pclk`` domain and the logic behind the control gate keep a clock.
 Both lie within the front end, records, APB and control, planned at 12,000 of 104,000 cells (11.5%), for which the Design review estimates the ratio near 4%.
 Synthesis gives this logic about 15,000 cells, 11% of the block at 3 lanes, and much of it toggles far less in idle than at full load.
@@ -381,9 +382,9 @@ LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
 
 The rows for 6 and 8 lanes take the top at its 3-lane area, which understates it slightly.
 The floorplan for 3 lanes puts its outline on the site and row grid with room for the gaps of the lane column.
-Its die is 2,925.60 x 1,950.48 um, and its core of 2,885.28 x 1,912.68 um is 6,011 sites by 506 rows, inside margins of 42 sites and 5 rows.
-Counted with the cell area of the lanes, this core starts at (2.25 + 0.92) / 5.52 = 57.5%, below the 62% of the derivation.
-Cores sized for 62% and 60.8% were routed at RTL freeze and left 4,100 to 7,500 tracks of global-route overflow and negative setup slack, so this outline is kept and the 62% start is an open item.
+Its die is 2,818.08 x 1,878.66 um, and its core of 2,777.76 x 1,840.86 um is 5,787 sites by 487 rows, inside margins of 42 sites and 5 rows.
+Counted with the cell area of the lanes, this core starts at (2.25 + 0.92) / 5.11 = 62.1%.
+With the lanes also at 62% of their own outline this core left 5,620 tracks of global-route overflow, so the lanes start at 70% (section 2).
 
 2 Lane column
 -------------
@@ -391,11 +392,13 @@ Cores sized for 62% and 60.8% were routed at RTL freeze and left 4,100 to 7,500 
 The lanes are stacked in one column against the west edge, lane 0 at the north.
 A strip of 54 sites (25.92 um) west of the column holds the ADC capture and pairing registers.
 Gaps between the lanes carry straps of the top and ``adc_valid`` and hold no rows.
-The lane height is (core height - 2 x margin - (``LANES`` - 1) x gap) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 62%.
-With the core of 1,912.68 um, no column margin and gaps of 37.80 um, a lane is 162 rows (612.36 um) high.
-Its core of 0.537 / 0.62 = 0.866 mm2 is then 1,431.84 x 604.80 um, inside a die of 1,437.60 x 612.36 um with one row and six sites of margin.
-The scan cells of its 5,008 flip-flops raise its utilization from 62% to about 70%.
+The lane height is (core height - 2 x margin - (``LANES`` - 1) x gap) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 70%.
+The lanes start above the block's 62% because they hold plain standard cells, which route at a higher density than the top's logic between the SRAMs, and the room saved widens the spine.
+With the core of 1,840.86 um, no column margin and gaps of at least 37.80 um, a lane is 155 rows (585.90 um) high, and the gaps come out at 41.58 um.
+Its core of 0.537 / 0.70 = 0.767 mm2 is then 1,326.24 x 578.34 um, inside a die of 1,332.00 x 585.90 um with one row and six sites of margin.
+The scan cells of its 5,008 flip-flops raise its utilization from 70% to about 79%, and it ends near 85% after the clock tree and repair.
 A lane takes its samples on its west side, and its CIC, monitor and lock outputs leave its east side.
+The east pins are spread evenly over the whole edge, with the results in the south part, the clock, control and broadcast inputs in the middle and the monitor taps in the north.
 
 3 Spine and macro groups
 ------------------------
