@@ -31,6 +31,11 @@ No.    Run                                    Level   Stage           WNS (ns)  
 15     Outline D at 62%, read-net fix         top     detailed route  -0.20     n/a       0          7,466     0      n/a
 16     Sign-off at ca858f7                    lane    sign-off        +0.345    0         0          12        0      649,472
 17     Sign-off at ca858f7                    top     sign-off        +0.105    0         0          20        0      861,706
+18     Both levels at 62% again               top     global route    -1.28     n/a       n/a        5,620     n/a    n/a
+19     Outline attempt 1, lanes at 70%        top     detailed route  +0.28     0         0          57        0      n/a
+20     Outline attempt 2, east pin plan       top     detailed route  +0.36     0         0          42        0      n/a
+21     Sign-off, clean checkout of 092ca81    lane    sign-off        +0.402    0         0          0         0      648,913
+22     Sign-off, clean checkout of 092ca81    top     sign-off        +0.181    0         0          24        0      862,896
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give.
@@ -50,3 +55,5 @@ the fix and the figures before and after. They are named by title.
 * First full sign-off of the routed top
 * RTL freeze and outline (runs 13 to 15)
 * Sign-off of both levels at RTL freeze (runs 16 and 17)
+* Outline at 62% (runs 18 to 20)
+* Sign-off at the 62% outline (runs 21 and 22)

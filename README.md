@@ -10,40 +10,45 @@ The block is a hard macro on IHP SG13G2 at 150 MHz, built in two levels: the top
 
 ## Status
 
-Both levels give SIGNOFF PASS from the `signoff` command on the layouts built from commit ca858f7 (run record "Sign-off of both levels at RTL freeze").
-The design is **not yet signed off as a whole**, because one of the project's own checks misses: the starting utilization is 57.5% against the specification's 62%, since cores sized for 62% and 60.8% did not route clean with timing met (run record "RTL freeze and outline").
-The miss stands in `signoff/pending` with its figure and cause.
+Both levels give SIGNOFF PASS from the `signoff` command with `--record` on the layouts built from a clean checkout of commit 092ca81 (runs 21 and 22 of `runs/README.rst`, run record "Sign-off at the 62% outline").
+The outline is the specification's: 62.1% starting utilization in a 3:2 die of 2,818.08 x 1,878.66 um (5.294 mm2, within the 5.3 mm2 goal), reached by starting the lanes at 70% of their own outline (run record "Outline at 62%").
 RTL freeze is declared at commit ba7ac16.
+One of the project's own checks stays open and is listed in `signoff/pending`: the slow-corner Liberty view of the top is 72 ps more pessimistic than flat timing at one scan input, against a read-back tolerance of 50 ps.
+The block is therefore **not signed off as a whole** until that row is closed.
 `LANES` is 3, so the block has six channels where the requirements name twelve: the lane came out at 33,225 cells, 2.8 times its estimate, and three lanes is the size nearest the 104,000-cell target (specification, Design, section 3 "The LANES parameter").
 
 ## Targets and results
 
-The figures below come from the full sign-off runs with `--record` on the layouts built from commit ca858f7 (lane run finished 01:39 UTC, top run 01:56 UTC), and from the project's own checks on the same layouts.
+The figures below come from the sign-off runs named above and from the project's own checks on the same layouts, run by `make signoff`.
 The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.105 ns, lane +0.345 ns | sign-off slack |
-| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.888 ns, lane +16.8 ns | sign-off slack |
-| Hold, slow and fast corners, both modes | slack >= 0 | top +0.091 ns, lane +0.031 ns (fast) | sign-off slack |
+| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.181 ns, lane +0.402 ns | sign-off slack |
+| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.984 ns, lane +16.76 ns | sign-off slack |
+| Hold, slow and fast corners, both modes | slack >= 0 | top +0.073 ns, lane +0.070 ns (fast) | sign-off slack |
 | Port budgets, uncertainty, derates, drivers, loads | as the specification | met | sign-off sdc, constrained |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| Flat setup and hold across both levels | slack >= 0 | setup +0.178 ns, hold +0.028 ns | `make flat-timing` (layout of 23:45 UTC) |
-| Core clock insertion, flat | <= 3.0 ns | 2.310 ns | `make flat-clock` |
-| Core clock skew, flat | <= 0.6 ns | 0.347 ns | `make flat-clock` |
-| Lane pin to register / lane skew | <= 1.4 / 0.25 ns | 1.283 / 0.132 ns | `make flat-clock` |
-| Idle power against full-load cell power | <= 15% | 11.49% (estimate: typical corner, SRAMs left out) | `make idle-power` |
-| Static IR drop, top / lane | <= 2% / 1% | 0.15% / 0.10% | sign-off ir |
+| Flat setup across both levels, slow, func / shift | slack >= 0 | +0.069 / +0.949 ns | `make flat-timing` |
+| Flat hold across both levels, fast and slow, func / shift | slack >= 0 | +0.014 / +0.014 ns (fast), +0.113 ns (slow) | `make flat-timing` |
+| Core clock insertion, flat | <= 3.0 ns | 2.149 ns | `make flat-clock` |
+| Core clock skew, flat | <= 0.6 ns | 0.458 ns | `make flat-clock` |
+| Lane pin to register / lane skew | <= 1.4 / 0.25 ns | 1.126 / 0.157 ns | `make flat-clock` |
+| Idle power against full-load cell power, slow corner | <= 15% | 11.50% (typical 11.66%; estimate: zero-delay activity, SRAMs left out) | `make idle-power` |
+| Static IR drop, top / lane | <= 2% / 1% | 0.165% / 0.092% | sign-off ir |
 | Samples per lane per cycle, sustained | >= 1.0 | 1.0 | testbench workload |
 | Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | testbench, largest run |
 | Loop latency, sample register to frequency | <= 12 cycles | 8 | `make loop-latency` |
 | No control output unknown after reset | 0 | 0 | `make four-state` |
 | Scan shift through every chain | all chains | 2 lane, 10 top chains pass | `make scan-sim` |
 | DRC, LVS, antennas, router violations | none | none | sign-off drc, lvs, antenna, routing |
+| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | `make antenna-strict` |
 | Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | top 93 / 85%, lane 97 / 90% | sign-off mutants |
+| Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% (95% by the top-level testbench alone, which is what counts at a release) | sign-off mutants |
 | Size | about 104,000 cells | 134,342 logic cells over both levels at `LANES` = 3 (missed: the lane is 2.8 times its estimate) | sign-off levels |
-| Starting utilization | 62% | 57.5% (missed, see `signoff/pending`) | `make utilization` |
+| Starting utilization | 62% | 62.08% | `make utilization` |
+| Die area | <= 5,300,000 um2 | 5,294,214 um2 | sign-off goals |
+| Hand-off views against flat timing | 50 ps | 72 ps at `scan_in[0]`, slow (open, see `signoff/pending`) | `make views-check` |
 
 ## Building and testing
 
@@ -55,8 +60,9 @@ make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, the equivalence proofs, the flow at full size through detailed routing at both levels, the early sign-off of each placed level, the floorplan check and the scan shift simulation.
 `.ci/run` installs what is missing and calls it.
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the full sign-off of the lane and then of the top, and runs the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`).
-`make views` writes the hand-off views of the top (GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC by mode).
+`make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off views, runs the full sign-off of the lane and then of the top, and runs the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`); `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make views` writes the hand-off views of the top (GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, and SDC by mode and corner), and `views/` holds the committed abstract and Liberty views that sign-off compares with them.
+The integration notes (`doc/integration.rst`) give the chip owner the pins, clocks, budgets, resets, supplies and open items.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts and the IHP SG13G2 kit.
 Synthesis, layout, simulation and the equivalence check run on the tools named in `tools/README.rst`, which lists their versions and which tool runs each step.
@@ -75,4 +81,5 @@ Only a SIGNOFF PASS from the `signoff` command counts as signed off.
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
+| `views/` | hand-off abstract and Liberty views of the top, written by `make views` |
 | `runs/` | table of runs and a record of each run that decided something |
