@@ -142,7 +142,9 @@ reason           = "held low in functional use and set only with both clocks in 
 # Power
 # --------------------------------------------------------------------
 
+# Power and IR drop are judged at the targets' slow corner
 [power]
+corner           = "slow_1p08V_125C"
 workload         = "test=workload"
 from_ns          = "full_start_ns"
 to_ns            = "full_end_ns"

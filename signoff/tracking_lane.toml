@@ -115,7 +115,9 @@ reason           = "the lane has no reset bypass of its own and keeps the port s
 # Power
 # --------------------------------------------------------------------
 
+# Power and IR drop are judged at the targets' slow corner
 [power]
+corner           = "slow_1p08V_125C"
 workload         = "test=workload"
 from_ns          = "full_start_ns"
 to_ns            = "full_end_ns"
