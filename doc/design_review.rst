@@ -191,7 +191,83 @@ The findings of the third review are listed below in the same form.
      - corrected derivation
      - fixed
 
-3 Requests not taken
+3 Findings on the outline at 62%
+--------------------------------
+
+The change of the outline, the lane outline at 70%, the lane's east pin plan and the integration notes were reviewed in the same way, and the findings are listed below.
+
+.. list-table:: Findings on the outline at 62%
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - R2-1
+     - The macro channels were still given as 39 rows (147.42 um) of the old core, where the core of 1,840.86 um leaves 5 x 36 rows (136.08 um). The utilization was printed as (2.25 + 0.92) / 5.11, which gives 62.0%.
+     - low
+     - The channel height and the quotient (3.174 / 5.113 = 62.1%) are corrected.
+     - Floorplan chapter
+     - fixed
+   * - R2-2
+     - ``adc_valid`` was said to enter between the middle lanes, but at 3 lanes it enters at y 939.54 um, the centre of lane 1.
+     - low
+     - The notes and the pin table give its real place.
+     - views-check, pin edges
+     - fixed
+   * - R2-3
+     - The hand-off port delays of one clock and corner come from two arrivals 0.377 ns apart, while the notes spoke of one arrival, and the fast ADC hold slack of 0.019 ns left open whether the 5% variation was applied.
+     - medium
+     - The notes give the rule (late arrival for input maximum and output minimum, early for the others, as the timer takes the reference pin) and state that the read-back slacks include the 5% variation.
+     - views-check read-back
+     - fixed
+   * - R2-4
+     - The share of IR drop left to the chip is the 3% less the measured drop, so a block at its own limits would leave the chip nothing.
+     - medium
+     - Kept as measured, because the chip's share is asked as 3% less the block's drop. The notes state that the block keeps its own limits of 2% and 1% and that the chip's share holds for this layout only.
+     - sign-off ir
+     - reason given
+   * - R2-5
+     - IR drop and power were measured at the typical corner, while the targets stand at the slow corner.
+     - low
+     - Power and IR drop are now judged at the slow corner at both levels.
+     - sign-off power, ir
+     - fixed
+   * - R2-6
+     - The straps were said to alternate every 37.8 um, which gives about 37 shapes a net, against 75 and 76 in the abstract.
+     - low
+     - Each net has a strap every 37.8 um with the nets 18.9 um apart, and the first strap of each net is given.
+     - views-check, supply pins
+     - fixed
+   * - R2-7
+     - No pin grid or placement grid was given for the block.
+     - low
+     - The notes give the tracks of the pins and the grid for the block's origin.
+     - views-check, pin shapes
+     - fixed
+   * - R2-8
+     - The IR figures assume supplies along every strap. A strap fed only at its ends drops about 4.5 mV more.
+     - low
+     - The notes state the assumption and ask for TopMetal2 straps at most about 100 um apart.
+     - integration notes
+     - fixed
+   * - R2-9
+     - The notes showed both levels as passing while an own check stays open.
+     - low
+     - The notes state that the block is not signed off as a whole while it is open.
+     - integration notes
+     - fixed
+   * - R2-10
+     - The shift-mode scan budget did not name the clock it counts from for the ``pclk`` chain.
+     - low
+     - The notes name ``pclk`` for bit 9.
+     - sign-off port budgets
+     - fixed
+
+4 Requests not taken
 --------------------
 
 Two requests of the first review were not taken, for the reasons below.
@@ -199,7 +275,7 @@ Two requests of the first review were not taken, for the reasons below.
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
 * The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
-4 Cases checked and found to close
+5 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.

@@ -383,7 +383,7 @@ LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
 The rows for 6 and 8 lanes take the top at its 3-lane area, which understates it slightly.
 The floorplan for 3 lanes puts its outline on the site and row grid with room for the gaps of the lane column.
 Its die is 2,818.08 x 1,878.66 um, and its core of 2,777.76 x 1,840.86 um is 5,787 sites by 487 rows, inside margins of 42 sites and 5 rows.
-Counted with the cell area of the lanes, this core starts at (2.25 + 0.92) / 5.11 = 62.1%.
+Counted with the cell area of the lanes, this core starts at 3.174 / 5.113 = 62.1%.
 With the lanes also at 62% of their own outline this core left 5,620 tracks of global-route overflow, so the lanes start at 70% (section 2).
 
 2 Lane column
@@ -391,7 +391,7 @@ With the lanes also at 62% of their own outline this core left 5,620 tracks of g
 
 The lanes are stacked in one column against the west edge, lane 0 at the north.
 A strip of 54 sites (25.92 um) west of the column holds the ADC capture and pairing registers.
-Gaps between the lanes carry straps of the top and ``adc_valid`` and hold no rows.
+Gaps between the lanes carry straps of the top and the wires from the west strip to the spine, and hold no rows.
 The lane height is (core height - 2 x margin - (``LANES`` - 1) x gap) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 70%.
 The lanes start above the block's 62% because they hold plain standard cells, which route at a higher density than the top's logic between the SRAMs, and the room saved widens the spine.
 With the core of 1,840.86 um, no column margin and gaps of at least 37.80 um, a lane is 155 rows (585.90 um) high, and the gaps come out at 41.58 um.
@@ -422,7 +422,7 @@ Decimator                   ``u_fir_sum2``, then ``u_fir_sum1`` facing ``u_fir_s
 The seven 256x64 macros and the two FIFO macros are stacked against the east edge.
 Each macro takes a slot of whole rows, 32 rows (120.96 um) for a 256x64 macro and 37 rows (139.86 um) for a FIFO macro, and back-to-back neighbours stand 3 rows apart.
 The stack then takes 7 x 120.96 + 2 x 139.86 + 3 x 11.34 = 1,160.46 um of core height, and the five pin channels share the rest in whole rows.
-In the trial core of 1,912.68 um each channel is 39 rows (147.42 um), against a least channel of 80 um.
+In the core of 1,840.86 um each channel is 36 rows (136.08 um), against a least channel of 80 um.
 The twiddle table sits on the north edge beside ``u_fft_bank0`` and faces south like it, which keeps its address path short and leaves the spine open at the height of the butterflies.
 A keep-out of 20 um surrounds each macro.
 
@@ -435,7 +435,7 @@ The pins are placed by interface, as listed below with their counts.
 Edge      Pins                                                                LANES = 3  LANES = 6
 ========  ==================================================================  =========  =========
 west      ``adc_sample`` in channel order, the 14 bits of each lane beside    43         85
-          that lane, and ``adc_valid`` between the middle lanes
+          that lane, and ``adc_valid`` at the middle of the column
 east      APB, ``pclk``, ``presetn``, ``irq`` and the ``status_*`` outputs,   93         99
           APB beside the FIFO channel and status below it
 south     ``clk_core``, ``core_rst_n``, ``time_sync``, ``scan_en``,           25         37
