@@ -7,12 +7,14 @@
 # any other pair of macros keeps the back gap.
 #
 # Placed utilization counts cells and SRAMs over the core, and each
-# lane with the cell area of its own placed layout. Each outline starts
-# at 62%, and placement adds buffers and resizing on top. The lane's
-# scan flip-flops alone add 8.4 points (5,008 of 14.5 um2 more each), so
-# its placed limit is 75%.
+# lane with the cell area of its own placed layout. The block starts at
+# 62% and each lane at 70% of its own outline, and placement adds scan
+# flip-flops (14.5 um2 more each), buffers and resizing on top. The
+# lane's 5,008 scan flip-flops alone add 9.5 points, so its placed limit
+# is 85%. At the top the scan flip-flops of both levels add 6.3 points,
+# so its placed limit is 75%.
 dict set targets tracking_lane {
-    utilization      {0.60 0.75}
+    utilization      {0.68 0.85}
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     Metal5
@@ -28,7 +30,7 @@ dict set targets tracking_lane {
 }
 
 dict set targets partinico_pm {
-    utilization      {0.55 0.70}
+    utilization      {0.60 0.75}
     min_layer        Metal2
     max_layer        Metal5
     supply_layer     TopMetal1
