@@ -9,7 +9,7 @@ Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.1% 
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
 Figures name the run that made them, and the runs are described in the run records named in brackets.
-The layouts are those built from commit b1ce302.
+The layouts are those built from a clean checkout of commit 092ca81, whose flow is that of commit b1ce302.
 
 1 Ports and pin edges
 ---------------------
@@ -34,7 +34,8 @@ Time sync         ``time_sync``                                                 
 Test out          ``scan_out[9:0]``                                             south  Metal2  x 1,605.60 to 1,736.16
 ================  ============================================================  =====  ======  ======================
 
-The 14 sample bits of lane k enter beside that lane, and ``adc_valid`` enters in the gap between lanes 0 and 1.
+The 14 sample bits of lane k enter beside that lane, and ``adc_valid`` enters beside the centre of lane 1, between its sample bits.
+Every pin lies on the kit's tracks counted from the block's origin, Metal3 every 0.42 um in y and Metal2 every 0.48 um in x, so the block is placed with its origin on a multiple of 0.48 um in x and of one row (3.78 um) in y.
 The ADC capture logic should therefore be placed along the west edge of the block.
 ``make views-check`` holds the abstract's pins to these edges and layers and to the routed layout.
 
@@ -90,24 +91,28 @@ The port bits of the chains are given in the clocks chapter of the specification
 -----------------------
 
 The block has one supply domain, with the nets ``VDD`` and ``VSS`` at 1.2 V nominal.
-Its supply pins are the vertical TopMetal1 straps of its grid, 3.0 um wide, alternating between ``VDD`` and ``VSS`` every 37.8 um, and the two TopMetal1 sides of its core ring, 5.0 um wide.
+Its supply pins are the vertical TopMetal1 straps of its grid, 3.0 um wide, and the two TopMetal1 sides of its core ring, 5.0 um wide.
+Each net has a strap every 37.8 um, with ``VDD`` and ``VSS`` 18.9 um apart, and the first straps start at x 32.26 um (``VSS``) and x 51.16 um (``VDD``).
 The abstract has 75 ``VDD`` and 76 ``VSS`` pin shapes, all on TopMetal1.
 The grid of the chip drops onto the straps through vias from TopMetal2.
 Inside the block the grid uses Metal1 rails, Metal5 straps and the TopMetal1 straps, and the lanes and SRAMs are fed from it.
 Routing inside the block uses Metal1 to Metal5 only.
 
-The static IR drop measured inside the block is listed below, at the typical corner with the workload's activity and ideal supplies at the TopMetal1 straps.
+The static IR drop measured inside the block is listed below, at the slow corner (1.08 V, 125 C) with the workload's activity and ideal supplies along every TopMetal1 strap.
 The drops of the top and of a lane add, and the rest of the specification's 3% per rail is left to the chip up to the TopMetal1 straps.
+The block keeps its own limits of 2% for the top grid and 1% for a lane grid, so the share left to the chip holds for this layout only.
+The straps are assumed to be fed along their length: a strap fed only at its two ends would drop about 4 mV more at its middle (3.0 um of TopMetal1 at 0.021 ohm per square, 2.5 mA over 1,841 um), so the chip's TopMetal2 straps should cross the block's straps at most about 100 um apart.
 
 ======  ============  ============  ===========  ================
 Rail    Top grid      Lane grid     Block        Left to the chip
 ======  ============  ============  ===========  ================
-VDD     0.165%        0.092%        0.257%       2.74%
-VSS     0.100%        0.088%        0.188%       2.81%
+VDD     0.168%        0.094%        0.262%       2.74%
+VSS     0.102%        0.090%        0.192%       2.81%
 ======  ============  ============  ===========  ================
 
-The figures come from the sign-off ir check of each level (run record "Sign-off at the 62% outline").
-The block draws 242.8 mW at the typical corner in the workload (sign-off power check), which the chip's grid must carry.
+The figures come from the sign-off ir check of each level (run record "Release 1.0").
+The block draws 200.7 mW at the slow corner in the workload (sign-off power check), which the chip's grid must carry.
+The current at the fast corner was not measured.
 
 5 Timing at the boundary
 ------------------------
@@ -127,11 +132,13 @@ Ports                                          Clock      Input delay   Output d
 =============================================  =========  ============  ===========
 
 The budgets assume a driver of ``sg13g2_buf_4`` strength at each input and a load of 20 fF at each output.
-In shift mode the tester and the pads of the chip take 10 ns of each 40 ns cycle at the scan ports, on the way in and on the way out.
+In shift mode the tester and the pads of the chip take 10 ns of each 40 ns cycle at the scan ports, on the way in and on the way out, counted from ``clk_core`` and, for bit 9 of the ``pclk`` chain, from ``pclk``.
 The resets have no timing relation to either clock at the boundary.
 
 The hand-off constraints give the same budgets as numbers counted from each clock's edge at its port, one file per mode and corner.
-Each moves the budget by the clock arrival at the register nearest the mean arrival of the routed layout, which its header lists.
+Each number is the budget moved by the clock arrival at one reference register, the one nearest the mean arrival of the routed layout, which its header lists with its early and late arrival.
+An input's maximum delay and an output's minimum delay take the late arrival, and an input's minimum delay and an output's maximum delay take the early one, as the timer takes the reference in the design's own constraints.
+On the routed top the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
 For the functional mode they are listed below, in ns.
 
 =============================  ==============  ==============  ==============  ==============
@@ -146,7 +153,8 @@ APB outputs                    8.481           -0.654          8.775           -
 
 ``make views-check`` times a netlist that holds only the macro with these constraints and the Liberty view of each corner.
 The worst port setup slack was 0.615 ns at the slow corner (``status_lock[1]``) and the worst port hold slack 0.019 ns at the fast corner (``adc_sample[7]``).
-The Liberty views hold nominal delays, so the chip applies its own 5% on-chip variation to the macro, as the flat timing of the block does.
+These slacks include the 5% on-chip variation, which the read-back applies to the macro as the flat timing does, because the Liberty views hold nominal delays.
+The chip applies its own variation to the macro in the same way.
 
 6 Hand-off views
 ----------------
@@ -186,7 +194,7 @@ The stricter reading of the kit's antenna deck, in which a diode that only a hig
 --------
 
 The sign-off state of the delivered views is recorded here for each hand-off.
-Both levels below were built from commit b1ce302 with the RTL frozen at ba7ac16.
+Both levels below were built from a clean checkout of commit 092ca81 with the RTL frozen at ba7ac16, and passed the sign-off command's release run (run record "Release 1.0").
 
 =============  ==================================================================
 Level          State
@@ -195,6 +203,7 @@ tracking_lane  SIGNOFF PASS from the sign-off command
 partinico_pm   SIGNOFF PASS from the sign-off command, with the lane as a macro
 =============  ==================================================================
 
+The block is not signed off as a whole while the first item below is open.
 The items that are open at this hand-off are listed below, each with its figure.
 
 ==================================  =====================================================================

@@ -36,6 +36,8 @@ No.    Run                                    Level   Stage           WNS (ns)  
 20     Outline attempt 2, east pin plan       top     detailed route  +0.36     0         0          42        0      n/a
 21     Sign-off, clean checkout of 092ca81    lane    sign-off        +0.402    0         0          0         0      648,913
 22     Sign-off, clean checkout of 092ca81    top     sign-off        +0.181    0         0          24        0      862,896
+23     Release run of 1.0                     lane    sign-off        +0.402    0         0          0         0      648,913
+24     Release run of 1.0                     top     sign-off        +0.181    0         0          24        0      862,896
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give.
@@ -57,3 +59,4 @@ the fix and the figures before and after. They are named by title.
 * Sign-off of both levels at RTL freeze (runs 16 and 17)
 * Outline at 62% (runs 18 to 20)
 * Sign-off at the 62% outline (runs 21 and 22)
+* Release 1.0 (runs 23 and 24)

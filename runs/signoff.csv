@@ -13,7 +13,7 @@ partinico_pm,exceptions,16
 partinico_pm,hold_slack_ns,0.07304
 partinico_pm,max_delays_ns,26
 partinico_pm,period_ns,6.666
-partinico_pm,power_mw,242.849
+partinico_pm,power_mw,200.683
 partinico_pm,setup_slack_ns,0.181181
 partinico_pm,synth_cells,37403
 partinico_pm,timed_endpoints,44866
@@ -31,7 +31,7 @@ tracking_lane,excepted_endpoints,0
 tracking_lane,exceptions,4
 tracking_lane,hold_slack_ns,0.070174
 tracking_lane,period_ns,6.666
-tracking_lane,power_mw,64.5643
+tracking_lane,power_mw,53.4803
 tracking_lane,setup_slack_ns,0.402241
 tracking_lane,synth_cells,33225
 tracking_lane,timed_endpoints,31730

@@ -50,7 +50,7 @@ Die (um)                                  1,332.00 x 585.90  2,818.08 x 1,878.66
 Die area against the goal (um2)           n/a                5,294,214 (5,300,000)
 ========================================  =================  ===================
 
-The top's power includes 197.9 mW of its SRAMs. The lane's hold slack rose
+Power and IR drop were judged at the typical corner in these runs, and the record "Release 1.0" gives them at the slow corner. The top's power includes 197.9 mW of its SRAMs. The lane's hold slack rose
 from +0.031 ns at the outline of the record "Sign-off of both levels at
 RTL freeze" to +0.070 ns with its hold repaired to 80 ps. The lane's
 control mutants are 95% caught by the top-level testbench alone, which is

@@ -10,7 +10,7 @@ The block is a hard macro on IHP SG13G2 at 150 MHz, built in two levels: the top
 
 ## Status
 
-Both levels give SIGNOFF PASS from the `signoff` command with `--record` on the layouts built from a clean checkout of commit 092ca81 (runs 21 and 22 of `runs/README.rst`, run record "Sign-off at the 62% outline").
+Both levels give SIGNOFF PASS from the `signoff` command with `--record` on the layouts built from a clean checkout of commit 092ca81 (runs 21 and 22 of `runs/README.rst`, run record "Sign-off at the 62% outline"), and the release runs of the sign-off command (`--release`) pass at both levels with power and IR drop judged at the slow corner (runs 23 and 24, run record "Release 1.0").
 The outline is the specification's: 62.1% starting utilization in a 3:2 die of 2,818.08 x 1,878.66 um (5.294 mm2, within the 5.3 mm2 goal), reached by starting the lanes at 70% of their own outline (run record "Outline at 62%").
 RTL freeze is declared at commit ba7ac16.
 One of the project's own checks stays open and is listed in `signoff/pending`: the slow-corner Liberty view of the top is 72 ps more pessimistic than flat timing at one scan input, against a read-back tolerance of 50 ps.
@@ -35,7 +35,7 @@ The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 | Core clock skew, flat | <= 0.6 ns | 0.458 ns | `make flat-clock` |
 | Lane pin to register / lane skew | <= 1.4 / 0.25 ns | 1.126 / 0.157 ns | `make flat-clock` |
 | Idle power against full-load cell power, slow corner | <= 15% | 11.50% (typical 11.66%; estimate: zero-delay activity, SRAMs left out) | `make idle-power` |
-| Static IR drop, top / lane | <= 2% / 1% | 0.165% / 0.092% | sign-off ir |
+| Static IR drop, top / lane, slow corner | <= 2% / 1% | 0.168% / 0.094% | sign-off ir (release runs) |
 | Samples per lane per cycle, sustained | >= 1.0 | 1.0 | testbench workload |
 | Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | testbench, largest run |
 | Loop latency, sample register to frequency | <= 12 cycles | 8 | `make loop-latency` |
