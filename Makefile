@@ -207,9 +207,10 @@ FILL_LAYOUT  = nice python3 scripts/fill_layout.py
 LANE_FILL    := Activ,Metal1,Metal2,Metal3,Metal4,Metal5
 TOP_FILL     := Activ,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
 # At 36% over the die the top's Metal2 came to 24.95% in the 800 um window
-# over the east SRAMs, under the kit's 25% (M2Fil.h), so Metal2 and Metal3
-# are filled to 42% there.
-TOP_FILL_TARGET := --target Metal2=42 --target Metal3=42
+# over the east SRAMs, under the kit's 25% (M2Fil.h). Filling the whole
+# die to 42% cost flat setup up to 215 ps, so only the windows under 30%
+# get closer fill (run record "Fill and density of both levels").
+TOP_FILL_TARGET := --window-floor Metal2=30 --window-floor Metal3=30
 
 fill: fill-lane fill-top
 fill-lane: $(LANE)/filled.gds

@@ -31,7 +31,9 @@ ACTIV, GATPOLY = 1, 5
 # raster from the die's corner, in open areas only. The near band is
 # tried at keep-outs from the layer's own metal that shrink to the kit's
 # 0.42 um, and the widest one that reaches the target density is kept.
-# Its free area is cut across the layer's direction into pieces of at
+# An 800 um window that stays under a given floor gets the near band
+# again inside it, at the widest closer keep-out that lifts every window
+# to the floor. Its free area is cut across the layer's direction into pieces of at
 # most the kit's 5 um, and pieces narrower than 1 um are dropped.
 PIECE_PITCH = 5.42
 PIECE_WIDTH = 1.0
@@ -297,41 +299,46 @@ class TileAreas(db.TileOutputReceiver):
         self.areas[(ix, iy)] = obj * dbu * dbu
 
 
+def windows(layout, top, die, indexes, threads, window_tile):
+    """(area in um2 over the die, [(window box, density %)]) of the merged shapes on the layer indexes."""
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    processor.tile_size(window_tile, window_tile)
+    processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
+    processor.frame = die.to_dtype(layout.dbu)
+    processor.input("shapes", db.RecursiveShapeIterator(layout, top, indexes))
+    die_region = db.Region(die)
+    processor.input("die", die_region)
+    receiver = TileAreas()
+    processor.output("area", receiver)
+    processor.queue("_output(area, (shapes & die & _tile).area)")
+    processor.execute("density")
+    areas = receiver.areas
+    columns = 1 + max(ix for ix, _ in areas)
+    rows = 1 + max(iy for _, iy in areas)
+    span = max(1, int(round(WINDOW / window_tile)))
+    found = []
+    for ix in range(max(1, columns - span + 1)):
+        for iy in range(max(1, rows - span + 1)):
+            keys = [(x, y) for x in range(ix, min(columns, ix + span)) for y in range(iy, min(rows, iy + span))]
+            box = db.Box()
+            for x, y in keys:
+                box += db.Box(die.left + x * um(layout, window_tile), die.bottom + y * um(layout, window_tile),
+                              die.left + (x + 1) * um(layout, window_tile), die.bottom + (y + 1) * um(layout, window_tile))
+            box &= die
+            found.append((box, 100.0 * sum(areas.get(key, 0.0) for key in keys) / (box.area() * layout.dbu * layout.dbu)))
+    return sum(areas.values()), found
+
+
 def densities(layout, top, die, threads, window_tile):
     """{layer: (global %, lowest window %, highest window %)} over the raster of 800 um windows at a 400 um step."""
     found = {}
     die_area = die.area() * layout.dbu * layout.dbu
     for name, number in DENSITY_LAYERS.items():
         indexes = [index for index in (layout.find_layer(number, datatype) for datatype in (DRAWING, FILLER)) if index is not None]
-        processor = db.TilingProcessor()
-        processor.dbu = layout.dbu
-        processor.threads = threads
-        processor.tile_size(window_tile, window_tile)
-        processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
-        processor.frame = die.to_dtype(layout.dbu)
-        processor.input("shapes", db.RecursiveShapeIterator(layout, top, indexes))
-        die_region = db.Region(die)
-        processor.input("die", die_region)
-        receiver = TileAreas()
-        processor.output("area", receiver)
-        processor.queue("_output(area, (shapes & die & _tile).area)")
-        processor.execute(f"density {name}")
-        areas = receiver.areas
-        total = sum(areas.values())
-        columns = 1 + max(ix for ix, _ in areas)
-        rows = 1 + max(iy for _, iy in areas)
-        span = max(1, int(round(WINDOW / window_tile)))
-        windows = []
-        for ix in range(max(1, columns - span + 1)):
-            for iy in range(max(1, rows - span + 1)):
-                keys = [(x, y) for x in range(ix, min(columns, ix + span)) for y in range(iy, min(rows, iy + span))]
-                box = db.Box()
-                for x, y in keys:
-                    box += db.Box(die.left + x * um(layout, window_tile), die.bottom + y * um(layout, window_tile),
-                                  die.left + (x + 1) * um(layout, window_tile), die.bottom + (y + 1) * um(layout, window_tile))
-                box &= die
-                windows.append(100.0 * sum(areas.get(key, 0.0) for key in keys) / (box.area() * layout.dbu * layout.dbu))
-        found[name] = (100.0 * total / die_area, min(windows), max(windows))
+        total, raster = windows(layout, top, die, indexes, threads, window_tile)
+        found[name] = (100.0 * total / die_area, min(pct for _, pct in raster), max(pct for _, pct in raster))
     return found
 
 
@@ -352,7 +359,18 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--target", action="append", default=[], metavar="LAYER=PERCENT",
                         help="a metal's density target over the die, in place of the default")
+    parser.add_argument("--window-floor", action="append", default=[], metavar="LAYER=PERCENT",
+                        help="a metal's lowest density in any 800 um window, reached by closer fill in those windows only")
     options = parser.parse_args()
+    floors = {}
+    for setting in options.window_floor:
+        name, _, percent = setting.partition("=")
+        if name not in TARGET or name == "TopMetal1":
+            fail(f"--window-floor names no routing metal: {setting}")
+        try:
+            floors[name] = float(percent)
+        except ValueError:
+            fail(f"--window-floor has no percentage: {setting}")
     for setting in options.target:
         name, _, percent = setting.partition("=")
         if name not in TARGET:
@@ -436,13 +454,13 @@ def main():
         drawn = merged_area(layout, top, [(number, DRAWING), (number, PIN), (number, FILLER)], die, options.threads)
         density = 100.0 * drawn / die_um2
         print(f"fill_layout: {name:10s} before {density:6.2f} %", flush=True)
-        def band(keepout, gap, placed):
+        def band(keepout, gap, placed, area=inside):
             blocked = placed.sized(um(layout, FILL_SPACE))
             if name != "TopMetal1":
                 blocked += block_region.sized(um(layout, keepout))
             if trans is not None:
                 blocked += db.Region(top.begin_shapes_rec(trans)).sized(um(layout, TRANS_KEEPOUT[name]))
-            free = free_area(layout, top, layers, blocked, keepout, inside, options.threads)
+            free = free_area(layout, top, layers, blocked, keepout, area, options.threads)
             if "square" in rule:
                 return pieces(layout, top, name, free, [(rule["square"], rule["square"])], gap, None)
             if keepout == FAR_BAND[0]:
@@ -452,7 +470,7 @@ def main():
         def reached(pieces):
             return 100.0 * (drawn + pieces.area() * layout.dbu * layout.dbu) / die_um2
 
-        placed, nearest[name] = db.Region(), None
+        placed, near, nearest[name] = db.Region(), db.Region(), None
         if "square" in rule:
             trials = [(rule["keepout"], rule["space"])]
         else:
@@ -464,11 +482,50 @@ def main():
         for keepout, gap in trials[1:]:
             if reached(placed) >= TARGET[name]:
                 break
-            near = band(keepout, gap, placed)
-            print(f"fill_layout: {name:10s} {keepout:.2f} um, {reached(placed + near):6.2f} %", flush=True)
-            if reached(placed + near) >= TARGET[name] or keepout == trials[-1][0]:
-                placed += near
+            trial = band(keepout, gap, placed)
+            print(f"fill_layout: {name:10s} {keepout:.2f} um, {reached(placed + trial):6.2f} %", flush=True)
+            if reached(placed + trial) >= TARGET[name] or keepout == trials[-1][0]:
+                near = trial
                 nearest[name] = keepout
+                break
+
+        # Windows under the floor get the near band again at closer
+        # keep-outs, inside those windows only, so that the fill stays
+        # away from the wires everywhere else. The die-wide near band is
+        # kept outside them, a fill space from their edge.
+        windows_low = db.Region()
+        if name in floors:
+            indexes = [index for index in (layout.find_layer(number, datatype) for datatype in (DRAWING, PIN, FILLER))
+                       if index is not None]
+
+            def low_windows(fill):
+                top.shapes(target).insert(fill)
+                _, raster = windows(layout, top, die, indexes, options.threads, WINDOW / 2)
+                top.shapes(target).clear()
+                return raster
+
+            raster = low_windows(placed + near)
+            for box, percent in raster:
+                if percent < floors[name]:
+                    windows_low.insert(box)
+            windows_low.merge()
+            print(f"fill_layout: {name:10s} lowest window {min(p for _, p in raster):6.2f} %, "
+                  f"{sum(1 for _, p in raster if p < floors[name])} windows under {floors[name]:.0f} %", flush=True)
+        if not windows_low.is_empty():
+            outside = near.not_interacting(windows_low.sized(um(layout, FILL_SPACE)))
+            closer = [keepout for keepout in NEAR_BAND if nearest[name] is None or keepout < nearest[name]]
+            if not closer:
+                fail(f"{name} has windows under {floors[name]:.0f} % with fill already at the closest keep-out")
+            for keepout in closer:
+                inner = band(keepout, FILL_SPACE, placed + outside, inside & windows_low)
+                raster = low_windows(placed + outside + inner)
+                lowest = min(p for _, p in raster)
+                print(f"fill_layout: {name:10s} {keepout:.2f} um in those windows, lowest window {lowest:6.2f} %", flush=True)
+                if lowest >= floors[name] or keepout == closer[-1]:
+                    near = outside + inner
+                    nearest[name] = keepout
+                    break
+        placed += near
         top.shapes(target).insert(placed)
         count = placed.count()
         density = reached(placed)

@@ -36,9 +36,9 @@ foreach {check path_delay} {setup max hold min} {
         set failed 1
         continue
     }
-    set path [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack] 0]
     puts [format "fill_timing %s %-5s WNS %8.3f ns  to %s" $corner $check $worst [get_full_name [$path pin]]]
 }
-report_checks -path_delay max -digits 3 > $::env(REPORT)
-report_checks -path_delay min -digits 3 >> $::env(REPORT)
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $::env(REPORT)
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $::env(REPORT)
 exit $failed
