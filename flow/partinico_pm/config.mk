@@ -95,10 +95,13 @@ export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.10
 
-# Setup is repaired with 0.3 ns in hand, as in the lane. The flow's last
-# estimate put the top at +0.31 ns where sign-off then read -0.001 ns on
-# a decimator path, between two gated branches of the tree.
-export SETUP_SLACK_MARGIN     = 0.30
+# Setup is repaired with 0.5 ns in hand. At 0.3 ns the flow's estimate
+# put the top at +0.31 ns where sign-off read -0.001 ns on a decimator
+# path between two gated branches of the tree, and flat timing with the
+# kit's Liberty, which reads slower than the flow's copy, kept +0.072 ns
+# where the fill was measured to cost 0.110 ns (run record "Fill and
+# density of both levels").
+export SETUP_SLACK_MARGIN     = 0.50
 export CAP_MARGIN             = 30
 
 # ======================================================================
