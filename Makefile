@@ -230,7 +230,8 @@ $(TOP)/filled.gds: $(TOP)/final.gds $(LANE)/filled.gds scripts/fill_layout.py
 
 # Neither sign-off nor flat timing sees the fill, since both extract
 # from the routed database. This target extracts both levels again with
-# the fill boxes as grounded metal and times them with and without.
+# the fill boxes as grounded metal and times them with and without, and
+# fails if any worst slack with the fill is negative.
 .PHONY: fill-timing
 fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds
 	PNR="$(PNR_SCRIPT)" STA="$(STA_SCRIPT)" scripts/fill_timing.sh build/fill_timing
@@ -487,10 +488,11 @@ FLAT_RUN     = mkdir -p $(FLAT) && log=$(FLAT)/$(2)_$(3)_$(1).log && status=0 &&
 # Scan chains cross the lane edge, so shift mode is timed flat too
 FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 
-# Neither the flat netlists' parasitics nor sign-off's hold the fill, and
-# fill drawn as grounded metal cost up to 60 ps of setup and 17 ps of hold
+# Neither the flat netlists' parasitics nor sign-off's hold the fill.
+# Fill drawn as grounded metal cost flat timing 50 ps of setup and 9 ps
+# of hold on the layouts of release 1.1, and 60 and 17 ps on earlier ones
 # (run record "Fill and density of both levels"), so flat timing keeps
-# that much in hand.
+# the larger pair in hand, and make fill-timing times the fill itself.
 FLAT_SETUP_MARGIN := 0.060
 FLAT_HOLD_MARGIN  := 0.017
 
@@ -573,7 +575,7 @@ signoff: route-lane route-top fill views
 	signoff run signoff/tracking_lane.toml $(SIGNOFF_ARGS)
 	signoff run signoff/tracking_lane_density.toml --only drc --out build/signoff/tracking_lane_density
 	signoff run signoff/partinico_pm.toml $(SIGNOFF_ARGS)
-	$(MAKE) -k scan-sim flat-timing flat-clock checks views-check antenna-strict current-density
+	$(MAKE) -k scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
 
 versions:
 	@$(TOOL_VERSIONS)

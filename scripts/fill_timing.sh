@@ -25,6 +25,7 @@ for level in tracking_lane partinico_pm; do
     done
 done
 mkdir -p "$build"
+rm -f "$build/summary_without.txt" "$build/summary_with.txt"
 
 # ======================================================================
 # Extraction
@@ -58,13 +59,15 @@ done
 # The lane alone with its own constraints, and both levels flat with
 # the top's, in functional mode
 misses=0
+floor=${FILL_SLACK_FLOOR:-0}
 for fill in without with; do
     for corner in slow fast; do
         log=$build/lane_${fill}_$corner.log
         CORNER=$corner NETLIST=$(result tracking_lane)/6_final.v SDC=$root/constraints/tracking_lane.func.sdc \
             SPEF=$build/tracking_lane_${fill}_$corner.spef REPORT=$build/lane_${fill}_$corner.rpt \
             $STA "$root/scripts/fill_timing.tcl" > "$log" 2>&1 || misses=$((misses + 1))
-        grep -E '^(fill_timing|FAIL)' "$log" | sed "s/^/$fill fill: /" || { tail -3 "$log"; misses=$((misses + 1)); }
+        grep -E '^(fill_timing|FAIL)' "$log" | sed "s/^/$fill fill: /" | tee -a "$build/summary_$fill.txt" \
+            || { tail -3 "$log"; misses=$((misses + 1)); }
 
         log=$build/flat_${fill}_$corner.log
         MODE=func CORNER=$corner TOP_SDC=$root/constraints/partinico_pm.func.sdc \
@@ -72,7 +75,28 @@ for fill in without with; do
             TOP_NETLIST=$(result partinico_pm)/6_final.v TOP_SPEF=$build/partinico_pm_${fill}_$corner.spef \
             REPORT=$build/flat_${fill}_$corner.rpt \
             $STA "$root/scripts/flat_timing.tcl" > "$log" 2>&1
-        grep -E '^flat_timing .* WNS' "$log" | sed "s/^/$fill fill: /" || { tail -3 "$log"; misses=$((misses + 1)); }
+        grep -E '^flat_timing .* WNS' "$log" | sed "s/^/$fill fill: /" | tee -a "$build/summary_$fill.txt" \
+            || { tail -3 "$log"; misses=$((misses + 1)); }
     done
 done
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+# With the fill, every worst slack of the lane alone and of both levels
+# flat, setup and hold at both corners, must be at least the floor
+# (FILL_SLACK_FLOOR, 0 ns unless given). Eight figures are expected.
+read -r count low < <(awk '$3 == "fill_timing" || $3 == "flat_timing" {
+        for (i = 1; i <= NF; i++) if ($i == "WNS") { n++; v = $(i + 1); if (n == 1 || v < m) m = v }
+    } END { printf "%d %s\n", n, (n ? m : "none") }' "$build/summary_with.txt" 2>/dev/null || echo "0 none")
+if [[ $count -ne 8 ]]; then
+    echo "FAIL fill_timing: $count of 8 worst slacks with fill were read"
+    misses=$((misses + 1))
+elif awk -v low="$low" -v floor="$floor" 'BEGIN { exit !(low + 0 >= floor + 0) }'; then
+    echo "PASS fill_timing: worst slack with fill $low ns, floor $floor ns"
+else
+    echo "FAIL fill_timing: worst slack with fill $low ns under the floor of $floor ns"
+    misses=$((misses + 1))
+fi
 exit $((misses > 0))
