@@ -5,19 +5,19 @@ partinico_pm,bench_full_start_ns,89195
 partinico_pm,bench_idle_end_ns,206030
 partinico_pm,bench_idle_start_ns,165284
 partinico_pm,bench_lane_samples_per_cycle,1
-partinico_pm,cell_area_um2,877841
+partinico_pm,cell_area_um2,872637
 partinico_pm,core_area_um2,5.11347e+06
 partinico_pm,die_area_um2,5.29421e+06
 partinico_pm,excepted_endpoints,16600
 partinico_pm,exceptions,16
-partinico_pm,hold_slack_ns,0.080251
+partinico_pm,hold_slack_ns,0.067216
 partinico_pm,max_delays_ns,26
 partinico_pm,period_ns,6.666
-partinico_pm,power_mw,201.351
-partinico_pm,setup_slack_ns,0.158531
+partinico_pm,power_mw,200.922
+partinico_pm,setup_slack_ns,0.223594
 partinico_pm,synth_cells,37403
 partinico_pm,timed_endpoints,44866
-partinico_pm,wire_length_um,3.87953e+06
+partinico_pm,wire_length_um,3.84521e+06
 tracking_lane,bench_acquisition_cycles,5398
 tracking_lane,bench_full_end_ns,149523
 tracking_lane,bench_full_start_ns,89195
