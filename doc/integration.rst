@@ -214,21 +214,23 @@ The densities of the hand-off GDS over the block's outline are listed below.
 =============  ===========  ====================
 Layer          Density (%)  Lowest 800 um window
 =============  ===========  ====================
-Activ          36.35        32.19
-GatPoly        18.79        17.70
-Metal1         39.14        36.82
-Metal2         37.16        25.11
-Metal3         37.25        27.11
-Metal4         43.41        32.03
-Metal5         47.01        36.33
+Activ          36.53        32.16
+GatPoly        18.71        17.69
+Metal1         39.36        37.10
+Metal2         38.90        30.85
+Metal3         38.99        31.64
+Metal4         43.62        31.90
+Metal5         46.13        35.12
 TopMetal1      29.25        28.59
 TopMetal2      0.00         0.00
 =============  ===========  ====================
 
+Each level's routing metals are filled to at least 36% over its die. The top's fill stands 1 um or more from its wires, except in the 800 um windows that stayed under 30% of Metal2 or Metal3, where it comes to 0.6 um; the lane's Metal2 and Metal3 reach 36% only with fill 0.5 and 0.42 um from the wires.
+
 The chip must add no fill, no shape on Activ or GatPoly, and no metal on Metal1 to TopMetal1 inside the block's outline, because the block's timing allows for its own fill only.
 Its routing reaches the block through the pins alone, and the abstract obstructs Metal1 to Metal5 over the whole outline and TopMetal1 everywhere except on the supply pins and their spacing.
 The chip's fill and density check must count TopMetal2 over the block, which the block leaves empty, so the kit's global TopMetal2 minimum of 25% is met only at chip level.
-Timing with the fill drawn as grounded metal was 60 ps of setup and 17 ps of hold lower than without it, and the block keeps that margin at sign-off.
+Timing with the fill drawn as grounded metal, at sign-off's capacitance spread, was 50 ps of setup and 9 ps of hold lower than without it across both levels flat, and 211 ps of setup lower in the lane alone, and every worst slack with the fill stayed positive (``make fill-timing``, run record "Fill and density of both levels", section 6).
 Every input pin of the block drives its first cell through a short wire, and the abstract carries the antenna gate and diffusion areas of each pin (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's router can judge the wires that it adds.
 Inside the block the sign-off antenna check found no net over the rule, and each net that crosses a lane's edge has a diode (``sg13g2_antennanp``) beside its lane pin or beside each gate that a lane output drives.
 The stricter reading of the kit's antenna deck, in which a diode that only a higher metal joins protects no lower layer, flagged no gate in the block's GDS against the allowance of 220 (``make antenna-strict``).

@@ -150,7 +150,113 @@ sign-off to cover it. Sign-off's last figures keep it (lane +0.402 and
 capacitance (+0.069 ns setup, +0.014 ns hold at the fast corner) does
 not, so a rebuild should repair setup with a margin of about 0.07 ns.
 
-6 Open items
+6 Fill of release 1.1
+=====================
+
+Sections 3 to 5 hold the first fill (commit 48229b3). The layouts of
+release 1.1 were filled and timed again on 2026-12-24, in three steps.
+
+6.1 Metal2 and Metal3 at 42% over the die
+-----------------------------------------
+
+On the layouts of commit 1c04324 the 36% fill left one 800 um window over
+the east SRAMs at 24.95% of Metal2, under the kit's 25% (M2Fil.h).
+Commit 89c08e2 filled the top's Metal2 and Metal3 to 42% over the die,
+which needed fill 0.42 um from the wires everywhere (Metal2 42.57% over
+the die, 34.95% in its lowest window; Metal3 42.56% and 34.93%). The top's
+sign-off with ``--record`` on that fill (commit 2f8c32e) gave SIGNOFF
+OPEN with only drc open, on TM2.c alone, and its LVS took the lane's GDS
+from the lane's passed run. ``make fill-timing`` on it measured:
+
+=====================================  ==========  ==========  ========
+Worst slack (ns), layouts of 1c04324   Without     With fill   Change
+=====================================  ==========  ==========  ========
+Lane alone, setup, slow                +0.235      +0.024      -0.211
+Lane alone, hold, fast                 +0.062      +0.060      -0.002
+Both levels flat, setup, slow          -0.086      -0.221      -0.135
+Both levels flat, hold, fast           +0.039      +0.009      -0.030
+=====================================  ==========  ==========  ========
+
+The flat setup path from ``u_dec.in_select[0]`` to
+``u_collect.in_data[8]`` lost 215 ps, spread over the launch and capture
+clock trees and the data path. The lane's figure is that of the lane's
+own layout and fill, which 89c08e2 did not change: its worst path with
+fill is the enable of ``clockgate$_554``, a chain of size-1 buffers and
+inverters from repair, where the lane without fill has 0.235 ns on
+another path. Until commit d2ebdde the script named the first path of
+the first group, not the worst one.
+
+6.2 Closer fill only in the low windows
+---------------------------------------
+
+Commit d2ebdde fills the die as in section 2 (36%) and then, in each
+800 um window under 30%, cuts the near band again at closer keep-outs
+inside those windows only, keeping the widest keep-out that lifts every
+window to 30% (``--window-floor``). On the layouts of 1c04324 four
+windows were under 30%, and 0.6 um lifted Metal2 to 30.47% and Metal3 to
+30.58% at the lowest. The flat setup cost fell to 110 ps (-0.086 to
+-0.196 ns) and the flat fast hold cost to 28 ps (+0.039 to +0.011 ns),
+still above the 60 ps that flat timing kept in hand, while flat timing
+read +0.072 ns.
+
+6.3 The top rebuilt with more setup margin
+------------------------------------------
+
+Commit b78f740 repairs the top's setup with 0.5 ns in hand in place of
+0.3 ns; the lane is unchanged. On the rebuilt top the windowed fill gave
+the densities below (``make fill``, ``build/partinico_pm/fill_density.txt``).
+
+=============  ===========  ====================
+Top layer      Density (%)  Lowest 800 um window
+=============  ===========  ====================
+Activ          36.53        32.16
+GatPoly        18.71        17.69
+Metal1         39.36        37.10
+Metal2         38.90        30.85
+Metal3         38.99        31.64
+Metal4         43.62        31.90
+Metal5         46.13        35.12
+TopMetal1      29.25        28.59
+TopMetal2      0.00         0.00
+=============  ===========  ====================
+
+``make fill-timing`` on it (commit a61afcd):
+
+=====================================  ==========  ==========  ========
+Worst slack (ns), layouts of b78f740   Without     With fill   Change
+=====================================  ==========  ==========  ========
+Lane alone, setup, slow                +0.235      +0.024      -0.211
+Lane alone, hold, fast                 +0.062      +0.060      -0.002
+Both levels flat, setup, slow          +0.069      +0.019      -0.050
+Both levels flat, hold, slow           +0.227      +0.218      -0.009
+Both levels flat, hold, fast           +0.048      +0.044      -0.004
+=====================================  ==========  ==========  ========
+
+Every worst slack with the fill drawn as grounded metal, at sign-off's
+capacitance spread, is positive at both levels, and ``make fill-timing``
+now fails if one is negative (it was seen to fail with a floor of 0.1 ns
+and with three of its eight figures). The lane keeps its 0.211 ns inside
+its sign-off slack of +0.538 ns. Flat timing keeps 60 ps of setup and 17
+ps of hold in hand, above the 50 and 9 ps measured here.
+
+6.4 Two Liberty revisions
+-------------------------
+
+Sign-off and the flow read the standard cells' Liberty from the flow's
+platform (revision 0.1.3), while flat timing, the fill timing, the views
+and the read-back read the kit's own copy (revision 0.1.4), which gives
+each input pin a capacitance range and so a larger load in setup
+analysis. On the top's sign-off parasitics of the layouts of 1c04324,
+flat timing gave -0.050 ns with the kit's copy and +0.159 ns with the
+platform's, where sign-off read +0.1585 ns on the same path
+(``u_dec.in_select[0]`` to ``u_collect.in_data[35]``). The kit's copy
+thus reads about 0.2 ns slower on the top's worst paths. Flat timing
+takes the flow's parasitics at nominal capacitance, which reads faster
+than sign-off's spread, so its figures lie on neither side of sign-off's
+by rule. The hand-off views follow the kit's copy, which a chip's flow
+would read.
+
+7 Open items
 ============
 
 * TM1.c at the lane and TM2.c at both levels, as in section 4.
