@@ -106,12 +106,12 @@ The straps are assumed to be fed along their length: a strap fed only at its two
 ======  ============  ============  ===========  ================
 Rail    Top grid      Lane grid     Block        Left to the chip
 ======  ============  ============  ===========  ================
-VDD     0.168%        0.094%        0.262%       2.74%
-VSS     0.102%        0.090%        0.192%       2.81%
+VDD     0.170%        0.108%        0.278%       2.72%
+VSS     0.103%        0.090%        0.193%       2.81%
 ======  ============  ============  ===========  ================
 
-The figures come from the sign-off ir check of each level (run record "Release 1.0").
-At the fast corner the drops are 0.167% and 0.101% of 1.32 V for the top grid and 0.093% and 0.089% for a lane grid (run record "Supply current at the fast corner").
+The figures come from the sign-off ir check of each level on the layouts of release 1.1 (run record "Release 1.1").
+At the fast corner the drops are 0.168% and 0.102% of 1.32 V for the top grid and 0.105% and 0.088% for a lane grid (``make fast-power`` on the same layouts).
 
 The chip's grid must carry the block's largest current, which flows at the fast corner.
 The power on the workload and the supply current of each rail are listed below at the slow corner, which sign-off judges, and at the fast corner.
@@ -119,21 +119,21 @@ The power on the workload and the supply current of each rail are listed below a
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              200.7 mW            297.1 mW
-of which the three lanes        160.4 mW            237.0 mW
+Power of the block              200.9 mW            297.8 mW
+of which the three lanes        162.0 mW            239.4 mW
 of which the 11 SRAMs           3.6 mW              5.9 mW
-Current into ``VDD``            185.8 mA            225.1 mA
-Current out of ``VSS``          185.8 mA            225.1 mA
+Current into ``VDD``            186.0 mA            225.6 mA
+Current out of ``VSS``          186.0 mA            225.6 mA
 ==============================  ==================  ==================
 
 The current is the power divided by the supply, which is also the load of the sign-off IR solution.
 It includes every standard cell of both levels, the SRAMs at their Liberty power and the leakage (under 0.1 mW at either corner), and it leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
-The figures come from sign-off power and ir runs at each corner, the fast ones made by ``make fast-power`` (run record "Supply current at the fast corner").
+The figures come from sign-off power and ir runs at each corner on the layouts of release 1.1, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
 
 ``make current-density`` holds every segment of the fast-corner solution, at both levels, to the DC limits of the kit's technology LEF (mA per um of width for a metal, per cut for a via).
-Every segment passed, the worst at 38% of its limit on the top's Metal5 and 24% on TopVia1, and the worst Metal1 segment is at 23%.
+Every segment passed on the layouts of release 1.1, the worst at 38.7% of its limit on the top's Metal5 and 23.9% on TopVia1, and the worst Metal1 segment is at 30.6% (in the lane).
 The TopMetal1 straps are the feed in that solution and carry no current there, so the chip's feed decides their current.
-A strap takes about 5 mA from the block where it crosses the lanes and at most 3.3 mA elsewhere, well under the 45 mA that a 3.0 um strap carries at 15 mA/um even if fed at one end.
+On the release-1.0 layouts a strap took about 5 mA from the block where it crosses the lanes and at most 3.3 mA elsewhere, well under the 45 mA that a 3.0 um strap carries at 15 mA/um even if fed at one end.
 The LEF states no temperature and no unit for its via limits, and both were taken as given, not checked against the kit's layout rules; read per um2 of cut, the worst vias would exceed their limit.
 
 5 Timing at the boundary
@@ -174,7 +174,7 @@ APB outputs                    8.481           -0.654          8.775           -
 =============================  ==============  ==============  ==============  ==============
 
 ``make views-check`` times a netlist that holds only the macro with these constraints and the Liberty view of each corner.
-On the layouts of commit 1c04324 the worst port setup slack was 0.627 ns at the slow corner and the worst port hold slack 0.091 ns at the fast corner, and every arc of the views agreed with flat timing within 18 ps (run record "Port buffers at their pins").
+On the layouts of release 1.1 (top of commit b78f740) the worst port setup slack was 0.736 ns at the slow corner and the worst port hold slack 0.075 ns at the fast corner, and every arc of the views agreed with flat timing within 21 ps (``make views-check``, run record "Release 1.1").
 These slacks include the 5% on-chip variation, which the read-back applies to the macro as the flat timing does, because the Liberty views hold nominal delays.
 The chip applies its own variation to the macro in the same way.
 
@@ -240,28 +240,24 @@ The stricter reading of the kit's antenna deck, in which a diode that only a hig
 
 The sign-off state of the delivered views is recorded here for each hand-off.
 Release 1.0, built from a clean checkout of commit 092ca81 with the RTL frozen at ba7ac16, passed the sign-off command's release run at both levels (run record "Release 1.0").
-Release 1.1 is not signed off (run record "Release 1.1").
-The layouts of commit 1c04324 gave the states below, and the committed views in ``views/`` are written from them.
+Release 1.1 is not signed off as a whole (run record "Release 1.1"): the lane of commit 1c04324 and the top of commit b78f740 gave the states below, and the committed views in ``views/`` are written from them.
 
 =============  ==================================================================
-Level          State at 1c04324
+Level          State of release 1.1
 =============  ==================================================================
-tracking_lane  SIGNOFF OPEN, only on the kit's global TopMetal1 and TopMetal2
-               minimums, listed in ``signoff/pending``
-partinico_pm   SIGNOFF FAIL on one Metal2 density window (24.95% against 25%) and on
-               LVS, which takes the lane's GDS as clean only from a passed lane run
+tracking_lane  SIGNOFF PASS with ``--record`` and in its release run; its density
+               rules, run apart, open only on the kit's global TopMetal1 and
+               TopMetal2 minimums, listed in ``signoff/pending``
+partinico_pm   SIGNOFF OPEN with ``--record``, only on the kit's global TopMetal2
+               minimum, listed in ``signoff/pending``; its release run fails on
+               that item alone
 =============  ==================================================================
 
-Commit 89c08e2 fills the top's Metal2 and Metal3 to 42% and runs the lane's density rules in a configuration of their own, so that the lane's own sign-off can pass.
-With that configuration the lane's sign-off on the same layout gave SIGNOFF PASS, and its density run was open only on TM1.c and TM2.c.
-That fill has not been built to its end, and the sign-off of the top on it has not been run.
 The items that are open at this hand-off are listed below, each with its figure.
 
 ==================================  =====================================================================
 Item                                State
 ==================================  =====================================================================
-Sign-off of release 1.1             the top's run on the 42% fill and the release runs of both levels
-                                    not run
 Global TopMetal minimums            the kit's TM1.c (lane) and TM2.c (both levels) hold a level to
                                     layers left to the level above; listed in ``signoff/pending``
 Channel count                       ``LANES`` = 3 gives 6 channels where the requirements name 12, chosen
@@ -269,8 +265,10 @@ Channel count                       ``LANES`` = 3 gives 6 channels where the req
 Kit's extra rules at the top        not run at a release of over 10,000 cells, left to the chip's checks
 Extraction corners                  one, the kit's only extraction rule file
 Current-density limits              temperature and via unit of the kit's LEF limits not confirmed
-                                    against its layout rules; fast-corner figures are those of the
-                                    release-1.0 layouts
+                                    against its layout rules
+Liberty revision                    views and own checks read the kit's standard-cell Liberty
+                                    (revision 0.1.4), sign-off the flow's copy (0.1.3), which reads
+                                    about 0.2 ns faster on the top's worst paths
 ==================================  =====================================================================
 
 9 Spare cells

@@ -53,6 +53,10 @@ No.    Run                                    Level   Stage           WNS (ns)  
 37     Timing with fill drawn as ground       both    fill            n/a       n/a       n/a        n/a       n/a    n/a
 38     Sign-off record at 1c04324             lane    sign-off        +0.538    0         0          n/a       0      n/a
 39     Sign-off record at 1c04324             top     sign-off        +0.159    0         0          n/a       0      n/a
+40     Top on the 42% fill, record            top     sign-off        +0.159    0         0          n/a       0      877,841
+41     Top with 0.5 ns setup margin           top     detailed route  +0.29     0         0          31        0      n/a
+42     Release run of 1.1                     lane    sign-off        +0.538    0         0          n/a       0      658,977
+43     Sign-off record at b78f740             top     sign-off        +0.224    0         0          n/a       0      872,637
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give.
@@ -79,5 +83,5 @@ the fix and the figures before and after. They are named by title.
 * Netlists with antenna diodes (run 27)
 * Supply current at the fast corner (runs 28 to 31)
 * Spare cells and the metal-only ECO rehearsal (runs 32 to 34)
-* Fill and density of both levels (runs 35 to 37)
-* Release 1.1 (runs 38 and 39)
+* Fill and density of both levels (runs 35 to 37, 40 and 41)
+* Release 1.1 (runs 38 to 44)

@@ -24,89 +24,103 @@ setup with 0.3 ns in hand. The top then signed off at -0.001 ns on a
 decimator path where the flow's estimate was +0.31 ns, and the top
 repairs with 0.3 ns in hand too.
 
-The layouts of commit 1c04324 were built twice, in the working tree and
-from a clean checkout of that commit (``make route-lane route-top fill
-views``), and both DEF files of the clean checkout equal those of the
-working tree byte for byte. CI (``.ci/run``) on a fresh clone of 1c04324
-gave "19 passed, 0 failed" in 13 minutes 23 seconds.
+Fill then asked for more. On the layouts of 1c04324 one 800 um window
+held 24.95% of Metal2; filling the whole die to 42% met it but cost flat
+setup 135 ps, closer fill in the low windows alone cost 110 ps, and flat
+timing then kept only +0.072 ns. Commit b78f740 repairs the top's setup
+with 0.5 ns in hand, and on that top the windowed fill costs 50 ps of
+setup and 9 ps of hold (record "Fill and density of both levels",
+section 6). The lane is that of 1c04324.
+
+The layouts were built in the working tree. A clean checkout of commit
+a61afcd (``make route-lane route-top fill views``) rebuilt both DEF
+files, the top's filled GDS and the hand-off views byte for byte; only
+the flow's unfilled top GDS differed, whose stream carries dates, and
+the fill script reads its shapes alone.
 
 2 Sign-off runs
 ===============
 
-The runs below were made with ``--record`` on the layouts of 1c04324 in
-the working tree, on 2026-12-24.
+All runs were made on 2026-12-24 in the working tree, on the layouts
+named above.
 
-==================================  ========================================
-Run                                 Result
-==================================  ========================================
-lane, ``--record``                  SIGNOFF OPEN, only the density rules
-                                    TM1.c and TM2.c open
-top, ``--record``                   SIGNOFF FAIL: drc (M2Fil.h, TM2.c),
-                                    lvs (lane not trusted), levels open
-==================================  ========================================
+==================================  ===========  ========================================
+Run                                 Commit       Result
+==================================  ===========  ========================================
+lane, ``--record``                  89c08e2      SIGNOFF PASS, 27 passed (15:00)
+lane density configuration,         89c08e2      open only on TM1.c and TM2.c, both
+``--only drc``                                   listed (15:00)
+top, ``--record``, 42% fill         2f8c32e      SIGNOFF OPEN, only TM2.c open (layouts
+                                                 of 1c04324, superseded)
+lane, ``--release``                 d2ebdde      SIGNOFF PASS, 28 passed
+top, ``--record``, windowed fill    a61afcd      SIGNOFF OPEN, 30 passed, only TM2.c open
+top, ``--release``                  606f39e      TOP_RELEASE_RESULT
+==================================  ===========  ========================================
 
-The top's DRC found one 800 um window over the east SRAMs with 24.95%
-of Metal2 against the kit's 25% (M2Fil.h), and its LVS would not take
-the lane's GDS as clean, since the lane's run was open on the density
-rules and not passed. Commit 89c08e2 fills the top's Metal2 and Metal3
-to 42% and moves the lane's density rules into a configuration of
-their own (``tracking_lane_density.toml``) on the same filled GDS. The
-fill at 42% was started and stopped before it ended, under the load of
-the lane's runs, so neither the filled GDS nor its densities exist yet,
-and the sign-off of the top on that fill and the release runs of both
-levels were **not run** in this session.
-
-The figures of the top's run that did not depend on the failing checks
-are listed below.
+The top's run took the lane's GDS as clean from the lane's passed
+release run. Its figures:
 
 =========================================  ====================
-Figure                                     Top, 1c04324
+Figure                                     Top, b78f740
 =========================================  ====================
-Setup slack, slow corner (ns)              +0.159
-Hold slack (ns)                            +0.080
-Power on the workload, slow corner (mW)    201.4
+Setup slack, slow corner, func (ns)        +0.224
+Setup slack, slow corner, shift (ns)       +0.786
+Hold slack, fast corner (ns)               +0.067
+Power on the workload, slow corner (mW)    200.9
 Macro power, three lanes and SRAMs (mW)    165.6
 Static IR drop, VDD / VSS (%)              0.170 / 0.103
-Router violations                          0
+Standard-cell area (um2)                   872,637
 =========================================  ====================
 
-The lane's run gave setup +0.538 ns, hold +0.074 ns and 54.0 mW. With
-the configuration of 89c08e2 the lane's sign-off was run again with
-``--record`` on the same layout and gave SIGNOFF PASS (27 passed), and
-the density configuration (``--only drc``) was open only on TM1.c and
-TM2.c, both listed. Those two runs finished at 15:00 on 2026-12-24.
+The lane's runs gave setup +0.538 ns, hold +0.074 ns and 54.0 mW.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1598 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+           at (1409.04, 939.33) in partinico_pm [open: tool: ...]
+   SIGNOFF OPEN partinico_pm (not signed off): 30 passed; open: drc; not applicable: frozen, faults, record
 
 3 Own checks on these layouts
 =============================
 
-``make views views-check flat-timing flat-clock check-floorplan
-scan-sim spare-list`` passed on the layouts of 1c04324, before the
-fill change of 89c08e2.
+Run at commits a61afcd and c457602 on the layouts above.
 
 =============================================  ==========================
 Check                                          Result
 =============================================  ==========================
-Read-back, slow setup / hold arc (ps)          -18 / -15, tolerance 50
-Read-back, fast setup / hold arc (ps)          -14 / -13
-Flat func setup slow / hold fast (ns)          +0.072 / +0.031
-Flat shift setup slow (ns)                     +0.747
-Flat clock insertion / skew (ns)               2.198 / 0.353
-Netlist against SPEF, both levels              agree
-Scan chains, lane / top                        2 / 10 shift
-Spare gates, lane / top                        520 / 680
+Read-back, slow setup / hold arc (ps)          -21 / -19, tolerance 50
+Read-back, fast setup / hold arc (ps)          -17 / -17
+Abstract and netlist against SPEF              pass (``make views-check``)
+Flat func setup slow / hold fast (ns)          +0.203 / +0.050
+Flat shift setup slow / hold fast (ns)         +0.825 / +0.050
+Timing with fill, lane alone setup / hold      +0.024 / +0.060
+Timing with fill, flat setup / hold fast       +0.019 / +0.044
+Flat clock insertion / skew (ns)               2.129 / 0.420
+Idle power ratio, slow corner                  11.36%
+Fast-corner power, top (mW)                    297.8, 225.6 mA a rail
+Current density, worst segment                 38.7% of limit (top Metal5)
+Scan chains, top                               10 shift (``make scan-sim-top``)
+Floorplan checks, top                          pass
+Equivalence, routed top against RTL            pass
+Stricter antenna reading                       ANTENNA_RESULT
 =============================================  ==========================
 
-The fast-corner power, the current density check, the idle ratio, the
-strict antenna reading and the fill-timing measurement were not run
-again on these layouts. Their figures in the records named above are
-from the release-1.0 layouts.
+The lane's scan shift, floorplan check and equivalence are those of its
+layout of 1c04324 and were not run again, as the lane did not change.
+The eco-rehearsal of the record "Spare cells and the metal-only ECO
+rehearsal" was made on an earlier build and was not repeated on these
+layouts.
 
 4 Open
 ======
 
-* The top's sign-off with the 42% fill, and the release runs of both
-  levels.
 * The kit's global TopMetal minimums at block level (TM1.c at the lane,
   TM2.c at both levels), listed in ``signoff/pending`` as items the
-  sign-off command cannot leave to the level above. While they stand, a
-  release run of the top fails on TM2.c.
+  sign-off command cannot leave to the level above. Filling TopMetal2 to
+  25% would meet TM2.c but take the layer that the chip is to have free.
+  While they stand, the top's release run fails on TM2.c.
+* The standard cells' Liberty: sign-off and the flow read the platform's
+  copy (revision 0.1.3), the own checks and views the kit's (0.1.4), which
+  reads about 0.2 ns slower on the top's worst paths (record "Fill and
+  density of both levels", section 6.4).

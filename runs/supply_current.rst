@@ -171,3 +171,16 @@ lane Via4 at 110%). The per-cut reading is the one under which 0.4 mA
 fits a 0.19 um cut and matches the open kits' convention. The currents
 are average (DC) values over the workload, and no RMS or peak check was
 made. TopVia2 and TopMetal2 belong to the chip and are not in the block.
+
+7 Release 1.1
+=============
+
+Note (2026-12-24): ``make current-density`` was run again on the
+layouts of release 1.1 (lane of 1c04324, top of b78f740) at commit
+a61afcd. The top drew 297.8 mW at the fast corner (239.4 mW in the three
+lanes, 5.9 mW in the SRAMs), 225.6 mA a rail, against 200.9 mW at the
+slow corner. Every segment passed; the worst stood at 38.7% of its limit
+(top Metal5, VDD), TopVia1 at 23.9% and Metal1 at 30.6% (lane, VSS). The
+largest pin-strap figures of the top are 75.1 mA (VDD) and 114.5 mA
+(VSS) on the straps over the lanes' middle, for the reason given in
+section 4.
