@@ -57,6 +57,7 @@ No.    Run                                    Level   Stage           WNS (ns)  
 41     Top with 0.5 ns setup margin           top     detailed route  +0.29     0         0          31        0      n/a
 42     Release run of 1.1                     lane    sign-off        +0.538    0         0          n/a       0      658,977
 43     Sign-off record at b78f740             top     sign-off        +0.224    0         0          n/a       0      872,637
+44     Release run of 1.1                     top     sign-off        +0.224    0         0          n/a       0      872,637
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give.

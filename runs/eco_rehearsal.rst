@@ -141,3 +141,20 @@ check would fail until ``make views`` is run on these layouts and its
 views are committed. The rehearsal's GDS was not run through DRC, and
 the fix was a buffer on a net with slack to spare, not a change of
 function.
+
+5 On the layouts of release 1.1
+===============================
+
+Note (2026-12-24): ``make eco-rehearsal`` was run again on the routed top
+of release 1.1 (commit b78f740), at commit d47b274, in 2 minutes 44
+seconds. The spare ``spare_apb0_buf1_0`` was joined into net ``_03876_``
+ahead of ``_33845_/A`` (2.405 ns of setup before, 2.297 ns after), the
+router left no violation and no antenna, the worst slack of the variant
+stayed at +0.291 ns setup and +0.091 ns hold in the flow's own timing,
+and the ten base layers of its GDS equalled those of the routed top.
+
+.. code-block:: text
+
+   PASS eco rehearsal: spare_apb0_buf1_0 joined into _03876_ and routed with no violation
+   PASS eco rehearsal: timing met through spare_apb0_buf1_0 on _03876_
+   PASS base layers: 10 layers equal between build/partinico_pm/final.gds and build/partinico_pm/orfs/results/ihp-sg13g2/partinico_pm/eco_rehearsal/6_final.gds

@@ -266,7 +266,8 @@ would read.
   rectangles (``scripts/top_views.tcl``). ``scripts/check_lef.tcl``
   passed all 16 of its items on the abstract of ``make views`` at commit
   e96afc0, and failed on copies with one rectangle removed and with one
-  widened onto a supply pin's spacing. The read-back of ``make
-  views-check`` was not run again.
-* LVS of the filled top and the stricter antenna reading of the filled
-  GDS were not run.
+  widened onto a supply pin's spacing. ``make views-check`` passed on the
+  views of release 1.1, read-back included.
+* LVS of the filled top passed in the top's sign-off runs of release
+  1.1, and the stricter antenna reading of its filled GDS flagged no
+  gate (run record "Release 1.1").

@@ -54,7 +54,8 @@ top, ``--record``, 42% fill         2f8c32e      SIGNOFF OPEN, only TM2.c open (
                                                  of 1c04324, superseded)
 lane, ``--release``                 d2ebdde      SIGNOFF PASS, 28 passed
 top, ``--record``, windowed fill    a61afcd      SIGNOFF OPEN, 30 passed, only TM2.c open
-top, ``--release``                  606f39e      TOP_RELEASE_RESULT
+top, ``--release``                  606f39e      SIGNOFF FAIL, 31 passed, failed only
+                                                 on TM2.c
 ==================================  ===========  ========================================
 
 The top's run took the lane's GDS as clean from the lane's passed
@@ -73,6 +74,18 @@ Standard-cell area (um2)                   872,637
 =========================================  ====================
 
 The lane's runs gave setup +0.538 ns, hold +0.074 ns and 54.0 mW.
+
+The last lines of the top's release run follow. Every check but drc
+passed, the record's figures included, and drc failed on TM2.c alone,
+since a release allows no open item.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1656 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+           at (1409.04, 939.33) in partinico_pm [open: tool: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL partinico_pm (not signed off): 31 passed; failed: drc; not applicable: frozen, faults
 
 .. code-block:: text
 
@@ -103,14 +116,13 @@ Current density, worst segment                 38.7% of limit (top Metal5)
 Scan chains, top                               10 shift (``make scan-sim-top``)
 Floorplan checks, top                          pass
 Equivalence, routed top against RTL            pass
-Stricter antenna reading                       ANTENNA_RESULT
+Stricter antenna reading, filled top GDS       0 gates flagged
 =============================================  ==========================
 
 The lane's scan shift, floorplan check and equivalence are those of its
 layout of 1c04324 and were not run again, as the lane did not change.
-The eco-rehearsal of the record "Spare cells and the metal-only ECO
-rehearsal" was made on an earlier build and was not repeated on these
-layouts.
+``make eco-rehearsal`` passed again on the routed top of these layouts
+(record "Spare cells and the metal-only ECO rehearsal", section 5).
 
 4 Open
 ======

@@ -15,7 +15,7 @@ Release 1.1 adds port buffers at their pins, spare cell clusters, metal and acti
 It is **not signed off as a whole**: the top's release run fails on one item that stays open, the kit's global TopMetal2 minimum.
 The lane's layout is that of commit 1c04324 and the top's that of commit b78f740, which repairs the top's setup with 0.5 ns in hand so that timing keeps its slack with the fill; a clean checkout of a61afcd rebuilt both DEFs, the filled GDS and the views byte for byte.
 The lane gave SIGNOFF PASS with `--record` and SIGNOFF PASS in its release run; its density rules, run apart (`signoff/tracking_lane_density.toml`), leave open only TM1.c and TM2.c.
-The top gave SIGNOFF OPEN with `--record`, with only TM2.c open; its release run is listed in the run record "Release 1.1".
+The top gave SIGNOFF OPEN with `--record`, with only TM2.c open, and its release run gave SIGNOFF FAIL on that item alone (31 checks passed).
 The kit's global TopMetal minimums hold each level to layers that it leaves to the level above (TopMetal2 to the chip, the lane's TopMetal1 to the top), so they stay in `signoff/pending` with reasons that start with `tool:`, and `make views-check` holds the abstract and layout to nothing on TopMetal2 in their place.
 The read-back of the hand-off views agrees with flat timing within 21 ps at both corners (tolerance 50 ps).
 The outline is the specification's: 62.1% starting utilization in a 3:2 die of 2,818.08 x 1,878.66 um (5.294 mm2, within the 5.3 mm2 goal).
@@ -50,7 +50,7 @@ The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 | No control output unknown after reset | 0 | 0 | `make four-state` |
 | Scan shift through every chain | all chains | 2 lane, 10 top chains pass | `make scan-sim` |
 | DRC, LVS, antennas, router violations | none | none, but for the kit's global TopMetal minimums (TM1.c at the lane, TM2.c at both levels), listed in `signoff/pending` | sign-off drc, lvs, antenna, routing |
-| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged at release 1.0, not run again | `make antenna-strict` |
+| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged on the filled GDS of release 1.1 | `make antenna-strict` |
 | Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% (95% by the top-level testbench alone, which is what counts at a release) | sign-off mutants |
 | Size | about 104,000 cells | 134,342 logic cells over both levels at `LANES` = 3 (missed: the lane is 2.8 times its estimate) | sign-off levels |
