@@ -38,6 +38,15 @@ files, the top's filled GDS and the hand-off views byte for byte; only
 the flow's unfilled top GDS differed, whose stream carries dates, and
 the fill script reads its shapes alone.
 
+CI (``.ci/run``) on a fresh clone of commit c457602, with an empty home
+folder, gave "19 passed, 0 failed" in 12 minutes 58 seconds, under the
+load of the top's release run.
+
+The timing views of both levels are written one corner a session, so
+that the fast view holds the fast corner's delays: the lane's fast view
+gives ``cic_valid`` a clock-to-output of 0.643 ns against 1.502 ns in
+its slow view (first table entry of each).
+
 2 Sign-off runs
 ===============
 
