@@ -230,11 +230,16 @@ $(TOP)/filled.gds: $(TOP)/final.gds $(LANE)/filled.gds scripts/fill_layout.py
 
 # Neither sign-off nor flat timing sees the fill, since both extract
 # from the routed database. This target extracts both levels again with
-# the fill boxes as grounded metal and times them with and without, and
-# fails if any worst slack with the fill is negative.
+# the fill boxes as grounded metal and times them with and without, on
+# the hand-off netlists and beside sign-off's own parasitics, and fails
+# if any worst slack with the fill is negative. The extraction runs in
+# OpenROAD, whose extraction gave sign-off's parasitics line for line.
+EXTRACT_SCRIPT := nice openroad -no_init -no_splash -threads 4 -exit
 .PHONY: fill-timing
-fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds
-	PNR="$(PNR_SCRIPT)" STA="$(STA_SCRIPT)" scripts/fill_timing.sh build/fill_timing
+fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
+	EXTRACT="$(EXTRACT_SCRIPT)" STA="$(STA_SCRIPT)" LANE_RUN=$(SIGNOFF_LANE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN) \
+	    LEFS_tracking_lane="$(CELL_LEFS)" LEFS_partinico_pm="$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef" \
+	    scripts/fill_timing.sh build/fill_timing
 
 # ======================================================================
 # Hand-off views of the top
@@ -470,10 +475,21 @@ readme-picture: $(TOP)/final.def
 # Flat timing and clock across both levels
 # ======================================================================
 
+# Flat timing reads each level's routed netlist and parasitics from that
+# level's sign-off run, which must have read the DEF that is built now,
+# so that its margins are taken on sign-off's own extraction.
 FLAT        := build/flat
+SIGNOFF_LANE_RUN ?= build/signoff/tracking_lane
+SIGNOFF_TOP_RUN  ?= build/signoff/partinico_pm
+signoff_corner    = $$(if [ "$(1)" = slow ]; then echo slow_1p08V_125C; elif [ "$(1)" = fast ]; then echo fast_1p32V_m40C; else echo "$(1)"; fi)
 FLAT_INPUTS  = MODE=$(2) CORNER=$(1) TOP_SDC=constraints/partinico_pm.$(2).sdc \
-    LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(call orfs_result,tracking_lane)/6_final.spef \
-    TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(call orfs_result,partinico_pm)/6_final.spef
+    LANE_NETLIST=$(SIGNOFF_LANE_RUN)/layout/final.v \
+    LANE_SPEF=$(SIGNOFF_LANE_RUN)/parasitics/$(call signoff_corner,$(1)).spef \
+    TOP_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
+    TOP_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/$(call signoff_corner,$(1)).spef
+FLAT_SIGNOFF_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef
+FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) tracking_lane $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
+    python3 scripts/check_signoff_run.py $(SIGNOFF_TOP_RUN) partinico_pm $(TOP)/final.def $(FLAT_SIGNOFF_FILES)
 STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
 
 # $(call FLAT_RUN,CORNER,SCRIPT,MODE) passes only with PASS lines and no
@@ -496,7 +512,8 @@ FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 FLAT_SETUP_MARGIN := 0.060
 FLAT_HOLD_MARGIN  := 0.017
 
-flat-timing: $(LANE)/final.v $(TOP)/final.v
+flat-timing: $(LANE)/final.def $(TOP)/final.def
+	$(FLAT_SIGNOFF_RUNS)
 	misses=0; \
 	for run in $(FLAT_TIMING_RUNS); do \
 	    ( export SETUP_MARGIN=$(FLAT_SETUP_MARGIN) HOLD_MARGIN=$(FLAT_HOLD_MARGIN); \
@@ -504,7 +521,8 @@ flat-timing: $(LANE)/final.v $(TOP)/final.v
 	done; \
 	echo "flat-timing: $$misses of $(words $(FLAT_TIMING_RUNS)) runs missed"; exit $$((misses > 0))
 
-flat-clock: $(LANE)/final.v $(TOP)/final.v
+flat-clock: $(LANE)/final.def $(TOP)/final.def
+	$(FLAT_SIGNOFF_RUNS)
 	$(call FLAT_RUN,slow,flat_clock,func)
 
 # ======================================================================
@@ -575,6 +593,7 @@ signoff: route-lane route-top fill views
 	signoff run signoff/tracking_lane.toml $(SIGNOFF_ARGS)
 	signoff run signoff/tracking_lane_density.toml --only drc --out build/signoff/tracking_lane_density
 	signoff run signoff/partinico_pm.toml $(SIGNOFF_ARGS)
+	signoff run signoff/partinico_pm_density.toml --only drc --out build/signoff/partinico_pm_density
 	$(MAKE) -k scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
 
 versions:

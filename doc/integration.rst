@@ -318,20 +318,8 @@ partinico_pm   apb     ``u_apb``, ``u_core_regs``, ``u_load_control``     2
 partinico_pm   record  ``u_writer``, ``u_reader``, ``u_fifo_*``           1
 =============  ======  =================================================  ========
 
-The spares take the share of each routed level given below (layouts of the run record "Spare cells and the metal-only ECO rehearsal").
-
-=============  ===========  ===========  ============  ==============
-Level          Logic cells  Spare gates  Spare cells   Share of cells
-=============  ===========  ===========  ============  ==============
-tracking_lane  38,617       520          676           1.35% / 1.75%
-partinico_pm   50,297       680          884           1.35% / 1.76%
-=============  ===========  ===========  ============  ==============
-
-The logic cells exclude filler and antenna cells and count the lanes and SRAMs of the top as one cell each.
-The share is given for the spare gates alone and with their tie cells.
-
-The clusters of each level are listed below with their content as it stands in the routed layout.
-A spare counts as used once one of its inputs leaves its tie net, and the list is written again by ``make spare-list``.
+The share of each routed level that the spares take, and the clusters of each level with their content as it stands in the routed layout, are generated from the routed DEFs by ``make spare-list`` and included below.
+A spare counts as used once one of its inputs leaves its tie net.
 The lane's clusters lie at the same place in each lane, whose origins in the block are (46.08, 1,273.86) um for lane 0, (46.08, 646.38) um for lane 1 and (46.08, 18.90) um for lane 2.
 
 .. include:: spare_clusters.rst

@@ -2,7 +2,12 @@
 # fill_extract.tcl      Parasitics of a routed level with its fill
 # ----------------------------------------------------------------------
 
-read_db $::env(ODB)
+# The routed DEF is read with its LEF views, as sign-off reads it, so
+# that the cut resistances are those of the technology LEF.
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 

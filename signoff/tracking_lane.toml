@@ -14,6 +14,28 @@ gds              = "build/tracking_lane/filled.gds"
 power_corner     = "slow_1p08V_125C"
 
 # --------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------
+
+# The standard cells are timed with the kit's own Liberty (revision
+# 0.1.4), the one that synthesis, the flow and the hand-off views read,
+# in place of the flow platform's copy (revision 0.1.3).
+[[corner]]
+name             = "slow_1p08V_125C"
+role             = "slow"
+lib              = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name             = "typ_1p20V_25C"
+role             = "typical"
+lib              = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name             = "fast_1p32V_m40C"
+role             = "fast"
+lib              = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# --------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------
 

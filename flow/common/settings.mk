@@ -9,10 +9,18 @@ FLOW_COMMON                  := $(PROJECT_ROOT)/flow/common
 # Corners
 # ======================================================================
 
-# Setup is repaired at the slow corner and hold at the fast one
+# Setup is repaired at the slow corner and hold at the fast one. The
+# standard cells are read from the kit's own Liberty (revision 0.1.4),
+# where it is installed, as synthesis, sign-off and the hand-off views
+# read them; the platform's copy (revision 0.1.3) gives input pins one
+# capacitance where the kit's gives a range, and reads about 0.2 ns
+# faster on the top's longest paths.
+KIT_CELL_LIB                 := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS                = slow fast
-export SLOW_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export SLOW_LIB_FILES         = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES         = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES          = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES              = $(TYP_LIB_FILES)
 
 # ======================================================================
 # Synthesis
