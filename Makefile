@@ -504,9 +504,10 @@ FLAT_RUN     = mkdir -p $(FLAT) && log=$(FLAT)/$(2)_$(3)_$(1).log && status=0 &&
 # Scan chains cross the lane edge, so shift mode is timed flat too
 FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 
-# Neither the flat netlists' parasitics nor sign-off's hold the fill.
-# Fill drawn as grounded metal cost flat timing 50 ps of setup and 9 ps
-# of hold on the layouts of release 1.1, and 60 and 17 ps on earlier ones
+# Sign-off's parasitics hold no fill. Fill drawn as grounded metal cost
+# flat timing 40 ps of setup and no hold on sign-off's extraction of the
+# layouts of release 1.2 (run record "Release 1.2"), and up to 60 ps of
+# setup and 17 ps of hold on the flow's extraction of earlier layouts
 # (run record "Fill and density of both levels"), so flat timing keeps
 # the larger pair in hand, and make fill-timing times the fill itself.
 FLAT_SETUP_MARGIN := 0.060

@@ -2,6 +2,15 @@
 Fill and density of both levels
 =====================================================================
 
+.. note::
+
+   Dated note, 2026-12-24: the sign-off figures in this record were taken
+   with the flow platform's copy of the standard-cell Liberty (revision
+   0.1.3), and flat timing and fill timing with the kit's revision 0.1.4
+   on the flow's own extraction. From release 1.2 every step reads
+   revision 0.1.4 and flat and fill timing read sign-off's parasitics;
+   the figures on them are in the run record "Release 1.2".
+
 1 Cause
 =======
 

@@ -2,6 +2,14 @@
 Release 1.1
 =====================================================================
 
+.. note::
+
+   Dated note, 2026-12-24: the flow's repair and the sign-off figures in
+   this record were taken with the flow platform's copy of the
+   standard-cell Liberty (revision 0.1.3). From release 1.2 every step
+   reads the kit's own revision 0.1.4; the figures on it are in the run
+   record "Release 1.2".
+
 1 Layout
 ========
 
