@@ -292,9 +292,11 @@ views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_
 	ls -l $(VIEWS)
 
 # The views are checked as the chip reads them: the abstract against the
-# DEF and the pin script, and a netlist holding only the macro, timed
-# with each corner's Liberty and compared port by port with flat timing
-# of the hand-off netlists and parasitics. A model arc may differ from
+# DEF and the pin script, the GDS of both levels against any shape on
+# TopMetal2 or TopVia2, which the chip owns over the block, and a
+# netlist holding only the macro, timed with each corner's Liberty and
+# compared port by port with flat timing of the hand-off netlists and
+# parasitics. A model arc may differ from
 # flat timing by 50 ps, under 1% of the longest clock-to-output arc. A
 # miss listed in signoff/pending stays open without failing the target.
 .PHONY: views-check
@@ -321,6 +323,7 @@ views-check: views
 	status=0; LEFS="$(VIEWS_LEFS)" DEF=$(TOP)/final.def LEF=$(VIEWS)/partinico_pm.lef PIN_SCRIPT=flow/partinico_pm/pins.tcl \
 	    $(PNR_SCRIPT) scripts/check_lef.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=$$?; \
 	$(call VIEWS_VERDICT,$(VIEWS_WORK)/check_lef.log); exit $$status
+	python3 scripts/chip_layer_empty.py tracking_lane $(LANE)/filled.gds partinico_pm $(VIEWS)/partinico_pm.gds
 	$(call NETLIST_SPEF,tracking_lane,$(VIEWS)/tracking_lane.v)
 	$(call NETLIST_SPEF,partinico_pm,$(VIEWS)/partinico_pm.v $(VIEWS)/tracking_lane.v)
 	$(call VIEWS_FLAT,slow)
