@@ -9,7 +9,7 @@ Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.1% 
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
 Figures name the run that made them, and the runs are described in the run records named in brackets.
-The figures are those of the release-1.0 layouts, built from a clean checkout of commit 092ca81, except where a figure names the layouts of commit 1c04324 (release 1.1, not signed off).
+The figures are those of the release-1.2 layouts, built from a clean checkout of commit a4d647e (run record "Release 1.2"), and rest on the kit's standard-cell Liberty, revision 0.1.4, except where a figure names earlier layouts.
 
 1 Ports and pin edges
 ---------------------
@@ -52,12 +52,12 @@ The insertion delays inside the block are listed below, from each clock pin to t
 ==========  ===========================  ==========  ==========  ==========  ==================
 Clock       Pin                          Mean, slow  Mean, typ.  Mean, fast  All sinks, slow
 ==========  ===========================  ==========  ==========  ==========  ==================
-clk_core    south, Metal2, x 1,561.92    1.991 ns    1.323 ns    0.940 ns    1.690 to 2.149 ns
-pclk        east, Metal3, y 862.68       0.640 ns    0.403 ns    0.269 ns    not measured
+clk_core    south, Metal2, x 1,561.92    2.073 ns    1.338 ns    0.917 ns    1.955 to 2.432 ns
+pclk        east, Metal3, y 862.68       0.692 ns    0.435 ns    0.288 ns    not measured
 ==========  ===========================  ==========  ==========  ==========  ==================
 
-The means come from the top's sign-off (clocks check, run record "Sign-off at the 62% outline"), and the range from ``make flat-clock``, which found 0.458 ns of skew over all 21,923 ``clk_core`` flip-flops and 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
-The lanes' clock pins see 0.843 to 0.881 ns.
+The means come from the top's sign-off record run of release 1.2 (clocks check, run record "Release 1.2"), and the range from ``make flat-clock`` on the same layouts, which found 0.478 ns of skew over every ``clk_core`` flip-flop of both levels and the 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
+The lanes' clock pins see 0.923 to 1.041 ns.
 The Liberty views carry these latencies, so the chip balances its tree to the clock pin and times the ports with the views.
 
 3 Resets and the sample interface
@@ -106,12 +106,12 @@ The straps are assumed to be fed along their length: a strap fed only at its two
 ======  ============  ============  ===========  ================
 Rail    Top grid      Lane grid     Block        Left to the chip
 ======  ============  ============  ===========  ================
-VDD     0.170%        0.108%        0.278%       2.72%
-VSS     0.103%        0.090%        0.193%       2.81%
+VDD     0.173%        0.123%        0.296%       2.70%
+VSS     0.105%        0.092%        0.197%       2.80%
 ======  ============  ============  ===========  ================
 
-The figures come from the sign-off ir check of each level on the layouts of release 1.1 (run record "Release 1.1").
-At the fast corner the drops are 0.168% and 0.102% of 1.32 V for the top grid and 0.105% and 0.088% for a lane grid (``make fast-power`` on the same layouts).
+The figures come from the sign-off ir check of each level's record run of release 1.2 (run record "Release 1.2").
+At the fast corner the drops are 0.173% and 0.104% of 1.32 V for the top grid and 0.122% and 0.091% for a lane grid (``make fast-power`` on the same layouts).
 
 The chip's grid must carry the block's largest current, which flows at the fast corner.
 The power on the workload and the supply current of each rail are listed below at the slow corner, which sign-off judges, and at the fast corner.
@@ -119,21 +119,22 @@ The power on the workload and the supply current of each rail are listed below a
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              200.9 mW            297.8 mW
-of which the three lanes        162.0 mW            239.4 mW
+Power of the block              204.7 mW            305.4 mW
+of which the three lanes        165.2 mW            246.0 mW
 of which the 11 SRAMs           3.6 mW              5.9 mW
-Current into ``VDD``            186.0 mA            225.6 mA
-Current out of ``VSS``          186.0 mA            225.6 mA
+Current into ``VDD``            189.5 mA            231.4 mA
+Current out of ``VSS``          189.5 mA            231.4 mA
 ==============================  ==================  ==================
 
 The current is the power divided by the supply, which is also the load of the sign-off IR solution.
 It includes every standard cell of both levels, the SRAMs at their Liberty power and the leakage (under 0.1 mW at either corner), and it leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
-The figures come from sign-off power and ir runs at each corner on the layouts of release 1.1, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
+The figures come from sign-off power and ir runs at each corner on the layouts of release 1.2, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
 
 ``make current-density`` holds every segment of the fast-corner solution, at both levels, to the DC limits of the kit's technology LEF (mA per um of width for a metal, per cut for a via).
-Every segment passed on the layouts of release 1.1, the worst at 38.7% of its limit on the top's Metal5 and 23.9% on TopVia1, and the worst Metal1 segment is at 30.6% (in the lane).
-The TopMetal1 straps are the feed in that solution and carry no current there, so the chip's feed decides their current.
-On the release-1.0 layouts a strap took about 5 mA from the block where it crosses the lanes and at most 3.3 mA elsewhere, well under the 45 mA that a 3.0 um strap carries at 15 mA/um even if fed at one end.
+Every segment passed on the layouts of release 1.2, the worst at 39.75% of its limit on the top's Metal5 and 24.6% on TopVia1, and the worst Metal1 segment is at 24.9% (in the lane).
+The TopMetal1 straps are the feed in that solution: each is held at the supply over its whole length and carries no current along it, so the chip's feed decides their current.
+231.4 mA enter each rail's grid through them; the straps at x 694 um (``VDD``) and x 714 um (``VSS``), where the lanes' grids join, take the most, 77 mA and 118 mA.
+The solution gives each strap's current, not where along the strap it is drawn: spread evenly over the chip's TopMetal2 crossings at most 100 um apart, as section 4 asks, it is about 6 mA a crossing, while a strap fed at one point only would carry more than the 45 mA that a 3.0 um strap carries at 15 mA/um, so the chip checks its own feed with these currents.
 The LEF states no temperature and no unit for its via limits, and both were taken as given, not checked against the kit's layout rules; read per um2 of cut, the worst vias would exceed their limit.
 
 5 Timing at the boundary
@@ -160,21 +161,21 @@ The resets have no timing relation to either clock at the boundary.
 The hand-off constraints give the same budgets as numbers counted from each clock's edge at its port, one file per mode and corner.
 Each number is the budget moved by the clock arrival at one reference register, the one nearest the mean arrival of the routed layout, which its header lists with its early and late arrival.
 An input's maximum delay and an output's minimum delay take the late arrival, and an input's minimum delay and an output's maximum delay take the early one, as the timer takes the reference in the design's own constraints.
-On the routed top the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
-For the functional mode they are listed below, in ns.
+On the routed top of release 1.0 the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
+For the functional mode of release 1.2 they are listed below, in ns (``build/partinico_pm/views/partinico_pm_*.func.sdc``).
 
 =============================  ==============  ==============  ==============  ==============
 Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
 =============================  ==============  ==============  ==============  ==============
-``adc_sample``, ``adc_valid``  4.642           1.565           3.630           0.744
-``time_sync``                  5.242           1.565           4.230           0.744
-``status_*``                   1.735           -1.942          2.556           -0.930
-APB inputs                     9.654           0.519           9.290           0.225
-APB outputs                    8.481           -0.654          8.775           -0.290
+``adc_sample``, ``adc_valid``  4.716           1.775           3.590           0.776
+``time_sync``                  5.316           1.775           4.190           0.776
+``status_*``                   1.525           -2.016          2.524           -0.890
+APB inputs                     9.695           0.612           9.302           0.263
+APB outputs                    8.388           -0.695          8.737           -0.302
 =============================  ==============  ==============  ==============  ==============
 
 ``make views-check`` times a netlist that holds only the macro with these constraints and the Liberty view of each corner.
-On the layouts of release 1.1 (top of commit b78f740) the worst port setup slack was 0.736 ns at the slow corner and the worst port hold slack 0.075 ns at the fast corner, and every arc of the views agreed with flat timing within 21 ps (``make views-check``, run record "Release 1.1").
+On the layouts of release 1.2 the worst port setup slack was 1.128 ns at the slow corner and the worst port hold slack 0.159 ns at the fast corner, and every arc of the views agreed with flat timing within 19 ps (``make views-check``, run record "Release 1.2").
 These slacks include the 5% on-chip variation, which the read-back applies to the macro as the flat timing does, because the Liberty views hold nominal delays.
 The chip applies its own variation to the macro in the same way.
 
@@ -199,6 +200,10 @@ SDC               stand-alone constraints of the func and shift modes at the slo
                   fast corners
 ================  ======================================================================
 
+Every view and every figure of these notes from release 1.2 on rests on the kit's own standard-cell Liberty, revision 0.1.4, read where the kit installs it (``libs.ref/sg13g2_stdcell/lib``): synthesis, the flow's repair and clock tree, sign-off at all three corners, the Liberty views of the lane and of the top, their read-back, flat timing, fill timing, power and idle power.
+The SRAMs are timed with the kit's views (``libs.ref/sg13g2_sram/lib``); sign-off reads the flow platform's copy of the 256 x 64 SRAM's views, which differ from the kit's only in how one pin's capacitance limit (64 fF) is written.
+Figures of earlier releases quoted in the run records rest on the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and say so.
+
 The Liberty views are written from the routed layout in one session per corner, from constraints without the port driving cells, so that the drivers of the chip are timed in their place.
 The hand-off constraints read without the sign-off installation, because their port delays are numbers.
 The netlists hold every cell that has a signal pin, antenna diodes and spare cells included, and leave out fill and decap cells, so that they name exactly the instances and pins of the SPEF.
@@ -209,18 +214,18 @@ The netlists hold every cell that has a signal pin, antenna diodes and spare cel
 
 TopMetal2 is free for the chip over the whole block.
 The block is filled at both of its levels on the kit's filler layers (Activ, GatPoly, Metal1 to Metal5 and TopMetal1), each lane inside its own outline and the top around the lanes and over them on TopMetal1 (run record "Fill and density of both levels").
-The densities of the hand-off GDS over the block's outline are listed below.
+The densities of the hand-off GDS of release 1.2 over the block's outline are listed below (``build/partinico_pm/fill_density.txt``, written by the fill script).
 
 =============  ===========  ====================
 Layer          Density (%)  Lowest 800 um window
 =============  ===========  ====================
-Activ          36.53        32.16
-GatPoly        18.71        17.69
-Metal1         39.36        37.10
-Metal2         38.90        30.85
-Metal3         38.99        31.64
-Metal4         43.62        31.90
-Metal5         46.13        35.12
+Activ          36.54        32.19
+GatPoly        18.64        17.48
+Metal1         39.42        37.17
+Metal2         39.51        32.59
+Metal3         38.77        31.34
+Metal4         43.74        31.06
+Metal5         46.44        35.04
 TopMetal1      29.25        28.59
 TopMetal2      0.00         0.00
 =============  ===========  ====================
@@ -229,8 +234,11 @@ Each level's routing metals are filled to at least 36% over its die. The top's f
 
 The chip must add no fill, no shape on Activ or GatPoly, and no metal on Metal1 to TopMetal1 inside the block's outline, because the block's timing allows for its own fill only.
 Its routing reaches the block through the pins alone, and the abstract obstructs Metal1 to Metal5 over the whole outline and TopMetal1 everywhere except on the supply pins and their spacing.
-The chip's fill and density check must count TopMetal2 over the block, which the block leaves empty, so the kit's global TopMetal2 minimum of 25% is met only at chip level.
-Timing with the fill drawn as grounded metal, at sign-off's capacitance spread, was 50 ps of setup and 9 ps of hold lower than without it across both levels flat, and 211 ps of setup lower in the lane alone, and every worst slack with the fill stayed positive (``make fill-timing``, run record "Fill and density of both levels", section 6).
+The kit's density rules run apart from each level's sign-off, with ``--only drc`` on the same filled GDS (``signoff/tracking_lane_density.toml``, ``signoff/partinico_pm_density.toml``, both in ``make signoff``).
+At release 1.2 every density rule passed at both levels but the kit's global TopMetal minimums: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, which fills it to 29.25% over the block, lanes included, and TM2.c at the top.
+These rows stay open in ``signoff/pending``, since the sign-off command has no way to leave a layer to the level above, and ``make views-check`` holds the abstract and the GDS of both levels to no shape on TopMetal2 or TopVia2 in their place.
+The chip must therefore bring TopMetal2 over the block to the kit's global minimum of 25% with its own grid and fill, and count the block's outline, where the block leaves TopMetal2 empty, in its density check.
+Timing with the fill drawn as grounded metal, on the hand-off netlists and at sign-off's extraction and capacitance spread, was 40 ps of setup lower than without it across both levels flat and 65 ps lower in the lane alone, hold changed by at most 8 ps and only upward, and every worst slack with the fill stayed positive, the lowest at +0.075 ns (lane hold, fast corner; ``make fill-timing``, run record "Release 1.2").
 Every input pin of the block drives its first cell through a short wire, and the abstract carries the antenna gate and diffusion areas of each pin (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's router can judge the wires that it adds.
 Inside the block the sign-off antenna check found no net over the rule, and each net that crosses a lane's edge has a diode (``sg13g2_antennanp``) beside its lane pin or beside each gate that a lane output drives.
 The stricter reading of the kit's antenna deck, in which a diode that only a higher metal joins protects no lower layer, flagged no gate in the block's GDS against the allowance of 220 (``make antenna-strict``).
@@ -240,17 +248,19 @@ The stricter reading of the kit's antenna deck, in which a diode that only a hig
 
 The sign-off state of the delivered views is recorded here for each hand-off.
 Release 1.0, built from a clean checkout of commit 092ca81 with the RTL frozen at ba7ac16, passed the sign-off command's release run at both levels (run record "Release 1.0").
-Release 1.1 is not signed off as a whole (run record "Release 1.1"): the lane of commit 1c04324 and the top of commit b78f740 gave the states below, and the committed views in ``views/`` are written from them.
+Release 1.1 was not signed off as a whole: the top's release run failed on the kit's global TopMetal2 minimum alone (run record "Release 1.1").
+Release 1.2 was built from a clean checkout of commit a4d647e and signed off in that checkout at commit 6e1a7ac (run record "Release 1.2"), and the committed views in ``views/`` are written from it.
 
 =============  ==================================================================
-Level          State of release 1.1
+Level          State of release 1.2
 =============  ==================================================================
-tracking_lane  SIGNOFF PASS with ``--record`` and in its release run; its density
-               rules, run apart, open only on the kit's global TopMetal1 and
-               TopMetal2 minimums, listed in ``signoff/pending``
-partinico_pm   SIGNOFF OPEN with ``--record``, only on the kit's global TopMetal2
-               minimum, listed in ``signoff/pending``; its release run fails on
-               that item alone
+tracking_lane  SIGNOFF PASS with ``--record`` and in its release run;
+               its density rules, run apart, open only on the kit's global
+               TopMetal1 and TopMetal2 minimums, listed in ``signoff/pending``
+partinico_pm   SIGNOFF PASS with ``--record`` and in its release run;
+               its density rules, run apart, open only on the kit's global
+               TopMetal2 minimum, listed in ``signoff/pending``; the kit's extra
+               DRC rules passed on its filled GDS
 =============  ==================================================================
 
 The items that are open at this hand-off are listed below, each with its figure.
@@ -259,16 +269,20 @@ The items that are open at this hand-off are listed below, each with its figure.
 Item                                State
 ==================================  =====================================================================
 Global TopMetal minimums            the kit's TM1.c (lane) and TM2.c (both levels) hold a level to
-                                    layers left to the level above; listed in ``signoff/pending``
+                                    layers left to the level above; listed in ``signoff/pending``; the
+                                    chip brings TopMetal2 to 25% over the block
 Channel count                       ``LANES`` = 3 gives 6 channels where the requirements name 12, chosen
-                                    by the size rule at the first synthesis
-Kit's extra rules at the top        not run at a release of over 10,000 cells, left to the chip's checks
-Extraction corners                  one, the kit's only extraction rule file
+                                    by the size rule at the first synthesis; the 12-channel derivative
+                                    ``partinico_pm12`` is not yet built
+Extraction corners                  one, the kit's only extraction rule file, with sign-off's spread of
+                                    its capacitance (x1.12 slow, x0.88 fast)
+Hand-off parasitics                 the SPEF and the Liberty views come from the flow's own extraction
+                                    at nominal capacitance; at equal capacitance that extraction read
+                                    the lane's worst setup path 87 ps slower than sign-off's, and gave
+                                    flat hold up to 2 ps more slack (run record "Release 1.2",
+                                    section 3)
 Current-density limits              temperature and via unit of the kit's LEF limits not confirmed
                                     against its layout rules
-Liberty revision                    views and own checks read the kit's standard-cell Liberty
-                                    (revision 0.1.4), sign-off the flow's copy (0.1.3), which reads
-                                    about 0.2 ns faster on the top's worst paths
 ==================================  =====================================================================
 
 9 Spare cells

@@ -58,9 +58,20 @@ No.    Run                                    Level   Stage           WNS (ns)  
 42     Release run of 1.1                     lane    sign-off        +0.538    0         0          n/a       0      658,977
 43     Sign-off record at b78f740             top     sign-off        +0.224    0         0          n/a       0      872,637
 44     Release run of 1.1                     top     sign-off        +0.224    0         0          n/a       0      872,637
+45     Lane on the kit's Liberty 0.1.4        lane    detailed route  +0.41     0         0          n/a       0      n/a
+46     Top on the kit's Liberty 0.1.4         top     detailed route  +0.25     0         0          n/a       0      n/a
+47     Record of 1.2, clean checkout          lane    sign-off        +0.362    0         0          n/a       0      662,648
+48     Density rules of 1.2                   lane    DRC             n/a       n/a       n/a        n/a       n/a    n/a
+49     Record of 1.2, clean checkout          top     sign-off        +0.182    0         0          n/a       0      873,617
+50     Extra rules of 1.2                     top     DRC             n/a       n/a       n/a        n/a       n/a    n/a
+51     Density rules of 1.2                   top     DRC             n/a       n/a       n/a        n/a       n/a    n/a
+52     Release run of 1.2                     lane    sign-off        +0.362    0         0          n/a       0      662,648
+53     Release run of 1.2                     top     sign-off        +0.182    0         0          n/a       0      873,617
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
-n/a marks a figure that the run did not give.
+n/a marks a figure that the run did not give. Runs 1 to 44 read the
+flow platform's copy of the standard-cell Liberty (revision 0.1.3) in
+the flow and at sign-off; runs 45 on read the kit's revision 0.1.4.
 
 2 Records
 =========
@@ -86,3 +97,4 @@ the fix and the figures before and after. They are named by title.
 * Spare cells and the metal-only ECO rehearsal (runs 32 to 34)
 * Fill and density of both levels (runs 35 to 37, 40 and 41)
 * Release 1.1 (runs 38 to 44)
+* Release 1.2 (runs 45 to 53)
