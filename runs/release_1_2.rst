@@ -204,10 +204,13 @@ Metal-only ECO rehearsal                       pass: routed with no violation, t
 The floorplan checks, the equivalence proofs and the ECO rehearsal ran
 in the same checkout as ``make -k check-floorplan equiv equiv-final
 eco-rehearsal`` (5 minutes, 21:51). The TopMetal2 check of the GDS of
-both levels came with commit 68594fd, after these runs: its script ran
-alone on the same files (``scripts/chip_layer_empty.py``), and found no
-shape on TopMetal2 or TopVia2 in the lane's filled GDS and in the top's
-hand-off GDS. It failed, as it must, on a GDS with one TopMetal2 box.
+both levels came with commit 68594fd, after these runs: its script
+(``scripts/chip_layer_empty.py``) ran alone on the checkout's files,
+and ``make views-check`` with it ran again in the working tree on the
+same layouts (byte-equal DEF and GDS files), 22:20 to 22:23; both found
+no shape on TopMetal2 or TopVia2 in the lane's filled GDS and in the
+top's hand-off GDS, and every other item of the target passed as
+before. The script failed, as it must, on a GDS with one TopMetal2 box.
 
 The fill cost 65 ps of setup in the lane alone and 40 ps across both
 levels flat, on sign-off's extraction, where the flow's extraction of
@@ -265,4 +268,14 @@ lane's passed record run.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS partinico_pm: 32 passed; not applicable: frozen, faults
 
-CI_PLACEHOLDER
+9 CI
+====
+
+CI (``.ci/run``) on a fresh clone of commit 1244681, with an empty home
+folder, gave "19 passed, 0 failed" in 12 minutes 56 seconds (22:17 to
+22:30): both levels synthesized, proved, placed, judged early, checked
+for their floorplan, routed in detail and proved again after routing,
+the benches and mutants at both levels, and the scan shift through every
+chain. An earlier CI run on commit a4d647e failed four steps (both early
+sign-off runs and both bench runs) on the lock check alone, before the
+derivative's locked limits were copied; its other 15 steps passed.
