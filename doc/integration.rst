@@ -161,7 +161,7 @@ The resets have no timing relation to either clock at the boundary.
 The hand-off constraints give the same budgets as numbers counted from each clock's edge at its port, one file per mode and corner.
 Each number is the budget moved by the clock arrival at one reference register, the one nearest the mean arrival of the routed layout, which its header lists with its early and late arrival.
 An input's maximum delay and an output's minimum delay take the late arrival, and an input's minimum delay and an output's maximum delay take the early one, as the timer takes the reference in the design's own constraints.
-On the routed top of release 1.0 the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
+On the routed top of release 1.0 (dated note, 2026-12-24: measured with the flow platform's standard-cell Liberty, revision 0.1.3, and not repeated on revision 0.1.4) the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
 For the functional mode of release 1.2 they are listed below, in ns (``build/partinico_pm/views/partinico_pm_*.func.sdc``).
 
 =============================  ==============  ==============  ==============  ==============
