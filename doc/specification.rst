@@ -510,6 +510,8 @@ Hold at the macro inputs is repaired with delay cells, and the bit masks tied hi
 
 .. include:: spec/top.rst
 
+.. include:: spec/derivative.rst
+
 Verification
 ============
 

@@ -1,0 +1,168 @@
+12-channel derivative
+=====================
+
+The 12-channel derivative ``partinico_pm12`` is the phasemeter core built at ``LANES`` = 6, for a chip that needs all twelve channels of the requirements.
+It is a hard macro of its own beside the 6-channel block, with its own outline, floorplan, clock tree, power grid and sign-off.
+It reuses the hardened ``tracking_lane`` of the 6-channel block unchanged, and the 6-channel block stays as released.
+
+1 Product top
+-------------
+
+The module ``partinico_pm12`` instantiates ``partinico_pm`` with ``LANES`` = 6 as ``u_pm`` and passes every port straight through.
+The RTL of the core is not changed, so the 6-channel block keeps its netlist.
+The wrapper gives the derivative a top-level name of its own, which its layout, abstract, timing views and netlist carry, so that the views of the two products cannot be taken for each other.
+Every instance of the core gains the prefix ``u_pm``, for example ``u_pm.gen_lane[3].u_lane`` and ``u_pm.u_acq``.
+
+The sizes that follow from ``LANES`` are listed below.
+
+=================================  =================  =================
+Quantity                           6-channel block    Derivative
+=================================  =================  =================
+Lanes, channels, decimated streams 3, 6, 12           6, 12, 24
+``adc_sample`` bits                42                 84
+``status_lock`` bits               6                  12
+Scan chains (``scan_in`` bits)     10                 16
+Synthesized top cells              37,417             45,315
+Synthesized top cell area          641,210 um2        732,390 um2
+Macros                             11                 11
+=================================  =================  =================
+
+Clocks, modes, resets, port names and port budgets are those of the 6-channel block.
+At 24 streams FIR2 and FIR3 hold 8 partial sums for each stream in 192 of the 256 words of each sum macro, which the decimator chapter allows up to 32 streams.
+
+2 Outline
+---------
+
+The outline follows from the synthesized areas at 62% starting utilization, as in the Floorplan chapter, section 1.
+Six lanes of 536,715 um2, the top cells of 732,390 um2 and the macros of 922,413 um2 give 4,875,091 um2, so the core must hold 7,863,050 um2.
+
+A 3:2 core of that area is 3,434 x 2,290 um, and it cannot hold the lanes and the macros with the channels that the macros need.
+Two columns of three lanes take 2,664 um of its width and 1,758 um of its height, and leave a band of 770 um beside them and a band of 532 um above or below them.
+The 256x64 macros are 784 um wide and the FIFO macros 703 um, so neither fits the side band beside a spine of top logic, and every macro must stand in the other band.
+The eleven macros are 7,547 um wide in total, while two rows across a 3,434 um core hold at most 6,868 um.
+A third row needs 119 to 137 um more height and a third pin channel, which leaves at most 68 um for each channel against the 80 um that a channel needs.
+The only other place for a FIFO macro is the spine, which it would fill from edge to edge beside the result pins of two lanes.
+Other lane arrangements do not help, because six lanes stacked in one column are 3,516 um tall and three side by side are 3,996 um wide.
+
+The derivative's outline is therefore 1.30 : 1 at the same area, with room for a facing pair of macro rows north of the lanes and one row south of them.
+Its die is 3,240.48 x 2,494.80 um (8,084,349 um2, under the limit of 8,200,000 um2).
+The core of 3,200.16 x 2,457.00 um is 6,667 sites by 650 rows, inside margins of 42 sites and 5 rows as at the 6-channel block, and starts at 4.875 / 7.863 = 62.0% utilization.
+This departs from the 3:2 outline of the requirements, which the derivative cannot meet with the reused lane.
+Re-hardening the lane does not remove the conflict, because the 6-channel block stacks three lanes in a 1,841 um core and so needs a lane no taller than 600 um, which keeps it about 1,300 um wide.
+
+3 Lane placement
+----------------
+
+The lanes stand in two columns of three, in pairs by row: lanes 0 and 1 in the north row, 2 and 3 in the middle row, 4 and 5 in the south row.
+The even lanes form the west column in orientation R0, against a strip of 54 sites (25.92 um) at the west edge that holds the ADC capture and pairing registers, as in the 6-channel block.
+The odd lanes form the east column, mirrored about the vertical axis (orientation MY), with a strip of 63 sites (30.24 um) between them and the east edge of the core.
+Each lane's results, monitor taps, clock and control pins thus face the spine between the columns, and the sample pins of the odd lanes face the east strip.
+The rows of lanes are 22.68 um (6 rows of cells) apart.
+
+The positions are listed below, in um from the lower-left corner of the core.
+
+======  ======  ============  =========  ===========  ===========
+Lanes   Column  Orientation   x          y (row 1)    Rows 2, 3
+======  ======  ============  =========  ===========  ===========
+0 2 4   west    R0            25.92      1,451.52     842.94, 234.36
+1 3 5   east    MY            1,837.92   1,451.52     842.94, 234.36
+======  ======  ============  =========  ===========  ===========
+
+The spine between the columns is 480.00 um wide and runs the full height of the lanes.
+
+4 Data flow
+-----------
+
+The samples of all twelve channels enter the west edge in channel order, two lanes' bits beside each row of lanes (section 7).
+The pin and look-ahead stages and the pairing registers stand in the west strip beside the pins, so the input budget of 2.7 ns covers only the wire from a pin to a register next to it, as at the 6-channel block.
+From there the paired samples of each lane go to that lane's stage in ``spine_lane`` and on to the lane's sample pins.
+For the even lanes this is the path of the 6-channel block.
+For the odd lanes the samples cross the west column through the gaps between its lanes, pass the spine, and cross the east column through its gaps to the east strip, about 3 mm in all.
+This path holds the same two register stages as every other lane's (the look-ahead and pairing stage of the front end, then the lane's stage), so every channel sees the same latency and no stage is added.
+Each of the two register-to-register hops has the full cycle of 6.666 ns for about 1.5 mm of buffered wire.
+
+The global sample enable, the channel select and the frame start leave the front end from one register and reach the six lane stages through equal register stages, so every lane, CIC and the time stamp counter still see an enable drop in the same cycle.
+Loop gains, shifts, the lock level and the pilot correction leave the core registers and the pilot unit in the spine and reach the six lane stages there, one register stage before each lane, every sample.
+
+CIC results leave each lane on the south part of its spine edge and run down the spine to the stream collection and the decimator in the south channel.
+Monitor taps leave on the north part and run up the spine to the tap selection and the acquisition engine in the north channel.
+Seeds return from the acquisition engine to the lane stages in the spine.
+Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
+
+5 Macros
+--------
+
+The macros stand in three rows, as listed below, each macro along a core edge or facing another one across a pin channel.
+
+=====  ==============================================  ===========  ============================
+Row    Macros, west to east                            Orientation  Place
+=====  ==============================================  ===========  ============================
+R1     ``u_fft_bank0``, ``u_fft_bank1``,               R0           north edge, pins down
+       ``u_twiddle``, ``u_fft_bank2``
+R2     ``u_fft_bank3``, ``u_fifo_low``,                MX           above the lanes, pins up,
+       ``u_fifo_high``                                              facing R1
+R3     ``u_fir_sum0``, ``u_fir_sum1``, ``u_fir_sum2``,  MX           south edge, pins up
+       ``u_fir_coef``
+=====  ==============================================  ===========  ============================
+
+Rows R1 and R2 share the north channel C1 of 36 rows (136.08 um), which holds the acquisition engine in its west and middle part and the record path and APB slave in its east part.
+Row R3 faces the south channel C3 of 30 rows (113.40 um), which holds the stream collection, the decimator and the status registers.
+R2 stands 22.68 um above the lanes with its back to them, and leaves the 416 um above the west part of the spine open, so that the spine reaches C1 there.
+R3 leaves a gap of about 260 um below the spine for the south pins and the clock entry.
+Macros side by side stand 20.16 um (42 sites) apart, and a keep-out of 20 um surrounds each macro, as at the 6-channel block.
+
+The vertical stack of the core, from the south edge, is listed below.
+
+=========================================  ==========  ==========
+Part                                       Height      Rows
+=========================================  ==========  ==========
+R3                                         120.96 um   32
+C3                                         113.40 um   30
+Three rows of lanes and two gaps           1,803.06    477
+Gap between lanes and R2                   22.68 um    6
+R2 (a FIFO macro is 136.97 um tall)        139.86 um   37
+C1                                         136.08 um   36
+R1                                         120.96 um   32
+=========================================  ==========  ==========
+
+6 Clock structure and power grid
+--------------------------------
+
+``clk_core`` enters the south edge below the spine.
+The root gates of the lanes, the acquisition engine, the decimator and the record writer and the control gate stand at the south end of the spine, one level as at the 6-channel block.
+The lanes' clock pins all face the spine, about 0.6 to 1.8 mm from the root.
+The macro clock pins lie in C3 near the root and in C1 about 2.2 mm from it.
+The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
+
+The power grid is that of the 6-channel block.
+Metal5 straps run east to west at a pitch of 37.80 um and TopMetal1 straps north to south at 37.80 um per net pattern, passing over the lanes and dropping onto their Metal5 supply pins, which run east to west in both lane orientations.
+The macros get Metal5 straps across their Metal4 supply bars.
+TopMetal1 carries the supply pins, and TopMetal2 is left to the chip.
+The 6-channel block dropped 0.173% at 204.7 mW over 5.29 mm2 (run record "Release 1.2").
+The derivative draws about 380 mW over 8.08 mm2, 22% more per unit area, through the same pitch of straps, so its drop is expected near 0.21%, against its share of 2%.
+
+7 Pins
+------
+
+The pins are placed by interface as listed below.
+
+========  ===============================================================  =====
+Edge      Pins                                                             Count
+========  ===============================================================  =====
+west      ``adc_sample`` in channel order north to south, the bits of      85
+          lanes 0 and 1 beside the north row of lanes, 2 and 3 beside the
+          middle row and 4 and 5 beside the south row, and ``adc_valid``
+          at the middle
+east      APB, ``pclk``, ``presetn`` and ``irq`` beside C1 and R1, and     99
+          the ``status_*`` outputs beside C3
+south     ``clk_core``, ``core_rst_n``, ``time_sync``, ``scan_en``,        37
+          ``test_mode``, ``scan_in``, ``scan_out`` in the gap of R3
+          below the spine
+========  ===============================================================  =====
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge, as at the 6-channel block.
+
+8 Scan
+------
+
+The scan chains are those of the Modes and scan section at ``LANES`` = 6: two chains in each lane on ``scan_in`` bits 0 to 11, three top chains on ``clk_core`` (bits 12 to 14) and one on ``pclk`` (bit 15).
