@@ -6,6 +6,7 @@ The architecture of Partinico-PM was reviewed before design work against the req
 A second review then checked the corrected architecture in the same way.
 A third review checked the changes of the second, reading only the requirements and the specification.
 Findings of the first review are numbered DR, those of the second SR and those of the third R.
+The plan of the 12-channel derivative was reviewed before its layout in the same way, by a reviewer who had no part in it and read only the requirements and the specification, and its findings are numbered R3.
 Each finding is answered in the architecture and in the design described by the specification.
 The state of each finding is given against the specification and the tests as they stand.
 
@@ -267,7 +268,65 @@ The change of the outline, the lane outline at 70%, the lane's east pin plan and
      - sign-off port budgets
      - fixed
 
-4 Requests not taken
+4 Findings on the 12-channel derivative
+---------------------------------------
+
+The plan of the derivative (specification, chapter "12-channel derivative") was reviewed before any layout, and the findings are listed below.
+
+.. list-table:: Findings on the 12-channel derivative
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - R3-1
+     - The derivative's outline is 1.30 : 1, against the 3:2 outline of the requirements, and the plan claimed that re-hardening the lane could not help. A lane of 140 rows by 3,073 sites (529.20 x 1,475.04 um, 70.0%) gives a 3:2 derivative of 3,486.72 x 2,324.70 um (605 rows, 61.9%) that holds both macro rows and the spine.
+     - high
+     - The argument is corrected. The 3:2 outline needs that re-hardened lane, which the 6-channel block would have to take as well, and in its core the wider lane leaves 45.6 um beside the twiddle macro, under its floorplan's 60 um. The reused lane is kept and the 1.30 : 1 outline is listed as an open item for the customer's decision.
+     - check-floorplan of the derivative, open items
+     - open, reason given
+   * - R3-2
+     - All six lanes' CIC results (1,152 wires) and the record, coefficient and clock wires cross the spine's south end, about 1,500 wires against 2,000 vertical tracks of Metal2 and Metal4 in the 480 um spine.
+     - medium
+     - The stream collection's multiplexers stand in the spine where the result buses meet, so about 55 wires go on to C3. The RTL stays frozen, and placement guides keep the collection in the spine if the placer moves it out.
+     - first placement and global route of the derivative
+     - fixed in the plan
+   * - R3-3
+     - The plan had no verification of the derivative. The testbench ran only at 3 lanes, and the sample path to a mirrored lane of the east column exists only in the derivative's netlist.
+     - medium
+     - A verification section: every testbench run at 6 lanes through ``partinico_pm12``, coverage and mutants, loop latency of every channel, four-state, idle power, scan shift through 16 chains, flat clock, and the floorplan check against the derivative's plan.
+     - bench of the derivative, own checks
+     - fixed in the plan
+   * - R3-4
+     - The outline argument gave a band of 532 um where the lane gaps leave 487 um, 7,547 um of macros for 7,550 um, and a channel of 68 um that the stack does not give.
+     - low
+     - The argument is rewritten as a row count: three macro rows with 80 um channels need 616 rows against 605 in a 3:2 core at 62%.
+     - specification
+     - fixed
+   * - R3-5
+     - Size figures disagreed: the 6-channel top at 37,417 cells beside 37,207 to 42,511, about a thousand cells for each added lane against 2,633 measured, the 6-lane outline estimate beside the derivative's, and the views table naming one top.
+     - low
+     - The figures are brought into line, the totals of 244,665 cells and 8.08 mm2 are set against the requirements' estimates, and the views table names both products.
+     - specification
+     - fixed
+   * - R3-6
+     - The clock distances were understated: ``u_fft_bank0`` is 2.9 mm from the root and the north front-end registers 3.4 mm, with no estimate of insertion.
+     - low
+     - The distances are given, and insertion is estimated from the 6-channel block, whose farthest sinks lie 3.3 mm from its clock pin and are reached within 2.43 ns.
+     - flat clock of the derivative
+     - fixed in the plan
+   * - R3-7
+     - A pilot channel of 12 to 15 at 6 lanes (and 6 to 15 at 3 lanes) selects no lane, and its effect was not specified.
+     - low
+     - The interface states the behaviour of the RTL: the write is accepted, no pilot sample is taken, and the corrections keep their last values.
+     - interface section on the pilot registers
+     - specified
+
+5 Requests not taken
 --------------------
 
 Two requests of the first review were not taken, for the reasons below.
@@ -275,7 +334,7 @@ Two requests of the first review were not taken, for the reasons below.
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
 * The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
-5 Cases checked and found to close
+6 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.
@@ -286,3 +345,7 @@ The reviews also worked the following cases through and found that they close.
 * Idle power is near 4% of full load against 15%.
 * The IR drop split of 2% for the top and 1% for the lane adds up to the 3% limit.
 * The pin counts fit their edges, and the macro area is 0.922 mm2.
+* In the derivative the samples of the east column pass the same register stages as every other channel's, with hops of 1.3 to 2.1 mm against the 6.666 ns cycle, and the ADC pins reach registers beside them within the 2.7 ns budget.
+* In the derivative the sample enable, channel select and frame start reach all six lane stages through equal stages, the loop latency stays at 8 of 12 cycles inside the unchanged lane, and gains and pilot corrections reach every lane stage once a sample.
+* The derivative's static IR drop is expected near 0.21% (0.37% if it grew with the square of the die height), against the top's 2%, and the 24 streams use 192 of 256 words of each sum macro with the busiest frame at 216 of 300 cycles.
+* The derivative's pins (85 west, 99 east, 37 south) and the scan port bits (16) fit the plan.

@@ -171,6 +171,8 @@ Pilot registers.
 The pilot correction uses the channel and enable of PILOT_CTRL, the scale S of PILOT_SCALE and the nominal frequency F_nom of PILOT_NOMINAL_LO and PILOT_NOMINAL_HI.
 The host sets S to round(2^40 / F_nom[47:24]).
 The correction is zero while the enable is clear.
+A pilot channel of 2*LANES or more selects no lane, and the write is not refused.
+No pilot sample then enters the correction pipeline, so once the corrections already in it have been applied they keep their last values, which are zero when the enable was clear before.
 
 ACQ_CTRL.
 A write with bit 8 set starts an acquisition of the given channel.

@@ -103,11 +103,12 @@ LANES   Channels  Streams  Planned cells  Lanes       Top                 Whole 
 8       16        32       128,000        265,800     about 37,000        about 303,000
 ======  ========  =======  =============  ==========  ==================  ====================
 
-The rows for 6 and 8 lanes take the top at its 3-lane count, although the broadcast stage of each added lane raises it by about a thousand cells.
+The rows for 6 and 8 lanes take the top at its 3-lane count, although each added lane raises it, by about 2,600 cells at the synthesis of the 12-channel derivative (45,315 top cells at 6 lanes).
 Every legal value of ``LANES`` exceeds the target, and 3, the smallest, is the nearest to it.
 ``LANES`` is therefore 3, and the block has 6 channels, not the 12 channels of the first line of the requirements.
 The capacity of sign-off, 150,000 cells in one level at 130 nm, would have allowed 6 lanes, because neither level reaches it there, so the choice follows from the size target alone.
-A 6-lane build would need a core of about 7.72 mm2 (3,410 x 2,263 um), against 5.12 mm2 at 3 lanes.
+A 6-lane build would need a core of about 7.72 mm2 (3,410 x 2,263 um) by this estimate, against 5.12 mm2 at 3 lanes.
+The 12-channel derivative, sized from its own synthesized areas at 6 lanes, needs 7.86 mm2 (chapter "12-channel derivative").
 The outline of each size is derived in the Floorplan chapter, section 1, and the floorplan below is built for 3 lanes.
 
 4 Number formats between units
@@ -381,6 +382,7 @@ LANES   Cell area (mm2)   Core (mm2)  Core (um)              Die (um)
 ======  ================  ==========  =====================  =====================
 
 The rows for 6 and 8 lanes take the top at its 3-lane area, which understates it slightly.
+The 12-channel derivative takes its outline from its own synthesized areas (chapter "12-channel derivative", section 2).
 The floorplan for 3 lanes puts its outline on the site and row grid with room for the gaps of the lane column.
 Its die is 2,818.08 x 1,878.66 um, and its core of 2,777.76 x 1,840.86 um is 5,787 sites by 487 rows, inside margins of 42 sites and 5 rows.
 Counted with the cell area of the lanes, this core starts at 3.174 / 5.113 = 62.1%.
@@ -654,12 +656,13 @@ Hand-off views
 
 The views handed to chip integration are listed below.
 All are built by the Makefile of the project from a clean checkout.
+Each product's views carry its own top name, ``partinico_pm`` for the 6-channel block and ``partinico_pm12`` for the 12-channel derivative, in their file names and in the cell, macro and module names inside them.
 
 =====================  ==============================================================
 View                   Content
 =====================  ==============================================================
 GDS                    the merged layout of the top with the lanes and macros
-LEF                    the abstract of ``partinico_pm``, pins and obstructions
+LEF                    the abstract of the top, pins and obstructions
 Liberty                timing models at the slow, typical and fast corners
 Netlist                the final Verilog netlist of both levels
 SPEF                   the extracted parasitics of both levels, from the kit's one extraction corner

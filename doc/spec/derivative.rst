@@ -13,7 +13,7 @@ The RTL of the core is not changed, so the 6-channel block keeps its netlist.
 The wrapper gives the derivative a top-level name of its own, which its layout, abstract, timing views and netlist carry, so that the views of the two products cannot be taken for each other.
 Every instance of the core gains the prefix ``u_pm``, for example ``u_pm.gen_lane[3].u_lane`` and ``u_pm.u_acq``.
 
-The sizes that follow from ``LANES`` are listed below.
+The sizes that follow from ``LANES`` are listed below, with both tops synthesized from the present sources by the same script.
 
 =================================  =================  =================
 Quantity                           6-channel block    Derivative
@@ -36,19 +36,27 @@ At 24 streams FIR2 and FIR3 hold 8 partial sums for each stream in 192 of the 25
 The outline follows from the synthesized areas at 62% starting utilization, as in the Floorplan chapter, section 1.
 Six lanes of 536,715 um2, the top cells of 732,390 um2 and the macros of 922,413 um2 give 4,875,091 um2, so the core must hold 7,863,050 um2.
 
-A 3:2 core of that area is 3,434 x 2,290 um, and it cannot hold the lanes and the macros with the channels that the macros need.
-Two columns of three lanes take 2,664 um of its width and 1,758 um of its height, and leave a band of 770 um beside them and a band of 532 um above or below them.
-The 256x64 macros are 784 um wide and the FIFO macros 703 um, so neither fits the side band beside a spine of top logic, and every macro must stand in the other band.
-The eleven macros are 7,547 um wide in total, while two rows across a 3,434 um core hold at most 6,868 um.
-A third row needs 119 to 137 um more height and a third pin channel, which leaves at most 68 um for each channel against the 80 um that a channel needs.
+A 3:2 core of that area is 3,434 x 2,290 um, or 605 rows of cells, and it cannot hold the lanes and the macros with the channels that the macros need.
+Two columns of three lanes take 2,664 um of its width and, with two gaps of 6 rows, 477 of its rows.
+The band beside them is 770 um wide, and the 256x64 macros (784 um) and the FIFO macros (703 um) fit it only by taking the whole band, where the spine of top logic must stand.
+Every macro must therefore stand in rows above or below the lanes.
+The eleven macros are 7,550 um wide in total, while two rows across a 3,434 um core hold at most 6,868 um, so a third row is needed.
+Three rows with the facing pair and the two pin channels of 80 um (22 rows) that the macros need take 32 + 22 + 37 + 6 + 22 + 32 = 151 rows, and with the lanes' 465 rows and no gaps between lanes the core would need 616 rows.
 The only other place for a FIFO macro is the spine, which it would fill from edge to edge beside the result pins of two lanes.
-Other lane arrangements do not help, because six lanes stacked in one column are 3,516 um tall and three side by side are 3,996 um wide.
+Six lanes stacked in one column are 3,516 um tall and three side by side are 3,996 um wide, so no other arrangement of the reused lane helps.
 
-The derivative's outline is therefore 1.30 : 1 at the same area, with room for a facing pair of macro rows north of the lanes and one row south of them.
+A 3:2 outline could be met with the lane re-hardened at another aspect, for example 140 rows by 3,073 sites (529.20 x 1,475.04 um, 70.0% starting utilization), in a die of 3,486.72 x 2,324.70 um (8,105,578 um2).
+The 6-channel block would then take that lane too, as both products share one lane.
+In the 6-channel block's core of 2,777.76 um the wider lane leaves 45.6 um between the lane column and the twiddle macro, under the 60 um that its floorplan requires, so the released block would need a new floorplan and a new sign-off.
+The lane is therefore reused unchanged, and the derivative's outline departs from the 3:2 outline of the requirements.
+This is listed as an open item for the customer's decision, with the re-hardened lane above as the way to 3:2.
+
+The derivative's outline is 1.30 : 1 at the same area, with room for a facing pair of macro rows north of the lanes and one row south of them.
 Its die is 3,240.48 x 2,494.80 um (8,084,349 um2, under the limit of 8,200,000 um2).
 The core of 3,200.16 x 2,457.00 um is 6,667 sites by 650 rows, inside margins of 42 sites and 5 rows as at the 6-channel block, and starts at 4.875 / 7.863 = 62.0% utilization.
-This departs from the 3:2 outline of the requirements, which the derivative cannot meet with the reused lane.
-Re-hardening the lane does not remove the conflict, because the 6-channel block stacks three lanes in a 1,841 um core and so needs a lane no taller than 600 um, which keeps it about 1,300 um wide.
+
+The whole derivative holds 6 x 33,225 + 45,315 = 244,665 synthesized cells, 2.35 times the 104,000 cells that the requirements estimate for the block, on 8.08 mm2 against their 4.2 mm2.
+The 6-channel block is over its estimate for the same reason, a lane of 2.8 times its planned cells (section 3 of the Design chapter).
 
 3 Lane placement
 ----------------
@@ -84,7 +92,10 @@ Each of the two register-to-register hops has the full cycle of 6.666 ns for abo
 The global sample enable, the channel select and the frame start leave the front end from one register and reach the six lane stages through equal register stages, so every lane, CIC and the time stamp counter still see an enable drop in the same cycle.
 Loop gains, shifts, the lock level and the pilot correction leave the core registers and the pilot unit in the spine and reach the six lane stages there, one register stage before each lane, every sample.
 
-CIC results leave each lane on the south part of its spine edge and run down the spine to the stream collection and the decimator in the south channel.
+CIC results leave each lane on the south part of its spine edge.
+The six lanes bring 1,152 result wires into the spine, and if all ran down to C3 they would take most of the spine's 2,000 vertical tracks on Metal2 and Metal4.
+The stream collection's multiplexers therefore stand in the spine, where the result buses meet, and only the selected stream (about 55 wires) runs on to the decimator in C3.
+The first placement and global route check this, and placement guides keep the collection in the spine if the placer moves it out.
 Monitor taps leave on the north part and run up the spine to the tap selection and the acquisition engine in the north channel.
 Seeds return from the acquisition engine to the lane stages in the spine.
 Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
@@ -130,8 +141,10 @@ R1                                         120.96 um   32
 
 ``clk_core`` enters the south edge below the spine.
 The root gates of the lanes, the acquisition engine, the decimator and the record writer and the control gate stand at the south end of the spine, one level as at the 6-channel block.
-The lanes' clock pins all face the spine, about 0.6 to 1.8 mm from the root.
-The macro clock pins lie in C3 near the root and in C1 about 2.2 mm from it.
+The lanes' clock pins all face the spine, 0.5 to 1.8 mm from the root.
+The macro clock pins lie in C3, up to 1.6 mm from the root, and in C1 and R2, 2.2 to 2.9 mm from it, and the front-end registers beside the north row of lanes are 3.4 mm away, measured along x and y.
+At the 6-channel block the farthest sinks, the front-end registers at the north end of its lane column, are 3.3 mm from its clock pin, and its routed tree reaches every sink within 2.43 ns (run record "Release 1.2").
+The derivative's farthest sinks are as far, so its insertion is expected near 2.5 ns, against 2.9 ns for the top's sinks and 3.0 ns flat, and the flat clock script measures it.
 The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
 
 The power grid is that of the 6-channel block.
@@ -166,3 +179,14 @@ Signal pins are on Metal3 on the west and east edges and on Metal2 on the south 
 ------
 
 The scan chains are those of the Modes and scan section at ``LANES`` = 6: two chains in each lane on ``scan_in`` bits 0 to 11, three top chains on ``clk_core`` (bits 12 to 14) and one on ``pclk`` (bit 15).
+
+9 Verification
+--------------
+
+The derivative is verified as the 6-channel block is, at ``LANES`` = 6.
+The top-level testbench runs ``partinico_pm12`` in all its runs, with every channel carrying a tone of its own and every record checked bit for bit against the model at 6 lanes.
+Its vectors are generated for 6 lanes, so acquisitions, pilot channels, lane starts and enable drops also fall on lanes of the east column.
+The workload must reach 1.0 samples per lane per cycle, and every acquisition must end within 8,000 cycles.
+Coverage and mutants are judged on the derivative's runs, the loop latency of every channel, the four-state run and the idle power ratio on its netlists, and the scan shift simulation runs through all 16 chains.
+The derivative has its own sign-off configuration and limits, and the floorplan check holds its placed layout to sections 3, 5 and 7 of this chapter.
+
