@@ -51,9 +51,10 @@ In the 6-channel block's core of 2,777.76 um the wider lane leaves 45.6 um betwe
 The lane is therefore reused unchanged, and the derivative's outline departs from the 3:2 outline of the requirements.
 This is listed as an open item for the customer's decision, with the re-hardened lane above as the way to 3:2.
 
-The derivative's outline is 1.30 : 1 at the same area, with room for a facing pair of macro rows north of the lanes and one row south of them.
-Its die is 3,240.48 x 2,494.80 um (8,084,349 um2, under the limit of 8,200,000 um2).
-The core of 3,200.16 x 2,457.00 um is 6,667 sites by 650 rows, inside margins of 42 sites and 5 rows as at the 6-channel block, and starts at 4.875 / 7.863 = 62.0% utilization.
+The derivative's outline is 1.28 : 1 at the same area, with room for a facing pair of macro rows north of the lanes and one row south of them.
+Its die is 3,211.20 x 2,517.48 um (8,084,132 um2, under the limit of 8,200,000 um2).
+The core of 3,170.88 x 2,479.68 um is 6,606 sites by 656 rows, inside margins of 42 sites and 5 rows as at the 6-channel block, and starts at 4.875 / 7.863 = 62.0% utilization.
+The first global route of a core of 650 rows, with a north channel of 36 rows, left 10,691 tracks of overflow in that channel, and its six more rows come out of the width (run record "12-channel derivative floorplan").
 
 The whole derivative holds 6 x 33,225 + 45,315 = 244,665 synthesized cells, 2.35 times the 104,000 cells that the requirements estimate for the block, on 8.08 mm2 against their 4.2 mm2.
 The 6-channel block is over its estimate for the same reason, a lane of 2.8 times its planned cells (section 3 of the Design chapter).
@@ -73,10 +74,10 @@ The positions are listed below, in um from the lower-left corner of the core.
 Lanes   Column  Orientation   x          y (row 1)    Rows 2, 3
 ======  ======  ============  =========  ===========  ===========
 0 2 4   west    R0            25.92      1,451.52     842.94, 234.36
-1 3 5   east    MY            1,837.92   1,451.52     842.94, 234.36
+1 3 5   east    MY            1,808.64   1,451.52     842.94, 234.36
 ======  ======  ============  =========  ===========  ===========
 
-The spine between the columns is 480.00 um wide and runs the full height of the lanes.
+The spine between the columns is 450.72 um wide and runs the full height of the lanes.
 
 4 Data flow
 -----------
@@ -109,17 +110,18 @@ The macros stand in three rows, as listed below, each macro along a core edge or
 Row    Macros, west to east                            Orientation  Place
 =====  ==============================================  ===========  ============================
 R1     ``u_fft_bank0``, ``u_fft_bank1``,               R0           north edge, pins down
-       ``u_twiddle``, ``u_fft_bank2``
-R2     ``u_fft_bank3``, ``u_fifo_low``,                MX           above the lanes, pins up,
+       ``u_fft_bank2``
+R2     ``u_twiddle``, ``u_fft_bank3``, ``u_fifo_low``,  MX           above the lanes, pins up,
        ``u_fifo_high``                                              facing R1
 R3     ``u_fir_sum0``, ``u_fir_sum1``, ``u_fir_sum2``,  MX           south edge, pins up
        ``u_fir_coef``
 =====  ==============================================  ===========  ============================
 
-Rows R1 and R2 share the north channel C1 of 36 rows (136.08 um), which holds the acquisition engine in its west and middle part and the record path and APB slave in its east part.
+Rows R1 and R2 share the north channel C1 of 42 rows (158.76 um), which holds the acquisition engine in its west part and the record path and APB slave in its east part.
+The twiddle table faces the banks from R2, so that the acquisition macros end 2,394 um from the west edge of the core and overlap the FIFO pair by only 650 um.
 Row R3 faces the south channel C3 of 30 rows (113.40 um), which holds the stream collection, the decimator and the status registers.
-R2 stands 22.68 um above the lanes with its back to them, and leaves the 416 um above the west part of the spine open, so that the spine reaches C1 there.
-R3 leaves a gap of about 260 um below the spine for the south pins and the clock entry.
+R2 stands 22.68 um above the lanes with its back to them, and leaves 366 um above the west part of the spine open beyond the keep-outs, so that the spine reaches C1 there.
+R3 leaves a gap of 239 um below the spine for the south pins and the clock entry (199 um beyond the keep-outs).
 Macros side by side stand 20.16 um (42 sites) apart, and a keep-out of 20 um surrounds each macro, as at the 6-channel block.
 
 The vertical stack of the core, from the south edge, is listed below.
@@ -132,7 +134,7 @@ C3                                         113.40 um   30
 Three rows of lanes and two gaps           1,803.06    477
 Gap between lanes and R2                   22.68 um    6
 R2 (a FIFO macro is 136.97 um tall)        139.86 um   37
-C1                                         136.08 um   36
+C1                                         158.76 um   42
 R1                                         120.96 um   32
 =========================================  ==========  ==========
 

@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------
+# eco.tcl               Timing and load repair on the routed derivative
+# ----------------------------------------------------------------------
+
+# Runs in the stock flow's environment of the ECO variant, on a copy of
+# the routed database (eco_start.*) timed with sign-off's own parasitics
+# of that layout (ECO_SPEF_SLOW, ECO_SPEF_FAST), and writes 6_1_fill.odb
+# for the final report and GDS steps.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc fail {message} {
+    puts "FAIL eco: $message"
+    exit 1
+}
+
+load_design eco_start.odb eco_start.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    set spef $::env(ECO_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+        fail "no parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+}
+
+# Sign-off derates cells and wires by 5%
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+set block [ord::get_db_block]
+puts [format "eco_before setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# The margins cover the wires that are routed again
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco_changed_cells [llength $changed]"
+
+# Nets of new, resized or moved cells are routed anew
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_rerouted_nets [dict size $touched]"
+
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+
+# ======================================================================
+# Checks and result
+# ======================================================================
+
+if {![file exists $drc_report]} {
+    fail "no router report at $drc_report"
+}
+set channel [open $drc_report]
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+close $channel
+puts "eco_router_violations $violations"
+if {$violations > 0} {
+    fail "$violations router violations, listed in $drc_report"
+}
+if {![design_is_routed]} {
+    fail "nets are left unrouted"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "eco_antenna_violations $antennas"
+if {$antennas > 0} {
+    fail "$antennas antenna violations"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_final.sdc
+puts "PASS eco: [llength $changed] cells changed, [dict size $touched] nets routed again"
