@@ -5,7 +5,8 @@
 
 # Usage: sim_four_state.sh BUILD_DIR [DESIGN_FILE...]
 # Without design files the top runs from the RTL of the checkout. LANES
-# gives the lane count of the design (6 unless set).
+# gives the lane count of the design (6 unless set), and TOP its top
+# (partinico_pm unless set, or partinico_pm12).
 
 set -eu
 
@@ -19,6 +20,11 @@ rm -rf "$build"
 mkdir -p "$build"
 {
     echo "-DFUNCTIONAL"
+    case ${TOP:-partinico_pm} in
+        partinico_pm)   ;;
+        partinico_pm12) echo "-DPARTINICO_PM12" ;;
+        *)              echo "sim_four_state.sh: no top $TOP" >&2; exit 2 ;;
+    esac
     echo "$root/tests/four_state/tb_four_state.sv"
     if [ $# -gt 0 ]; then
         for file in "$@"; do
