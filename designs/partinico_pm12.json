@@ -69,9 +69,12 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases_pm12"
     ],
-    "seconds": 10,
+    "defines": [
+      "PARTINICO_PM12"
+    ],
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -80,7 +83,9 @@
       "+test=rates",
       "+test=resets +seed=3",
       "+test=enable +seed=5",
-      "+test=review +seed=7"
+      "+test=review +seed=7",
+      "+test=cuts",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,10 +10,18 @@ module partinico_pm_tb;
     // Sizes and register offsets
     // ------------------------------------------------------------------
 
-    localparam int LANES    = 3;
-    localparam int NCH      = 2 * LANES;
-    localparam int NSTREAMS = 4 * LANES;
-    localparam int NSCAN    = 2 * LANES + 4;
+    // PARTINICO_PM12 selects the 12-channel derivative, with its own top
+    // module and vectors.
+`ifdef PARTINICO_PM12
+    localparam int    LANES         = 6;
+    localparam string DEFAULT_CASES = "tests/cases_pm12";
+`else
+    localparam int    LANES         = 3;
+    localparam string DEFAULT_CASES = "tests/cases";
+`endif
+    localparam int    NCH           = 2 * LANES;
+    localparam int    NSTREAMS      = 4 * LANES;
+    localparam int    NSCAN         = 2 * LANES + 4;
 
     localparam bit [11:0] REG_ID          = 12'h000;
     localparam bit [11:0] REG_FIFO_LEVEL  = 12'h010;
@@ -105,7 +113,11 @@ module partinico_pm_tb;
     logic [NSCAN-1:0]      scan_in;
     wire  [NSCAN-1:0]      scan_out;
 
+`ifdef PARTINICO_PM12
+    partinico_pm12 dut (
+`else
     partinico_pm dut (
+`endif
         .clk_core        (clk_core),
         .core_rst_n      (core_rst_n),
         .pclk            (pclk),
@@ -192,7 +204,7 @@ module partinico_pm_tb;
         for (int i = 0; i < RECORD_WORDS; i++)
             expected[i] = 64'hFFFF_FFFF_FFFF_FFFF;
         if (!$value$plusargs("cases=%s", cases))
-            cases = "tests/cases";
+            cases = DEFAULT_CASES;
         $readmemh({cases, "/sine.hex"}, sine_table);
         $readmemh({cases, "/", test_name, ".prog.hex"}, program_words);
         $readmemh({cases, "/", test_name, ".records.hex"}, expected);

@@ -63,7 +63,12 @@ module tb_four_state #(
     wire             irq;
     wire [NSCAN-1:0] scan_out;
 
+    // PARTINICO_PM12 selects the 12-channel derivative's top.
+`ifdef PARTINICO_PM12
+    partinico_pm12 dut (
+`else
     partinico_pm dut (
+`endif
         .clk_core        (clk_core),
         .core_rst_n      (core_rst_n),
         .pclk            (pclk),

@@ -18,7 +18,8 @@ from model.partinico import PartinicoModel    # noqa: E402
 from stimulus import *                        # noqa: E402,F401,F403
 
 SCRIPT = "tests/gen/make_cases.py"
-CASES = os.path.join(ROOT, "tests", "cases")
+CASES = "tests/cases"
+DEFAULT_LANES = LANES
 
 # ----------------------------------------------------------------------
 # Loop settings and tones
@@ -61,6 +62,36 @@ TIE_COEFFICIENTS = ([16384, 16384] + [0] * 38) + ([16384, 0, 16384] + [0] * 77) 
 
 def channel_word(channel):
     return tone_step(TONES_MHZ[channel] * 1e6) << 16
+
+
+# ----------------------------------------------------------------------
+# Sizes that follow the lane count
+# ----------------------------------------------------------------------
+
+def set_lanes(lanes):
+    """Sizes of the block (3 lanes) or of the 12-channel derivative (6 lanes)."""
+    global LANES, NCH, NSTREAMS, STOPPED_LANE, EARLY_LANES, PILOT_CHANNEL, FITTING, DROPPED
+    if not 3 <= lanes <= len(TONES_MHZ) // 2:
+        raise SystemExit(f"--lanes {lanes}: the runs have tones for 3 to {len(TONES_MHZ) // 2} lanes")
+    LANES = lanes
+    NCH = 2 * lanes
+    NSTREAMS = 4 * lanes
+
+    # The highest lane is the one that stops, so acquisitions reach the last channel.
+    STOPPED_LANE = lanes - 1
+
+    # The lower half of the lanes starts first, and the pilot is on the first later lane.
+    EARLY_LANES = (lanes + 1) // 2
+    PILOT_CHANNEL = 2 * EARLY_LANES
+
+    # Sets, counted from the pause, that find the FIFO full. The first one
+    # also carries the pending sync record.
+    FITTING = 256 // (NSTREAMS + 1)
+    DROPPED = (FITTING, FITTING + 1)
+    assert 256 - FITTING * (NSTREAMS + 1) < NSTREAMS + 2
+
+
+set_lanes(DEFAULT_LANES)
 
 
 # ----------------------------------------------------------------------
@@ -149,7 +180,7 @@ def paired_cycles(cycles):
 # ----------------------------------------------------------------------
 
 def new_program(name):
-    program = Program(name)
+    program = Program(name, lanes=LANES)
     program.coefficients = None
     program.twiddles = None
     program.boundaries = []
@@ -166,7 +197,7 @@ def bounds(program, count, function):
 
 
 RESET_VALUES = [
-    (ID, 0x504D0100 | LANES), (CTRL, 0), (STATUS, 0x4), (LOCK, 0), (FIFO_LEVEL, 0),
+    (CTRL, 0), (STATUS, 0x4), (LOCK, 0), (FIFO_LEVEL, 0),
     (IRQ_ENABLE, 0), (IRQ_STATUS, 0), (GAIN_KP, 0), (GAIN_KI, 0), (LOOP_SHIFT, 0),
     (LOCK_LEVEL, 0), (PILOT_CTRL, 0), (PILOT_SCALE, 0), (PILOT_NOMINAL_LO, 0),
     (PILOT_NOMINAL_HI, 0), (ACQ_CTRL, 0), (ACQ_RESULT, 0), (ACQ_POWER, 0), (FREQ_LO, 0),
@@ -180,6 +211,7 @@ def start_checks(program):
     program.expect(EXPECT_BUSY, 0)
     program.pclk_wait(12)
     program.expect(EXPECT_IDLE, 1)
+    program.read(ID, 0x504D0100 | LANES, 0xFFFFFFFF)
     for address, value in RESET_VALUES:
         program.read(address, value, 0xFFFFFFFF)
     program.read(REC_LOW, 0, 0xFFFFFFFF, error=1)
@@ -214,12 +246,12 @@ def load_coefficients(program, check=True, words=None):
         program.read(COEF_ADDR, len(words), 0xFF)
 
 
-def loop_settings(program):
-    program.write(GAIN_KP, KP)
-    program.write(GAIN_KI, KI)
+def loop_settings(program, kp=KP, ki=KI):
+    program.write(GAIN_KP, kp)
+    program.write(GAIN_KI, ki)
     program.write(LOOP_SHIFT, LP_SHIFT | (ERR_SHIFT << 8))
     program.write(LOCK_LEVEL, LOCK_THRESHOLD)
-    program.read(GAIN_KP, KP, 0xFFFFFF)
+    program.read(GAIN_KP, kp, 0xFFFFFF)
     program.read(LOOP_SHIFT, LP_SHIFT | (ERR_SHIFT << 8), 0xFFFFFFFF)
 
 
@@ -362,7 +394,6 @@ def bin_step(bin_value):
     return round(bin_value * 2 ** 22) & 0xFFFFFFFF
 
 
-STOPPED_LANE = 2
 SECOND_CHANNEL = 0
 
 
@@ -486,6 +517,51 @@ def acquisition():
     return program
 
 
+# An error in the last bit of the FFT, CIC or FIR arithmetic must show in
+# this run. KP and KI are multiples of 32, so the low five bits of every
+# frequency word stay as loaded, and odd gains move them down to the CIC's
+# lowest bits. The tie coefficients round half of all outputs on their
+# last bit, and ACQ_POWER of an off-bin peak holds the FFT's last bits.
+ODD_KP = 999999
+ODD_KI = 4001
+
+
+def rounding():
+    """Off-bin acquisitions on every lane, odd loop gains and tie coefficients."""
+    program = new_program("rounding")
+    start_checks(program)
+    load_coefficients(program, check=False, words=TIE_COEFFICIENTS)
+    loop_settings(program, ODD_KP, ODD_KI)
+    load_twiddles(program, fft_model.standard_twiddles())
+    program.write(IRQ_ENABLE, 2)
+    program.expect(EXPECT_IRQ, 0)
+    set_tones(program)
+
+    # Even and odd channels by turns, so every lane and both halves of the
+    # channel select are seeded.
+    channels = [2 * lane + lane % 2 for lane in range(LANES)]
+    for number, channel in enumerate(channels):
+        program.tone(channel, bin_step(40.3 + 77.65 * number), 6000)
+    program.noise(0x70E5)
+    program.reader(True)
+    program.write(CTRL, (1 << LANES) - 1 | (1 << 16))
+    program.stream(FRAME * 2)
+    program.drain()
+
+    for number, channel in enumerate(channels):
+        program.write(ACQ_CTRL, 0x100 | channel)
+        program.expect(EXPECT_BUSY, DONT_CARE)
+        program.stream(FRAME * 21)
+        acquisition_end(program)
+        acquisition_read(program, number)
+        program.expect(EXPECT_IRQ, DONT_CARE)
+        program.write(IRQ_STATUS, 0x2)
+        program.pclk_wait(2)
+        program.expect(EXPECT_IRQ, 0)
+    final_lock(program)
+    return program
+
+
 # Frame 109 after the lane start ends with a FIR1 set while the FIR3 list
 # still holds entries from the first FIR2 outputs. An enable gap of 312 cycles
 # in that frame lets a drain frame start, and the frame_valid of the set cuts
@@ -582,24 +658,18 @@ def start_lanes(program, lanes_mask, stage, frames):
     return begin
 
 
-def rates():
-    """Records at the FIR1, FIR2 and then FIR3 rate, up to the first FIR3 set."""
-    program = new_program("rates")
-    start_checks(program)
-    load_coefficients(program, check=False)
-    loop_settings(program)
-    set_tones(program)
-    program.noise(0x5EED)
+def staged(program, gaps):
+    """Lanes recorded at the FIR1, FIR2 and then FIR3 rate, up to the first FIR3 set.
+
+    gaps holds (frame, cycles) pairs, each an enable gap 90 cycles into
+    that frame after the lane start.
+    """
     program.reader(True)
     seed_channels(program, list(range(NCH)))
     begin = program.enabled
     start = begin // FRAME + 1
-
-    # The samples stop for a while one and two frames after FIR1 and FIR3
-    # outputs, so the decimator drains its lists and a frame can arrive
-    # during a drain.
-    for frame, gap in ((start + 21, 700), (start + 32, 420), (start + 43, 350), (start + 515, 900), (start + 518, 380)):
-        program.stream(frame * FRAME + 90 - program.enabled)
+    for frame, gap in gaps:
+        program.stream((start + frame) * FRAME + 90 - program.enabled)
         program.stream(gap, valid=False)
     program.stream((start + 545) * FRAME - program.enabled)
     program.at(begin + 60)
@@ -616,6 +686,43 @@ def rates():
     program.read(STATUS, 0x0, 0x19)
     program.read(IRQ_STATUS, 0x0, 0x6)
     final_lock(program)
+
+
+def rates():
+    """Records at the FIR1, FIR2 and then FIR3 rate, up to the first FIR3 set."""
+    program = new_program("rates")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.noise(0x5EED)
+
+    # The samples stop for a while one and two frames after FIR1 and FIR3
+    # outputs, so the decimator drains its lists and a frame can arrive
+    # during a drain.
+    staged(program, ((21, 700), (32, 420), (43, 350), (515, 900), (518, 380)))
+    return program
+
+
+# A drain frame starts 600 cycles after a frame_valid, so a gap of 306
+# cycles in a frame lets the next frame_valid cut the drain 6 cycles after
+# its start, while its first entry is fetched and waits to issue.
+WAIT_GAP = 306
+
+
+def cuts():
+    """Records at every stage, with drain frames cut before their first entry issues."""
+    program = new_program("cuts")
+    start_checks(program)
+    load_coefficients(program, check=False)
+    loop_settings(program)
+    set_tones(program)
+    program.noise(0xC075)
+
+    # The drain in the cut frame of the beat run fetches a FIR3 entry, since
+    # the FIR2 list is empty there. The drain one frame later fetches one of
+    # the FIR2 entries that the set at its start brought.
+    staged(program, ((CUT_FRAME, WAIT_GAP), (CUT_FRAME + 1, WAIT_GAP)))
     return program
 
 
@@ -781,16 +888,8 @@ def odd_bursts(program, frames, seed):
         program.stream(int(generator.integers(1, 4)), valid=False)
 
 
-EARLY_LANES = (LANES + 1) // 2
-PILOT_CHANNEL = 2 * EARLY_LANES
 PILOT_OFFSET_HZ = 40.0
 PAUSED_AFTER = 2        # FIR1 sets read before the reader pauses
-
-# Sets, counted from the pause, that find the FIFO full. The first one also
-# carries the pending sync record.
-FITTING = 256 // (NSTREAMS + 1)
-DROPPED = (FITTING, FITTING + 1)
-assert 256 - FITTING * (NSTREAMS + 1) < NSTREAMS + 2
 
 
 def review():
@@ -889,24 +988,38 @@ RUNS = {
     "resets": resets,
     "enable": enable,
     "review": review,
+    "cuts": cuts,
+    "rounding": rounding,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench programs and expected records")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=CASES, help="folder for the files (default: tests/cases)")
+    parser.add_argument("--lanes", type=int, default=DEFAULT_LANES,
+                        help=f"lane count of the design (default: {DEFAULT_LANES})")
+    parser.add_argument("--out", default=CASES, help=f"folder for the files, from the project's root (default: {CASES})")
     arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-    with open(os.path.join(arguments.out, "sine.hex"), "w") as out:
-        out.write(f"// generated by {SCRIPT}, do not edit\n")
+    set_lanes(arguments.lanes)
+
+    # The header names the command that writes the folder again.
+    command = SCRIPT
+    if arguments.lanes != DEFAULT_LANES:
+        command += f" --lanes {arguments.lanes}"
+    if arguments.out != CASES:
+        command += f" --out {arguments.out}"
+
+    folder = os.path.join(ROOT, arguments.out)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "sine.hex"), "w") as out:
+        out.write(f"// generated by {command}, do not edit\n")
         for value in sine_table():
             out.write(f"{value & 0xFFFF:04x}\n")
     for name in arguments.runs or RUNS:
         program = RUNS[name]()
         program.end()
         records = run_model(program)
-        program.write_files(arguments.out, records, SCRIPT)
+        program.write_files(folder, records, command)
         print(f"{name}: {len(program.words)} steps, {len(program.cycles)} cycles, "
               f"{program.enabled} enabled, {len(records)} records")
 
