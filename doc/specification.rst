@@ -550,7 +550,7 @@ review            staggered lane starts, odd bursts, pilot correction and a full
 ================  ==============================================================================
 
 Every channel carries a tone of its own, so that a swapped channel shows in its records.
-The runs are made at ``LANES`` = 3.
+The runs are made at ``LANES`` = 3, and at 6 for the 12-channel derivative (chapter "12-channel derivative", section 9).
 Both resets start high and fall once, so that every asynchronous reset net sees a falling edge.
 Unaligned APB addresses are refused in both domains, and the runs check it.
 The workload prints ``FIGURE lane_samples_per_cycle``, the samples per lane per cycle absorbed with all resulting records verified and none dropped, and must reach 1.0.

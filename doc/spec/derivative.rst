@@ -96,7 +96,7 @@ Loop gains, shifts, the lock level and the pilot correction leave the core regis
 CIC results leave each lane on the south part of its spine edge.
 The six lanes bring 1,152 result wires into the spine, and if all ran down to C3 they would take most of the spine's 2,000 vertical tracks on Metal2 and Metal4.
 The stream collection's multiplexers therefore stand in the spine, where the result buses meet, and only the selected stream (about 55 wires) runs on to the decimator in C3.
-The first placement and global route check this, and placement guides keep the collection in the spine if the placer moves it out.
+A placement region keeps the collection's registers and the decimator's select registers in the spine at the height of the middle row's results, because the placer put them in C3 and the select then ran to the north row and back within one cycle.
 Monitor taps leave on the north part and run up the spine to the tap selection and the acquisition engine in the north channel.
 Seeds return from the acquisition engine to the lane stages in the spine.
 Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
@@ -188,6 +188,18 @@ The scan chains are those of the Modes and scan section at ``LANES`` = 6: two ch
 The derivative is verified as the 6-channel block is, at ``LANES`` = 6.
 The top-level testbench runs ``partinico_pm12`` in all its runs, with every channel carrying a tone of its own and every record checked bit for bit against the model at 6 lanes.
 Its vectors are generated for 6 lanes, so acquisitions, pilot channels, lane starts and enable drops also fall on lanes of the east column.
+The derivative's bench has two runs more than the 6-channel one, listed below, which catch mutants that the seven runs at 6 lanes left alive.
+
+=========  ==========================================================================
+Run        Content
+=========  ==========================================================================
+cuts       the rates run with enable gaps in frames 109 and 110, so that the next
+           frame cuts a drain frame while its first FIR2 or FIR3 entry still waits
+rounding   one acquisition on every lane at an off-bin tone, odd loop gains and the
+           tie coefficients, so that FFT rounding and the low frequency bits show
+=========  ==========================================================================
+
+Loop latency is measured for all twelve channels in a top-level run of the derivative, from a lane's sample register to its frequency register.
 The workload must reach 1.0 samples per lane per cycle, and every acquisition must end within 8,000 cycles.
 Coverage and mutants are judged on the derivative's runs, the loop latency of every channel, the four-state run and the idle power ratio on its netlists, and the scan shift simulation runs through all 16 chains.
 The derivative has its own sign-off configuration and limits, and the floorplan check holds its placed layout to sections 3, 5 and 7 of this chapter.
