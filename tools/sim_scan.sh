@@ -82,12 +82,21 @@ if [[ -n $lane_netlist ]]; then
             plusargs+=("+length$((2 * lane + index))=${lane_length[$index]}")
         done
     done
+    # The bench names the 6-channel top, so a run-time copy instantiates
+    # the module that the netlist holds, whichever product it is.
+    module=$(sed -n 's/^ *module \+\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$netlist" | head -n 1)
+    [[ -n $module ]] || { echo "FAIL scan shift: no module in $netlist"; exit 1; }
+    sed "s/^\( *\)partinico_pm dut (/\1$module dut (/" "$root/tests/scan/top_shift_tb.sv" > "$out/top_shift_tb.sv"
+    if ! grep -q "^ *$module dut (" "$out/top_shift_tb.sv"; then
+        echo "FAIL scan shift: the bench copy does not instantiate $module"
+        exit 1
+    fi
     top=top_shift_tb
     sources=("$netlist" "$lane_netlist"
              "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
              "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
              "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-             "$root/tests/scan/top_shift_tb.sv")
+             "$out/top_shift_tb.sv")
     parameters=(-G "CHAINS=$chains")
 else
     chains=${#plusargs[@]}

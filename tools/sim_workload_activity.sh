@@ -22,6 +22,9 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 {
     echo "-DFUNCTIONAL"
+    for define in ${BENCH_DEFINES:-}; do
+        echo "-D$define"
+    done
     echo "$root/tb/partinico_pm_tb.sv"
     for file in "$@"; do
         realpath "$file"
@@ -47,4 +50,4 @@ fi
 # poppy refuses paths through the build link, so it runs in the real folder.
 cd "$build"
 nice poppy sim -f "$build/files.f" --top partinico_pm_tb --seed 1 --threads 4 -nospecify \
-    +test=workload +cases="$root/tests/cases" $activity
+    +test=workload +cases="$root/${BENCH_CASES:-tests/cases}" $activity
