@@ -14,20 +14,58 @@ FLOW_HOME   ?= /opt/orfs/flow
 # Layout runs repeat exactly only at one thread count
 NUM_CORES   := 8
 
+# ======================================================================
+# Products
+# ======================================================================
+
+# PRODUCT selects the top that the top-level targets build and check:
+# the 6-channel block partinico_pm or the 12-channel derivative
+# partinico_pm12. Both place the same hardened lane, which is built once.
+PRODUCTS    := partinico_pm partinico_pm12
+PRODUCT     ?= partinico_pm
+
 LANE        := build/tracking_lane
-TOP         := build/partinico_pm
+TOP         := build/$(PRODUCT)
+TOP_FLOW    := flow/$(PRODUCT)
+TOP_SIGNOFF := signoff/$(PRODUCT).toml
 
 LANE_RTL    := rtl/tracking_lane.v $(sort $(wildcard rtl/lane_*.v))
-TOP_RTL     := $(sort $(wildcard rtl/*.v))
+ALL_RTL     := $(sort $(wildcard rtl/*.v))
 
 LANE_SDC    := constraints/tracking_lane.func.sdc
-TOP_SDC     := constraints/partinico_pm.func.sdc
+TOP_SDC     := constraints/$(PRODUCT).func.sdc
 LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
 
+# The 6-channel block reads its released sources, without the
+# derivative's top, and keeps its own checks and generated tables where
+# they were released. The derivative's checks write into its build
+# folder.
+ifeq ($(PRODUCT),partinico_pm)
 # The floorplan is sized for three lanes, whatever the RTL default
-TOP_PARAMETERS ?= LANES=3
+TOP_PARAMETERS  ?= LANES=3
+TOP_RTL         := $(filter-out rtl/partinico_pm12.v,$(ALL_RTL))
+CHECKS          := build
+SPARE_TABLES    := doc/spare_clusters.rst
+VIEWS_COMMAND   := make views
+BENCH_DEFINES   :=
+BENCH_CASES     := tests/cases
+LATENCY_ARGS    :=
+FOUR_STATE_ARGS :=
+else ifeq ($(PRODUCT),partinico_pm12)
+TOP_PARAMETERS  :=
+TOP_RTL         := $(ALL_RTL)
+CHECKS          := $(TOP)
+SPARE_TABLES    := doc/spare_clusters_$(PRODUCT).rst
+VIEWS_COMMAND   := make PRODUCT=$(PRODUCT) views
+BENCH_DEFINES   := PARTINICO_PM12
+BENCH_CASES     := tests/cases_pm12
+LATENCY_ARGS    := $(PRODUCT)
+FOUR_STATE_ARGS := --top $(PRODUCT)
+else
+$(error PRODUCT is $(PRODUCT), not one of $(PRODUCTS))
+endif
 
-.PHONY: all ci signoff synth-lane synth-top place-lane place-top views-lane route-lane route-top \
+.PHONY: all ci signoff signoff-top synth-lane synth-top place-lane place-top views-lane route-lane route-top \
         views early early-lane early-top check-floorplan check-floorplan-lane check-floorplan-top \
         bench bench-lane bench-top equiv equiv-lane equiv-top \
         equiv-final equiv-final-lane equiv-final-top \
@@ -57,7 +95,7 @@ $(TOP)/synth.key: FORCE
 
 $(TOP)/synth.v: $(TOP)/synth.key
 	rm -rf $(TOP)/stages
-	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(SYNTHESIZE) partinico_pm $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
+	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(SYNTHESIZE) $(PRODUCT) $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
 	sed -n 2,4p $(TOP)/results.rpt
 
@@ -80,7 +118,7 @@ $(TOP)/equiv.key: $(TOP)/synth.v FORCE
 	@$(KEY) $@ tools/tools.mk tools/equiv.sh $(TOP)/synth.v $(TOP_RTL) TOP_PARAMETERS=$(TOP_PARAMETERS)
 
 $(TOP)/equiv.pass: $(TOP)/equiv.key
-	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) partinico_pm $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
+	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) $(PRODUCT) $(TOP)/synth.v $(TOP)/stages $(TOP)/equiv "clk_core pclk" "tracking_lane" $(TOP_RTL)
 	touch $@
 
 # The last netlist of each flow is proved too, in functional mode
@@ -94,7 +132,7 @@ $(LANE)/equiv_final.pass: $(LANE)/final.def
 	touch $@
 
 $(TOP)/equiv_final.pass: $(TOP)/final.def
-	EQUIV_SCAN=1 TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) partinico_pm $(call orfs_result,partinico_pm)/6_final.v \
+	EQUIV_SCAN=1 TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) $(PRODUCT) $(call orfs_result,$(PRODUCT))/6_final.v \
 	    $(TOP)/stages $(TOP)/equiv_final "clk_core pclk" "tracking_lane" $(TOP_RTL)
 	touch $@
 
@@ -122,7 +160,11 @@ orfs_start = rm -rf build/$(1)/orfs && \
     cp build/$(1)/synth.v build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v && \
     cp $(2) build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
 
-orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+# A level listed in ECO_LEVELS is repaired after routing by its flow's
+# ECO stage in the variant eco, whose results then stand for the level.
+ECO_LEVELS  := partinico_pm12
+orfs_base   = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,base)
 orfs_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 
 place-lane: $(LANE)/placed.def
@@ -164,22 +206,43 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) $(LANE)/final.gds FORCE
-	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) $(LANE)/final.gds flow/common flow/partinico_pm NUM_CORES=$(NUM_CORES) $(RCX_RULES)
+	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) $(LANE)/final.gds flow/common $(TOP_FLOW) NUM_CORES=$(NUM_CORES) $(RCX_RULES)
 
 $(TOP)/placed.def: $(TOP)/place.key
 	rm -f $@
-	$(call orfs_start,partinico_pm,$(TOP_SDC))
-	$(call orfs,partinico_pm,place) > $(TOP)/place.log 2>&1 || { tail -40 $(TOP)/place.log; exit 1; }
-	ODB=$(call orfs_result,partinico_pm)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
+	$(call orfs_start,$(PRODUCT),$(TOP_SDC))
+	$(call orfs,$(PRODUCT),place) > $(TOP)/place.log 2>&1 || { tail -40 $(TOP)/place.log; exit 1; }
+	ODB=$(call orfs_base,$(PRODUCT))/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
 
 route-top: $(TOP)/final.def
 
 $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 	rm -f $(TOP)/final.def $(TOP)/final.gds
-	$(call orfs,partinico_pm,finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
-	cp $(call orfs_result,partinico_pm)/6_final.gds $(TOP)/final.gds
-	cp $(call orfs_result,partinico_pm)/6_final.def $(TOP)/final.def
-	scripts/check_route.sh partinico_pm build/partinico_pm/orfs
+	$(call orfs,$(PRODUCT),finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
+	scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
+	$(if $(filter $(PRODUCT),$(ECO_LEVELS)),$(ECO_STAGE))
+	cp $(call orfs_result,$(PRODUCT))/6_final.gds $(TOP)/final.gds
+	cp $(call orfs_result,$(PRODUCT))/6_final.def $(TOP)/final.def
+
+# The ECO stage times the routed layout with sign-off's own parasitics of
+# it, taken by a parasitics-only run on the routed DEF, and repairs what
+# misses there on a copy of the database (flow/LEVEL/eco.tcl), which is
+# routed again and streamed out as the level's final layout.
+ECO_PARASITICS = build/signoff/$(PRODUCT)_eco
+ECO_DIR        = build/$(PRODUCT)/orfs/results/ihp-sg13g2/$(PRODUCT)/eco
+ECO_STAGE      = cp $(call orfs_base,$(PRODUCT))/6_final.def $(TOP)/routed.def && \
+    signoff run $(TOP_SIGNOFF) --only parasitics -D layout_def=$(TOP)/routed.def --out $(ECO_PARASITICS) \
+        > $(TOP)/eco_parasitics.log 2>&1 || { tail -20 $(TOP)/eco_parasitics.log; exit 1; }; \
+    rm -rf build/$(PRODUCT)/orfs/*/ihp-sg13g2/$(PRODUCT)/eco && mkdir -p $(ECO_DIR) && \
+    cp $(call orfs_base,$(PRODUCT))/6_final.odb $(ECO_DIR)/eco_start.odb && \
+    cp $(call orfs_base,$(PRODUCT))/6_final.sdc $(ECO_DIR)/eco_start.sdc && \
+    { ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+      ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+      $(call orfs,$(PRODUCT),FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl run) > $(TOP)/eco.log 2>&1 \
+      || { tail -20 $(TOP)/eco.log; exit 1; }; } && \
+    grep -E '^(eco_|PASS eco)' $(TOP)/eco.log && \
+    $(call orfs,$(PRODUCT),FLOW_VARIANT=eco do-6_report do-gds) > $(TOP)/eco_final.log 2>&1 \
+      || { tail -20 $(TOP)/eco_final.log; exit 1; }
 
 # The stock flow's netlist leaves out the antenna diodes that the SPEF
 # names, so the routed netlists that are handed off and timed are written
@@ -193,7 +256,7 @@ $(LANE)/final.v: $(LANE)/final.def scripts/write_netlist.tcl
 	$(call NETLIST_RUN,tracking_lane)
 
 $(TOP)/final.v: $(TOP)/final.def scripts/write_netlist.tcl
-	$(call NETLIST_RUN,partinico_pm)
+	$(call NETLIST_RUN,$(PRODUCT))
 
 # ======================================================================
 # Fill
@@ -223,7 +286,7 @@ $(LANE)/filled.gds: $(LANE)/final.gds scripts/fill_layout.py
 	cat $(LANE)/fill_density.txt
 
 $(TOP)/filled.gds: $(TOP)/final.gds $(LANE)/filled.gds scripts/fill_layout.py
-	$(FILL_LAYOUT) $< $@ partinico_pm --layers $(TOP_FILL) --threads $(NUM_CORES) $(TOP_FILL_TARGET) --block tracking_lane=$(LANE)/filled.gds \
+	$(FILL_LAYOUT) $< $@ $(PRODUCT) --layers $(TOP_FILL) --threads $(NUM_CORES) $(TOP_FILL_TARGET) --block tracking_lane=$(LANE)/filled.gds \
 	    --boxes $(TOP)/fill_boxes.txt --report $(TOP)/fill_density.txt > $(TOP)/fill.log 2>&1 \
 	    || { tail -5 $(TOP)/fill.log; exit 1; }
 	cat $(TOP)/fill_density.txt
@@ -238,8 +301,8 @@ EXTRACT_SCRIPT := nice openroad -no_init -no_splash -threads 4 -exit
 .PHONY: fill-timing
 fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
 	EXTRACT="$(EXTRACT_SCRIPT)" STA="$(STA_SCRIPT)" LANE_RUN=$(SIGNOFF_LANE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN) \
-	    LEFS_tracking_lane="$(CELL_LEFS)" LEFS_partinico_pm="$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef" \
-	    scripts/fill_timing.sh build/fill_timing
+	    LEFS_tracking_lane="$(CELL_LEFS)" LEFS_$(PRODUCT)="$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef" \
+	    scripts/fill_timing.sh $(CHECKS)/fill_timing $(PRODUCT)
 
 # ======================================================================
 # Hand-off views of the top
@@ -250,9 +313,9 @@ fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
 # a session as for the lane.
 VIEWS        := $(TOP)/views
 VIEWS_WORK   := $(TOP)/views_work
-TOP_RESULT    = $(call orfs_result,partinico_pm)
+TOP_RESULT    = $(call orfs_result,$(PRODUCT))
 LANE_RESULT   = $(call orfs_result,tracking_lane)
-TOP_VIEW_RUN  = CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/partinico_pm.views.sdc \
+TOP_VIEW_RUN  = LEVEL=$(PRODUCT) CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/$(PRODUCT).views.sdc \
     SPEF=$(TOP_RESULT)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
     $(PNR_SCRIPT) scripts/top_views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
 
@@ -261,34 +324,34 @@ TOP_VIEW_RUN  = CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/part
 # delay as a number, taken from the routed top at the slow and fast
 # corners.
 PORT_REFERENCE = CORNER=$(2) ODB=$(TOP_RESULT)/6_final.odb SPEF=$(TOP_RESULT)/6_final.spef \
-    SDC=constraints/partinico_pm.$(1).sdc LANE_VIEWS=$(LANE) OUT=$(VIEWS_WORK)/reference_$(1)_$(2).txt \
+    SDC=constraints/$(PRODUCT).$(1).sdc LANE_VIEWS=$(LANE) OUT=$(VIEWS_WORK)/reference_$(1)_$(2).txt \
     $(PNR_SCRIPT) scripts/port_reference.tcl > $(VIEWS_WORK)/reference_$(1)_$(2).log 2>&1 \
     || { tail -20 $(VIEWS_WORK)/reference_$(1)_$(2).log; exit 1; }
 HANDOFF_SDC    = $(call PORT_REFERENCE,$(1),slow) && $(call PORT_REFERENCE,$(1),fast) && \
-    for corner in slow fast; do tclsh scripts/handoff_sdc.tcl constraints/partinico_pm.$(1).sdc \
+    for corner in slow fast; do tclsh scripts/handoff_sdc.tcl constraints/$(PRODUCT).$(1).sdc \
     $(VIEWS_WORK)/reference_$(1)_slow.txt $(VIEWS_WORK)/reference_$(1)_fast.txt \
-    $(VIEWS)/partinico_pm_$$corner.$(1).sdc $$corner || exit 1; done
+    $(VIEWS)/$(PRODUCT)_$$corner.$(1).sdc $$corner || exit 1; done
 
 views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_VIEWS) $(TOP)/filled.gds
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(VIEWS_WORK)/partinico_pm.views.sdc
+	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(VIEWS_WORK)/$(PRODUCT).views.sdc
 	$(call TOP_VIEW_RUN,slow)
 	$(call TOP_VIEW_RUN,typ)
 	$(call TOP_VIEW_RUN,fast)
 	$(call HANDOFF_SDC,func)
 	$(call HANDOFF_SDC,shift)
-	cp $(TOP)/filled.gds $(VIEWS)/partinico_pm.gds
-	cp $(TOP)/final.v $(VIEWS)/partinico_pm.v
+	cp $(TOP)/filled.gds $(VIEWS)/$(PRODUCT).gds
+	cp $(TOP)/final.v $(VIEWS)/$(PRODUCT).v
 	cp $(LANE)/final.v $(VIEWS)/tracking_lane.v
-	cp $(TOP_RESULT)/6_final.spef $(VIEWS)/partinico_pm.spef
+	cp $(TOP_RESULT)/6_final.spef $(VIEWS)/$(PRODUCT).spef
 	cp $(LANE_RESULT)/6_final.spef $(VIEWS)/tracking_lane.spef
-	sed -i '1{/generated-by:/d}' $(VIEWS)/partinico_pm.lef $(VIEWS)/partinico_pm_*.lib
-	sed -i '1i # Abstract of the routed top, written by make views (scripts/top_views.tcl)' $(VIEWS)/partinico_pm.lef
-	sed -i '1i /* Timing view of the routed top, written by make views (scripts/top_views.tcl) */' $(VIEWS)/partinico_pm_*.lib
-	for corner in slow typ fast; do grep -q "cell *( *\"*partinico_pm\"* *)" $(VIEWS)/partinico_pm_$$corner.lib \
-	    || { echo "FAIL views: no partinico_pm cell in the $$corner Liberty"; exit 1; }; done
-	grep -q "^MACRO partinico_pm" $(VIEWS)/partinico_pm.lef || { echo "FAIL views: no partinico_pm abstract"; exit 1; }
+	sed -i '1{/generated-by:/d}' $(VIEWS)/$(PRODUCT).lef $(VIEWS)/$(PRODUCT)_*.lib
+	sed -i '1i # Abstract of the routed top, written by $(VIEWS_COMMAND) (scripts/top_views.tcl)' $(VIEWS)/$(PRODUCT).lef
+	sed -i '1i /* Timing view of the routed top, written by $(VIEWS_COMMAND) (scripts/top_views.tcl) */' $(VIEWS)/$(PRODUCT)_*.lib
+	for corner in slow typ fast; do grep -q "cell *( *\"*$(PRODUCT)\"* *)" $(VIEWS)/$(PRODUCT)_$$corner.lib \
+	    || { echo "FAIL views: no $(PRODUCT) cell in the $$corner Liberty"; exit 1; }; done
+	grep -q "^MACRO $(PRODUCT) *$$" $(VIEWS)/$(PRODUCT).lef || { echo "FAIL views: no $(PRODUCT) abstract"; exit 1; }
 	ls -l $(VIEWS)
 
 # The views are checked as the chip reads them: the abstract against the
@@ -303,13 +366,13 @@ views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_
 VIEWS_TOLERANCE := 0.050
 VIEWS_LEFS       = $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
 VIEWS_VERDICT    = grep -E '^(PASS|FAIL|readback_)' $(1) || tail -5 $(1)
-VIEWS_FLAT       = CORNER=$(1) TOP_SDC=$(VIEWS)/partinico_pm_$(1).func.sdc \
-    TOP_NETLIST=$(VIEWS)/partinico_pm.v TOP_SPEF=$(VIEWS)/partinico_pm.spef \
+VIEWS_FLAT       = LEVEL=$(PRODUCT) CORNER=$(1) TOP_SDC=$(VIEWS)/$(PRODUCT)_$(1).func.sdc \
+    TOP_NETLIST=$(VIEWS)/$(PRODUCT).v TOP_SPEF=$(VIEWS)/$(PRODUCT).spef \
     LANE_NETLIST=$(VIEWS)/tracking_lane.v LANE_SPEF=$(VIEWS)/tracking_lane.spef OUT=$(VIEWS_WORK)/flat_$(1).txt \
     $(STA_SCRIPT) scripts/readback_flat.tcl > $(VIEWS_WORK)/flat_$(1).log 2>&1 || { tail -5 $(VIEWS_WORK)/flat_$(1).log; exit 1; }; \
     scripts/spef_warnings.sh $(VIEWS_WORK)/flat_$(1).log "readback_flat $(1)"
-VIEWS_READBACK   = status=0; CORNER=$(1) LEF=$(VIEWS)/partinico_pm.lef LIB=$(VIEWS)/partinico_pm_$(1).lib \
-    SDC=$(VIEWS)/partinico_pm_$(1).func.sdc FLAT=$(VIEWS_WORK)/flat_$(1).txt TOLERANCE=$(VIEWS_TOLERANCE) \
+VIEWS_READBACK   = status=0; LEVEL=$(PRODUCT) CORNER=$(1) LEF=$(VIEWS)/$(PRODUCT).lef LIB=$(VIEWS)/$(PRODUCT)_$(1).lib \
+    SDC=$(VIEWS)/$(PRODUCT)_$(1).func.sdc FLAT=$(VIEWS_WORK)/flat_$(1).txt TOLERANCE=$(VIEWS_TOLERANCE) \
     WORK=$(VIEWS_WORK)/readback $(PNR_SCRIPT) scripts/readback.tcl > $(VIEWS_WORK)/readback_$(1).log 2>&1 || status=$$?; \
     $(call VIEWS_VERDICT,$(VIEWS_WORK)/readback_$(1).log); scripts/listed_misses.sh $(VIEWS_WORK)/readback_$(1).log $$status
 
@@ -320,12 +383,12 @@ NETLIST_SPEF     = status=0; python3 scripts/check_netlist_spef.py --top $(1) --
     grep -A 10 -E '^(PASS|FAIL)' $(VIEWS_WORK)/netlist_spef_$(1).log || tail -5 $(VIEWS_WORK)/netlist_spef_$(1).log; exit $$status
 
 views-check: views
-	status=0; LEFS="$(VIEWS_LEFS)" DEF=$(TOP)/final.def LEF=$(VIEWS)/partinico_pm.lef PIN_SCRIPT=flow/partinico_pm/pins.tcl \
+	status=0; LEVEL=$(PRODUCT) LEFS="$(VIEWS_LEFS)" DEF=$(TOP)/final.def LEF=$(VIEWS)/$(PRODUCT).lef PIN_SCRIPT=$(TOP_FLOW)/pins.tcl \
 	    $(PNR_SCRIPT) scripts/check_lef.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=$$?; \
 	$(call VIEWS_VERDICT,$(VIEWS_WORK)/check_lef.log); exit $$status
-	python3 scripts/chip_layer_empty.py tracking_lane $(LANE)/filled.gds partinico_pm $(VIEWS)/partinico_pm.gds
+	python3 scripts/chip_layer_empty.py tracking_lane $(LANE)/filled.gds $(PRODUCT) $(VIEWS)/$(PRODUCT).gds
 	$(call NETLIST_SPEF,tracking_lane,$(VIEWS)/tracking_lane.v)
-	$(call NETLIST_SPEF,partinico_pm,$(VIEWS)/partinico_pm.v $(VIEWS)/tracking_lane.v)
+	$(call NETLIST_SPEF,$(PRODUCT),$(VIEWS)/$(PRODUCT).v $(VIEWS)/tracking_lane.v)
 	$(call VIEWS_FLAT,slow)
 	$(call VIEWS_READBACK,slow)
 	$(call VIEWS_FLAT,fast)
@@ -346,19 +409,21 @@ early-lane: $(LANE)/placed.def
 # netlist passed, and its synthesized netlist otherwise.
 early-top: $(TOP)/synth.v
 	if [[ $(TOP)/placed.def -nt $(TOP)/synth.v ]]; then design=$(TOP)/placed.def; else design=$(TOP)/synth.v; fi; \
-	signoff run signoff/partinico_pm.toml --early $$design --out build/signoff/partinico_pm.early
+	signoff run $(TOP_SIGNOFF) --early $$design --out build/signoff/$(PRODUCT).early
 
 check-floorplan-lane: $(LANE)/placed.def
 	scripts/check_floorplan.sh tracking_lane $(LANE)/placed.def
 
 check-floorplan-top: $(TOP)/placed.def
-	scripts/check_floorplan.sh partinico_pm $(TOP)/placed.def
+	scripts/check_floorplan.sh $(PRODUCT) $(TOP)/placed.def
 
+# Each bench run has a folder of its own, so that it never empties a
+# full sign-off run that flat timing reads
 bench-lane:
-	signoff run signoff/tracking_lane.toml --only lock,design,bench,mutants
+	signoff run signoff/tracking_lane.toml --only lock,design,bench,mutants --out build/signoff/tracking_lane_bench
 
 bench-top:
-	signoff run signoff/partinico_pm.toml --only lock,design,bench,mutants
+	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(PRODUCT)_bench
 
 # ======================================================================
 # Scan shift through every chain of the routed netlists
@@ -374,7 +439,7 @@ scan-sim-lane: $(LANE)/final.def
 	tools/sim_scan.sh build/scan/lane $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
 
 scan-sim-top: $(TOP)/final.def $(LANE)/final.def
-	tools/sim_scan.sh build/scan/top $(call orfs_result,partinico_pm)/6_final.v $(call scan_chains,partinico_pm) \
+	tools/sim_scan.sh $(CHECKS)/scan/top $(call orfs_result,$(PRODUCT))/6_final.v $(call scan_chains,$(PRODUCT)) \
 	    $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
 
 # ======================================================================
@@ -385,21 +450,26 @@ scan-sim-top: $(TOP)/final.def $(LANE)/final.def
 
 checks: loop-latency four-state utilization idle-power
 
+# The 6-channel block's loop latency is measured in one lane alone, and
+# the derivative's in every channel of its top
 loop-latency:
-	scripts/loop_latency.sh
+	scripts/loop_latency.sh $(LATENCY_ARGS)
 
 four-state: $(LANE)/synth.v $(TOP)/synth.v
-	scripts/four_state.sh
-	BUILD_DIR=build/checks/four_state_netlist scripts/four_state.sh $(TOP)/synth.v $(LANE)/synth.v
+	scripts/four_state.sh $(FOUR_STATE_ARGS)
+	BUILD_DIR=$(CHECKS)/checks/four_state_netlist scripts/four_state.sh $(TOP)/synth.v $(LANE)/synth.v
 
 utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
-	scripts/utilization.sh $(LANE)/placed.def $(TOP)/placed.def $(LANE)/synth.v $(TOP)/synth.v $(LANE)/tracking_lane.lef
+	BUILD_DIR=$(CHECKS)/checks/utilization scripts/utilization.sh $(PRODUCT) \
+	    $(LANE)/placed.def $(TOP)/placed.def $(LANE)/synth.v $(TOP)/synth.v $(LANE)/tracking_lane.lef
 
 # Idle power is taken on the routed top and lane with their parasitics,
-# at the lane count of the testbench workload.
+# at the lane count of the testbench workload, which the product's bench
+# defines and vectors select.
 idle-power: $(TOP)/final.v $(LANE)/final.v
-	scripts/idle_power.sh $(TOP)/final.v $(LANE)/final.v \
-	    $(call orfs_result,partinico_pm)/6_final.spef $(call orfs_result,tracking_lane)/6_final.spef
+	BUILD_DIR=$(CHECKS)/checks/idle_power BENCH_DEFINES="$(BENCH_DEFINES)" BENCH_CASES=$(BENCH_CASES) \
+	    scripts/idle_power.sh $(PRODUCT) $(TOP)/final.v $(LANE)/final.v \
+	    $(call orfs_result,$(PRODUCT))/6_final.spef $(call orfs_result,tracking_lane)/6_final.spef
 
 # ======================================================================
 # Supply current at the fast corner
@@ -413,7 +483,7 @@ idle-power: $(TOP)/final.v $(LANE)/final.v
 
 FAST_CORNER   := fast_1p32V_m40C
 FAST_LANE_OUT ?= build/power_fast/tracking_lane
-FAST_TOP_OUT  ?= build/power_fast/partinico_pm
+FAST_TOP_OUT  ?= build/power_fast/$(PRODUCT)
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 fast-power: $(FAST_LANE_OUT)/report.json $(FAST_TOP_OUT)/report.json
@@ -423,20 +493,20 @@ fast-power: $(FAST_LANE_OUT)/report.json $(FAST_TOP_OUT)/report.json
 $(FAST_LANE_OUT)/report.json: $(LANE)/final.def $(LANE)/final.gds signoff/tracking_lane.toml
 	signoff run signoff/tracking_lane.toml --only power,ir,drc -D power_corner=$(FAST_CORNER) --out $(FAST_LANE_OUT)
 
-$(FAST_TOP_OUT)/report.json: $(FAST_LANE_OUT)/report.json $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS) signoff/partinico_pm.toml
-	signoff run signoff/partinico_pm.toml --only power,ir -D power_corner=$(FAST_CORNER) \
+$(FAST_TOP_OUT)/report.json: $(FAST_LANE_OUT)/report.json $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS) $(TOP_SIGNOFF)
+	signoff run $(TOP_SIGNOFF) --only power,ir -D power_corner=$(FAST_CORNER) \
 	    -D lane_report=$(FAST_LANE_OUT)/report.json --out $(FAST_TOP_OUT)
 
 # Every supply segment of both levels at the fast corner against the
 # kit's DC limits. Widths come from the DEF and from the supply pins of
 # the cells, SRAMs and lanes.
 current-density: fast-power
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)/checks
 	python3 scripts/current_density.py $(TECH_LEF) \
 	    tracking_lane:$(LANE)/final.def:$(FAST_LANE_OUT)/ir \
-	    partinico_pm:$(TOP)/final.def:$(FAST_TOP_OUT)/ir \
+	    $(PRODUCT):$(TOP)/final.def:$(FAST_TOP_OUT)/ir \
 	    --corner $(FAST_CORNER) --lef $(filter-out $(TECH_LEF),$(CELL_LEFS)) $(SRAM_LEFS) $(LANE)/tracking_lane.lef \
-	    | tee build/checks/current_density.log
+	    | tee $(CHECKS)/checks/current_density.log
 
 # ======================================================================
 # Pictures of the placed and routed levels
@@ -465,14 +535,14 @@ $(TOP)/final.png: $(TOP)/final.def
 
 # Overflow of the top's first global route, by region, over the floorplan
 congestion-map: $(TOP)/placed.def
-	python3 scripts/congestion_map.py $(TOP)/placed.def $(call orfs_report,partinico_pm)/congestion.rpt $(TOP)/congestion.png \
+	python3 scripts/congestion_map.py $(TOP)/placed.def $(call orfs_report,$(PRODUCT))/congestion.rpt $(TOP)/congestion.png \
 	    $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
 
 # The README's small picture of the routed top is this target's output, committed as it is
 readme-picture: $(TOP)/final.def
 	PNG_WIDTH=800 $(call PICTURE,$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef,$<,$(TOP)/readme.png)
 	mkdir -p doc/images
-	cp $(TOP)/readme.png doc/images/partinico_pm.png
+	cp $(TOP)/readme.png doc/images/$(PRODUCT).png
 
 # ======================================================================
 # Flat timing and clock across both levels
@@ -481,18 +551,18 @@ readme-picture: $(TOP)/final.def
 # Flat timing reads each level's routed netlist and parasitics from that
 # level's sign-off run, which must have read the DEF that is built now,
 # so that its margins are taken on sign-off's own extraction.
-FLAT        := build/flat
+FLAT        := $(CHECKS)/flat
 SIGNOFF_LANE_RUN ?= build/signoff/tracking_lane
-SIGNOFF_TOP_RUN  ?= build/signoff/partinico_pm
+SIGNOFF_TOP_RUN  ?= build/signoff/$(PRODUCT)
 signoff_corner    = $$(if [ "$(1)" = slow ]; then echo slow_1p08V_125C; elif [ "$(1)" = fast ]; then echo fast_1p32V_m40C; else echo "$(1)"; fi)
-FLAT_INPUTS  = MODE=$(2) CORNER=$(1) TOP_SDC=constraints/partinico_pm.$(2).sdc \
+FLAT_INPUTS  = LEVEL=$(PRODUCT) MODE=$(2) CORNER=$(1) TOP_SDC=constraints/$(PRODUCT).$(2).sdc \
     LANE_NETLIST=$(SIGNOFF_LANE_RUN)/layout/final.v \
     LANE_SPEF=$(SIGNOFF_LANE_RUN)/parasitics/$(call signoff_corner,$(1)).spef \
     TOP_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
     TOP_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/$(call signoff_corner,$(1)).spef
 FLAT_SIGNOFF_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef
 FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) tracking_lane $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
-    python3 scripts/check_signoff_run.py $(SIGNOFF_TOP_RUN) partinico_pm $(TOP)/final.def $(FLAT_SIGNOFF_FILES)
+    python3 scripts/check_signoff_run.py $(SIGNOFF_TOP_RUN) $(PRODUCT) $(TOP)/final.def $(FLAT_SIGNOFF_FILES)
 STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
 
 # $(call FLAT_RUN,CORNER,SCRIPT,MODE) passes only with PASS lines and no
@@ -538,7 +608,7 @@ flat-clock: $(LANE)/final.def $(TOP)/final.def
 # twenty minutes and is left out of CI. The deck reads no fill layer.
 .PHONY: antenna-strict
 antenna-strict: $(TOP)/filled.gds
-	scripts/antenna_strict.sh $(TOP)/filled.gds partinico_pm build/antenna
+	scripts/antenna_strict.sh $(TOP)/filled.gds $(PRODUCT) $(CHECKS)/antenna
 
 # ======================================================================
 # Spare cells and the metal-only ECO rehearsal
@@ -548,7 +618,7 @@ antenna-strict: $(TOP)/filled.gds
 
 # The integration notes include the generated tables of spare clusters
 spare-list: $(LANE)/final.def $(TOP)/final.def
-	tclsh scripts/spare_list.tcl doc/spare_clusters.rst tracking_lane=$(LANE)/final.def partinico_pm=$(TOP)/final.def
+	tclsh scripts/spare_list.tcl $(SPARE_TABLES) tracking_lane=$(LANE)/final.def $(PRODUCT)=$(TOP)/final.def
 
 # A spare buffer is joined into a net with slack to spare on a copy of
 # the routed top, in a flow variant of its own, and the base layers of
@@ -556,19 +626,19 @@ spare-list: $(LANE)/final.def $(TOP)/final.def
 # and neither sign-off nor the views read the variant.
 ECO_SPARE   ?= spare_apb0_buf1_0
 ECO_VARIANT := eco_rehearsal
-ECO_RESULT   = build/partinico_pm/orfs/results/ihp-sg13g2/partinico_pm/$(ECO_VARIANT)
-ECO_LOG     := build/eco_rehearsal
-ECO_RUN      = ECO_SPARE=$(ECO_SPARE) ECO_STEP=$(1) $(call orfs,partinico_pm,FLOW_VARIANT=$(ECO_VARIANT) \
+ECO_RESULT   = $(TOP)/orfs/results/ihp-sg13g2/$(PRODUCT)/$(ECO_VARIANT)
+ECO_LOG     := $(CHECKS)/eco_rehearsal
+ECO_RUN      = ECO_SPARE=$(ECO_SPARE) ECO_STEP=$(1) $(call orfs,$(PRODUCT),FLOW_VARIANT=$(ECO_VARIANT) \
     RUN_SCRIPT=$(CURDIR)/scripts/eco_rehearsal.tcl run) > $(ECO_LOG)/$(1).log 2>&1 || true; \
     grep -E '^(PASS|FAIL|eco_)' $(ECO_LOG)/$(1).log || tail -20 $(ECO_LOG)/$(1).log; \
     grep -q '^PASS eco rehearsal' $(ECO_LOG)/$(1).log && ! grep -q '^FAIL' $(ECO_LOG)/$(1).log
 
 eco-rehearsal: $(TOP)/final.def
-	rm -rf $(ECO_LOG) build/partinico_pm/orfs/*/ihp-sg13g2/partinico_pm/$(ECO_VARIANT)
+	rm -rf $(ECO_LOG) $(TOP)/orfs/*/ihp-sg13g2/$(PRODUCT)/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULT) $(ECO_LOG)
 	for suffix in odb sdc spef; do cp $(TOP_RESULT)/6_final.$$suffix $(ECO_RESULT)/eco_start.$$suffix; done
 	$(call ECO_RUN,edit)
-	$(call orfs,partinico_pm,FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds) > $(ECO_LOG)/final.log 2>&1 \
+	$(call orfs,$(PRODUCT),FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds) > $(ECO_LOG)/final.log 2>&1 \
 	    || { tail -20 $(ECO_LOG)/final.log; exit 1; }
 	$(call ECO_RUN,check)
 	nice python3 scripts/base_layer_xor.py $(TOP)/final.gds $(ECO_RESULT)/6_final.gds > $(ECO_LOG)/xor.log 2>&1 || true
@@ -582,28 +652,44 @@ eco-rehearsal: $(TOP)/final.def
 CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
             place-lane early-lane check-floorplan-lane route-lane views-lane \
             place-top early-top check-floorplan-top route-top \
-            equiv-final-lane equiv-final-top bench-lane bench-top
+            equiv-final-lane equiv-final-top
 CI_STEPS += scan-sim-lane scan-sim-top
+CI_STEPS += $(addprefix partinico_pm12:,synth-top equiv-top place-top early-top check-floorplan-top route-top \
+            equiv-final-top scan-sim-top)
+
+# The benches read only the RTL and the testbenches, so they run beside
+# the layout steps. One after the other, the steps of both products
+# would take about 28 of CI's 30 minutes.
+CI_BESIDE := bench-lane bench-top partinico_pm12:bench-top
 
 ci:
-	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_STEPS)
+	MAKE="$(MAKE)" scripts/run_steps.sh $(addprefix --beside ,$(CI_BESIDE)) $(CI_STEPS)
 
 # The project's own scripts run after the sign-off command, and any miss
 # among them fails the target. SIGNOFF_ARGS=--record renews the record.
 SIGNOFF_ARGS ?=
 
-# The top's sign-off holds the committed hand-off views to the rebuilt ones
-signoff: route-lane route-top fill views
+# make signoff signs off the lane and both products, and PRODUCT given on
+# the command line narrows it to the lane and that product.
+SIGNOFF_PRODUCTS := $(if $(filter command line environment,$(origin PRODUCT)),$(PRODUCT),$(PRODUCTS))
+
+signoff: route-lane fill-lane
 	signoff run signoff/tracking_lane.toml $(SIGNOFF_ARGS)
 	signoff run signoff/tracking_lane_density.toml --only drc --out build/signoff/tracking_lane_density
-	signoff run signoff/partinico_pm.toml $(SIGNOFF_ARGS)
-	signoff run signoff/partinico_pm_density.toml --only drc --out build/signoff/partinico_pm_density
-	$(MAKE) -k scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
+	status=0; for product in $(SIGNOFF_PRODUCTS); do \
+	    $(MAKE) --no-print-directory PRODUCT=$$product signoff-top || status=1; \
+	done; exit $$status
+
+# The top's sign-off holds the committed hand-off views to the rebuilt ones
+signoff-top: route-top fill-top views
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run signoff/$(PRODUCT)_density.toml --only drc --out build/signoff/$(PRODUCT)_density
+	$(MAKE) -k PRODUCT=$(PRODUCT) scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/tracking_lane build/partinico_pm build/signoff
+	rm -rf build/tracking_lane $(addprefix build/,$(PRODUCTS)) build/signoff
 
 FORCE:

@@ -368,6 +368,10 @@ proc output_net {inst} {
     return "NULL"
 }
 
+# A flop's scan output may share the buffer tree of its functional
+# net. At the derivative the sample enable reaches the next flop of its
+# chain through 16 buffers, so the search goes 32 deep.
+set chain_depth 32
 foreach bterm [$block getBTerms] {
     if {![string match "scan_in*" [$bterm getName]]} {
         continue
@@ -376,11 +380,11 @@ foreach bterm [$block getBTerms] {
     set length 0
     set ended 0
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-        if {$length > 0 && [reaches_out $net 8]} {
+        if {$length > 0 && [reaches_out $net $chain_depth]} {
             set ended 1
             break
         }
-        set flop [next_scan_flop $net 8]
+        set flop [next_scan_flop $net $chain_depth]
         if {$flop eq "NULL"} {
             break
         }

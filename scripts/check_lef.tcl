@@ -25,11 +25,12 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 read_lef $::env(LEF)
 
+set level  $::env(LEVEL)
 set block  [ord::get_db_block]
 set die    [$block getDieArea]
-set master [[ord::get_db] findMaster partinico_pm]
+set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} {
-    puts "FAIL check_lef macro: no partinico_pm in $::env(LEF)"
+    puts "FAIL check_lef macro: no $level in $::env(LEF)"
     exit 1
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -98,8 +99,8 @@ verdict [expr {[dict size $edge_layers] > 0 && [llength [concat {*}[dict values 
     pin_script "edge layers $edge_layers from $::env(PIN_SCRIPT)"
 
 proc expected_edge {name} {
-    global targets
-    foreach {edge patterns} [dict get $targets partinico_pm pins] {
+    global targets level
+    foreach {edge patterns} [dict get $targets $level pins] {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 return $edge

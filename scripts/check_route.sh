@@ -66,7 +66,7 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-if [[ $level == partinico_pm ]]; then
+if [[ $level != tracking_lane ]]; then
     for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
         lefs="$lefs $kit/sg13g2_sram/lef/$macro.lef"

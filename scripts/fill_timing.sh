@@ -3,9 +3,11 @@
 # fill_timing.sh        Worst paths of both levels with and without fill
 # ----------------------------------------------------------------------
 
-# Usage: EXTRACT="..." STA="..." LEFS_tracking_lane="..." LEFS_partinico_pm="..." \
-#        [LANE_RUN=DIR] [TOP_RUN=DIR] fill_timing.sh BUILD_DIR
+# Usage: EXTRACT="..." STA="..." LEFS_tracking_lane="..." LEFS_TOP="..." \
+#        [LANE_RUN=DIR] [TOP_RUN=DIR] fill_timing.sh BUILD_DIR TOP
 #
+# TOP is the top level (partinico_pm or partinico_pm12), and LEFS_TOP
+# stands for the variable named after it, such as LEFS_partinico_pm.
 # Both levels are timed on the hand-off netlists, with every cell that
 # has a signal pin, and on the parasitics of each level's sign-off run
 # (LANE_RUN and TOP_RUN, build/signoff/LEVEL unless given), which must
@@ -18,25 +20,27 @@
 
 set -uo pipefail
 
+fail() {
+    echo "FAIL fill_timing, $*"
+    exit 1
+}
+
+(( $# == 2 )) && [[ -n $2 && $2 != tracking_lane ]] || fail "give the build folder and the top level"
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$(realpath -m "${1:-$root/build/fill_timing}")
+build=$(realpath -m "$1")
+top=$2
 rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 declare -A run=([tracking_lane]=${LANE_RUN:-$root/build/signoff/tracking_lane}
-                [partinico_pm]=${TOP_RUN:-$root/build/signoff/partinico_pm})
+                [$top]=${TOP_RUN:-$root/build/signoff/$top})
 declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 declare -A corner_scale=([slow]=1.12 [fast]=0.88)
 # Sign-off's own parasitics and the own extraction without fill may
 # differ by this much in any worst slack
 agree=0.005
 
-fail() {
-    echo "FAIL fill_timing, $*"
-    exit 1
-}
-
 [[ -n ${EXTRACT:-} && -n ${STA:-} ]] || fail "give the extraction and timing commands in EXTRACT and STA"
 [[ -s $rules ]] || fail "no extraction rules $rules"
-for level in tracking_lane partinico_pm; do
+for level in tracking_lane "$top"; do
     lefs_var=LEFS_$level
     [[ -n ${!lefs_var:-} ]] || fail "give the LEF views of $level in $lefs_var"
     for file in "$root/build/$level/final.def" "$root/build/$level/final.v" "$root/build/$level/fill_boxes.txt"; do
@@ -55,7 +59,7 @@ rm -f "$build"/summary_*.txt
 # The sign-off run's parasitics stand for the layout without fill. The
 # own extractions get sign-off's spread of the nominal rules
 # (capacitance x1.12 slow, x0.88 fast).
-for level in tracking_lane partinico_pm; do
+for level in tracking_lane "$top"; do
     lefs_var=LEFS_$level
     for corner in slow fast; do
         cp "${run[$level]}/parasitics/${corner_name[$corner]}.spef" "$build/${level}_signoff_$corner.spef"
@@ -95,9 +99,9 @@ for fill in signoff without with; do
         "$root/scripts/spef_warnings.sh" "$log" "fill_timing lane $fill $corner" | grep '^FAIL' && misses=$((misses + 1))
 
         log=$build/flat_${fill}_$corner.log
-        MODE=func CORNER=$corner TOP_SDC=$root/constraints/partinico_pm.func.sdc \
+        LEVEL=$top MODE=func CORNER=$corner TOP_SDC=$root/constraints/$top.func.sdc \
             LANE_NETLIST=$root/build/tracking_lane/final.v LANE_SPEF=$build/tracking_lane_${fill}_$corner.spef \
-            TOP_NETLIST=$root/build/partinico_pm/final.v TOP_SPEF=$build/partinico_pm_${fill}_$corner.spef \
+            TOP_NETLIST=$root/build/$top/final.v TOP_SPEF=$build/${top}_${fill}_$corner.spef \
             REPORT=$build/flat_${fill}_$corner.rpt \
             $STA "$root/scripts/flat_timing.tcl" > "$log" 2>&1
         grep -E '^flat_timing .* WNS' "$log" | sed "s/^/$fill fill: /" | tee -a "$build/summary_$fill.txt" \

@@ -26,7 +26,7 @@ foreach sram $srams {
 # The lane's netlist is read as a module, so its Liberty view stays out
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design partinico_pm
+link_design $::env(LEVEL)
 
 set lanes [get_cells -filter "ref_name == tracking_lane" *]
 if {[llength $lanes] == 0} {

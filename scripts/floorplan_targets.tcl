@@ -45,3 +45,8 @@ dict set targets partinico_pm {
         east  {*}
     }
 }
+
+# The derivative keeps the top's targets. Its outline starts at 62% of
+# its own synthesized areas, and the scan flip-flops of its six lanes and
+# its top add about 7 points, so the same placed limit of 75% holds.
+dict set targets partinico_pm12 [dict get $targets partinico_pm]

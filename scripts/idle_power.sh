@@ -3,9 +3,10 @@
 # idle_power.sh         Idle against full-load standard-cell power
 # ----------------------------------------------------------------------
 
-# Usage: idle_power.sh TOP_NETLIST LANE_NETLIST [TOP_SPEF LANE_SPEF]
-# Both netlists must be at the lane count of the testbench. With the
-# SPEFs they are the routed ones, and their wires count.
+# Usage: idle_power.sh TOP TOP_NETLIST LANE_NETLIST [TOP_SPEF LANE_SPEF]
+# Both netlists must be at the lane count of the testbench, as its
+# defines (BENCH_DEFINES) select it. With the SPEFs they are the routed
+# ones, and their wires count.
 
 set -uo pipefail
 
@@ -20,15 +21,16 @@ fail() {
     exit 1
 }
 
-(( $# == 2 || $# == 4 )) || fail "give the top and lane netlists, and both SPEFs if they are routed"
-top_netlist=$(realpath -m "$1")
-lane_netlist=$(realpath -m "$2")
+(( $# == 3 || $# == 5 )) || fail "give the top level, the top and lane netlists, and both SPEFs if they are routed"
+top=$1
+top_netlist=$(realpath -m "$2")
+lane_netlist=$(realpath -m "$3")
 top_spef=""
 lane_spef=""
 basis="synthesized netlists without wires or clock tree"
-if (( $# == 4 )); then
-    top_spef=$(realpath -m "$3")
-    lane_spef=$(realpath -m "$4")
+if (( $# == 5 )); then
+    top_spef=$(realpath -m "$4")
+    lane_spef=$(realpath -m "$5")
     for file in "$top_spef" "$lane_spef"; do
         [[ -s $file ]] || fail "no SPEF $file"
     done
@@ -38,6 +40,18 @@ for file in "$top_netlist" "$lane_netlist"; do
     [[ -s $file ]] || fail "no netlist $file"
 done
 mkdir -p "$build"
+
+# The lane count is read from the branches of the testbench that its
+# defines select
+bench_lanes=$(awk -v defines=" ${BENCH_DEFINES:-} " '
+    /^ *`ifdef /  { depth++; taken[depth] = index(defines, " " $2 " ") > 0; next }
+    /^ *`ifndef / { depth++; taken[depth] = index(defines, " " $2 " ") == 0; next }
+    /^ *`else/    { taken[depth] = !taken[depth]; next }
+    /^ *`endif/   { depth--; next }
+    { for (level = 1; level <= depth; level++) if (!taken[level]) next }
+    /^ *localparam +int +LANES *= *[0-9]+ *;/ { sub(/.*= */, ""); sub(/ *;.*/, ""); print; exit }
+' "$root/tb/partinico_pm_tb.sv")
+[[ -n $bench_lanes ]] || fail "no lane count in the testbench"
 
 # ======================================================================
 # Window bounds
@@ -55,8 +69,6 @@ full_end=$(figure full_end_ns)
 idle_start=$(figure idle_start_ns)
 idle_end=$(figure idle_end_ns)
 [[ -n $full_start && -n $full_end && -n $idle_start && -n $idle_end ]] || fail "the workload printed no window bounds"
-bench_lanes=$(sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' "$root/tb/partinico_pm_tb.sv" | head -n 1)
-[[ -n $bench_lanes ]] || fail "no lane count in the testbench"
 
 # ======================================================================
 # Activity of each window
@@ -75,7 +87,7 @@ for window in full idle; do
 
     # Activity is moved from the nets onto the cell pins that drive them
     python3 "$root/scripts/idle_power.py" --saif "$build/$window.saif" --scope partinico_pm_tb/dut \
-        --top partinico_pm --liberty "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+        --top "$top" --liberty "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
         --netlist "$lane_netlist" --netlist "$top_netlist" --out "$build/$window.pins.saif" \
         > "$build/$window.pins.log" 2>&1 || { cat "$build/$window.pins.log"; fail "the $window activity could not be mapped"; }
 done
@@ -88,7 +100,7 @@ done
 corners="slow typ"
 for corner in $corners; do
     rm -f "$build"/*."$corner".power.rpt "$build"/*."$corner".lanes.rpt "$build"/*."$corner".annotation.rpt
-    OUT=$build CORNER=$corner NETLISTS="$lane_netlist $top_netlist" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
+    LEVEL=$top OUT=$build CORNER=$corner NETLISTS="$lane_netlist $top_netlist" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
         FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
         nice sta -no_init -no_splash -exit -threads 4 "$root/scripts/idle_power.tcl" > "$build/power_$corner.log" 2>&1
     [[ -s $build/full.$corner.power.rpt && -s $build/idle.$corner.power.rpt ]] \

@@ -26,12 +26,12 @@ foreach macro $macros {
 foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
 }
-link_design partinico_pm
+link_design $::env(LEVEL)
 
 create_clock -name clk_core -period 6.666 [get_ports clk_core]
 create_clock -name pclk     -period 20.0  [get_ports pclk]
 
-set lanes [get_cells {gen_lane[*].u_lane}]
+set lanes [get_cells -filter "ref_name == tracking_lane" *]
 
 # Routed levels bring their parasitics, the lane's under every instance
 if {$::env(TOP_SPEF) ne ""} {

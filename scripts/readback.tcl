@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] port_slack.tcl]
 
+set level     $::env(LEVEL)
 set corner    $::env(CORNER)
 set work      $::env(WORK)
 set tolerance $::env(TOLERANCE)
@@ -35,9 +36,9 @@ file mkdir $work
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $::env(LEF)
-set master [[ord::get_db] findMaster partinico_pm]
+set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} {
-    puts "FAIL readback $corner: no partinico_pm in $::env(LEF)"
+    puts "FAIL readback $corner: no $level in $::env(LEF)"
     exit 1
 }
 
@@ -62,7 +63,7 @@ dict for {name entry} $widths {
     puts $channel "    $direction $range$name;"
 }
 set connections [lmap name [dict keys $widths] { string cat ".$name" "($name)" }]
-puts $channel "    partinico_pm u_macro ([join $connections {, }]);"
+puts $channel "    $level u_macro ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
 

@@ -2,6 +2,7 @@
 # top_views.tcl         Top abstract and timing view of one corner
 # ----------------------------------------------------------------------
 
+set level  $::env(LEVEL)
 set corner $::env(CORNER)
 set out    $::env(OUT)
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,7 +47,7 @@ read_spef $::env(SPEF)
 # Views
 # ======================================================================
 
-write_timing_model -library_name partinico_pm_$corner $out/partinico_pm_$corner.lib
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
 # ======================================================================
 # Abstract
@@ -177,6 +178,6 @@ proc add_obstruction {lef layer rectangles} {
 
 if {$corner eq "slow"} {
     supply_pins_only
-    write_abstract_lef -bloat_occupied_layers $out/partinico_pm.lef
-    add_obstruction $out/partinico_pm.lef TopMetal1 [fill_obstruction]
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+    add_obstruction $out/$level.lef TopMetal1 [fill_obstruction]
 }

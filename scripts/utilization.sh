@@ -3,7 +3,7 @@
 # utilization.sh        Utilization of both levels against the target
 # ----------------------------------------------------------------------
 
-# Usage: utilization.sh LANE_PLACED_DEF TOP_PLACED_DEF LANE_NETLIST TOP_NETLIST LANE_LEF
+# Usage: utilization.sh TOP LANE_PLACED_DEF TOP_PLACED_DEF LANE_NETLIST TOP_NETLIST LANE_LEF
 
 set -uo pipefail
 
@@ -23,7 +23,9 @@ fail() {
     exit 1
 }
 
-(( $# == 5 )) || fail "give the placed lane and top DEF, the lane and top netlists and the lane LEF"
+(( $# == 6 )) || fail "give the top level, the placed lane and top DEF, the lane and top netlists and the lane LEF"
+top=$1
+shift
 for file in "$@"; do
     [[ -s $file ]] || fail "no input $file"
 done
@@ -57,7 +59,7 @@ measure() {
 measure lane_placed LEFS="$cell_lefs" DEF="$lane_def"
 measure top_placed  LEFS="$top_lefs"  DEF="$top_def"
 measure lane_start  LEFS="$cell_lefs" NETLIST="$lane_netlist" TOP=tracking_lane
-measure top_start   LEFS="$top_lefs"  NETLIST="$top_netlist"  TOP=partinico_pm
+measure top_start   LEFS="$top_lefs"  NETLIST="$top_netlist"  TOP="$top"
 
 # ======================================================================
 # Figures
