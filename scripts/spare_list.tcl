@@ -99,13 +99,18 @@ puts $channel "The spares take the share of each routed level given below."
 puts $channel "The logic cells exclude fill, decap and antenna cells and count the lanes and SRAMs of the top as one cell each."
 puts $channel "The share is given for the spare gates alone and with their tie cells."
 puts $channel ""
-set rule "=============  ===========  ===========  ============  =============="
+# The level column is as wide as the longest level name
+set level_width 13
+foreach share $shares {
+    set level_width [expr {max($level_width, [string length [lindex $share 0]])}]
+}
+set rule "[string repeat = $level_width]  ===========  ===========  ============  =============="
 puts $channel $rule
-puts $channel "Level          Logic cells  Spare gates  Spare cells   Share of cells"
+puts $channel [format "%-*s  Logic cells  Spare gates  Spare cells   Share of cells" $level_width Level]
 puts $channel $rule
 foreach share $shares {
     lassign $share name logic gates cells
-    puts $channel [string trimright [format "%-13s  %-11s  %-11s  %-12s  %.2f%% / %.2f%%" $name [grouped $logic] $gates $cells \
+    puts $channel [string trimright [format "%-*s  %-11s  %-11s  %-12s  %.2f%% / %.2f%%" $level_width $name [grouped $logic] $gates $cells \
         [expr {100.0 * $gates / $logic}] [expr {100.0 * $cells / $logic}]]]
 }
 puts $channel $rule
