@@ -132,7 +132,7 @@ $(LANE)/equiv_final.pass: $(LANE)/final.def
 	touch $@
 
 $(TOP)/equiv_final.pass: $(TOP)/final.def
-	EQUIV_SCAN=1 TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) $(PRODUCT) $(TOP_RESULT)/6_final.v \
+	EQUIV_SCAN=1 TOP_PARAMETERS="$(TOP_PARAMETERS)" $(EQUIVALENCE) $(PRODUCT) $(call orfs_result,$(PRODUCT))/6_final.v \
 	    $(TOP)/stages $(TOP)/equiv_final "clk_core pclk" "tracking_lane" $(TOP_RTL)
 	touch $@
 
@@ -160,15 +160,12 @@ orfs_start = rm -rf build/$(1)/orfs && \
     cp build/$(1)/synth.v build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v && \
     cp $(2) build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
 
-orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(or $(2),base)
-orfs_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/$(or $(2),base)
-
-# A product whose flow folder holds eco.tcl repairs its routed layout once
-# more in the flow variant eco, whose results then stand for the routed top
-TOP_ECO      := $(wildcard $(TOP_FLOW)/eco.tcl)
-TOP_VARIANT  := $(if $(TOP_ECO),eco,base)
-TOP_RESULT    = $(call orfs_result,$(PRODUCT),$(TOP_VARIANT))
-LANE_RESULT   = $(call orfs_result,tracking_lane)
+# A level listed in ECO_LEVELS is repaired after routing by its flow's
+# ECO stage in the variant eco, whose results then stand for the level.
+ECO_LEVELS  := partinico_pm12
+orfs_base   = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,base)
+orfs_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 
 place-lane: $(LANE)/placed.def
 views-lane: $(LANE_VIEWS)
@@ -215,61 +212,51 @@ $(TOP)/placed.def: $(TOP)/place.key
 	rm -f $@
 	$(call orfs_start,$(PRODUCT),$(TOP_SDC))
 	$(call orfs,$(PRODUCT),place) > $(TOP)/place.log 2>&1 || { tail -40 $(TOP)/place.log; exit 1; }
-	ODB=$(call orfs_result,$(PRODUCT))/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
+	ODB=$(call orfs_base,$(PRODUCT))/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(TOP)/write_def.log 2>&1
 
 route-top: $(TOP)/final.def
 
-ifeq ($(TOP_ECO),)
 $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 	rm -f $(TOP)/final.def $(TOP)/final.gds
 	$(call orfs,$(PRODUCT),finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
+	scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
+	$(if $(filter $(PRODUCT),$(ECO_LEVELS)),$(ECO_STAGE))
 	cp $(call orfs_result,$(PRODUCT))/6_final.gds $(TOP)/final.gds
 	cp $(call orfs_result,$(PRODUCT))/6_final.def $(TOP)/final.def
-	scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
-else
-$(TOP)/routed.def $(TOP)/routed.gds &: $(TOP)/placed.def
-	rm -f $(TOP)/routed.def $(TOP)/routed.gds
-	$(call orfs,$(PRODUCT),finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
-	cp $(call orfs_result,$(PRODUCT))/6_final.gds $(TOP)/routed.gds
-	cp $(call orfs_result,$(PRODUCT))/6_final.def $(TOP)/routed.def
-	scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
 
-# The ECO stage times a copy of the routed database with sign-off's own
-# parasitics of the routed layout, which its configuration reads in
-# place of the final one through layout_def.
-ECO_PARASITICS := build/signoff/$(PRODUCT)_routed/parasitics
-
-$(TOP)/final.def $(TOP)/final.gds &: $(TOP)/routed.def $(TOP)/routed.gds
-	rm -f $(TOP)/final.def $(TOP)/final.gds
-	signoff run $(TOP_SIGNOFF) --only parasitics -D layout_def=$(TOP)/routed.def --out build/signoff/$(PRODUCT)_routed
-	rm -rf $(TOP)/orfs/*/ihp-sg13g2/$(PRODUCT)/$(TOP_VARIANT)
-	mkdir -p $(TOP_RESULT)
-	for suffix in odb sdc spef; do cp $(call orfs_result,$(PRODUCT))/6_final.$$suffix $(TOP_RESULT)/eco_start.$$suffix; done
-	ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/slow_1p08V_125C.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/fast_1p32V_m40C.spef \
-	    $(call orfs,$(PRODUCT),FLOW_VARIANT=$(TOP_VARIANT) RUN_SCRIPT=$(CURDIR)/$(TOP_ECO) run) > $(TOP)/eco.log 2>&1 \
-	    || { grep -E '^(FAIL|eco_)' $(TOP)/eco.log || tail -20 $(TOP)/eco.log; exit 1; }
-	grep -E '^(PASS|FAIL|eco_)' $(TOP)/eco.log
-	grep -q '^PASS eco' $(TOP)/eco.log
-	$(call orfs,$(PRODUCT),FLOW_VARIANT=$(TOP_VARIANT) do-6_report do-gds) > $(TOP)/eco_final.log 2>&1 \
-	    || { tail -20 $(TOP)/eco_final.log; exit 1; }
-	cp $(TOP_RESULT)/6_final.gds $(TOP)/final.gds
-	cp $(TOP_RESULT)/6_final.def $(TOP)/final.def
-	scripts/check_route.sh $(PRODUCT) $(TOP)/orfs $(TOP_VARIANT)
-endif
+# The ECO stage times the routed layout with sign-off's own parasitics of
+# it, taken by a parasitics-only run on the routed DEF, and repairs what
+# misses there on a copy of the database (flow/LEVEL/eco.tcl), which is
+# routed again and streamed out as the level's final layout.
+ECO_PARASITICS = build/signoff/$(PRODUCT)_eco
+ECO_DIR        = build/$(PRODUCT)/orfs/results/ihp-sg13g2/$(PRODUCT)/eco
+ECO_STAGE      = cp $(call orfs_base,$(PRODUCT))/6_final.def $(TOP)/routed.def && \
+    signoff run $(TOP_SIGNOFF) --only parasitics -D layout_def=$(TOP)/routed.def --out $(ECO_PARASITICS) \
+        > $(TOP)/eco_parasitics.log 2>&1 || { tail -20 $(TOP)/eco_parasitics.log; exit 1; }; \
+    rm -rf build/$(PRODUCT)/orfs/*/ihp-sg13g2/$(PRODUCT)/eco && mkdir -p $(ECO_DIR) && \
+    cp $(call orfs_base,$(PRODUCT))/6_final.odb $(ECO_DIR)/eco_start.odb && \
+    cp $(call orfs_base,$(PRODUCT))/6_final.sdc $(ECO_DIR)/eco_start.sdc && \
+    { ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+      ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+      $(call orfs,$(PRODUCT),FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl run) > $(TOP)/eco.log 2>&1 \
+      || { tail -20 $(TOP)/eco.log; exit 1; }; } && \
+    grep -E '^(eco_|PASS eco)' $(TOP)/eco.log && \
+    $(call orfs,$(PRODUCT),FLOW_VARIANT=eco do-6_report do-gds) > $(TOP)/eco_final.log 2>&1 \
+      || { tail -20 $(TOP)/eco_final.log; exit 1; }
 
 # The stock flow's netlist leaves out the antenna diodes that the SPEF
 # names, so the routed netlists that are handed off and timed are written
 # again with every cell that has a signal pin.
-NETLIST_RUN = ODB=$(2)/6_final.odb NETLIST=$@ \
+NETLIST_RUN = ODB=$(call orfs_result,$(1))/6_final.odb NETLIST=$@ \
     $(PNR_SCRIPT) scripts/write_netlist.tcl > build/$(1)/write_netlist.log 2>&1 \
     || { tail -20 build/$(1)/write_netlist.log; exit 1; }; \
     sed -i '1i // Routed netlist of $(1), written by make (scripts/write_netlist.tcl)' $@
 
 $(LANE)/final.v: $(LANE)/final.def scripts/write_netlist.tcl
-	$(call NETLIST_RUN,tracking_lane,$(LANE_RESULT))
+	$(call NETLIST_RUN,tracking_lane)
 
 $(TOP)/final.v: $(TOP)/final.def scripts/write_netlist.tcl
-	$(call NETLIST_RUN,$(PRODUCT),$(TOP_RESULT))
+	$(call NETLIST_RUN,$(PRODUCT))
 
 # ======================================================================
 # Fill
@@ -326,6 +313,8 @@ fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
 # a session as for the lane.
 VIEWS        := $(TOP)/views
 VIEWS_WORK   := $(TOP)/views_work
+TOP_RESULT    = $(call orfs_result,$(PRODUCT))
+LANE_RESULT   = $(call orfs_result,tracking_lane)
 TOP_VIEW_RUN  = LEVEL=$(PRODUCT) CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/$(PRODUCT).views.sdc \
     SPEF=$(TOP_RESULT)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
     $(PNR_SCRIPT) scripts/top_views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
@@ -450,7 +439,7 @@ scan-sim-lane: $(LANE)/final.def
 	tools/sim_scan.sh build/scan/lane $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
 
 scan-sim-top: $(TOP)/final.def $(LANE)/final.def
-	tools/sim_scan.sh $(CHECKS)/scan/top $(TOP_RESULT)/6_final.v $(call scan_chains,$(PRODUCT)) \
+	tools/sim_scan.sh $(CHECKS)/scan/top $(call orfs_result,$(PRODUCT))/6_final.v $(call scan_chains,$(PRODUCT)) \
 	    $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
 
 # ======================================================================
@@ -480,7 +469,7 @@ utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
 idle-power: $(TOP)/final.v $(LANE)/final.v
 	BUILD_DIR=$(CHECKS)/checks/idle_power BENCH_DEFINES="$(BENCH_DEFINES)" BENCH_CASES=$(BENCH_CASES) \
 	    scripts/idle_power.sh $(PRODUCT) $(TOP)/final.v $(LANE)/final.v \
-	    $(TOP_RESULT)/6_final.spef $(LANE_RESULT)/6_final.spef
+	    $(call orfs_result,$(PRODUCT))/6_final.spef $(call orfs_result,tracking_lane)/6_final.spef
 
 # ======================================================================
 # Supply current at the fast corner
@@ -660,19 +649,18 @@ eco-rehearsal: $(TOP)/final.def
 # CI and sign-off
 # ======================================================================
 
-# The lane is built first. The derivative's steps then run beside the
-# 6-channel top's, both products reading the finished lane, and the
-# benches, which read only the RTL and the testbenches, run beside all
-# of them. In turn with the rest, the steps of both products took 33
-# minutes against CI's 30, 20 with the benches beside them, and the
-# derivative's ECO stage adds about 2.5 minutes.
-CI_LANE    := synth-lane equiv-lane place-lane early-lane check-floorplan-lane route-lane views-lane
-CI_DERIVED := $(addprefix partinico_pm12:,synth-top equiv-top place-top early-top check-floorplan-top route-top \
-              equiv-final-top scan-sim-top)
-CI_TOP     := synth-top equiv-top place-top early-top check-floorplan-top route-top \
-              equiv-final-lane equiv-final-top scan-sim-lane scan-sim-top
-CI_STEPS   := $(CI_LANE) --fork $(CI_DERIVED) --join $(CI_TOP)
-CI_BESIDE  := bench-lane bench-top partinico_pm12:bench-top
+CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
+            place-lane early-lane check-floorplan-lane route-lane views-lane \
+            place-top early-top check-floorplan-top route-top \
+            equiv-final-lane equiv-final-top
+CI_STEPS += scan-sim-lane scan-sim-top
+CI_STEPS += $(addprefix partinico_pm12:,synth-top equiv-top place-top early-top check-floorplan-top route-top \
+            equiv-final-top scan-sim-top)
+
+# The benches read only the RTL and the testbenches, so they run beside
+# the layout steps. One after the other, the steps of both products
+# would take about 28 of CI's 30 minutes.
+CI_BESIDE := bench-lane bench-top partinico_pm12:bench-top
 
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(addprefix --beside ,$(CI_BESIDE)) $(CI_STEPS)

@@ -3,15 +3,12 @@
 # run_steps.sh          Make each step in turn and count the results
 # ----------------------------------------------------------------------
 
-# Usage: run_steps.sh [--beside STEP]... STEP... [--fork STEP... --join] STEP...
+# Usage: run_steps.sh [--beside STEP]... STEP...
 # A step is a make target, or PRODUCT:TARGET for one product's target.
 # The steps given with --beside run one after another in the background,
 # each with a log of its own, while the other steps run in turn, and
-# their logs and results follow at the end. The steps between --fork and
-# --join also run one after another in the background, from the point
-# where the steps in turn reach --fork, so that they may use what the
-# steps before it built. Every step counts, so a failure beside the
-# others still fails the run.
+# their logs and results follow at the end. Every step counts, so a
+# failure beside the others still fails the run.
 
 set -uo pipefail
 
@@ -20,33 +17,17 @@ failed=0
 failures=()
 beside=()
 steps=()
-forked=()
-fork_at=-1
-in_fork=0
 
 while [[ $# -gt 0 ]]; do
     if [[ $1 == --beside ]]; then
         [[ $# -ge 2 ]] || { echo "--beside needs a step"; exit 2; }
         beside+=("$2")
         shift 2
-    elif [[ $1 == --fork ]]; then
-        [[ $fork_at -lt 0 ]] || { echo "only one --fork is allowed"; exit 2; }
-        fork_at=${#steps[@]}
-        in_fork=1
-        shift
-    elif [[ $1 == --join ]]; then
-        [[ $in_fork -eq 1 ]] || { echo "--join needs a --fork before it"; exit 2; }
-        in_fork=0
-        shift
-    elif [[ $in_fork -eq 1 ]]; then
-        forked+=("$1")
-        shift
     else
         steps+=("$1")
         shift
     fi
 done
-[[ $in_fork -eq 0 ]] || { echo "--fork needs a --join"; exit 2; }
 
 make_step() {
     local step=$1
@@ -77,53 +58,38 @@ count() {
 # that ended without them fails.
 logs=build/steps
 declare -A log_of
-for step in "${beside[@]}" "${forked[@]}"; do
+for step in "${beside[@]}"; do
     log_of[$step]=$logs/${step//[:\/]/_}.log
 done
-jobs_started=()
-
-start_group() {
+if [[ ${#beside[@]} -gt 0 ]]; then
     mkdir -p "$logs"
-    for step in "$@"; do
-        rm -f "${log_of[$step]}" "${log_of[$step]}.status"
-    done
-    echo "=== $* started beside the others, logs in $logs"
+    rm -f "${log_of[@]}" "${log_of[@]/%/.status}"
+    echo "=== ${beside[*]} started beside the others, logs in $logs"
     (
-        for step in "$@"; do
+        for step in "${beside[@]}"; do
             start=$SECONDS
             make_step "$step" > "${log_of[$step]}" 2>&1
             echo "$? $((SECONDS - start))" > "${log_of[$step]}.status"
         done
     ) &
-    jobs_started+=($!)
-}
-
-if [[ ${#beside[@]} -gt 0 ]]; then
-    start_group "${beside[@]}"
+    beside_job=$!
 fi
 
 # ======================================================================
 # Steps in turn
 # ======================================================================
 
-for index in "${!steps[@]}"; do
-    if [[ $index -eq $fork_at && ${#forked[@]} -gt 0 ]]; then
-        start_group "${forked[@]}"
-    fi
-    step=${steps[$index]}
+for step in "${steps[@]}"; do
     start=$SECONDS
     echo "=== $step"
     make_step "$step"
     count "$step" $? $((SECONDS - start))
 done
-if [[ $fork_at -ge ${#steps[@]} && ${#forked[@]} -gt 0 ]]; then
-    start_group "${forked[@]}"
-fi
 
-for job in "${jobs_started[@]}"; do
-    wait "$job"
-done
-for step in "${forked[@]}" "${beside[@]}"; do
+if [[ ${#beside[@]} -gt 0 ]]; then
+    wait "$beside_job"
+fi
+for step in "${beside[@]}"; do
     echo "=== $step (beside)"
     cat "${log_of[$step]}" 2> /dev/null
     if read -r status seconds < "${log_of[$step]}.status" 2> /dev/null; then
