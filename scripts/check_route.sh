@@ -3,14 +3,17 @@
 # check_route.sh        Router violations and slack of a routed level
 # ----------------------------------------------------------------------
 
+# Usage: check_route.sh LEVEL WORK [VARIANT]
 # A router violation or a negative slack fails the level unless the
-# pending list holds a row for it (LEVEL:routing or LEVEL:slack).
+# pending list holds a row for it (LEVEL:routing or LEVEL:slack). A flow
+# variant (the ECO stage, eco) is judged on its own results and reports.
 
 set -uo pipefail
 
 level=$1
 work=$2
-reports=$work/reports/ihp-sg13g2/$level/base
+variant=${3:-base}
+reports=$work/reports/ihp-sg13g2/$level/$variant
 pending=signoff/pending
 failed=0
 
@@ -35,6 +38,9 @@ judge() {
 # ======================================================================
 
 drc=$reports/5_route_drc.rpt
+if [[ $variant != base ]]; then
+    drc=$reports/${variant}_route_drc.rpt
+fi
 if [[ ! -f $drc ]]; then
     judge routing no "no router report at $drc"
 else
@@ -77,7 +83,7 @@ if [[ $level != tracking_lane ]]; then
 fi
 
 log=$work/check_route.log
-LEFS=$lefs LIBS=$libs DEF=$work/results/ihp-sg13g2/$level/base/6_final.def SDC=${ROUTE_SDC:-$root/constraints/$level.func.sdc} \
+LEFS=$lefs LIBS=$libs DEF=$work/results/ihp-sg13g2/$level/$variant/6_final.def SDC=${ROUTE_SDC:-$root/constraints/$level.func.sdc} \
     openroad -no_init -no_splash -exit "$root/scripts/check_route.tcl" > "$log" 2>&1
 
 figure() {
@@ -92,8 +98,12 @@ for name in illegal_placement unconnected_supply_pins unrouted_nets; do
     judge layout "$(count_ok "$value")" "${value:-unread} ${name//_/ }"
 done
 
-unmatched=$(grep -c -i "not found" "$log")
-judge constraints "$(count_ok "$unmatched")" "$unmatched constraints that match nothing"
+# A log that stopped early has no count of unmatched constraints
+unmatched=""
+if grep -q "^check_route done" "$log"; then
+    unmatched=$(grep -c -i "not found" "$log")
+fi
+judge constraints "$(count_ok "$unmatched")" "${unmatched:-unread} constraints that match nothing"
 unconstrained=$(figure unconstrained_endpoints)
 judge constraints "$(count_ok "$unconstrained")" "${unconstrained:-unread} unconstrained endpoints"
 if ! grep -q "^check_route done" "$log"; then
