@@ -28,6 +28,8 @@ Macros                             11                 11
 =================================  =================  =================
 
 Clocks, modes, resets, port names and port budgets are those of the 6-channel block.
+The netlist of release 2.0 lacks the register-bank clock gates of the Clock gating and idle section: the synthesis script applies the reset and test-mode timing that lets synthesis find the banks' enables only to the top named ``partinico_pm``, so the derivative holds the 10 root gates of its RTL alone, where the script with its test corrected gave 413 bank gates beside them and 39,550 top cells of 693,017 um2 (synthesis run of 2026-12-25, not kept).
+The netlist is proved equal to the RTL and meets every limit, its idle power included, but the outline was sized from the ungated netlist, so the correction waits for the derivative's next layout.
 At 24 streams FIR2 and FIR3 hold 8 partial sums for each stream in 192 of the 256 words of each sum macro, which the decimator chapter allows up to 32 streams.
 
 2 Outline
@@ -147,6 +149,7 @@ The lanes' clock pins all face the spine, 0.5 to 1.8 mm from the root.
 The macro clock pins lie in C3, up to 1.6 mm from the root, and in C1 and R2, 2.2 to 2.9 mm from it, and the front-end registers beside the north row of lanes are 3.4 mm away, measured along x and y.
 At the 6-channel block the farthest sinks, the front-end registers at the north end of its lane column, are 3.3 mm from its clock pin, and its routed tree reaches every sink within 2.43 ns (run record "Release 1.2").
 The derivative's farthest sinks are as far, so its insertion is expected near 2.5 ns, against 2.9 ns for the top's sinks and 3.0 ns flat, and the flat clock script measures it.
+On the routed derivative it measured 2.245 to 2.583 ns over every sink, a skew of 0.339 ns (run record "Release 2.0").
 The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
 
 The power grid is that of the 6-channel block.
