@@ -4,7 +4,7 @@ Integration notes
 
 Partinico-PM is delivered to the chip as one hard macro, ``partinico_pm``, on IHP SG13G2.
 It contains ``LANES`` hardened tracking lanes and 11 SRAM macros, and it is placed as a single block that brings its power grid and clock trees.
-The block is built with 3 lanes, so it tracks 6 channels.
+The block is built with 3 lanes, so it tracks 6 channels, and the 12-channel derivative ``partinico_pm12``, built with 6 lanes, is described in section 10.
 Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.1% utilization.
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
@@ -250,6 +250,7 @@ The sign-off state of the delivered views is recorded here for each hand-off.
 Release 1.0, built from a clean checkout of commit 092ca81 with the RTL frozen at ba7ac16, passed the sign-off command's release run at both levels (run record "Release 1.0").
 Release 1.1 was not signed off as a whole: the top's release run failed on the kit's global TopMetal2 minimum alone (run record "Release 1.1").
 Release 1.2 was built from a clean checkout of commit a4d647e and signed off in that checkout at commit 6e1a7ac (run record "Release 1.2"), and the committed views in ``views/`` are written from it.
+Release 2.0 adds the 12-channel derivative of section 10 and leaves the 6-channel block as in release 1.2, whose netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile.
 
 =============  ==================================================================
 Level          State of release 1.2
@@ -273,7 +274,7 @@ Global TopMetal minimums            the kit's TM1.c (lane) and TM2.c (both level
                                     chip brings TopMetal2 to 25% over the block
 Channel count                       ``LANES`` = 3 gives 6 channels where the requirements name 12, chosen
                                     by the size rule at the first synthesis; the 12-channel derivative
-                                    ``partinico_pm12`` is not yet built
+                                    ``partinico_pm12`` of section 10 gives the twelve
 Extraction corners                  one, the kit's only extraction rule file, with sign-off's spread of
                                     its capacitance (x1.12 slow, x0.88 fast)
 Hand-off parasitics                 the SPEF and the Liberty views come from the flow's own extraction
@@ -341,3 +342,132 @@ The lane's clusters lie at the same place in each lane, whose origins in the blo
 A metal-only fix joins spares by rewiring only, on the routed database.
 The stages were rehearsed once on a copy of the routed top with ``make eco-rehearsal``, which joins a spare buffer into a net with slack to spare, routes it without violation, and compares every base layer of the new GDS with that of the routed top by XOR (run record "Spare cells and the metal-only ECO rehearsal").
 The rehearsal is not part of sign-off or of the views, and its layout does not ship.
+
+10 The 12-channel derivative
+----------------------------
+
+The 12-channel derivative is delivered as a hard macro of its own, ``partinico_pm12``, built from the same RTL at ``LANES`` = 6 (specification, chapter "12-channel derivative").
+It holds six tracking lanes, the same hardened lane as the 6-channel block, and the same 11 SRAM macros, and it has the same clocks, modes, resets, port names and port budgets.
+Its outline is 3,211.20 x 2,517.48 um (8.084 mm2, 1.28 : 1 and not the 3:2 of the requirements, listed below), and its core starts at 62.0% utilization.
+Sections 1 to 9 hold for it as they stand where this section gives no other figure.
+Its figures come from a clean checkout of commit 7bf8562, whose routed DEF and filled GDS equal the working tree's byte for byte, and from the runs named in the run record "Release 2.0".
+
+10.1 Ports and pin edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports of the derivative are placed as listed below, in um from the south-west corner of the block.
+Its ``adc_sample`` bus has 84 bits, ``status_lock`` 12 and ``scan_in`` and ``scan_out`` 16.
+
+================  ============================================================  =====  ======  ======================
+Interface         Ports                                                         Edge   Layer   Position (um)
+================  ============================================================  =====  ======  ======================
+ADC               ``adc_sample[83:0]`` in channel order, lane 0 at the north    west   Metal3  y 312.06 to 1,997.94
+ADC enable        ``adc_valid``                                                 west   Metal3  y 1,155.00
+Status            ``status_idle``, ``status_overflow``, ``status_acq_busy``,    east   Metal3  y 23.10 to 249.06
+                  ``status_lock[11:0]``
+APB               ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``,           east   Metal3  y 2,236.08 to 2,494.38
+                  ``presetn``, ``pclk``, ``pwdata[31:0]``, ``paddr[11:0]``,
+                  ``pwrite``, ``penable``, ``psel``
+Test in           ``scan_in[15:0]``, ``scan_en``, ``test_mode``                 south  Metal2  x 1,639.68 to 1,724.16
+Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,729.44, 1,734.24
+Time sync         ``time_sync``                                                 south  Metal2  x 1,739.04
+Test out          ``scan_out[15:0]``                                            south  Metal2  x 1,744.32 to 1,819.20
+================  ============================================================  =====  ======  ======================
+
+Each row of lanes has the sample bits of its two lanes beside it, the even lane's above the odd lane's, so the bits run in channel order from the north.
+The pins lie on the same tracks as the 6-channel block's.
+
+10.2 Clocks and timing at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.245 and 2.583 ns at the slow corner, a skew of 0.339 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.303 and 1.372 ns.
+The mean ``clk_core`` arrival at the registers that serve the ports is 2.286 ns (1.467 ns typical, 1.000 ns fast), and that of ``pclk`` 0.802 ns at the slow corner (sign-off clocks check of the record run).
+``pclk`` enters the east edge at y 2,348.22 um.
+
+The hand-off constraints of the derivative give the port budgets as the numbers below, in ns (``build/partinico_pm12/views/partinico_pm12_*.func.sdc``).
+
+=============================  ==============  ==============  ==============  ==============
+Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
+=============================  ==============  ==============  ==============  ==============
+``adc_sample``, ``adc_valid``  4.894           1.914           3.717           0.854
+``time_sync``                  5.494           1.914           4.317           0.854
+``status_*``                   1.386           -2.194          2.446           -1.017
+APB inputs                     9.795           0.699           9.341           0.297
+APB outputs                    8.301           -0.795          8.703           -0.341
+=============================  ==============  ==============  ==============  ==============
+
+``make PRODUCT=partinico_pm12 views-check`` timed the macro alone with these constraints and its Liberty views: the worst port setup slack was 0.385 ns at the slow corner and the worst port hold slack 0.071 ns at the fast corner, and every arc agreed with flat timing within 18 ps.
+
+10.3 Supply and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the TopMetal1 straps and ring of the derivative's grid, on the same 37.8 um pitch per net as the 6-channel block's.
+The abstract has 85 ``VDD`` and 86 ``VSS`` pin shapes.
+The figures of the derivative on its workload are listed below.
+
+==============================  ==================  ==================
+Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
+==============================  ==================  ==================
+Power of the block              395.3 mW            589.0 mW
+of which the lanes and SRAMs    336.9 mW            503.0 mW
+Current into ``VDD``            366.0 mA            446.2 mA
+Static IR drop, top grid VDD    0.173%              0.173%
+Static IR drop, top grid VSS    0.131%              0.131%
+==============================  ==================  ==================
+
+The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``.
+The lanes' own grid drops are those of section 4, so the block drops at most 0.296% on ``VDD`` and leaves the rest of the 3% to the chip.
+``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 55.61% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 24.57%.
+
+10.4 Views, fill and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views carry its own name: ``partinico_pm12.gds``, ``partinico_pm12.lef``, ``partinico_pm12_slow.lib``, ``partinico_pm12_typ.lib``, ``partinico_pm12_fast.lib``, ``partinico_pm12.v``, ``partinico_pm12.spef`` and ``partinico_pm12_{slow,fast}.{func,shift}.sdc``, built by ``make PRODUCT=partinico_pm12 views`` into ``build/partinico_pm12/views``, with the lane's netlist and SPEF beside them, and the committed abstract and Liberty views are in ``views/``.
+The Liberty cell, the LEF macro and the netlist module are all ``partinico_pm12``, so they cannot be taken for the 6-channel block's.
+
+The densities of the derivative's hand-off GDS are listed below (``build/partinico_pm12/fill_density.txt``).
+
+=============  ===========  ====================
+Layer          Density (%)  Lowest 800 um window
+=============  ===========  ====================
+Activ          37.24        34.66
+GatPoly        18.21        16.78
+Metal1         39.04        37.05
+Metal2         37.22        31.23
+Metal3         38.11        31.71
+Metal4         41.97        34.97
+Metal5         36.13        26.91
+TopMetal1      29.20        28.54
+TopMetal2      0.00         0.00
+=============  ===========  ====================
+
+Section 7 holds for the derivative: TopMetal2 is left to the chip, which brings it to 25% over the block, and the derivative's density run is open on TM2.c alone, listed in ``signoff/pending``.
+With the fill drawn as grounded metal the derivative's worst slacks stayed positive, the lowest at +0.075 ns (lane hold, fast corner); the fill cost 49 ps of setup flat and 65 ps in the lane alone (``make PRODUCT=partinico_pm12 fill-timing``).
+The stricter reading of the kit's antenna deck flagged no gate in the derivative's GDS (``make PRODUCT=partinico_pm12 antenna-strict``).
+The derivative holds 20 spare clusters at its top, 1.32% of its logic cells, and the lane's 13 in each lane (``doc/spare_clusters_partinico_pm12.rst``, generated by ``make PRODUCT=partinico_pm12 spare-list`` and included below).
+
+.. include:: spare_clusters_partinico_pm12.rst
+
+10.5 Status and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative was built from a clean checkout of commit 7bf8562 and signed off in that checkout (run record "Release 2.0"): SIGNOFF PASS with ``--record`` at commit 989deab and in its release run at commit fec79a6, beside a repeated SIGNOFF PASS of the lane on the same lane layout.
+Its density rules, run apart on the same filled GDS, are open only on the kit's global TopMetal2 minimum, and every own check passed.
+Its netlist lacks the register-bank clock gates that the specification asks synthesis to add (specification, chapter "12-channel derivative", section 1); its power figures above are those of the netlist without them.
+
+The items that are open for the derivative are listed below, with those of section 8 that hold for it too.
+
+==================================  =====================================================================
+Item                                State
+==================================  =====================================================================
+Outline                             1.28 : 1 in place of the requirements' 3:2; a 3:2 outline needs the
+                                    lane re-hardened at 529.20 x 1,475.04 um, which the 6-channel block
+                                    would have to take as well (design review R3-1); left for the
+                                    customer's decision
+Register-bank clock gates           none in the derivative's netlist, against 413 with the synthesis
+                                    script corrected; its idle power of 9.33% meets the 15% limit
+                                    without them
+Global TopMetal2 minimum            TM2.c of the derivative's density run, listed in ``signoff/pending``
+Extraction corners, hand-off        as in section 8
+parasitics, current-density limits
+==================================  =====================================================================

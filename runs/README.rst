@@ -67,6 +67,14 @@ No.    Run                                    Level   Stage           WNS (ns)  
 51     Density rules of 1.2                   top     DRC             n/a       n/a       n/a        n/a       n/a    n/a
 52     Release run of 1.2                     lane    sign-off        +0.362    0         0          n/a       0      662,648
 53     Release run of 1.2                     top     sign-off        +0.182    0         0          n/a       0      873,617
+54     Derivative, plan's outline             top12   global route    n/a       n/a       n/a        10,691    n/a    n/a
+55     Derivative, twiddle in R2, C1 42 rows  top12   detailed route  -0.066    -0.121    0          612       0      n/a
+56     Derivative, collection in the spine    top12   detailed route  -0.039    -0.065    0          4,332     0      n/a
+57     Derivative after the ECO stage         top12   ECO             +0.156    0         0          n/a       0      n/a
+58     Lane run, clean checkout of 7bf8562    lane    sign-off        +0.362    0         0          n/a       0      662,648
+59     Record of 2.0, clean checkout          top12   sign-off        +0.156    0         0          n/a       0      1,013,838
+60     Density rules of 2.0                   top12   DRC             n/a       n/a       n/a        n/a       n/a    n/a
+61     Release run of 2.0                     top12   sign-off        +0.156    0         0          n/a       0      1,013,838
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -98,3 +106,5 @@ the fix and the figures before and after. They are named by title.
 * Fill and density of both levels (runs 35 to 37, 40 and 41)
 * Release 1.1 (runs 38 to 44)
 * Release 1.2 (runs 45 to 53)
+* 12-channel derivative floorplan (runs 54 to 57)
+* Release 2.0 (runs 58 to 61)

@@ -15,20 +15,20 @@ Every instance of the core gains the prefix ``u_pm``, for example ``u_pm.gen_lan
 
 The sizes that follow from ``LANES`` are listed below, with both tops synthesized from the present sources by the same script.
 
-=================================  =================  =================
-Quantity                           6-channel block    Derivative
-=================================  =================  =================
-Lanes, channels, decimated streams 3, 6, 12           6, 12, 24
-``adc_sample`` bits                42                 84
-``status_lock`` bits               6                  12
-Scan chains (``scan_in`` bits)     10                 16
-Synthesized top cells              37,417             45,315
-Synthesized top cell area          641,210 um2        732,390 um2
-Macros                             11                 11
-=================================  =================  =================
+==================================  =================  =================
+Quantity                            6-channel block    Derivative
+==================================  =================  =================
+Lanes, channels, decimated streams  3, 6, 12           6, 12, 24
+``adc_sample`` bits                 42                 84
+``status_lock`` bits                6                  12
+Scan chains (``scan_in`` bits)      10                 16
+Synthesized top cells               37,417             45,315
+Synthesized top cell area           641,210 um2        732,390 um2
+Macros                              11                 11
+==================================  =================  =================
 
 Clocks, modes, resets, port names and port budgets are those of the 6-channel block.
-The netlist of release 2.0 lacks the register-bank clock gates of the Clock gating and idle section: the synthesis script applies the reset and test-mode timing that lets synthesis find the banks' enables only to the top named ``partinico_pm``, so the derivative holds the 10 root gates of its RTL alone, where the script with its test corrected gave 413 bank gates beside them and 39,550 top cells of 693,017 um2 (synthesis run of 2026-12-25, not kept).
+The netlist of release 2.0 lacks the register-bank clock gates of the Clock gating and idle section: the synthesis script applies the reset and test-mode timing that lets synthesis find the banks' enables only to the top named ``partinico_pm``, so the derivative holds the 10 root gates of its RTL alone, where the script with its test corrected gave 413 bank gates beside them and 39,550 top cells of 693,017 um2 (probe in run record "Release 2.0", section 5).
 The netlist is proved equal to the RTL and meets every limit, its idle power included, but the outline was sized from the ungated netlist, so the correction waits for the derivative's next layout.
 At 24 streams FIR2 and FIR3 hold 8 partial sums for each stream in 192 of the 256 words of each sum macro, which the decimator chapter allows up to 32 streams.
 
@@ -113,10 +113,10 @@ Row    Macros, west to east                            Orientation  Place
 =====  ==============================================  ===========  ============================
 R1     ``u_fft_bank0``, ``u_fft_bank1``,               R0           north edge, pins down
        ``u_fft_bank2``
-R2     ``u_twiddle``, ``u_fft_bank3``, ``u_fifo_low``,  MX           above the lanes, pins up,
-       ``u_fifo_high``                                              facing R1
-R3     ``u_fir_sum0``, ``u_fir_sum1``, ``u_fir_sum2``,  MX           south edge, pins up
-       ``u_fir_coef``
+R2     ``u_twiddle``, ``u_fft_bank3``,                 MX           above the lanes, pins up,
+       ``u_fifo_low``, ``u_fifo_high``                              facing R1
+R3     ``u_fir_sum0``, ``u_fir_sum1``,                 MX           south edge, pins up
+       ``u_fir_sum2``, ``u_fir_coef``
 =====  ==============================================  ===========  ============================
 
 Rows R1 and R2 share the north channel C1 of 42 rows (158.76 um), which holds the acquisition engine in its west part and the record path and APB slave in its east part.

@@ -3,64 +3,71 @@
 Partinico-PM is the digital core of a multi-channel phasemeter for the optical benches of a space gravitational-wave interferometer.
 Each tracking lane follows two heterodyne beat notes with digital phase-locked loops, an FFT acquisition engine finds each tone before lock, and a shared decimator brings the residual phase and frequency of every channel down to 1 kS/s.
 Time-stamped 64-bit records leave through a FIFO that an APB host reads.
-The block is a hard macro on IHP SG13G2 at 150 MHz, built in two levels: the top `partinico_pm` with the acquisition engine, the decimator, the record FIFO, APB, control and all 11 SRAMs, and the hardened `tracking_lane`, placed `LANES` times.
-`LANES` is 3 (six channels), the size chosen at the first synthesis.
+The block is a hard macro on IHP SG13G2 at 150 MHz, built in two levels: a top with the acquisition engine, the decimator, the record FIFO, APB, control and all 11 SRAMs, and the hardened `tracking_lane`, placed `LANES` times.
+It comes in two sizes from the same frozen RTL and the same hardened lane:
 
-![Routed top level of release 1.2](doc/images/partinico_pm.png)
+| Product | Lanes | Channels | Die | Top-level cells |
+|---|---|---|---|---|
+| `partinico_pm`, the 6-channel block | 3 | 6 | 2,818.08 x 1,878.66 um (5.294 mm2, 3:2) | 37,417 synthesized |
+| `partinico_pm12`, the 12-channel derivative | 6 | 12 | 3,211.20 x 2,517.48 um (8.084 mm2, 1.28 : 1) | 45,315 synthesized |
+
+![Routed 6-channel block of release 1.2](doc/images/partinico_pm.png)
+
+The routed derivative is pictured in `doc/images/partinico_pm12.png`.
 
 ## Status
 
-Release 1.2 (run record "Release 1.2", runs 45 to 53 of `runs/README.rst`) closes both levels on one standard-cell Liberty, the kit's own revision 0.1.4, which synthesis, the flow's repair, sign-off, the own checks and the hand-off views all read; up to release 1.1 the flow and sign-off read the platform's copy, revision 0.1.3.
-A clean checkout of commit a4d647e rebuilt both levels, the filled GDS and the views, and the committed views equal the rebuilt ones; the sign-off runs were made in that checkout at commit 6e1a7ac, which changed no input of the build.
-The lane and the top each gave SIGNOFF PASS with `--record` and SIGNOFF PASS in their release runs (lane 21:40, top 21:58 UTC, 2026-12-24), so both levels of release 1.2 are signed off; what stays open is the pair of density rows below and the channel count.
-The kit's density rules run apart from each level's sign-off, on the same filled GDS, in `signoff/tracking_lane_density.toml` and `signoff/partinico_pm_density.toml` (`--only drc`).
-Every density rule passes at both levels but the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, and TM2.c at the top, whose TopMetal2 is left free for the chip.
-They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of both levels to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
-The kit's extra DRC rules, which the top's sign-off leaves out as at a release of over 10,000 cells, ran once on the top's filled GDS of this release in `signoff/partinico_pm_extra.toml` and passed, with no marker, in 27 minutes; the lanes inside it are taken from the lane's record run, which runs the extra rules itself.
-The outline is the specification's: 62.1% starting utilization in a 3:2 die of 2,818.08 x 1,878.66 um (5.294 mm2, within the 5.3 mm2 goal).
-RTL freeze is declared at commit ba7ac16.
-`LANES` is 3, so the block has six channels where the requirements name twelve: the lane came out at 33,225 cells, 2.8 times its estimate, and three lanes is the size nearest the 104,000-cell target (specification, Design, section 3 "The LANES parameter").
-The 12-channel derivative `partinico_pm12` has its locked limits in `signoff/` and is not yet built.
+Release 2.0 (run record "Release 2.0") holds both products.
+The 6-channel block is that of release 1.2 (run record "Release 1.2", runs 45 to 53 of `runs/README.rst`): its netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile, and both of its levels gave SIGNOFF PASS with `--record` and in their release runs.
+The derivative was built from a clean checkout of commit 7bf8562, whose routed DEF and filled GDS equal the working tree's byte for byte, and its sign-off runs were made there: the lane's sign-off repeated (SIGNOFF PASS), the derivative's `--record` run at commit 989deab (SIGNOFF PASS, 31 passed) and its release run at commit fec79a6 (SIGNOFF PASS, 32 passed), so both products of release 2.0 are signed off; the derivative's density run is open only on the TopMetal2 row below.
+Two requirements are missed by the derivative and listed with their causes: its outline is not 3:2, and its netlist lacks the register-bank clock gates, because the synthesis script applies the timing that finds the banks' enables only to the top named `partinico_pm` (specification, chapter "12-channel derivative", section 1); the derivative meets every limit without them, its idle power included, and the correction changes its netlist and outline, so it waits for the derivative's next layout.
+The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, and TM2.c at both tops, whose TopMetal2 is left free for the chip.
+They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
+The 6-channel block has six channels where the requirements name twelve, because the size rule chose `LANES` = 3 at the first synthesis (specification, Design, section 3); the 12-channel derivative gives the twelve.
+Its outline is 1.28 : 1, not the 3:2 of the requirements, because a 3:2 core at 62% utilization cannot hold two columns of the reused lane with the macros' rows and channels; a 3:2 outline needs the lane re-hardened, which would change the released 6-channel block too, so this is left for the customer's decision (design review R3-1, specification chapter "12-channel derivative", section 2).
+RTL freeze is declared at commit ba7ac16, and the derivative's product top adds no change to the frozen RTL.
 
 ## Targets and results
 
-The figures below come from the sign-off record runs of both levels in a clean checkout of commit a4d647e, run at commit 6e1a7ac (runs 47 and 49 of `runs/README.rst`, run record "Release 1.2"), and from the project's own checks run in the same checkout on the same layouts.
+The figures of the 6-channel block come from its sign-off record runs in a clean checkout of commit a4d647e, run at commit 6e1a7ac (runs 47 and 49 of `runs/README.rst`, run record "Release 1.2"), and from the project's own checks on the same layouts.
+The figures of the derivative come from its record run in a clean checkout of commit 7bf8562, run at commit 989deab (run 60, run record "Release 2.0"), and from the project's own checks on the same layout, which equals the working tree's byte for byte.
 Every figure rests on the kit's standard-cell Liberty, revision 0.1.4.
 The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.182 ns, lane +0.362 ns | sign-off slack |
-| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.799 ns, lane +16.81 ns | sign-off slack |
-| Hold, slow and fast corners, both modes | slack >= 0 | top +0.080 ns, lane +0.073 ns (fast) | sign-off slack |
-| Port budgets, uncertainty, derates, drivers, loads | as the specification | met | sign-off sdc, constrained |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical |
-| Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.060 ns (covers the fill's measured 40 ps) | +0.182 / +0.799 ns | `make flat-timing` |
-| Flat hold across both levels on sign-off's parasitics, fast and slow, func / shift | slack >= 0.017 ns | +0.080 / +0.080 ns (fast), +0.303 ns (slow) | `make flat-timing` |
-| Timing with the fill as grounded metal, sign-off's capacitance spread | slack >= 0 | lane alone +0.297 ns setup, +0.075 ns hold (fast); flat +0.142 ns setup, +0.088 ns hold (fast); fill cost 40 ps flat, 65 ps in the lane | `make fill-timing` |
-| Core clock insertion, flat | <= 3.0 ns | 2.432 ns | `make flat-clock` |
-| Core clock skew, flat | <= 0.6 ns | 0.478 ns | `make flat-clock` |
-| Lane pin to register / lane skew | <= 1.4 / 0.25 ns | 1.172 / 0.129 ns | `make flat-clock` |
-| Idle power against full-load cell power, slow corner | <= 15% | 11.40% (estimate: zero-delay activity, SRAMs left out) | `make idle-power` |
-| Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.173% / 0.105% | sign-off ir |
-| Power on the workload, block, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW, 231.4 mA per rail at the fast corner | sign-off power; `make fast-power` |
-| Supply grid current density, fast corner, both levels | kit's DC limits | worst segment 39.75% of its limit (top Metal5); temperature and via unit of the limits unconfirmed | `make current-density` |
-| Samples per lane per cycle, sustained | >= 1.0 | 1.0 | testbench workload |
-| Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | testbench, largest run |
-| Loop latency, sample register to frequency | <= 12 cycles | 8 | `make loop-latency` |
-| No control output unknown after reset | 0 | 0 | `make four-state` |
-| Scan shift through every chain | all chains | 2 lane, 10 top chains pass | `make scan-sim` |
-| DRC, LVS, antennas, router violations | none | none | sign-off drc, lvs, antenna, routing |
-| Density rules, run apart on the filled GDS | none | none but the kit's global TopMetal minimums (TM1.c and TM2.c at the lane, TM2.c at the top), listed in `signoff/pending` | `signoff/*_density.toml`, `--only drc` |
-| Kit's extra DRC rules on the top's filled GDS, once a release | none | none, in 27 minutes (lanes from the lane's own run, which includes them) | `signoff/partinico_pm_extra.toml`, `--only drc` |
-| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged on the filled GDS of release 1.2 | `make antenna-strict` |
-| Nothing on TopMetal2 or TopVia2, abstract and GDS of both levels | 0 shapes | 0 | `make views-check` |
-| Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% (95% by the top-level testbench alone, which is what counts at a release) | sign-off mutants |
-| Size | about 104,000 cells | 134,342 logic cells over both levels at `LANES` = 3 (missed: the lane is 2.8 times its estimate) | sign-off levels |
-| Starting utilization | 62% | 62.08% | `make utilization` |
-| Die area | <= 5,300,000 um2 | 5,294,214 um2 | sign-off goals |
-| Hand-off views against flat timing | 50 ps | 19 ps slow, 15 ps fast | `make views-check` |
+| Target | Limit | 6-channel block | 12-channel derivative | Source |
+|---|---|---|---|---|
+| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.182 ns, lane +0.362 ns | +0.156 ns | sign-off slack |
+| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.799 ns, lane +16.81 ns | +0.291 ns | sign-off slack |
+| Hold, slow and fast corners, both modes | slack >= 0 | top +0.080 ns, lane +0.073 ns (fast) | +0.073 ns (fast) | sign-off slack |
+| Port budgets, uncertainty, derates, drivers, loads | as the specification | met | met | sign-off sdc, constrained |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
+| Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.060 ns | +0.182 / +0.799 ns | +0.156 / +0.291 ns | `make flat-timing` |
+| Flat hold across both levels on sign-off's parasitics, fast / slow | slack >= 0.017 ns | +0.080 / +0.303 ns | +0.073 / +0.238 ns | `make flat-timing` |
+| Timing with the fill as grounded metal, sign-off's capacitance spread | slack >= 0 | worst +0.075 ns (lane hold, fast); fill cost 40 ps flat, 65 ps in the lane | worst +0.075 ns (lane hold, fast); fill cost 49 ps flat, 65 ps in the lane | `make fill-timing` |
+| Core clock insertion, flat | <= 3.0 ns | 2.432 ns | 2.583 ns | `make flat-clock` |
+| Core clock skew, flat | <= 0.6 ns | 0.478 ns | 0.339 ns | `make flat-clock` |
+| Lane clock pins, spread / lane pin to register / lane skew | <= 0.35 / 1.4 / 0.25 ns | 0.119 / 1.172 / 0.129 ns | 0.069 / 1.174 / 0.129 ns | `make flat-clock` |
+| Idle power against full-load cell power, slow corner | <= 15% | 11.40% | 9.33% | `make idle-power` (estimate: zero-delay activity, SRAMs left out) |
+| Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.173% / 0.105% | 0.173% / 0.131% | sign-off ir |
+| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW | 395.3 / 589.0 mW, 446.2 mA per rail at the fast corner | sign-off power; `make fast-power` |
+| Supply grid current density, fast corner, both levels | kit's DC limits | worst 39.75% of its limit | worst segment 55.61% of its limit (top Metal5) | `make current-density` (temperature and via unit of the limits unconfirmed) |
+| Samples per lane per cycle, sustained | >= 1.0 | 1.0 | 1.0 | testbench workload |
+| Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | 5,398 | testbench, largest run |
+| Loop latency, sample register to frequency | <= 12 cycles | 8 (lane bench) | 8 on all 12 channels | `make loop-latency` |
+| No control output unknown after reset | 0 | 0 | 0 | `make four-state` |
+| Scan shift through every chain | all chains | 2 lane, 10 top chains | 12 lane, 16 top chains | `make scan-sim` |
+| DRC, LVS, antennas, router violations | none | none | none | sign-off drc, lvs, antenna, routing |
+| Density rules, run apart on the filled GDS | none | open only on the kit's global TopMetal minimums (TM1.c and TM2.c at the lane, TM2.c at the top) | open only on TM2.c | `signoff/*_density.toml`, `--only drc` |
+| Kit's extra DRC rules on the top's filled GDS, once a release | none | none, in 27 minutes | not run | `signoff/partinico_pm_extra.toml`, `--only drc` |
+| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | 0 gates flagged | `make antenna-strict` |
+| Nothing on TopMetal2 or TopVia2, abstract and GDS of every level | 0 shapes | 0 | 0 | `make views-check` |
+| Hand-off views against flat timing | 50 ps | 19 ps slow, 15 ps fast | 18 ps slow, 15 ps fast | `make views-check` |
+| Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | 99.3 / 98.4% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% | 93.3 / 95% | sign-off mutants |
+| Size | about 104,000 cells | 134,342 logic cells (missed: the lane is 2.8 times its estimate) | 239,254 cells over both levels | sign-off levels |
+| Starting utilization | 62% | 62.08% | 62.01% | `make utilization` |
+| Die area | <= 5,300,000 / 8,200,000 um2 | 5,294,214 um2 | 8,084,132 um2 | sign-off goals |
+| Outline | 3:2 | 3:2 | 1.28 : 1 (missed, see Status) | specification, Floorplan |
 
 ## Building and testing
 
@@ -70,13 +77,17 @@ The test command is:
 make ci
 ```
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, the equivalence proofs, the flow at full size through detailed routing at both levels, the early sign-off of each placed level, the floorplan check and the scan shift simulation.
+It runs, for the lane, the 6-channel top and the derivative, synthesis, the equivalence proofs, the flow at full size through detailed routing (the derivative through its ECO stage), the early sign-off of each placed level, the floorplan check, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches running beside the layout steps.
+It took 19 minutes 48 seconds on a fresh clone.
 `.ci/run` installs what is missing and calls it.
-`make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off views, runs the full sign-off of the lane, the lane's density rules (`signoff/tracking_lane_density.toml`), the full sign-off of the top and the top's density rules (`signoff/partinico_pm_density.toml`), and then the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`, `make current-density`, which runs the fast-corner power of `make fast-power` first, and `make fill-timing`); `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-Flat timing, flat clock and fill timing read the netlists and parasitics of the sign-off runs in `build/signoff/tracking_lane` and `build/signoff/partinico_pm`, and refuse runs that read another routed DEF than the one built.
-The kit's extra DRC rules at the top run apart, once a release: `signoff run signoff/partinico_pm_extra.toml --only drc --out build/signoff/partinico_pm_extra`.
-`make views` writes the hand-off views of the top (GDS, LEF, Liberty at slow, typical and fast, netlists with every cell that has a signal pin, SPEF, and SDC by mode and corner), and `views/` holds the committed abstract and Liberty views that sign-off compares with them.
-The integration notes (`doc/integration.rst`) give the chip owner the pins, clocks, budgets, resets, supplies and open items.
+
+The variable `PRODUCT` selects the top that the top-level targets build and check: `partinico_pm`, the default, or `partinico_pm12`; the lane is shared and built once.
+`make signoff` rebuilds the lane and both tops to GDS and the hand-off views, runs the full sign-off of the lane and its density rules (`signoff/tracking_lane_density.toml`), and then for each product the full sign-off of the top, its density rules (`signoff/PRODUCT_density.toml`) and the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`, `make current-density`, which runs the fast-corner power of `make fast-power` first, and `make fill-timing`).
+`make PRODUCT=partinico_pm12 signoff` does the same for the lane and one product, `make PRODUCT=partinico_pm12 signoff-top` for one top alone once the lane is signed off, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+Flat timing, flat clock and fill timing read the netlists and parasitics of the sign-off runs in `build/signoff/tracking_lane` and `build/signoff/PRODUCT`, and refuse runs that read another routed DEF than the one built.
+The kit's extra DRC rules at a top run apart, once a release: `signoff run signoff/partinico_pm_extra.toml --only drc --out build/signoff/partinico_pm_extra`, and likewise `signoff/partinico_pm12_extra.toml`.
+`make views` (with `PRODUCT`) writes the hand-off views of a top (GDS, LEF, Liberty at slow, typical and fast, netlists with every cell that has a signal pin, SPEF, and SDC by mode and corner), each file named after its product, and `views/` holds the committed abstract and Liberty views of both tops that sign-off compares with them.
+The integration notes (`doc/integration.rst`) give the chip owner the pins, clocks, budgets, resets, supplies and open items of both products.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts and the IHP SG13G2 kit.
 Synthesis, layout, simulation and the equivalence check run on the tools named in `tools/README.rst`, which lists their versions and which tool runs each step.
@@ -95,5 +106,5 @@ Only a SIGNOFF PASS from the `signoff` command counts as signed off.
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
-| `views/` | hand-off abstract and Liberty views of the top, written by `make views` |
+| `views/` | hand-off abstract and Liberty views of both tops, written by `make views` |
 | `runs/` | table of runs and a record of each run that decided something |
