@@ -24,13 +24,13 @@ Two requirements are missed by the derivative and listed with their causes: its 
 The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, and TM2.c at both tops, whose TopMetal2 is left free for the chip.
 They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
 The 6-channel block has six channels where the requirements name twelve, because the size rule chose `LANES` = 3 at the first synthesis (specification, Design, section 3); the 12-channel derivative gives the twelve.
-Its outline is 1.28 : 1, not the 3:2 of the requirements, because a 3:2 core at 62% utilization cannot hold two columns of the reused lane with the macros' rows and channels; a 3:2 outline needs the lane re-hardened, which would change the released 6-channel block too, so this is left for the customer's decision (design review R3-1, specification chapter "12-channel derivative", section 2).
+The derivative's outline is 1.28 : 1, not the 3:2 of the requirements, because a 3:2 core at 62% utilization cannot hold two columns of the reused lane with the macros' rows and channels; a 3:2 outline needs the lane re-hardened, which would change the released 6-channel block too, so this is left for the customer's decision (design review R3-1, specification chapter "12-channel derivative", section 2).
 RTL freeze is declared at commit ba7ac16, and the derivative's product top adds no change to the frozen RTL.
 
 ## Targets and results
 
 The figures of the 6-channel block come from its sign-off record runs in a clean checkout of commit a4d647e, run at commit 6e1a7ac (runs 47 and 49 of `runs/README.rst`, run record "Release 1.2"), and from the project's own checks on the same layouts.
-The figures of the derivative come from its record run in a clean checkout of commit 7bf8562, run at commit 989deab (run 60, run record "Release 2.0"), and from the project's own checks on the same layout, which equals the working tree's byte for byte.
+The figures of the derivative come from its record run in a clean checkout of commit 7bf8562, run at commit 989deab (run 59 of `runs/README.rst`, run record "Release 2.0"), and from the project's own checks on the same layout, which equals the working tree's byte for byte.
 Every figure rests on the kit's standard-cell Liberty, revision 0.1.4.
 The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 
