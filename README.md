@@ -78,7 +78,7 @@ make ci
 ```
 
 It runs, for the lane, the 6-channel top and the derivative, synthesis, the equivalence proofs, the flow at full size through detailed routing (the derivative through its ECO stage), the early sign-off of each placed level, the floorplan check, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches running beside the layout steps.
-It took 19 minutes 48 seconds on a fresh clone.
+It took 16 minutes 56 seconds on a fresh clone of commit 36fc581 (28 steps passed).
 `.ci/run` installs what is missing and calls it.
 
 The variable `PRODUCT` selects the top that the top-level targets build and check: `partinico_pm`, the default, or `partinico_pm12`; the lane is shared and built once.
