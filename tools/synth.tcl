@@ -2,8 +2,18 @@
 # synth.tcl             Synthesis of one level to scan-ready gates
 # ----------------------------------------------------------------------
 
-lassign $argv top out_dir sdc_file blackboxes resets
+lassign $argv top out_dir sdc_file blackboxes reset_list
 set rtl_files [lrange $argv 5 end]
+
+set resets {}
+set synchronized_resets {}
+foreach reset $reset_list {
+    lassign [split $reset :] port clock
+    lappend resets $port
+    if {$clock ne ""} {
+        lappend synchronized_resets $port $clock
+    }
+}
 
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells   $kit/sg13g2_stdcell
@@ -74,17 +84,18 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# The top's reset synchronizers pass the reset pin to the clear pins in
-# test mode. Synthesis finds no enable behind a clear that an untimed pin
-# reaches, so it times the reset and test_mode pins as clocked inputs
-# here and leaves the crossing bounds of the reset pins to the layout.
-if {$top eq "partinico_pm"} {
-    set reset_ports [get_ports $resets]
-    unset_path_exceptions -from $reset_ports
-    set_input_delay 0.0 -clock clk_core [get_ports core_rst_n]
-    set_input_delay 0.0 -clock pclk     [get_ports presetn]
+# A reset given as PORT:CLOCK enters through a synchronizer in that
+# clock's domain, which test_mode bypasses to the clear pins. Synthesis
+# finds no enable behind a clear that an untimed pin reaches, so such
+# resets and test_mode are timed here as inputs of those clocks, and
+# the crossing bounds of the reset pins are left to the layout.
+if {[llength $synchronized_resets] > 0} {
+    unset_path_exceptions -from [get_ports $resets]
+    foreach {port clock} $synchronized_resets {
+        set_input_delay 0.0 -clock $clock [get_ports $port]
+    }
     set_logic_dc [get_ports test_mode]
-    set_input_delay 0.0 -clock clk_core [get_ports test_mode]
+    set_input_delay 0.0 -clock [lindex $synchronized_resets 1] [get_ports test_mode]
 }
 
 file mkdir $out_dir/stages
