@@ -95,7 +95,7 @@ $(TOP)/synth.key: FORCE
 
 $(TOP)/synth.v: $(TOP)/synth.key
 	rm -rf $(TOP)/stages
-	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(SYNTHESIZE) $(PRODUCT) $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n presetn" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
+	TOP_PARAMETERS="$(TOP_PARAMETERS)" $(SYNTHESIZE) $(PRODUCT) $(TOP) $(TOP_SDC) "tracking_lane" "core_rst_n:clk_core presetn:pclk" $(TOP_RTL) > $(TOP)/synth.log 2>&1 \
 	    || { tail -20 $(TOP)/synth.log; exit 1; }
 	sed -n 2,4p $(TOP)/results.rpt
 
