@@ -24,7 +24,9 @@ NUM_CORES   := 8
 PRODUCTS    := partinico_pm partinico_pm12
 PRODUCT     ?= partinico_pm
 
-LANE        := build/tracking_lane
+LANE         = build/$(LANE_LEVEL)
+LANE_FLOW    = flow/$(LANE_LEVEL)
+LANE_SIGNOFF = signoff/$(LANE_LEVEL).toml
 TOP         := build/$(PRODUCT)
 TOP_FLOW    := flow/$(PRODUCT)
 TOP_SIGNOFF := signoff/$(PRODUCT).toml
@@ -34,13 +36,14 @@ ALL_RTL     := $(sort $(wildcard rtl/*.v))
 
 LANE_SDC    := constraints/tracking_lane.func.sdc
 TOP_SDC     := constraints/$(PRODUCT).func.sdc
-LANE_VIEWS  := $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
+LANE_VIEWS   = $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
 
 # The 6-channel block reads its released sources, without the
 # derivative's top, and keeps its own checks and generated tables where
 # they were released. The derivative's checks write into its build
 # folder.
 ifeq ($(PRODUCT),partinico_pm)
+LANE_LEVEL      := tracking_lane
 # The floorplan is sized for three lanes, whatever the RTL default
 TOP_PARAMETERS  ?= LANES=3
 TOP_RTL         := $(filter-out rtl/partinico_pm12.v,$(ALL_RTL))
@@ -52,6 +55,7 @@ BENCH_CASES     := tests/cases
 LATENCY_ARGS    :=
 FOUR_STATE_ARGS :=
 else ifeq ($(PRODUCT),partinico_pm12)
+LANE_LEVEL      := tracking_lane_pm12
 TOP_PARAMETERS  :=
 TOP_RTL         := $(ALL_RTL)
 CHECKS          := $(TOP)
@@ -127,7 +131,7 @@ equiv-final-lane: $(LANE)/equiv_final.pass
 equiv-final-top: $(TOP)/equiv_final.pass
 
 $(LANE)/equiv_final.pass: $(LANE)/final.def
-	EQUIV_SCAN=1 TOP_PARAMETERS= $(EQUIVALENCE) tracking_lane $(call orfs_result,tracking_lane)/6_final.v \
+	EQUIV_SCAN=1 TOP_PARAMETERS= $(EQUIVALENCE) tracking_lane $(call orfs_result,$(LANE_LEVEL))/6_final.v \
 	    $(LANE)/stages $(LANE)/equiv_final "clk_core" "" $(LANE_RTL)
 	touch $@
 
@@ -171,32 +175,32 @@ place-lane: $(LANE)/placed.def
 views-lane: $(LANE_VIEWS)
 
 $(LANE)/place.key: $(LANE)/synth.v FORCE
-	@$(KEY) $@ tools/tools.mk $(LANE)/synth.v $(LANE_SDC) flow/common flow/tracking_lane NUM_CORES=$(NUM_CORES) $(RCX_RULES)
+	@$(KEY) $@ tools/tools.mk $(LANE)/synth.v $(LANE_SDC) flow/common $(LANE_FLOW) NUM_CORES=$(NUM_CORES) $(RCX_RULES)
 
 $(LANE)/placed.def: $(LANE)/place.key
 	rm -f $@
-	$(call orfs_start,tracking_lane,$(LANE_SDC))
-	$(call orfs,tracking_lane,place) > $(LANE)/place.log 2>&1 || { tail -40 $(LANE)/place.log; exit 1; }
-	ODB=$(call orfs_result,tracking_lane)/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(LANE)/write_def.log 2>&1
+	$(call orfs_start,$(LANE_LEVEL),$(LANE_SDC))
+	$(call orfs,$(LANE_LEVEL),place) > $(LANE)/place.log 2>&1 || { tail -40 $(LANE)/place.log; exit 1; }
+	ODB=$(call orfs_result,$(LANE_LEVEL))/3_place.odb DEF=$@ $(PNR_SCRIPT) flow/common/write_def.tcl > $(LANE)/write_def.log 2>&1
 
 # Routing carries on in the placed level's own stock-flow folder
 route-lane: $(LANE)/final.def
 
 $(LANE)/final.def $(LANE)/final.gds &: $(LANE)/placed.def
 	rm -f $(LANE)/final.def $(LANE)/final.gds
-	$(call orfs,tracking_lane,finish) > $(LANE)/route.log 2>&1 || { tail -40 $(LANE)/route.log; exit 1; }
-	cp $(call orfs_result,tracking_lane)/6_final.gds $(LANE)/final.gds
-	cp $(call orfs_result,tracking_lane)/6_final.def $(LANE)/final.def
-	scripts/check_route.sh tracking_lane build/tracking_lane/orfs
+	$(call orfs,$(LANE_LEVEL),finish) > $(LANE)/route.log 2>&1 || { tail -40 $(LANE)/route.log; exit 1; }
+	cp $(call orfs_result,$(LANE_LEVEL))/6_final.gds $(LANE)/final.gds
+	cp $(call orfs_result,$(LANE_LEVEL))/6_final.def $(LANE)/final.def
+	LANE_DIR=$(LANE) scripts/check_route.sh $(LANE_LEVEL) $(LANE)/orfs
 
 # Timing views of the routed lane are written one corner a session,
 # because a session with several corners gives every view the slow
 # clock-to-output.
-LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,tracking_lane)/6_final.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
-    $(PNR_SCRIPT) flow/tracking_lane/views.tcl > $(LANE)/views_$(1).log 2>&1
+LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,$(LANE_LEVEL))/6_final.odb SDC=$(LANE_SDC) OUT=$(LANE) LANE_VIEWS=1 \
+    $(PNR_SCRIPT) $(LANE_FLOW)/views.tcl > $(LANE)/views_$(1).log 2>&1
 
 $(LANE)/views.key: $(LANE)/final.def FORCE
-	@$(KEY) $@ tools/tools.mk $(LANE)/final.def flow/tracking_lane/views.tcl $(LANE_SDC)
+	@$(KEY) $@ tools/tools.mk $(LANE)/final.def $(LANE_FLOW)/views.tcl $(LANE_SDC)
 
 $(LANE_VIEWS) &: $(LANE)/views.key
 	$(call LANE_VIEW_RUN,slow)
@@ -219,7 +223,7 @@ route-top: $(TOP)/final.def
 $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 	rm -f $(TOP)/final.def $(TOP)/final.gds
 	$(call orfs,$(PRODUCT),finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
-	scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
+	LANE_DIR=$(LANE) scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
 	$(if $(filter $(PRODUCT),$(ECO_LEVELS)),$(ECO_STAGE))
 	cp $(call orfs_result,$(PRODUCT))/6_final.gds $(TOP)/final.gds
 	cp $(call orfs_result,$(PRODUCT))/6_final.def $(TOP)/final.def
@@ -253,7 +257,7 @@ NETLIST_RUN = ODB=$(call orfs_result,$(1))/6_final.odb NETLIST=$@ \
     sed -i '1i // Routed netlist of $(1), written by make (scripts/write_netlist.tcl)' $@
 
 $(LANE)/final.v: $(LANE)/final.def scripts/write_netlist.tcl
-	$(call NETLIST_RUN,tracking_lane)
+	$(call NETLIST_RUN,$(LANE_LEVEL))
 
 $(TOP)/final.v: $(TOP)/final.def scripts/write_netlist.tcl
 	$(call NETLIST_RUN,$(PRODUCT))
@@ -314,7 +318,7 @@ fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
 VIEWS        := $(TOP)/views
 VIEWS_WORK   := $(TOP)/views_work
 TOP_RESULT    = $(call orfs_result,$(PRODUCT))
-LANE_RESULT   = $(call orfs_result,tracking_lane)
+LANE_RESULT   = $(call orfs_result,$(LANE_LEVEL))
 TOP_VIEW_RUN  = LEVEL=$(PRODUCT) CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/$(PRODUCT).views.sdc \
     SPEF=$(TOP_RESULT)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
     $(PNR_SCRIPT) scripts/top_views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
@@ -403,7 +407,7 @@ check-floorplan: check-floorplan-lane check-floorplan-top
 bench: bench-lane bench-top
 
 early-lane: $(LANE)/placed.def
-	signoff run signoff/tracking_lane.toml --early $(LANE)/placed.def --out build/signoff/tracking_lane.early
+	signoff run $(LANE_SIGNOFF) --early $(LANE)/placed.def --out build/signoff/$(LANE_LEVEL).early
 
 # The top's placed DEF is judged where the last placement of the current
 # netlist passed, and its synthesized netlist otherwise.
@@ -412,15 +416,15 @@ early-top: $(TOP)/synth.v
 	signoff run $(TOP_SIGNOFF) --early $$design --out build/signoff/$(PRODUCT).early
 
 check-floorplan-lane: $(LANE)/placed.def
-	scripts/check_floorplan.sh tracking_lane $(LANE)/placed.def
+	LANE_DIR=$(LANE) scripts/check_floorplan.sh $(LANE_LEVEL) $(LANE)/placed.def
 
 check-floorplan-top: $(TOP)/placed.def
-	scripts/check_floorplan.sh $(PRODUCT) $(TOP)/placed.def
+	LANE_DIR=$(LANE) scripts/check_floorplan.sh $(PRODUCT) $(TOP)/placed.def
 
 # Each bench run has a folder of its own, so that it never empties a
 # full sign-off run that flat timing reads
 bench-lane:
-	signoff run signoff/tracking_lane.toml --only lock,design,bench,mutants --out build/signoff/tracking_lane_bench
+	signoff run $(LANE_SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(LANE_LEVEL)_bench
 
 bench-top:
 	signoff run $(TOP_SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(PRODUCT)_bench
@@ -436,11 +440,11 @@ scan_chains = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.rpt
 scan-sim: scan-sim-lane scan-sim-top
 
 scan-sim-lane: $(LANE)/final.def
-	tools/sim_scan.sh build/scan/lane $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
+	tools/sim_scan.sh $(CHECKS)/scan/lane $(call orfs_result,$(LANE_LEVEL))/6_final.v $(call scan_chains,$(LANE_LEVEL))
 
 scan-sim-top: $(TOP)/final.def $(LANE)/final.def
 	tools/sim_scan.sh $(CHECKS)/scan/top $(call orfs_result,$(PRODUCT))/6_final.v $(call scan_chains,$(PRODUCT)) \
-	    $(call orfs_result,tracking_lane)/6_final.v $(call scan_chains,tracking_lane)
+	    $(call orfs_result,$(LANE_LEVEL))/6_final.v $(call scan_chains,$(LANE_LEVEL))
 
 # ======================================================================
 # Checks of the project that sign-off does not make
@@ -469,7 +473,7 @@ utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
 idle-power: $(TOP)/final.v $(LANE)/final.v
 	BUILD_DIR=$(CHECKS)/checks/idle_power BENCH_DEFINES="$(BENCH_DEFINES)" BENCH_CASES=$(BENCH_CASES) \
 	    scripts/idle_power.sh $(PRODUCT) $(TOP)/final.v $(LANE)/final.v \
-	    $(call orfs_result,$(PRODUCT))/6_final.spef $(call orfs_result,tracking_lane)/6_final.spef
+	    $(call orfs_result,$(PRODUCT))/6_final.spef $(call orfs_result,$(LANE_LEVEL))/6_final.spef
 
 # ======================================================================
 # Supply current at the fast corner
@@ -482,7 +486,7 @@ idle-power: $(TOP)/final.v $(LANE)/final.v
 .PHONY: fast-power current-density
 
 FAST_CORNER   := fast_1p32V_m40C
-FAST_LANE_OUT ?= build/power_fast/tracking_lane
+FAST_LANE_OUT ?= build/power_fast/$(LANE_LEVEL)
 FAST_TOP_OUT  ?= build/power_fast/$(PRODUCT)
 TECH_LEF      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
@@ -490,8 +494,8 @@ fast-power: $(FAST_LANE_OUT)/report.json $(FAST_TOP_OUT)/report.json
 
 # The top takes a lane's power only from a run that read the lane's GDS,
 # so the lane's run includes its DRC.
-$(FAST_LANE_OUT)/report.json: $(LANE)/final.def $(LANE)/final.gds signoff/tracking_lane.toml
-	signoff run signoff/tracking_lane.toml --only power,ir,drc -D power_corner=$(FAST_CORNER) --out $(FAST_LANE_OUT)
+$(FAST_LANE_OUT)/report.json: $(LANE)/final.def $(LANE)/final.gds $(LANE_SIGNOFF)
+	signoff run $(LANE_SIGNOFF) --only power,ir,drc -D power_corner=$(FAST_CORNER) --out $(FAST_LANE_OUT)
 
 $(FAST_TOP_OUT)/report.json: $(FAST_LANE_OUT)/report.json $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS) $(TOP_SIGNOFF)
 	signoff run $(TOP_SIGNOFF) --only power,ir -D power_corner=$(FAST_CORNER) \
@@ -503,7 +507,7 @@ $(FAST_TOP_OUT)/report.json: $(FAST_LANE_OUT)/report.json $(TOP)/final.def $(TOP
 current-density: fast-power
 	mkdir -p $(CHECKS)/checks
 	python3 scripts/current_density.py $(TECH_LEF) \
-	    tracking_lane:$(LANE)/final.def:$(FAST_LANE_OUT)/ir \
+	    $(LANE_LEVEL):$(LANE)/final.def:$(FAST_LANE_OUT)/ir \
 	    $(PRODUCT):$(TOP)/final.def:$(FAST_TOP_OUT)/ir \
 	    --corner $(FAST_CORNER) --lef $(filter-out $(TECH_LEF),$(CELL_LEFS)) $(SRAM_LEFS) $(LANE)/tracking_lane.lef \
 	    | tee $(CHECKS)/checks/current_density.log
@@ -552,7 +556,7 @@ readme-picture: $(TOP)/final.def
 # level's sign-off run, which must have read the DEF that is built now,
 # so that its margins are taken on sign-off's own extraction.
 FLAT        := $(CHECKS)/flat
-SIGNOFF_LANE_RUN ?= build/signoff/tracking_lane
+SIGNOFF_LANE_RUN ?= build/signoff/$(LANE_LEVEL)
 SIGNOFF_TOP_RUN  ?= build/signoff/$(PRODUCT)
 signoff_corner    = $$(if [ "$(1)" = slow ]; then echo slow_1p08V_125C; elif [ "$(1)" = fast ]; then echo fast_1p32V_m40C; else echo "$(1)"; fi)
 FLAT_INPUTS  = LEVEL=$(PRODUCT) MODE=$(2) CORNER=$(1) TOP_SDC=constraints/$(PRODUCT).$(2).sdc \
@@ -561,7 +565,7 @@ FLAT_INPUTS  = LEVEL=$(PRODUCT) MODE=$(2) CORNER=$(1) TOP_SDC=constraints/$(PROD
     TOP_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
     TOP_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/$(call signoff_corner,$(1)).spef
 FLAT_SIGNOFF_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef
-FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) tracking_lane $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
+FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) $(LANE_LEVEL) $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
     python3 scripts/check_signoff_run.py $(SIGNOFF_TOP_RUN) $(PRODUCT) $(TOP)/final.def $(FLAT_SIGNOFF_FILES)
 STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
 
@@ -618,7 +622,7 @@ antenna-strict: $(TOP)/filled.gds
 
 # The integration notes include the generated tables of spare clusters
 spare-list: $(LANE)/final.def $(TOP)/final.def
-	tclsh scripts/spare_list.tcl $(SPARE_TABLES) tracking_lane=$(LANE)/final.def $(PRODUCT)=$(TOP)/final.def
+	tclsh scripts/spare_list.tcl $(SPARE_TABLES) $(LANE_LEVEL)=$(LANE)/final.def $(PRODUCT)=$(TOP)/final.def
 
 # A spare buffer is joined into a net with slack to spare on a copy of
 # the routed top, in a flow variant of its own, and the base layers of
@@ -654,8 +658,9 @@ CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
             place-top early-top check-floorplan-top route-top \
             equiv-final-lane equiv-final-top
 CI_STEPS += scan-sim-lane scan-sim-top
-CI_STEPS += $(addprefix partinico_pm12:,synth-top equiv-top place-top early-top check-floorplan-top route-top \
-            equiv-final-top scan-sim-top)
+CI_STEPS += $(addprefix partinico_pm12:,synth-lane equiv-lane place-lane early-lane check-floorplan-lane route-lane \
+            views-lane synth-top equiv-top place-top early-top check-floorplan-top route-top \
+            equiv-final-lane equiv-final-top scan-sim-lane scan-sim-top)
 
 # The benches read only the RTL and the testbenches, so they run beside
 # the layout steps. One after the other, the steps of both products
@@ -673,12 +678,18 @@ SIGNOFF_ARGS ?=
 # the command line narrows it to the lane and that product.
 SIGNOFF_PRODUCTS := $(if $(filter command line environment,$(origin PRODUCT)),$(PRODUCT),$(PRODUCTS))
 
-signoff: route-lane fill-lane
-	signoff run signoff/tracking_lane.toml $(SIGNOFF_ARGS)
-	signoff run signoff/tracking_lane_density.toml --only drc --out build/signoff/tracking_lane_density
+signoff:
 	status=0; for product in $(SIGNOFF_PRODUCTS); do \
-	    $(MAKE) --no-print-directory PRODUCT=$$product signoff-top || status=1; \
+	    { $(MAKE) --no-print-directory PRODUCT=$$product signoff-lane && \
+	      $(MAKE) --no-print-directory PRODUCT=$$product signoff-top; } || status=1; \
 	done; exit $$status
+
+# A top's layout check trusts its lane's GDS only from a passed run of
+# that lane, so each product's lane is signed off first.
+.PHONY: signoff-lane
+signoff-lane: route-lane fill-lane
+	signoff run $(LANE_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run signoff/$(LANE_LEVEL)_density.toml --only drc --out build/signoff/$(LANE_LEVEL)_density
 
 # The top's sign-off holds the committed hand-off views to the rebuilt ones
 signoff-top: route-top fill-top views
@@ -690,6 +701,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/tracking_lane $(addprefix build/,$(PRODUCTS)) build/signoff
+	rm -rf $(addprefix build/,tracking_lane tracking_lane_pm12 $(PRODUCTS)) build/signoff
 
 FORCE:

@@ -68,22 +68,27 @@ fi
 # ======================================================================
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+lane_dir=$(realpath -m "${LANE_DIR:-$root/build/tracking_lane}")
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-if [[ $level != tracking_lane ]]; then
+if [[ $level != tracking_lane* ]]; then
     for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
         lefs="$lefs $kit/sg13g2_sram/lef/$macro.lef"
         libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
     done
-    lefs="$lefs $root/build/tracking_lane/tracking_lane.lef"
-    libs="$libs $root/build/tracking_lane/tracking_lane_slow.lib"
+    lefs="$lefs $lane_dir/tracking_lane.lef"
+    libs="$libs $lane_dir/tracking_lane_slow.lib"
 fi
 
+# Each hardening of the lane keeps the lane's constraints
+constraints=$level
+[[ $level == tracking_lane* ]] && constraints=tracking_lane
+
 log=$work/check_route.log
-LEFS=$lefs LIBS=$libs DEF=$work/results/ihp-sg13g2/$level/$variant/6_final.def SDC=${ROUTE_SDC:-$root/constraints/$level.func.sdc} \
+LEFS=$lefs LIBS=$libs DEF=$work/results/ihp-sg13g2/$level/$variant/6_final.def SDC=${ROUTE_SDC:-$root/constraints/$constraints.func.sdc} \
     openroad -no_init -no_splash -exit "$root/scripts/check_route.tcl" > "$log" 2>&1
 
 figure() {

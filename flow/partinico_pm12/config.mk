@@ -21,7 +21,7 @@ SRAM_CELLS                    = RM_IHPSG13_1P_256x64_c2_bm_bist \
                                 RM_IHPSG13_1P_256x32_c2_bm_bist \
                                 RM_IHPSG13_1P_256x16_c2_bm_bist \
                                 RM_IHPSG13_2P_256x32_c2_bm_bist
-LANE_VIEWS                   ?= $(PROJECT_ROOT)/build/tracking_lane
+LANE_VIEWS                   ?= $(PROJECT_ROOT)/build/tracking_lane_pm12
 
 export ADDITIONAL_LEFS        = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) \
                                 $(LANE_VIEWS)/tracking_lane.lef
