@@ -103,12 +103,12 @@ LANES   Channels  Streams  Planned cells  Lanes       Top                 Whole 
 8       16        32       128,000        265,800     about 37,000        about 303,000
 ======  ========  =======  =============  ==========  ==================  ====================
 
-The rows for 6 and 8 lanes take the top at its 3-lane count, although each added lane raises it, by about 2,600 cells at the synthesis of the 12-channel derivative (45,315 top cells at 6 lanes).
+The rows for 6 and 8 lanes take the top at its 3-lane count, although each added lane raises it, by about 700 cells a lane at the synthesis of the 12-channel derivative (39,550 top cells at 6 lanes).
 Every legal value of ``LANES`` exceeds the target, and 3, the smallest, is the nearest to it.
 ``LANES`` is therefore 3, and the block has 6 channels, not the 12 channels of the first line of the requirements.
 The capacity of sign-off, 150,000 cells in one level at 130 nm, would have allowed 6 lanes, because neither level reaches it there, so the choice follows from the size target alone.
 A 6-lane build would need a core of about 7.72 mm2 (3,410 x 2,263 um) by this estimate, against 5.12 mm2 at 3 lanes.
-The 12-channel derivative, sized from its own synthesized areas at 6 lanes, needs 7.86 mm2 (chapter "12-channel derivative").
+The 12-channel derivative, sized from its own synthesized areas at 6 lanes, needs a core of 7.80 mm2 (chapter "12-channel derivative").
 The outline of each size is derived in the Floorplan chapter, section 1, and the floorplan below is built for 3 lanes.
 
 4 Number formats between units

@@ -3,7 +3,7 @@
 
 The 12-channel derivative ``partinico_pm12`` is the phasemeter core built at ``LANES`` = 6, for a chip that needs all twelve channels of the requirements.
 It is a hard macro of its own beside the 6-channel block, with its own outline, floorplan, clock tree, power grid and sign-off.
-It reuses the hardened ``tracking_lane`` of the 6-channel block unchanged, and the 6-channel block stays as released.
+It places a hardening of its own of the lane RTL, the level ``tracking_lane_pm12``, at the aspect that a 3:2 outline needs, and the 6-channel block keeps its own lane and stays as released.
 
 1 Product top
 -------------
@@ -13,7 +13,8 @@ The RTL of the core is not changed, so the 6-channel block keeps its netlist.
 The wrapper gives the derivative a top-level name of its own, which its layout, abstract, timing views and netlist carry, so that the views of the two products cannot be taken for each other.
 Every instance of the core gains the prefix ``u_pm``, for example ``u_pm.gen_lane[3].u_lane`` and ``u_pm.u_acq``.
 
-The sizes that follow from ``LANES`` are listed below, with both tops synthesized from the present sources by the same script.
+Both tops are synthesized by the same script, which times each reset that enters through a synchronizer, and ``test_mode``, as an input of the reset's clock, so that synthesis finds the register-bank enables behind the clear pins at every top.
+The sizes that follow from ``LANES`` are listed below.
 
 ==================================  =================  =================
 Quantity                            6-channel block    Derivative
@@ -22,88 +23,137 @@ Lanes, channels, decimated streams  3, 6, 12           6, 12, 24
 ``adc_sample`` bits                 42                 84
 ``status_lock`` bits                6                  12
 Scan chains (``scan_in`` bits)      10                 16
-Synthesized top cells               37,417             45,315
-Synthesized top cell area           641,210 um2        732,390 um2
+Synthesized top cells               37,417             39,550
+Synthesized top cell area           641,210 um2        693,017 um2
+Root clock gates                    7                  10
+Register-bank clock gates           332                413
 Macros                              11                 11
 ==================================  =================  =================
 
 Clocks, modes, resets, port names and port budgets are those of the 6-channel block.
-The netlist of release 2.0 lacks the register-bank clock gates of the Clock gating and idle section: the synthesis script applies the reset and test-mode timing that lets synthesis find the banks' enables only to the top named ``partinico_pm``, so the derivative holds the 10 root gates of its RTL alone, where the script with its test corrected gave 413 bank gates beside them and 39,550 top cells of 693,017 um2 (probe in run record "Release 2.0", section 5).
-The netlist is proved equal to the RTL and meets every limit, its idle power included, but the outline was sized from the ungated netlist, so the correction waits for the derivative's next layout.
+The root gates are those of the Clock gating and idle section, one for each lane, the acquisition engine, the decimator and the record writer, and the control gate.
+Each lane holds 603 register-bank gates of its own in both hardenings.
 At 24 streams FIR2 and FIR3 hold 8 partial sums for each stream in 192 of the 256 words of each sum macro, which the decimator chapter allows up to 32 streams.
 
 2 Outline
 ---------
 
 The outline follows from the synthesized areas at 62% starting utilization, as in the Floorplan chapter, section 1.
-Six lanes of 536,715 um2, the top cells of 732,390 um2 and the macros of 922,413 um2 give 4,875,091 um2, so the core must hold 7,863,050 um2.
+Six lanes of 536,715 um2, the top cells of 693,017 um2 and the macros of 922,413 um2 give 4,835,719 um2, so the core must hold 7,799,547 um2.
+With the margins of 42 sites and 5 rows around the core that carry the supply ring, a 3:2 die of that core is 2,313 um tall.
 
-A 3:2 core of that area is 3,434 x 2,290 um, or 605 rows of cells, and it cannot hold the lanes and the macros with the channels that the macros need.
-Two columns of three lanes take 2,664 um of its width and, with two gaps of 6 rows, 477 of its rows.
-The band beside them is 770 um wide, and the 256x64 macros (784 um) and the FIFO macros (703 um) fit it only by taking the whole band, where the spine of top logic must stand.
-Every macro must therefore stand in rows above or below the lanes.
-The eleven macros are 7,550 um wide in total, while two rows across a 3,434 um core hold at most 6,868 um, so a third row is needed.
-Three rows with the facing pair and the two pin channels of 80 um (22 rows) that the macros need take 32 + 22 + 37 + 6 + 22 + 32 = 151 rows, and with the lanes' 465 rows and no gaps between lanes the core would need 616 rows.
-The only other place for a FIFO macro is the spine, which it would fill from edge to edge beside the result pins of two lanes.
-Six lanes stacked in one column are 3,516 um tall and three side by side are 3,996 um wide, so no other arrangement of the reused lane helps.
+The die is 3,469.92 x 2,313.36 um (8,027,146 um2, under the limit of 8,200,000 um2), and its width is 1.5 times its height within 0.12 um, less than one site.
+The core of 3,429.60 x 2,275.56 um is 7,145 sites by 602 rows and starts at 4.836 / 7.804 = 62.0% utilization.
 
-A 3:2 outline could be met with the lane re-hardened at another aspect, for example 140 rows by 3,073 sites (529.20 x 1,475.04 um, 70.0% starting utilization), in a die of 3,486.72 x 2,324.70 um (8,105,578 um2).
-The 6-channel block would then take that lane too, as both products share one lane.
-In the 6-channel block's core of 2,777.76 um the wider lane leaves 45.6 um between the lane column and the twiddle macro, under the 60 um that its floorplan requires, so the released block would need a new floorplan and a new sign-off.
-The lane is therefore reused unchanged, and the derivative's outline departs from the 3:2 outline of the requirements.
-This is listed as an open item for the customer's decision, with the re-hardened lane above as the way to 3:2.
+The rows of the core are shared out as listed below, from the south edge.
+The macro rows and their channels take the heights of the 1.28 : 1 layout of release 2.0, whose channels routed, and the three rows of lanes take the rest.
 
-The derivative's outline is 1.28 : 1 at the same area, with room for a facing pair of macro rows north of the lanes and one row south of them.
-Its die is 3,211.20 x 2,517.48 um (8,084,132 um2, under the limit of 8,200,000 um2).
-The core of 3,170.88 x 2,479.68 um is 6,606 sites by 656 rows, inside margins of 42 sites and 5 rows as at the 6-channel block, and starts at 4.875 / 7.863 = 62.0% utilization.
-The first global route of a core of 650 rows, with a north channel of 36 rows, left 10,691 tracks of overflow in that channel, and its six more rows come out of the width (run record "12-channel derivative floorplan").
+=========================================  ==========  ==========
+Part                                       Height      Rows
+=========================================  ==========  ==========
+R3                                         120.96 um   32
+C3                                         113.40 um   30
+Three rows of lanes and two gaps           1,598.94    423
+Gap between lanes and R2                   22.68 um    6
+R2 (a FIFO macro is 136.97 um tall)        139.86 um   37
+C1                                         158.76 um   42
+R1                                         120.96 um   32
+=========================================  ==========  ==========
 
-The whole derivative holds 6 x 33,225 + 45,315 = 244,665 synthesized cells, 2.35 times the 104,000 cells that the requirements estimate for the block, on 8.08 mm2 against their 4.2 mm2.
+The lanes therefore get (602 - 191) / 3 = 137 rows each, with two gaps of 6 rows between the rows of lanes.
+The lane of the 6-channel block is 155 rows tall and does not fit, so the derivative takes a hardening of its own, which section 3 describes.
+Two columns of the new lane take 3,017.28 um of the core's width and leave the front-end strip and the spine.
+
+The whole derivative holds 6 x 33,225 + 39,550 = 238,900 synthesized cells, 2.3 times the 104,000 cells that the requirements estimate for the block, on 8.03 mm2 against their 4.2 mm2.
 The 6-channel block is over its estimate for the same reason, a lane of 2.8 times its planned cells (section 3 of the Design chapter).
 
-3 Lane placement
+3 Lane hardening
+----------------
+
+The level ``tracking_lane_pm12`` is the ``tracking_lane`` RTL, synthesized by the same script and tested by the same testbench, with its own floorplan, pins, power grid, clock tree, repair, fill, spare cells, antenna diodes and views.
+Its cells keep the name ``tracking_lane``, so the layouts of the two products hold different cells under one name.
+
+The lane's height is set by the derivative's rows, and its width by its cell area at 70% starting utilization, as for the lane of the 6-channel block.
+The table below compares the two hardenings.
+
+===========================  ==================  ==================
+Quantity                     ``tracking_lane``   ``tracking_lane_pm12``
+===========================  ==================  ==================
+Die                          1,332.00 x 585.90   1,508.64 x 517.86 um
+Rows of cells                153                 135
+Core width                   1,326.24 um         1,502.88 um
+Starting utilization         70.0%               70.0%
+Pins on the spine edge       473                 490
+Pins on the outer edge       17                  0
+===========================  ==================  ==================
+
+Every pin of the new lane stands on its spine edge, so that both columns take their samples from the spine.
+The lane of the 6-channel block takes its samples on its outer edge, which in the mirrored east column of the derivative would have needed a strip and a crossing of the east column.
+The pins run south to north in the groups listed below, spread evenly over the edge, about 1.05 um (2.5 tracks of Metal3) apart.
+
+=========  ========================================================================  =====
+Group      Pins                                                                      Count
+=========  ========================================================================  =====
+results    ``cic_valid``, ``cic_phase0``, ``cic_freq0``, ``cic_phase1``,             196
+           ``cic_freq1``, ``lock``, ``empty``
+clock      ``clk_core``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,    8
+           ``scan_out``
+samples    ``adc_sample``, ``sample_en``, ``sample_chan``, ``frame_start``           17
+control    ``run``, ``freq_load``, ``freq_load_chan``, ``freq_load_value``           51
+broadcast  ``gain_kp``, ``gain_ki``, ``lp_shift``, ``err_shift``, ``lock_level``,    129
+           ``pilot_phase_corr``, ``pilot_freq_corr``
+monitor    ``mon_valid``, ``mon_chan``, ``mon_frame_start``, ``mon_sample``,         89
+           ``mon_residual``, ``mon_freq``
+=========  ========================================================================  =====
+
+The clock pin stands at 0.4 of the edge's height, as in the lane of the 6-channel block.
+The lane's farthest registers lie 1.50 mm along x and 0.31 mm along y from it, against 1.33 and 0.35 mm in the lane of the 6-channel block, whose tree reached every register within 1.17 ns, so the new lane is expected near 1.3 ns against its budget of 1.4 ns.
+The power grid is that of the lane of the 6-channel block: Metal4 straps at 50.40 um and Metal5 straps east to west at 30.24 um, which are the lane's supply pins.
+Its static drop must stay within 1%, its share of the limit.
+The lane keeps the port budgets, scan chains, hold and setup margins of the 6-channel block's lane.
+
+4 Lane placement
 ----------------
 
 The lanes stand in two columns of three, in pairs by row: lanes 0 and 1 in the north row, 2 and 3 in the middle row, 4 and 5 in the south row.
 The even lanes form the west column in orientation R0, against a strip of 54 sites (25.92 um) at the west edge that holds the ADC capture and pairing registers, as in the 6-channel block.
-The odd lanes form the east column, mirrored about the vertical axis (orientation MY), with a strip of 63 sites (30.24 um) between them and the east edge of the core.
-Each lane's results, monitor taps, clock and control pins thus face the spine between the columns, and the sample pins of the odd lanes face the east strip.
+The odd lanes form the east column, mirrored about the vertical axis (orientation MY), against the east edge of the core.
+Every pin of both columns thus faces the spine between them.
 The rows of lanes are 22.68 um (6 rows of cells) apart.
 
 The positions are listed below, in um from the lower-left corner of the core.
 
-======  ======  ============  =========  ===========  ===========
+======  ======  ============  =========  ===========  =============
 Lanes   Column  Orientation   x          y (row 1)    Rows 2, 3
-======  ======  ============  =========  ===========  ===========
-0 2 4   west    R0            25.92      1,451.52     842.94, 234.36
-1 3 5   east    MY            1,808.64   1,451.52     842.94, 234.36
-======  ======  ============  =========  ===========  ===========
+======  ======  ============  =========  ===========  =============
+0 2 4   west    R0            25.92      1,315.44     774.90, 234.36
+1 3 5   east    MY            1,920.96   1,315.44     774.90, 234.36
+======  ======  ============  =========  ===========  =============
 
-The spine between the columns is 450.72 um wide and runs the full height of the lanes.
+The spine between the columns is 386.40 um wide and runs the full height of the lanes.
 
-4 Data flow
+5 Data flow
 -----------
 
-The samples of all twelve channels enter the west edge in channel order, two lanes' bits beside each row of lanes (section 7).
+The samples of all twelve channels enter the west edge in channel order, two lanes' bits beside each row of lanes (section 8).
 The pin and look-ahead stages and the pairing registers stand in the west strip beside the pins, so the input budget of 2.7 ns covers only the wire from a pin to a register next to it, as at the 6-channel block.
-From there the paired samples of each lane go to that lane's stage in ``spine_lane`` and on to the lane's sample pins.
-For the even lanes this is the path of the 6-channel block.
-For the odd lanes the samples cross the west column through the gaps between its lanes, pass the spine, and cross the east column through its gaps to the east strip, about 3 mm in all.
-This path holds the same two register stages as every other lane's (the look-ahead and pairing stage of the front end, then the lane's stage), so every channel sees the same latency and no stage is added.
-Each of the two register-to-register hops has the full cycle of 6.666 ns for about 1.5 mm of buffered wire.
+From there the paired samples of each lane cross the west column through the gap beside its row to the lane's stage in ``spine_lane``, and go on to the lane's sample pins on the spine edge.
+This path is the same for both columns and holds the same two register stages as the 6-channel block (the look-ahead and pairing stage of the front end, then the lane's stage), so every channel sees the same latency.
+The hop across the west column is about 1.8 mm of buffered wire in a full cycle of 6.666 ns, and the hop from the lane's stage to the lane's pins stays in the spine, within the lane's input budget of 2.5 ns.
 
 The global sample enable, the channel select and the frame start leave the front end from one register and reach the six lane stages through equal register stages, so every lane, CIC and the time stamp counter still see an enable drop in the same cycle.
 Loop gains, shifts, the lock level and the pilot correction leave the core registers and the pilot unit in the spine and reach the six lane stages there, one register stage before each lane, every sample.
 
 CIC results leave each lane on the south part of its spine edge.
-The six lanes bring 1,152 result wires into the spine, and if all ran down to C3 they would take most of the spine's 2,000 vertical tracks on Metal2 and Metal4.
-The stream collection's multiplexers therefore stand in the spine, where the result buses meet, and only the selected stream (about 55 wires) runs on to the decimator in C3.
-A placement region keeps the collection's registers and the decimator's select registers in the spine at the height of the middle row's results, because the placer put them in C3 and the select then ran to the north row and back within one cycle.
+The six lanes bring 1,152 result wires into the spine.
+The stream collection's multiplexers stand in the spine where the result buses meet, and only the selected stream (about 55 wires) runs on to the decimator in C3.
+A placement region keeps the collection's registers and the decimator's select registers in the spine at the height of the middle row's results, because the placer otherwise puts them in C3 and the select then runs to the north row and back within one cycle.
+Beside the north row of lanes, the results of two lanes (384 wires) run south to the collection, and if the broadcast and control inputs of four lanes (720), the monitor taps of two lanes (178) and the samples of four lanes (68) also ran through that part of the spine, about 1,350 wires would meet 1,610 vertical tracks of Metal2 and Metal4, so the first global route is judged there.
 Monitor taps leave on the north part and run up the spine to the tap selection and the acquisition engine in the north channel.
 Seeds return from the acquisition engine to the lane stages in the spine.
 Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
 
-5 Macros
+6 Macros
 --------
 
 The macros stand in three rows, as listed below, each macro along a core edge or facing another one across a pin channel.
@@ -120,46 +170,30 @@ R3     ``u_fir_sum0``, ``u_fir_sum1``,                 MX           south edge, 
 =====  ==============================================  ===========  ============================
 
 Rows R1 and R2 share the north channel C1 of 42 rows (158.76 um), which holds the acquisition engine in its west part and the record path and APB slave in its east part.
-The twiddle table faces the banks from R2, so that the acquisition macros end 2,394 um from the west edge of the core and overlap the FIFO pair by only 650 um.
-Row R3 faces the south channel C3 of 30 rows (113.40 um), which holds the stream collection, the decimator and the status registers.
-R2 stands 22.68 um above the lanes with its back to them, and leaves 366 um above the west part of the spine open beyond the keep-outs, so that the spine reaches C1 there.
-R3 leaves a gap of 239 um below the spine for the south pins and the clock entry (199 um beyond the keep-outs).
+The twiddle table and bank 3 stand in R2 west of the spine, so that the acquisition macros end short of the FIFO pair, which stands against the east edge.
+R2 stands 22.68 um above the lanes with its back to them, and leaves 449 um open beyond the keep-outs east of the spine's west edge, so that the spine reaches C1 there.
+Row R3 faces the south channel C3 of 30 rows (113.40 um), which holds the stream collection's output, the decimator and the status registers.
+R3 leaves a gap of 352 um below the spine for the south pins and the clock entry (312 um beyond the keep-outs).
 Macros side by side stand 20.16 um (42 sites) apart, and a keep-out of 20 um surrounds each macro, as at the 6-channel block.
+The widest row, R2, holds 2,607 um of macros in the core's 3,430 um.
 
-The vertical stack of the core, from the south edge, is listed below.
-
-=========================================  ==========  ==========
-Part                                       Height      Rows
-=========================================  ==========  ==========
-R3                                         120.96 um   32
-C3                                         113.40 um   30
-Three rows of lanes and two gaps           1,803.06    477
-Gap between lanes and R2                   22.68 um    6
-R2 (a FIFO macro is 136.97 um tall)        139.86 um   37
-C1                                         158.76 um   42
-R1                                         120.96 um   32
-=========================================  ==========  ==========
-
-6 Clock structure and power grid
+7 Clock structure and power grid
 --------------------------------
 
 ``clk_core`` enters the south edge below the spine.
-The root gates of the lanes, the acquisition engine, the decimator and the record writer and the control gate stand at the south end of the spine, one level as at the 6-channel block.
-The lanes' clock pins all face the spine, 0.5 to 1.8 mm from the root.
-The macro clock pins lie in C3, up to 1.6 mm from the root, and in C1 and R2, 2.2 to 2.9 mm from it, and the front-end registers beside the north row of lanes are 3.4 mm away, measured along x and y.
-At the 6-channel block the farthest sinks, the front-end registers at the north end of its lane column, are 3.3 mm from its clock pin, and its routed tree reaches every sink within 2.43 ns (run record "Release 1.2").
-The derivative's farthest sinks are as far, so its insertion is expected near 2.5 ns, against 2.9 ns for the top's sinks and 3.0 ns flat, and the flat clock script measures it.
-On the routed derivative it measured 2.245 to 2.583 ns over every sink, a skew of 0.339 ns (run record "Release 2.0").
+The root gates of the lanes, the acquisition engine, the decimator and the record writer and the control gate stand at the south end of the spine, one level as at the 6-channel block, and the register-bank gates stand among their registers behind them.
+The lanes' clock pins all face the spine, 0.5 to 1.6 mm from the root.
+The macro clock pins lie in C3, up to 1.5 mm from the root, and in C1 and R2, 2.6 to 3.5 mm from it, and the front-end registers beside the north row of lanes are 3.5 mm away, measured along x and y.
+The derivative of release 2.0, whose farthest sinks were 3.4 mm from its clock pin, reached every sink within 2.583 ns (run record "Release 2.0"), so the new derivative is expected near 2.7 ns against 3.0 ns flat, and the flat clock script measures it.
 The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
 
 The power grid is that of the 6-channel block.
 Metal5 straps run east to west at a pitch of 37.80 um and TopMetal1 straps north to south at 37.80 um per net pattern, passing over the lanes and dropping onto their Metal5 supply pins, which run east to west in both lane orientations.
 The macros get Metal5 straps across their Metal4 supply bars.
 TopMetal1 carries the supply pins, and TopMetal2 is left to the chip.
-The 6-channel block dropped 0.173% at 204.7 mW over 5.29 mm2 (run record "Release 1.2").
-The derivative draws about 380 mW over 8.08 mm2, 22% more per unit area, through the same pitch of straps, so its drop is expected near 0.21%, against its share of 2%.
+The derivative of release 2.0 dropped 0.173% at 395.3 mW over 8.08 mm2 (run record "Release 2.0"), so the new one, with the same power over 8.03 mm2, is expected near 0.18%, against its share of 2%.
 
-7 Pins
+8 Pins
 ------
 
 The pins are placed by interface as listed below.
@@ -180,13 +214,13 @@ south     ``clk_core``, ``core_rst_n``, ``time_sync``, ``scan_en``,        37
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge, as at the 6-channel block.
 
-8 Scan
+9 Scan
 ------
 
 The scan chains are those of the Modes and scan section at ``LANES`` = 6: two chains in each lane on ``scan_in`` bits 0 to 11, three top chains on ``clk_core`` (bits 12 to 14) and one on ``pclk`` (bit 15).
 
-9 Verification
---------------
+10 Verification
+---------------
 
 The derivative is verified as the 6-channel block is, at ``LANES`` = 6.
 The top-level testbench runs ``partinico_pm12`` in all its runs, with every channel carrying a tone of its own and every record checked bit for bit against the model at 6 lanes.
@@ -205,5 +239,5 @@ rounding   one acquisition on every lane at an off-bin tone, odd loop gains and 
 Loop latency is measured for all twelve channels in a top-level run of the derivative, from a lane's sample register to its frequency register.
 The workload must reach 1.0 samples per lane per cycle, and every acquisition must end within 8,000 cycles.
 Coverage and mutants are judged on the derivative's runs, the loop latency of every channel, the four-state run and the idle power ratio on its netlists, and the scan shift simulation runs through all 16 chains.
-The derivative has its own sign-off configuration and limits, and the floorplan check holds its placed layout to sections 3, 5 and 7 of this chapter.
-
+The lane hardening ``tracking_lane_pm12`` is signed off with the lane's testbench and limits under its own name.
+The derivative has its own sign-off configuration and limits, and the floorplan check holds its placed layout to sections 4, 6 and 8 of this chapter and each top's synthesized netlist to its root and register-bank gate counts of section 1.
