@@ -38,14 +38,13 @@ export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(c
 # Floorplan
 # ======================================================================
 
-# The core is 6606 sites by 656 rows (3170.88 x 2479.68 um), inside the
-# margins of 42 sites and 5 rows that carry the supply ring. Six lanes of
-# 536,715 um2, the top's 732,390 um2 of synthesized cells and the SRAMs
-# (922,413 um2) fill 62.0% of it. A 3:2 core of this area cannot hold two
-# lane columns and three macro rows with their channels, so the outline
-# is 1.28 : 1 (specification, chapter "12-channel derivative").
-export DIE_AREA               = 0 0 3211.20 2517.48
-export CORE_AREA              = 20.16 18.90 3191.04 2498.58
+# The core is 7145 sites by 602 rows (3429.60 x 2275.56 um), inside the
+# margins of 42 sites and 5 rows that carry the supply ring, and the die
+# is 3:2 within 0.12 um. Six lanes of 536,715 um2, the top's 693,017 um2
+# of synthesized cells and the SRAMs (922,413 um2) fill 62.0% of it
+# (specification, chapter "12-channel derivative", section 2).
+export DIE_AREA               = 0 0 3469.92 2313.36
+export CORE_AREA              = 20.16 18.90 3449.76 2294.46
 
 export SRAM_KEEPOUT           = 20.0
 export MACRO_PLACEMENT_TCL    = $(TOP_FLOW)/floorplan.tcl

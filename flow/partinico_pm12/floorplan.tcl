@@ -30,10 +30,10 @@ set row_height  [microns [$site getHeight]]
 # Layout parameters
 # ======================================================================
 
-# West strip for the ADC capture and pairing registers, east strip for
-# the sample wires of the mirrored column
+# West strip for the ADC capture and pairing registers. Every pin of the
+# derivative's lane faces the spine, so the mirrored column stands
+# against the east edge of the core.
 set front_end_width  [expr {54 * $site_width}]
-set east_strip_width [expr {63 * $site_width}]
 set lane_gap         [expr {6 * $row_height}]
 set back_gap         [expr {6 * $row_height}]
 set sram_halo        $::env(SRAM_KEEPOUT)
@@ -73,7 +73,7 @@ set lane_h      [microns [$lane_master getHeight]]
 # that both columns turn their spine pins toward the spine between them.
 set lane_y0     [expr {$core_y0 + ($south_row_rows + $south_channel_rows) * $row_height}]
 set west_x      [snap [expr {$core_x0 + $front_end_width}] $core_x0 $site_width]
-set east_x      [snap [expr {$core_x1 - $east_strip_width - $lane_w}] $core_x0 $site_width]
+set east_x      [snap [expr {$core_x1 - $lane_w}] $core_x0 $site_width]
 set spine_x0    [expr {$west_x + $lane_w}]
 set spine_x1    $east_x
 set lane_top    [expr {$lane_y0 + 3 * $lane_h + 2 * $lane_gap}]
