@@ -415,11 +415,11 @@ early-top: $(TOP)/synth.v
 	if [[ $(TOP)/placed.def -nt $(TOP)/synth.v ]]; then design=$(TOP)/placed.def; else design=$(TOP)/synth.v; fi; \
 	signoff run $(TOP_SIGNOFF) --early $$design --out build/signoff/$(PRODUCT).early
 
-check-floorplan-lane: $(LANE)/placed.def
-	LANE_DIR=$(LANE) scripts/check_floorplan.sh $(LANE_LEVEL) $(LANE)/placed.def
+check-floorplan-lane: $(LANE)/placed.def $(LANE)/synth.v
+	LANE_DIR=$(LANE) scripts/check_floorplan.sh $(LANE_LEVEL) $(LANE)/placed.def $(LANE)/synth.v
 
-check-floorplan-top: $(TOP)/placed.def
-	LANE_DIR=$(LANE) scripts/check_floorplan.sh $(PRODUCT) $(TOP)/placed.def
+check-floorplan-top: $(TOP)/placed.def $(TOP)/synth.v
+	LANE_DIR=$(LANE) scripts/check_floorplan.sh $(PRODUCT) $(TOP)/placed.def $(TOP)/synth.v
 
 # Each bench run has a folder of its own, so that it never empties a
 # full sign-off run that flat timing reads

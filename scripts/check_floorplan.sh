@@ -7,6 +7,7 @@ set -euo pipefail
 
 level=$1
 def=$2
+netlist=${3:?"usage: check_floorplan.sh LEVEL PLACED_DEF SYNTH_NETLIST"}
 root=$(cd "$(dirname "$0")/.." && pwd)
 lane_dir=$(realpath -m "${LANE_DIR:-$root/build/tracking_lane}")
 
@@ -37,5 +38,5 @@ if [[ $level != tracking_lane* ]]; then
     [[ -n $block_area ]] || { echo "FAIL utilization: no cell area for the lane"; exit 1; }
 fi
 
-LEVEL=$level DEF=$def LEFS=$lefs MIN_ROUTING_LAYER=$min_layer MAX_ROUTING_LAYER=$max_layer BLOCK_CELL_AREA=$block_area \
+LEVEL=$level DEF=$def NETLIST=$netlist LEFS=$lefs MIN_ROUTING_LAYER=$min_layer MAX_ROUTING_LAYER=$max_layer BLOCK_CELL_AREA=$block_area \
     openroad -no_init -no_splash -exit "$root/scripts/check_floorplan.tcl"

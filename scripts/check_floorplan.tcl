@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# check_floorplan.tcl   Placed design held to its floorplan targets
+# check_floorplan.tcl   Placed design and netlist held to their targets
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] floorplan_targets.tcl]
@@ -18,6 +18,58 @@ proc verdict {ok name detail} {
     }
 }
 
+# ======================================================================
+# Clock gates of the synthesized netlist
+# ======================================================================
+
+# A root gate is the cell u_cell of a clock_gate wrapper, and every other
+# gate cell was added by synthesis to a register bank. The netlist is
+# read as text, before the DEF, and must hold the level's module alone.
+set netlist    $::env(NETLIST)
+set gate_cell  sg13g2_slgcp_1
+set module     [expr {[string match tracking_lane* $level] ? "tracking_lane" : $level}]
+set modules    {}
+set mentions   0
+set root_gates 0
+set bank_gates 0
+set problem    ""
+if {[catch {open $netlist} handle]} {
+    set problem "can't read $netlist"
+} else {
+    while {[gets $handle line] >= 0} {
+        regsub -all {/\*.*?\*/} $line "" line
+        regsub {//.*} $line "" line
+        if {[regexp {^\s*module\s+([^\s(;]+)} $line -> name]} {
+            lappend modules $name
+        }
+        incr mentions [regexp -all "\\m$gate_cell\\M" $line]
+        if {[regexp "^\\s*$gate_cell\\s+\\\\?(\\S+)\\s*\\(" $line -> name]} {
+            if {[string match *.u_cell $name]} {
+                incr root_gates
+            } else {
+                incr bank_gates
+            }
+        }
+    }
+    close $handle
+    if {$modules ne [list $module]} {
+        set problem "$netlist holds the modules {$modules}, not $module alone"
+    } elseif {$mentions != $root_gates + $bank_gates} {
+        set problem "$netlist names $gate_cell $mentions times, in [expr {$root_gates + $bank_gates}] instances that could be read"
+    }
+}
+if {$problem ne ""} {
+    verdict 0 clock_gates $problem
+} else {
+    set root_target [dict get $target clock_gates root]
+    set bank_target [dict get $target clock_gates bank]
+    verdict [expr {$root_gates == $root_target}] root_gates \
+        "$root_gates gates of clock_gate wrappers in $netlist, target exactly $root_target"
+    verdict [expr {$bank_gates >= $bank_target}] bank_gates \
+        "$bank_gates register-bank gates, target at least $bank_target"
+}
+
+# Placed layout
 foreach lef $::env(LEFS) {
     read_lef $lef
 }

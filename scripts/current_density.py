@@ -11,12 +11,14 @@ metal width of every wire segment and the cuts of every via in the DEF's
 special wires and in the supply pins of its cells and macros, and holds
 each to the technology LEF's DCCURRENTDENSITY AVERAGE. Fails on any segment over its
 limit, and on a missing file, an unreadable line, a layer without a
-limit, or a segment whose width or cuts can't be found. With --corner,
-the sign-off report beside each IR_DIR must give its power at that
-corner.
+limit, a LEF limit that differs from the kit's process specification,
+or a segment whose width or cuts can't be found. The sign-off report
+beside each IR_DIR must have read the DEF given, and with --corner it
+must give its power at that corner.
 """
 
 import csv
+import hashlib
 import json
 import math
 import os
@@ -28,6 +30,16 @@ NETS = ("VDD", "VSS")
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN_UM = 20.0
+
+# SG13G2 Process Specification, Rev. 1.2, section 2.15, Maximum Current
+# Densities. Metals are in mA per um of width and vias in mA per via, for
+# 11 years at 105 C (Attachment A, condition A.v).
+SPECIFICATION = "SG13G2 Process Specification, Rev. 1.2, section 2.15 (Maximum Current Densities)"
+SPECIFIED = {
+    "Metal1": 1.0, "Via1": 0.4, "Metal2": 2.0, "Via2": 0.4, "Metal3": 2.0,
+    "Via3": 0.4, "Metal4": 2.0, "Via4": 0.4, "Metal5": 2.0, "TopVia1": 1.4,
+    "TopMetal1": 15.0, "TopVia2": 10.0, "TopMetal2": 16.0,
+}
 
 failures = []
 
@@ -63,8 +75,8 @@ def read_tech(path):
     """Routing and cut layers in stack order, each with its DC limit.
 
     A routing layer's limit is in mA per um of width. A cut layer's is
-    taken per cut, not per um2 of cut as LEF defines it, because that is
-    how the open kits give it (0.4 mA for a 0.19 um Via1 cut here).
+    per via of one cut, as the process specification gives it, and not
+    per um2 of cut as LEF defines the keyword.
     """
     layers = []
     limits = {}
@@ -565,7 +577,7 @@ def judge(level, net, csv_path, grid, tech):
     return worst
 
 
-def power_of(level, ir_dir, corner):
+def power_of(level, ir_dir, corner, def_path):
     """The level's power and its corner, from the sign-off report of the run."""
     path = os.path.join(os.path.dirname(os.path.normpath(ir_dir)), "report.json")
     try:
@@ -574,12 +586,24 @@ def power_of(level, ir_dir, corner):
         milliwatts = report["figures"]["power_mw"]
         text = next(item["text"] for item in report["checks"]["power"]["items"] if item["name"] == "total")
         found = re.search(r"corner (\S+)", text)[1]
-    except (OSError, ValueError, KeyError, TypeError, StopIteration):
-        note_failure(f"{level}: {path} gives no power and corner")
+        inputs = report["inputs"].values()
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, StopIteration):
+        note_failure(f"{level}: {path} gives no power, corner and inputs")
         return
     print(f"{level}: {milliwatts:.1f} mW on the workload at {found} ({path})")
     if corner and found != corner:
         note_failure(f"{level}: the run in {path} is at {found}, not {corner}")
+
+    # A solution of another layout puts segments where this DEF has no metal
+    digest = hashlib.sha256()
+    try:
+        with open(def_path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        fail(f"can't read {def_path}: {error}")
+    if digest.hexdigest() not in inputs:
+        note_failure(f"{level}: the run in {path} read another DEF than {def_path}")
 
 
 def main(argv):
@@ -601,17 +625,27 @@ def main(argv):
     tech_vias = read_tech_vias(tech_path, kinds, layers)
     macros = read_macro_pins(macro_lefs)
 
-    print("Limits of the technology LEF (DCCURRENTDENSITY AVERAGE):")
+    print("Limits of the technology LEF (DCCURRENTDENSITY AVERAGE), held to the kit's")
+    print(f"{SPECIFICATION},")
+    print("which gives them for 11 years at 105 C:")
     for layer in layers:
         if layer in limits:
-            print(f"  {layer:<10} {limits[layer]:5.1f} {'mA/um of width' if kinds[layer] == 'ROUTING' else 'mA per cut'}")
+            print(f"  {layer:<10} {limits[layer]:5.1f} {'mA per um of width' if kinds[layer] == 'ROUTING' else 'mA per via (cut)'}")
+    print("Metal1 under 0.36 um and Metal2 to Metal5 under 0.3 um wide are held to the limit per um")
+    print("of width, which is lower than the fixed current that the section gives such lines.")
+    print("The currents are those of the fast corner, the largest that the block draws, and the")
+    print("section gives no limit above 105 C.")
+    for layer in sorted(limits, key=layers.index):
+        if layer not in SPECIFIED or not math.isclose(limits[layer], SPECIFIED[layer]):
+            note_failure(f"{layer}: the technology LEF gives {limits[layer]}, the process specification "
+                         f"{SPECIFIED.get(layer, 'no limit')}")
 
     for level_argument in arguments[1:]:
         parts = level_argument.split(":")
         if len(parts) != 3:
             fail(f"'{level_argument}' is not LEVEL:DEF:IR_DIR")
         level, def_path, ir_dir = parts
-        power_of(level, ir_dir, corner)
+        power_of(level, ir_dir, corner, def_path)
         grids, _ = read_def(def_path, tech, tech_vias, macros)
         for net in NETS:
             judge(level, net, f"{ir_dir}/{net}.current.csv", grids[net], tech)
@@ -619,7 +653,7 @@ def main(argv):
     if failures:
         print(f"FAIL current density: {len(failures)} findings")
         return 1
-    print("PASS current density: every supply segment of every level is within the kit's DC limit")
+    print("PASS current density: every supply segment of every level is within the kit's DC limit for 105 C")
     return 0
 
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# floorplan_targets.tcl Floorplan targets of both levels
+# floorplan_targets.tcl Floorplan, scan and clock-gate targets by level
 # ----------------------------------------------------------------------
 
 # Macros whose pins face each other keep a channel for their read
@@ -13,6 +13,13 @@
 # lane's 5,008 scan flip-flops alone add 9.5 points, so its placed limit
 # is 85%. At the top the scan flip-flops of both levels add 6.3 points,
 # so its placed limit is 75%.
+#
+# Clock gates are counted in the synthesized netlist, root and bank
+# apart, at the counts of the specification (chapter "Clocks, modes and
+# resets", section 2, and for the derivative chapter "12-channel
+# derivative", section 1). The RTL fixes the root gates, so their count
+# must be exact. The bank count is a minimum, because a lost bank gate
+# loses idle power while an extra one does no harm.
 dict set targets tracking_lane {
     utilization      {0.68 0.85}
     min_layer        Metal2
@@ -23,11 +30,17 @@ dict set targets tracking_lane {
     back_gap         0.0
     keepouts         {}
     scan_chains      2
+    clock_gates      {root 0 bank 603}
     pins {
         west  {adc_sample* sample_en sample_chan frame_start}
         east  {*}
     }
 }
+
+# The derivative's lane keeps the lane's targets, with every pin on the
+# spine edge
+dict set targets tracking_lane_pm12 [dict get $targets tracking_lane]
+dict set targets tracking_lane_pm12 pins {east {*}}
 
 dict set targets partinico_pm {
     utilization      {0.60 0.75}
@@ -39,6 +52,7 @@ dict set targets partinico_pm {
     back_gap         8.0
     keepouts         {RM_IHPSG13_* 20.0 tracking_lane 4.0}
     scan_chains      4
+    clock_gates      {root 7 bank 332}
     pins {
         west  {adc_sample* adc_valid}
         south {time_sync clk_core core_rst_n scan_en test_mode scan_in* scan_out*}
@@ -48,5 +62,7 @@ dict set targets partinico_pm {
 
 # The derivative keeps the top's targets. Its outline starts at 62% of
 # its own synthesized areas, and the scan flip-flops of its six lanes and
-# its top add about 7 points, so the same placed limit of 75% holds.
+# its top add about 7 points, so the same placed limit of 75% holds. Its
+# six lanes give it three root gates more than the block.
 dict set targets partinico_pm12 [dict get $targets partinico_pm]
+dict set targets partinico_pm12 clock_gates {root 10 bank 413}
