@@ -192,6 +192,16 @@ Root clock gates on ``clk_core`` serve each lane, the acquisition engine, the de
 A control gate, which is always enabled, serves the rest of the ``clk_core`` logic, so that all ``clk_core`` sinks sit behind one level of root gates.
 The gates are latch-based cells with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 Synthesis adds register-bank gates of the same cell inside the units.
+The synthesized netlists hold the clock gates listed below, and the floorplan check holds each netlist to exactly these root gates and to at least these bank gates.
+
+=============================  ==========  ==========
+Netlist                        Root gates  Bank gates
+=============================  ==========  ==========
+``tracking_lane``              0           603
+``partinico_pm``, 3 lanes      7           332
+``partinico_pm12``, 6 lanes    10          413
+=============================  ==========  ==========
+
 The ``pclk`` domain is not gated.
 
 The root gate of a unit stays open while the unit runs, holds queued work, or has an APB memory access pending.
