@@ -347,7 +347,9 @@ The rehearsal is not part of sign-off or of the views, and its layout does not s
 ----------------------------
 
 The 12-channel derivative is delivered as a hard macro of its own, ``partinico_pm12``, built from the same RTL at ``LANES`` = 6 (specification, chapter "12-channel derivative").
-It holds six tracking lanes, the same hardened lane as the 6-channel block, and the same 11 SRAM macros, and it has the same clocks, modes, resets, port names and port budgets.
+It holds six tracking lanes and the same 11 SRAM macros, and it has the same clocks, modes, resets, port names and port budgets.
+Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lane_pm12``, 1,508.64 x 517.86 um, every pin on its spine edge), whose cells keep the name ``tracking_lane``.
+The two products' layouts therefore hold different cells under the name ``tracking_lane``, and a chip that takes both blocks must rename the lane cell of one of them, in its GDS, LEF and netlists alike, when it merges them.
 Its outline is 3,211.20 x 2,517.48 um (8.084 mm2, 1.28 : 1 and not the 3:2 of the requirements, listed below), and its core starts at 62.0% utilization.
 Sections 1 to 9 hold for it as they stand where this section gives no other figure.
 Its figures come from a clean checkout of commit 7bf8562, whose routed DEF and filled GDS equal the working tree's byte for byte, and from the runs named in the run record "Release 2.0".
