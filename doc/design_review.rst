@@ -286,9 +286,9 @@ The plan of the derivative (specification, chapter "12-channel derivative") was 
    * - R3-1
      - The derivative's outline is 1.30 : 1, against the 3:2 outline of the requirements, and the plan claimed that re-hardening the lane could not help. A lane of 140 rows by 3,073 sites (529.20 x 1,475.04 um, 70.0%) gives a 3:2 derivative of 3,486.72 x 2,324.70 um (605 rows, 61.9%) that holds both macro rows and the spine.
      - high
-     - The argument is corrected. The 3:2 outline needs that re-hardened lane, which the 6-channel block would have to take as well, and in its core the wider lane leaves 45.6 um beside the twiddle macro, under its floorplan's 60 um. The reused lane is kept and the 1.30 : 1 outline is listed as an open item for the customer's decision.
-     - check-floorplan of the derivative, open items
-     - open, reason given
+     - The argument is corrected. The 3:2 outline needs that re-hardened lane, which the 6-channel block would have to take as well, and in its core the wider lane leaves 45.6 um beside the twiddle macro, under its floorplan's 60 um. The reused lane is kept and the 1.30 : 1 outline is listed as an open item for the customer's decision. Release 2.1 gives the derivative a lane hardening of its own, ``tracking_lane_pm12`` of 137 rows, and a 3:2 die of 3,469.92 x 2,313.36 um, while the 6-channel block keeps its lane (section 5).
+     - check-floorplan of the derivative, run record "Release 2.1"
+     - fixed in release 2.1
    * - R3-2
      - All six lanes' CIC results (1,152 wires) and the record, coefficient and clock wires cross the spine's south end, about 1,500 wires against 2,000 vertical tracks of Metal2 and Metal4 in the 480 um spine.
      - medium
@@ -326,7 +326,56 @@ The plan of the derivative (specification, chapter "12-channel derivative") was 
      - interface section on the pilot registers
      - specified
 
-5 Requests not taken
+5 Findings on the derivative at 3:2
+-----------------------------------
+
+The derivative's plan at the 3:2 outline, with its own lane hardening and the register-bank clock gates (specification, chapter "12-channel derivative"), was reviewed before any layout by a reviewer who had no part in it and was given only the requirements and the plan.
+The findings are listed below.
+
+.. list-table:: Findings on the derivative at 3:2
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - R4-1
+     - The count of wires through the spine beside the north row left out the monitor outputs of the four lanes south of it (356 wires, not 178), the record bus from the decimator to the record writer (113), the coefficient path (43), the seeds (53) and the APB handshake (about 80). Counted so, the worst case is 1,737 wires against 1,610 vertical tracks of Metal2 and Metal4 in the 386.40 um spine.
+     - medium
+     - The pilot unit, which reads the monitor outputs of every lane, and the tap selection, which reads every lane's ``mon_sample``, join the stream collection's placement region in the spine at the middle row, so only the selected tap runs north. The count is redone with every bus in it (about 1,210 wires, 75% of the tracks), and the cut beside the north row is judged at the first global route.
+     - first global route of the derivative and its congestion map
+     - fixed in the plan
+   * - R4-2
+     - The derivative's lane keeps the cell name ``tracking_lane`` while its layout differs from the 6-channel block's, against the rule that each product's views carry its own name, so a merge that reads both products' views picks one lane.
+     - medium
+     - The lane keeps its RTL name in both products, as the RTL and the bench are shared and the top's name already tells the products apart. The specification's views section and the integration notes (section 10) state that the two lane cells differ and that a chip taking both products must rename one at its merge.
+     - integration notes
+     - answered
+   * - R4-3
+     - The gaps between the rows of lanes are 22.68 um, under the 37.80 um of the 6-channel block's floorplan, and no Metal5 strap phase reaches all three gaps, so their rows could stay unpowered.
+     - medium
+     - The gap rows take their rails from the TopMetal1 straps that cross them north to south at 37.8 um per net, through full via stacks, as every rail of the top does; Metal5 runs parallel to the rails and feeds none of them. The derivative of release 2.0 used the same gaps. The plan now says so.
+     - sign-off grid and IR checks of the derivative
+     - answered
+   * - R4-4
+     - The plan named two register stages on the sample path where the Sample path section has four (pin, look-ahead, enabled cycle, broadcast), on which the pilot delay of 16 cycles and the tap lag of three cycles rest.
+     - low
+     - The four stages and their places are listed: the first three in the west strip, the broadcast stage in the spine.
+     - enable runs of the derivative's testbench
+     - fixed
+   * - R4-5
+     - The die area was given as 8,027,146 um2 for 8,027,174, and the 6-channel top's 37,417 cells did not name the synthesis that gave them.
+     - low
+     - Both are corrected in the derivative's chapter.
+     - specification
+     - fixed
+
+The reviewer also worked the odd lanes' sample path (hops of at most 2.4 mm per cycle), the global sample enable, the loop latency, the clock insertion (2.66 ns expected across 3.5 mm), the new lane's clock (1.26 to 1.32 ns from its pin against 1.4 ns), the pilot correction, the static IR drop, the row count and outline (1.49995, 61.96%, 8.03 mm2), the new lane's outline and pins (490 pins 1.057 um apart), the top's pins by edge, and the decimator, scan and register fields at 24 streams, and found that they close.
+
+6 Requests not taken
 --------------------
 
 Two requests of the first review were not taken, for the reasons below.
@@ -334,7 +383,7 @@ Two requests of the first review were not taken, for the reasons below.
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
 * The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
-6 Cases checked and found to close
+7 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.

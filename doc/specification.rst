@@ -667,6 +667,7 @@ Hand-off views
 The views handed to chip integration are listed below.
 All are built by the Makefile of the project from a clean checkout.
 Each product's views carry its own top name, ``partinico_pm`` for the 6-channel block and ``partinico_pm12`` for the 12-channel derivative, in their file names and in the cell, macro and module names inside them.
+The lane inside both products keeps its RTL name ``tracking_lane``, although the derivative's lane is a layout of its own, so a chip that takes both products must rename one lane cell at its merge (integration notes, section 10).
 
 =====================  ==============================================================
 View                   Content

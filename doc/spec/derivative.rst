@@ -14,7 +14,7 @@ The wrapper gives the derivative a top-level name of its own, which its layout, 
 Every instance of the core gains the prefix ``u_pm``, for example ``u_pm.gen_lane[3].u_lane`` and ``u_pm.u_acq``.
 
 Both tops are synthesized by the same script, which times each reset that enters through a synchronizer, and ``test_mode``, as an input of the reset's clock, so that synthesis finds the register-bank enables behind the clear pins at every top.
-The sizes that follow from ``LANES`` are listed below.
+The sizes that follow from ``LANES`` are listed below, from the synthesis of the present sources (run record "Release 2.1"), where the 6-channel top's 37,417 cells are those of its released netlist.
 
 ==================================  =================  =================
 Quantity                            6-channel block    Derivative
@@ -42,7 +42,7 @@ The outline follows from the synthesized areas at 62% starting utilization, as i
 Six lanes of 536,715 um2, the top cells of 693,017 um2 and the macros of 922,413 um2 give 4,835,719 um2, so the core must hold 7,799,547 um2.
 With the margins of 42 sites and 5 rows around the core that carry the supply ring, a 3:2 die of that core is 2,313 um tall.
 
-The die is 3,469.92 x 2,313.36 um (8,027,146 um2, under the limit of 8,200,000 um2), and its width is 1.5 times its height within 0.12 um, less than one site.
+The die is 3,469.92 x 2,313.36 um (8,027,174 um2, under the limit of 8,200,000 um2), and its width is 1.5 times its height within 0.12 um, less than one site.
 The core of 3,429.60 x 2,275.56 um is 7,145 sites by 602 rows and starts at 4.836 / 7.804 = 62.0% utilization.
 
 The rows of the core are shared out as listed below, from the south edge.
@@ -137,9 +137,10 @@ The spine between the columns is 386.40 um wide and runs the full height of the 
 
 The samples of all twelve channels enter the west edge in channel order, two lanes' bits beside each row of lanes (section 8).
 The pin and look-ahead stages and the pairing registers stand in the west strip beside the pins, so the input budget of 2.7 ns covers only the wire from a pin to a register next to it, as at the 6-channel block.
-From there the paired samples of each lane cross the west column through the gap beside its row to the lane's stage in ``spine_lane``, and go on to the lane's sample pins on the spine edge.
-This path is the same for both columns and holds the same two register stages as the 6-channel block (the look-ahead and pairing stage of the front end, then the lane's stage), so every channel sees the same latency.
-The hop across the west column is about 1.8 mm of buffered wire in a full cycle of 6.666 ns, and the hop from the lane's stage to the lane's pins stays in the spine, within the lane's input budget of 2.5 ns.
+The pin, look-ahead and enabled-cycle stages of the Sample path section stand in the west strip, and the broadcast stage of each lane stands in the spine beside the lane's pins.
+From the enabled-cycle stage the samples of each lane cross the west column through the gap beside its row to the lane's broadcast stage, and go on to the lane's sample pins on the spine edge.
+This path is the same for both columns and holds the same stages as the 6-channel block, so every channel sees the same latency, and the pilot delay of 16 cycles and the tap lag of three cycles hold unchanged.
+The hop across the west column is at most about 2.4 mm of buffered wire in a full cycle of 6.666 ns, and the hop from the broadcast stage to the lane's pins stays in the spine, within the lane's input budget of 2.5 ns.
 
 The global sample enable, the channel select and the frame start leave the front end from one register and reach the six lane stages through equal register stages, so every lane, CIC and the time stamp counter still see an enable drop in the same cycle.
 Loop gains, shifts, the lock level and the pilot correction leave the core registers and the pilot unit in the spine and reach the six lane stages there, one register stage before each lane, every sample.
@@ -147,9 +148,10 @@ Loop gains, shifts, the lock level and the pilot correction leave the core regis
 CIC results leave each lane on the south part of its spine edge.
 The six lanes bring 1,152 result wires into the spine.
 The stream collection's multiplexers stand in the spine where the result buses meet, and only the selected stream (about 55 wires) runs on to the decimator in C3.
-A placement region keeps the collection's registers and the decimator's select registers in the spine at the height of the middle row's results, because the placer otherwise puts them in C3 and the select then runs to the north row and back within one cycle.
-Beside the north row of lanes, the results of two lanes (384 wires) run south to the collection, and if the broadcast and control inputs of four lanes (720), the monitor taps of two lanes (178) and the samples of four lanes (68) also ran through that part of the spine, about 1,350 wires would meet 1,610 vertical tracks of Metal2 and Metal4, so the first global route is judged there.
-Monitor taps leave on the north part and run up the spine to the tap selection and the acquisition engine in the north channel.
+A placement region keeps the collection's registers and the decimator's select registers in the spine at the height of the middle row, because the placer otherwise puts them in C3 and the select then runs to the north row and back within one cycle.
+The same region holds the pilot unit, which reads ``mon_residual`` and ``mon_freq`` of every lane and drives the pilot correction of every lane, and the tap selection, which reads ``mon_sample`` of every lane, so that only the selected tap (17 wires) runs on to the acquisition engine in C1.
+Beside the north row of lanes, the spine then carries the results (384 wires) and monitor outputs (178) of the two north lanes south to the region, their broadcast and control inputs (360) north from it, and the record bus from the decimator to the record writer (113), the coefficient path (43), the seeds of four lanes (53) and the APB handshake (about 80), about 1,210 wires against 1,610 vertical tracks of Metal2 and Metal4 (75%).
+This is the tightest cut of the floorplan, so the first global route is judged there.
 Seeds return from the acquisition engine to the lane stages in the spine.
 Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
 
@@ -188,6 +190,7 @@ The derivative of release 2.0, whose farthest sinks were 3.4 mm from its clock p
 The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
 
 The power grid is that of the 6-channel block.
+The gaps between the rows of lanes hold 6 rows of cells, for the repeaters of the sample wires, and their Metal1 rails take their current from the TopMetal1 straps, which cross every gap at 37.8 um per net and drop onto the rails through full via stacks, as the rails do everywhere in the top's core.
 Metal5 straps run east to west at a pitch of 37.80 um and TopMetal1 straps north to south at 37.80 um per net pattern, passing over the lanes and dropping onto their Metal5 supply pins, which run east to west in both lane orientations.
 The macros get Metal5 straps across their Metal4 supply bars.
 TopMetal1 carries the supply pins, and TopMetal2 is left to the chip.

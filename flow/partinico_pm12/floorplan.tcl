@@ -187,33 +187,36 @@ foreach name [array names macro] {
 }
 
 # ======================================================================
-# Stream collection
+# Spine logic of all six lanes
 # ======================================================================
 
 # The collection selects one of the 24 result streams, whose pins sit on
 # the spine edges of all six lanes. Left to the placer, its registers and
 # the decimator's select stood in C3, so the select ran up the spine to
 # the north row's pins and the data back down, and the path missed setup
-# by 66 ps at sign-off. Its registers and the select registers are kept
-# in the spine at the height of the middle row's results.
+# by 66 ps at sign-off. The pilot unit and the tap selection read the
+# monitor outputs of every lane, and left free they would carry them up
+# the spine beside the north row, its most crowded cut. All three are
+# kept in the spine at the height of the middle row.
 set middle_y0 [expr {$lane_y0 + $lane_h + $lane_gap}]
-set collect   [odb::dbRegion_create $block stream_collect]
+set collect   [odb::dbRegion_create $block spine_middle]
 $collect setRegionType INCLUSIVE
 odb::dbBox_create $collect [expr {round(($spine_x0 + $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round(($middle_y0 - 0.25 * $lane_h) * [$block getDbUnitsPerMicron])}] \
-                           [expr {round(($spine_x1 - $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round(($middle_y0 + 0.5 * $lane_h) * [$block getDbUnitsPerMicron])}]
-set collect_group [odb::dbGroup_create $collect stream_collect]
+                           [expr {round(($spine_x1 - $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round(($middle_y0 + $lane_h) * [$block getDbUnitsPerMicron])}]
+set collect_group [odb::dbGroup_create $collect spine_middle]
 set grouped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match "u_pm.u_collect.*" $name] || [string match "u_pm.u_dec.in_select*" $name]} {
+    if {[string match "u_pm.u_collect.*" $name] || [string match "u_pm.u_dec.in_select*" $name]
+        || [string match "u_pm.u_pilot.*" $name] || [string match "u_pm.u_tap.*" $name]} {
         $collect_group addInst $inst
         incr grouped
     }
 }
 if {$grouped == 0} {
-    utl::error FLW 940 "No cell of the stream collection was found."
+    utl::error FLW 940 "No cell of the spine logic was found."
 }
-utl::info FLW 942 "Kept $grouped cells of the stream collection in the spine."
+utl::info FLW 942 "Kept $grouped cells of the collection, pilot unit and tap selection in the spine."
 
 utl::info FLW 939 [format "Lanes of %.2f x %.2f um, spine %.2f um, channels C1 %.2f and C3 %.2f um, spine opening %.2f um." \
     $lane_w $lane_h [expr {$spine_x1 - $spine_x0}] $north_channel [expr {$south_channel_rows * $row_height}] $spine_opening]
