@@ -345,7 +345,7 @@ The findings are listed below.
    * - R4-1
      - The count of wires through the spine beside the north row left out the monitor outputs of the four lanes south of it (356 wires, not 178), the record bus from the decimator to the record writer (113), the coefficient path (43), the seeds (53) and the APB handshake (about 80). Counted so, the worst case is 1,737 wires against 1,610 vertical tracks of Metal2 and Metal4 in the 386.40 um spine.
      - medium
-     - The pilot unit, which reads the monitor outputs of every lane, and the tap selection, which reads every lane's ``mon_sample``, join the stream collection's placement region in the spine at the middle row, so only the selected tap runs north. The count is redone with every bus in it (about 1,210 wires, 75% of the tracks), and the cut beside the north row is judged at the first global route.
+     - The tap selection, which reads every lane's ``mon_sample``, joins the stream collection's placement region in the spine at the middle row, so only the selected tap runs north. The pilot unit was held there too at first, but its adders then missed by 17 ns at placement, so it is left to the placer. The count is redone with every bus in it (about 1,460 wires with the pilot unit at the north end), and the cut beside the north row is judged at the first global route.
      - first global route of the derivative and its congestion map
      - fixed in the plan
    * - R4-2

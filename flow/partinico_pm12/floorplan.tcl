@@ -194,10 +194,10 @@ foreach name [array names macro] {
 # the spine edges of all six lanes. Left to the placer, its registers and
 # the decimator's select stood in C3, so the select ran up the spine to
 # the north row's pins and the data back down, and the path missed setup
-# by 66 ps at sign-off. The pilot unit and the tap selection read the
-# monitor outputs of every lane, and left free they would carry them up
-# the spine beside the north row, its most crowded cut. All three are
-# kept in the spine at the height of the middle row.
+# by 66 ps at sign-off. The tap selection reads mon_sample of every lane,
+# so it joins them there, and only the selected tap runs north. The pilot
+# unit stays free: in the region its gates spilled over the west lanes
+# and legalized up to 1.5 mm apart, and an adder path missed by 17 ns.
 set middle_y0 [expr {$lane_y0 + $lane_h + $lane_gap}]
 set collect   [odb::dbRegion_create $block spine_middle]
 $collect setRegionType INCLUSIVE
@@ -208,7 +208,7 @@ set grouped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match "u_pm.u_collect.*" $name] || [string match "u_pm.u_dec.in_select*" $name]
-        || [string match "u_pm.u_pilot.*" $name] || [string match "u_pm.u_tap.*" $name]} {
+        || [string match "u_pm.u_tap.*" $name]} {
         $collect_group addInst $inst
         incr grouped
     }
@@ -216,7 +216,7 @@ foreach inst [$block getInsts] {
 if {$grouped == 0} {
     utl::error FLW 940 "No cell of the spine logic was found."
 }
-utl::info FLW 942 "Kept $grouped cells of the collection, pilot unit and tap selection in the spine."
+utl::info FLW 942 "Kept $grouped cells of the collection and the tap selection in the spine."
 
 utl::info FLW 939 [format "Lanes of %.2f x %.2f um, spine %.2f um, channels C1 %.2f and C3 %.2f um, spine opening %.2f um." \
     $lane_w $lane_h [expr {$spine_x1 - $spine_x0}] $north_channel [expr {$south_channel_rows * $row_height}] $spine_opening]
