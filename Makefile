@@ -298,15 +298,18 @@ $(TOP)/filled.gds: $(TOP)/final.gds $(LANE)/filled.gds scripts/fill_layout.py
 # Neither sign-off nor flat timing sees the fill, since both extract
 # from the routed database. This target extracts both levels again with
 # the fill boxes as grounded metal and times them with and without, on
-# the hand-off netlists and beside sign-off's own parasitics, and fails
-# if any worst slack with the fill is negative. The extraction runs in
-# OpenROAD, whose extraction gave sign-off's parasitics line for line.
+# the hand-off netlists and beside sign-off's own parasitics, in both
+# modes at the slow and fast corners, and fails if any worst slack with
+# the fill is negative. The extraction runs in OpenROAD, whose
+# extraction gave sign-off's parasitics line for line. Its timing runs
+# go two at a time, so it takes 8 threads.
 EXTRACT_SCRIPT := nice openroad -no_init -no_splash -threads 4 -exit
 .PHONY: fill-timing
 fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
-	EXTRACT="$(EXTRACT_SCRIPT)" STA="$(STA_SCRIPT)" LANE_RUN=$(SIGNOFF_LANE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN) \
-	    LEFS_tracking_lane="$(CELL_LEFS)" LEFS_$(PRODUCT)="$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef" \
-	    scripts/fill_timing.sh $(CHECKS)/fill_timing $(PRODUCT)
+	EXTRACT="$(EXTRACT_SCRIPT)" STA="$(STA_SCRIPT)" LANE_DIR=$(LANE) TOP_DIR=$(TOP) \
+	    LANE_RUN=$(SIGNOFF_LANE_RUN) TOP_RUN=$(SIGNOFF_TOP_RUN) \
+	    LANE_LEFS="$(CELL_LEFS)" TOP_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef" \
+	    scripts/fill_timing.sh $(CHECKS)/fill_timing $(PRODUCT) $(LANE_LEVEL)
 
 # ======================================================================
 # Hand-off views of the top
@@ -565,7 +568,7 @@ FLAT_INPUTS  = LEVEL=$(PRODUCT) MODE=$(2) CORNER=$(1) TOP_SDC=constraints/$(PROD
     TOP_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
     TOP_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/$(call signoff_corner,$(1)).spef
 FLAT_SIGNOFF_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef
-FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) $(LANE_LEVEL) $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
+FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) tracking_lane $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
     python3 scripts/check_signoff_run.py $(SIGNOFF_TOP_RUN) $(PRODUCT) $(TOP)/final.def $(FLAT_SIGNOFF_FILES)
 STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
 
@@ -582,12 +585,13 @@ FLAT_RUN     = mkdir -p $(FLAT) && log=$(FLAT)/$(2)_$(3)_$(1).log && status=0 &&
 FLAT_TIMING_RUNS := func:slow func:fast shift:slow shift:fast
 
 # Sign-off's parasitics hold no fill. Fill drawn as grounded metal cost
-# flat timing 40 ps of setup and no hold on sign-off's extraction of the
-# layouts of release 1.2 (run record "Release 1.2"), and up to 60 ps of
-# setup and 17 ps of hold on the flow's extraction of earlier layouts
-# (run record "Fill and density of both levels"), so flat timing keeps
-# the larger pair in hand, and make fill-timing times the fill itself.
-FLAT_SETUP_MARGIN := 0.060
+# flat timing 40 ps of setup in func mode and 80 ps in shift mode on
+# sign-off's extraction of the layouts of release 1.2 (run record
+# "Release 2.1"), and up to 17 ps of hold on the flow's extraction of
+# earlier layouts (run record "Fill and density of both levels"), so
+# flat timing keeps the larger of each in hand, and make fill-timing
+# times the fill itself.
+FLAT_SETUP_MARGIN := 0.080
 FLAT_HOLD_MARGIN  := 0.017
 
 flat-timing: $(LANE)/final.def $(TOP)/final.def
