@@ -36,7 +36,16 @@ ALL_RTL     := $(sort $(wildcard rtl/*.v))
 
 LANE_SDC    := constraints/tracking_lane.func.sdc
 TOP_SDC     := constraints/$(PRODUCT).func.sdc
-LANE_VIEWS   = $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
+
+# The lane has two sets of timing views. The flow's own are written on
+# the layout tool's extraction, and the hand-off views on sign-off's,
+# which the top's sign-off and hand-off views read. LANE_VIEWS are those
+# that the top's flow reads, chosen by product below.
+LANE_FLOW_VIEWS    = $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
+LANE_HANDOFF       = $(LANE)/handoff
+LANE_HANDOFF_LIBS  = $(foreach corner,slow typ fast,$(LANE_HANDOFF)/tracking_lane_$(corner).lib)
+LANE_SIGNOFF_VIEWS = $(LANE)/tracking_lane.lef $(LANE_HANDOFF_LIBS)
+LANE_VIEWS         = $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(TOP_LANE_LIBS)/tracking_lane_$(corner).lib)
 
 # The 6-channel block reads its released sources, without the
 # derivative's top, and keeps its own checks and generated tables where
@@ -47,6 +56,9 @@ LANE_LEVEL      := tracking_lane
 # The floorplan is sized for three lanes, whatever the RTL default
 TOP_PARAMETERS  ?= LANES=3
 TOP_RTL         := $(filter-out rtl/partinico_pm12.v,$(ALL_RTL))
+# The released layout's placement key holds the lane views that its flow
+# read, so this top's flow keeps the flow's own lane views
+TOP_LANE_LIBS    = $(LANE)
 CHECKS          := build
 SPARE_TABLES    := doc/spare_clusters.rst
 VIEWS_COMMAND   := make views
@@ -58,6 +70,10 @@ else ifeq ($(PRODUCT),partinico_pm12)
 LANE_LEVEL      := tracking_lane_pm12
 TOP_PARAMETERS  :=
 TOP_RTL         := $(ALL_RTL)
+# The derivative is laid out again, so its flow reads the lane's hand-off
+# views (LANE_LIBS in its config.mk)
+TOP_LANE_LIBS    = $(LANE_HANDOFF)
+export LANE_LIBS = $(abspath $(LANE_HANDOFF))
 CHECKS          := $(TOP)
 SPARE_TABLES    := doc/spare_clusters_$(PRODUCT).rst
 VIEWS_COMMAND   := make PRODUCT=$(PRODUCT) views
@@ -172,7 +188,7 @@ orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(if $(filter $(1),$(ECO_L
 orfs_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
 
 place-lane: $(LANE)/placed.def
-views-lane: $(LANE_VIEWS)
+views-lane: $(LANE_FLOW_VIEWS) $(LANE_HANDOFF_LIBS)
 
 $(LANE)/place.key: $(LANE)/synth.v FORCE
 	@$(KEY) $@ tools/tools.mk $(LANE)/synth.v $(LANE_SDC) flow/common $(LANE_FLOW) NUM_CORES=$(NUM_CORES) $(RCX_RULES)
@@ -202,10 +218,54 @@ LANE_VIEW_RUN = CORNER=$(1) ODB=$(call orfs_result,$(LANE_LEVEL))/6_final.odb SD
 $(LANE)/views.key: $(LANE)/final.def FORCE
 	@$(KEY) $@ tools/tools.mk $(LANE)/final.def $(LANE_FLOW)/views.tcl $(LANE_SDC)
 
-$(LANE_VIEWS) &: $(LANE)/views.key
+$(LANE_FLOW_VIEWS) &: $(LANE)/views.key
 	$(call LANE_VIEW_RUN,slow)
 	$(call LANE_VIEW_RUN,typ)
 	$(call LANE_VIEW_RUN,fast)
+
+# The hand-off SPEF, and every view and constraint written on it, come
+# from sign-off's own extraction of each level's routed DEF, in a run of
+# the parasitics alone (about a minute a level). The lane's module is
+# tracking_lane at every lane level.
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_typ  := typ_1p20V_25C
+SPEF_CORNER_fast := fast_1p32V_m40C
+LANE_PARASITICS   = build/signoff/$(LANE_LEVEL)_views
+TOP_PARASITICS    = build/signoff/$(PRODUCT)_views
+parasitics        = $(foreach corner,slow typ fast,$(1)/parasitics/$(SPEF_CORNER_$(corner)).spef)
+PARASITICS_RUN    = signoff run $(1) --only parasitics --out $(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+    python3 scripts/check_signoff_run.py $(2) $(3) $(4) $(patsubst $(2)/%,%,$(call parasitics,$(2)))
+
+$(call parasitics,$(LANE_PARASITICS)) &: $(LANE)/final.def
+	$(call PARASITICS_RUN,$(LANE_SIGNOFF),$(LANE_PARASITICS),tracking_lane,$(LANE)/final.def)
+
+# The top's run reads the lane views that its [[macro]] entry names, but
+# its extraction depends on the abstract alone.
+$(call parasitics,$(TOP_PARASITICS)) &: $(TOP)/final.def $(LANE)/tracking_lane.lef | $(LANE_HANDOFF_LIBS)
+	$(call PARASITICS_RUN,$(TOP_SIGNOFF),$(TOP_PARASITICS),$(PRODUCT),$(TOP)/final.def)
+
+# The lane's hand-off views read each corner's SPEF in place of the
+# flow's extraction, one corner a session, and leave the driving cell
+# out of the constraints as the flow's views do.
+LANE_HANDOFF_SDC = $(LANE_HANDOFF)/tracking_lane.views.sdc
+LANE_HANDOFF_RUN = CORNER=$(1) ODB=$(call orfs_result,$(LANE_LEVEL))/6_final.odb SDC=$(LANE_HANDOFF_SDC) \
+    SPEF=$(LANE_PARASITICS)/parasitics/$(SPEF_CORNER_$(1)).spef OUT=$(LANE_HANDOFF) \
+    $(PNR_SCRIPT) scripts/lane_views.tcl > $(LANE_HANDOFF)/views_$(1).log 2>&1 || { tail -20 $(LANE_HANDOFF)/views_$(1).log; exit 1; }
+NO_DRIVING_CELL  = sed '/^[[:space:]]*set_driving_cell/d' $(1) > $(2); \
+    ! grep -n set_driving_cell $(2) || { echo "FAIL views: a driving cell is left in $(2)"; exit 1; }
+
+$(LANE_HANDOFF_LIBS) &: $(call parasitics,$(LANE_PARASITICS)) scripts/lane_views.tcl $(LANE_SDC)
+	rm -rf $(LANE_HANDOFF)
+	mkdir -p $(LANE_HANDOFF)
+	$(call NO_DRIVING_CELL,$(LANE_SDC),$(LANE_HANDOFF_SDC))
+	$(call LANE_HANDOFF_RUN,slow)
+	$(call LANE_HANDOFF_RUN,typ)
+	$(call LANE_HANDOFF_RUN,fast)
+	sed -i '1{/generated-by:/d}' $(LANE_HANDOFF_LIBS)
+	for corner in slow typ fast; do \
+	    sed -i "1i /* Timing view of the routed lane on sign-off's $${corner/typ/typical} parasitics, written by make (scripts/lane_views.tcl) */" \
+	        $(LANE_HANDOFF)/tracking_lane_$$corner.lib; \
+	done
 
 place-top: $(TOP)/placed.def
 
@@ -317,21 +377,21 @@ fill-timing: $(LANE)/filled.gds $(TOP)/filled.gds $(LANE)/final.v $(TOP)/final.v
 
 # The timing views are written from the constraints without the driving
 # cell, which would otherwise be counted into every arc, and one corner
-# a session as for the lane.
+# a session on that corner's SPEF, as for the lane.
 VIEWS        := $(TOP)/views
 VIEWS_WORK   := $(TOP)/views_work
 TOP_RESULT    = $(call orfs_result,$(PRODUCT))
 LANE_RESULT   = $(call orfs_result,$(LANE_LEVEL))
 TOP_VIEW_RUN  = LEVEL=$(PRODUCT) CORNER=$(1) ODB=$(TOP_RESULT)/6_final.odb SDC=$(VIEWS_WORK)/$(PRODUCT).views.sdc \
-    SPEF=$(TOP_RESULT)/6_final.spef LANE_VIEWS=$(LANE) OUT=$(VIEWS) \
+    SPEF=$(TOP_PARASITICS)/parasitics/$(SPEF_CORNER_$(1)).spef LANE_VIEWS=$(LANE_HANDOFF) OUT=$(VIEWS) \
     $(PNR_SCRIPT) scripts/top_views.tcl > $(VIEWS_WORK)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$(1).log; exit 1; }
 
 # A chip flow lacks the sign-off procedure that places the port budgets
 # at the mean clock arrival, so the hand-off constraints carry each port
 # delay as a number, taken from the routed top at the slow and fast
 # corners.
-PORT_REFERENCE = CORNER=$(2) ODB=$(TOP_RESULT)/6_final.odb SPEF=$(TOP_RESULT)/6_final.spef \
-    SDC=constraints/$(PRODUCT).$(1).sdc LANE_VIEWS=$(LANE) OUT=$(VIEWS_WORK)/reference_$(1)_$(2).txt \
+PORT_REFERENCE = CORNER=$(2) ODB=$(TOP_RESULT)/6_final.odb SPEF=$(TOP_PARASITICS)/parasitics/$(SPEF_CORNER_$(2)).spef \
+    SDC=constraints/$(PRODUCT).$(1).sdc LANE_VIEWS=$(LANE_HANDOFF) OUT=$(VIEWS_WORK)/reference_$(1)_$(2).txt \
     $(PNR_SCRIPT) scripts/port_reference.tcl > $(VIEWS_WORK)/reference_$(1)_$(2).log 2>&1 \
     || { tail -20 $(VIEWS_WORK)/reference_$(1)_$(2).log; exit 1; }
 HANDOFF_SDC    = $(call PORT_REFERENCE,$(1),slow) && $(call PORT_REFERENCE,$(1),fast) && \
@@ -339,10 +399,11 @@ HANDOFF_SDC    = $(call PORT_REFERENCE,$(1),slow) && $(call PORT_REFERENCE,$(1),
     $(VIEWS_WORK)/reference_$(1)_slow.txt $(VIEWS_WORK)/reference_$(1)_fast.txt \
     $(VIEWS)/$(PRODUCT)_$$corner.$(1).sdc $$corner || exit 1; done
 
-views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_VIEWS) $(TOP)/filled.gds
+views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_SIGNOFF_VIEWS) $(TOP)/filled.gds \
+       $(call parasitics,$(TOP_PARASITICS)) $(call parasitics,$(LANE_PARASITICS))
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(VIEWS_WORK)/$(PRODUCT).views.sdc
+	$(call NO_DRIVING_CELL,$(TOP_SDC),$(VIEWS_WORK)/$(PRODUCT).views.sdc)
 	$(call TOP_VIEW_RUN,slow)
 	$(call TOP_VIEW_RUN,typ)
 	$(call TOP_VIEW_RUN,fast)
@@ -351,11 +412,16 @@ views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_
 	cp $(TOP)/filled.gds $(VIEWS)/$(PRODUCT).gds
 	cp $(TOP)/final.v $(VIEWS)/$(PRODUCT).v
 	cp $(LANE)/final.v $(VIEWS)/tracking_lane.v
-	cp $(TOP_RESULT)/6_final.spef $(VIEWS)/$(PRODUCT).spef
-	cp $(LANE_RESULT)/6_final.spef $(VIEWS)/tracking_lane.spef
+	cp $(TOP_PARASITICS)/parasitics/$(SPEF_CORNER_slow).spef $(VIEWS)/$(PRODUCT)_slow.spef
+	cp $(TOP_PARASITICS)/parasitics/$(SPEF_CORNER_fast).spef $(VIEWS)/$(PRODUCT)_fast.spef
+	cp $(LANE_PARASITICS)/parasitics/$(SPEF_CORNER_slow).spef $(VIEWS)/tracking_lane_slow.spef
+	cp $(LANE_PARASITICS)/parasitics/$(SPEF_CORNER_fast).spef $(VIEWS)/tracking_lane_fast.spef
 	sed -i '1{/generated-by:/d}' $(VIEWS)/$(PRODUCT).lef $(VIEWS)/$(PRODUCT)_*.lib
 	sed -i '1i # Abstract of the routed top, written by $(VIEWS_COMMAND) (scripts/top_views.tcl)' $(VIEWS)/$(PRODUCT).lef
-	sed -i '1i /* Timing view of the routed top, written by $(VIEWS_COMMAND) (scripts/top_views.tcl) */' $(VIEWS)/$(PRODUCT)_*.lib
+	for corner in slow typ fast; do \
+	    sed -i "1i /* Timing view of the routed top on sign-off's $${corner/typ/typical} parasitics, written by $(VIEWS_COMMAND) (scripts/top_views.tcl) */" \
+	        $(VIEWS)/$(PRODUCT)_$$corner.lib; \
+	done
 	for corner in slow typ fast; do grep -q "cell *( *\"*$(PRODUCT)\"* *)" $(VIEWS)/$(PRODUCT)_$$corner.lib \
 	    || { echo "FAIL views: no $(PRODUCT) cell in the $$corner Liberty"; exit 1; }; done
 	grep -q "^MACRO $(PRODUCT) *$$" $(VIEWS)/$(PRODUCT).lef || { echo "FAIL views: no $(PRODUCT) abstract"; exit 1; }
@@ -365,8 +431,8 @@ views: $(TOP)/final.def $(LANE)/final.def $(TOP)/final.v $(LANE)/final.v $(LANE_
 # DEF and the pin script, the GDS of both levels against any shape on
 # TopMetal2 or TopVia2, which the chip owns over the block, and a
 # netlist holding only the macro, timed with each corner's Liberty and
-# compared port by port with flat timing of the hand-off netlists and
-# parasitics. A model arc may differ from
+# compared port by port with flat timing of the hand-off netlists on
+# that corner's parasitics. A model arc may differ from
 # flat timing by 50 ps, under 1% of the longest clock-to-output arc. A
 # miss listed in signoff/pending stays open without failing the target.
 .PHONY: views-check
@@ -374,8 +440,8 @@ VIEWS_TOLERANCE := 0.050
 VIEWS_LEFS       = $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/tracking_lane.lef
 VIEWS_VERDICT    = grep -E '^(PASS|FAIL|readback_)' $(1) || tail -5 $(1)
 VIEWS_FLAT       = LEVEL=$(PRODUCT) CORNER=$(1) TOP_SDC=$(VIEWS)/$(PRODUCT)_$(1).func.sdc \
-    TOP_NETLIST=$(VIEWS)/$(PRODUCT).v TOP_SPEF=$(VIEWS)/$(PRODUCT).spef \
-    LANE_NETLIST=$(VIEWS)/tracking_lane.v LANE_SPEF=$(VIEWS)/tracking_lane.spef OUT=$(VIEWS_WORK)/flat_$(1).txt \
+    TOP_NETLIST=$(VIEWS)/$(PRODUCT).v TOP_SPEF=$(VIEWS)/$(PRODUCT)_$(1).spef \
+    LANE_NETLIST=$(VIEWS)/tracking_lane.v LANE_SPEF=$(VIEWS)/tracking_lane_$(1).spef OUT=$(VIEWS_WORK)/flat_$(1).txt \
     $(STA_SCRIPT) scripts/readback_flat.tcl > $(VIEWS_WORK)/flat_$(1).log 2>&1 || { tail -5 $(VIEWS_WORK)/flat_$(1).log; exit 1; }; \
     scripts/spef_warnings.sh $(VIEWS_WORK)/flat_$(1).log "readback_flat $(1)"
 VIEWS_READBACK   = status=0; LEVEL=$(PRODUCT) CORNER=$(1) LEF=$(VIEWS)/$(PRODUCT).lef LIB=$(VIEWS)/$(PRODUCT)_$(1).lib \
@@ -384,18 +450,21 @@ VIEWS_READBACK   = status=0; LEVEL=$(PRODUCT) CORNER=$(1) LEF=$(VIEWS)/$(PRODUCT
     $(call VIEWS_VERDICT,$(VIEWS_WORK)/readback_$(1).log); scripts/listed_misses.sh $(VIEWS_WORK)/readback_$(1).log $$status
 
 # Each hand-off netlist must name exactly the nets and pins of its SPEF
-NETLIST_SPEF     = status=0; python3 scripts/check_netlist_spef.py --top $(1) --spef $(VIEWS)/$(1).spef \
+# at each corner
+NETLIST_SPEF     = status=0; python3 scripts/check_netlist_spef.py --top $(1) --spef $(VIEWS)/$(1)_$(3).spef \
     $(foreach netlist,$(2),--netlist $(netlist)) $(foreach lef,$(VIEWS_LEFS),--lef $(lef)) \
-    > $(VIEWS_WORK)/netlist_spef_$(1).log 2>&1 || status=$$?; \
-    grep -A 10 -E '^(PASS|FAIL)' $(VIEWS_WORK)/netlist_spef_$(1).log || tail -5 $(VIEWS_WORK)/netlist_spef_$(1).log; exit $$status
+    > $(VIEWS_WORK)/netlist_spef_$(1)_$(3).log 2>&1 || status=$$?; \
+    grep -A 10 -E '^(PASS|FAIL)' $(VIEWS_WORK)/netlist_spef_$(1)_$(3).log || tail -5 $(VIEWS_WORK)/netlist_spef_$(1)_$(3).log; exit $$status
 
 views-check: views
 	status=0; LEVEL=$(PRODUCT) LEFS="$(VIEWS_LEFS)" DEF=$(TOP)/final.def LEF=$(VIEWS)/$(PRODUCT).lef PIN_SCRIPT=$(TOP_FLOW)/pins.tcl \
 	    $(PNR_SCRIPT) scripts/check_lef.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 || status=$$?; \
 	$(call VIEWS_VERDICT,$(VIEWS_WORK)/check_lef.log); exit $$status
 	python3 scripts/chip_layer_empty.py tracking_lane $(LANE)/filled.gds $(PRODUCT) $(VIEWS)/$(PRODUCT).gds
-	$(call NETLIST_SPEF,tracking_lane,$(VIEWS)/tracking_lane.v)
-	$(call NETLIST_SPEF,$(PRODUCT),$(VIEWS)/$(PRODUCT).v $(VIEWS)/tracking_lane.v)
+	$(call NETLIST_SPEF,tracking_lane,$(VIEWS)/tracking_lane.v,slow)
+	$(call NETLIST_SPEF,tracking_lane,$(VIEWS)/tracking_lane.v,fast)
+	$(call NETLIST_SPEF,$(PRODUCT),$(VIEWS)/$(PRODUCT).v $(VIEWS)/tracking_lane.v,slow)
+	$(call NETLIST_SPEF,$(PRODUCT),$(VIEWS)/$(PRODUCT).v $(VIEWS)/tracking_lane.v,fast)
 	$(call VIEWS_FLAT,slow)
 	$(call VIEWS_READBACK,slow)
 	$(call VIEWS_FLAT,fast)
@@ -500,7 +569,7 @@ fast-power: $(FAST_LANE_OUT)/report.json $(FAST_TOP_OUT)/report.json
 $(FAST_LANE_OUT)/report.json: $(LANE)/final.def $(LANE)/final.gds $(LANE_SIGNOFF)
 	signoff run $(LANE_SIGNOFF) --only power,ir,drc -D power_corner=$(FAST_CORNER) --out $(FAST_LANE_OUT)
 
-$(FAST_TOP_OUT)/report.json: $(FAST_LANE_OUT)/report.json $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS) $(TOP_SIGNOFF)
+$(FAST_TOP_OUT)/report.json: $(FAST_LANE_OUT)/report.json $(TOP)/final.def $(TOP)/final.gds $(LANE_SIGNOFF_VIEWS) $(TOP_SIGNOFF)
 	signoff run $(TOP_SIGNOFF) --only power,ir -D power_corner=$(FAST_CORNER) \
 	    -D lane_report=$(FAST_LANE_OUT)/report.json --out $(FAST_TOP_OUT)
 

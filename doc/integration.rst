@@ -182,32 +182,45 @@ The chip applies its own variation to the macro in the same way.
 6 Hand-off views
 ----------------
 
-The views handed to the chip are listed below.
-``make views`` builds them from the routed layout, and ``make signoff`` holds the committed abstract and Liberty views in ``views/`` to the rebuilt ones.
+The views handed to the chip are listed below, each with the extraction and corner that it is written on.
+``make views`` builds them from the routed layout into ``build/partinico_pm/views``, and ``make signoff`` holds the committed abstract and Liberty views in ``views/`` to the rebuilt ones.
 
-================  ======================================================================
-View              Content
-================  ======================================================================
-GDS               merged layout of the block, lanes and SRAM macros included
-LEF               abstract with signal pins, supply pins on TopMetal1, obstructions on
-                  Metal1 to Metal5 and nothing on TopMetal2
-Liberty           timing models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-                  fast (1.32 V, -40 C) corners
-Netlist           final Verilog netlists of the top and of the lane
-SPEF              extracted parasitics of the top and of the lane, at the kit's one
-                  extraction corner
-SDC               stand-alone constraints of the func and shift modes at the slow and
-                  fast corners
-================  ======================================================================
+======================================  ===========================================  ==========================
+File                                    Content                                      Parasitics
+======================================  ===========================================  ==========================
+``partinico_pm.gds``                    merged layout of the block, lanes and SRAM   none
+                                        macros included
+``partinico_pm.lef``                    abstract with signal pins, supply pins on    none
+                                        TopMetal1, obstructions on Metal1 to Metal5
+                                        and nothing on TopMetal2
+``partinico_pm_slow.lib``               timing model at 1.08 V, 125 C                sign-off's, slow corner
+``partinico_pm_typ.lib``                timing model at 1.2 V, 25 C                  sign-off's, typical corner
+``partinico_pm_fast.lib``               timing model at 1.32 V, -40 C                sign-off's, fast corner
+``partinico_pm.v``                      final Verilog netlist of the top             none
+``tracking_lane.v``                     final Verilog netlist of the lane            none
+``partinico_pm_slow.spef``              parasitics of the top                        sign-off's, slow corner
+``partinico_pm_fast.spef``              parasitics of the top                        sign-off's, fast corner
+``tracking_lane_slow.spef``             parasitics of the lane                       sign-off's, slow corner
+``tracking_lane_fast.spef``             parasitics of the lane                       sign-off's, fast corner
+``partinico_pm_slow.{func,shift}.sdc``  stand-alone constraints of each mode, with   sign-off's, slow corner
+                                        port delays taken at the slow corner
+``partinico_pm_fast.{func,shift}.sdc``  stand-alone constraints of each mode, with   sign-off's, fast corner
+                                        port delays taken at the fast corner
+======================================  ===========================================  ==========================
+
+Sign-off extracts each routed level once with the kit's rule file and its own via resistances, and writes the slow corner at 1.12 times the extracted capacitance, the fast corner at 0.88 times and the typical corner as extracted.
+``make views`` takes these files from a sign-off run of the parasitics alone on each level's routed DEF (``build/signoff/tracking_lane_views``, ``build/signoff/partinico_pm_views``), so the chip times the block on the parasitics that signed it off.
+Each Liberty view of the top times the lanes by the lane's own views, which are written in the same way on the lane's parasitics (``build/tracking_lane/handoff``), and sign-off times the top with these lane views too.
+The lane views that the flow wrote on the layout tool's extraction stay with the layout of the 6-channel top, which was placed with them.
 
 Every view and every figure of these notes from release 1.2 on rests on the kit's own standard-cell Liberty, revision 0.1.4, read where the kit installs it (``libs.ref/sg13g2_stdcell/lib``): synthesis, the flow's repair and clock tree, sign-off at all three corners, the Liberty views of the lane and of the top, their read-back, flat timing, fill timing, power and idle power.
 The SRAMs are timed with the kit's views (``libs.ref/sg13g2_sram/lib``); sign-off reads the flow platform's copy of the 256 x 64 SRAM's views, which differ from the kit's only in how one pin's capacitance limit (64 fF) is written.
 Figures of earlier releases quoted in the run records rest on the flow platform's copy of the standard-cell Liberty (revision 0.1.3) and say so.
 
-The Liberty views are written from the routed layout in one session per corner, from constraints without the port driving cells, so that the drivers of the chip are timed in their place.
+The Liberty views are written from the routed layout in one session per corner, each on the SPEF of its corner, from constraints without the port driving cells, so that the drivers of the chip are timed in their place.
 The hand-off constraints read without the sign-off installation, because their port delays are numbers.
-The netlists hold every cell that has a signal pin, antenna diodes and spare cells included, and leave out fill and decap cells, so that they name exactly the instances and pins of the SPEF.
-``make views-check`` fails if a netlist and its SPEF differ.
+The netlists hold every cell that has a signal pin, antenna diodes and spare cells included, and leave out fill and decap cells, so that they name exactly the instances and pins of the SPEF files.
+``make views-check`` fails if a netlist differs from the SPEF of either corner, and times the read-back of each corner on that corner's SPEF.
 
 7 Chip layers, fill and antennas
 --------------------------------
@@ -277,11 +290,6 @@ Channel count                       ``LANES`` = 3 gives 6 channels where the req
                                     ``partinico_pm12`` of section 10 gives the twelve
 Extraction corners                  one, the kit's only extraction rule file, with sign-off's spread of
                                     its capacitance (x1.12 slow, x0.88 fast)
-Hand-off parasitics                 the SPEF and the Liberty views come from the flow's own extraction
-                                    at nominal capacitance; at equal capacitance that extraction read
-                                    the lane's worst setup path 87 ps slower than sign-off's, and gave
-                                    flat hold up to 2 ps more slack (run record "Release 1.2",
-                                    section 3)
 Current-density limits              temperature and via unit of the kit's LEF limits not confirmed
                                     against its layout rules
 ==================================  =====================================================================
@@ -424,7 +432,8 @@ The lanes' own grid drops are those of section 4, so the block drops at most 0.2
 10.4 Views, fill and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's views carry its own name: ``partinico_pm12.gds``, ``partinico_pm12.lef``, ``partinico_pm12_slow.lib``, ``partinico_pm12_typ.lib``, ``partinico_pm12_fast.lib``, ``partinico_pm12.v``, ``partinico_pm12.spef`` and ``partinico_pm12_{slow,fast}.{func,shift}.sdc``, built by ``make PRODUCT=partinico_pm12 views`` into ``build/partinico_pm12/views``, with the lane's netlist and SPEF beside them, and the committed abstract and Liberty views are in ``views/``.
+The derivative's views carry its own name: ``partinico_pm12.gds``, ``partinico_pm12.lef``, ``partinico_pm12_slow.lib``, ``partinico_pm12_typ.lib``, ``partinico_pm12_fast.lib``, ``partinico_pm12.v``, ``partinico_pm12_slow.spef``, ``partinico_pm12_fast.spef`` and ``partinico_pm12_{slow,fast}.{func,shift}.sdc``, built by ``make PRODUCT=partinico_pm12 views`` into ``build/partinico_pm12/views``, with the lane's netlist and SPEF files beside them, and the committed abstract and Liberty views are in ``views/``.
+They are written on sign-off's parasitics of each corner as in section 6, those of the derivative's own lane level ``tracking_lane_pm12`` included (``build/signoff/tracking_lane_pm12_views``, ``build/tracking_lane_pm12/handoff``), and the derivative's flow reads the lane's hand-off views too, because its layout is built anew.
 The Liberty cell, the LEF macro and the netlist module are all ``partinico_pm12``, so they cannot be taken for the 6-channel block's.
 
 The densities of the derivative's hand-off GDS are listed below (``build/partinico_pm12/fill_density.txt``).
@@ -470,6 +479,6 @@ Register-bank clock gates           none in the derivative's netlist, against 41
                                     script corrected; its idle power of 9.33% meets the 15% limit
                                     without them
 Global TopMetal2 minimum            TM2.c of the derivative's density run, listed in ``signoff/pending``
-Extraction corners, hand-off        as in section 8
-parasitics, current-density limits
+Extraction corners,                 as in section 8
+current-density limits
 ==================================  =====================================================================

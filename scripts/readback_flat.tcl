@@ -2,6 +2,14 @@
 # readback_flat.tcl     Port slack of the flat layout at one corner
 # ----------------------------------------------------------------------
 
+# Each corner is timed on that corner's hand-off parasitics
+foreach spef [list $::env(TOP_SPEF) $::env(LANE_SPEF)] {
+    if {![string match "*_$::env(CORNER).spef" [file tail $spef]]} {
+        puts "FAIL readback_flat $::env(CORNER): $spef is not a $::env(CORNER) corner SPEF"
+        exit 1
+    }
+}
+
 source [file join [file dirname [info script]] flat_load.tcl]
 source [file join [file dirname [info script]] port_slack.tcl]
 

@@ -117,11 +117,14 @@ name             = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name             = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The lane is timed by its hand-off views, written on sign-off's own
+# parasitics of the lane. The flow's views, on the layout tool's
+# extraction, stay with the released layout that was placed with them.
 [[macro]]
 name             = "tracking_lane"
 lef              = "build/tracking_lane/tracking_lane.lef"
 gds              = "build/tracking_lane/filled.gds"
-lib              = { slow = "build/tracking_lane/tracking_lane_slow.lib", typical = "build/tracking_lane/tracking_lane_typ.lib", fast = "build/tracking_lane/tracking_lane_fast.lib" }
+lib              = { slow = "build/tracking_lane/handoff/tracking_lane_slow.lib", typical = "build/tracking_lane/handoff/tracking_lane_typ.lib", fast = "build/tracking_lane/handoff/tracking_lane_fast.lib" }
 report           = "$lane_report"
 
 # --------------------------------------------------------------------

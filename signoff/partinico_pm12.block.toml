@@ -19,7 +19,7 @@ gds              = "build/partinico_pm12/filled.gds"
 [vars]
 power_corner     = "slow_1p08V_125C"
 layout_def       = "build/partinico_pm12/final.def"
-lane_report      = "build/signoff/*/report.json"
+lane_report      = "build/signoff/tracking_lane_pm12/report.json"
 
 # --------------------------------------------------------------------
 # Corners
@@ -120,11 +120,14 @@ name             = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name             = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The derivative places its own hardening of the lane, the level
+# tracking_lane_pm12, timed by its hand-off views on sign-off's own
+# parasitics of that level.
 [[macro]]
 name             = "tracking_lane"
-lef              = "build/tracking_lane/tracking_lane.lef"
-gds              = "build/tracking_lane/filled.gds"
-lib              = { slow = "build/tracking_lane/tracking_lane_slow.lib", typical = "build/tracking_lane/tracking_lane_typ.lib", fast = "build/tracking_lane/tracking_lane_fast.lib" }
+lef              = "build/tracking_lane_pm12/tracking_lane.lef"
+gds              = "build/tracking_lane_pm12/filled.gds"
+lib              = { slow = "build/tracking_lane_pm12/handoff/tracking_lane_slow.lib", typical = "build/tracking_lane_pm12/handoff/tracking_lane_typ.lib", fast = "build/tracking_lane_pm12/handoff/tracking_lane_fast.lib" }
 report           = "$lane_report"
 
 # --------------------------------------------------------------------

@@ -22,17 +22,18 @@ SRAM_CELLS                    = RM_IHPSG13_1P_256x64_c2_bm_bist \
                                 RM_IHPSG13_1P_256x16_c2_bm_bist \
                                 RM_IHPSG13_2P_256x32_c2_bm_bist
 LANE_VIEWS                   ?= $(PROJECT_ROOT)/build/tracking_lane_pm12
+LANE_LIBS                    ?= $(LANE_VIEWS)
 
 export ADDITIONAL_LEFS        = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) \
                                 $(LANE_VIEWS)/tracking_lane.lef
 export ADDITIONAL_GDS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds) \
                                 $(LANE_VIEWS)/final.gds
 export ADDITIONAL_SLOW_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) \
-                                $(LANE_VIEWS)/tracking_lane_slow.lib
+                                $(LANE_LIBS)/tracking_lane_slow.lib
 export ADDITIONAL_FAST_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) \
-                                $(LANE_VIEWS)/tracking_lane_fast.lib
+                                $(LANE_LIBS)/tracking_lane_fast.lib
 export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) \
-                                $(LANE_VIEWS)/tracking_lane_typ.lib
+                                $(LANE_LIBS)/tracking_lane_typ.lib
 
 # ======================================================================
 # Floorplan
