@@ -198,11 +198,17 @@ foreach name [array names macro] {
 # so it joins them there, and only the selected tap runs north. The pilot
 # unit stays free: in the region its gates spilled over the west lanes
 # and legalized up to 1.5 mm apart, and an adder path missed by 17 ns.
+# The region keeps every other cell out, so it is a band of 16 rows
+# across the spine at the middle row's result pins, about three times
+# the area of its cells. Over the whole middle row it left a hole in
+# the spine, and the first global route overflowed at both its ends.
 set middle_y0 [expr {$lane_y0 + $lane_h + $lane_gap}]
+set band_y0   [snap [expr {$middle_y0 + 0.2 * $lane_h - 8 * $row_height}] $core_y0 $row_height]
+set band_y1   [expr {$band_y0 + 16 * $row_height}]
 set collect   [odb::dbRegion_create $block spine_middle]
 $collect setRegionType INCLUSIVE
-odb::dbBox_create $collect [expr {round(($spine_x0 + $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round(($middle_y0 - 0.25 * $lane_h) * [$block getDbUnitsPerMicron])}] \
-                           [expr {round(($spine_x1 - $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round(($middle_y0 + $lane_h) * [$block getDbUnitsPerMicron])}]
+odb::dbBox_create $collect [expr {round(($spine_x0 + $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round($band_y0 * [$block getDbUnitsPerMicron])}] \
+                           [expr {round(($spine_x1 - $sram_halo) * [$block getDbUnitsPerMicron])}] [expr {round($band_y1 * [$block getDbUnitsPerMicron])}]
 set collect_group [odb::dbGroup_create $collect spine_middle]
 set grouped 0
 foreach inst [$block getInsts] {

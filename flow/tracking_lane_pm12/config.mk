@@ -49,11 +49,14 @@ export SPARE_GROUPS           = nco:u_nco,u_mixer loop:u_lowpass,u_loop,u_pilot 
 # Repair
 # ======================================================================
 
-# Hold and setup margins of the 6-channel block's lane, for the same
-# gap between the flow's and sign-off's extraction and the same minimum
-# period that the timing view gives the top
+# Hold is repaired with the 80 ps of the 6-channel block's lane. Setup
+# is repaired with 0.5 ns in hand, where that lane takes 0.3: at 0.3 the
+# wider lane signed off at +0.027 ns, on a NAND gate driving 0.18 pF
+# across the lane, because sign-off's slow corner reads 12% more wire
+# capacitance than the flow's extraction. The timing view gives the top
+# a minimum period about 0.25 ns above the period less the lane's slack.
 export HOLD_SLACK_MARGIN      = 0.08
-export SETUP_SLACK_MARGIN     = 0.30
+export SETUP_SLACK_MARGIN     = 0.50
 
 # ======================================================================
 # Scan
