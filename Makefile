@@ -744,31 +744,49 @@ ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(addprefix --beside ,$(CI_BESIDE)) $(CI_STEPS)
 
 # The project's own scripts run after the sign-off command, and any miss
-# among them fails the target. SIGNOFF_ARGS=--record renews the record.
+# among them fails the target. SIGNOFF_ARGS=--record renews the record,
+# and SIGNOFF_ARGS="--record --release" also applies the release bars.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 4
 
-# make signoff signs off the lane and both products, and PRODUCT given on
-# the command line narrows it to the lane and that product.
+# make signoff signs off both products, each with its own lane, and
+# PRODUCT given on the command line narrows it to that product. With -j2
+# the two products run side by side.
 SIGNOFF_PRODUCTS := $(if $(filter command line environment,$(origin PRODUCT)),$(PRODUCT),$(PRODUCTS))
 
-signoff:
-	status=0; for product in $(SIGNOFF_PRODUCTS); do \
-	    { $(MAKE) --no-print-directory PRODUCT=$$product signoff-lane && \
-	      $(MAKE) --no-print-directory PRODUCT=$$product signoff-top; } || status=1; \
-	done; exit $$status
+.PHONY: signoff-product signoff-chain signoff-lane signoff-top density-lane density-top own-checks \
+        $(addprefix signoff-,$(PRODUCTS))
+signoff: $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
+
+$(addprefix signoff-,$(PRODUCTS)): signoff-%:
+	$(MAKE) --no-print-directory PRODUCT=$* signoff-product
+
+# The density runs read only the filled GDS, so they go beside the chain
+# of the level runs and the project's own checks.
+signoff-product: route-lane fill-lane route-top fill-top views
+	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) signoff-chain density-lane density-top
 
 # A top's layout check trusts its lane's GDS only from a passed run of
-# that lane, so each product's lane is signed off first.
-.PHONY: signoff-lane
-signoff-lane: route-lane fill-lane
-	signoff run $(LANE_SIGNOFF) $(SIGNOFF_ARGS)
-	signoff run signoff/$(LANE_LEVEL)_density.toml --only drc --out build/signoff/$(LANE_LEVEL)_density
+# that lane, so the lane is signed off first. The top's run holds the
+# committed hand-off views to the rebuilt ones.
+signoff-chain:
+	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-lane
+	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-top
+	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) own-checks
 
-# The top's sign-off holds the committed hand-off views to the rebuilt ones
+signoff-lane: route-lane fill-lane
+	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
 signoff-top: route-top fill-top views
-	signoff run $(TOP_SIGNOFF) $(SIGNOFF_ARGS)
-	signoff run signoff/$(PRODUCT)_density.toml --only drc --out build/signoff/$(PRODUCT)_density
-	$(MAKE) -k PRODUCT=$(PRODUCT) scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+density-lane: fill-lane
+	signoff run signoff/$(LANE_LEVEL)_density.toml --only drc -j 2 --out build/signoff/$(LANE_LEVEL)_density
+
+density-top: fill-top
+	signoff run signoff/$(PRODUCT)_density.toml --only drc -j 2 --out build/signoff/$(PRODUCT)_density
+
+own-checks: scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
 
 versions:
 	@$(TOOL_VERSIONS)
