@@ -55,3 +55,21 @@ tracking_lane,setup_slack_ns,0.361629
 tracking_lane,synth_cells,33225
 tracking_lane,timed_endpoints,31730
 tracking_lane,wire_length_um,1.4065e+06
+tracking_lane_pm12,bench_acquisition_cycles,5398
+tracking_lane_pm12,bench_full_end_ns,149523
+tracking_lane_pm12,bench_full_start_ns,89195
+tracking_lane_pm12,bench_idle_end_ns,206030
+tracking_lane_pm12,bench_idle_start_ns,165284
+tracking_lane_pm12,bench_lane_samples_per_cycle,1
+tracking_lane_pm12,cell_area_um2,676270
+tracking_lane_pm12,core_area_um2,766920
+tracking_lane_pm12,die_area_um2,781264
+tracking_lane_pm12,excepted_endpoints,0
+tracking_lane_pm12,exceptions,4
+tracking_lane_pm12,hold_slack_ns,0.070554
+tracking_lane_pm12,period_ns,6.666
+tracking_lane_pm12,power_mw,56.3739
+tracking_lane_pm12,setup_slack_ns,0.501915
+tracking_lane_pm12,synth_cells,33225
+tracking_lane_pm12,timed_endpoints,31730
+tracking_lane_pm12,wire_length_um,1.53335e+06

@@ -44,9 +44,11 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# The margins cover the wires that are routed again
+# The margins cover the wires that are routed again. Setup keeps 0.15 ns,
+# above the 80 ps that flat timing holds back for the fill: at 0.05 the
+# 3:2 derivative signed off at +0.069 ns.
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move in legalization
