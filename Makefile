@@ -233,7 +233,7 @@ SPEF_CORNER_fast := fast_1p32V_m40C
 LANE_PARASITICS   = build/signoff/$(LANE_LEVEL)_views
 TOP_PARASITICS    = build/signoff/$(PRODUCT)_views
 parasitics        = $(foreach corner,slow typ fast,$(1)/parasitics/$(SPEF_CORNER_$(corner)).spef)
-PARASITICS_RUN    = signoff run $(1) --only parasitics --out $(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+PARASITICS_RUN    = mkdir -p $(dir $(2)) && signoff run $(1) --only parasitics --out $(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
     python3 scripts/check_signoff_run.py $(2) $(3) $(4) $(patsubst $(2)/%,%,$(call parasitics,$(2)))
 
 $(call parasitics,$(LANE_PARASITICS)) &: $(LANE)/final.def
