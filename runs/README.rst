@@ -10,6 +10,8 @@ reached. Slack is at the slow corner with 5% OCV and the locked
 uncertainty. Hold counts the endpoints that miss. Overflow is the global
 router's, in tracks. DRC is the router's own count. Area is the
 standard-cell area of that level (the top's without the lanes) in um2.
+The levels top12 and lane12 are the 12-channel derivative and its own
+lane hardening tracking_lane_pm12.
 
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 No.    Run                                    Level   Stage           WNS (ns)  TNS (ns)  Hold       Overflow  DRC    Area
@@ -75,6 +77,12 @@ No.    Run                                    Level   Stage           WNS (ns)  
 59     Record of 2.0, clean checkout          top12   sign-off        +0.156    0         0          n/a       0      1,013,838
 60     Density rules of 2.0                   top12   DRC             n/a       n/a       n/a        n/a       n/a    n/a
 61     Release run of 2.0                     top12   sign-off        +0.156    0         0          n/a       0      1,013,838
+62     Derivative's lane, repair margin 0.3   lane12  sign-off        +0.027    0         0          n/a       0      661,580
+63     Derivative's lane, repair margin 0.5   lane12  sign-off        +0.502    0         0          n/a       0      676,270
+64     3:2 derivative, pilot in the region    top12   placement       -11.677   -708.3    n/a        n/a       n/a    n/a
+65     3:2 derivative, region over the row    top12   global route    -0.205    n/a       n/a        11,691    n/a    n/a
+66     3:2 derivative, band of 16 rows        top12   ECO             +0.069    0         0          6,632     0      n/a
+67     3:2 derivative, ECO setup margin 0.15  top12   ECO             +0.163    0         0          6,632     0      n/a
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -108,3 +116,4 @@ the fix and the figures before and after. They are named by title.
 * Release 1.2 (runs 45 to 53)
 * 12-channel derivative floorplan (runs 54 to 57)
 * Release 2.0 (runs 58 to 61)
+* Release 2.1 (runs 62 to 67 and the release runs)
