@@ -744,17 +744,20 @@ ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(addprefix --beside ,$(CI_BESIDE)) $(CI_STEPS)
 
 # The project's own scripts run after the sign-off command, and any miss
-# among them fails the target. SIGNOFF_ARGS=--record renews the record,
-# and SIGNOFF_ARGS="--record --release" also applies the release bars.
-SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 4
+# among them fails the target. SIGNOFF_ARGS=--record renews the record.
+# SIGNOFF_RELEASE=1 adds a run of each level with the release bars, which
+# the sign-off command keeps apart from a recording run, in folders of
+# their own beside the own checks, so that those read the recorded runs.
+SIGNOFF_ARGS    ?=
+SIGNOFF_CORES   ?= 4
+SIGNOFF_RELEASE ?=
 
 # make signoff signs off both products, each with its own lane, and
 # PRODUCT given on the command line narrows it to that product. With -j2
 # the two products run side by side.
 SIGNOFF_PRODUCTS := $(if $(filter command line environment,$(origin PRODUCT)),$(PRODUCT),$(PRODUCTS))
 
-.PHONY: signoff-product signoff-chain signoff-lane signoff-top density-lane density-top own-checks \
+.PHONY: signoff-product signoff-chain signoff-lane signoff-top density-lane density-top own-checks release-runs \
         $(addprefix signoff-,$(PRODUCTS))
 signoff: $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
 
@@ -772,7 +775,7 @@ signoff-product: route-lane fill-lane route-top fill-top views
 signoff-chain:
 	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-lane
 	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-top
-	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) own-checks
+	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) own-checks $(if $(SIGNOFF_RELEASE),release-runs)
 
 signoff-lane: route-lane fill-lane
 	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -787,6 +790,10 @@ density-top: fill-top
 	signoff run signoff/$(PRODUCT)_density.toml --only drc -j 2 --out build/signoff/$(PRODUCT)_density
 
 own-checks: scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
+
+release-runs:
+	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) --release --out build/signoff/release_$(LANE_LEVEL)
+	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --release --out build/signoff/release_$(PRODUCT)
 
 versions:
 	@$(TOOL_VERSIONS)
