@@ -358,9 +358,9 @@ The 12-channel derivative is delivered as a hard macro of its own, ``partinico_p
 It holds six tracking lanes and the same 11 SRAM macros, and it has the same clocks, modes, resets, port names and port budgets.
 Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lane_pm12``, 1,508.64 x 517.86 um, every pin on its spine edge), whose cells keep the name ``tracking_lane``.
 The two products' layouts therefore hold different cells under the name ``tracking_lane``, and a chip that takes both blocks must rename the lane cell of one of them, in its GDS, LEF and netlists alike, when it merges them.
-Its outline is 3,211.20 x 2,517.48 um (8.084 mm2, 1.28 : 1 and not the 3:2 of the requirements, listed below), and its core starts at 62.0% utilization.
+Its outline is 3,469.92 x 2,313.36 um (8.027 mm2, 3:2 within 0.12 um), and its core starts at 62.0% utilization.
 Sections 1 to 9 hold for it as they stand where this section gives no other figure.
-Its figures come from a clean checkout of commit 7bf8562, whose routed DEF and filled GDS equal the working tree's byte for byte, and from the runs named in the run record "Release 2.0".
+Its figures come from the runs named in the run record "Release 2.1".
 
 10.1 Ports and pin edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,17 +371,17 @@ Its ``adc_sample`` bus has 84 bits, ``status_lock`` 12 and ``scan_in`` and ``sca
 ================  ============================================================  =====  ======  ======================
 Interface         Ports                                                         Edge   Layer   Position (um)
 ================  ============================================================  =====  ======  ======================
-ADC               ``adc_sample[83:0]`` in channel order, lane 0 at the north    west   Metal3  y 312.06 to 1,997.94
-ADC enable        ``adc_valid``                                                 west   Metal3  y 1,155.00
+ADC               ``adc_sample[83:0]`` in channel order, lane 0 at the north    west   Metal3  y 304.92 to 1,800.54
+ADC enable        ``adc_valid``                                                 west   Metal3  y 1,052.94
 Status            ``status_idle``, ``status_overflow``, ``status_acq_busy``,    east   Metal3  y 23.10 to 249.06
                   ``status_lock[11:0]``
-APB               ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``,           east   Metal3  y 2,236.08 to 2,494.38
+APB               ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``,           east   Metal3  y 2,031.96 to 2,290.26
                   ``presetn``, ``pclk``, ``pwdata[31:0]``, ``paddr[11:0]``,
                   ``pwrite``, ``penable``, ``psel``
-Test in           ``scan_in[15:0]``, ``scan_en``, ``test_mode``                 south  Metal2  x 1,639.68 to 1,724.16
-Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,729.44, 1,734.24
-Time sync         ``time_sync``                                                 south  Metal2  x 1,739.04
-Test out          ``scan_out[15:0]``                                            south  Metal2  x 1,744.32 to 1,819.20
+Test in           ``scan_in[15:0]``, ``scan_en``, ``test_mode``                 south  Metal2  x 1,639.68 to 1,777.44
+Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,785.60, 1,793.76
+Time sync         ``time_sync``                                                 south  Metal2  x 1,801.44
+Test out          ``scan_out[15:0]``                                            south  Metal2  x 1,809.60 to 1,931.52
 ================  ============================================================  =====  ======  ======================
 
 Each row of lanes has the sample bits of its two lanes beside it, the even lane's above the odd lane's, so the bits run in channel order from the north.
@@ -392,21 +392,21 @@ The pins lie on the same tracks as the 6-channel block's.
 
 ``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.245 and 2.583 ns at the slow corner, a skew of 0.339 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.303 and 1.372 ns.
 The mean ``clk_core`` arrival at the registers that serve the ports is 2.286 ns (1.467 ns typical, 1.000 ns fast), and that of ``pclk`` 0.802 ns at the slow corner (sign-off clocks check of the record run).
-``pclk`` enters the east edge at y 2,348.22 um.
+``pclk`` enters the east edge at y 2,144.10 um.
 
 The hand-off constraints of the derivative give the port budgets as the numbers below, in ns (``build/partinico_pm12/views/partinico_pm12_*.func.sdc``).
 
 =============================  ==============  ==============  ==============  ==============
 Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
 =============================  ==============  ==============  ==============  ==============
-``adc_sample``, ``adc_valid``  4.894           1.914           3.717           0.854
-``time_sync``                  5.494           1.914           4.317           0.854
-``status_*``                   1.386           -2.194          2.446           -1.017
-APB inputs                     9.795           0.699           9.341           0.297
-APB outputs                    8.301           -0.795          8.703           -0.341
+``adc_sample``, ``adc_valid``  5.168           2.094           3.890           0.971
+``time_sync``                  5.768           2.094           4.490           0.971
+``status_*``                   1.206           -2.468          2.329           -1.190
+APB inputs                     9.847           0.726           9.387           0.322
+APB outputs                    8.274           -0.847          8.678           -0.387
 =============================  ==============  ==============  ==============  ==============
 
-``make PRODUCT=partinico_pm12 views-check`` timed the macro alone with these constraints and its Liberty views: the worst port setup slack was 0.385 ns at the slow corner and the worst port hold slack 0.071 ns at the fast corner, and every arc agreed with flat timing within 18 ps.
+``make PRODUCT=partinico_pm12 views-check`` timed the macro alone with these constraints and its Liberty views: the worst port setup slack was 0.496 ns at the slow corner and the worst port hold slack 0.099 ns at the fast corner, and every arc agreed with flat timing within 22 ps at the slow corner and 12 ps at the fast one.
 
 10.3 Supply and power
 ~~~~~~~~~~~~~~~~~~~~~
