@@ -130,12 +130,13 @@ The current is the power divided by the supply, which is also the load of the si
 It includes every standard cell of both levels, the SRAMs at their Liberty power and the leakage (under 0.1 mW at either corner), and it leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
 The figures come from sign-off power and ir runs at each corner on the layouts of release 1.2, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
 
-``make current-density`` holds every segment of the fast-corner solution, at both levels, to the DC limits of the kit's technology LEF (mA per um of width for a metal, per cut for a via).
+``make current-density`` holds every segment of the fast-corner solution, at both levels, to the DC limits of the kit's technology LEF (mA per um of width for a metal, per via for a via).
 Every segment passed on the layouts of release 1.2, the worst at 39.75% of its limit on the top's Metal5 and 24.6% on TopVia1, and the worst Metal1 segment is at 24.9% (in the lane).
 The TopMetal1 straps are the feed in that solution: each is held at the supply over its whole length and carries no current along it, so the chip's feed decides their current.
 231.4 mA enter each rail's grid through them; the straps at x 694 um (``VDD``) and x 714 um (``VSS``), where the lanes' grids join, take the most, 77 mA and 118 mA.
 The solution gives each strap's current, not where along the strap it is drawn: spread evenly over the chip's TopMetal2 crossings at most 100 um apart, as section 4 asks, it is about 6 mA a crossing, while a strap fed at one point only would carry more than the 45 mA that a 3.0 um strap carries at 15 mA/um, so the chip checks its own feed with these currents.
-The LEF states no temperature and no unit for its via limits, and both were taken as given, not checked against the kit's layout rules; read per um2 of cut, the worst vias would exceed their limit.
+The limits are those of the kit's process specification (SG13G2 Process Specification, Rev. 1.2, section 2.15, Maximum Current Densities), which gives the metal limits in mA per um of width and the via limits in mA per via, for 11 years of operation at 105 C with under 0.01% of failures (Attachment A, condition A.v), and the check holds the LEF's values to it.
+The block's slow corner of 125 C lies above that temperature, and the kit gives no limit there, so the chip must keep the block's junction within 105 C over its mission or derate these limits.
 
 5 Timing at the boundary
 ------------------------
@@ -290,8 +291,8 @@ Channel count                       ``LANES`` = 3 gives 6 channels where the req
                                     ``partinico_pm12`` of section 10 gives the twelve
 Extraction corners                  one, the kit's only extraction rule file, with sign-off's spread of
                                     its capacitance (x1.12 slow, x0.88 fast)
-Current-density limits              temperature and via unit of the kit's LEF limits not confirmed
-                                    against its layout rules
+Current-density limits              given by the kit for 11 years at 105 C (process specification,
+                                    section 2.15), none above 105 C
 ==================================  =====================================================================
 
 9 Spare cells
@@ -471,13 +472,9 @@ The items that are open for the derivative are listed below, with those of secti
 ==================================  =====================================================================
 Item                                State
 ==================================  =====================================================================
-Outline                             1.28 : 1 in place of the requirements' 3:2; a 3:2 outline needs the
-                                    lane re-hardened at 529.20 x 1,475.04 um, which the 6-channel block
-                                    would have to take as well (design review R3-1); left for the
-                                    customer's decision
-Register-bank clock gates           none in the derivative's netlist, against 413 with the synthesis
-                                    script corrected; its idle power of 9.33% meets the 15% limit
-                                    without them
+Lane cell name                      the derivative's lane layout differs from the 6-channel block's
+                                    under the same cell name ``tracking_lane``; a chip that takes both
+                                    renames one at its merge
 Global TopMetal2 minimum            TM2.c of the derivative's density run, listed in ``signoff/pending``
 Extraction corners,                 as in section 8
 current-density limits
