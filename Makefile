@@ -764,16 +764,16 @@ signoff: $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
 $(addprefix signoff-,$(PRODUCTS)): signoff-%:
 	$(MAKE) --no-print-directory PRODUCT=$* signoff-product
 
-# The density runs read only the filled GDS, so they go beside the chain
-# of the level runs and the project's own checks.
+# A top's layout checks trust its lane's GDS only from a passed run of
+# that lane, so the lane is signed off first. The density runs read only
+# the filled GDS, so they then go beside the chain of the top's run and
+# the project's own checks. The top's run holds the committed hand-off
+# views to the rebuilt ones.
 signoff-product: route-lane fill-lane route-top fill-top views
+	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-lane
 	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) signoff-chain density-lane density-top
 
-# A top's layout check trusts its lane's GDS only from a passed run of
-# that lane, so the lane is signed off first. The top's run holds the
-# committed hand-off views to the rebuilt ones.
 signoff-chain:
-	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-lane
 	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-top
 	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) own-checks $(if $(SIGNOFF_RELEASE),release-runs)
 

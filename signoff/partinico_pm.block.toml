@@ -16,7 +16,7 @@ gds              = "build/partinico_pm/filled.gds"
 
 [vars]
 power_corner     = "slow_1p08V_125C"
-lane_report      = "build/signoff/*/report.json"
+lane_report      = "build/signoff/tracking_lane/report.json"
 
 # --------------------------------------------------------------------
 # Corners
