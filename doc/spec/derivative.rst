@@ -110,7 +110,8 @@ The clock pin stands at 0.4 of the edge's height, as in the lane of the 6-channe
 The lane's farthest registers lie 1.50 mm along x and 0.31 mm along y from it, against 1.33 and 0.35 mm in the lane of the 6-channel block, whose tree reached every register within 1.17 ns, so the new lane is expected near 1.3 ns against its budget of 1.4 ns.
 The power grid is that of the lane of the 6-channel block: Metal4 straps at 50.40 um and Metal5 straps east to west at 30.24 um, which are the lane's supply pins.
 Its static drop must stay within 1%, its share of the limit.
-The lane keeps the port budgets, scan chains, hold and setup margins of the 6-channel block's lane.
+The lane keeps the port budgets, scan chains and hold margin of the 6-channel block's lane, and its setup is repaired with 0.5 ns in hand, where that lane takes 0.3 ns, because the wider lane signed off at +0.027 ns with 0.3 ns (run record "Release 2.1", section 2).
+It placed at 83.7% utilization and signed off at +0.502 ns setup and +0.071 ns hold.
 
 4 Lane placement
 ----------------
