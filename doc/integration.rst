@@ -391,8 +391,9 @@ The pins lie on the same tracks as the 6-channel block's.
 10.2 Clocks and timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.245 and 2.583 ns at the slow corner, a skew of 0.339 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.303 and 1.372 ns.
-The mean ``clk_core`` arrival at the registers that serve the ports is 2.286 ns (1.467 ns typical, 1.000 ns fast), and that of ``pclk`` 0.802 ns at the slow corner (sign-off clocks check of the record run).
+``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.305 and 2.753 ns at the slow corner, a skew of 0.448 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.237 and 1.263 ns, with 1.199 ns at most from a lane's clock pin to its registers.
+The top's sinks stand within 0.292 ns of the lane registers, against the budget of 0.3 ns.
+The mean ``clk_core`` arrival at the registers that serve the ports is 2.328 ns (1.547 ns typical, 1.088 ns fast), and that of ``pclk`` 0.782 ns at the slow corner (sign-off clocks check of the record run).
 ``pclk`` enters the east edge at y 2,144.10 um.
 
 The hand-off constraints of the derivative give the port budgets as the numbers below, in ns (``build/partinico_pm12/views/partinico_pm12_*.func.sdc``).

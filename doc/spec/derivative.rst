@@ -189,6 +189,7 @@ The root gates of the lanes, the acquisition engine, the decimator and the recor
 The lanes' clock pins all face the spine, 0.5 to 1.6 mm from the root.
 The macro clock pins lie in C3, up to 1.5 mm from the root, and in C1 and R2, 2.6 to 3.5 mm from it, and the front-end registers beside the north row of lanes are 3.5 mm away, measured along x and y.
 The derivative of release 2.0, whose farthest sinks were 3.4 mm from its clock pin, reached every sink within 2.583 ns (run record "Release 2.0"), so the new derivative is expected near 2.7 ns against 3.0 ns flat, and the flat clock script measures it.
+On the routed derivative it measured 2.305 to 2.753 ns over every sink, a skew of 0.448 ns, with the lane clock pins between 1.237 and 1.263 ns and the top's sinks within 0.292 ns of the lane registers (run record "Release 2.1").
 The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
 
 The power grid is that of the 6-channel block.
@@ -197,6 +198,7 @@ Metal5 straps run east to west at a pitch of 37.80 um and TopMetal1 straps north
 The macros get Metal5 straps across their Metal4 supply bars.
 TopMetal1 carries the supply pins, and TopMetal2 is left to the chip.
 The derivative of release 2.0 dropped 0.173% at 395.3 mW over 8.08 mm2 (run record "Release 2.0"), so the new one, with the same power over 8.03 mm2, is expected near 0.18%, against its share of 2%.
+It measured 0.174% on ``VDD`` and 0.197% on ``VSS`` at 393.4 mW (run record "Release 2.1").
 
 8 Pins
 ------

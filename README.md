@@ -4,12 +4,12 @@ Partinico-PM is the digital core of a multi-channel phasemeter for the optical b
 Each tracking lane follows two heterodyne beat notes with digital phase-locked loops, an FFT acquisition engine finds each tone before lock, and a shared decimator brings the residual phase and frequency of every channel down to 1 kS/s.
 Time-stamped 64-bit records leave through a FIFO that an APB host reads.
 The block is a hard macro on IHP SG13G2 at 150 MHz, built in two levels: a top with the acquisition engine, the decimator, the record FIFO, APB, control and all 11 SRAMs, and the hardened `tracking_lane`, placed `LANES` times.
-It comes in two sizes from the same frozen RTL and the same hardened lane:
+It comes in two sizes from the same frozen RTL, each with a hardening of the lane of its own:
 
 | Product | Lanes | Channels | Die | Top-level cells |
 |---|---|---|---|---|
-| `partinico_pm`, the 6-channel block | 3 | 6 | 2,818.08 x 1,878.66 um (5.294 mm2, 3:2) | 37,417 synthesized |
-| `partinico_pm12`, the 12-channel derivative | 6 | 12 | 3,211.20 x 2,517.48 um (8.084 mm2, 1.28 : 1) | 45,315 synthesized |
+| `partinico_pm`, the 6-channel block, lane `tracking_lane` (1,332.00 x 585.90 um) | 3 | 6 | 2,818.08 x 1,878.66 um (5.294 mm2, 3:2) | 37,417 synthesized |
+| `partinico_pm12`, the 12-channel derivative, lane `tracking_lane_pm12` (1,508.64 x 517.86 um) | 6 | 12 | 3,469.92 x 2,313.36 um (8.027 mm2, 3:2) | 39,550 synthesized |
 
 ![Routed 6-channel block of release 1.2](doc/images/partinico_pm.png)
 
@@ -17,57 +17,58 @@ The routed derivative is pictured in `doc/images/partinico_pm12.png`.
 
 ## Status
 
-Release 2.0 (run record "Release 2.0") holds both products.
-The 6-channel block is that of release 1.2 (run record "Release 1.2", runs 45 to 53 of `runs/README.rst`): its netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile, and both of its levels gave SIGNOFF PASS with `--record` and in their release runs.
-The derivative was built from a clean checkout of commit 7bf8562, whose routed DEF and filled GDS equal the working tree's byte for byte, and its sign-off runs were made there: the lane's sign-off repeated (SIGNOFF PASS), the derivative's `--record` run at commit 989deab (SIGNOFF PASS, 31 passed) and its release run at commit fec79a6 (SIGNOFF PASS, 32 passed), so both products of release 2.0 are signed off; the derivative's density run is open only on the TopMetal2 row below.
-Two requirements are missed by the derivative and listed with their causes: its outline is not 3:2, and its netlist lacks the register-bank clock gates, because the synthesis script applies the timing that finds the banks' enables only to the top named `partinico_pm` (specification, chapter "12-channel derivative", section 1); the derivative meets every limit without them, its idle power included, and the correction changes its netlist and outline, so it waits for the derivative's next layout.
-The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, and TM2.c at both tops, whose TopMetal2 is left free for the chip.
+Release 2.1 (run record "Release 2.1") holds both products, and all four levels are signed off.
+The 6-channel block is that of release 1.2: its netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile (hashes in the run record).
+The derivative now has its own lane hardening, `tracking_lane_pm12`, a 3:2 outline and the register-bank clock gates of every top (10 root and 413 bank gates), so the two requirements that release 2.0 missed are met.
+The hand-off SPEF and Liberty views of every level are written on sign-off's own extraction, and the tops' sign-off reads the lane views written that way.
+Each product was built in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there with `make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1` at commit 054dbd4 (the chain of level runs, own checks and release runs, runs 68 to 75 of `runs/README.rst`): every level gave SIGNOFF PASS with `--record` and in its release run.
+The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at both lanes, whose TopMetal1 belongs to the top, and TM2.c at both tops, whose TopMetal2 is left free for the chip.
 They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
+The two products' layouts hold different cells under the lane's name `tracking_lane`, so a chip that takes both must rename one at its merge (integration notes, section 10).
 The 6-channel block has six channels where the requirements name twelve, because the size rule chose `LANES` = 3 at the first synthesis (specification, Design, section 3); the 12-channel derivative gives the twelve.
-The derivative's outline is 1.28 : 1, not the 3:2 of the requirements, because a 3:2 core at 62% utilization cannot hold two columns of the reused lane with the macros' rows and channels; a 3:2 outline needs the lane re-hardened, which would change the released 6-channel block too, so this is left for the customer's decision (design review R3-1, specification chapter "12-channel derivative", section 2).
 RTL freeze is declared at commit ba7ac16, and the derivative's product top adds no change to the frozen RTL.
 
 ## Targets and results
 
-The figures of the 6-channel block come from its sign-off record runs in a clean checkout of commit a4d647e, run at commit 6e1a7ac (runs 47 and 49 of `runs/README.rst`, run record "Release 1.2"), and from the project's own checks on the same layouts.
-The figures of the derivative come from its record run in a clean checkout of commit 7bf8562, run at commit 989deab (run 59 of `runs/README.rst`, run record "Release 2.0"), and from the project's own checks on the same layout, which equals the working tree's byte for byte.
+The figures come from the record runs and own checks of release 2.1 in the clean checkouts named under Status (runs 68 to 75 of `runs/README.rst`).
 Every figure rests on the kit's standard-cell Liberty, revision 0.1.4.
 The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 
 | Target | Limit | 6-channel block | 12-channel derivative | Source |
 |---|---|---|---|---|
-| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.182 ns, lane +0.362 ns | +0.156 ns | sign-off slack |
-| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.799 ns, lane +16.81 ns | +0.291 ns | sign-off slack |
-| Hold, slow and fast corners, both modes | slack >= 0 | top +0.080 ns, lane +0.073 ns (fast) | +0.073 ns (fast) | sign-off slack |
+| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.182 ns, lane +0.362 ns | top +0.163 ns, lane +0.502 ns | sign-off slack |
+| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.799 ns, lane +16.81 ns | top +0.329 ns | sign-off slack |
+| Hold, slow and fast corners, both modes | slack >= 0 | top +0.080 ns, lane +0.073 ns (fast) | top +0.087 ns, lane +0.071 ns (fast) | sign-off slack |
 | Port budgets, uncertainty, derates, drivers, loads | as the specification | met | met | sign-off sdc, constrained |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.060 ns | +0.182 / +0.799 ns | +0.156 / +0.291 ns | `make flat-timing` |
-| Flat hold across both levels on sign-off's parasitics, fast / slow | slack >= 0.017 ns | +0.080 / +0.303 ns | +0.073 / +0.238 ns | `make flat-timing` |
-| Timing with the fill as grounded metal, sign-off's capacitance spread | slack >= 0 | worst +0.075 ns (lane hold, fast); fill cost 40 ps flat, 65 ps in the lane | worst +0.075 ns (lane hold, fast); fill cost 49 ps flat, 65 ps in the lane | `make fill-timing` |
-| Core clock insertion, flat | <= 3.0 ns | 2.432 ns | 2.583 ns | `make flat-clock` |
-| Core clock skew, flat | <= 0.6 ns | 0.478 ns | 0.339 ns | `make flat-clock` |
-| Lane clock pins, spread / lane pin to register / lane skew | <= 0.35 / 1.4 / 0.25 ns | 0.119 / 1.172 / 0.129 ns | 0.069 / 1.174 / 0.129 ns | `make flat-clock` |
-| Idle power against full-load cell power, slow corner | <= 15% | 11.40% | 9.33% | `make idle-power` (estimate: zero-delay activity, SRAMs left out) |
-| Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.173% / 0.105% | 0.173% / 0.131% | sign-off ir |
-| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW | 395.3 / 589.0 mW, 446.2 mA per rail at the fast corner | sign-off power; `make fast-power` |
-| Supply grid current density, fast corner, both levels | kit's DC limits | worst 39.75% of its limit | worst segment 55.61% of its limit (top Metal5) | `make current-density` (temperature and via unit of the limits unconfirmed) |
+| Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.080 ns | +0.182 / +0.799 ns | +0.163 / +0.329 ns | `make flat-timing` |
+| Flat hold across both levels on sign-off's parasitics, fast / slow | slack >= 0.017 ns | +0.080 / +0.303 ns | +0.087 / +0.211 ns | `make flat-timing` |
+| Timing with the fill as grounded metal, both modes, slow and fast | slack >= 0 | worst +0.073 ns (lane hold, fast); fill cost 40 ps flat in func and 80 ps in shift, 65 ps in the lane | @@PM12_FILL@@ | `make fill-timing` |
+| Core clock insertion, flat | <= 3.0 ns | 2.432 ns | 2.753 ns | `make flat-clock` |
+| Core clock skew, flat | <= 0.6 ns | 0.478 ns | 0.448 ns | `make flat-clock` |
+| Lane clock pins, spread / lane pin to register / lane skew | <= 0.35 / 1.4 / 0.25 ns | 0.119 / 1.172 / 0.129 ns | 0.025 / 1.199 / 0.126 ns | `make flat-clock` |
+| Idle power against full-load cell power, slow corner | <= 15% | 11.40% | @@PM12_IDLE@@ | `make idle-power` (estimate: zero-delay activity, SRAMs left out, the flow's parasitics) |
+| Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.173% / 0.105% | 0.174% / 0.197% | sign-off ir |
+| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW | 393.4 / @@PM12_FAST@@ | sign-off power; `make fast-power` |
+| Supply grid current density, fast corner, both levels | kit's DC limits for 105 C | worst 39.75% of its limit (top Metal5) | @@PM12_CD@@ | `make current-density` (limits of the kit's process specification, section 2.15) |
 | Samples per lane per cycle, sustained | >= 1.0 | 1.0 | 1.0 | testbench workload |
 | Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | 5,398 | testbench, largest run |
-| Loop latency, sample register to frequency | <= 12 cycles | 8 (lane bench) | 8 on all 12 channels | `make loop-latency` |
-| No control output unknown after reset | 0 | 0 | 0 | `make four-state` |
-| Scan shift through every chain | all chains | 2 lane, 10 top chains | 12 lane, 16 top chains | `make scan-sim` |
+| Loop latency, sample register to frequency | <= 12 cycles | 8 (lane bench) | @@PM12_LOOP@@ | `make loop-latency` |
+| No control output unknown after reset | 0 | 0 | @@PM12_FOUR@@ | `make four-state` |
+| Scan shift through every chain | all chains | 2 lane, 10 top chains | @@PM12_SCAN@@ | `make scan-sim` |
 | DRC, LVS, antennas, router violations | none | none | none | sign-off drc, lvs, antenna, routing |
-| Density rules, run apart on the filled GDS | none | open only on the kit's global TopMetal minimums (TM1.c and TM2.c at the lane, TM2.c at the top) | open only on TM2.c | `signoff/*_density.toml`, `--only drc` |
-| Kit's extra DRC rules on the top's filled GDS, once a release | none | none, in 27 minutes | not run | `signoff/partinico_pm_extra.toml`, `--only drc` |
-| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | 0 gates flagged | `make antenna-strict` |
+| Density rules, run apart on the filled GDS | none | open only on the kit's global TopMetal minimums (TM1.c and TM2.c at the lane, TM2.c at the top) | the same at its lane and top | `signoff/*_density.toml`, `--only drc` |
+| Kit's extra DRC rules on the top's filled GDS, once a release | none | none, in 27 minutes (release 1.2; the GDS is unchanged) | none, in 49 minutes | `signoff/PRODUCT_extra.toml`, `--only drc` |
+| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | @@PM12_ANT@@ | `make antenna-strict` |
 | Nothing on TopMetal2 or TopVia2, abstract and GDS of every level | 0 shapes | 0 | 0 | `make views-check` |
-| Hand-off views against flat timing | 50 ps | 19 ps slow, 15 ps fast | 18 ps slow, 15 ps fast | `make views-check` |
-| Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | 99.3 / 98.4% | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% | 93.3 / 95% | sign-off mutants |
-| Size | about 104,000 cells | 134,342 logic cells (missed: the lane is 2.8 times its estimate) | 239,254 cells over both levels | sign-off levels |
-| Starting utilization | 62% | 62.08% | 62.01% | `make utilization` |
-| Die area | <= 5,300,000 / 8,200,000 um2 | 5,294,214 um2 | 8,084,132 um2 | sign-off goals |
-| Outline | 3:2 | 3:2 | 1.28 : 1 (missed, see Status) | specification, Floorplan |
+| Hand-off views against flat timing, both on sign-off's parasitics | 50 ps | 22 ps slow, 18 ps fast | @@PM12_RB@@ | `make views-check` |
+| Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | top 99.3 / 98.4%, lane 100 / 100% | sign-off coverage |
+| Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% | top 93.3 / 95%, lane 96.7 / 100% | sign-off mutants |
+| Clock gates in the synthesized netlist, root / bank | 7 / 332 and 10 / 413 | 7 / 332 | 10 / 413 | `make check-floorplan` |
+| Size | about 104,000 cells | 134,342 logic cells (missed: the lane is 2.8 times its estimate) | 233,926 cells over both levels | sign-off levels |
+| Starting utilization | 62% | 62.08% | @@PM12_UTIL@@ | `make utilization` |
+| Die area | <= 5,300,000 / 8,200,000 um2 | 5,294,214 um2 | 8,027,174 um2 | sign-off goals |
+| Outline | 3:2 | 3:2 | 3:2 (1.49995) | specification, Floorplan |
 
 ## Building and testing
 
