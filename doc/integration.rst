@@ -264,19 +264,29 @@ The sign-off state of the delivered views is recorded here for each hand-off.
 Release 1.0, built from a clean checkout of commit 092ca81 with the RTL frozen at ba7ac16, passed the sign-off command's release run at both levels (run record "Release 1.0").
 Release 1.1 was not signed off as a whole: the top's release run failed on the kit's global TopMetal2 minimum alone (run record "Release 1.1").
 Release 1.2 was built from a clean checkout of commit a4d647e and signed off in that checkout at commit 6e1a7ac (run record "Release 1.2"), and the committed views in ``views/`` are written from it.
-Release 2.0 adds the 12-channel derivative of section 10 and leaves the 6-channel block as in release 1.2, whose netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile.
+Release 2.0 added the 12-channel derivative of section 10.
+Release 2.1 lays the derivative out again at 3:2 on its own lane hardening, with the register-bank clock gates, writes every hand-off SPEF and Liberty view on sign-off's extraction, and signs the 6-channel block off again on its unchanged layout with the renewed lane views (run record "Release 2.1").
+The 6-channel block's netlist, routed DEF and filled GDS rebuild byte for byte as in release 1.2, while its Liberty views in ``views/`` are renewed.
+Each product was built in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there at commit 054dbd4.
 
-=============  ==================================================================
-Level          State of release 1.2
-=============  ==================================================================
-tracking_lane  SIGNOFF PASS with ``--record`` and in its release run;
-               its density rules, run apart, open only on the kit's global
-               TopMetal1 and TopMetal2 minimums, listed in ``signoff/pending``
-partinico_pm   SIGNOFF PASS with ``--record`` and in its release run;
-               its density rules, run apart, open only on the kit's global
-               TopMetal2 minimum, listed in ``signoff/pending``; the kit's extra
-               DRC rules passed on its filled GDS
-=============  ==================================================================
+==================  ==================================================================
+Level               State of release 2.1
+==================  ==================================================================
+tracking_lane       SIGNOFF PASS with ``--record`` and in its release run;
+                    its density rules, run apart, open only on the kit's global
+                    TopMetal1 and TopMetal2 minimums, listed in ``signoff/pending``
+partinico_pm        SIGNOFF PASS with ``--record`` and in its release run;
+                    its density rules, run apart, open only on the kit's global
+                    TopMetal2 minimum, listed in ``signoff/pending``; the kit's extra
+                    DRC rules passed on its filled GDS at release 1.2, which is
+                    unchanged
+tracking_lane_pm12  SIGNOFF PASS with ``--record`` and in its release run;
+                    its density rules open only on the kit's global TopMetal1 and
+                    TopMetal2 minimums, as the lane's
+partinico_pm12      SIGNOFF PASS with ``--record`` and in its release run;
+                    its density rules open only on TopMetal2, as the block's; the
+                    kit's extra DRC rules passed on its filled GDS
+==================  ==================================================================
 
 The items that are open at this hand-off are listed below, each with its figure.
 
@@ -414,22 +424,23 @@ APB outputs                    8.274           -0.847          8.678           -
 ~~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are the TopMetal1 straps and ring of the derivative's grid, on the same 37.8 um pitch per net as the 6-channel block's.
-The abstract has 85 ``VDD`` and 86 ``VSS`` pin shapes.
+The abstract has 93 ``VDD`` and 94 ``VSS`` pin shapes.
 The figures of the derivative on its workload are listed below.
 
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              395.3 mW            589.0 mW
-of which the lanes and SRAMs    336.9 mW            503.0 mW
-Current into ``VDD``            366.0 mA            446.2 mA
-Static IR drop, top grid VDD    0.173%              0.173%
-Static IR drop, top grid VSS    0.131%              0.131%
+Power of the block              393.4 mW            585.1 mW
+of which the lanes and SRAMs    344.7 mW            513.7 mW
+Current into ``VDD``            364.3 mA            443.3 mA
+Static IR drop, top grid VDD    0.174%              0.173%
+Static IR drop, top grid VSS    0.197%              0.196%
+Static IR drop, lane grid VDD   0.111%              0.114%
 ==============================  ==================  ==================
 
-The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``.
-The lanes' own grid drops are those of section 4, so the block drops at most 0.296% on ``VDD`` and leaves the rest of the 3% to the chip.
-``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 55.61% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 24.57%.
+The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``, both in the release checkout (run record "Release 2.1").
+The top's and the lane's drops add to at most 0.302% on ``VSS`` (0.197% and the lane's own 0.105%) and 0.285% on ``VDD``, which leaves the rest of the 3% to the chip.
+``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 64.68% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 26.23%.
 
 10.4 Views, fill and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -83,6 +83,15 @@ No.    Run                                    Level   Stage           WNS (ns)  
 65     3:2 derivative, region over the row    top12   global route    -0.205    n/a       n/a        11,691    n/a    n/a
 66     3:2 derivative, band of 16 rows        top12   ECO             +0.069    0         0          6,632     0      n/a
 67     3:2 derivative, ECO setup margin 0.15  top12   ECO             +0.163    0         0          6,632     0      n/a
+68     Lane record, clean checkout e6505be    lane    sign-off        +0.362    0         0          n/a       0      662,648
+69     Top record, clean checkout e6505be     top     sign-off        +0.182    0         0          n/a       0      873,617
+70     Release run of 2.1                     lane    sign-off        +0.362    0         0          n/a       0      662,648
+71     Release run of 2.1                     top     sign-off        +0.182    0         0          n/a       0      873,617
+72     Lane record, clean checkout 9744118    lane12  sign-off        +0.502    0         0          n/a       0      676,270
+73     Record, clean checkout 9744118         top12   sign-off        +0.163    0         0          n/a       0      990,573
+74     Release run of 2.1                     lane12  sign-off        +0.502    0         0          n/a       0      676,270
+75     Release run of 2.1                     top12   sign-off        +0.163    0         0          n/a       0      990,573
+76     Extra rules of 2.1                     top12   DRC             n/a       n/a       n/a        n/a       n/a    n/a
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -116,4 +125,4 @@ the fix and the figures before and after. They are named by title.
 * Release 1.2 (runs 45 to 53)
 * 12-channel derivative floorplan (runs 54 to 57)
 * Release 2.0 (runs 58 to 61)
-* Release 2.1 (runs 62 to 67 and the release runs)
+* Release 2.1 (runs 62 to 76)

@@ -124,3 +124,64 @@ The 6-channel top's flow keeps the lane views that its released layout was place
 On the 6-channel block the lane's slow view rose by 53 to 172 ps on every clock-to-output arc (``scan_out[0]`` 2.289 to 2.437 ns), its clock insertion by about 65 ps and its minimum period from 6.259 to 6.307 ns.
 At the fast corner every hold constraint rose by 22 to 62 ps.
 The 6-channel top's sign-off timing with the renewed lane views read +0.1817 ns setup and +0.0798 ns hold, as the release record does, and its read-back came to 22 ps at the slow corner and 18 ps at the fast one (19 and 15 ps before).
+
+5 Fill timing, extra rules and current density
+----------------------------------------------
+
+``make fill-timing`` now times both modes at the slow and fast corners, for the lane alone and flat, with and without the fill drawn as grounded metal, and fails on any of its 48 worst slacks that it cannot read.
+It reads the parasitics before the constraints, as sign-off does, so the lane's figures without fill now equal sign-off's, where they were up to 6 ps apart.
+On the 6-channel block the fill cost 40 ps of setup flat in func mode and 80 ps in shift mode, 65 ps in the lane, and the worst slack with the fill was +0.073 ns (lane hold, fast corner, both modes).
+Flat timing therefore holds back 80 ps of setup for the fill, where it held 60 ps.
+On the derivative the worst slack with the fill was +0.072 ns (lane hold, fast corner), and the fill cost 79 ps of setup flat in func mode, 42 ps in shift mode and 63 ps in the lane, within the 80 ps that flat timing holds back.
+A run with a floor of 0.1 ns and one figure blanked failed on both, as it should.
+
+The kit's extra DRC rules ran once on the derivative's filled GDS, in the background while the layout closed: on the 1.28 : 1 GDS of release 2.0 they passed in 31 minutes, and on the 3:2 GDS of this release in 49 minutes, with no marker in either (``signoff/partinico_pm12_extra.toml``, ``--only drc``, run 76).
+
+The current-density check now holds the technology LEF's limits to the kit's process specification (SG13G2 Process Specification, Rev. 1.2, section 2.15), which gives them in mA per um of width for the metals and in mA per via for the vias, for 11 years at 105 C.
+The check's unit was right, so its figures did not change, and it now fails on a LEF value that differs from the specification (seen with Via1 read per um2) and on sign-off results of another DEF.
+The 6-channel block's worst segment is at 39.75% of its limit (top Metal5) and the derivative's at 64.68% (top Metal5).
+
+6 Release runs
+--------------
+
+Each product was built with ``make PRODUCT=... signoff`` in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and its chain of level runs, own checks and release runs was run there at commit 054dbd4, after the sign-off command refused a run with both ``--record`` and ``--release``.
+The rebuilt DEFs and filled GDS of both products equal those of the working tree byte for byte, and the 6-channel block's equal those of release 1.2.
+The record and release runs are listed below (runs 68 to 75).
+
+==================  ===================  =======================  ======================  ==========
+Level               Record run           Setup / hold (ns)        Release run             Power
+==================  ===================  =======================  ======================  ==========
+tracking_lane       SIGNOFF PASS, 27     +0.362 / +0.073          SIGNOFF PASS, 28        55.1 mW
+partinico_pm        SIGNOFF PASS, 31     +0.182 / +0.080          SIGNOFF PASS, 32        204.7 mW
+tracking_lane_pm12  SIGNOFF PASS, 27     +0.502 / +0.071          SIGNOFF PASS, 28        56.4 mW
+partinico_pm12      SIGNOFF PASS, 31     +0.163 / +0.087          SIGNOFF PASS, 32        393.4 mW
+==================  ===================  =======================  ======================  ==========
+
+The density runs were open only on their listed TopMetal rows: TM1.c and TM2.c at both lanes, TM2.c at both tops.
+The derivative's first density run in its checkout failed, because it started before its lane's run had written the report that lets it trust the lane's GDS; it passed once run after it, and ``make signoff`` now signs off each lane before the density runs start.
+Every own check passed on both products, as listed below.
+
+==================================  =========================  =========================
+Check                               6-channel block            Derivative
+==================================  =========================  =========================
+Flat setup, func / shift, slow      +0.182 / +0.799 ns         +0.163 / +0.329 ns
+Flat hold, fast / slow              +0.080 / +0.303 ns         +0.087 / +0.211 ns
+Flat clock insertion / skew         2.432 / 0.478 ns           2.753 / 0.448 ns
+Read-back, slow / fast              22 / 18 ps                 22 / 12 ps
+Idle power                          11.40%                     7.85%
+Fast-corner power                   305.4 mW                   585.1 mW
+Antenna-strict                      0 gates                    0 gates
+Scan shift                          2 lane, 10 top chains      2 lane, 16 top chains
+Loop latency                        8 cycles                   8 cycles, all 12 channels
+Four-state                          0 unknown                  0 unknown
+Starting utilization                62.08%                     61.97%
+==================================  =========================  =========================
+
+7 Not run and open
+------------------
+
+The kit's extra DRC rules were not run again on the 6-channel block, whose filled GDS is that of release 1.2, on which they passed.
+Idle power is taken on the flow's extraction of each level, not on sign-off's.
+The derivative's top sinks stand within 0.292 ns of its lane registers, 8 ps inside the budget of 0.3 ns.
+The two products hold different cells under the lane's name ``tracking_lane``, which a chip that takes both must rename at its merge.
+CI took 25 minutes 46 seconds for its 37 steps on a fresh clone of 9744118, while both release checkouts ran beside it.

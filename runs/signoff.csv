@@ -13,7 +13,7 @@ partinico_pm,exceptions,16
 partinico_pm,hold_slack_ns,0.079834
 partinico_pm,max_delays_ns,26
 partinico_pm,period_ns,6.666
-partinico_pm,power_mw,204.691
+partinico_pm,power_mw,204.695
 partinico_pm,setup_slack_ns,0.181672
 partinico_pm,synth_cells,37403
 partinico_pm,timed_endpoints,44866
@@ -24,19 +24,19 @@ partinico_pm12,bench_full_start_ns,101194
 partinico_pm12,bench_idle_end_ns,217929
 partinico_pm12,bench_idle_start_ns,177283
 partinico_pm12,bench_lane_samples_per_cycle,1
-partinico_pm12,cell_area_um2,1.01384e+06
-partinico_pm12,core_area_um2,7.86277e+06
-partinico_pm12,die_area_um2,8.08413e+06
+partinico_pm12,cell_area_um2,990573
+partinico_pm12,core_area_um2,7.80426e+06
+partinico_pm12,die_area_um2,8.02717e+06
 partinico_pm12,excepted_endpoints,18172
 partinico_pm12,exceptions,16
-partinico_pm12,hold_slack_ns,0.073008
+partinico_pm12,hold_slack_ns,0.087272
 partinico_pm12,max_delays_ns,26
 partinico_pm12,period_ns,6.666
-partinico_pm12,power_mw,395.307
-partinico_pm12,setup_slack_ns,0.155739
-partinico_pm12,synth_cells,45298
-partinico_pm12,timed_endpoints,50041
-partinico_pm12,wire_length_um,6.44967e+06
+partinico_pm12,power_mw,393.41
+partinico_pm12,setup_slack_ns,0.163274
+partinico_pm12,synth_cells,39533
+partinico_pm12,timed_endpoints,50785
+partinico_pm12,wire_length_um,5.8775e+06
 tracking_lane,bench_acquisition_cycles,5398
 tracking_lane,bench_full_end_ns,149523
 tracking_lane,bench_full_start_ns,89195

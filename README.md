@@ -43,30 +43,30 @@ The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 | Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
 | Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.080 ns | +0.182 / +0.799 ns | +0.163 / +0.329 ns | `make flat-timing` |
 | Flat hold across both levels on sign-off's parasitics, fast / slow | slack >= 0.017 ns | +0.080 / +0.303 ns | +0.087 / +0.211 ns | `make flat-timing` |
-| Timing with the fill as grounded metal, both modes, slow and fast | slack >= 0 | worst +0.073 ns (lane hold, fast); fill cost 40 ps flat in func and 80 ps in shift, 65 ps in the lane | @@PM12_FILL@@ | `make fill-timing` |
+| Timing with the fill as grounded metal, both modes, slow and fast | slack >= 0 | worst +0.073 ns (lane hold, fast); fill cost 40 ps flat in func and 80 ps in shift, 65 ps in the lane | worst +0.072 ns (lane hold, fast); fill cost 79 ps flat in func and 42 ps in shift, 63 ps in the lane | `make fill-timing` |
 | Core clock insertion, flat | <= 3.0 ns | 2.432 ns | 2.753 ns | `make flat-clock` |
 | Core clock skew, flat | <= 0.6 ns | 0.478 ns | 0.448 ns | `make flat-clock` |
 | Lane clock pins, spread / lane pin to register / lane skew | <= 0.35 / 1.4 / 0.25 ns | 0.119 / 1.172 / 0.129 ns | 0.025 / 1.199 / 0.126 ns | `make flat-clock` |
-| Idle power against full-load cell power, slow corner | <= 15% | 11.40% | @@PM12_IDLE@@ | `make idle-power` (estimate: zero-delay activity, SRAMs left out, the flow's parasitics) |
+| Idle power against full-load cell power, slow corner | <= 15% | 11.40% | 7.85% (9.33% in release 2.0, without the bank gates) | `make idle-power` (estimate: zero-delay activity, SRAMs left out, the flow's parasitics) |
 | Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.173% / 0.105% | 0.174% / 0.197% | sign-off ir |
-| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW | 393.4 / @@PM12_FAST@@ | sign-off power; `make fast-power` |
-| Supply grid current density, fast corner, both levels | kit's DC limits for 105 C | worst 39.75% of its limit (top Metal5) | @@PM12_CD@@ | `make current-density` (limits of the kit's process specification, section 2.15) |
+| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW | 393.4 / 585.1 mW, 443 mA per rail at the fast corner | sign-off power; `make fast-power` |
+| Supply grid current density, fast corner, both levels | kit's DC limits for 105 C | worst 39.75% of its limit (top Metal5) | worst segment 64.68% of its limit (top Metal5) | `make current-density` (limits of the kit's process specification, section 2.15) |
 | Samples per lane per cycle, sustained | >= 1.0 | 1.0 | 1.0 | testbench workload |
 | Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | 5,398 | testbench, largest run |
-| Loop latency, sample register to frequency | <= 12 cycles | 8 (lane bench) | @@PM12_LOOP@@ | `make loop-latency` |
-| No control output unknown after reset | 0 | 0 | @@PM12_FOUR@@ | `make four-state` |
-| Scan shift through every chain | all chains | 2 lane, 10 top chains | @@PM12_SCAN@@ | `make scan-sim` |
+| Loop latency, sample register to frequency | <= 12 cycles | 8 (lane bench) | 8 on all 12 channels | `make loop-latency` |
+| No control output unknown after reset | 0 | 0 | 0 | `make four-state` |
+| Scan shift through every chain | all chains | 2 lane, 10 top chains | 2 chains in each lane, 16 top chains | `make scan-sim` |
 | DRC, LVS, antennas, router violations | none | none | none | sign-off drc, lvs, antenna, routing |
 | Density rules, run apart on the filled GDS | none | open only on the kit's global TopMetal minimums (TM1.c and TM2.c at the lane, TM2.c at the top) | the same at its lane and top | `signoff/*_density.toml`, `--only drc` |
 | Kit's extra DRC rules on the top's filled GDS, once a release | none | none, in 27 minutes (release 1.2; the GDS is unchanged) | none, in 49 minutes | `signoff/PRODUCT_extra.toml`, `--only drc` |
-| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | @@PM12_ANT@@ | `make antenna-strict` |
+| Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | 0 gates flagged | `make antenna-strict` |
 | Nothing on TopMetal2 or TopVia2, abstract and GDS of every level | 0 shapes | 0 | 0 | `make views-check` |
-| Hand-off views against flat timing, both on sign-off's parasitics | 50 ps | 22 ps slow, 18 ps fast | @@PM12_RB@@ | `make views-check` |
+| Hand-off views against flat timing, both on sign-off's parasitics | 50 ps | 22 ps slow, 18 ps fast | 22 ps slow, 12 ps fast | `make views-check` |
 | Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | top 99.3 / 98.4%, lane 100 / 100% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% | top 93.3 / 95%, lane 96.7 / 100% | sign-off mutants |
 | Clock gates in the synthesized netlist, root / bank | 7 / 332 and 10 / 413 | 7 / 332 | 10 / 413 | `make check-floorplan` |
 | Size | about 104,000 cells | 134,342 logic cells (missed: the lane is 2.8 times its estimate) | 233,926 cells over both levels | sign-off levels |
-| Starting utilization | 62% | 62.08% | @@PM12_UTIL@@ | `make utilization` |
+| Starting utilization | 62% | 62.08% | 61.97% | `make utilization` |
 | Die area | <= 5,300,000 / 8,200,000 um2 | 5,294,214 um2 | 8,027,174 um2 | sign-off goals |
 | Outline | 3:2 | 3:2 | 3:2 (1.49995) | specification, Floorplan |
 
