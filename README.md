@@ -78,16 +78,16 @@ The test command is:
 make ci
 ```
 
-It runs, for the lane, the 6-channel top and the derivative, synthesis, the equivalence proofs, the flow at full size through detailed routing (the derivative through its ECO stage), the early sign-off of each placed level, the floorplan check, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches running beside the layout steps.
-It took 16 minutes 56 seconds on a fresh clone of commit 36fc581 (28 steps passed).
+It runs, for each product and its own lane level, synthesis, the equivalence proofs, the flow at full size through detailed routing (the derivative through its ECO stage), the lanes' views, the early sign-off of each placed level, the floorplan check with the clock-gate counts, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches running beside the layout steps.
+It took 25 minutes 46 seconds on a fresh clone of commit 9744118 (37 steps passed), while both release checkouts ran on the same machine.
 `.ci/run` installs what is missing and calls it.
 
-The variable `PRODUCT` selects the top that the top-level targets build and check: `partinico_pm`, the default, or `partinico_pm12`; the lane is shared and built once.
-`make signoff` rebuilds the lane and both tops to GDS and the hand-off views, runs the full sign-off of the lane and its density rules (`signoff/tracking_lane_density.toml`), and then for each product the full sign-off of the top, its density rules (`signoff/PRODUCT_density.toml`) and the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`, `make current-density`, which runs the fast-corner power of `make fast-power` first, and `make fill-timing`).
-`make PRODUCT=partinico_pm12 signoff` does the same for the lane and one product, `make PRODUCT=partinico_pm12 signoff-top` for one top alone once the lane is signed off, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-Flat timing, flat clock and fill timing read the netlists and parasitics of the sign-off runs in `build/signoff/tracking_lane` and `build/signoff/PRODUCT`, and refuse runs that read another routed DEF than the one built.
-The kit's extra DRC rules at a top run apart, once a release: `signoff run signoff/partinico_pm_extra.toml --only drc --out build/signoff/partinico_pm_extra`, and likewise `signoff/partinico_pm12_extra.toml`.
-`make views` (with `PRODUCT`) writes the hand-off views of a top (GDS, LEF, Liberty at slow, typical and fast, netlists with every cell that has a signal pin, SPEF, and SDC by mode and corner), each file named after its product, and `views/` holds the committed abstract and Liberty views of both tops that sign-off compares with them.
+The variable `PRODUCT` selects the product that the targets build and check: `partinico_pm`, the default, with the lane level `tracking_lane`, or `partinico_pm12`, with the lane level `tracking_lane_pm12`.
+`make signoff` rebuilds both products, each with its lane, to GDS and the hand-off views, and signs each off in turn: the full sign-off of the lane, then the top's full sign-off beside the density rules of both levels (`signoff/LEVEL_density.toml`, `--only drc`), then the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`, `make current-density`, which runs the fast-corner power of `make fast-power` first, and `make fill-timing`).
+`make -j2 signoff` runs the two products side by side, `make PRODUCT=partinico_pm12 signoff` narrows it to one, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds a release run of each level in `build/signoff/release_LEVEL`, since the sign-off command records only in a run without the release bars.
+Flat timing, flat clock and fill timing read the netlists and parasitics of the sign-off runs in `build/signoff/LANE_LEVEL` and `build/signoff/PRODUCT`, and refuse runs that read another routed DEF than the one built.
+The kit's extra DRC rules at a top run apart, once a release: `signoff run signoff/partinico_pm12_extra.toml --only drc --out build/signoff/partinico_pm12_extra`, and likewise `signoff/partinico_pm_extra.toml`.
+`make views` (with `PRODUCT`) writes the hand-off views of a product (GDS, LEF, Liberty at slow, typical and fast, netlists with every cell that has a signal pin, SPEF at slow and fast, and SDC by mode and corner), each file named after its product, on sign-off's own extraction of each level, and `views/` holds the committed abstract and Liberty views of both tops that sign-off compares with them.
 The integration notes (`doc/integration.rst`) give the chip owner the pins, clocks, budgets, resets, supplies and open items of both products.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts and the IHP SG13G2 kit.
