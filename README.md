@@ -21,7 +21,7 @@ Release 2.1 (run record "Release 2.1") holds both products, and all four levels 
 The 6-channel block is that of release 1.2: its netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile (hashes in the run record).
 The derivative now has its own lane hardening, `tracking_lane_pm12`, a 3:2 outline and the register-bank clock gates of every top (10 root and 413 bank gates), so the two requirements that release 2.0 missed are met.
 The hand-off SPEF and Liberty views of every level are written on sign-off's own extraction, and the tops' sign-off reads the lane views written that way.
-Each product was built in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there with `make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1` at commit 054dbd4 (the chain of level runs, own checks and release runs, runs 68 to 75 of `runs/README.rst`): every level gave SIGNOFF PASS with `--record` and in its release run.
+Each product was built by `make signoff` in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there at commit 054dbd4 by the chain of level runs, own checks and release runs (`make PRODUCT=... signoff-chain SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`, runs 68 to 75 of `runs/README.rst`), beside the density runs of the first pass: every level gave SIGNOFF PASS with `--record` and in its release run.
 The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at both lanes, whose TopMetal1 belongs to the top, and TM2.c at both tops, whose TopMetal2 is left free for the chip.
 They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
 The two products' layouts hold different cells under the lane's name `tracking_lane`, so a chip that takes both must rename one at its merge (integration notes, section 10).
