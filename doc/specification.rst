@@ -674,14 +674,16 @@ View                   Content
 =====================  ==============================================================
 GDS                    the merged layout of the top with the lanes and macros
 LEF                    the abstract of the top, pins and obstructions
-Liberty                timing models at the slow, typical and fast corners
+Liberty                timing models at the slow, typical and fast corners, each on that
+                       corner's parasitics
 Netlist                the final Verilog netlist of both levels
-SPEF                   the extracted parasitics of both levels, from the kit's one extraction corner
+SPEF                   the parasitics of both levels at the slow and fast corners, from
+                       sign-off's own extraction
 SDC                    the constraints of the func and shift modes
 =====================  ==============================================================
 
 2 Use
 -----
 
-The Liberty views are written from the routed layout, one corner in each session, and from constraints without the driving cells of the port budgets.
+The Liberty views are written from the routed layout, one corner in each session on that corner's SPEF, and from constraints without the driving cells of the port budgets.
 How the chip uses the views is given in the Integration notes.
