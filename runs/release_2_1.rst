@@ -184,4 +184,5 @@ The kit's extra DRC rules were not run again on the 6-channel block, whose fille
 Idle power is taken on the flow's extraction of each level, not on sign-off's.
 The derivative's top sinks stand within 0.292 ns of its lane registers, 8 ps inside the budget of 0.3 ns.
 The two products hold different cells under the lane's name ``tracking_lane``, which a chip that takes both must rename at its merge.
-CI took 25 minutes 46 seconds for its 37 steps on a fresh clone of 9744118, while both release checkouts ran beside it.
+CI took 25 minutes 46 seconds for its 37 steps on a fresh clone of 9744118, while both release checkouts ran beside it, and 18 minutes 3 seconds on a fresh clone of 563142f on a quiet machine.
+The Makefile's ``make signoff`` was changed after the release runs to sign off each lane before the density runs, and the 6-channel top's configuration to name its lane's run in place of a pattern, and it was not run again end to end from a clean checkout.

@@ -79,7 +79,7 @@ make ci
 ```
 
 It runs, for each product and its own lane level, synthesis, the equivalence proofs, the flow at full size through detailed routing (the derivative through its ECO stage), the lanes' views, the early sign-off of each placed level, the floorplan check with the clock-gate counts, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches running beside the layout steps.
-It took 25 minutes 46 seconds on a fresh clone of commit 9744118 (37 steps passed), while both release checkouts ran on the same machine.
+It took 18 minutes 3 seconds on a fresh clone of commit 563142f (37 steps passed).
 `.ci/run` installs what is missing and calls it.
 
 The variable `PRODUCT` selects the product that the targets build and check: `partinico_pm`, the default, with the lane level `tracking_lane`, or `partinico_pm12`, with the lane level `tracking_lane_pm12`.
