@@ -52,7 +52,7 @@ It placed at 83.7% utilization and routed with no router violation in under two 
 
 The first layout repaired setup with the 0.3 ns in hand of the 6-channel block's lane and signed off at +0.027 ns (run 62).
 The worst path ran from ``err_shift_q[3]`` to ``u_loop.error[14]``, and its last gate, a ``sg13g2_nand2_1``, drove 0.18 pF across the lane with a slew of 1.62 ns.
-The flow's extraction read that path at +0.17 ns, and sign-off's slow corner, with 12% more wire capacitance, at +0.03 ns.
+The flow's own extraction read the lane's worst setup at +0.27 ns, and sign-off's slow corner, with 12% more wire capacitance, at +0.03 ns.
 With so little slack the lane's timing view would give the top a minimum period above the clock, so the lane is now repaired with 0.5 ns in hand.
 
 ::
