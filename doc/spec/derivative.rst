@@ -149,11 +149,13 @@ Loop gains, shifts, the lock level and the pilot correction leave the core regis
 CIC results leave each lane on the south part of its spine edge.
 The six lanes bring 1,152 result wires into the spine.
 The stream collection's multiplexers stand in the spine where the result buses meet, and only the selected stream (about 55 wires) runs on to the decimator in C3.
-A placement region keeps the collection's registers and the decimator's select registers in the spine at the height of the middle row, because the placer otherwise puts them in C3 and the select then runs to the north row and back within one cycle.
+A placement region, a band of 16 rows across the spine at the middle row's result pins, keeps the collection's registers and the decimator's select registers in the spine, because the placer otherwise puts them in C3 and the select then runs to the north row and back within one cycle.
+The region keeps every other cell out, so it is sized to about three times the area of its cells.
 The same region holds the tap selection, which reads ``mon_sample`` of every lane, so that only the selected tap (17 wires) runs on to the acquisition engine in C1.
 The pilot unit, which reads ``mon_residual`` and ``mon_freq`` of every lane (72 wires a lane), is left to the placer, because its adders lost 17 ns when its registers were held in the region (run record "Release 2.1").
 Beside the north row of lanes the spine carries the results (384 wires) of the two north lanes, the monitor outputs of the lanes on their way to the pilot unit (at most 6 x 72), the broadcast and control inputs of the two north lanes (360), the record bus from the decimator to the record writer (113), the coefficient path (43), the seeds (53) and the APB handshake (about 80), about 1,460 wires against 1,610 vertical tracks of Metal2 and Metal4 if the pilot unit stood at the north end.
 This is the tightest cut of the floorplan, so the first global route is judged there.
+On the routed derivative the first global route left 6,632 tracks of overflow, which detailed routing cleared with no violation (run record "Release 2.1", section 3).
 Seeds return from the acquisition engine to the lane stages in the spine.
 Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
 
