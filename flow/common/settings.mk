@@ -23,6 +23,16 @@ export TYP_LIB_FILES          = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
 export LIB_FILES              = $(TYP_LIB_FILES)
 
 # ======================================================================
+# Parasitics
+# ======================================================================
+
+# Every stage that times reads layer and via RC fitted to sign-off's
+# extraction at each corner, in place of the platform's nominal values,
+# which give Metal1 no capacitance and the vias a tenth of sign-off's
+# resistance (specification, section "Layout flow parasitics").
+export LAYER_PARASITICS_FILE  = $(FLOW_COMMON)/layer_rc.tcl
+
+# ======================================================================
 # Synthesis
 # ======================================================================
 
