@@ -34,6 +34,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data nets are held to 15% of the core period (1.0 ns). Clock nets
+# switch far faster and are held by sign-off's clock-slew limit.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set apb_outside  [at_mean_arrival pclk]

@@ -36,6 +36,10 @@ if {![info exists ::env(LANE_VIEWS)]} {
 }
 set_load 0.020 [all_outputs]
 
+# Data nets are held to 15% of the core period (1.0 ns). Clock nets
+# switch far faster and are held by sign-off's clock-slew limit.
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 

@@ -55,6 +55,11 @@ sdc              = ["constraints/partinico_pm12.func.sdc"]
 name             = "shift"
 sdc              = ["constraints/partinico_pm12.shift.sdc"]
 
+# Data transition bound of every constraint file, read by the electrical
+# check
+[timing]
+max_slew_ns      = 1.0
+
 # --------------------------------------------------------------------
 # Port budgets of the scan ports and of shift mode
 # --------------------------------------------------------------------

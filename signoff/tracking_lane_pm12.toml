@@ -47,6 +47,11 @@ sdc              = ["constraints/tracking_lane.func.sdc"]
 name             = "shift"
 sdc              = ["constraints/tracking_lane.shift.sdc"]
 
+# Data transition bound of every constraint file, read by the electrical
+# check
+[timing]
+max_slew_ns      = 1.0
+
 # --------------------------------------------------------------------
 # Port budgets, own to the lane
 # --------------------------------------------------------------------
