@@ -52,40 +52,83 @@ fi
 # Slack after routing
 # ======================================================================
 
-final=$reports/6_finish.rpt
-if [[ ! -f $final ]]; then
-    judge slack no "no final report at $final"
-else
-    setup=$(awk '/^worst slack max/ {print $4}' "$final" | tail -1)
-    hold=$(awk '/^hold violation count/ {print $4}' "$final" | tail -1)
-    setup_ok=$(awk -v slack="${setup:-x}" 'BEGIN {print (slack ~ /^-?[0-9.]+$/ && slack >= 0) ? "yes" : "no"}')
-    judge slack "$setup_ok" "worst setup slack ${setup:-unread} ns"
-    judge slack "$([[ ${hold:-x} == 0 ]] && echo yes || echo no)" "${hold:-unread} hold violations"
+# Setup and hold in both modes at both corners, on the flow's extraction
+# with sign-off's rules and corner scaling, and at a top with the lane's
+# hand-off views, two sessions at a time. A figure that can't be read
+# fails the level whatever the pending list holds.
+root=$(cd "$(dirname "$0")/.." && pwd)
+lane_dir=$(realpath -m "${LANE_DIR:-$root/build/tracking_lane}")
+
+# Each hardening of the lane keeps the lane's constraints
+constraints=$level
+[[ $level == tracking_lane* ]] && constraints=tracking_lane
+
+lane_views=""
+if [[ $level != tracking_lane* ]]; then
+    lane_views="$lane_dir/handoff/tracking_lane_slow.lib $lane_dir/handoff/tracking_lane_fast.lib"
 fi
+
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
+if [[ $level != tracking_lane* ]]; then
+    for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+        lefs="$lefs $kit/sg13g2_sram/lef/$macro.lef"
+    done
+    lefs="$lefs $lane_dir/tracking_lane.lef"
+fi
+
+timing=$work/stage_timing
+rm -rf "$timing"
+mkdir -p "$timing"
+if [[ -z ${ROUTED_TIMING:-} ]]; then
+    echo "FAIL $level slack: no ROUTED_TIMING command to time the routed layout with"
+    failed=$((failed + 1))
+else
+    for mode in func shift; do
+        for corner in slow fast; do
+            LEVEL=$level STAGE=route MODE=$mode CORNERS=$corner DEF=$work/results/ihp-sg13g2/$level/$variant/6_final.def \
+                LEFS="$lefs" SDC=$root/constraints/$constraints.$mode.sdc LIBS="$lane_views" WORK=$timing \
+                FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
+                $ROUTED_TIMING "$root/scripts/stage_timing.tcl" > "$timing/${mode}_$corner.log" 2>&1 &
+        done
+        wait
+    done
+fi
+
+for mode in func shift; do
+    for corner in slow fast; do
+        log=$timing/${mode}_$corner.log
+        for check in setup hold; do
+            slack=""
+            if [[ -f $log ]] && grep -q "^PASS stage_timing" "$log" && ! grep -q "^FAIL" "$log"; then
+                slack=$(awk -v mode=$mode -v corner=$corner -v check=$check \
+                    '$1 == "stage_timing" && $4 == mode && $5 == corner && $6 == check {print $7}' "$log")
+            fi
+            if [[ ! $slack =~ ^-?[0-9]+\.[0-9]+$ ]]; then
+                echo "FAIL $level slack: no $mode $corner $check figure, see $log"
+                failed=$((failed + 1))
+                continue
+            fi
+            ok=$(awk -v slack="$slack" 'BEGIN {print (slack >= 0) ? "yes" : "no"}')
+            judge slack "$ok" "$mode $corner worst $check slack $slack ns"
+        done
+    done
+done
 
 # ======================================================================
 # Placement, supplies, wiring and constraints of the final layout
 # ======================================================================
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-lane_dir=$(realpath -m "${LANE_DIR:-$root/build/tracking_lane}")
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 if [[ $level != tracking_lane* ]]; then
     for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-        lefs="$lefs $kit/sg13g2_sram/lef/$macro.lef"
         libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
     done
-    lefs="$lefs $lane_dir/tracking_lane.lef"
-    libs="$libs $lane_dir/tracking_lane_slow.lib"
+    libs="$libs $lane_dir/handoff/tracking_lane_slow.lib"
 fi
-
-# Each hardening of the lane keeps the lane's constraints
-constraints=$level
-[[ $level == tracking_lane* ]] && constraints=tracking_lane
 
 log=$work/check_route.log
 LEFS=$lefs LIBS=$libs DEF=$work/results/ihp-sg13g2/$level/$variant/6_final.def SDC=${ROUTE_SDC:-$root/constraints/$constraints.func.sdc} \
