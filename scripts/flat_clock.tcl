@@ -9,15 +9,16 @@ source [file join [file dirname [info script]] flat_load.tcl]
 # ======================================================================
 
 set limits {
-    insertion        3.00
-    skew             0.60
-    lane_pin         1.50
-    lane_insertion   1.40
-    lane_skew        0.25
-    top_insertion    2.90
-    top_to_lane      0.30
-    lane_pin_spread  0.35
-    macro_to_reader  0.10
+    insertion          3.00
+    skew               0.60
+    lane_pin           1.50
+    lane_insertion     1.40
+    lane_skew          0.25
+    top_insertion      2.90
+    top_to_lane        0.30
+    lane_pin_spread    0.35
+    macro_to_reader    0.10
+    lane_path_to_mean  0.25
 }
 if {[info exists ::env(CLOCK_LIMITS)]} {
     set limits [dict merge $limits $::env(CLOCK_LIMITS)]
@@ -46,6 +47,7 @@ foreach name $lane_names {
 }
 set top_arrivals   {}
 set macro_arrivals {}
+set top_clock_pins {}
 
 foreach pin [all_registers -clock_pins] {
     if {![on_core_clock $pin]} {
@@ -61,6 +63,7 @@ foreach pin [all_registers -clock_pins] {
     }
     if {$owner eq ""} {
         lappend top_arrivals [arrival $pin]
+        dict set top_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
     } else {
         dict lappend lane_arrivals $owner [arrival $pin]
     }
@@ -146,6 +149,43 @@ foreach lane $lane_names {
 }
 
 # ======================================================================
+# Top registers on lane paths
+# ======================================================================
+
+# Fan-in and fan-out stop at register data pins, so the endpoints past
+# a lane output and the startpoints before a lane input are exactly the
+# registers that reach the lane through logic alone. The lane clock pin
+# is left out, because its fan-in is the tree and its gate.
+set lane_outputs {}
+set lane_inputs  {}
+foreach lane $lanes {
+    foreach pin [get_pins -of_objects $lane] {
+        switch [get_property $pin direction] {
+            output  { lappend lane_outputs $pin }
+            input   {
+                if {[get_name $pin] ne "clk_core"} {
+                    lappend lane_inputs $pin
+                }
+            }
+        }
+    }
+}
+
+set path_registers {}
+foreach pin [get_fanout -flat -endpoints_only -from $lane_outputs] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $top_clock_pins $cell]} {
+        dict set path_registers $cell [dict get $top_clock_pins $cell]
+    }
+}
+foreach pin [get_fanin -flat -startpoints_only -to $lane_inputs] {
+    set cell [get_full_name [get_cells -quiet -of_objects $pin]]
+    if {[dict exists $top_clock_pins $cell]} {
+        dict set path_registers $cell [dict get $top_clock_pins $cell]
+    }
+}
+
+# ======================================================================
 # Figures
 # ======================================================================
 
@@ -156,7 +196,7 @@ proc judge {name value limit detail} {
     if {$verdict eq "FAIL"} {
         incr misses
     }
-    puts [format "%s flat_clock %s %-15s %6.3f ns  limit %5.2f ns  %s" $verdict $corner $name $value $limit $detail]
+    puts [format "%s flat_clock %s %-17s %6.3f ns  limit %5.2f ns  %s" $verdict $corner $name $value $limit $detail]
 }
 
 proc span {values} {
@@ -191,6 +231,35 @@ foreach {group values} [list top $top_arrivals macro $macro_arrivals] {
     set apart [expr {max($lane_min - $low, $high - $lane_max, 0.0)}]
     judge top_to_lane $apart [dict get $limits top_to_lane] \
         [format "%s sinks %.3f to %.3f ns, lane registers %.3f to %.3f ns" $group $low $high $lane_min $lane_max]
+}
+
+# Top registers on lane paths against the lane registers' mean arrival
+set lane_mean [expr {[tcl::mathop::+ {*}$lane_all] / double([llength $lane_all])}]
+set worst_offset 0.0
+set worst_name   ""
+set beyond {early_0.20 0 late_0.20 0 early_0.25 0 late_0.25 0}
+dict for {cell pin} $path_registers {
+    set offset [expr {[arrival $pin] - $lane_mean}]
+    foreach edge {0.20 0.25} {
+        if {abs($offset) > $edge} {
+            dict incr beyond [expr {$offset < 0 ? "early" : "late"}]_$edge
+        }
+    }
+    if {abs($offset) >= abs($worst_offset)} {
+        set worst_offset $offset
+        set worst_name   $cell
+    }
+}
+if {[dict size $path_registers] == 0} {
+    puts "FAIL flat_clock $corner lane_path_to_mean no top register found on a lane path"
+    incr misses
+} else {
+    puts [format "flat_clock %s lane paths: %d registers, beyond 0.20 ns %d early %d late, beyond 0.25 ns %d early %d late" \
+        $corner [dict size $path_registers] [dict get $beyond early_0.20] [dict get $beyond late_0.20] \
+        [dict get $beyond early_0.25] [dict get $beyond late_0.25]]
+    judge lane_path_to_mean [expr {abs($worst_offset)}] [dict get $limits lane_path_to_mean] \
+        [format "%d registers, lane mean %.3f ns, worst %s %+.3f ns" \
+        [dict size $path_registers] $lane_mean $worst_name $worst_offset]
 }
 
 lassign [span [dict values $lane_pins]] pin_min pin_max

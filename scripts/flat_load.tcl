@@ -10,6 +10,7 @@ set srams  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 switch $corner {
     slow    { set cell_corner slow_1p08V_125C ; set sram_corner slow_1p08V_125C }
+    typ     { set cell_corner typ_1p20V_25C   ; set sram_corner typ_1p20V_25C   }
     fast    { set cell_corner fast_1p32V_m40C ; set sram_corner fast_1p32V_m55C }
     default { puts "unknown corner $corner" ; exit 2 }
 }
