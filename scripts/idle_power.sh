@@ -3,10 +3,11 @@
 # idle_power.sh         Idle against full-load standard-cell power
 # ----------------------------------------------------------------------
 
-# Usage: idle_power.sh TOP TOP_NETLIST LANE_NETLIST [TOP_SPEF LANE_SPEF]
+# Usage: idle_power.sh TOP TOP_NETLIST LANE_NETLIST [TOP_PARASITICS LANE_PARASITICS]
 # Both netlists must be at the lane count of the testbench, as its
-# defines (BENCH_DEFINES) select it. With the SPEFs they are the routed
-# ones, and their wires count.
+# defines (BENCH_DEFINES) select it. With the parasitics folders of
+# sign-off's runs (CORNER.spef for each corner) they are the routed
+# ones, and their wires count at each corner's extraction.
 
 set -uo pipefail
 
@@ -21,20 +22,23 @@ fail() {
     exit 1
 }
 
-(( $# == 3 || $# == 5 )) || fail "give the top level, the top and lane netlists, and both SPEFs if they are routed"
+(( $# == 3 || $# == 5 )) || fail "give the top level, the top and lane netlists, and both parasitics folders if they are routed"
 top=$1
 top_netlist=$(realpath -m "$2")
 lane_netlist=$(realpath -m "$3")
-top_spef=""
-lane_spef=""
+top_parasitics=""
+lane_parasitics=""
+declare -A spef_name=([slow]=slow_1p08V_125C.spef [typ]=typ_1p20V_25C.spef)
 basis="synthesized netlists without wires or clock tree"
 if (( $# == 5 )); then
-    top_spef=$(realpath -m "$4")
-    lane_spef=$(realpath -m "$5")
-    for file in "$top_spef" "$lane_spef"; do
-        [[ -s $file ]] || fail "no SPEF $file"
+    top_parasitics=$(realpath -m "$4")
+    lane_parasitics=$(realpath -m "$5")
+    for folder in "$top_parasitics" "$lane_parasitics"; do
+        for file in "${spef_name[@]}"; do
+            [[ -s $folder/$file ]] || fail "no SPEF $folder/$file"
+        done
     done
-    basis="routed top and lanes with their wires and clock trees"
+    basis="routed top and lanes with sign-off's parasitics at each corner"
 fi
 for file in "$top_netlist" "$lane_netlist"; do
     [[ -s $file ]] || fail "no netlist $file"
@@ -99,6 +103,12 @@ done
 # The slow corner is the target's, and the typical one stands beside it
 corners="slow typ"
 for corner in $corners; do
+    top_spef=""
+    lane_spef=""
+    if [[ -n $top_parasitics ]]; then
+        top_spef=$top_parasitics/${spef_name[$corner]}
+        lane_spef=$lane_parasitics/${spef_name[$corner]}
+    fi
     rm -f "$build"/*."$corner".power.rpt "$build"/*."$corner".lanes.rpt "$build"/*."$corner".annotation.rpt
     LEVEL=$top OUT=$build CORNER=$corner NETLISTS="$lane_netlist $top_netlist" TOP_SPEF=$top_spef LANE_SPEF=$lane_spef \
         FULL_SAIF=$build/full.pins.saif IDLE_SAIF=$build/idle.pins.saif \
