@@ -38,9 +38,11 @@ dict set targets tracking_lane {
 }
 
 # The derivative's lane keeps the lane's targets, with every pin on the
-# spine edge
+# spine edge. It starts at 75%, which its scan flip-flops raise by 10
+# points, so its placed limit is 90%.
 dict set targets tracking_lane_pm12 [dict get $targets tracking_lane]
 dict set targets tracking_lane_pm12 pins {east {*}}
+dict set targets tracking_lane_pm12 utilization {0.73 0.90}
 
 dict set targets partinico_pm {
     utilization      {0.60 0.75}

@@ -22,17 +22,18 @@ SRAM_CELLS                    = RM_IHPSG13_1P_256x64_c2_bm_bist \
                                 RM_IHPSG13_1P_256x16_c2_bm_bist \
                                 RM_IHPSG13_2P_256x32_c2_bm_bist
 LANE_VIEWS                   ?= $(PROJECT_ROOT)/build/tracking_lane
+LANE_LIBS                    ?= $(LANE_VIEWS)
 
 export ADDITIONAL_LEFS        = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) \
                                 $(LANE_VIEWS)/tracking_lane.lef
 export ADDITIONAL_GDS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds) \
                                 $(LANE_VIEWS)/final.gds
 export ADDITIONAL_SLOW_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) \
-                                $(LANE_VIEWS)/tracking_lane_slow.lib
+                                $(LANE_LIBS)/tracking_lane_slow.lib
 export ADDITIONAL_FAST_LIBS   = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) \
-                                $(LANE_VIEWS)/tracking_lane_fast.lib
+                                $(LANE_LIBS)/tracking_lane_fast.lib
 export ADDITIONAL_TYP_LIBS    = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) \
-                                $(LANE_VIEWS)/tracking_lane_typ.lib
+                                $(LANE_LIBS)/tracking_lane_typ.lib
 
 # ======================================================================
 # Floorplan
@@ -87,21 +88,15 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route.tcl
 # need 0.3 ns, so its skew is bounded.
 export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25
 
-# Hold is repaired with 100 ps in hand, given after the tree, because
-# hold into the SRAMs' pins missed at sign-off with the shared 50 ps.
-# Sign-off extracts its slow corner with 12% more capacitance than the
-# flow, and an SRAM output left with 10% in hand still ended 0.06 fF
-# over its 64 fF limit, so repair keeps 30% in hand.
+# Margins come from measured figures (specification, section "Repair
+# margins"). Setup keeps 0.15 ns: the fill costs flat timing up to 80 ps
+# and the flow's routed slack stands up to 0.05 ns from sign-off's. Hold
+# keeps 100 ps for the SRAMs' input pins, whose hold missed at sign-off
+# with 50 ps. Repair leaves 30% of each capacitance limit in hand, since
+# an SRAM output repaired with 10% ended 0.06 fF over its 64 fF limit.
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.10
-
-# Setup is repaired with 0.5 ns in hand. At 0.3 ns the flow's estimate
-# put the top at +0.31 ns where sign-off read -0.001 ns on a decimator
-# path between two gated branches of the tree, and flat timing with the
-# kit's Liberty, which reads slower than the flow's copy, kept +0.072 ns
-# where the fill was measured to cost 0.110 ns (run record "Fill and
-# density of both levels").
-export SETUP_SLACK_MARGIN     = 0.50
+export SETUP_SLACK_MARGIN     = 0.15
 export CAP_MARGIN             = 30
 
 # ======================================================================

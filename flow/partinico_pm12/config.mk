@@ -81,12 +81,15 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route.tcl
 # so the tree builder's skew is bounded as at the 6-channel top.
 export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.25
 
-# Hold margin and capacitance reserve as at the 6-channel top, for the
-# same SRAM pins and the same gap between the flow's and sign-off's
-# extraction.
+# Margins come from measured figures (specification, section "Repair
+# margins"). Setup keeps 0.15 ns: the fill costs flat timing up to 80 ps
+# and the flow's routed slack stands up to 0.05 ns from sign-off's. Hold
+# keeps 100 ps for the SRAMs' input pins, whose hold missed at sign-off
+# with 50 ps. Repair leaves 30% of each capacitance limit in hand, since
+# an SRAM output repaired with 10% ended 0.06 fF over its 64 fF limit.
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.10
-export SETUP_SLACK_MARGIN     = 0.50
+export SETUP_SLACK_MARGIN     = 0.15
 export CAP_MARGIN             = 30
 
 # ======================================================================

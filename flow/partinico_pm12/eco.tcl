@@ -44,9 +44,10 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# The margins cover the wires that are routed again. Setup keeps 0.15 ns,
-# above the 80 ps that flat timing holds back for the fill: at 0.05 the
-# 3:2 derivative signed off at +0.069 ns.
+# The margins cover the fill, which these parasitics leave out and which
+# cost flat timing up to 80 ps, and the nets that are routed again, which
+# repair times on estimates: at 0.10 ns a slew buffer that the stage put
+# on an acquisition path read +0.12 ns here and +0.091 ns once routed.
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.03

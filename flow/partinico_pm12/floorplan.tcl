@@ -132,21 +132,29 @@ if {abs($north_channel - $north_channel_rows * $row_height) > 0.01} {
 # R1, west to east from the west edge. The twiddle table faces the
 # banks from R2, so that the acquisition macros end short of the FIFO
 # pair, whose record and APB logic then shares little of C1 with them.
+# The banks stand three side gaps apart, because the butterflies' wires
+# to the ends of neighbouring banks overflowed global routing where the
+# banks stood one gap apart.
+set north_gap [expr {3 * $side_gap}]
 set x $core_x0
 foreach name {fft_bank0 fft_bank1 fft_bank2} {
     set place($name) [list $x $y_r1 R0]
-    set x [snap_up [expr {$x + [macro_width $macro($name)] + $side_gap}] $core_x0 $site_width]
+    set x [snap_up [expr {$x + [macro_width $macro($name)] + $north_gap}] $core_x0 $site_width]
 }
-if {$x - $side_gap > $core_x1} {
+if {$x - $north_gap > $core_x1} {
     utl::error FLW 936 "The north row runs past the east edge of the core."
 }
 
 # R2: the twiddle table and bank 3 west of the spine, the FIFO pair east
 # of it against the east edge, with the west part of the spine left open
-# toward C1
+# toward C1. Bank 3 ends 100.32 um inside the spine's west edge, where it
+# stood before the lanes were narrowed, because 100 um further west it
+# faced the first two banks across C1 and the butterflies' wires
+# overflowed global routing there.
+set r2_overlap 100.32
 set place(fifo_high) [list [snap [expr {$core_x1 - [macro_width $macro(fifo_high)]}] $core_x0 $site_width] $y_r2 MX]
 set place(fifo_low)  [list [snap [expr {[lindex $place(fifo_high) 0] - $side_gap - [macro_width $macro(fifo_low)]}] $core_x0 $site_width] $y_r2 MX]
-set place(fft_bank3) [list [snap [expr {$spine_x0 - $side_gap - [macro_width $macro(fft_bank3)]}] $core_x0 $site_width] $y_r2 MX]
+set place(fft_bank3) [list [snap [expr {$spine_x0 + $r2_overlap - $side_gap - [macro_width $macro(fft_bank3)]}] $core_x0 $site_width] $y_r2 MX]
 set place(twiddle)   [list [snap [expr {[lindex $place(fft_bank3) 0] - $side_gap - [macro_width $macro(twiddle)]}] $core_x0 $site_width] $y_r2 MX]
 set spine_opening [expr {[lindex $place(fifo_low) 0] - $sram_halo - $spine_x0}]
 if {$spine_opening < 200.0} {
@@ -154,11 +162,13 @@ if {$spine_opening < 200.0} {
 }
 
 # R3: two sums west of the spine, a gap below the spine for the south
-# pins and the clock, then the third sum and the coefficients
+# pins and the clock, then the third sum and the coefficients against
+# the east edge. With the third sum at the spine's east edge, the spine's
+# traffic into C3 overflowed global routing at that sum's corner.
 set place(fir_sum0) [list $core_x0 $y_r3 MX]
 set place(fir_sum1) [list [snap_up [expr {$core_x0 + [macro_width $macro(fir_sum0)] + $side_gap}] $core_x0 $site_width] $y_r3 MX]
-set place(fir_sum2) [list [snap_up [expr {$spine_x1 + $side_gap}] $core_x0 $site_width] $y_r3 MX]
-set place(fir_coef) [list [snap_up [expr {[lindex $place(fir_sum2) 0] + [macro_width $macro(fir_sum2)] + $side_gap}] $core_x0 $site_width] $y_r3 MX]
+set place(fir_coef) [list [snap [expr {$core_x1 - [macro_width $macro(fir_coef)]}] $core_x0 $site_width] $y_r3 MX]
+set place(fir_sum2) [list [snap [expr {[lindex $place(fir_coef) 0] - $side_gap - [macro_width $macro(fir_sum2)]}] $core_x0 $site_width] $y_r3 MX]
 set south_gap_x0 [expr {[lindex $place(fir_sum1) 0] + [macro_width $macro(fir_sum1)] + $sram_halo}]
 set south_gap_x1 [expr {[lindex $place(fir_sum2) 0] - $sram_halo}]
 if {$south_gap_x1 - $south_gap_x0 < 150.0} {

@@ -58,18 +58,13 @@ export SPARE_GROUPS           = nco:u_nco,u_mixer loop:u_lowpass,u_loop,u_pilot 
 # Repair
 # ======================================================================
 
-# Hold is repaired with 80 ps in hand. With the shared 50 ps the lane
-# signed off 31 ps above zero at the fast corner, because sign-off's
-# extraction gives the short paths less delay than the flow's estimate,
-# and the top's timing reads the lane's arcs with its own input slews.
+# Margins come from measured figures (specification, section "Repair
+# margins"). Setup keeps 0.30 ns: the lane's timing view gives the top a
+# minimum period 0.25 ns above the period less the lane's slack, and the
+# flow's routed slack stands up to 0.05 ns from sign-off's. The fill's
+# 65 ps lies inside that. Hold keeps 80 ps: the fill's 17 ps, the top's
+# input slews on the lane's arcs and the flow's residual of 0.05 ns.
 export HOLD_SLACK_MARGIN      = 0.08
-
-# Setup is repaired with 0.3 ns in hand. The lane's timing view gives the
-# top a minimum period from its worst register path without the common
-# clock path's credit, about 0.2 to 0.3 ns above the period less the
-# lane's own slack, and the top's sign-off holds each lane clock pin to
-# it. A lane that signed off at +0.16 ns gave a minimum period of
-# 6.686 ns against the 6.666 ns clock.
 export SETUP_SLACK_MARGIN     = 0.30
 
 # ======================================================================

@@ -17,11 +17,12 @@ export SDC_FILE               = $(PROJECT_ROOT)/constraints/tracking_lane.func.s
 
 # The derivative's 3:2 core leaves 137 rows to each row of lanes
 # (specification, chapter "12-channel derivative", section 2). The width
-# follows from the netlist's cell area at 70%, as for the lane of the
-# 6-channel block.
+# follows from the netlist's cell area at 75%, five points above the lane
+# of the 6-channel block, which widens the top's spine from 386 to 586 um.
+# At 70% the spine left 5,783 tracks of the top's first global route over.
 export PRE_FLOORPLAN_TCL      = $(LANE_FLOW)/outline.tcl
 export LANE_ROWS              = 137
-export LANE_UTILIZATION       = 0.70
+export LANE_UTILIZATION       = 0.75
 
 export IO_CONSTRAINTS         = $(LANE_FLOW)/pins.tcl
 export IO_PLACER_H            = Metal3
@@ -34,7 +35,8 @@ export PDN_TCL                = $(LANE_FLOW)/grid.tcl
 # Placement
 # ======================================================================
 
-export PLACE_DENSITY          = 0.84
+# Scan flip-flops bring the lane to 85% before global placement
+export PLACE_DENSITY          = 0.90
 
 # ======================================================================
 # Spare cells
@@ -49,14 +51,14 @@ export SPARE_GROUPS           = nco:u_nco,u_mixer loop:u_lowpass,u_loop,u_pilot 
 # Repair
 # ======================================================================
 
-# Hold is repaired with the 80 ps of the 6-channel block's lane. Setup
-# is repaired with 0.5 ns in hand, where that lane takes 0.3: at 0.3 the
-# wider lane signed off at +0.027 ns, on a NAND gate driving 0.18 pF
-# across the lane, because sign-off's slow corner reads 12% more wire
-# capacitance than the flow's extraction. The timing view gives the top
-# a minimum period about 0.25 ns above the period less the lane's slack.
+# Margins come from measured figures (specification, section "Repair
+# margins"). Setup keeps 0.30 ns: the lane's timing view gives the top a
+# minimum period 0.25 ns above the period less the lane's slack, and the
+# flow's routed slack stands up to 0.05 ns from sign-off's. The fill's
+# 65 ps lies inside that. Hold keeps 80 ps: the fill's 17 ps, the top's
+# input slews on the lane's arcs and the flow's residual of 0.05 ns.
 export HOLD_SLACK_MARGIN      = 0.08
-export SETUP_SLACK_MARGIN     = 0.50
+export SETUP_SLACK_MARGIN     = 0.30
 
 # ======================================================================
 # Scan

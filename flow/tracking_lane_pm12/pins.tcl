@@ -18,17 +18,20 @@ proc port_names {patterns} {
 
 # Both lane columns of the derivative face the spine with this edge, so
 # the samples come in here too. Results leave toward the collection and
-# the decimator in the south, the clock, samples, control and broadcast
+# the decimator in the south, the clock, broadcast, sample and control
 # inputs face the lane's spine registers in the middle, and the monitor
 # taps leave toward the acquisition engine in the north. The pins are
-# spread evenly over the whole edge, about 2.5 tracks apart.
+# spread evenly over the whole edge, about 2.5 tracks apart. The loop
+# filter's multipliers settle beside the gain pins, and with those pins
+# under the monitor taps they crowded the edge's north end, where the
+# lane's global route overflowed at 72% to 75%.
 set result_pins    [port_names {cic_valid cic_phase0[*] cic_freq0[*] cic_phase1[*] cic_freq1[*] lock[*] empty}]
 set clock_pins     [port_names {clk_core core_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
 set sample_pins    [port_names {adc_sample[*] sample_en sample_chan frame_start}]
 set control_pins   [port_names {run freq_load freq_load_chan freq_load_value[*]}]
 set broadcast_pins [port_names {gain_kp[*] gain_ki[*] lp_shift[*] err_shift[*] lock_level[*] pilot_phase_corr[*] pilot_freq_corr[*]}]
 set monitor_pins   [port_names {mon_valid mon_chan mon_frame_start mon_sample[*] mon_residual[*] mon_freq[*]}]
-set east_pins      [concat $result_pins $clock_pins $sample_pins $control_pins $broadcast_pins $monitor_pins]
+set east_pins      [concat $result_pins $clock_pins $broadcast_pins $sample_pins $control_pins $monitor_pins]
 
 if {[llength $east_pins] != [llength [get_ports *]]} {
     utl::error FLW 951 "[llength $east_pins] of [llength [get_ports *]] lane ports have a place on the spine edge."
