@@ -39,8 +39,8 @@ TOP_SDC     := constraints/$(PRODUCT).func.sdc
 
 # The lane has two sets of timing views. The flow's own are written on
 # the layout tool's extraction, and the hand-off views on sign-off's,
-# which the top's sign-off and hand-off views read. LANE_VIEWS are those
-# that the top's flow reads, chosen by product below.
+# which each top's flow, sign-off and hand-off views read (LANE_LIBS in
+# the top's config.mk).
 LANE_FLOW_VIEWS    = $(LANE)/tracking_lane.lef $(foreach corner,slow typ fast,$(LANE)/tracking_lane_$(corner).lib)
 LANE_HANDOFF       = $(LANE)/handoff
 LANE_HANDOFF_LIBS  = $(foreach corner,slow typ fast,$(LANE_HANDOFF)/tracking_lane_$(corner).lib)
@@ -56,9 +56,8 @@ LANE_LEVEL      := tracking_lane
 # The floorplan is sized for three lanes, whatever the RTL default
 TOP_PARAMETERS  ?= LANES=3
 TOP_RTL         := $(filter-out rtl/partinico_pm12.v,$(ALL_RTL))
-# The released layout's placement key holds the lane views that its flow
-# read, so this top's flow keeps the flow's own lane views
-TOP_LANE_LIBS    = $(LANE)
+TOP_LANE_LIBS    = $(LANE_HANDOFF)
+export LANE_LIBS = $(abspath $(LANE_HANDOFF))
 CHECKS          := build
 SPARE_TABLES    := doc/spare_clusters.rst
 VIEWS_COMMAND   := make views
@@ -70,8 +69,6 @@ else ifeq ($(PRODUCT),partinico_pm12)
 LANE_LEVEL      := tracking_lane_pm12
 TOP_PARAMETERS  :=
 TOP_RTL         := $(ALL_RTL)
-# The derivative is laid out again, so its flow reads the lane's hand-off
-# views (LANE_LIBS in its config.mk)
 TOP_LANE_LIBS    = $(LANE_HANDOFF)
 export LANE_LIBS = $(abspath $(LANE_HANDOFF))
 CHECKS          := $(TOP)
@@ -157,8 +154,35 @@ $(TOP)/equiv_final.pass: $(TOP)/final.def
 	touch $@
 
 # ======================================================================
+# Layer parasitics
+# ======================================================================
+
+# The layout flow times every stage on layer and via resistance and
+# capacitance fitted to sign-off's extraction of routed layouts, at the
+# slow and fast corners. The committed fit comes from release 2.1's
+# lanes and derivative: it is made again only on request, from a build
+# that holds routed DEFs and their sign-off parasitics runs.
+LAYER_RC_RUNS ?= tracking_lane:build/signoff/tracking_lane tracking_lane_pm12:build/signoff/tracking_lane_pm12 \
+                 partinico_pm12:build/signoff/partinico_pm12_views
+run_level      = $(word 1,$(subst :, ,$(1)))
+run_folder     = $(word 2,$(subst :, ,$(1)))
+run_top        = $(if $(filter tracking_lane%,$(call run_level,$(1))),tracking_lane,$(call run_level,$(1)))
+layer_rc_input = $(call run_level,$(1)):build/$(call run_level,$(1))/final.def:$(call run_folder,$(1))/parasitics/$(SPEF_CORNER_slow).spef:$(call run_folder,$(1))/parasitics/$(SPEF_CORNER_fast).spef
+
+.PHONY: layer-rc
+layer-rc:
+	$(foreach run,$(LAYER_RC_RUNS),python3 scripts/check_signoff_run.py $(call run_folder,$(run)) $(call run_top,$(run)) \
+	    build/$(call run_level,$(run))/final.def &&) true
+	python3 scripts/layer_rc.py --out flow/common/layer_rc.tcl --table doc/layer_rc.rst \
+	    $(foreach run,$(LAYER_RC_RUNS),$(call layer_rc_input,$(run)))
+
+# ======================================================================
 # Floorplan and placement
 # ======================================================================
+
+# Routed layouts are extracted and timed as sign-off does it, in OpenROAD
+# from the DEF (tools/README.rst gives the reason).
+ROUTED_TIMING := nice openroad -exit -no_init -no_splash -threads 4
 
 # Stock-flow run of one level, as $(call orfs,LEVEL,TARGET). The final
 # parasitics are extracted with the kit's rules that sign-off uses, in
@@ -207,7 +231,7 @@ $(LANE)/final.def $(LANE)/final.gds &: $(LANE)/placed.def
 	$(call orfs,$(LANE_LEVEL),finish) > $(LANE)/route.log 2>&1 || { tail -40 $(LANE)/route.log; exit 1; }
 	cp $(call orfs_result,$(LANE_LEVEL))/6_final.gds $(LANE)/final.gds
 	cp $(call orfs_result,$(LANE_LEVEL))/6_final.def $(LANE)/final.def
-	LANE_DIR=$(LANE) scripts/check_route.sh $(LANE_LEVEL) $(LANE)/orfs
+	LANE_DIR=$(LANE) ROUTED_TIMING="$(ROUTED_TIMING)" FLOW_HOME=$(FLOW_HOME) scripts/check_route.sh $(LANE_LEVEL) $(LANE)/orfs
 
 # Timing views of the routed lane are written one corner a session,
 # because a session with several corners gives every view the slow
@@ -254,6 +278,21 @@ LANE_HANDOFF_RUN = CORNER=$(1) ODB=$(call orfs_result,$(LANE_LEVEL))/6_final.odb
 NO_DRIVING_CELL  = sed '/^[[:space:]]*set_driving_cell/d' $(1) > $(2); \
     ! grep -n set_driving_cell $(2) || { echo "FAIL views: a driving cell is left in $(2)"; exit 1; }
 
+# The top's clock tree aims its lane path registers at the lane
+# registers' mean arrival, which is the lane clock pin's arrival plus the
+# routed lane's mean insertion on sign-off's extraction, timed with the
+# lane's own constraints one corner a session.
+LANE_INSERTION     = $(LANE)/insertion.txt
+LANE_INSERTION_RUN = CORNER=$(1) ODB=$(call orfs_result,$(LANE_LEVEL))/6_final.odb SDC=$(LANE_SDC) \
+    SPEF=$(LANE_PARASITICS)/parasitics/$(SPEF_CORNER_$(1)).spef \
+    $(PNR_SCRIPT) scripts/lane_insertion.tcl > $(LANE)/insertion_$(1).log 2>&1 || { tail -5 $(LANE)/insertion_$(1).log; exit 1; }; \
+    grep '^lane_insertion $(1) ' $(LANE)/insertion_$(1).log
+lane_mean_insertion = $$(sed -n 's/^lane_insertion slow .* mean \([0-9.]*\) ns.*/\1/p' $(LANE_INSERTION))
+
+$(LANE_INSERTION): $(call parasitics,$(LANE_PARASITICS)) scripts/lane_insertion.tcl $(LANE_SDC)
+	{ $(call LANE_INSERTION_RUN,slow) && $(call LANE_INSERTION_RUN,fast); } > $@.part
+	mv $@.part $@
+
 $(LANE_HANDOFF_LIBS) &: $(call parasitics,$(LANE_PARASITICS)) scripts/lane_views.tcl $(LANE_SDC)
 	rm -rf $(LANE_HANDOFF)
 	mkdir -p $(LANE_HANDOFF)
@@ -269,8 +308,8 @@ $(LANE_HANDOFF_LIBS) &: $(call parasitics,$(LANE_PARASITICS)) scripts/lane_views
 
 place-top: $(TOP)/placed.def
 
-$(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) $(LANE)/final.gds FORCE
-	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) $(LANE)/final.gds flow/common $(TOP_FLOW) NUM_CORES=$(NUM_CORES) $(RCX_RULES)
+$(TOP)/place.key: $(TOP)/synth.v $(LANE_VIEWS) $(LANE)/final.gds $(LANE_INSERTION) FORCE
+	@$(KEY) $@ tools/tools.mk $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) $(LANE)/final.gds $(LANE_INSERTION) flow/common $(TOP_FLOW) NUM_CORES=$(NUM_CORES) $(RCX_RULES)
 
 $(TOP)/placed.def: $(TOP)/place.key
 	rm -f $@
@@ -280,11 +319,15 @@ $(TOP)/placed.def: $(TOP)/place.key
 
 route-top: $(TOP)/final.def
 
+# A level with an ECO stage is judged on its repaired layout, since its
+# routed layout is repaired against sign-off's parasitics, which the
+# layout check's timing follows.
 $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 	rm -f $(TOP)/final.def $(TOP)/final.gds
-	$(call orfs,$(PRODUCT),finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
-	LANE_DIR=$(LANE) scripts/check_route.sh $(PRODUCT) $(TOP)/orfs
+	LANE_MEAN_INSERTION=$(lane_mean_insertion) $(call orfs,$(PRODUCT),finish) > $(TOP)/route.log 2>&1 || { tail -40 $(TOP)/route.log; exit 1; }
 	$(if $(filter $(PRODUCT),$(ECO_LEVELS)),$(ECO_STAGE))
+	LANE_DIR=$(LANE) ROUTED_TIMING="$(ROUTED_TIMING)" FLOW_HOME=$(FLOW_HOME) \
+	    scripts/check_route.sh $(PRODUCT) $(TOP)/orfs $(if $(filter $(PRODUCT),$(ECO_LEVELS)),eco)
 	cp $(call orfs_result,$(PRODUCT))/6_final.gds $(TOP)/final.gds
 	cp $(call orfs_result,$(PRODUCT))/6_final.def $(TOP)/final.def
 
@@ -539,13 +582,15 @@ utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
 	BUILD_DIR=$(CHECKS)/checks/utilization scripts/utilization.sh $(PRODUCT) \
 	    $(LANE)/placed.def $(TOP)/placed.def $(LANE)/synth.v $(TOP)/synth.v $(LANE)/tracking_lane.lef
 
-# Idle power is taken on the routed top and lane with their parasitics,
-# at the lane count of the testbench workload, which the product's bench
-# defines and vectors select.
-idle-power: $(TOP)/final.v $(LANE)/final.v
+# Idle power is taken on the routed top and lane with sign-off's
+# parasitics of each corner, at the lane count of the testbench workload,
+# which the product's bench defines and vectors select.
+idle-power: $(TOP)/final.v $(LANE)/final.v $(call parasitics,$(TOP_PARASITICS)) $(call parasitics,$(LANE_PARASITICS))
+	python3 scripts/check_signoff_run.py $(TOP_PARASITICS) $(PRODUCT) $(TOP)/final.def
+	python3 scripts/check_signoff_run.py $(LANE_PARASITICS) tracking_lane $(LANE)/final.def
 	BUILD_DIR=$(CHECKS)/checks/idle_power BENCH_DEFINES="$(BENCH_DEFINES)" BENCH_CASES=$(BENCH_CASES) \
 	    scripts/idle_power.sh $(PRODUCT) $(TOP)/final.v $(LANE)/final.v \
-	    $(call orfs_result,$(PRODUCT))/6_final.spef $(call orfs_result,$(LANE_LEVEL))/6_final.spef
+	    $(TOP_PARASITICS)/parasitics $(LANE_PARASITICS)/parasitics
 
 # ======================================================================
 # Supply current at the fast corner
@@ -630,13 +675,13 @@ readme-picture: $(TOP)/final.def
 FLAT        := $(CHECKS)/flat
 SIGNOFF_LANE_RUN ?= build/signoff/$(LANE_LEVEL)
 SIGNOFF_TOP_RUN  ?= build/signoff/$(PRODUCT)
-signoff_corner    = $$(if [ "$(1)" = slow ]; then echo slow_1p08V_125C; elif [ "$(1)" = fast ]; then echo fast_1p32V_m40C; else echo "$(1)"; fi)
+signoff_corner    = $$(case "$(1)" in slow) echo slow_1p08V_125C;; typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; *) echo "$(1)";; esac)
 FLAT_INPUTS  = LEVEL=$(PRODUCT) MODE=$(2) CORNER=$(1) TOP_SDC=constraints/$(PRODUCT).$(2).sdc \
     LANE_NETLIST=$(SIGNOFF_LANE_RUN)/layout/final.v \
     LANE_SPEF=$(SIGNOFF_LANE_RUN)/parasitics/$(call signoff_corner,$(1)).spef \
     TOP_NETLIST=$(SIGNOFF_TOP_RUN)/layout/final.v \
     TOP_SPEF=$(SIGNOFF_TOP_RUN)/parasitics/$(call signoff_corner,$(1)).spef
-FLAT_SIGNOFF_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef
+FLAT_SIGNOFF_FILES = layout/final.v parasitics/slow_1p08V_125C.spef parasitics/typ_1p20V_25C.spef parasitics/fast_1p32V_m40C.spef
 FLAT_SIGNOFF_RUNS  = python3 scripts/check_signoff_run.py $(SIGNOFF_LANE_RUN) tracking_lane $(LANE)/final.def $(FLAT_SIGNOFF_FILES) && \
     python3 scripts/check_signoff_run.py $(SIGNOFF_TOP_RUN) $(PRODUCT) $(TOP)/final.def $(FLAT_SIGNOFF_FILES)
 STA_SCRIPT  := nice sta -no_init -no_splash -threads 4 -exit
@@ -672,9 +717,80 @@ flat-timing: $(LANE)/final.def $(TOP)/final.def
 	done; \
 	echo "flat-timing: $$misses of $(words $(FLAT_TIMING_RUNS)) runs missed"; exit $$((misses > 0))
 
+# The insertion and skew limits are slow-corner budgets, and the lane
+# path registers are held to the lane mean at every corner
+FLAT_CLOCK_CORNERS := slow typ fast
+
 flat-clock: $(LANE)/final.def $(TOP)/final.def
 	$(FLAT_SIGNOFF_RUNS)
-	$(call FLAT_RUN,slow,flat_clock,func)
+	misses=0; \
+	for corner in $(FLAT_CLOCK_CORNERS); do \
+	    ( $(call FLAT_RUN,$$corner,flat_clock,func) ) || misses=$$((misses + 1)); \
+	done; \
+	echo "flat-clock: $$misses of $(words $(FLAT_CLOCK_CORNERS)) corners missed"; exit $$((misses > 0))
+
+# ======================================================================
+# Stage timing against sign-off
+# ======================================================================
+
+# The flow's worst slack at placement, after the tree, after global route
+# and after detailed route, in both modes at both corners, is tabled for
+# the lane and the top against each level's sign-off run. The routed
+# stage is extracted with sign-off's rules and corner scaling, and must
+# come within 50 ps of sign-off. The flow's own final report (one
+# extraction with the database's cut resistance at both corners) is
+# tabled beside it. Each corner is timed in a session of its own, as
+# sign-off times it, because a session with both corners picks the port
+# budgets' reference register over both and read the lane's slow hold
+# 7 ps away from sign-off.
+CORRELATION_RC        ?= flow/common/layer_rc.tcl
+CORRELATION_DIR       ?= correlation
+CORRELATION_LANE_LIBS ?= $(LANE_HANDOFF_LIBS)
+CORRELATION_ARGS      ?=
+CORRELATION_LEVELS     = $(LANE_LEVEL) $(PRODUCT)
+correlation_base       = $(call orfs_base,$(1))
+correlation_result     = $(call orfs_result,$(1))
+correlation_run        = build/signoff/$(1)
+
+STAGE_ODB_place := 3_place
+STAGE_ODB_cts   := 4_cts
+STAGE_ODB_grt   := 5_1_grt
+correlation_logs = $(foreach mode,func shift,$(foreach stage,place cts grt route,$(foreach corner,slow fast, \
+    build/$(1)/$(CORRELATION_DIR)/logs/$(stage)_$(mode)_$(corner).log)) build/$(1)/$(CORRELATION_DIR)/logs/flow_$(mode)_both.log)
+CORRELATION_LOGS = $(foreach level,$(CORRELATION_LEVELS),$(call correlation_logs,$(level)))
+
+# A log is named build/LEVEL/DIR/logs/STAGE_MODE_CORNER.log
+log_level   = $(word 2,$(subst /, ,$(1)))
+log_part    = $(word $(2),$(subst _, ,$(basename $(notdir $(1)))))
+lane_level  = $(filter tracking_lane%,$(1))
+stage_odb   = $(if $(filter route flow,$(2)),$(call correlation_result,$(1))/6_final.odb,$(call correlation_base,$(1))/$(STAGE_ODB_$(2)).odb)
+stage_lefs  = $(CELL_LEFS) $(if $(call lane_level,$(1)),,$(SRAM_LEFS) $(LANE)/tracking_lane.lef)
+stage_tool  = $(if $(filter route,$(1)),$(ROUTED_TIMING),$(PNR_SCRIPT))
+
+# A run that fails leaves its log, and the table then fails on it
+$(CORRELATION_LOGS): FORCE
+	mkdir -p $(@D)
+	LEVEL=$(call log_level,$@) STAGE=$(call log_part,$@,1) MODE=$(call log_part,$@,2) \
+	    CORNERS="$(subst both,slow fast,$(call log_part,$@,3))" \
+	    ODB=$(call stage_odb,$(call log_level,$@),$(call log_part,$@,1)) \
+	    DEF=$(call correlation_result,$(call log_level,$@))/6_final.def LEFS="$(call stage_lefs,$(call log_level,$@))" \
+	    SDC=constraints/$(if $(call lane_level,$(call log_level,$@)),tracking_lane,$(call log_level,$@)).$(call log_part,$@,2).sdc \
+	    RC=$(CORRELATION_RC) LIBS="$(if $(call lane_level,$(call log_level,$@)),,$(CORRELATION_LANE_LIBS))" \
+	    WORK=build/$(call log_level,$@)/$(CORRELATION_DIR)/parasitics FLOW_HOME=$(FLOW_HOME) \
+	    /usr/bin/time -f "stage_timing_time %e s" $(call stage_tool,$(call log_part,$@,1)) scripts/stage_timing.tcl > $@ 2>&1 \
+	    || echo "FAIL stage_timing: exit status $$?" >> $@
+	grep -E '^(stage_timing |FAIL)' $@ || tail -5 $@
+
+# Each level's table reads a sign-off run of the DEF that is built now
+correlation_table = python3 scripts/check_signoff_run.py $(call correlation_run,$(1)) \
+    $(if $(call lane_level,$(1)),tracking_lane,$(1)) build/$(1)/final.def && \
+    python3 scripts/correlation.py --level $(1) --signoff $(call correlation_run,$(1))/report.json $(CORRELATION_ARGS) \
+        --rst build/$(1)/$(CORRELATION_DIR)/$(1).rst --csv build/$(1)/$(CORRELATION_DIR)/$(1).csv $(call correlation_logs,$(1))
+
+.PHONY: correlation
+correlation:
+	$(MAKE) --no-print-directory -j2 $(CORRELATION_LOGS)
+	status=0; $(foreach level,$(CORRELATION_LEVELS),{ $(call correlation_table,$(level)); } || status=1;) exit $$status
 
 # ======================================================================
 # Antennas across the lane edge
@@ -743,39 +859,42 @@ CI_BESIDE := bench-lane bench-top partinico_pm12:bench-top
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(addprefix --beside ,$(CI_BESIDE)) $(CI_STEPS)
 
-# The project's own scripts run after the sign-off command, and any miss
-# among them fails the target. SIGNOFF_ARGS=--record renews the record.
-# SIGNOFF_RELEASE=1 adds a run of each level with the release bars, which
-# the sign-off command keeps apart from a recording run, in folders of
-# their own beside the own checks, so that those read the recorded runs.
-SIGNOFF_ARGS    ?=
+# make signoff builds both products from their netlists and signs off
+# their four levels: each level's run renews the record, a second run
+# with the release bars goes into a folder of its own (the sign-off
+# command keeps the two apart), and the project's own scripts run after
+# them, any miss among them failing the target. SIGNOFF_ARGS= and
+# SIGNOFF_RELEASE= leave out the record and the release runs.
+SIGNOFF_ARGS    ?= --record
 SIGNOFF_CORES   ?= 4
-SIGNOFF_RELEASE ?=
+SIGNOFF_RELEASE ?= 1
 
-# make signoff signs off both products, each with its own lane, and
-# PRODUCT given on the command line narrows it to that product. With -j2
-# the two products run side by side.
+# The two products run side by side, and PRODUCT given on the command
+# line narrows the target to that product.
 SIGNOFF_PRODUCTS := $(if $(filter command line environment,$(origin PRODUCT)),$(PRODUCT),$(PRODUCTS))
 
 .PHONY: signoff-product signoff-chain signoff-lane signoff-top density-lane density-top own-checks release-runs \
-        $(addprefix signoff-,$(PRODUCTS))
-signoff: $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
+        release-lane release-top $(addprefix signoff-,$(PRODUCTS))
+signoff:
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
 
 $(addprefix signoff-,$(PRODUCTS)): signoff-%:
 	$(MAKE) --no-print-directory PRODUCT=$* signoff-product
 
 # A top's layout checks trust its lane's GDS only from a passed run of
 # that lane, so the lane is signed off first. The density runs read only
-# the filled GDS, so they then go beside the chain of the top's run and
-# the project's own checks. The top's run holds the committed hand-off
-# views to the rebuilt ones.
+# the filled GDS, and the lane's release run only the lane, so they then
+# go beside the chain of the top's run, its own checks and its release
+# run. The top's run holds the committed hand-off views to the rebuilt
+# ones.
 signoff-product: route-lane fill-lane route-top fill-top views
 	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-lane
-	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) signoff-chain density-lane density-top
+	$(MAKE) --no-print-directory -k -j4 PRODUCT=$(PRODUCT) signoff-chain density-lane density-top \
+	    $(if $(SIGNOFF_RELEASE),release-lane)
 
 signoff-chain:
 	$(MAKE) --no-print-directory PRODUCT=$(PRODUCT) signoff-top
-	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) own-checks $(if $(SIGNOFF_RELEASE),release-runs)
+	$(MAKE) --no-print-directory -k -j3 PRODUCT=$(PRODUCT) own-checks $(if $(SIGNOFF_RELEASE),release-top)
 
 signoff-lane: route-lane fill-lane
 	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -789,10 +908,14 @@ density-lane: fill-lane
 density-top: fill-top
 	signoff run signoff/$(PRODUCT)_density.toml --only drc -j 2 --out build/signoff/$(PRODUCT)_density
 
-own-checks: scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing
+own-checks: scan-sim flat-timing flat-clock checks views-check antenna-strict current-density fill-timing correlation
 
-release-runs:
+release-runs: release-lane release-top
+
+release-lane:
 	signoff run $(LANE_SIGNOFF) -j $(SIGNOFF_CORES) --release --out build/signoff/release_$(LANE_LEVEL)
+
+release-top:
 	signoff run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --release --out build/signoff/release_$(PRODUCT)
 
 versions:
