@@ -23,6 +23,7 @@ set_clock_uncertainty -hold 0.35 [get_pins $sram_clocks]
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common lane_path_clock.tcl]
+source [file join [file dirname [info script]] .. common macro_clock.tcl]
 repair_timing_helper
 set_clock_uncertainty -hold 0.05 [get_pins $sram_clocks]
 detailed_placement
