@@ -375,7 +375,98 @@ The findings are listed below.
 
 The reviewer also worked the odd lanes' sample path (hops of at most 2.4 mm per cycle), the global sample enable, the loop latency, the clock insertion (2.66 ns expected across 3.5 mm), the new lane's clock (1.26 to 1.32 ns from its pin against 1.4 ns), the pilot correction, the static IR drop, the row count and outline (1.49995, 61.96%, 8.03 mm2), the new lane's outline and pins (490 pins 1.057 um apart), the top's pins by edge, and the decimator, scan and register fields at 24 streams, and found that they close.
 
-6 Requests not taken
+6 Findings on the release 3.0 layout flow
+-----------------------------------------
+
+The plan of release 3.0 (specification, chapter "Layout flow", and the derivative's spine and clock), was reviewed before the layouts were redone by a reviewer who had no part in it and was given only the requirements and the plan.
+The findings are listed below.
+
+.. list-table:: Findings on the release 3.0 layout flow
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - R5-1
+     - Transition and capacitance repair runs on estimates, whose capacitance lies below 0.80 of sign-off's for one net in ten, so a net repaired to 0.95 ns can read 1.19 ns at sign-off; release 2.1's 6-channel lane already had 62 pins over 1.0 ns.
+     - high
+     - Sign-off's electrical check holds every level to the limit at every corner and mode, and a level that misses is repaired on sign-off's own parasitics by the ECO stage (design repair before timing repair).
+     - sign-off electrical check of each level; run record "Release 3.0"
+     - open until the runs
+   * - R5-2
+     - The fit reads wire capacitance 5 to 9% high at the median, and the 0.05 ns residual binds only the routed stage, while repair runs on the tree and global-route estimates; at the fast corner one net in ten is read 33% high, which flatters hold on long hops.
+     - medium
+     - The correlation table gives every stage, and the margins are set from the routed figures that repair actually reached. Global route was found to read setup about 0.4 ns below the routed layout, so repair there over-repairs rather than under-repairs setup; hold at the fast corner is judged on the routed stage and at sign-off.
+     - make correlation at every level
+     - answered
+   * - R5-3
+     - The margin table did not add up (0.08 + 0.05 against 0.15 at the tops), missed the lane's own fill in the lane's setup, took the 0.25 ns view figure from the 6-channel lane, and the derivative's chapter still gave the lane 0.5 ns.
+     - medium
+     - The table lists each part with its source. The lane views on sign-off's parasitics give a minimum period of the period less the lane's slack within 1 ps, so the 0.25 ns part is dropped, and the lanes' 0.30 ns covers the lane's fill (65 ps) and the tree-to-routed residual. The derivative's chapter gives the lane's margin of release 3.0.
+     - specification, section "Repair margins"; the lanes' views
+     - fixed
+   * - R5-4
+     - The routed stage comes before fill, and sign-off runs on the filled layout, so fill could be counted twice or not at all.
+     - medium
+     - Sign-off's parasitics come from the DEF, which holds no fill, so the routed stage and sign-off compare like with like; the fill's own cost is measured by the fill-timing check on each level and held by the flow's and flat timing's setup margins.
+     - fill-timing check
+     - answered
+   * - R5-5
+     - The lane hardening and lane placement tables still carried the 70% lane (1,508.64 um wide, east column at 1,920.96), and other figures of the derivative's chapter were stale.
+     - medium
+     - The tables and figures are given again from the release 3.0 floorplan log, and the floorplan script places the east column from the core's east edge.
+     - specification; floorplan check
+     - fixed
+   * - R5-6
+     - Global route's reserved-track count is not routability: release 2.1's spine overflowed 6,632 tracks at global route and still routed clean, so the widening is not shown to be needed, and it raises the lane's density.
+     - medium
+     - The issue asks for a first global route with no overflow, so that an ECO has room. The lane at 75% placed and routed with no global-route overflow after its gain pins moved below the monitor taps, and its routed slack is recorded.
+     - first global route of each level; the lane's run
+     - answered
+   * - R5-7
+     - The tightest cut is the collection band, not the north row: its north edge carries about 1,688 wires with the selected tap and the monitor samples, 145% of the old spine's usable tracks.
+     - medium
+     - The widened spine gives 1,770 usable tracks (95% at the band). The band's overflow is read from the first global route's map.
+     - congestion map of the first global route
+     - fixed in the plan
+   * - R5-8
+     - Buffers at the lane clock pins move the lane registers' mean about 0.15 ns later, which takes room from the top sinks and macro pins that are not on lane paths under the 0.3 ns row of the clock budget.
+     - medium
+     - The flat clock script judges every row of the clock budget on the routed, extracted layouts at three corners for both products.
+     - make flat-clock
+     - open until the runs
+   * - R5-9
+     - Both products' lanes are the cell tracking_lane with the same pins, so the derivative's top could read the 6-channel lane's views unnoticed; the views are written in func mode only.
+     - medium
+     - Each top's flow and sign-off name the lane views of their own product's build folder, and the views check holds the LEF size to the routed lane. Shift mode is timed flat across both levels by flat timing, which covers the boundary paths that a func-mode view leaves out.
+     - views check; flat timing in shift mode
+     - answered
+   * - R5-10
+     - Moving the third sum and the coefficient table to the east edge lengthens the decimator's macro paths by about 400 um.
+     - medium
+     - The move is kept on the routed slack of those paths at sign-off.
+     - sign-off slack of the derivative
+     - open until the runs
+   * - R5-11
+     - The typical corner's parasitics and the clock-pin slew measurement were not defined.
+     - low
+     - Sign-off's typical corner takes the extraction at 1.00 times its capacitance, and its clock check measures the clock-pin slews at the typical corner; the plan says so.
+     - specification
+     - fixed
+   * - R5-12
+     - In shift mode scan_en and test_mode are held by case analysis, so their own slews are not timed there.
+     - low
+     - Both are timed as inputs in func mode, where the limit applies to their nets; the modes are those of every earlier release.
+     - sign-off electrical check in func mode
+     - answered
+
+The reviewer also worked the fitted resistances (0.440 to 0.447 ohm/um and 20 ohm a via, equal to sign-off's), the lane's rows and pins (490 pins in 513.5 um, clock pin at 0.40 of the edge), the floorplan's rows and channels, the north cut's arithmetic on the old spine (1,167 usable tracks against 1,465 wires), the other rows of the clock budget under the lane-pin buffers, the IR drop shares, the SRAM outputs against the 1.0 ns limit (about 25 fF against 64 fF) and shift mode's slews, and found that they close.
+
+7 Requests not taken
 --------------------
 
 Two requests of the first review were not taken, for the reasons below.
@@ -383,7 +474,7 @@ Two requests of the first review were not taken, for the reasons below.
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
 * The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
-7 Cases checked and found to close
+8 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.

@@ -243,6 +243,7 @@ A top register held to 1.5 ns could not be balanced within 0.3 ns to a lane flip
 The macros are clocked together with their read flip-flops and get no early clock.
 A macro clock pin may lie up to 0.3 ns from A on one side and its read flip-flops 0.3 ns on the other, and the read path of section 2 of the Memories chapter cannot afford that 0.6 ns.
 Each macro clock pin is therefore held to at most 0.1 ns later than the flip-flops that capture its read data, and both are taken from the same leaf buffer, so that the derate acts on little unshared clock path.
+From release 3.0 the tree is corrected for this after it is built: on the routed 6-channel top the SRAM clock pins arrived up to 0.18 ns later against their read flip-flops than the tree's estimate had them, so each SRAM pin's own leaf buffer is moved onto the net of the same gated branch that puts the pin about 0.12 ns ahead of its earliest reader in that estimate (``flow/common/macro_clock.tcl``).
 The latency and skew figures of sign-off count the registers of one level only, and a script of the project measures insertion and skew flat on the routed databases.
 
 4 Modes and scan
@@ -465,6 +466,80 @@ Signals and clocks route on Metal1 to Metal5.
 The grid of the top uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 The grid of a lane ends at Metal5 with its supply pins there, and the TopMetal1 straps of the top reach it through vias.
 The macros' supply pins are on Metal4 and are crossed by Metal5 straps.
+
+Layout flow
+===========
+
+1 Parasitics
+------------
+
+Sign-off extracts each routed level once with the kit's extraction rules and a resistance of 20 ohm for each cut of Via1 to Via4, and takes the slow corner with 1.12 times and the fast corner with 0.88 times every capacitance, resistance unchanged.
+The layout flow times every stage before detailed routing on estimates, whose layer and via values were the platform's nominal ones in release 2.1.
+Those gave Metal1 no capacitance, Metal5 half of the extracted capacitance, every via 2 ohm, Metal2 and Metal3 3.5 to 5.7 times the extracted resistance and Metal4 and Metal5 about 1.5 times, so the flow's slack did not follow sign-off's in either direction.
+
+From release 3.0 the flow reads layer and via values fitted to sign-off's own extraction of release 2.1's routed lanes and derivative (``make layer-rc``, which writes ``flow/common/layer_rc.tcl`` and the fit's table ``doc/layer_rc.rst``).
+For each routed signal net the fit takes the wire length on each layer and the vias on each cut layer from the DEF, and the net's total capacitance and summed resistance from the SPEF of each corner.
+A least-squares fit with non-negative terms, weighted towards nets of tens to hundreds of microns, gives the values listed below at the slow corner (the fast corner's capacitances are 0.88 / 1.12 of these).
+
+=========  ==========  ==========
+Layer      fF/um       ohm/um
+=========  ==========  ==========
+Metal2     0.160       0.447
+Metal3     0.212       0.444
+Metal4     0.214       0.440
+Metal5     0.179       0.441
+Via1-4     --          20.0 a via
+=========  ==========  ==========
+
+The fitted values give each net's resistance within 0.2% and its capacitance with a median of 1.05 to 1.09 times the extracted value for nets up to 400 um, with a tenth of the nets below 0.80 and a tenth above 1.33.
+Metal1 carries no signal wire and is left unset.
+Placement and the tree are timed with the signal and clock means of these values, weighted by the layers' share of routed wire, since no layer is known before global routing.
+Global routing then times each net on its own layers and vias.
+Neither estimate sees detours inside a routing cell, the neighbours that set a wire's coupling, or a wire that detailed routing moves to another layer, so the estimates are expected to scatter around sign-off's figure rather than match it.
+After detailed routing the flow extracts each level with sign-off's rules and corner factors, so its routed figures are expected to equal sign-off's within the 50 ps that the correlation table allows.
+
+2 Transition limit
+------------------
+
+Every constraint file of every level sets a maximum transition of 1.0 ns, 15% of the 6.666 ns core period, in both modes, and sign-off's electrical check reads it.
+The limit is set on the design, so it holds every net, clock nets included, although these are held far tighter by sign-off's clock-slew limit of 150 ps at the typical corner.
+Repair in the flow works to the same limit.
+A macro pin that no cell can drive within it would be listed under the sign-off configuration's macro pins with its figure, but none is expected: the SRAMs' outputs drive about 20 fF of wire to their read registers, and the lanes' outputs each leave from a buffer beside the pin.
+In shift mode the same nets switch at 25 MHz, and the limit is the same, since the cells' delay tables end at 2.5 ns and hold is judged at the same slews.
+On release 2.1's 6-channel lane, sign-off read 62 pins over 1.0 ns at the slow corner, the worst at 1.37 ns on a NAND gate's inputs (electrical check with the limit added, run record "Release 3.0").
+
+3 Repair margins
+----------------
+
+Each repair margin is built from measured parts, as listed below.
+Setup is repaired after the tree on placement estimates and again after global routing, and both estimates read setup lower than the routed layout does (section 4), so the margin that repair aims at is the least slack that the routed layout must keep, not a correction of the estimates.
+
+=====================  ======  =====  ===============================================================
+Level                  Setup   Hold   Parts
+=====================  ======  =====  ===============================================================
+Lanes, flow            0.30    0.08   setup: the lane's fill, 65 ps, and the residual between the
+                                      tree's estimate and the routed layout (section 4); hold: the
+                                      fill's 17 ps and the 0.05 ns residual, which leave 13 ps for
+                                      the top's input slews on the lane's arcs
+Tops, flow             0.15    0.10   setup: the fill's 80 ps on flat timing and the 0.05 ns
+                                      residual, 0.13 ns, rounded up; hold: the SRAMs' input pins,
+                                      which missed at sign-off with 0.05 ns
+Derivative, ECO stage  0.15    0.03   setup: the fill's 80 ps on sign-off's own parasitics, which
+                                      hold no fill, and the estimate of the nets that the stage
+                                      routes again, which read 30 ps above the routed figure; hold
+                                      as in release 2.1
+=====================  ======  =====  ===============================================================
+
+Release 2.1's lanes needed a further 0.25 ns because their timing views, written on the flow's extraction, gave the top a minimum period that far above the period less the lane's slack.
+The views on sign-off's extraction give the period less the lane's register-to-register slack within 1 ps (run record "Release 3.0"), so that part is dropped.
+The residuals are set again from the correlation measured on the release 3.0 layouts.
+
+4 Correlation
+-------------
+
+The flow's worst setup and hold slack at each corner and mode is measured after placement, after the tree, after global routing and after detailed routing, with the parasitics of section 1 (``make correlation``), and set beside sign-off's figures for the routed layout.
+The routed stage must lie within 50 ps of sign-off at every level, corner and mode.
+The earlier stages show how far the flow can be trusted when it judges a floorplan, and are not bound.
 
 Memories
 ========

@@ -73,16 +73,16 @@ The 6-channel block is over its estimate for the same reason, a lane of 2.8 time
 The level ``tracking_lane_pm12`` is the ``tracking_lane`` RTL, synthesized by the same script and tested by the same testbench, with its own floorplan, pins, power grid, clock tree, repair, fill, spare cells, antenna diodes and views.
 Its cells keep the name ``tracking_lane``, so the layouts of the two products hold different cells under one name.
 
-The lane's height is set by the derivative's rows, and its width by its cell area at 70% starting utilization, as for the lane of the 6-channel block.
+The lane's height is set by the derivative's rows, and its width by its cell area at 75% starting utilization, five points above the lane of the 6-channel block, so that the spine between the columns gains 200 um (section 5).
 The table below compares the two hardenings.
 
 ===========================  ==================  ==================
 Quantity                     ``tracking_lane``   ``tracking_lane_pm12``
 ===========================  ==================  ==================
-Die                          1,332.00 x 585.90   1,508.64 x 517.86 um
+Die                          1,332.00 x 585.90   1,408.80 x 517.86 um
 Rows of cells                153                 135
-Core width                   1,326.24 um         1,502.88 um
-Starting utilization         70.0%               70.0%
+Core width                   1,326.24 um         1,403.04 um
+Starting utilization         70.0%               75.0%
 Pins on the spine edge       473                 490
 Pins on the outer edge       17                  0
 ===========================  ==================  ==================
@@ -90,6 +90,7 @@ Pins on the outer edge       17                  0
 Every pin of the new lane stands on its spine edge, so that both columns take their samples from the spine.
 The lane of the 6-channel block takes its samples on its outer edge, which in the mirrored east column of the derivative would have needed a strip and a crossing of the east column.
 The pins run south to north in the groups listed below, spread evenly over the edge, about 1.05 um (2.5 tracks of Metal3) apart.
+The broadcast group stands below the samples and control inputs, near the middle of the edge, because the loop filter's multipliers settle beside the gain pins, and with those pins under the monitor taps at the north end the lane's first global route overflowed there at 72% to 75% (run record "Release 3.0", section 5).
 
 =========  ========================================================================  =====
 Group      Pins                                                                      Count
@@ -98,20 +99,21 @@ results    ``cic_valid``, ``cic_phase0``, ``cic_freq0``, ``cic_phase1``,        
            ``cic_freq1``, ``lock``, ``empty``
 clock      ``clk_core``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,    8
            ``scan_out``
-samples    ``adc_sample``, ``sample_en``, ``sample_chan``, ``frame_start``           17
-control    ``run``, ``freq_load``, ``freq_load_chan``, ``freq_load_value``           51
 broadcast  ``gain_kp``, ``gain_ki``, ``lp_shift``, ``err_shift``, ``lock_level``,    129
            ``pilot_phase_corr``, ``pilot_freq_corr``
+samples    ``adc_sample``, ``sample_en``, ``sample_chan``, ``frame_start``           17
+control    ``run``, ``freq_load``, ``freq_load_chan``, ``freq_load_value``           51
 monitor    ``mon_valid``, ``mon_chan``, ``mon_frame_start``, ``mon_sample``,         89
            ``mon_residual``, ``mon_freq``
 =========  ========================================================================  =====
 
 The clock pin stands at 0.4 of the edge's height, as in the lane of the 6-channel block.
-The lane's farthest registers lie 1.50 mm along x and 0.31 mm along y from it, against 1.33 and 0.35 mm in the lane of the 6-channel block, whose tree reached every register within 1.17 ns, so the new lane is expected near 1.3 ns against its budget of 1.4 ns.
+The lane's farthest registers lie 1.40 mm along x and 0.31 mm along y from it, against 1.33 and 0.35 mm in the lane of the 6-channel block, whose tree reached every register within 1.17 ns, so the new lane is expected near 1.2 ns against its budget of 1.4 ns.
 The power grid is that of the lane of the 6-channel block: Metal4 straps at 50.40 um and Metal5 straps east to west at 30.24 um, which are the lane's supply pins.
 Its static drop must stay within 1%, its share of the limit.
-The lane keeps the port budgets, scan chains and hold margin of the 6-channel block's lane, and its setup is repaired with 0.5 ns in hand, where that lane takes 0.3 ns, because the wider lane signed off at +0.027 ns with 0.3 ns (run record "Release 2.1", section 2).
-It placed at 83.7% utilization and signed off at +0.502 ns setup and +0.071 ns hold.
+The lane keeps the port budgets, scan chains and repair margins of the 6-channel block's lane (chapter "Layout flow", section 3).
+In release 2.1 its setup was repaired with 0.5 ns in hand, because on the flow's own parasitics the lane signed off at +0.027 ns with 0.3 ns (run record "Release 2.1", section 2).
+At 70% it placed at 83.7% utilization and signed off at +0.502 ns setup and +0.071 ns hold in release 2.1; at 75% it places at 89.9%.
 
 4 Lane placement
 ----------------
@@ -128,10 +130,10 @@ The positions are listed below, in um from the lower-left corner of the core.
 Lanes   Column  Orientation   x          y (row 1)    Rows 2, 3
 ======  ======  ============  =========  ===========  =============
 0 2 4   west    R0            25.92      1,315.44     774.90, 234.36
-1 3 5   east    MY            1,920.96   1,315.44     774.90, 234.36
+1 3 5   east    MY            2,020.80   1,315.44     774.90, 234.36
 ======  ======  ============  =========  ===========  =============
 
-The spine between the columns is 386.40 um wide and runs the full height of the lanes.
+The spine between the columns is 586.08 um wide (386.40 um before release 3.0) and runs the full height of the lanes.
 
 5 Data flow
 -----------
@@ -156,6 +158,12 @@ The pilot unit, which reads ``mon_residual`` and ``mon_freq`` of every lane (72 
 Beside the north row of lanes the spine carries the results (384 wires) of the two north lanes, the monitor outputs of the lanes on their way to the pilot unit (at most 6 x 72), the broadcast and control inputs of the two north lanes (360), the record bus from the decimator to the record writer (113), the coefficient path (43), the seeds (53) and the APB handshake (about 80), about 1,460 wires against 1,610 vertical tracks of Metal2 and Metal4 if the pilot unit stood at the north end.
 This is the tightest cut of the floorplan, so the first global route is judged there.
 On the routed derivative the first global route left 6,632 tracks of overflow, which detailed routing cleared with no violation (run record "Release 2.1", section 3).
+
+Global routing counts a cut against the tracks that its layer reserves leave, 55% of Metal2 and 90% of Metal4 in the derivative's top, at a pitch of 0.48 um.
+A spine of 386.40 um therefore offers 1,167 vertical tracks, fewer than the 1,460 wires of the north cut, and the results of all six lanes meet at the collection band as well.
+The first global route of the release 3.0 flow on that floorplan left 6,117 tracks of overflow, 5,783 of them in the spine at the middle row's and the north row's result pins, and most of the rest in C3 at the west corner of ``u_fir_sum2`` (run record "Release 3.0", section 5).
+From release 3.0 the lane is hardened at 75% (section 3), which widens the spine to 586.08 um and 1,770 usable vertical tracks, and the third sum and the coefficient table stand against the east edge of the core, so that the spine's traffic turns into C3 through a gap of 759 um below the spine beyond the keep-outs.
+The die, the rows of lanes and macros and the top's starting utilization stay as they are.
 Seeds return from the acquisition engine to the lane stages in the spine.
 Records pass from the decimator to the record writer and the FIFO macros in the north-east, and the APB slave beside them serves the east pins.
 
@@ -177,10 +185,11 @@ R3     ``u_fir_sum0``, ``u_fir_sum1``,                 MX           south edge, 
 
 Rows R1 and R2 share the north channel C1 of 42 rows (158.76 um), which holds the acquisition engine in its west part and the record path and APB slave in its east part.
 The twiddle table and bank 3 stand in R2 west of the spine, so that the acquisition macros end short of the FIFO pair, which stands against the east edge.
-R2 stands 22.68 um above the lanes with its back to them, and leaves 449 um open beyond the keep-outs east of the spine's west edge, so that the spine reaches C1 there.
+R2 stands 22.68 um above the lanes with its back to them, and leaves 448 um open between the keep-outs of bank 3 and ``u_fifo_low``, so that the spine reaches C1 there.
+Bank 3 ends 80.16 um east of the spine's west edge, where it stood before the lanes were narrowed, so that the acquisition macros face each other across C1 as in release 2.1.
 Row R3 faces the south channel C3 of 30 rows (113.40 um), which holds the stream collection's output, the decimator and the status registers.
-R3 leaves a gap of 352 um below the spine for the south pins and the clock entry (312 um beyond the keep-outs).
-Macros side by side stand 20.16 um (42 sites) apart, and a keep-out of 20 um surrounds each macro, as at the 6-channel block.
+R3 leaves a gap of 799 um below the spine for the south pins and the clock entry (759 um beyond the keep-outs), with ``u_fir_sum2`` and ``u_fir_coef`` against the east edge of the core.
+Macros side by side stand 20.16 um (42 sites) apart, the banks of R1 60.48 um apart, and a keep-out of 20 um surrounds each macro, as at the 6-channel block.
 The widest row, R2, holds 2,607 um of macros in the core's 3,430 um.
 
 7 Clock structure and power grid
@@ -192,6 +201,11 @@ The lanes' clock pins all face the spine, 0.5 to 1.6 mm from the root.
 The macro clock pins lie in C3, up to 1.5 mm from the root, and in C1 and R2, 2.6 to 3.5 mm from it, and the front-end registers beside the north row of lanes are 3.5 mm away, measured along x and y.
 The derivative of release 2.0, whose farthest sinks were 3.4 mm from its clock pin, reached every sink within 2.583 ns (run record "Release 2.0"), so the new derivative is expected near 2.7 ns against 3.0 ns flat, and the flat clock script measures it.
 On the routed derivative it measured 2.305 to 2.753 ns over every sink, a skew of 0.448 ns, with the lane clock pins between 1.237 and 1.263 ns and the top's sinks within 0.292 ns of the lane registers (run record "Release 2.1").
+From release 3.0 the top registers on lane paths, those whose data comes from a lane output or goes to a lane input through logic alone, must stand within 0.25 ns of the lane registers' mean clock arrival at every corner.
+On release 2.1's derivative 1,422 such registers stood up to 0.312 ns (slow), 0.270 ns (typical) and 0.246 ns (fast) late against that mean, the latest of them behind the control clock gate.
+The tree is corrected after it is built, ahead of timing repair: the lane registers' mean is taken as each lane clock pin's arrival plus the routed lane's own mean insertion on sign-off's parasitics, and where the lane path registers stand late as a group a buffer is placed at each lane clock pin, chosen so that the worst register comes nearest the mean (``flow/common/lane_path_clock.tcl``).
+On release 2.1's tree six such buffers brought the 1,422 registers within 0.164, 0.198 and 0.211 ns at the slow, typical and fast corners, read on the routed layout with sign-off's parasitics.
+The flat clock script measures the figure at all three corners for both products.
 The budgets of the Clock budget section hold unchanged: lane clock pins within 1.5 ns of the port and within 0.35 ns of each other, top registers and macro pins up to 2.9 ns and within 0.3 ns of the lane flip-flops, and 3.0 ns and 0.6 ns flat across all six lanes and the eleven macro clock pins.
 
 The power grid is that of the 6-channel block.
