@@ -184,12 +184,14 @@ layer-rc:
 # from the DEF (tools/README.rst gives the reason).
 ROUTED_TIMING := nice openroad -exit -no_init -no_splash -threads 4
 
-# Stock-flow run of one level, as $(call orfs,LEVEL,TARGET). The final
+# Stock-flow run of one level, as $(call orfs,LEVEL,TARGET). The stock
+# flow runs its stages one at a time, since under the jobs of a parallel
+# make it asked for a floorplan constraint file that no rule makes. The final
 # parasitics are extracted with the kit's rules that sign-off uses, in
 # place of the platform's own file, which the platform settings would
 # otherwise impose, so that flat timing and the hand-off SPEF match it.
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
     WORK_HOME=$(abspath build/$(1)/orfs) \
     FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) RCX_RULES=$(RCX_RULES) \
