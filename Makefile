@@ -208,7 +208,7 @@ orfs_start = rm -rf build/$(1)/orfs && \
 
 # A level listed in ECO_LEVELS is repaired after routing by its flow's
 # ECO stage in the variant eco, whose results then stand for the level.
-ECO_LEVELS  := partinico_pm12
+ECO_LEVELS  := partinico_pm partinico_pm12
 orfs_base   = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 orfs_result = build/$(1)/orfs/results/ihp-sg13g2/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,base)
 orfs_report = build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
@@ -335,7 +335,7 @@ $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/placed.def
 
 # The ECO stage times the routed layout with sign-off's own parasitics of
 # it, taken by a parasitics-only run on the routed DEF, and repairs what
-# misses there on a copy of the database (flow/LEVEL/eco.tcl), which is
+# misses there on a copy of the database (flow/common/eco.tcl), which is
 # routed again and streamed out as the level's final layout.
 ECO_PARASITICS = build/signoff/$(PRODUCT)_eco
 ECO_DIR        = build/$(PRODUCT)/orfs/results/ihp-sg13g2/$(PRODUCT)/eco
@@ -347,7 +347,7 @@ ECO_STAGE      = cp $(call orfs_base,$(PRODUCT))/6_final.def $(TOP)/routed.def &
     cp $(call orfs_base,$(PRODUCT))/6_final.sdc $(ECO_DIR)/eco_start.sdc && \
     { ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
       ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
-      $(call orfs,$(PRODUCT),FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl run) > $(TOP)/eco.log 2>&1 \
+      $(call orfs,$(PRODUCT),FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl run) > $(TOP)/eco.log 2>&1 \
       || { tail -20 $(TOP)/eco.log; exit 1; }; } && \
     grep -E '^(eco_|PASS eco)' $(TOP)/eco.log && \
     $(call orfs,$(PRODUCT),FLOW_VARIANT=eco do-6_report do-gds) > $(TOP)/eco_final.log 2>&1 \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl               Timing and load repair on the routed derivative
+# eco.tcl               Timing and load repair on a routed top
 # ----------------------------------------------------------------------
 
 # Runs in the stock flow's environment of the ECO variant, on a copy of

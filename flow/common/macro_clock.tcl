@@ -30,8 +30,8 @@ proc ::macro_clock_pin_of {cell} {
     return ""
 }
 
-# Read registers: those that the port's read data reaches through
-# buffers and delay cells
+# Read registers: those that the port's read data reaches through up to
+# eight cells of logic, as the flat clock check traces them
 proc ::macro_clock_readers {pin} {
     set macro [get_cells -of_objects $pin]
     set port  [string index [get_name $pin] 0]
@@ -51,7 +51,7 @@ proc ::macro_clock_readers {pin} {
                     if {[::macro_clock_on_core $clock]} {
                         lappend readers [get_full_name $clock]
                     }
-                } elseif {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+                } else {
                     lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
                 }
             }

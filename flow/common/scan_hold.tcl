@@ -10,6 +10,11 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 
+# Design repair passes over nets that case analysis holds constant, so
+# the scan enable tree is repaired here, with 30% of the transition limit
+# in hand: left to the later repairs, its nets reached 1.06 to 1.32 ns at
+# sign-off's slow corner, against the limit of 1.0 ns.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
