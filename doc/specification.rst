@@ -504,6 +504,7 @@ After detailed routing the flow extracts each level with sign-off's rules and co
 Every constraint file of every level sets a maximum transition of 1.0 ns, 15% of the 6.666 ns core period, in both modes, and sign-off's electrical check reads it.
 The limit is set on the design, so it holds every net, clock nets included, although these are held far tighter by sign-off's clock-slew limit of 150 ps at the typical corner.
 Repair in the flow works to the same limit.
+Design repair passes over nets that case analysis holds constant, and both modes hold ``scan_en``, so the scan enable tree is repaired where the flow frees the test ports for the shift paths' hold repair, with 30% of the limit in hand.
 A macro pin that no cell can drive within it would be listed under the sign-off configuration's macro pins with its figure, but none is expected: the SRAMs' outputs drive about 20 fF of wire to their read registers, and the lanes' outputs each leave from a buffer beside the pin.
 In shift mode the same nets switch at 25 MHz, and the limit is the same, since the cells' delay tables end at 2.5 ns and hold is judged at the same slews.
 On release 2.1's 6-channel lane, sign-off read 62 pins over 1.0 ns at the slow corner, the worst at 1.37 ns on a NAND gate's inputs (electrical check with the limit added, run record "Release 3.0").
@@ -524,7 +525,7 @@ Lanes, flow            0.30    0.08   setup: the lane's fill, 65 ps, and the res
 Tops, flow             0.15    0.10   setup: the fill's 80 ps on flat timing and the 0.05 ns
                                       residual, 0.13 ns, rounded up; hold: the SRAMs' input pins,
                                       which missed at sign-off with 0.05 ns
-Derivative, ECO stage  0.15    0.03   setup: the fill's 80 ps on sign-off's own parasitics, which
+Tops, ECO stage        0.15    0.03   setup: the fill's 80 ps on sign-off's own parasitics, which
                                       hold no fill, and the estimate of the nets that the stage
                                       routes again, which read 30 ps above the routed figure; hold
                                       as in release 2.1

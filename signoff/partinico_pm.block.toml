@@ -11,11 +11,14 @@ design           = "designs/partinico_pm.json"
 
 [files]
 synth            = "build/partinico_pm/synth.v"
-def              = "build/partinico_pm/final.def"
+def              = "$layout_def"
 gds              = "build/partinico_pm/filled.gds"
 
+# The flow's ECO stage takes sign-off's parasitics of the routed layout
+# before its repair, named by layout_def.
 [vars]
 power_corner     = "slow_1p08V_125C"
+layout_def       = "build/partinico_pm/final.def"
 lane_report      = "build/signoff/tracking_lane/report.json"
 
 # --------------------------------------------------------------------
