@@ -44,6 +44,34 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# An SRAM clock pin that stands more than 0.05 ns after its earliest read
+# flip-flop on these parasitics gets a leaf buffer of the strongest size.
+# The tree's estimate had put the 6-channel top's bank 3 0.07 ns ahead of
+# its readers, and sign-off's parasitics put it 0.21 ns behind them, at
+# the end of a long wire from a sg13g2_buf_1.
+source [file join [file dirname [info script]] macro_readers.tcl]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+    if {![get_property $pin is_clock] || ![::macro_clock_on_core $pin]} {
+        continue
+    }
+    set readers [::macro_clock_readers $pin]
+    if {[llength $readers] == 0} {
+        continue
+    }
+    set earliest 1e9
+    foreach reader $readers {
+        set earliest [expr {min($earliest, [get_property [get_pins $reader] arrival_max_rise])}]
+    }
+    set offset [expr {[get_property $pin arrival_max_rise] - $earliest}]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_cells -of_objects $driver]
+    if {$offset > 0.05 && [string match "sg13g2_buf_*" [get_property $leaf ref_name]]} {
+        replace_cell $leaf sg13g2_buf_16
+        puts [format "eco_macro_clock %s %+.3f ns, leaf %s now sg13g2_buf_16, %+.3f ns" [get_full_name $pin] $offset \
+            [get_full_name $leaf] [expr {[get_property $pin arrival_max_rise] - $earliest}]]
+    }
+}
+
 # The margins cover the fill, which these parasitics leave out and which
 # cost flat timing up to 80 ps, and the nets that are routed again, which
 # repair times on estimates: at 0.10 ns a slew buffer that the stage put

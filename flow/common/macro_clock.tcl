@@ -16,50 +16,7 @@ set ::macro_clock_aim     -0.12
 set ::macro_clock_trigger -0.05
 set ::macro_clock_fanout  8
 
-proc ::macro_clock_on_core {pin} {
-    set clocks [get_property $pin clocks]
-    expr {[llength $clocks] > 0 && "clk_core" in [get_name $clocks]}
-}
-
-proc ::macro_clock_pin_of {cell} {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin is_clock]} {
-            return $pin
-        }
-    }
-    return ""
-}
-
-# Read registers: those that the port's read data reaches through up to
-# eight cells of logic, as the flat clock check traces them
-proc ::macro_clock_readers {pin} {
-    set macro [get_cells -of_objects $pin]
-    set port  [string index [get_name $pin] 0]
-    set front [get_pins -of_objects $macro -filter "direction == output && name =~ ${port}_DOUT*"]
-    set readers {}
-    for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
-        set next {}
-        foreach driver $front {
-            set net [get_nets -quiet -of_objects $driver]
-            if {$net eq ""} {
-                continue
-            }
-            foreach load [get_pins -of_objects $net -filter "direction == input"] {
-                set cell  [get_cells -of_objects $load]
-                set clock [::macro_clock_pin_of $cell]
-                if {$clock ne ""} {
-                    if {[::macro_clock_on_core $clock]} {
-                        lappend readers [get_full_name $clock]
-                    }
-                } else {
-                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
-                }
-            }
-        }
-        set front $next
-    }
-    lsort -unique $readers
-}
+source [file join [file dirname [info script]] macro_readers.tcl]
 
 proc ::macro_clock_is_buffer {cell} {
     string match "sg13g2_buf_*" [get_property $cell ref_name]
