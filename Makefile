@@ -849,14 +849,16 @@ CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
             place-top early-top check-floorplan-top route-top \
             equiv-final-lane equiv-final-top
 CI_STEPS += scan-sim-lane scan-sim-top
-CI_STEPS += $(addprefix partinico_pm12:,synth-lane equiv-lane place-lane early-lane check-floorplan-lane route-lane \
-            views-lane synth-top equiv-top place-top early-top check-floorplan-top route-top \
-            equiv-final-lane equiv-final-top scan-sim-lane scan-sim-top)
 
-# The benches read only the RTL and the testbenches, so they run beside
-# the layout steps. One after the other, the steps of both products
-# would take about 28 of CI's 30 minutes.
+# The benches read only the RTL and the testbenches, and the derivative's
+# steps only its own build folders, so they run beside the 6-channel
+# block's steps. One after the other, the 6-channel block's steps alone
+# took 37 minutes with the routed checks and the ECO stage of release
+# 3.0, on a machine that ran a sign-off beside them.
 CI_BESIDE := bench-lane bench-top partinico_pm12:bench-top
+CI_BESIDE += $(addprefix partinico_pm12:,synth-lane equiv-lane place-lane early-lane check-floorplan-lane route-lane \
+             views-lane synth-top equiv-top place-top early-top check-floorplan-top route-top \
+             equiv-final-lane equiv-final-top scan-sim-lane scan-sim-top)
 
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(addprefix --beside ,$(CI_BESIDE)) $(CI_STEPS)

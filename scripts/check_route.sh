@@ -54,7 +54,7 @@ fi
 
 # Setup and hold in both modes at both corners, on the flow's extraction
 # with sign-off's rules and corner scaling, and at a top with the lane's
-# hand-off views, two sessions at a time. A figure that can't be read
+# hand-off views, the four sessions side by side. A figure that can't be read
 # fails the level whatever the pending list holds.
 root=$(cd "$(dirname "$0")/.." && pwd)
 lane_dir=$(realpath -m "${LANE_DIR:-$root/build/tracking_lane}")
@@ -93,8 +93,8 @@ else
                 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
                 $ROUTED_TIMING "$root/scripts/stage_timing.tcl" > "$timing/${mode}_$corner.log" 2>&1 &
         done
-        wait
     done
+    wait
 fi
 
 for mode in func shift; do

@@ -228,4 +228,18 @@ foreach corner $corners {
     }
 }
 
+# The routed stage also gives the pin with the least transition slack
+# against the constraints' and the cells' limits
+if {$stage eq "route"} {
+    foreach corner $corners {
+        sta::redirect_string_begin
+        report_check_types -max_slew -corner $corner -digits 3
+        set report [sta::redirect_string_end]
+        if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $report -> pin limit slew slack state]} {
+            fail "no max slew figure at corner $corner"
+        }
+        puts [format "stage_timing_transition %s %s %s %s %.4f %.4f %s" $level $mode $corner $pin $slew $limit $state]
+    }
+}
+
 puts "PASS stage_timing $level $stage $mode"
