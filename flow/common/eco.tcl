@@ -77,6 +77,20 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
 # repair times on estimates: at 0.10 ns a slew buffer that the stage put
 # on an acquisition path read +0.12 ns here and +0.091 ns once routed.
 repair_design -cap_margin 10 -slew_margin 10
+
+# Case analysis holds the test ports constant, so design repair passes
+# over their trees. Where one of their pins stands over the transition
+# limit on these parasitics, the ports are freed for a second design
+# repair: the derivative's test_mode tree, loaded by the lanes' antenna
+# diodes after its repair in the flow, reached 1.053 ns.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+set test_over [sta::max_slew_violation_count]
+if {$test_over > 0} {
+    repair_design -cap_margin 10 -slew_margin 10
+}
+set_case_analysis 0 $test_ports
+puts "eco_test_port_slews $test_over pins over the limit before repair, [sta::max_slew_violation_count] after"
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.03
 
