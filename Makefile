@@ -873,14 +873,17 @@ SIGNOFF_ARGS    ?= --record
 SIGNOFF_CORES   ?= 4
 SIGNOFF_RELEASE ?= 1
 
-# The two products run side by side, and PRODUCT given on the command
-# line narrows the target to that product.
+# The products run one after the other, because two tops' record runs
+# beside their density runs and the lanes' release runs outgrew the
+# machine's 47 GB and were killed for memory (run record "Release 3.0",
+# section 7). PRODUCT given on the command line narrows the target to
+# that product.
 SIGNOFF_PRODUCTS := $(if $(filter command line environment,$(origin PRODUCT)),$(PRODUCT),$(PRODUCTS))
 
 .PHONY: signoff-product signoff-chain signoff-lane signoff-top density-lane density-top own-checks release-runs \
         release-lane release-top $(addprefix signoff-,$(PRODUCTS))
 signoff:
-	$(MAKE) --no-print-directory -j2 $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
+	$(MAKE) --no-print-directory -j1 $(addprefix signoff-,$(SIGNOFF_PRODUCTS))
 
 $(addprefix signoff-,$(PRODUCTS)): signoff-%:
 	$(MAKE) --no-print-directory PRODUCT=$* signoff-product
