@@ -268,6 +268,9 @@ Release 2.0 added the 12-channel derivative of section 10.
 Release 2.1 lays the derivative out again at 3:2 on its own lane hardening, with the register-bank clock gates, writes every hand-off SPEF and Liberty view on sign-off's extraction, and signs the 6-channel block off again on its unchanged layout with the renewed lane views (run record "Release 2.1").
 The 6-channel block's netlist, routed DEF and filled GDS rebuild byte for byte as in release 1.2, while its Liberty views in ``views/`` are renewed.
 Each product was built in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there at commit 054dbd4.
+Release 3.0 lays both products out again on a layout flow whose parasitics, transition limit and repair margins follow sign-off (run record "Release 3.0"), and the derivative's lane is hardened at 75%, 1,408.80 x 517.86 um.
+Its lanes are signed off with ``--record`` and in their release runs, but its tops are not: both tops' record runs were killed for memory in the release checkout of commit 50eed13 (run record "Release 3.0", section 7).
+The signed-off hand-off of both products therefore stays that of release 2.1, as listed below, and must be taken from commit 55b739e; ``views/`` at later commits holds release 3.0's views, which are not signed off.
 
 ==================  ==================================================================
 Level               State of release 2.1
@@ -367,7 +370,7 @@ The rehearsal is not part of sign-off or of the views, and its layout does not s
 
 The 12-channel derivative is delivered as a hard macro of its own, ``partinico_pm12``, built from the same RTL at ``LANES`` = 6 (specification, chapter "12-channel derivative").
 It holds six tracking lanes and the same 11 SRAM macros, and it has the same clocks, modes, resets, port names and port budgets.
-Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lane_pm12``, 1,508.64 x 517.86 um, every pin on its spine edge), whose cells keep the name ``tracking_lane``.
+Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lane_pm12``, 1,408.80 x 517.86 um since release 3.0, every pin on its spine edge), whose cells keep the name ``tracking_lane``.
 The two products' layouts therefore hold different cells under the name ``tracking_lane``, and a chip that takes both blocks must rename the lane cell of one of them, in its GDS, LEF and netlists alike, when it merges them.
 Its outline is 3,469.92 x 2,313.36 um (8.027 mm2, 3:2 within 0.12 um), and its core starts at 62.0% utilization.
 Sections 1 to 9 hold for it as they stand where this section gives no other figure.

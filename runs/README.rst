@@ -92,6 +92,14 @@ No.    Run                                    Level   Stage           WNS (ns)  
 74     Release run of 2.1                     lane12  sign-off        +0.502    0         0          n/a       0      676,270
 75     Release run of 2.1                     top12   sign-off        +0.163    0         0          n/a       0      990,573
 76     Extra rules of 2.1                     top12   DRC             n/a       n/a       n/a        n/a       n/a    n/a
+77     3.0 flow on 2.1's floorplan            top12   global route    n/a       n/a       n/a        6,117     n/a    n/a
+78     Lanes at 75%, spine 586 um             top12   global route    n/a       n/a       n/a        458       n/a    n/a
+79     R3 pair at the east edge               top12   global route    n/a       n/a       n/a        254       n/a    n/a
+80     R1 banks three gaps apart, bank 3      top12   global route    n/a       n/a       n/a        100       n/a    n/a
+81     Lane record, clean checkout 50eed13    lane    sign-off        +0.406    0         0          0         0      670,247
+82     Lane record, clean checkout 50eed13    lane12  sign-off        +0.266    0         0          2         0      669,967
+83     Top record 50eed13, killed for memory  top     sign-off        n/a       n/a       n/a        27        n/a    n/a
+84     Top record 50eed13, killed for memory  top12   sign-off        n/a       n/a       n/a        137       n/a    n/a
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -126,3 +134,4 @@ the fix and the figures before and after. They are named by title.
 * 12-channel derivative floorplan (runs 54 to 57)
 * Release 2.0 (runs 58 to 61)
 * Release 2.1 (runs 62 to 76)
+* Release 3.0 (runs 77 to 84)

@@ -9,26 +9,44 @@ It comes in two sizes from the same frozen RTL, each with a hardening of the lan
 | Product | Lanes | Channels | Die | Top-level cells |
 |---|---|---|---|---|
 | `partinico_pm`, the 6-channel block, lane `tracking_lane` (1,332.00 x 585.90 um) | 3 | 6 | 2,818.08 x 1,878.66 um (5.294 mm2, 3:2) | 37,417 synthesized |
-| `partinico_pm12`, the 12-channel derivative, lane `tracking_lane_pm12` (1,508.64 x 517.86 um) | 6 | 12 | 3,469.92 x 2,313.36 um (8.027 mm2, 3:2) | 39,550 synthesized |
+| `partinico_pm12`, the 12-channel derivative, lane `tracking_lane_pm12` (1,408.80 x 517.86 um) | 6 | 12 | 3,469.92 x 2,313.36 um (8.027 mm2, 3:2) | 39,550 synthesized |
 
-![Routed 6-channel block of release 1.2](doc/images/partinico_pm.png)
+![Routed 6-channel block of release 3.0, not signed off at its top](doc/images/partinico_pm.png)
 
 The routed derivative is pictured in `doc/images/partinico_pm12.png`.
 
 ## Status
 
-Release 2.1 (run record "Release 2.1") holds both products, and all four levels are signed off.
-The 6-channel block is that of release 1.2: its netlist, routed DEF and filled GDS rebuild byte for byte from the present Makefile (hashes in the run record).
-The derivative now has its own lane hardening, `tracking_lane_pm12`, a 3:2 outline and the register-bank clock gates of every top (10 root and 413 bank gates), so the two requirements that release 2.0 missed are met.
-The hand-off SPEF and Liberty views of every level are written on sign-off's own extraction, and the tops' sign-off reads the lane views written that way.
-Each product was built by `make signoff` in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there at commit 054dbd4 by the chain of level runs, own checks and release runs (`make PRODUCT=... signoff-chain SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1`, runs 68 to 75 of `runs/README.rst`), beside the density runs of the first pass: every level gave SIGNOFF PASS with `--record` and in its release run.
-The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at both lanes, whose TopMetal1 belongs to the top, and TM2.c at both tops, whose TopMetal2 is left free for the chip.
+Release 3.0 (run record "Release 3.0") lays both products out again on a layout flow whose timing follows sign-off's: every stage times on layer and via parasitics fitted to sign-off's extraction at the slow and fast corners, the routed layout is extracted as sign-off extracts it, every constraint file holds data nets to a transition of 1.0 ns, and the repair margins are built from measured parts (specification, chapter "Layout flow").
+The derivative's lane is hardened at 75%, which widens its spine from 386 to 586 um, and both tops aim their lane path registers and SRAM clock pins in the tree and repair on sign-off's parasitics in an ECO stage.
+Release 3.0 is not signed off at its tops. `make signoff`, run as committed in a clean checkout of commit 50eed13, built both products and signed off both lanes (SIGNOFF PASS with `--record` and in their release runs), and the density runs of all four levels ended open only on their listed 'tool:' rows; both tops' record runs were then killed for memory, with both products running side by side, before their layout checks ended, and the tops' release runs and the project's own checks were not reached.
+`make signoff` now runs the products one after the other, and has not been run so.
+The released and signed-off hand-off of both products therefore stays that of release 2.1 (commit 55b739e, its table below), while `views/` and the Makefile build release 3.0's layouts.
+The first global route of each level ends with the overflow given in the table below: none at the 6-channel lane, 2 tracks at the derivative's lane, 27 at the 6-channel top and 137 at the derivative's top, against 6,632 at release 2.1's derivative; detailed routing cleared all of it, and the rest is listed as open.
+The lower setup margins cost area rather than saving it, because repair after global routing works on an estimate that reads setup 0.2 to 0.4 ns below the routed layout (run record "Release 3.0", section 3).
+The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at both lanes and TM2.c at both tops.
 They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
 The two products' layouts hold different cells under the lane's name `tracking_lane`, so a chip that takes both must rename one at its merge (integration notes, section 10).
 The 6-channel block has six channels where the requirements name twelve, because the size rule chose `LANES` = 3 at the first synthesis (specification, Design, section 3); the 12-channel derivative gives the twelve.
-RTL freeze is declared at commit ba7ac16, and the derivative's product top adds no change to the frozen RTL.
+RTL freeze is declared at commit ba7ac16, and no release since has changed the RTL.
 
 ## Targets and results
+
+### Release 3.0, as far as it was run
+
+The release 3.0 figures come from a `make signoff` in a clean checkout of commit 50eed13 (run record "Release 3.0", section 7), whose tops' record runs were killed for memory; release 2.1's are in parentheses.
+
+| Figure | Limit | 6-channel block | 12-channel derivative | Source |
+|---|---|---|---|---|
+| Lane sign-off, record and release runs | SIGNOFF PASS | PASS, setup +0.406 ns (+0.362), hold +0.063 ns (+0.073) | PASS, setup +0.266 ns (+0.502), hold +0.074 ns (+0.071) | sign-off |
+| Top sign-off | SIGNOFF PASS | not reached (record run killed for memory) | not reached (record run killed for memory) | sign-off |
+| Top setup on sign-off's extraction, routed check | slack >= 0 | +0.180 ns | +0.1805 ns | `scripts/check_route.sh` |
+| Worst data transition, slow corner | 1.0 ns | lane 0.626 ns (1.37), top 0.974 ns (2.109) | lane 0.648 ns (1.38), top 0.911 ns (1.997) | `scripts/stage_timing.tcl`; release 2.1 by sign-off's electrical check |
+| First global route overflow | none | lane 0, top 27 tracks | lane 2, top 137 tracks (6,632) | global router |
+| Lane power, slow corner | none | 55.92 mW (55.07) | 55.96 mW (56.37) | sign-off power |
+| Density rules, run apart | open only on 'tool:' rows | lane and top as listed | lane and top as listed | `signoff/*_density.toml` |
+
+### Release 2.1, the released hand-off
 
 The figures come from the record runs and own checks of release 2.1 in the clean checkouts named under Status (runs 68 to 75 of `runs/README.rst`).
 Every figure rests on the kit's standard-cell Liberty, revision 0.1.4.
@@ -78,14 +96,16 @@ The test command is:
 make ci
 ```
 
-It runs, for each product and its own lane level, synthesis, the equivalence proofs, the flow at full size through detailed routing (the derivative through its ECO stage), the lanes' views, the early sign-off of each placed level, the floorplan check with the clock-gate counts, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches running beside the layout steps.
-It took 18 minutes 3 seconds on a fresh clone of commit 563142f (37 steps passed).
+It runs, for each product and its own lane level, synthesis, the equivalence proofs, the flow at full size through detailed routing and the ECO stage, with the routed check on sign-off's extraction rules, the lanes' views, the early sign-off of each placed level, the floorplan check with the clock-gate counts, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches.
+The 6-channel block's steps run in turn while the benches and then the derivative's steps run beside them.
+Release 2.1's CI took 18 minutes 52 seconds; with the routed checks and the 6-channel ECO stage of release 3.0 the 6-channel block's steps alone took 37 minutes on a machine that ran a sign-off beside them, and the present arrangement was not timed before it landed, so CI may exceed its 30 minutes.
 `.ci/run` installs what is missing and calls it.
 
 The variable `PRODUCT` selects the product that the targets build and check: `partinico_pm`, the default, with the lane level `tracking_lane`, or `partinico_pm12`, with the lane level `tracking_lane_pm12`.
-`make signoff` rebuilds both products, each with its lane, to GDS and the hand-off views, and signs each off in turn: the full sign-off of the lane, then the top's full sign-off beside the density rules of both levels (`signoff/LEVEL_density.toml`, `--only drc`), then the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`, `make current-density`, which runs the fast-corner power of `make fast-power` first, and `make fill-timing`).
-`make -j2 signoff` runs the two products side by side, `make PRODUCT=partinico_pm12 signoff` narrows it to one, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds a release run of each level in `build/signoff/release_LEVEL`, since the sign-off command records only in a run without the release bars.
+`make signoff` rebuilds both products one after the other, each with its lane, to GDS and the hand-off views, and signs off all four levels: the lane with `--record`, then the top with `--record` beside the density rules of both levels (`signoff/LEVEL_density.toml`, `--only drc`) and the lane's release run, then the top's release run beside the project's own checks (`make checks`, `make flat-timing`, `make flat-clock`, `make scan-sim`, `make views-check`, `make antenna-strict`, `make current-density`, which runs the fast-corner power of `make fast-power` first, `make fill-timing` and `make correlation`).
+Release runs go to `build/signoff/release_LEVEL`, since the sign-off command records only in a run without the release bars, and `make PRODUCT=partinico_pm12 signoff` narrows the target to one product.
 Flat timing, flat clock and fill timing read the netlists and parasitics of the sign-off runs in `build/signoff/LANE_LEVEL` and `build/signoff/PRODUCT`, and refuse runs that read another routed DEF than the one built.
+`make correlation` tables the flow's worst slack after placement, after the tree, after global routing and after detailed routing against the level's sign-off run, and fails on a routed figure more than 50 ps from sign-off's; `make layer-rc` fits the flow's layer and via parasitics to sign-off's extraction of routed layouts.
 The kit's extra DRC rules at a top run apart, once a release: `signoff run signoff/partinico_pm12_extra.toml --only drc --out build/signoff/partinico_pm12_extra`, and likewise `signoff/partinico_pm_extra.toml`.
 `make views` (with `PRODUCT`) writes the hand-off views of a product (GDS, LEF, Liberty at slow, typical and fast, netlists with every cell that has a signal pin, SPEF at slow and fast, and SDC by mode and corner), each file named after its product, on sign-off's own extraction of each level, and `views/` holds the committed abstract and Liberty views of both tops that sign-off compares with them.
 The integration notes (`doc/integration.rst`) give the chip owner the pins, clocks, budgets, resets, supplies and open items of both products.
