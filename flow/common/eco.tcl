@@ -70,6 +70,67 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
         puts [format "eco_macro_clock %s %+.3f ns, leaf %s now sg13g2_buf_16, %+.3f ns" [get_full_name $pin] $offset \
             [get_full_name $leaf] [expr {[get_property $pin arrival_max_rise] - $earliest}]]
     }
+
+    # A pin still late stands behind a weak tree cell that drives its
+    # leaf: on release 3.0's 6-channel top, banks 0 and 1 shared a
+    # sg13g2_inv_2 at 0.19 ns of slew and bank 3 had a sg13g2_inv_1, and
+    # flat clock read the pins 0.151 to 0.163 ns after their readers at
+    # the slow corner. That cell takes the smallest size of its kind that
+    # brings the pin level with its earliest reader, or else the one that
+    # brings it nearest; the routed layout read up to 0.015 ns later than
+    # this estimate, which the aim of zero leaves room for.
+    set offset [expr {[get_property $pin arrival_max_rise] - $earliest}]
+    set parent_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/A]] \
+        -filter "direction == output"]
+    if {$offset <= 0.02 || [llength $parent_pin] == 0} {
+        continue
+    }
+    set parent [get_cells -of_objects $parent_pin]
+    set kind   [get_property $parent ref_name]
+    if {![regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $kind -> family size]} {
+        continue
+    }
+    set best_master $kind
+    set best_offset $offset
+    foreach larger {2 4 8 16} {
+        if {$larger <= $size} {
+            continue
+        }
+        replace_cell $parent ${family}_$larger
+        set trial [expr {[get_property $pin arrival_max_rise] - $earliest}]
+        if {$trial < $best_offset} {
+            set best_master ${family}_$larger
+            set best_offset $trial
+        }
+        if {$trial <= 0.0} {
+            break
+        }
+    }
+    replace_cell $parent $best_master
+    puts [format "eco_macro_clock %s %+.3f ns, tree cell %s %s now %s, %+.3f ns" [get_full_name $pin] $offset \
+        [get_full_name $parent] $kind $best_master [expr {[get_property $pin arrival_max_rise] - $earliest}]]
+}
+
+# Each lane's clock pin may get a stronger driver (ECO_LANE_CLOCK_BUFFER
+# in the level's configuration). The derivative's lane spends 1.39 to
+# 1.40 ns from its clock pin to its registers at the slow corner, against
+# the clock budget's 1.40 ns, and that time follows the slew at the pin:
+# on release 3.0's layout, sg13g2_buf_16 drivers in place of the tree's
+# sg13g2_buf_8 and sg13g2_buf_4 took flat clock's worst lane from 1.401
+# to 1.385 ns.
+if {[info exists ::env(ECO_LANE_CLOCK_BUFFER)] && $::env(ECO_LANE_CLOCK_BUFFER) ne ""} {
+    foreach lane [get_cells -filter "ref_name == tracking_lane" *] {
+        set pin    [get_pins -of_objects $lane -filter "name == clk_core"]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set kind   [get_property $driver ref_name]
+        if {![string match "sg13g2_buf_*" $kind]} {
+            fail "the clock pin of [get_full_name $lane] is driven by $kind, not a buffer"
+        }
+        set slew [get_property $pin slew_max_rise]
+        replace_cell $driver $::env(ECO_LANE_CLOCK_BUFFER)
+        puts [format "eco_lane_clock %s driver %s %s now %s, pin slew %.3f ns now %.3f ns" [get_full_name $lane] \
+            [get_full_name $driver] $kind $::env(ECO_LANE_CLOCK_BUFFER) $slew [get_property $pin slew_max_rise]]
+    }
 }
 
 # The margins cover the fill, which these parasitics leave out and which
