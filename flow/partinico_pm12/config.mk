@@ -92,11 +92,12 @@ export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.15
 export CAP_MARGIN             = 30
 
-# The ECO stage drives each lane's clock pin with the strongest buffer:
-# the lane's own tree leaves 1.39 to 1.40 ns from that pin to its
-# registers at the slow corner, against the clock budget's 1.40 ns, and
-# a sharper slew at the pin takes up to 16 ps off (flow/common/eco.tcl).
-export ECO_LANE_CLOCK_BUFFER  = sg13g2_buf_16
+# Each lane's clock pin is driven by the strongest buffer once the tree
+# is built (lane_clock_driver.tcl): the lane's own tree leaves
+# 1.39 to 1.40 ns from that pin to its registers at the slow corner,
+# against the clock budget's 1.40 ns, and a sharper slew at the pin takes
+# time off.
+export LANE_CLOCK_BUFFER      = sg13g2_buf_16
 
 # ======================================================================
 # Scan

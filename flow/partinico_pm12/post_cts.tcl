@@ -22,6 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -hold 0.35 [get_pins $sram_clocks]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] lane_clock_driver.tcl]
 source [file join [file dirname [info script]] .. common lane_path_clock.tcl]
 source [file join [file dirname [info script]] .. common macro_clock.tcl]
 repair_timing_helper
