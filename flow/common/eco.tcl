@@ -111,28 +111,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
         [get_full_name $parent] $kind $best_master [expr {[get_property $pin arrival_max_rise] - $earliest}]]
 }
 
-# Each lane's clock pin may get a stronger driver (ECO_LANE_CLOCK_BUFFER
-# in the level's configuration). The derivative's lane spends 1.39 to
-# 1.40 ns from its clock pin to its registers at the slow corner, against
-# the clock budget's 1.40 ns, and that time follows the slew at the pin:
-# on release 3.0's layout, sg13g2_buf_16 drivers in place of the tree's
-# sg13g2_buf_8 and sg13g2_buf_4 took flat clock's worst lane from 1.401
-# to 1.385 ns.
-if {[info exists ::env(ECO_LANE_CLOCK_BUFFER)] && $::env(ECO_LANE_CLOCK_BUFFER) ne ""} {
-    foreach lane [get_cells -filter "ref_name == tracking_lane" *] {
-        set pin    [get_pins -of_objects $lane -filter "name == clk_core"]
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        set kind   [get_property $driver ref_name]
-        if {![string match "sg13g2_buf_*" $kind]} {
-            fail "the clock pin of [get_full_name $lane] is driven by $kind, not a buffer"
-        }
-        set slew [get_property $pin slew_max_rise]
-        replace_cell $driver $::env(ECO_LANE_CLOCK_BUFFER)
-        puts [format "eco_lane_clock %s driver %s %s now %s, pin slew %.3f ns now %.3f ns" [get_full_name $lane] \
-            [get_full_name $driver] $kind $::env(ECO_LANE_CLOCK_BUFFER) $slew [get_property $pin slew_max_rise]]
-    }
-}
-
 # The margins cover the fill, which these parasitics leave out and which
 # cost flat timing up to 80 ps, and the nets that are routed again, which
 # repair times on estimates: at 0.10 ns a slew buffer that the stage put
