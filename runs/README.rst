@@ -100,6 +100,16 @@ No.    Run                                    Level   Stage           WNS (ns)  
 82     Lane record, clean checkout 50eed13    lane12  sign-off        +0.266    0         0          2         0      669,967
 83     Top record 50eed13, killed for memory  top     sign-off        n/a       n/a       n/a        27        n/a    n/a
 84     Top record 50eed13, killed for memory  top12   sign-off        n/a       n/a       n/a        137       n/a    n/a
+85     Lane record, clean checkout ac28a0c    lane    sign-off        +0.406    0         0          0         0      670,247
+86     Top record, clean checkout ac28a0c     top     sign-off        +0.242    0         0          27        0      902,029
+87     Release run of 3.0                     lane    sign-off        +0.406    0         0          0         0      670,247
+88     Release run of 3.0                     top     sign-off        +0.242    0         0          27        0      902,029
+89     Lane record, clean checkout ac28a0c    lane12  sign-off        +0.266    0         0          2         0      669,967
+90     Record, clean checkout ac28a0c         top12   sign-off        +0.367    0         0          268       0      1,025,230
+91     Release run of 3.0                     lane12  sign-off        +0.266    0         0          2         0      669,967
+92     Release run of 3.0                     top12   sign-off        +0.367    0         0          268       0      1,025,230
+93     Extra rules of 3.0                     top     DRC             n/a       n/a       n/a        n/a       n/a    n/a
+94     Extra rules of 3.0                     top12   DRC             n/a       n/a       n/a        n/a       n/a    n/a
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -134,4 +144,4 @@ the fix and the figures before and after. They are named by title.
 * 12-channel derivative floorplan (runs 54 to 57)
 * Release 2.0 (runs 58 to 61)
 * Release 2.1 (runs 62 to 76)
-* Release 3.0 (runs 77 to 84)
+* Release 3.0 (runs 77 to 94)
