@@ -396,7 +396,7 @@ The findings are listed below.
      - high
      - Sign-off's electrical check holds every level to the limit at every corner and mode, and a level that misses is repaired on sign-off's own parasitics by the ECO stage (design repair before timing repair).
      - sign-off electrical check of each level; run record "Release 3.0"
-     - open until the runs
+     - fixed: no pin over 1.0 ns at any level, corner or mode in the record runs of release 3.0 (worst 0.974 ns)
    * - R5-2
      - The fit reads wire capacitance 5 to 9% high at the median, and the 0.05 ns residual binds only the routed stage, while repair runs on the tree and global-route estimates; at the fast corner one net in ten is read 33% high, which flatters hold on long hops.
      - medium
@@ -438,7 +438,7 @@ The findings are listed below.
      - medium
      - The flat clock script judges every row of the clock budget on the routed, extracted layouts at three corners for both products.
      - make flat-clock
-     - open until the runs
+     - fixed: every row passed at three corners on both products; top registers on lane paths 0.173 and 0.181 ns from the lane mean at most; the derivative's lane clock pins within 0.075 ns
    * - R5-9
      - Both products' lanes are the cell tracking_lane with the same pins, so the derivative's top could read the 6-channel lane's views unnoticed; the views are written in func mode only.
      - medium
@@ -450,7 +450,7 @@ The findings are listed below.
      - medium
      - The move is kept on the routed slack of those paths at sign-off.
      - sign-off slack of the derivative
-     - open until the runs
+     - answered: the derivative signed off at +0.367 ns setup, so every path, those included, keeps at least that; the worst lies in the acquisition butterfly
    * - R5-11
      - The typical corner's parasitics and the clock-pin slew measurement were not defined.
      - low

@@ -52,12 +52,12 @@ The insertion delays inside the block are listed below, from each clock pin to t
 ==========  ===========================  ==========  ==========  ==========  ==================
 Clock       Pin                          Mean, slow  Mean, typ.  Mean, fast  All sinks, slow
 ==========  ===========================  ==========  ==========  ==========  ==================
-clk_core    south, Metal2, x 1,561.92    2.073 ns    1.338 ns    0.917 ns    1.955 to 2.432 ns
-pclk        east, Metal3, y 862.68       0.692 ns    0.435 ns    0.288 ns    not measured
+clk_core    south, Metal2, x 1,561.92    1.969 ns    1.300 ns    0.911 ns    1.856 to 2.310 ns
+pclk        east, Metal3, y 862.68       0.628 ns    0.411 ns    0.289 ns    not measured
 ==========  ===========================  ==========  ==========  ==========  ==================
 
-The means come from the top's sign-off record run of release 1.2 (clocks check, run record "Release 1.2"), and the range from ``make flat-clock`` on the same layouts, which found 0.478 ns of skew over every ``clk_core`` flip-flop of both levels and the 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
-The lanes' clock pins see 0.923 to 1.041 ns.
+The means come from the top's sign-off record run of release 3.0 (clocks check, run record "Release 3.0"), and the range from ``make flat-clock`` on the same layouts, which found 0.455 ns of skew over every ``clk_core`` flip-flop of both levels and the 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
+The lanes' clock pins see 0.927 to 0.951 ns.
 The Liberty views carry these latencies, so the chip balances its tree to the clock pin and times the ports with the views.
 
 3 Resets and the sample interface
@@ -106,12 +106,12 @@ The straps are assumed to be fed along their length: a strap fed only at its two
 ======  ============  ============  ===========  ================
 Rail    Top grid      Lane grid     Block        Left to the chip
 ======  ============  ============  ===========  ================
-VDD     0.173%        0.123%        0.296%       2.70%
-VSS     0.105%        0.092%        0.197%       2.80%
+VDD     0.176%        0.100%        0.276%       2.72%
+VSS     0.106%        0.102%        0.208%       2.79%
 ======  ============  ============  ===========  ================
 
-The figures come from the sign-off ir check of each level's record run of release 1.2 (run record "Release 1.2").
-At the fast corner the drops are 0.173% and 0.104% of 1.32 V for the top grid and 0.122% and 0.091% for a lane grid (``make fast-power`` on the same layouts).
+The figures come from the sign-off ir check of each level's record run of release 3.0 (run record "Release 3.0").
+At the fast corner the drops are 0.175% and 0.106% of 1.32 V for the top grid and 0.099% and 0.098% for a lane grid (``make fast-power`` on the same layouts).
 
 The chip's grid must carry the block's largest current, which flows at the fast corner.
 The power on the workload and the supply current of each rail are listed below at the slow corner, which sign-off judges, and at the fast corner.
@@ -119,21 +119,21 @@ The power on the workload and the supply current of each rail are listed below a
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              204.7 mW            305.4 mW
-of which the three lanes        165.2 mW            246.0 mW
+Power of the block              208.3 mW            310.5 mW
+of which the three lanes        167.8 mW            249.6 mW
 of which the 11 SRAMs           3.6 mW              5.9 mW
-Current into ``VDD``            189.5 mA            231.4 mA
-Current out of ``VSS``          189.5 mA            231.4 mA
+Current into ``VDD``            192.9 mA            235.2 mA
+Current out of ``VSS``          192.9 mA            235.2 mA
 ==============================  ==================  ==================
 
 The current is the power divided by the supply, which is also the load of the sign-off IR solution.
 It includes every standard cell of both levels, the SRAMs at their Liberty power and the leakage (under 0.1 mW at either corner), and it leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
-The figures come from sign-off power and ir runs at each corner on the layouts of release 1.2, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
+The figures come from sign-off power and ir runs at each corner on the layouts of release 3.0, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
 
 ``make current-density`` holds every segment of the fast-corner solution, at both levels, to the DC limits of the kit's technology LEF (mA per um of width for a metal, per via for a via).
-Every segment passed on the layouts of release 1.2, the worst at 39.75% of its limit on the top's Metal5 and 24.6% on TopVia1, and the worst Metal1 segment is at 24.9% (in the lane).
+Every segment passed on the layouts of release 3.0, the worst at 40.32% of its limit on the top's Metal5 and 24.93% on TopVia1, and the worst Metal1 segment is at 27.58% (in the lane).
 The TopMetal1 straps are the feed in that solution: each is held at the supply over its whole length and carries no current along it, so the chip's feed decides their current.
-231.4 mA enter each rail's grid through them; the straps at x 694 um (``VDD``) and x 714 um (``VSS``), where the lanes' grids join, take the most, 77 mA and 118 mA.
+235.2 mA enter each rail's grid through them; the straps at x 694 um (``VDD``) and x 714 um (``VSS``), where the lanes' grids join, take the most, 78 mA and 119 mA.
 The solution gives each strap's current, not where along the strap it is drawn: spread evenly over the chip's TopMetal2 crossings at most 100 um apart, as section 4 asks, it is about 6 mA a crossing, while a strap fed at one point only would carry more than the 45 mA that a 3.0 um strap carries at 15 mA/um, so the chip checks its own feed with these currents.
 The limits are those of the kit's process specification (SG13G2 Process Specification, Rev. 1.2, section 2.15, Maximum Current Densities), which gives the metal limits in mA per um of width and the via limits in mA per via, for 11 years of operation at 105 C with under 0.01% of failures (Attachment A, condition A.v), and the check holds the LEF's values to it.
 The block's slow corner of 125 C lies above that temperature, and the kit gives no limit there, so the chip must keep the block's junction within 105 C over its mission or derate these limits.
@@ -163,20 +163,20 @@ The hand-off constraints give the same budgets as numbers counted from each cloc
 Each number is the budget moved by the clock arrival at one reference register, the one nearest the mean arrival of the routed layout, which its header lists with its early and late arrival.
 An input's maximum delay and an output's minimum delay take the late arrival, and an input's minimum delay and an output's maximum delay take the early one, as the timer takes the reference in the design's own constraints.
 On the routed top of release 1.0 (dated note, 2026-12-24: measured with the flow platform's standard-cell Liberty, revision 0.1.3, and not repeated on revision 0.1.4) the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
-For the functional mode of release 1.2 they are listed below, in ns (``build/partinico_pm/views/partinico_pm_*.func.sdc``).
+For the functional mode of release 3.0 they are listed below, in ns (``build/partinico_pm/views/partinico_pm_*.func.sdc``).
 
 =============================  ==============  ==============  ==============  ==============
 Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
 =============================  ==============  ==============  ==============  ==============
-``adc_sample``, ``adc_valid``  4.716           1.775           3.590           0.776
-``time_sync``                  5.316           1.775           4.190           0.776
-``status_*``                   1.525           -2.016          2.524           -0.890
-APB inputs                     9.695           0.612           9.302           0.263
-APB outputs                    8.388           -0.695          8.737           -0.302
+``adc_sample``, ``adc_valid``  4.776           1.794           3.738           0.880
+``time_sync``                  5.376           1.794           4.338           0.880
+``status_*``                   1.506           -2.076          2.420           -1.038
+APB inputs                     9.657           0.574           9.305           0.262
+APB outputs                    8.426           -0.657          8.738           -0.305
 =============================  ==============  ==============  ==============  ==============
 
 ``make views-check`` times a netlist that holds only the macro with these constraints and the Liberty view of each corner.
-On the layouts of release 1.2 the worst port setup slack was 1.128 ns at the slow corner and the worst port hold slack 0.159 ns at the fast corner, and every arc of the views agreed with flat timing within 19 ps (``make views-check``, run record "Release 1.2").
+On the layouts of release 3.0 the worst port setup slack was 0.803 ns at the slow corner and the worst port hold slack 0.091 ns at the fast corner, and every arc of the views agreed with flat timing within 6 ps (``make views-check``, run record "Release 3.0").
 These slacks include the 5% on-chip variation, which the read-back applies to the macro as the flat timing does, because the Liberty views hold nominal delays.
 The chip applies its own variation to the macro in the same way.
 
@@ -228,18 +228,18 @@ The netlists hold every cell that has a signal pin, antenna diodes and spare cel
 
 TopMetal2 is free for the chip over the whole block.
 The block is filled at both of its levels on the kit's filler layers (Activ, GatPoly, Metal1 to Metal5 and TopMetal1), each lane inside its own outline and the top around the lanes and over them on TopMetal1 (run record "Fill and density of both levels").
-The densities of the hand-off GDS of release 1.2 over the block's outline are listed below (``build/partinico_pm/fill_density.txt``, written by the fill script).
+The densities of the hand-off GDS of release 3.0 over the block's outline are listed below (``build/partinico_pm/fill_density.txt``, written by the fill script).
 
 =============  ===========  ====================
 Layer          Density (%)  Lowest 800 um window
 =============  ===========  ====================
-Activ          36.54        32.19
-GatPoly        18.64        17.48
-Metal1         39.42        37.17
-Metal2         39.51        32.59
-Metal3         38.77        31.34
-Metal4         43.74        31.06
-Metal5         46.44        35.04
+Activ          36.81        32.35
+GatPoly        18.54        17.46
+Metal1         39.56        37.67
+Metal2         39.45        32.85
+Metal3         38.74        30.27
+Metal4         43.25        31.35
+Metal5         46.28        35.52
 TopMetal1      29.25        28.59
 TopMetal2      0.00         0.00
 =============  ===========  ====================
@@ -249,10 +249,10 @@ Each level's routing metals are filled to at least 36% over its die. The top's f
 The chip must add no fill, no shape on Activ or GatPoly, and no metal on Metal1 to TopMetal1 inside the block's outline, because the block's timing allows for its own fill only.
 Its routing reaches the block through the pins alone, and the abstract obstructs Metal1 to Metal5 over the whole outline and TopMetal1 everywhere except on the supply pins and their spacing.
 The kit's density rules run apart from each level's sign-off, with ``--only drc`` on the same filled GDS (``signoff/tracking_lane_density.toml``, ``signoff/partinico_pm_density.toml``, both in ``make signoff``).
-At release 1.2 every density rule passed at both levels but the kit's global TopMetal minimums: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, which fills it to 29.25% over the block, lanes included, and TM2.c at the top.
+At release 3.0 every density rule passed at both levels but the kit's global TopMetal minimums: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, which fills it to 29.25% over the block, lanes included, and TM2.c at the top.
 These rows stay open in ``signoff/pending``, since the sign-off command has no way to leave a layer to the level above, and ``make views-check`` holds the abstract and the GDS of both levels to no shape on TopMetal2 or TopVia2 in their place.
 The chip must therefore bring TopMetal2 over the block to the kit's global minimum of 25% with its own grid and fill, and count the block's outline, where the block leaves TopMetal2 empty, in its density check.
-Timing with the fill drawn as grounded metal, on the hand-off netlists and at sign-off's extraction and capacitance spread, was 40 ps of setup lower than without it across both levels flat and 65 ps lower in the lane alone, hold changed by at most 8 ps and only upward, and every worst slack with the fill stayed positive, the lowest at +0.075 ns (lane hold, fast corner; ``make fill-timing``, run record "Release 1.2").
+Timing with the fill drawn as grounded metal, on the hand-off netlists and at sign-off's extraction and capacitance spread, was 34 ps of setup lower than without it across both levels flat in func mode (40 ps in shift mode) and 55 ps lower in the lane alone, hold changed by at most 14 ps and only upward, and every worst slack with the fill stayed positive, the lowest at +0.066 ns (lane hold, fast corner; ``make fill-timing``, run record "Release 3.0").
 Every input pin of the block drives its first cell through a short wire, and the abstract carries the antenna gate and diffusion areas of each pin (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's router can judge the wires that it adds.
 Inside the block the sign-off antenna check found no net over the rule, and each net that crosses a lane's edge has a diode (``sg13g2_antennanp``) beside its lane pin or beside each gate that a lane output drives.
 The stricter reading of the kit's antenna deck, in which a diode that only a higher metal joins protects no lower layer, flagged no gate in the block's GDS against the allowance of 220 (``make antenna-strict``).
@@ -269,11 +269,11 @@ Release 2.1 lays the derivative out again at 3:2 on its own lane hardening, with
 The 6-channel block's netlist, routed DEF and filled GDS rebuild byte for byte as in release 1.2, while its Liberty views in ``views/`` are renewed.
 Each product was built in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there at commit 054dbd4.
 Release 3.0 lays both products out again on a layout flow whose parasitics, transition limit and repair margins follow sign-off (run record "Release 3.0"), and the derivative's lane is hardened at 75%, 1,408.80 x 517.86 um.
-Its lanes are signed off with ``--record`` and in their release runs, but its tops are not: both tops' record runs were killed for memory in the release checkout of commit 50eed13 (run record "Release 3.0", section 7).
-The signed-off hand-off of both products therefore stays that of release 2.1, as listed below, and must be taken from commit 55b739e; ``views/`` at later commits holds release 3.0's views, which are not signed off.
+Both products were built in one clean checkout of commit ac28a0c with ``make -k signoff`` and signed off there, each lane before its top (run record "Release 3.0", section 7); the views in ``views/`` are those that the tops' runs held the rebuilt ones to (commits 252d466 and 089ff0c), and the hand-off is release 3.0's.
+The RTL and the pins are those of release 2.1, but the layouts of all four levels are new, so a chip that took release 2.1 (commit 55b739e) takes every view again.
 
 ==================  ==================================================================
-Level               State of release 2.1
+Level               State of release 3.0
 ==================  ==================================================================
 tracking_lane       SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules, run apart, open only on the kit's global
@@ -281,14 +281,14 @@ tracking_lane       SIGNOFF PASS with ``--record`` and in its release run;
 partinico_pm        SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules, run apart, open only on the kit's global
                     TopMetal2 minimum, listed in ``signoff/pending``; the kit's extra
-                    DRC rules passed on its filled GDS at release 1.2, which is
-                    unchanged
+                    DRC rules passed on its filled GDS (862 rules, no marker)
 tracking_lane_pm12  SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules open only on the kit's global TopMetal1 and
                     TopMetal2 minimums, as the lane's
 partinico_pm12      SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules open only on TopMetal2, as the block's; the
-                    kit's extra DRC rules passed on its filled GDS
+                    kit's extra DRC rules passed on its filled GDS (862 rules, no
+                    marker)
 ==================  ==================================================================
 
 The items that are open at this hand-off are listed below, each with its figure.
@@ -404,9 +404,9 @@ The pins lie on the same tracks as the 6-channel block's.
 10.2 Clocks and timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.305 and 2.753 ns at the slow corner, a skew of 0.448 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.237 and 1.263 ns, with 1.199 ns at most from a lane's clock pin to its registers.
-The top's sinks stand within 0.292 ns of the lane registers, against the budget of 0.3 ns.
-The mean ``clk_core`` arrival at the registers that serve the ports is 2.328 ns (1.547 ns typical, 1.088 ns fast), and that of ``pclk`` 0.782 ns at the slow corner (sign-off clocks check of the record run).
+``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.111 and 2.520 ns at the slow corner, a skew of 0.409 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.014 and 1.089 ns, with 1.391 ns at most from a lane's clock pin to its registers against the budget of 1.4 ns.
+The top's sinks stand within 0.147 ns of the lane registers, against the budget of 0.3 ns, and its registers on lane paths within 0.181 ns of the lane registers' mean arrival, against 0.25 ns.
+The mean ``clk_core`` arrival at the registers that serve the ports is 2.105 ns (1.377 ns typical, 0.959 ns fast), and that of ``pclk`` 0.764 ns at the slow corner (sign-off clocks check of the record run of release 3.0).
 ``pclk`` enters the east edge at y 2,144.10 um.
 
 The hand-off constraints of the derivative give the port budgets as the numbers below, in ns (``build/partinico_pm12/views/partinico_pm12_*.func.sdc``).
@@ -414,14 +414,14 @@ The hand-off constraints of the derivative give the port budgets as the numbers 
 =============================  ==============  ==============  ==============  ==============
 Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
 =============================  ==============  ==============  ==============  ==============
-``adc_sample``, ``adc_valid``  5.168           2.094           3.890           0.971
-``time_sync``                  5.768           2.094           4.490           0.971
-``status_*``                   1.206           -2.468          2.329           -1.190
-APB inputs                     9.847           0.726           9.387           0.322
-APB outputs                    8.274           -0.847          8.678           -0.387
+``adc_sample``, ``adc_valid``  4.946           1.909           3.723           0.844
+``time_sync``                  5.546           1.909           4.323           0.844
+``status_*``                   1.391           -2.246          2.456           -1.023
+APB inputs                     9.823           0.683           9.393           0.319
+APB outputs                    8.317           -0.823          8.681           -0.393
 =============================  ==============  ==============  ==============  ==============
 
-``make PRODUCT=partinico_pm12 views-check`` timed the macro alone with these constraints and its Liberty views: the worst port setup slack was 0.496 ns at the slow corner and the worst port hold slack 0.099 ns at the fast corner, and every arc agreed with flat timing within 22 ps at the slow corner and 12 ps at the fast one.
+``make PRODUCT=partinico_pm12 views-check`` timed the macro alone with these constraints and its Liberty views: the worst port setup slack was 0.638 ns at the slow corner and the worst port hold slack 0.054 ns at the fast corner, and every arc agreed with flat timing within 17 ps at the slow corner and 4 ps at the fast one.
 
 10.3 Supply and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -433,17 +433,17 @@ The figures of the derivative on its workload are listed below.
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              393.4 mW            585.1 mW
-of which the lanes and SRAMs    344.7 mW            513.7 mW
-Current into ``VDD``            364.3 mA            443.3 mA
-Static IR drop, top grid VDD    0.174%              0.173%
-Static IR drop, top grid VSS    0.197%              0.196%
-Static IR drop, lane grid VDD   0.111%              0.114%
+Power of the block              390.5 mW            581.2 mW
+of which the lanes and SRAMs    342.3 mW            510.3 mW
+Current into ``VDD``            361.5 mA            440.3 mA
+Static IR drop, top grid VDD    0.198%              0.197%
+Static IR drop, top grid VSS    0.180%              0.180%
+Static IR drop, lane grid VDD   0.114%              0.114%
 ==============================  ==================  ==================
 
-The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``, both in the release checkout (run record "Release 2.1").
-The top's and the lane's drops add to at most 0.302% on ``VSS`` (0.197% and the lane's own 0.105%) and 0.285% on ``VDD``, which leaves the rest of the 3% to the chip.
-``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 64.68% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 26.23%.
+The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``, both in the release checkout (run record "Release 3.0").
+The top's and the lane's drops add to at most 0.312% on ``VDD`` (0.198% and the lane's own 0.114%) and 0.285% on ``VSS``, which leaves the rest of the 3% to the chip.
+``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 56.23% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 27.88%.
 
 10.4 Views, fill and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,28 +457,28 @@ The densities of the derivative's hand-off GDS are listed below (``build/partini
 =============  ===========  ====================
 Layer          Density (%)  Lowest 800 um window
 =============  ===========  ====================
-Activ          37.40        35.77
-GatPoly        17.95        16.72
-Metal1         39.53        37.96
-Metal2         36.23        31.10
-Metal3         37.51        31.56
-Metal4         41.92        35.39
-Metal5         43.53        37.07
+Activ          37.59        35.45
+GatPoly        18.18        16.18
+Metal1         40.48        39.46
+Metal2         38.23        30.05
+Metal3         38.13        30.52
+Metal4         42.55        31.39
+Metal5         44.12        34.78
 TopMetal1      29.19        28.52
 TopMetal2      0.00         0.00
 =============  ===========  ====================
 
 Section 7 holds for the derivative: TopMetal2 is left to the chip, which brings it to 25% over the block, and the derivative's density run is open on TM2.c alone, listed in ``signoff/pending``.
-With the fill drawn as grounded metal the derivative's worst slacks stayed positive in both modes at both corners, the lowest at +0.072 ns (lane hold, fast corner); the fill cost 79 ps of setup flat in func mode, 42 ps in shift mode and 63 ps in the lane alone (``make PRODUCT=partinico_pm12 fill-timing``).
+With the fill drawn as grounded metal the derivative's worst slacks stayed positive in both modes at both corners, the lowest at +0.079 ns (lane hold, fast corner); the fill cost 29 ps of setup flat in func mode, 50 ps in shift mode and 29 ps in the lane alone (``make PRODUCT=partinico_pm12 fill-timing``).
 The stricter reading of the kit's antenna deck flagged no gate in the derivative's GDS (``make PRODUCT=partinico_pm12 antenna-strict``).
-The derivative holds 18 spare clusters at its top, 1.29% of its logic cells, and the lane's 13 in each lane (``doc/spare_clusters_partinico_pm12.rst``, generated by ``make PRODUCT=partinico_pm12 spare-list`` and included below).
+The derivative holds 19 spare clusters at its top and the lane's 14 in each lane (``doc/spare_clusters_partinico_pm12.rst``, generated by ``make PRODUCT=partinico_pm12 spare-list`` and included below).
 
 .. include:: spare_clusters_partinico_pm12.rst
 
 10.5 Status and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative and its lane were built from a clean checkout of commit 9744118 and signed off in that checkout at commit 054dbd4 (run record "Release 2.1"): SIGNOFF PASS with ``--record`` and in their release runs at both levels.
+The derivative and its lane were built and signed off in the clean checkout of release 3.0 (run record "Release 3.0", section 7): SIGNOFF PASS with ``--record`` and in their release runs at both levels.
 Their density rules, run apart on the same filled GDS, are open only on the kit's global TopMetal minimums, and every own check passed.
 The kit's extra DRC rules passed on the derivative's filled GDS.
 

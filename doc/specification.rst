@@ -244,6 +244,9 @@ The macros are clocked together with their read flip-flops and get no early cloc
 A macro clock pin may lie up to 0.3 ns from A on one side and its read flip-flops 0.3 ns on the other, and the read path of section 2 of the Memories chapter cannot afford that 0.6 ns.
 Each macro clock pin is therefore held to at most 0.1 ns later than the flip-flops that capture its read data, and both are taken from the same leaf buffer, so that the derate acts on little unshared clock path.
 From release 3.0 the tree is corrected for this after it is built: on the routed 6-channel top the SRAM clock pins arrived up to 0.18 ns later against their read flip-flops than the tree's estimate had them, so each SRAM pin's own leaf buffer is moved onto the net of the same gated branch that puts the pin about 0.12 ns ahead of its earliest reader in that estimate (``flow/common/macro_clock.tcl``).
+The estimate does not see the routed wires, so the ECO stage checks each SRAM pin again on sign-off's parasitics of the routed top (``flow/common/eco.tcl``): a pin more than 0.05 ns after its earliest reader gets a ``sg13g2_buf_16`` leaf, and a pin still more than 0.02 ns late gets the smallest stronger size of the inverter or buffer that drives its leaf which brings it level with that reader.
+On release 3.0's 6-channel top the stronger leaf alone left banks 0, 1 and 3 at 0.151 to 0.163 ns in the flat clock script, behind a ``sg13g2_inv_2`` that fed two of the leaves at 0.19 ns of slew and a ``sg13g2_inv_1``; with those two cells resized the banks read 0.004 to 0.013 ns at the slow corner.
+The derivative's lane, laid out at 75%, spends 1.39 to 1.40 ns from its clock pin to its registers at the slow corner, which follows the slew at the pin, so the derivative's top drives each lane clock pin with a ``sg13g2_buf_16`` once its tree is built (``flow/partinico_pm12/lane_clock_driver.tcl``): the worst lane went from 1.401 ns on the layout of commit 50eed13 to 1.391 ns on the released layout of release 3.0.
 The latency and skew figures of sign-off count the registers of one level only, and a script of the project measures insertion and skew flat on the routed databases.
 
 4 Modes and scan

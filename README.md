@@ -11,19 +11,19 @@ It comes in two sizes from the same frozen RTL, each with a hardening of the lan
 | `partinico_pm`, the 6-channel block, lane `tracking_lane` (1,332.00 x 585.90 um) | 3 | 6 | 2,818.08 x 1,878.66 um (5.294 mm2, 3:2) | 37,417 synthesized |
 | `partinico_pm12`, the 12-channel derivative, lane `tracking_lane_pm12` (1,408.80 x 517.86 um) | 6 | 12 | 3,469.92 x 2,313.36 um (8.027 mm2, 3:2) | 39,550 synthesized |
 
-![Routed 6-channel block of release 3.0, not signed off at its top](doc/images/partinico_pm.png)
+![Routed 6-channel block of release 3.0](doc/images/partinico_pm.png)
 
 The routed derivative is pictured in `doc/images/partinico_pm12.png`.
 
 ## Status
 
-Release 3.0 (run record "Release 3.0") lays both products out again on a layout flow whose timing follows sign-off's: every stage times on layer and via parasitics fitted to sign-off's extraction at the slow and fast corners, the routed layout is extracted as sign-off extracts it, every constraint file holds data nets to a transition of 1.0 ns, and the repair margins are built from measured parts (specification, chapter "Layout flow").
-The derivative's lane is hardened at 75%, which widens its spine from 386 to 586 um, and both tops aim their lane path registers and SRAM clock pins in the tree and repair on sign-off's parasitics in an ECO stage.
-Release 3.0 is not signed off at its tops. `make signoff`, run as committed in a clean checkout of commit 50eed13, built both products and signed off both lanes (SIGNOFF PASS with `--record` and in their release runs), and the density runs of all four levels ended open only on their listed 'tool:' rows; both tops' record runs were then killed for memory, with both products running side by side, before their layout checks ended, and the tops' release runs and the project's own checks were not reached.
-`make signoff` now runs the products one after the other, and has not been run so.
-The released and signed-off hand-off of both products therefore stays that of release 2.1 (commit 55b739e, its table below), while `views/` and the Makefile build release 3.0's layouts.
-The first global route of each level ends with the overflow given in the table below: none at the 6-channel lane, 2 tracks at the derivative's lane, 27 at the 6-channel top and 137 at the derivative's top, against 6,632 at release 2.1's derivative; detailed routing cleared all of it, and the rest is listed as open.
-The lower setup margins cost area rather than saving it, because repair after global routing works on an estimate that reads setup 0.2 to 0.4 ns below the routed layout (run record "Release 3.0", section 3).
+Release 3.0 (run record "Release 3.0") is signed off at all four levels: `make -k signoff` in a clean checkout of commit ac28a0c gave SIGNOFF PASS with `--record` and in the release run at `tracking_lane`, `partinico_pm`, `tracking_lane_pm12` and `partinico_pm12`, and every own check of both products passed.
+Three commits were fast-forwarded into that checkout while it ran, each before any step that reads it: the two products' rebuilt views (252d466, 089ff0c) and the derivative's lane clock drivers (731f833), and the views in `views/` are those that sign-off held the rebuilt ones to.
+It lays both products out again on a layout flow whose timing follows sign-off's: every stage times on layer and via parasitics fitted to sign-off's extraction at the slow and fast corners, the routed layout is extracted as sign-off extracts it and equals sign-off's figures within 1 ps at every level, every constraint file holds data nets to a transition of 1.0 ns, and the repair margins are built from measured parts (specification, chapter "Layout flow").
+The derivative's lane is hardened at 75%, which widens its spine from 386 to 586 um, and both tops aim their lane path registers and SRAM clock pins in the tree and correct the SRAM clock pins again on sign-off's parasitics in an ECO stage.
+What stays open is listed in the run record, section 8.
+The first global route of each level ends with the overflow given in the table below: none at the 6-channel lane, 2 tracks at the derivative's lane, 27 at the 6-channel top and 268 at the derivative's top, against 6,632 at release 2.1's derivative; detailed routing cleared all of it, but the bar of no overflow is missed at three levels.
+The lower setup margins cost area rather than saving it, because repair after global routing works on an estimate that reads setup 0.2 to 0.5 ns below the routed layout (run record "Release 3.0", section 3).
 The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at both lanes and TM2.c at both tops.
 They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
 The two products' layouts hold different cells under the lane's name `tracking_lane`, so a chip that takes both must rename one at its merge (integration notes, section 10).
@@ -32,43 +32,31 @@ RTL freeze is declared at commit ba7ac16, and no release since has changed the R
 
 ## Targets and results
 
-### Release 3.0, as far as it was run
-
-The release 3.0 figures come from a `make signoff` in a clean checkout of commit 50eed13 (run record "Release 3.0", section 7), whose tops' record runs were killed for memory; release 2.1's are in parentheses.
-
-| Figure | Limit | 6-channel block | 12-channel derivative | Source |
-|---|---|---|---|---|
-| Lane sign-off, record and release runs | SIGNOFF PASS | PASS, setup +0.406 ns (+0.362), hold +0.063 ns (+0.073) | PASS, setup +0.266 ns (+0.502), hold +0.074 ns (+0.071) | sign-off |
-| Top sign-off | SIGNOFF PASS | not reached (record run killed for memory) | not reached (record run killed for memory) | sign-off |
-| Top setup on sign-off's extraction, routed check | slack >= 0 | +0.180 ns | +0.1805 ns | `scripts/check_route.sh` |
-| Worst data transition, slow corner | 1.0 ns | lane 0.626 ns (1.37), top 0.974 ns (2.109) | lane 0.648 ns (1.38), top 0.911 ns (1.997) | `scripts/stage_timing.tcl`; release 2.1 by sign-off's electrical check |
-| First global route overflow | none | lane 0, top 27 tracks | lane 2, top 137 tracks (6,632) | global router |
-| Lane power, slow corner | none | 55.92 mW (55.07) | 55.96 mW (56.37) | sign-off power |
-| Density rules, run apart | open only on 'tool:' rows | lane and top as listed | lane and top as listed | `signoff/*_density.toml` |
-
-### Release 2.1, the released hand-off
-
-The figures come from the record runs and own checks of release 2.1 in the clean checkouts named under Status (runs 68 to 75 of `runs/README.rst`).
+The figures come from the record runs and own checks of release 3.0 in the clean checkout of ac28a0c (run record "Release 3.0", section 7; runs 85 to 92 of `runs/README.rst`); release 2.1's (clean checkouts of e6505be and 9744118, commit 55b739e) are given in parentheses where they changed.
 Every figure rests on the kit's standard-cell Liberty, revision 0.1.4.
 The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 
 | Target | Limit | 6-channel block | 12-channel derivative | Source |
 |---|---|---|---|---|
-| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.182 ns, lane +0.362 ns | top +0.163 ns, lane +0.502 ns | sign-off slack |
-| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +0.799 ns, lane +16.81 ns | top +0.329 ns | sign-off slack |
-| Hold, slow and fast corners, both modes | slack >= 0 | top +0.080 ns, lane +0.073 ns (fast) | top +0.087 ns, lane +0.071 ns (fast) | sign-off slack |
+| clk_core 150 MHz and pclk 50 MHz, setup, slow corner, func | slack >= 0 | top +0.242 ns (+0.182), lane +0.406 ns (+0.362) | top +0.367 ns (+0.163), lane +0.266 ns (+0.502) | sign-off slack |
+| Scan shift 25 MHz, setup, shift mode | slack >= 0 | top +1.081 ns (+0.799), lane +17.06 ns (+16.81) | top +0.637 ns (+0.329) | sign-off slack |
+| Hold, slow and fast corners, both modes | slack >= 0 | top +0.092 ns (+0.080), lane +0.063 ns (+0.073) (fast) | top +0.064 ns (+0.087), lane +0.074 ns (+0.071) (fast) | sign-off slack |
 | Port budgets, uncertainty, derates, drivers, loads | as the specification | met | met | sign-off sdc, constrained |
+| Data transition, slow corner | 1.0 ns (none before 3.0) | top 0.974 ns (2.109), lane 0.626 ns (1.37) | top 0.918 ns (1.997), lane 0.648 ns (1.38) | sign-off electrical (2.1: its check given the 3.0 constraints) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | met | sign-off electrical |
-| Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.080 ns | +0.182 / +0.799 ns | +0.163 / +0.329 ns | `make flat-timing` |
-| Flat hold across both levels on sign-off's parasitics, fast / slow | slack >= 0.017 ns | +0.080 / +0.303 ns | +0.087 / +0.211 ns | `make flat-timing` |
-| Timing with the fill as grounded metal, both modes, slow and fast | slack >= 0 | worst +0.073 ns (lane hold, fast); fill cost 40 ps flat in func and 80 ps in shift, 65 ps in the lane | worst +0.072 ns (lane hold, fast); fill cost 79 ps flat in func and 42 ps in shift, 63 ps in the lane | `make fill-timing` |
-| Core clock insertion, flat | <= 3.0 ns | 2.432 ns | 2.753 ns | `make flat-clock` |
-| Core clock skew, flat | <= 0.6 ns | 0.478 ns | 0.448 ns | `make flat-clock` |
-| Lane clock pins, spread / lane pin to register / lane skew | <= 0.35 / 1.4 / 0.25 ns | 0.119 / 1.172 / 0.129 ns | 0.025 / 1.199 / 0.126 ns | `make flat-clock` |
-| Idle power against full-load cell power, slow corner | <= 15% | 11.40% | 7.85% (9.33% in release 2.0, without the bank gates) | `make idle-power` (estimate: zero-delay activity, SRAMs left out, the flow's parasitics) |
-| Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.173% / 0.105% | 0.174% / 0.197% | sign-off ir |
-| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 204.7 / 305.4 mW | 393.4 / 585.1 mW, 443 mA per rail at the fast corner | sign-off power; `make fast-power` |
-| Supply grid current density, fast corner, both levels | kit's DC limits for 105 C | worst 39.75% of its limit (top Metal5) | worst segment 64.68% of its limit (top Metal5) | `make current-density` (limits of the kit's process specification, section 2.15) |
+| Routed flow timing against sign-off | 50 ps | within 1 ps at both levels | within 1 ps at both levels | `make correlation` |
+| Flat setup across both levels on sign-off's parasitics, slow, func / shift | slack >= 0.080 ns | +0.242 / +1.081 ns (+0.182 / +0.799) | +0.266 / +0.637 ns (+0.163 / +0.329) | `make flat-timing` |
+| Flat hold across both levels on sign-off's parasitics, fast / slow | slack >= 0.017 ns | +0.079 / +0.311 ns (+0.080 / +0.303) | +0.064 / +0.286 ns (+0.087 / +0.211) | `make flat-timing` |
+| Timing with the fill as grounded metal, both modes, slow and fast | slack >= 0 | worst +0.066 ns (lane hold, fast; +0.073); fill cost 34 ps flat in func and 40 ps in shift, 55 ps in the lane | worst +0.079 ns (lane hold, fast; +0.072); fill cost 29 ps flat in func and 50 ps in shift, 29 ps in the lane | `make fill-timing` |
+| Core clock insertion, flat | <= 3.0 ns | 2.310 ns (2.432) | 2.520 ns (2.753) | `make flat-clock` |
+| Core clock skew, flat | <= 0.6 ns | 0.455 ns (0.478) | 0.409 ns (0.448) | `make flat-clock` |
+| Lane clock pins, spread / lane pin to register / lane skew | <= 0.35 / 1.4 / 0.25 ns | 0.025 / 1.272 / 0.109 ns (0.119 / 1.172 / 0.129) | 0.075 / 1.391 / 0.140 ns (0.025 / 1.199 / 0.126) | `make flat-clock` |
+| Top registers on lane paths against the lane mean, every corner | <= 0.25 ns | 0.173 ns | 0.181 ns (0.292) | `make flat-clock` |
+| Macro clock pin after its read flip-flops, every corner | <= 0.1 ns | 0.043 ns | 0.047 ns | `make flat-clock` |
+| Idle power against full-load cell power, slow corner | <= 15% | 11.28% (11.40%) | 7.78% (7.85%) | `make idle-power` (zero-delay activity, SRAMs left out, sign-off's parasitics since 3.0) |
+| Static IR drop, top VDD / VSS, slow corner | <= 2% | 0.176% / 0.106% (0.173% / 0.105%) | 0.198% / 0.180% (0.174% / 0.197%) | sign-off ir |
+| Power on the workload, slow / fast corner | none (the chip sizes its grid) | 208.3 / 310.5 mW (204.7 / 305.4) | 390.5 / 581.2 mW (393.4 / 585.1) | sign-off power; `make fast-power` |
+| Supply grid current density, fast corner, both levels | kit's DC limits for 105 C | worst 40.32% of its limit (top Metal5; 39.75%) | worst 56.23% of its limit (top Metal5; 64.68%) | `make current-density` (limits of the kit's process specification, section 2.15) |
 | Samples per lane per cycle, sustained | >= 1.0 | 1.0 | 1.0 | testbench workload |
 | Acquisition, capture start to seeded NCO | <= 8,000 cycles | 5,398 | 5,398 | testbench, largest run |
 | Loop latency, sample register to frequency | <= 12 cycles | 8 (lane bench) | 8 on all 12 channels | `make loop-latency` |
@@ -76,10 +64,11 @@ The slow corner is 1.08 V, 125 C, with 5% OCV and the locked uncertainty.
 | Scan shift through every chain | all chains | 2 lane, 10 top chains | 2 chains in each lane, 16 top chains | `make scan-sim` |
 | DRC, LVS, antennas, router violations | none | none | none | sign-off drc, lvs, antenna, routing |
 | Density rules, run apart on the filled GDS | none | open only on the kit's global TopMetal minimums (TM1.c and TM2.c at the lane, TM2.c at the top) | the same at its lane and top | `signoff/*_density.toml`, `--only drc` |
-| Kit's extra DRC rules on the top's filled GDS, once a release | none | none, in 27 minutes (release 1.2; the GDS is unchanged) | none, in 49 minutes | `signoff/PRODUCT_extra.toml`, `--only drc` |
+| Kit's extra DRC rules on the top's filled GDS, once a release | none | none, 862 rules in 52 minutes | none, 862 rules in 70 minutes | `signoff/PRODUCT_extra.toml`, `--only drc` |
 | Antennas across the lane edge, stricter deck | ratio <= 220 | 0 gates flagged | 0 gates flagged | `make antenna-strict` |
 | Nothing on TopMetal2 or TopVia2, abstract and GDS of every level | 0 shapes | 0 | 0 | `make views-check` |
-| Hand-off views against flat timing, both on sign-off's parasitics | 50 ps | 22 ps slow, 18 ps fast | 22 ps slow, 12 ps fast | `make views-check` |
+| Hand-off views against flat timing, both on sign-off's parasitics | 50 ps | 6 ps slow, 5 ps fast (22 / 18) | 17 ps slow, 4 ps fast (22 / 12) | `make views-check` |
+| First global route overflow | none | lane 0, top 27 tracks | lane 2, top 268 tracks (6,632) | global router |
 | Coverage, lines / branches | >= 90% | top 99.0 / 98.0%, lane 100 / 100% | top 99.3 / 98.4%, lane 100 / 100% | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | top 96.7 / 90%, lane 96.7 / 100% | top 93.3 / 95%, lane 96.7 / 100% | sign-off mutants |
 | Clock gates in the synthesized netlist, root / bank | 7 / 332 and 10 / 413 | 7 / 332 | 10 / 413 | `make check-floorplan` |
@@ -98,7 +87,7 @@ make ci
 
 It runs, for each product and its own lane level, synthesis, the equivalence proofs, the flow at full size through detailed routing and the ECO stage, with the routed check on sign-off's extraction rules, the lanes' views, the early sign-off of each placed level, the floorplan check with the clock-gate counts, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches.
 The 6-channel block's steps run in turn while the benches and then the derivative's steps run beside them.
-Release 2.1's CI took 18 minutes 52 seconds; with the routed checks and the 6-channel ECO stage of release 3.0 the 6-channel block's steps alone took 37 minutes on a machine that ran a sign-off beside them, and the present arrangement was not timed before it landed, so CI may exceed its 30 minutes.
+Release 2.1's CI took 18 minutes 52 seconds, and release 3.0's, with the routed checks and both tops' ECO stages, passed in 22 minutes 21 seconds on commit 0245b6f.
 `.ci/run` installs what is missing and calls it.
 
 The variable `PRODUCT` selects the product that the targets build and check: `partinico_pm`, the default, with the lane level `tracking_lane`, or `partinico_pm12`, with the lane level `tracking_lane_pm12`.
