@@ -177,10 +177,10 @@ The ECO stage now gives a pin that is still more than 0.02 ns late the smallest 
     PASS flat_clock slow macro_to_reader   -0.032 ns  limit  0.10 ns  u_acq.u_fft_bank3.u_macro/A_CLK at 1.954 ns, 64 read flip-flops 1.986 to 2.205 ns
 
 On the released 6-channel top the latest SRAM pin stands 0.019 ns after its readers at the slow corner, 0.036 ns at the typical and 0.043 ns at the fast, and the top's worst setup slack rose from +0.180 to +0.242 ns at sign-off.
-The derivative's SRAM pins needed no resize of a tree cell; its latest reads 0.006 ns (slow), 0.025 ns (typical) and 0.047 ns (fast).
+The derivative's SRAM pins needed no resize of a tree cell in its ECO stage; its latest SRAM pin stands 0.006 ns (slow), 0.025 ns (typical) and 0.047 ns (fast) after its readers.
 
 The same flat clock run on the derivative of 50eed13 found one lane 1.401 ns from its clock pin to its registers at the slow corner, against the clock budget's 1.40 ns (the other five 1.392 to 1.397 ns).
-The derivative's lane at 75% has a longer tree than at 70% (1.199 ns in release 2.1), and its time follows the slew at the pin: the lane whose pin the tree drove with a ``sg13g2_buf_4`` read 0.079 ns of slew at its first buffer, and the lane read 1.374 ns where that slew was 0.041 ns.
+The derivative's lane at 75% has a longer tree than at 70% (1.199 ns in release 2.1), and its time follows the slew at the pin: in the layout of 50eed13 the lanes' first buffers saw 0.079 to 0.085 ns of slew, and in the trial below the lane whose first buffer saw 0.041 ns read 1.374 ns.
 A trial in the ECO stage that drove the six lane clock pins with ``sg13g2_buf_16`` read 1.385 ns on the old parasitics but 1.425 ns once routed, because the stage's incremental route took one such net down to Metal2 for 192 um and its slew rose from 0.085 to 0.132 ns; that trial was not kept.
 The derivative's top now resizes those six buffers after the tree, before timing repair, so that the router lays their nets with the tree's rule (``flow/partinico_pm12/lane_clock_driver.tcl``, commit 731f833); the pins' estimated slew fell from 0.085 to 0.093 ns to 0.043 to 0.062 ns.
 
@@ -207,7 +207,7 @@ The metal-only ECO rehearsal was run again on that layout, in a second checkout 
     PASS eco rehearsal: timing met through spare_apb0_buf1_0 on _14934_
     PASS base layers: 10 layers equal between build/partinico_pm/final.gds and .../eco_rehearsal/6_final.gds
 
-The kit's extra DRC rules ran once on each top's filled GDS of the release, in that second checkout with an output folder of its own (``signoff run signoff/PRODUCT_extra.toml --only drc -j 2 --out ...``), beside the release checkout's derivative runs.
+The kit's extra DRC rules ran once on each top's filled GDS of the release, in that second checkout with an output folder of its own (``signoff run signoff/PRODUCT_extra.toml --only drc -j 2 --out ...``), beside the release checkout's runs; with ``--only drc`` each run's verdict is SIGNOFF PARTIAL, and its drc check passed with no marker.
 
 ::
 
@@ -223,10 +223,12 @@ It builds both products from their netlists, one after the other, signs off each
 Three commits were fast-forwarded into the checkout while it ran, each before any step that reads what it changed:
 
 * 252d466 (16:46, during the 6-channel lane's record run): the 6-channel top's views as the checkout had rebuilt them; the top's record run then held the rebuilt views to them (rebuilt check).
-* 731f833 (about 16:55, during the same run): the derivative's lane clock drivers; it changes only ``flow/partinico_pm12/``, which no 6-channel step reads, and the derivative's steps, which started at 18:01, read it. The derivative's routed DEF (2534f6552c66) and filled GDS (c920f179a103) equal those of a second checkout that built the derivative at 731f833.
+* 731f833 (about 16:55, during the same run): the derivative's lane clock drivers; it changes only ``flow/partinico_pm12/``, which no 6-channel step reads, and the derivative's steps, which started at 18:01, read it. The derivative's routed DEF (2534f6552c66) and filled GDS (c920f179a103) equal those of a second checkout that had built the derivative with the same step before it was committed (the step's script then stood in ``flow/common/``, and the ECO stage's unused lane step was already out), which is the layout that the trial figures of section 5 were read on.
 * 089ff0c (18:19, during the derivative's lane's record run): the derivative's views, as for the 6-channel top.
 
 Commit 4cec1d5, after the release checkout, takes out of the ECO stage a step that no configuration enabled (the ECO trial of section 5); the 6-channel top rebuilt at 4cec1d5 in the second checkout gave the same DEF, f5df58e7489a.
+
+CI (``.ci/run``, empty HOME) on a fresh clone of 9e09a5f, the release's documentation commit, flowed all four levels through detailed routing and the ECO stages and passed its 37 steps in 1,190 s, within its 30 minutes.
 
 Two earlier attempts did not sign the tops off.
 ``make signoff`` in a clean checkout of 50eed13 (14:11:50 to 15:26:44 UTC, with the views-only commits e2d1c63 and ffbcea8 fast-forwarded during its lanes' runs) signed off both lanes with ``--record`` and in their release runs, and the density runs of all four levels ended open only on their 'tool:' rows; both tops' record runs were then killed by the kernel for memory after 31 minutes, the two products running side by side with both density runs and both lanes' release runs in 47 GB, so ``make signoff`` now runs the products one after the other.
@@ -274,10 +276,9 @@ Loop latency, four-state, utilization          pass                             
 8 Not run and open
 ------------------
 
-* The first global route ends with overflow at three levels: 2 tracks at the derivative's lane, 27 at the 6-channel top and 268 at the derivative's top (section 4). Detailed routing cleared all of it with no violation, but the issue's bar of none at every level is missed there.
+* The first global route ends with overflow at three levels: 2 tracks at the derivative's lane, 27 at the 6-channel top and 268 at the derivative's top (section 4). Detailed routing cleared all of it with no violation, but the release's bar of none at every level is missed there.
 * The lower setup margins cost area: the global-route estimate reads setup 0.2 to 0.5 ns below the routed layout, and repair there works to the margin on it (section 3). Repair at global routing with the measured residual, or none, was not tried.
 * The correlation table's earlier stages are not bound; global routing's figures read up to 0.52 ns below the routed layout's.
 * The tree's estimate misjudges the SRAM clock pins by up to 0.29 ns; the ECO stage corrects them on sign-off's parasitics, so the SRAM clock budget rests on that stage and is judged only by flat clock.
 * The derivative's lanes stand 9 ps inside the 1.40 ns from clock pin to register, on a lane whose own tree takes most of it; a lane hardened again would need a shorter tree.
-* CI on the final commit is left to the run after landing; the last one that ran, on 0245b6f, passed in 1,341 s with every level through detailed routing.
 * The review's finding R5-6 stays a judgement: whether the widening was needed for routability rather than for global route's count.

@@ -87,7 +87,7 @@ make ci
 
 It runs, for each product and its own lane level, synthesis, the equivalence proofs, the flow at full size through detailed routing and the ECO stage, with the routed check on sign-off's extraction rules, the lanes' views, the early sign-off of each placed level, the floorplan check with the clock-gate counts, the proof of the final netlists and the scan shift simulation, with the sign-off command's lock, design, bench and mutant checks of the three benches.
 The 6-channel block's steps run in turn while the benches and then the derivative's steps run beside them.
-Release 2.1's CI took 18 minutes 52 seconds, and release 3.0's, with the routed checks and both tops' ECO stages, passed in 22 minutes 21 seconds on commit 0245b6f.
+Release 2.1's CI took 18 minutes 52 seconds; release 3.0's, with the routed checks and both tops' ECO stages, passed its 37 steps in 19 minutes 50 seconds on a fresh clone of commit 9e09a5f with an empty HOME (22 minutes 21 seconds on 0245b6f).
 `.ci/run` installs what is missing and calls it.
 
 The variable `PRODUCT` selects the product that the targets build and check: `partinico_pm`, the default, with the lane level `tracking_lane`, or `partinico_pm12`, with the lane level `tracking_lane_pm12`.
