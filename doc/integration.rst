@@ -9,7 +9,7 @@ Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.1% 
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
 Figures name the run that made them, and the runs are described in the run records named in brackets.
-The figures are those of the release-1.2 layouts, built from a clean checkout of commit a4d647e (run record "Release 1.2"), and rest on the kit's standard-cell Liberty, revision 0.1.4, except where a figure names earlier layouts.
+The figures are those of the release-3.0 layouts, built and signed off in a clean checkout of commit ac28a0c (run record "Release 3.0"), and rest on the kit's standard-cell Liberty, revision 0.1.4, except where a figure names earlier layouts.
 
 1 Ports and pin edges
 ---------------------
@@ -212,7 +212,7 @@ File                                    Content                                 
 Sign-off extracts each routed level once with the kit's rule file and its own via resistances, and writes the slow corner at 1.12 times the extracted capacitance, the fast corner at 0.88 times and the typical corner as extracted.
 ``make views`` takes these files from a sign-off run of the parasitics alone on each level's routed DEF (``build/signoff/tracking_lane_views``, ``build/signoff/partinico_pm_views``), so the chip times the block on the parasitics that signed it off.
 Each Liberty view of the top times the lanes by the lane's own views, which are written in the same way on the lane's parasitics (``build/tracking_lane/handoff``), and sign-off times the top with these lane views too.
-The lane views that the flow wrote on the layout tool's extraction stay with the layout of the 6-channel top, which was placed with them.
+Since release 3.0 both tops' flows place and repair with these lane views as well.
 
 Every view and every figure of these notes from release 1.2 on rests on the kit's own standard-cell Liberty, revision 0.1.4, read where the kit installs it (``libs.ref/sg13g2_stdcell/lib``): synthesis, the flow's repair and clock tree, sign-off at all three corners, the Liberty views of the lane and of the top, their read-back, flat timing, fill timing, power and idle power.
 The SRAMs are timed with the kit's views (``libs.ref/sg13g2_sram/lib``); sign-off reads the flow platform's copy of the 256 x 64 SRAM's views, which differ from the kit's only in how one pin's capacitance limit (64 fF) is written.
@@ -374,7 +374,7 @@ Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lan
 The two products' layouts therefore hold different cells under the name ``tracking_lane``, and a chip that takes both blocks must rename the lane cell of one of them, in its GDS, LEF and netlists alike, when it merges them.
 Its outline is 3,469.92 x 2,313.36 um (8.027 mm2, 3:2 within 0.12 um), and its core starts at 62.0% utilization.
 Sections 1 to 9 hold for it as they stand where this section gives no other figure.
-Its figures come from the runs named in the run record "Release 2.1".
+Its figures come from the runs named in the run record "Release 3.0".
 
 10.1 Ports and pin edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
