@@ -110,6 +110,10 @@ No.    Run                                    Level   Stage           WNS (ns)  
 92     Release run of 3.0                     top12   sign-off        +0.367    0         0          268       0      1,025,230
 93     Extra rules of 3.0                     top     DRC             n/a       n/a       n/a        n/a       n/a    n/a
 94     Extra rules of 3.0                     top12   DRC             n/a       n/a       n/a        n/a       n/a    n/a
+95     Overflow trial L410                    lane12  global route    -0.15     n/a       n/a        0         n/a    n/a
+96     Overflow trial Q5                      top     global route    -0.01     n/a       n/a        0         n/a    n/a
+97     Overflow trial f9                      top12   global route    +0.25     n/a       n/a        0         n/a    n/a
+98     Record of the 3.1 candidate 0350230    top12   sign-off        +0.255    0         0          0         0      1,018,996
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -145,3 +149,4 @@ the fix and the figures before and after. They are named by title.
 * Release 2.0 (runs 58 to 61)
 * Release 2.1 (runs 62 to 76)
 * Release 3.0 (runs 77 to 94)
+* First global route without overflow (runs 95 to 98)

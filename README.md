@@ -23,6 +23,7 @@ It lays both products out again on a layout flow whose timing follows sign-off's
 The derivative's lane is hardened at 75%, which widens its spine from 386 to 586 um, and both tops aim their lane path registers and SRAM clock pins in the tree and correct the SRAM clock pins again on sign-off's parasitics in an ECO stage.
 What stays open is listed in the run record, section 8.
 The first global route of each level ends with the overflow given in the table below: none at the 6-channel lane, 2 tracks at the derivative's lane, 27 at the 6-channel top and 268 at the derivative's top, against 6,632 at release 2.1's derivative; detailed routing cleared all of it, but the bar of no overflow is missed at three levels.
+The causes were read from the congestion maps, and a release 3.1 candidate on the branch `release-3.1` ends every first global route with no overflow and passed sign-off at all four levels, but its derivative fails the current-density check at 119.70% of the limit in the lanes' Metal5 straps, so it is not released (run record "First global route without overflow").
 The lower setup margins cost area rather than saving it, because repair after global routing works on an estimate that reads setup 0.2 to 0.5 ns below the routed layout (run record "Release 3.0", section 3).
 The kit's density rules run apart from each level's sign-off, on the same filled GDS (`signoff/*_density.toml`, `--only drc`), and pass at every level but for the kit's global TopMetal minimums, which hold a level to layers that it leaves to the level above: TM1.c and TM2.c at both lanes and TM2.c at both tops.
 They stay in `signoff/pending` with reasons that start with `tool:`, since the sign-off command cannot leave a layer to the parent level, and `make views-check` holds the abstract and the GDS of every level to nothing on TopMetal2 in their place; the chip must bring TopMetal2 over the block to 25% (integration notes, section 7).
