@@ -134,21 +134,24 @@ class LaneModel:
         self.clear_datapath()
 
     def clear_datapath(self):
+        # The stage words that a start clears carry the channel None: they
+        # are no channel's data, so they update no frequency word and write
+        # no residual or lock bit.
         self.phase = [0, 0]
         self.sincos = [(0, 0, 0, 0)] * SINCOS_STAGES
         self.sincos_out = (0, 0)
-        self.mix = (0, 0, 0)
-        self.mixed = (0, 0, 0)
-        self.diff = (0, 0, 0)
+        self.mix = (None, 0, 0)
+        self.mixed = (None, 0, 0)
+        self.diff = (None, 0, 0)
         self.low_i = [0, 0]
         self.low_q = [0, 0]
-        self.low_chan = 0
-        self.error = (0, 0)
+        self.low_chan = None
+        self.error = (None, 0)
         self.vector = [None] * (VECTOR_STAGES + 1)
         self.residual = [0, 0]
         self.lock = [0, 0]
-        self.products = (0, 0, 0)
-        self.product_sums = (0, 0, 0)
+        self.products = (None, 0, 0)
+        self.product_sums = (None, 0, 0)
         self.stream_read = (0, 0, 0, 0, 0, 0)
         self.stream_mult = (0, 0, 0, 0, 0, 0)
         self.stream_prod = (0, 0, 0, 0, 0, 0)
@@ -233,30 +236,41 @@ class LaneModel:
 
         # low-pass
         c, in_i, in_q = self.mixed
-        diff = (c, (in_i - self.low_i[c]) >> lp_shift,
-                (in_q - self.low_q[c]) >> lp_shift)
+        if c is None:
+            diff = (None, 0, 0)
+        else:
+            diff = (c, (in_i - self.low_i[c]) >> lp_shift,
+                    (in_q - self.low_q[c]) >> lp_shift)
         low_i = list(self.low_i)
         low_q = list(self.low_q)
         c, step_i, step_q = self.diff
-        low_i[c] = wrap(low_i[c] + step_i, 32)
-        low_q[c] = wrap(low_q[c] + step_q, 32)
+        if c is not None:
+            low_i[c] = wrap(low_i[c] + step_i, 32)
+            low_q[c] = wrap(low_q[c] + step_q, 32)
         low_chan = c
 
         # phase detector and loop filter
         c = self.low_chan
-        error = (c, saturate(self.low_q[c] >> err_shift, 16))
+        if c is None:
+            error = (None, 0)
+        else:
+            error = (c, saturate(self.low_q[c] >> err_shift, 16))
         c, err = self.error
         products = (c, gain_kp * err, gain_ki * err)
         product_sums = self.products
         frequency = list(self.frequency)
         integrator = list(self.integrator)
         c, prop, integ = self.product_sums
-        integrator[c] = mask(integrator[c] + integ, 48)
-        frequency[c] = mask(self.integrator[c] + integ + prop, 48)
+        if c is not None:
+            integrator[c] = mask(integrator[c] + integ, 48)
+            frequency[c] = mask(self.integrator[c] + integ + prop, 48)
 
         # residual phase and amplitude
-        vector = [vector_start(self.low_chan, self.low_i[self.low_chan],
-                               self.low_q[self.low_chan])]
+        if self.low_chan is None:
+            vector = [None]
+        else:
+            vector = [vector_start(self.low_chan, self.low_i[self.low_chan],
+                                   self.low_q[self.low_chan])]
         for j in range(1, VECTOR_STAGES + 1):
             vector.append(vector_rotate(self.vector[j - 1], 2 * (j - 1)))
         residual = list(self.residual)

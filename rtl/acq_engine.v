@@ -367,22 +367,37 @@ module acq_engine (
 
     wire twid_issue = (twid_state == TWID_IDLE) & twid_req & engine_idle;
 
+    // The registers on the ports of u_twiddle are cleared on a clock edge,
+    // and the reset of this unit is asserted on one, so the memory never
+    // sees them change between two edges, whenever a core reset arrives.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            twiddle_enable_q <= 1'b0;
+            twiddle_write_q  <= 1'b0;
+            twiddle_addr_q   <= 8'd0;
+            twiddle_wdata_q  <= 32'd0;
+        end else begin
+            twiddle_enable_q <= twiddle_now | twid_issue;
+            twiddle_write_q  <= twid_issue & twid_write;
+            if (twiddle_now) begin
+                twiddle_addr_q <= exponent[7:0];
+            end else if (twid_issue) begin
+                twiddle_addr_q  <= twid_addr;
+                twiddle_wdata_q <= twid_wdata;
+            end
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             twid_state        <= TWID_IDLE;
             twid_ack_q        <= 1'b0;
-            twiddle_enable_q  <= 1'b0;
-            twiddle_write_q   <= 1'b0;
-            twiddle_addr_q    <= 8'd0;
-            twiddle_wdata_q   <= 32'd0;
             twiddle_read_d    <= 1'b0;
             twiddle_read_seen <= 1'b0;
             twiddle_q         <= 32'd0;
             twiddle_prev      <= 32'd0;
         end else begin
             twid_ack_q       <= (twid_state == TWID_RETURN);
-            twiddle_enable_q <= twiddle_now | twid_issue;
-            twiddle_write_q  <= twid_issue & twid_write;
             twiddle_read_d   <= twiddle_enable_q & ~twiddle_write_q;
             case (twid_state)
                 TWID_IDLE:   twid_state <= twid_issue ? TWID_ACCESS : TWID_IDLE;
@@ -390,12 +405,6 @@ module acq_engine (
                 TWID_RETURN: twid_state <= TWID_ACK;
                 default:     twid_state <= TWID_IDLE;
             endcase
-            if (twiddle_now) begin
-                twiddle_addr_q <= exponent[7:0];
-            end else if (twid_issue) begin
-                twiddle_addr_q  <= twid_addr;
-                twiddle_wdata_q <= twid_wdata;
-            end
             // Loads every cycle, as the bank read data registers do.
             twiddle_q <= twiddle_rdata;
             if (twiddle_read_d) begin

@@ -8,6 +8,8 @@ module clock_control #(
     input  wire              clk,
     input  wire              control_clk,
     input  wire              rst_n,
+    input  wire              acq_rst_n,
+    input  wire              dec_rst_n,
     input  wire              scan_en,
     input  wire [LANES-1:0]  lane_request,
     input  wire              acq_request,
@@ -36,21 +38,37 @@ module clock_control #(
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_stretch   <= {3*LANES{1'b0}};
-            acq_stretch    <= 3'd0;
-            dec_stretch    <= 3'd0;
             writer_stretch <= 3'd0;
         end else begin
             for (k = 0; k < LANES; k = k + 1)
                 lane_stretch[3*k +: 3] <= {lane_stretch[3*k +: 2], lane_request[k]};
-            acq_stretch    <= {acq_stretch[1:0], acq_request};
-            dec_stretch    <= {dec_stretch[1:0], dec_request};
             writer_stretch <= {writer_stretch[1:0], writer_request};
         end
     end
 
+    // The gates of the two units with memories that keep their contents
+    // through a reset take the units' resets, which are asserted on a
+    // clock edge. A request that a core reset drops between two edges is
+    // then still held by its stretch, so the gate never cuts an edge
+    // short, and the gate stays open while the unit is in reset, so the
+    // registers on the memory ports are cleared on clock edges.
+    always @(posedge control_clk or negedge acq_rst_n) begin
+        if (!acq_rst_n)
+            acq_stretch <= 3'd0;
+        else
+            acq_stretch <= {acq_stretch[1:0], acq_request};
+    end
+
+    always @(posedge control_clk or negedge dec_rst_n) begin
+        if (!dec_rst_n)
+            dec_stretch <= 3'd0;
+        else
+            dec_stretch <= {dec_stretch[1:0], dec_request};
+    end
+
     wire [LANES-1:0] lane_enable;
-    wire             acq_enable    = acq_request | (|acq_stretch);
-    wire             dec_enable    = dec_request | (|dec_stretch);
+    wire             acq_enable    = acq_request | (|acq_stretch) | ~acq_rst_n;
+    wire             dec_enable    = dec_request | (|dec_stretch) | ~dec_rst_n;
     wire             writer_enable = writer_request | (|writer_stretch);
 
     // ------------------------------------------------------------------

@@ -7,6 +7,8 @@ module core_regs #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 coef_rst_n,
+    input  wire                 twid_rst_n,
     input  wire                 preset_hold,
 
     input  wire                 request_toggle,
@@ -299,8 +301,12 @@ module core_regs #(
     // Coefficient and twiddle access
     // ------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The access registers take the resets of their units, which are
+    // asserted on a clock edge, so the address and data of an access never
+    // change between two edges when a core reset arrives. Only the request
+    // of the access that the reset cuts short can be taken or not.
+    always @(posedge clk or negedge coef_rst_n) begin
+        if (!coef_rst_n) begin
             coef_req   <= 1'b0;
             coef_write <= 1'b0;
             coef_addr  <= 8'd0;
@@ -320,8 +326,8 @@ module core_regs #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge twid_rst_n) begin
+        if (!twid_rst_n) begin
             twid_req   <= 1'b0;
             twid_write <= 1'b0;
             twid_addr  <= 8'd0;

@@ -442,18 +442,26 @@ module dec_engine #(
     wire apb_accept = coef_req & ~coef_busy & ~issue_mac;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             coef_busy <= 1'b0;
+        else if (apb_accept)
+            coef_busy <= 1'b1;
+        else if (coef_ack)
+            coef_busy <= 1'b0;
+    end
+
+    // The registers on the ports of u_fir_coef are cleared on a clock edge,
+    // and the reset of this unit is asserted on one, so the memory never
+    // sees them change between two edges, whenever a core reset arrives.
+    always @(posedge clk) begin
+        if (!rst_n) begin
             apb_write <= 1'b0;
             apb_addr  <= 8'd0;
             apb_wdata <= 16'd0;
         end else if (apb_accept) begin
-            coef_busy <= 1'b1;
             apb_write <= coef_write;
             apb_addr  <= coef_addr;
             apb_wdata <= coef_wdata;
-        end else if (coef_ack) begin
-            coef_busy <= 1'b0;
         end
     end
 
@@ -495,10 +503,20 @@ module dec_engine #(
             op_next[OP_APB]                 = 1'b1;
     end
 
+    // op0 and op0_coef drive the ports of u_fir_coef, so they are cleared
+    // on a clock edge as the registers of the host access are.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            op0      <= {OP_W{1'b0}};
+            op0_coef <= 8'd0;
+        end else begin
+            op0      <= op_next;
+            op0_coef <= coef_next;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            op0       <= {OP_W{1'b0}};
-            op0_coef  <= 8'd0;
             op1       <= {OP_W{1'b0}};
             op2       <= {OP_W{1'b0}};
             op3       <= {OP_W{1'b0}};
@@ -510,8 +528,6 @@ module dec_engine #(
             op9       <= {OP_W{1'b0}};
             in_select <= 5'd0;
         end else begin
-            op0       <= op_next;
-            op0_coef  <= coef_next;
             op1       <= op0;
             op2       <= op1;
             op3       <= op2;

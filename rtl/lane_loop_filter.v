@@ -13,6 +13,7 @@ module lane_loop_filter (
     input  wire        [4:0]  err_shift,
     input  wire        [23:0] gain_kp,
     input  wire        [23:0] gain_ki,
+    input  wire               low_live,
     input  wire               low_chan,
     input  wire signed [31:0] low_q,
     output reg         [47:0] freq0,
@@ -28,17 +29,23 @@ module lane_loop_filter (
 
     wire signed [15:0] error_next = in_range ? scaled[15:0] : {scaled[31], {15{~scaled[31]}}};
 
+    // The live flags follow the words of samples taken since the start,
+    // so the words that a start clears update no frequency word.
+    reg               error_live;
     reg               error_chan;
     reg signed [15:0] error;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            error_live <= 1'b0;
             error_chan <= 1'b0;
             error      <= 16'sd0;
         end else if (clear) begin
+            error_live <= 1'b0;
             error_chan <= 1'b0;
             error      <= 16'sd0;
         end else if (advance) begin
+            error_live <= low_live;
             error_chan <= low_chan;
             error      <= error_next;
         end
@@ -53,6 +60,7 @@ module lane_loop_filter (
     wire signed [12:0] ki_high = {1'b0, gain_ki[23:12]};
     wire signed [12:0] ki_low  = {1'b0, gain_ki[11:0]};
 
+    reg               part_live;
     reg               part_chan;
     reg signed [28:0] part_kp_high;
     reg signed [28:0] part_kp_low;
@@ -61,18 +69,21 @@ module lane_loop_filter (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            part_live    <= 1'b0;
             part_chan    <= 1'b0;
             part_kp_high <= 29'sd0;
             part_kp_low  <= 29'sd0;
             part_ki_high <= 29'sd0;
             part_ki_low  <= 29'sd0;
         end else if (clear) begin
+            part_live    <= 1'b0;
             part_chan    <= 1'b0;
             part_kp_high <= 29'sd0;
             part_kp_low  <= 29'sd0;
             part_ki_high <= 29'sd0;
             part_ki_low  <= 29'sd0;
         end else if (advance) begin
+            part_live    <= error_live;
             part_chan    <= error_chan;
             part_kp_high <= error * kp_high;
             part_kp_low  <= error * kp_low;
@@ -89,20 +100,24 @@ module lane_loop_filter (
     wire signed [47:0] sum_kp = (wide_kp_high <<< 12) + wide_kp_low;
     wire signed [47:0] sum_ki = (wide_ki_high <<< 12) + wide_ki_low;
 
+    reg               product_live;
     reg               product_chan;
     reg signed [47:0] product_kp;
     reg signed [47:0] product_ki;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            product_live <= 1'b0;
             product_chan <= 1'b0;
             product_kp   <= 48'sd0;
             product_ki   <= 48'sd0;
         end else if (clear) begin
+            product_live <= 1'b0;
             product_chan <= 1'b0;
             product_kp   <= 48'sd0;
             product_ki   <= 48'sd0;
         end else if (advance) begin
+            product_live <= part_live;
             product_chan <= part_chan;
             product_kp   <= sum_kp;
             product_ki   <= sum_ki;
@@ -120,8 +135,8 @@ module lane_loop_filter (
     wire [47:0] integ_new  = integ_old + product_ki;
     wire [47:0] freq_new   = integ_old + product_ki + product_kp;
 
-    wire update0 = advance & ~product_chan;
-    wire update1 = advance & product_chan;
+    wire update0 = advance & product_live & ~product_chan;
+    wire update1 = advance & product_live & product_chan;
     wire load0   = load & ~load_chan;
     wire load1   = load & load_chan;
 

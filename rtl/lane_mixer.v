@@ -11,6 +11,7 @@ module lane_mixer (
     input  wire signed [13:0] sample,
     input  wire signed [17:0] cosine,
     input  wire signed [17:0] negsine,
+    output reg                mixed_live,
     output reg                mixed_chan,
     output reg  signed [31:0] mixed_i,
     output reg  signed [31:0] mixed_q
@@ -25,6 +26,9 @@ module lane_mixer (
     wire signed [8:0] negsine_high = negsine[17:9];
     wire signed [9:0] negsine_low  = {1'b0, negsine[8:0]};
 
+    // The live flags mark the words of samples taken since the start, so
+    // that the words that a start clears are never taken as channel 0's.
+    reg               part_live;
     reg               part_chan;
     reg signed [22:0] part_i_high;
     reg signed [23:0] part_i_low;
@@ -33,18 +37,21 @@ module lane_mixer (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            part_live   <= 1'b0;
             part_chan   <= 1'b0;
             part_i_high <= 23'sd0;
             part_i_low  <= 24'sd0;
             part_q_high <= 23'sd0;
             part_q_low  <= 24'sd0;
         end else if (clear) begin
+            part_live   <= 1'b0;
             part_chan   <= 1'b0;
             part_i_high <= 23'sd0;
             part_i_low  <= 24'sd0;
             part_q_high <= 23'sd0;
             part_q_low  <= 24'sd0;
         end else if (advance) begin
+            part_live   <= 1'b1;
             part_chan   <= chan;
             part_i_high <= sample * cosine_high;
             part_i_low  <= sample * cosine_low;
@@ -67,14 +74,17 @@ module lane_mixer (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            mixed_live <= 1'b0;
             mixed_chan <= 1'b0;
             mixed_i    <= 32'sd0;
             mixed_q    <= 32'sd0;
         end else if (clear) begin
+            mixed_live <= 1'b0;
             mixed_chan <= 1'b0;
             mixed_i    <= 32'sd0;
             mixed_q    <= 32'sd0;
         end else if (advance) begin
+            mixed_live <= part_live;
             mixed_chan <= part_chan;
             mixed_i    <= sum_i;
             mixed_q    <= sum_q;

@@ -8,6 +8,7 @@ module lane_vector (
     input  wire               advance,
     input  wire               clear,
     input  wire        [23:0] lock_level,
+    input  wire               low_live,
     input  wire               low_chan,
     input  wire signed [31:0] low_i,
     input  wire signed [31:0] low_q,
@@ -91,8 +92,10 @@ module lane_vector (
     wire [WIDTH*(STAGES+1)-1:0]   y_chain;
     wire [Z_WIDTH*(STAGES+1)-1:0] z_chain;
 
-    // Only the live flags are cleared at a start. Vectors left in the
-    // stages from before a stop are dropped at the end of the pipeline.
+    // Only the live flags are cleared at a start. A vector is live when
+    // its low-pass word is, so neither the words that the start clears
+    // nor the vectors left in the stages from before a stop write a
+    // residual or a lock bit.
     reg                      entry_live;
     reg                      entry_chan;
     reg signed [WIDTH-1:0]   entry_x;
@@ -105,7 +108,7 @@ module lane_vector (
         else if (clear)
             entry_live <= 1'b0;
         else if (advance)
-            entry_live <= 1'b1;
+            entry_live <= low_live;
     end
 
     always @(posedge clk or negedge rst_n) begin

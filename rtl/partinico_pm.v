@@ -90,18 +90,27 @@ module partinico_pm #(
         .q     (core_in_apb)
     );
 
-    // Each engine takes its reset from a copy of the synchronizer beside
-    // it. The pin asserts the copy at once, and the copy releases one
-    // cycle after the synchronizer, so the long reset nets are timed as
-    // plain data.
-    always @(posedge control_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            acq_reset_q <= 1'b0;
-            dec_reset_q <= 1'b0;
-        end else begin
-            acq_reset_q <= core_reset_n;
-            dec_reset_q <= core_reset_n;
-        end
+    // The acquisition engine and the decimator each take their reset from
+    // a copy beside them, so the long reset nets are timed as plain data.
+    // The copies follow the pin through a synchronizer without a reset,
+    // so they are asserted as well as released on a clk_core edge, three
+    // edges after the pin. The registers that drive the coefficient and
+    // twiddle memories, the host accesses to those memories and the root
+    // gates of their clocks take these copies, so none of them changes
+    // between two edges and a core reset writes no word but the one
+    // being written.
+    wire core_rst_edge_n;
+
+    sync_bit u_core_reset_edge (
+        .clk   (control_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n),
+        .q     (core_rst_edge_n)
+    );
+
+    always @(posedge control_clk) begin
+        acq_reset_q <= core_rst_edge_n;
+        dec_reset_q <= core_rst_edge_n;
     end
 
     assign acq_reset_n = test_mode ? core_rst_n : acq_reset_q;
@@ -217,6 +226,8 @@ module partinico_pm #(
     ) u_core_regs (
         .clk               (control_clk),
         .rst_n             (core_reset_n),
+        .coef_rst_n        (dec_reset_n),
+        .twid_rst_n        (acq_reset_n),
         .preset_hold       (preset_hold),
         .request_toggle    (request_toggle),
         .request_write     (request_write),
@@ -376,6 +387,8 @@ module partinico_pm #(
         .clk            (clk_core),
         .control_clk    (control_clk),
         .rst_n          (core_reset_n),
+        .acq_rst_n      (acq_reset_n),
+        .dec_rst_n      (dec_reset_n),
         .scan_en        (scan_en),
         .lane_request   (lane_request),
         .acq_request    (acq_request),

@@ -130,9 +130,11 @@ module tracking_lane (
     wire        [47:0] freq1;
     wire signed [17:0] cosine;
     wire signed [17:0] negsine;
+    wire               mixed_live;
     wire               mixed_chan;
     wire signed [31:0] mixed_i;
     wire signed [31:0] mixed_q;
+    wire               low_live;
     wire               low_chan;
     wire signed [31:0] low_i;
     wire signed [31:0] low_q;
@@ -163,6 +165,7 @@ module tracking_lane (
         .sample     (sample_q),
         .cosine     (cosine),
         .negsine    (negsine),
+        .mixed_live (mixed_live),
         .mixed_chan (mixed_chan),
         .mixed_i    (mixed_i),
         .mixed_q    (mixed_q)
@@ -174,9 +177,11 @@ module tracking_lane (
         .advance    (advance),
         .clear      (start),
         .lp_shift   (lp_shift_q),
+        .mixed_live (mixed_live),
         .mixed_chan (mixed_chan),
         .mixed_i    (mixed_i),
         .mixed_q    (mixed_q),
+        .low_live   (low_live),
         .low_chan   (low_chan),
         .low_i      (low_i),
         .low_q      (low_q)
@@ -193,6 +198,7 @@ module tracking_lane (
         .err_shift  (err_shift_q),
         .gain_kp    (gain_kp_q),
         .gain_ki    (gain_ki_q),
+        .low_live   (low_live),
         .low_chan   (low_chan),
         .low_q      (low_q),
         .freq0      (freq0),
@@ -205,6 +211,7 @@ module tracking_lane (
         .advance    (advance),
         .clear      (start),
         .lock_level (lock_level_q),
+        .low_live   (low_live),
         .low_chan   (low_chan),
         .low_i      (low_i),
         .low_q      (low_q),
