@@ -14,6 +14,7 @@ from model.lane import LaneModel  # noqa: E402
 
 SAMPLE_RATE = 75e6
 FRAME = 300
+LOCK_ZERO_FRAME = 23
 
 # ----------------------------------------------------------------------
 # Word layouts, most significant field first
@@ -82,8 +83,8 @@ class Scenario:
     def config(self, index):
         frame, offset = divmod(index, FRAME)
         start = offset == 0
-        # run: on from frame 2, off for frames 30 to 33, on again after
-        run = int(2 <= frame < 30 or frame >= 34)
+        # run: on from frame 2, off for frames 16, 22 and 30 to 33
+        run = int(2 <= frame < 16 or 17 <= frame < 22 or 23 <= frame < 30 or frame >= 34)
         # after the reset at frame 36 the frequency words are reloaded
         if start and frame == 37:
             return dict(run=run, freq_load=1, freq_load_chan=0,
@@ -109,6 +110,10 @@ class Scenario:
         gain_kp = 7200000 if frame < 24 else 4800000
         gain_ki = 7200 if frame < 24 else 14400
         lock_level = 1500000 if frame < 26 else 1000000
+        # Every vector after the start in that frame sets its lock bit, so
+        # the order of the first lock bits shows.
+        if frame == LOCK_ZERO_FRAME:
+            lock_level = 0
         return dict(run=run, freq_load=load, freq_load_chan=load_chan,
                     freq_load_value=load_value, gain_kp=gain_kp,
                     gain_ki=gain_ki, lp_shift=3, err_shift=12,
@@ -159,6 +164,8 @@ def build(frames, seed):
         inputs.append(pack(INPUT_FIELDS, {}, field_width(INPUT_FIELDS)))
 
     last = {}
+    restarts = 0
+    has_run = False
     for index in range(scenario.total):
         chan = index & 1
         values = scenario.config(index)
@@ -169,7 +176,16 @@ def build(frames, seed):
         values["sample_chan"] = chan
         values["frame_start"] = int(index % FRAME == 0)
 
+        # A restart must find channel 0's frequency word apart from its
+        # integrator, or losing the proportional part would not show.
+        start = values["frame_start"] and values["run"] and not model.running
+        if start and has_run:
+            if model.frequency[0] == model.integrator[0]:
+                sys.exit("frame %d: channel 0 restarts with no proportional part" % (index // FRAME))
+            restarts += 1
+
         out = model.step(values)
+        has_run = has_run or model.running
         expected.append(pack(OUTPUT_FIELDS, out, field_width(OUTPUT_FIELDS)))
 
         values["sample_en"] = 1
@@ -186,9 +202,12 @@ def build(frames, seed):
                 values["reset"] = int(2 <= cycle < 5)
                 inputs.append(pack(INPUT_FIELDS, values, field_width(INPUT_FIELDS)))
             model.reset()
+            has_run = False
 
     for _ in range(8):
         inputs.append(pack(INPUT_FIELDS, idle_cycle(last), field_width(INPUT_FIELDS)))
+    if scenario.total > FRAME * 34 and restarts < 3:
+        sys.exit("only %d restarts under a proportional gain" % restarts)
     return inputs, expected, model
 
 

@@ -90,24 +90,130 @@ module tb_tracking_lane;
     always #3.333 clk_core = ~clk_core;
 
     // ------------------------------------------------------------------
-    // Drive and compare
+    // Counters
     // ------------------------------------------------------------------
 
-    // Inputs change on the falling edge. The results of the cycle driven
-    // at falling edge n stand at the ports from the second rising edge
-    // after it, so they are compared at falling edge n + 2.
     integer cycle;
     integer compared;
     integer errors;
     integer cic_updates;
     reg     enable_seen [0:1];
 
+    // ------------------------------------------------------------------
+    // Start rule
+    // ------------------------------------------------------------------
+
+    // Offsets from a start m0 to the first port value that a processed
+    // sample may change. The first sample processed is m0 + 1 on channel 1
+    // and m0 + 2 on channel 0, and the output timing puts mon_freq 8, lock
+    // 14 and mon_residual 16 enabled cycles behind their sample.
+    localparam integer FREQ_FIRST0     = 10;
+    localparam integer FREQ_FIRST1     = 9;
+    localparam integer RESIDUAL_FIRST0 = 18;
+    localparam integer RESIDUAL_FIRST1 = 17;
+    localparam integer LOCK_FIRST0     = 16;
+    localparam integer LOCK_FIRST1     = 15;
+
+    integer     driven;
+    reg         lane_running;
+    integer     start_at;
+    reg         start_load;
+    reg         start_lock_zero;
+    reg  [47:0] held_freq [0:1];
+    reg         lock1_seen;
+    integer     starts_checked;
+    integer     lock_zero_starts;
+
+    task check_start_rule;
+        integer offset;
+        begin
+            offset = compared - start_at;
+            if (start_at >= 0 && offset >= 0 && offset < RESIDUAL_FIRST0) begin
+                if (offset == 0)
+                    starts_checked = starts_checked + 1;
+
+                // Frequency words keep their values until the first update
+                if (offset <= 1)
+                    held_freq[mon_chan] = mon_freq;
+                else if (!start_load && mon_freq !== held_freq[mon_chan]
+                         && offset < (mon_chan ? FREQ_FIRST1 : FREQ_FIRST0)) begin
+                    errors = errors + 1;
+                    $display("ERROR start at enabled cycle %0d: frequency word of channel %0d changed in cycle m0 + %0d",
+                             start_at, mon_chan, offset);
+                end
+
+                // No residual or lock bit before the first processed vector
+                if (offset >= 1 && mon_residual !== 24'd0
+                    && offset < (mon_chan ? RESIDUAL_FIRST1 : RESIDUAL_FIRST0)) begin
+                    errors = errors + 1;
+                    $display("ERROR start at enabled cycle %0d: residual of channel %0d written by cycle m0 + %0d",
+                             start_at, mon_chan, offset);
+                end
+                if ((lock[0] !== 1'b0 && offset < LOCK_FIRST0) || (lock[1] !== 1'b0 && offset < LOCK_FIRST1)) begin
+                    errors = errors + 1;
+                    $display("ERROR start at enabled cycle %0d: lock %b in cycle m0 + %0d", start_at, lock, offset);
+                end
+
+                // At lock level 0 every vector sets its bit, channel 1's first
+                if (start_lock_zero) begin
+                    if (offset == 0)
+                        lock_zero_starts = lock_zero_starts + 1;
+                    if (lock[1] === 1'b1)
+                        lock1_seen = 1'b1;
+                    if (lock[0] === 1'b1 && !lock1_seen) begin
+                        errors = errors + 1;
+                        $display("ERROR start at enabled cycle %0d: lock bit 0 rose before bit 1", start_at);
+                    end
+                    if (offset == RESIDUAL_FIRST0 - 1 && lock !== 2'b11) begin
+                        errors = errors + 1;
+                        $display("ERROR start at enabled cycle %0d: lock %b at lock level 0", start_at, lock);
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Starts are found from the driven inputs, as the lane decodes them
+    task note_start;
+        input [INPUT_BITS-1:0] word;
+        begin
+            if (word[197])
+                lane_running = 1'b0;
+            else if (word[196]) begin
+                if (word[194] && word[193] && !lane_running) begin
+                    start_at        = driven;
+                    start_load      = word[49];
+                    start_lock_zero = word[121:98] == 24'd0;
+                    lock1_seen      = 1'b0;
+                end
+                if (word[194])
+                    lane_running = word[193];
+                driven = driven + 1;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Drive and compare
+    // ------------------------------------------------------------------
+
+    // Inputs change on the falling edge. The results of the cycle driven
+    // at falling edge n stand at the ports from the second rising edge
+    // after it, so they are compared at falling edge n + 2.
     initial begin
         errors      = 0;
         compared    = 0;
         cic_updates = 0;
         enable_seen[0] = 1'b0;
         enable_seen[1] = 1'b0;
+        driven           = 0;
+        lane_running     = 1'b0;
+        start_at         = -1;
+        start_load       = 1'b0;
+        start_lock_zero  = 1'b0;
+        lock1_seen       = 1'b0;
+        starts_checked   = 0;
+        lock_zero_starts = 0;
 
         for (cycle = 0; cycle < INPUT_CYCLES + 2; cycle = cycle + 1) begin
             @(negedge clk_core);
@@ -129,6 +235,7 @@ module tb_tracking_lane;
                     end
                     if (cic_valid === 1'b1)
                         cic_updates = cic_updates + 1;
+                    check_start_rule;
                 end
                 compared = compared + 1;
             end else if (cic_valid !== 1'b0) begin
@@ -139,6 +246,7 @@ module tb_tracking_lane;
             enable_seen[1] = enable_seen[0];
             if (cycle < INPUT_CYCLES) begin
                 drive = stimulus[cycle];
+                note_start(stimulus[cycle]);
                 enable_seen[0] = stimulus[cycle][196];
                 core_rst_n = (cycle >= 3) && !stimulus[cycle][197];
             end else begin
@@ -155,9 +263,14 @@ module tb_tracking_lane;
             errors = errors + 1;
             $display("ERROR no CIC output was checked");
         end
+        if (starts_checked < 2 || lock_zero_starts == 0) begin
+            errors = errors + 1;
+            $display("ERROR start rule checked at %0d starts, %0d of them at lock level 0", starts_checked, lock_zero_starts);
+        end
 
         $display("FIGURE lane_unit_enabled_cycles %0d", compared);
         $display("FIGURE lane_unit_cic_updates %0d", cic_updates);
+        $display("FIGURE lane_unit_starts %0d", starts_checked);
         if (errors != 0)
             $fatal(1, "FAIL lane unit test, %0d mismatches", errors);
         $display("PASS lane unit test");
