@@ -84,6 +84,7 @@
       "+test=resets +seed=3",
       "+test=enable +seed=5",
       "+test=review +seed=7",
+      "+test=restart",
       "+test=cuts",
       "+test=rounding"
     ]

@@ -68,7 +68,8 @@
       "+test=rates",
       "+test=resets +seed=3",
       "+test=enable +seed=5",
-      "+test=review +seed=7"
+      "+test=review +seed=7",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

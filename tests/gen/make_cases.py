@@ -980,6 +980,91 @@ def review():
     return program
 
 
+# Lane starts on samples of 4000 in every channel. The first start has
+# only coefficient word 9 at -1, so its first FIR1 record of stream 0 is
+# one CIC output negated. The restart that follows a core reset runs under
+# a proportional gain with FIR1 taps 0 to 9 at -1.
+START_COEFFICIENTS = [0] * 9 + [-32768] + [0] * 150
+RESTART_COEFFICIENTS = [-32768] * 10 + [0] * 150
+RESTART_KP = 0x100000
+RESTART_LEVEL = 1000
+RESTART_RUN = 3500
+
+
+def restart_word(channel):
+    return round((1e6 + 3e6 * channel) / 75e6 * 2 ** 48)
+
+
+def restart():
+    """A lane start from reset, and a restart under a proportional gain."""
+    program = new_program("restart")
+    start_checks(program)
+
+    # One sample a channel at a step of a quarter cycle leaves every tone at
+    # the sine's peak, where a step of 0 holds it. With the noise seed 0
+    # the noise term is 0, so every later sample is 32767 x 4005 >> 15,
+    # less the offset of 4, which is 4000.
+    program.noise(0)
+    for channel in range(NCH):
+        program.tone(channel, 1 << 30, 4005, clear=True)
+    program.stream(2)
+    for channel in range(NCH):
+        program.tone(channel, 0, 4005)
+    program.at(program.enabled)
+
+    # Start of lane 0 at enabled cycle 300 with zero gains and frequency words
+    load_coefficients(program, check=False, words=START_COEFFICIENTS)
+    program.write(LOOP_SHIFT, 0x0A00)
+    program.write(LOCK_LEVEL, 0xFFFFFF)
+    program.write(CTRL, 0x10001)
+    program.reader(True)
+    program.stream(FRAME * 13 - program.enabled)
+    program.records(NSTREAMS + 1)
+
+    # Core reset, settings and loads while lane 0 is stopped, start at 900
+    program.at(program.enabled - 20)
+    program.reader(False)
+    program.expect(EXPECT_IDLE, DONT_CARE)
+    program.reset(True, False)
+    program.read_core_ready()
+    program.resync_model()
+    load_coefficients(program, check=False, words=RESTART_COEFFICIENTS)
+    program.write(GAIN_KP, RESTART_KP)
+    program.write(GAIN_KI, 0)
+    program.write(LOOP_SHIFT, 0x0A00)
+    program.write(LOCK_LEVEL, RESTART_LEVEL)
+    program.read(GAIN_KP, RESTART_KP, 0xFFFFFF)
+    program.reader(True)
+    base = program.enabled
+    begin = base + FRAME * 3
+    restart_at = begin + (RESTART_RUN // FRAME + 2) * FRAME
+    program.stream(restart_at + FRAME * 23 - program.enabled)
+    for channel in (0, 1):
+        program.at(base + FRAME * channel + 40)
+        word = restart_word(channel)
+        program.write(FREQ_LO, word & 0xFFFFFFFF)
+        program.write(FREQ_HI, (word >> 32) | (channel << 24))
+    program.at(begin - FRAME + 40)
+    program.write(CTRL, 0x10001)
+    program.at(begin + FRAME + 60)
+    program.expect(EXPECT_IDLE, 0)
+
+    # Lane 0 stops after 3,500 cycles and starts again one frame later. The
+    # reader pauses meanwhile, because a set of records takes more than a
+    # frame to read and would hold the writes past their frame starts.
+    program.at(begin + RESTART_RUN - FRAME)
+    program.reader(False)
+    program.at(begin + RESTART_RUN)
+    program.write(CTRL, 0x10000)
+    program.at(restart_at - FRAME + 40)
+    program.read(CTRL, 0x10000, 0x3FFFF)
+    program.write(CTRL, 0x10001)
+    program.reader(True)
+    program.drain()
+    final_lock(program)
+    return program
+
+
 RUNS = {
     "workload": workload,
     "acquisition": acquisition,
@@ -990,6 +1075,7 @@ RUNS = {
     "review": review,
     "cuts": cuts,
     "rounding": rounding,
+    "restart": restart,
 }
 
 
