@@ -42,7 +42,7 @@ The ADC capture logic should therefore be placed along the west edge of the bloc
 2 Clocks
 --------
 
-``clk_core`` runs at 150 MHz, twice the ADC sample rate of one channel, and ``pclk`` at 50 MHz.
+``clk_core`` runs at 150 MHz, twice the ADC sample rate of one channel, and ``pclk`` at 10 to 50 MHz, timed at 50 MHz.
 The two clocks are asynchronous, and all crossings between them are inside the block.
 In scan shift both clocks run at 25 MHz.
 
@@ -65,7 +65,7 @@ The Liberty views carry these latencies, so the chip balances its tree to the cl
 
 ``core_rst_n`` and ``presetn`` are active low, asserted asynchronously and released inside the block through synchronizers.
 Both clocks must run while either reset is asserted.
-Each reset must be held for at least 10 ``pclk`` cycles (30 ``clk_core`` cycles), as derived in the chapter on the front end, control and records of the specification (section 7.2).
+Each reset must be held for at least 10 ``pclk`` cycles and 30 ``clk_core`` cycles, as derived in the chapter on the front end, control and records of the specification (section 7.2).
 The two resets may be asserted and released in either order, and a reset of one domain alone is allowed, with the effect given in section 7.3 of that chapter.
 A register, coefficient or twiddle write that a reset cuts may or may not take effect, so the host software must write it again after the reset.
 

@@ -21,7 +21,7 @@ Port               Dir  Width            Clock     Edge   Function
 =================  ===  ===============  ========  =====  ==================================================
 clk_core           in   1                          south  Core clock, 150 MHz
 core_rst_n         in   1                async     south  Core reset, active low
-pclk               in   1                          east   APB clock, 50 MHz, asynchronous to clk_core
+pclk               in   1                          east   APB clock, 10 to 50 MHz, asynchronous to clk_core
 presetn            in   1                async     east   APB reset, active low
 adc_sample         in   14*LANES         clk_core  west   Samples, lane k on bits [14k+13:14k]
 adc_valid          in   1                clk_core  west   Sample enable
@@ -30,7 +30,7 @@ status_lock        out  2*LANES          clk_core  east   Bit c is high while ch
 status_acq_busy    out  1                clk_core  east   Acquisition from capture start until the seed is loaded
 status_overflow    out  1                clk_core  east   Sticky record overflow (STATUS.overflow)
 status_idle        out  1                clk_core  east   Every root clock gate except control is closed
-paddr              in   12               pclk      east   Byte address, bits [1:0] are ignored
+paddr              in   12               pclk      east   Byte address, word aligned (1.4)
 psel               in   1                pclk      east   APB select
 penable            in   1                pclk      east   APB enable
 pwrite             in   1                pclk      east   APB write
@@ -71,13 +71,14 @@ A frame is 300 enabled cycles, which is 150 samples of each channel, and a frame
 ``time_sync`` is registered next to its pin.
 A rising edge latches ``sample_count`` as it stands when the edge is seen, and marks a sync record as pending.
 A later edge before the sync record is written replaces the latched value, so only the last edge is reported.
+``time_sync`` high when a core reset ends counts as a rising edge.
 
 1.4 APB
 -------
 
 The APB slave follows AMBA APB with wait states and error response.
 Inputs are registered at the pins, so every transfer has at least one wait state.
-A transfer to a ``pclk`` register completes in the second cycle of the access phase.
+A transfer to a ``pclk`` register completes in the second cycle of the access phase, except a record read that meets the fetch of the first record after an empty FIFO (2.2).
 A transfer to a ``clk_core`` register waits, with ``pready`` low, until the core side has answered through a toggle handshake.
 This takes about 8 ``pclk`` cycles in all, and a coefficient or twiddle access also waits for its memory.
 The address and write data are held in ``pclk`` registers for the whole handshake.
@@ -200,7 +201,8 @@ REC_LOW and REC_HIGH.
 REC_LOW returns the low word of the head record.
 REC_HIGH returns the high word of the head record and removes the record.
 Both are refused with PSLVERR and read 0 when the FIFO is empty.
-The head record is fetched ahead of the read, so neither read waits for the FIFO memory.
+The head record is fetched ahead of the read, so a read does not wait for the FIFO memory.
+A read that arrives while the first record after an empty FIFO is being fetched waits up to two ``pclk`` cycles for it.
 
 3 Records
 =========
@@ -288,6 +290,7 @@ Decimator input streams of a lane read as zero while the lane produces no CIC ou
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
 Each reset is also carried into the other domain, where it is synchronized on assertion and release and used as a synchronous clear.
 The minimum lengths are given below, and they are derived in the resets section of the front end, control and records specification.
+A reset must last for both counts, so with ``pclk`` below 50 MHz the ``pclk`` count sets its length.
 Both clocks must run during a reset.
 
 ==========  ===========  ===============
@@ -333,3 +336,4 @@ A read that a core reset cuts short ends with PSLVERR or returns the value read 
 
 Asserting both resets together returns the block to its reset state.
 The order of release is free.
+A core register access ends with PSLVERR until the ``pclk`` side has seen the core's release, whichever reset is released first.

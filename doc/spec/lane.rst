@@ -136,7 +136,30 @@ A frequency load (``freq_load`` high in a frame-start cycle) writes ``freq_load_
 
 A vectoring CORDIC beside the loop reads yI[c] and yQ[c] in stage 5 and adds no latency to the loop. Its inputs are yI >>> 8 and yQ >>> 8, held in 25-bit signed x and y, which is enough because the low-pass outputs stay within 2^30 in magnitude. A vector with x < 0 is first negated and given z = 2^25, which is half a cycle in units of 2^-26 cycle. Then 18 micro-rotations (i = 0 to 17), two per stage in 9 stages, drive y to zero: for y >= 0 a step is x += y >>> i, y -= x >>> i, z += B(i), and for y < 0 the signs are reversed, with B(i) = round(atan(2^-i) / (2 pi) x 2^26). The x update is left out from i = 10 on, because it is then below the resolution of the amplitude. x and y are kept modulo 2^25 and z modulo 2^26.
 
-The residual phase of channel c is r = ((z + 2) >>> 2) modulo 2^24, a signed fraction of a cycle in units of 2^-24. Its error from the CORDIC is within 3e-6 cycle while the low-pass outputs exceed 2^26 in magnitude. The amplitude is the final x as an unsigned 25-bit value, which is 1.6468 sqrt(yI^2 + yQ^2) / 256. The residual register of channel c holds the result of sample n from enabled cycle n + 15 on, together with lock[c] = (amplitude >= lock_level).
+The residual phase of channel c is r = ((z + 2) >>> 2) modulo 2^24, a signed fraction of a cycle in units of 2^-24. The amplitude is the final x as an unsigned 25-bit value, which is 1.6468 sqrt(yI^2 + yQ^2) / 256. The residual register of channel c holds the result of sample n from enabled cycle n + 15 on, together with lock[c] = (amplitude >= lock_level).
+
+While sqrt(yI^2 + yQ^2) is at least 2^26, r is within 9e-6 cycle of atan2(yQ, yI) / (2 pi). The bound is the sum of the worst case of each rounding, listed below, at the shortest CORDIC input vector, 2^18 - 1.5 LSB long. A rounding of y or x in a micro-rotation is less than 1 LSB and moves the angle by at most that much over the vector's length at that step.
+
+.. list-table:: Residual error budget
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source
+     - Worst case (cycle)
+   * - input truncation (>>> 8)
+     - 0.86e-6
+   * - rounding of y, i = 1 to 17
+     - 6.29e-6
+   * - rounding of x, i = 1 to 9
+     - 0.37e-6
+   * - angle left after i = 17
+     - 1.21e-6
+   * - angle table B(i) and output rounding
+     - 0.10e-6
+   * - total
+     - 8.83e-6
+
+The roundings seldom add up. ``scripts/cordic_error.py`` runs the vectoring CORDIC bit-exactly, checks it against the model and fails when an error exceeds 9e-6 cycle. Its default run (4,000,000 random vectors of magnitude 2^26 to 2^30, log-uniform, seed 1) finds at most 4.3e-6 cycle, at yI = 25656282 and yQ = 64147468, and a run of 16,000,000 vectors of magnitude 2^26 to 2^26.1 (seed 3) finds at most 4.9e-6 cycle.
 
 2.7 Pilot correction and streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,9 +209,11 @@ The bit-exact model returns these values for each enabled cycle, so that a testb
 4 Start, stop and freeze
 ------------------------
 
-The lane samples ``run`` only in frame-start cycles. When ``run`` is high in a frame-start cycle of a stopped lane, that cycle is a start. It clears the NCO phases, the mixer, the low-pass accumulators, the error and loop pipeline, the residuals, the lock bits and the CIC integrators. The comb delays read as zero until the first comb sequence after the start has rewritten them, which has the effect of a clear. The frequency words and the integrators of the loop keep their values. The sample of the start cycle is not processed, so the first frame after a start holds 149 samples of channel 0 and 150 of channel 1.
+The lane samples ``run`` only in frame-start cycles. When ``run`` is high in a frame-start cycle m0 of a stopped lane, that cycle is a start. It clears the NCO phases, the mixer, the low-pass accumulators, the error and loop pipeline, the residuals, the lock bits and the CIC integrators. The comb delays read as zero until the first comb sequence after the start has rewritten them, which has the effect of a clear. The frequency words and the integrators of the loop keep their values. The sample of the start cycle is not processed, so the first frame after a start holds 149 samples of channel 0 and 150 of channel 1.
 
-The long pipelines are not cleared. Their stages carry a live flag instead, which a start clears. Until the first live word reaches its end, the sine/cosine pipeline gives zeros to the mixer, the CORDIC writes no residual or lock bit, and the pilot stages give zeros to the CIC. The effect is that of a cleared pipeline, except that the residuals stay 0 until the first vector read after the start comes out. The CIC outputs keep their old values until the first ``cic_valid`` after the start.
+Stages 1 to 7 of the loop pipeline carry a live flag beside their channel, which a start clears, so a cleared word is the data of no channel. The first live word of each channel is therefore its first sample processed after the start. No frequency word or integrator changes before the update from its channel's first sample processed after the start.
+
+The long pipelines are not cleared. Their stages carry a live flag instead, which a start clears. Until the first live word reaches its end, the sine/cosine pipeline gives zeros to the mixer and the pilot stages give zeros to the CIC. The CORDIC writes no residual or lock bit of a channel until the vector of that channel's first sample processed after the start comes out (sample m0 + 1 for channel 1, m0 + 2 for channel 0), so both residuals stay 0 until then. Otherwise the effect is that of a cleared pipeline. The CIC outputs keep their old values until the first ``cic_valid`` after the start.
 
 When ``run`` is low in a frame-start cycle of a running lane, the lane stops in that cycle, and that sample is not processed. A stopped lane freezes every register except the monitor outputs and the frequency load path. Its CIC outputs are stale, and the top ignores them.
 

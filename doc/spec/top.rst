@@ -98,7 +98,7 @@ The top cannot deliver a seed at the frame start at which the engine sees its ta
 It therefore holds ``seed_valid`` and applies it at the next frame start.
 The engine must raise ``seed_valid`` at its 17th tap frame start after the capture start (the capture start being number 0), so that the seed is loaded at the 18th frame start, 5,400 enabled cycles after the capture start.
 ``status_acq_busy`` and STATUS.acq_busy stay high while the seed waits and until it stands in the lane's frequency register, three cycles after the frame start that loads it, and STATUS.acq_done is set then.
-Busy rises through the tap, engine and status registers and falls through the load path, which are of nearly equal length, so it lasts 5,398 cycles in simulation when the enable has no gaps.
+Busy rises through the tap, engine and status registers and falls through the load path, which are of nearly equal length, so it lasts 5,398 cycles for an even channel and 5,397 for an odd one in simulation when the enable has no gaps.
 
 3 Pilot correction
 ------------------
@@ -120,11 +120,11 @@ The partial sums drop low bits with floor shifts of 8 between the digits, which 
    * - 1
      - capture of r_p, F_p and the index
    * - 2
-     - low 24 bits of F_p - F_nom with the borrow, r_p times each digit of S
+     - low 24 bits of the difference F_p - F_nom modulo 2^48 with the borrow, r_p times each digit of S
    * - 3
      - high 24 bits of the difference, first phase sum
    * - 4
-     - sat40 of the difference, second phase sum, which is (r_p x S) >>> 16
+     - sat40 of the difference read as a signed 48-bit word, second phase sum, which is (r_p x S) >>> 16
    * - 5
      - c_phase by sat24, each half of the difference times each digit of S
    * - 6
@@ -209,7 +209,7 @@ An access to a core register runs as follows:
 A transfer to a simple core register takes 8 ``pclk`` cycles (160 ns) from the setup phase to the end of the transfer in simulation, against 3 cycles (60 ns) for a ``pclk`` register.
 A coefficient or twiddle access keeps its request to the unit high until the unit acknowledges, and the answer follows the acknowledge.
 The core side checks the refusal rules of ACQ_CTRL, FREQ_HI and TWID_DATA itself and answers with the error flag.
-REC_LOW and REC_HIGH answer from the prefetched head record as fast as a ``pclk`` register.
+REC_LOW and REC_HIGH answer from the prefetched head record as fast as a ``pclk`` register, except while the first record after an empty FIFO is being fetched (8.2).
 
 7 Resets
 --------
@@ -244,10 +244,10 @@ The distribution registers assert with the pin, so they leave the minimum length
      - Length
      - Derivation
    * - core_rst_n
-     - 10 pclk cycles (30 clk_core cycles)
+     - 10 pclk cycles and 30 clk_core cycles
      - 2 pclk cycles to carry the reset, 3 for the pointer and toggle synchronizers to show the cleared core, 1 for the read-side clear, and 4 of margin for the asynchronous sampling
    * - presetn
-     - 10 pclk cycles (30 clk_core cycles)
+     - 10 pclk cycles and 30 clk_core cycles
      - 2 clk_core cycles to carry the reset, 3 for the request synchronizer and 1 for the answer reload (6 clk_core cycles, 40 ns), then 3 pclk cycles for the answer synchronizer and 1 for the reload on the APB side (80 ns), which is 120 ns or 6 pclk cycles, 7 with the alignment to ``pclk``, and 3 of margin
 
 The release is counted in ``clk_core`` edges after ``core_rst_n`` rises.
@@ -300,6 +300,7 @@ The two two-port macros ``u_fifo_low`` and ``u_fifo_high`` share one address.
 Port A writes on the record writer's clock from a register stage, and the write pointer is published in Gray code by the same edge that writes the macros.
 Port B reads on ``pclk``.
 The read side prefetches the head record as soon as the FIFO is not empty, and the macros hold their read data until the next read, so REC_LOW and REC_HIGH answer without waiting for the memory.
+The prefetch of the first record after an empty FIFO ends two ``pclk`` cycles after FIFO_LEVEL shows the record, so a read that arrives before then waits up to two cycles for it.
 A read of REC_HIGH fetches the next record in the cycle that removes the head, so back-to-back record reads never wait either.
 FIFO_LEVEL is the synchronized write pointer minus the read pointer, so a record appears about four ``pclk`` cycles after it is written.
 
