@@ -466,7 +466,36 @@ The findings are listed below.
 
 The reviewer also worked the fitted resistances (0.440 to 0.447 ohm/um and 20 ohm a via, equal to sign-off's), the lane's rows and pins (490 pins in 513.5 um, clock pin at 0.40 of the edge), the floorplan's rows and channels, the north cut's arithmetic on the old spine (1,167 usable tracks against 1,465 wires), the other rows of the clock budget under the lane-pin buffers, the IR drop shares, the SRAM outputs against the 1.0 ns limit (about 25 fF against 64 fF) and shift mode's slews, and found that they close.
 
-7 Requests not taken
+7 Faults found at the ports
+---------------------------
+
+Two faults of the RTL were found by checking the design at its ports against the specification.
+They are listed below in the same form.
+
+.. list-table:: Faults found at the ports
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - P-1
+     - A lane start cleared the channel tag of every loop pipeline stage to 0, so the cleared words were taken as channel 0 data. Channel 0's frequency word was rewritten with its integrator, without Kp e, in the first enabled cycles after a start, and the residual CORDIC wrote the angle of a zero vector (0.2775 cycle) and a lock bit for channel 0 before channel 1's first residual.
+     - medium
+     - Stages 1 to 7 of the loop pipeline carry a live flag beside their channel, which a start clears. The flag gates both frequency updates and the CORDIC entry, and the model treats a cleared word as no channel's data.
+     - lane unit test with restarts under Kp and a start at lock level 0, start rule checked at the ports; restart run of the top bench
+     - fixed
+   * - P-2
+     - The registers on the ports of ``u_fir_coef`` and ``u_twiddle`` were cleared asynchronously by the core reset. A fall of ``core_rst_n`` inside the setup or hold window of a write edge could leave the write enable seen high with some address bits already cleared, and write another word that the host does not write again.
+     - medium
+     - The resets of the acquisition engine and the decimator, their host access registers and their root gate stretch are asserted on a ``clk_core`` edge, three edges after the pin. The memory port registers take a synchronous reset, and the two root gates stay open while their unit is in reset.
+     - none yet, because a zero-delay simulation cannot show the fault
+     - fixed in the RTL
+
+8 Requests not taken
 --------------------
 
 Two requests of the first review were not taken, for the reasons below.
@@ -474,7 +503,7 @@ Two requests of the first review were not taken, for the reasons below.
 * Goals on the sign-off figures for clock latency and skew were not added to the locked limits. Those figures count one level's registers only and leave out macro pins and the other level, so the project's flat clock script measures insertion and skew instead (DR-7).
 * The cell ceiling of each level was not set to the planned size. It stands at twice the estimate of each level, because synthesis settings alone can move a count by half. The size target of about 104,000 cells is met by the count of the project and by the choice of ``LANES`` at the first synthesis.
 
-8 Cases checked and found to close
+9 Cases checked and found to close
 ----------------------------------
 
 The reviews also worked the following cases through and found that they close.

@@ -288,6 +288,7 @@ Decimator input streams of a lane read as zero while the lane produces no CIC ou
 -----------------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
+The exceptions are the acquisition engine, the decimator and the host access to their memories, which the core reset reaches on a ``clk_core`` edge, three edges after ``core_rst_n`` falls.
 Each reset is also carried into the other domain, where it is synchronized on assertion and release and used as a synchronous clear.
 The minimum lengths are given below, and they are derived in the resets section of the front end, control and records specification.
 A reset must last for both counts, so with ``pclk`` below 50 MHz the ``pclk`` count sets its length.
@@ -328,6 +329,7 @@ A coefficient or twiddle access that the core had already handed to its unit com
 
 A write that either reset cuts short may or may not have taken effect, whether it ends with PSLVERR or without a response, so the host writes it again after the release.
 A coefficient or twiddle word can already be written when a core reset ends its transfer with PSLVERR, and it is kept because the memories are not cleared.
+A core reset at any instant writes no coefficient or twiddle word other than the one being written.
 A core register write can still be performed in the core about 20 ns after an APB reset has ended its transfer.
 A read that a core reset cuts short ends with PSLVERR or returns the value read before the reset.
 

@@ -282,7 +282,7 @@ No chain ends on the first stage of a synchronizer.
 --------
 
 Each clock domain has an active-low reset, ``core_rst_n`` for ``clk_core`` and ``presetn`` for ``pclk``.
-Each is asserted asynchronously and released through a synchronizer in that domain.
+Each is asserted asynchronously and released through a synchronizer in that domain, except in the acquisition engine and the decimator, whose core reset is asserted on a ``clk_core`` edge so that their memory ports never change between two edges.
 Each is also carried into the other domain, where it is synchronized on assertion and on release and used as a synchronous clear.
 Incoming FIFO pointers and handshake toggles pass one synchronizer stage more than that clear, so that a cleared side cannot see a stale value after its clear ends.
 While either reset is active, no handshake transfers, and no port accepts a transfer while the logic behind it is in reset.

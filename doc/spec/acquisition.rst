@@ -207,7 +207,7 @@ For a read, ``twid_rdata`` holds the word from the ack until the next read of th
 8 Reset
 -------
 
-``rst_n`` clears every register. An acquisition in progress is abandoned without a seed, and the result registers read 0.
+``rst_n`` clears every register. The registers on the ports of the twiddle table take it as a synchronous reset and clear at the first clock edge with ``rst_n`` low, and the others clear at once. An acquisition in progress is abandoned without a seed, and the result registers read 0.
 The banks and the twiddle table keep their contents, so a table loaded before a core reset is still valid after it.
 A twiddle access in flight at reset ends without ``twid_ack``, and a request still held after the reset is served then.
 

@@ -342,7 +342,7 @@ An access is taken in the first cycle in which the slot whose turn it is issues 
 9 Reset
 -------
 
-``rst_n`` clears every register, including the frame register, the drain timer, the stage counters and both lists. The memories keep their contents, but every filter restarts from x[n] = 0 for n < 0 because the first input after reset starts every sum. An entry that was waiting in a list at reset is lost. An access in flight at reset ends without ``coef_ack``, and a request that is still held when the reset ends is served after it.
+``rst_n`` clears every register, including the frame register, the drain timer, the stage counters and both lists. The registers on the ports of the coefficient memory take it as a synchronous reset and clear at the first clock edge with ``rst_n`` low, and the others clear at once. The memories keep their contents, but every filter restarts from x[n] = 0 for n < 0 because the first input after reset starts every sum. An entry that was waiting in a list at reset is lost. An access in flight at reset ends without ``coef_ack``, and a request that is still held when the reset ends is served after it.
 
 10 Verification
 ---------------

@@ -180,9 +180,9 @@ A gate is open while its request below is high and for three cycles after it dro
    * - Lane k
      - its CTRL run bit or its ``run`` input is set, it is not ``empty``, a frequency load is pending or delivered for it, it shows ``cic_valid``, or an acquisition on one of its channels is starting, armed or busy
    * - Acquisition
-     - it is not ``empty``, a start is being issued, a twiddle access is pending, or ``done``, ``seed_valid`` or ``twid_ack`` is high
+     - it is not ``empty``, a start is being issued, a twiddle access is pending, ``done``, ``seed_valid`` or ``twid_ack`` is high, or the unit is in reset
    * - Decimator
-     - it is not ``empty``, a coefficient access is pending or acknowledged, any lane gate is open, or ``frame_valid`` or ``out_valid`` is high
+     - it is not ``empty``, a coefficient access is pending or acknowledged, any lane gate is open, ``frame_valid`` or ``out_valid`` is high, or the unit is in reset
    * - Record writer
      - the decimator request is high, the writer holds records, or the APB reset is carried into the core
    * - Control
@@ -218,9 +218,14 @@ REC_LOW and REC_HIGH answer from the prefetched head record as fast as a ``pclk`
 ~~~~~~~~~~~~~
 
 ``core_rst_n`` and ``presetn`` each pass through a reset synchronizer in their own domain, which ``test_mode`` bypasses.
-Each lane, each broadcast stage, the acquisition engine and the decimator take the core reset from a distribution register of their own, placed beside them.
-The pin asserts each distribution register at once, as it does the synchronizer, and the synchronized reset releases it one ``clk_core`` cycle later, so each long reset net is a plain register path.
-``test_mode`` bypasses these registers as well.
+Each lane, each broadcast stage, the acquisition engine and the decimator take the core reset from a distribution register of their own, placed beside them, so each long reset net is a plain register path.
+The pin asserts the registers of the lanes and broadcast stages at once, as it does the synchronizer, and the synchronized reset releases them one ``clk_core`` cycle later.
+The registers of the acquisition engine and the decimator follow the pin through a two-stage synchronizer without reset, so they are asserted as well as released on a ``clk_core`` edge, three edges after the pin changes.
+These two resets also clear the coefficient and twiddle access registers of the core register block and the stretch of the two units' root gates, and each of the two gates stays open while its unit is in reset.
+The registers on the ports of ``u_fir_coef`` and ``u_twiddle`` take a synchronous reset.
+No port of these memories therefore changes between two clock edges during a core reset, and a core reset at any instant writes no coefficient or twiddle word other than the one being written.
+Every other core register is cleared asynchronously as soon as the pin falls.
+``test_mode`` bypasses the distribution registers as well.
 Each pin is also synchronized into the other domain through two stages and used there as a synchronous clear.
 Every incoming toggle and pointer has three synchronizer stages, one more than the carried reset, so the clear always arrives first.
 The request and answer synchronizers and the acknowledge flops take no reset.
@@ -234,7 +239,7 @@ While either reset is active, each acknowledge flop reloads from its synchronize
 
 The minimum lengths below cover the carried reset, the synchronizers and the reload of every handshake.
 Both clocks must run during a reset.
-The distribution registers assert with the pin, so they leave the minimum lengths unchanged.
+The distribution registers assert with the pin or, for the acquisition engine and the decimator, three ``clk_core`` edges after it, well inside the 30 ``clk_core`` cycles, so they leave the minimum lengths unchanged.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
