@@ -98,6 +98,7 @@ export CAP_MARGIN             = 30
 # against the clock budget's 1.40 ns, and a sharper slew at the pin takes
 # time off.
 export LANE_CLOCK_BUFFER      = sg13g2_buf_16
+export LANE_CLOCK_INVERTER    = sg13g2_inv_16
 
 # ======================================================================
 # Scan
