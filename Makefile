@@ -567,9 +567,9 @@ scan-sim-top: $(TOP)/final.def $(LANE)/final.def
 # Checks of the project that sign-off does not make
 # ======================================================================
 
-.PHONY: checks idle-power four-state loop-latency utilization
+.PHONY: checks idle-power four-state loop-latency utilization memory-reset-check residual-bound
 
-checks: loop-latency four-state utilization idle-power
+checks: loop-latency four-state utilization idle-power memory-reset-check residual-bound
 
 # The 6-channel block's loop latency is measured in one lane alone, and
 # the derivative's in every channel of its top
@@ -579,6 +579,22 @@ loop-latency:
 four-state: $(LANE)/synth.v $(TOP)/synth.v
 	scripts/four_state.sh $(FOUR_STATE_ARGS)
 	BUILD_DIR=$(CHECKS)/checks/four_state_netlist scripts/four_state.sh $(TOP)/synth.v $(LANE)/synth.v
+
+# The coefficient and twiddle memories keep their words through a core
+# reset, so the pin must reach no register on their ports, nor the enable
+# of the gate that clocks them, except through a register's data input.
+# A miss listed in signoff/pending stays open without failing the target.
+MEMORY_RESET := $(CHECKS)/checks/memory_reset_$(PRODUCT)
+
+memory-reset-check:
+	mkdir -p $(MEMORY_RESET)
+	status=0; python3 scripts/memory_reset_check.py --top $(PRODUCT) $(addprefix --parameter ,$(TOP_PARAMETERS)) \
+	    --cells scripts/memory_reset_cells.v --work $(MEMORY_RESET) $(TOP_RTL) > $(MEMORY_RESET)/check.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|memory-reset)' $(MEMORY_RESET)/check.log; scripts/listed_misses.sh $(MEMORY_RESET)/check.log $$status
+
+# The residual CORDIC against the bound of the lane chapter, section 2.6
+residual-bound:
+	python3 scripts/cordic_error.py
 
 utilization: $(LANE)/placed.def $(TOP)/placed.def $(LANE)/tracking_lane.lef
 	BUILD_DIR=$(CHECKS)/checks/utilization scripts/utilization.sh $(PRODUCT) \
@@ -844,7 +860,7 @@ eco-rehearsal: $(TOP)/final.def
 # CI and sign-off
 # ======================================================================
 
-CI_STEPS := synth-lane synth-top equiv-lane equiv-top \
+CI_STEPS := memory-reset-check residual-bound synth-lane synth-top equiv-lane equiv-top \
             place-lane early-lane check-floorplan-lane route-lane views-lane \
             place-top early-top check-floorplan-top route-top \
             equiv-final-lane equiv-final-top
@@ -856,7 +872,7 @@ CI_STEPS += scan-sim-lane scan-sim-top
 # took 37 minutes with the routed checks and the ECO stage of release
 # 3.0, on a machine that ran a sign-off beside them.
 CI_BESIDE := bench-lane bench-top partinico_pm12:bench-top
-CI_BESIDE += $(addprefix partinico_pm12:,synth-lane equiv-lane place-lane early-lane check-floorplan-lane route-lane \
+CI_BESIDE += $(addprefix partinico_pm12:,memory-reset-check synth-lane equiv-lane place-lane early-lane check-floorplan-lane route-lane \
              views-lane synth-top equiv-top place-top early-top check-floorplan-top route-top \
              equiv-final-lane equiv-final-top scan-sim-lane scan-sim-top)
 

@@ -492,8 +492,8 @@ They are listed below in the same form.
      - The registers on the ports of ``u_fir_coef`` and ``u_twiddle`` were cleared asynchronously by the core reset. A fall of ``core_rst_n`` inside the setup or hold window of a write edge could leave the write enable seen high with some address bits already cleared, and write another word that the host does not write again.
      - medium
      - The resets of the acquisition engine and the decimator, their host access registers and their root gate stretch are asserted on a ``clk_core`` edge, three edges after the pin. The memory port registers take a synchronous reset, and the two root gates stay open while their unit is in reset.
-     - none yet, because a zero-delay simulation cannot show the fault
-     - fixed in the RTL
+     - ``make memory-reset-check``, which holds every register on both memories' ports to no clear or set by the pin between clock edges; the root gate enables still take request terms that the pin clears at once, which is listed open in ``signoff/pending``
+     - fixed at the ports, gate enable open
 
 8 Requests not taken
 --------------------
