@@ -636,6 +636,8 @@ resets            each reset alone and both, in mid-traffic and across each cycl
 enable            enable drops of odd and even length, a pilot in the lowest lane, a restart of
                   lane 0 with a gap after its first pair, and a core reset in mid-stream
 review            staggered lane starts, odd bursts, pilot correction and a full FIFO
+restart           a start of lane 0 on constant samples with one FIR1 tap, then, after a core
+                  reset, a restart of lane 0 after one stopped frame under a proportional gain
 ================  ==============================================================================
 
 Every channel carries a tone of its own, so that a swapped channel shows in its records.

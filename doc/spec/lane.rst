@@ -247,7 +247,7 @@ The registers are dominated by the CIC (2,088, most of them the 70-bit integrato
 7 Verification
 --------------
 
-The lane testbench drives the lane from vectors that the bit-exact model writes and compares every output port in every enabled cycle. Its scenario holds beat notes of 10 MHz on channel 0 and 20 MHz with a ramp of 2 MHz per millisecond on channel 1, frequency loads of a stopped and of a running lane, a stop and a restart, a core reset in mid-stream followed by new loads, gain and lock-level changes, pilot corrections that include both full-scale words, and enable gaps of 1, 2, 3 and 6 cycles, during which the other inputs carry random values. The scenario must end with channel 0 locked and its decimated frequency within 100 Hz of the tone. A second testbench runs two lanes side by side, applies a quarter-cycle phase step to one of them and counts the cycles from the stepped sample in the sample register to the first difference of the frequency registers. Both run with ``tools/sim_lane_unit.sh``.
+The lane testbench drives the lane from vectors that the bit-exact model writes and compares every output port in every enabled cycle. Its scenario holds beat notes of 10 MHz on channel 0 and 20 MHz with a ramp of 2 MHz per millisecond on channel 1, frequency loads of a stopped and of a running lane, a stop and a restart, two further restarts after one stopped frame under a nonzero Kp, one of them at lock level 0, a core reset in mid-stream followed by new loads, gain and lock-level changes, pilot corrections that include both full-scale words, and enable gaps of 1, 2, 3 and 6 cycles, during which the other inputs carry random values. At every start the testbench also checks, apart from the model, that neither frequency word changes before enabled cycle m0 + 10 (channel 0) or m0 + 9 (channel 1), that no residual shows before m0 + 18 or m0 + 17 and no lock bit before m0 + 16 or m0 + 15, and that at lock level 0 lock bit 1 rises before bit 0. The scenario must end with channel 0 locked and its decimated frequency within 100 Hz of the tone. A second testbench runs two lanes side by side, applies a quarter-cycle phase step to one of them and counts the cycles from the stepped sample in the sample register to the first difference of the frequency registers. Both run with ``tools/sim_lane_unit.sh``.
 
 The results are listed below.
 
@@ -257,11 +257,11 @@ The results are listed below.
 
    * - Run
      - Result
-   * - RTL against the model, 60 frames (18,000 enabled cycles, 51 CIC outputs)
+   * - RTL against the model, 60 frames (18,000 enabled cycles, 47 CIC outputs, 5 starts)
      - no mismatch
-   * - RTL against the model, 80 frames, two further seeds
+   * - RTL against the model, 80 frames, seeds 2 and 3 (67 CIC outputs each)
      - no mismatch
-   * - synthesized netlist against the model, 60 frames, four-state
+   * - synthesized netlist of the RTL at 49958df against the model, 60 frames, four-state
      - no mismatch
    * - loop latency, sample register to frequency register
      - 8 cycles
