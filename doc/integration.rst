@@ -28,10 +28,10 @@ Status            ``status_idle``, ``status_overflow``, ``status_acq_busy``,    
 APB               ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``,           east   Metal3  y 804.30 to 939.12
                   ``presetn``, ``pclk``, ``pwdata[31:0]``, ``paddr[11:0]``,
                   ``pwrite``, ``penable``, ``psel``
-Test in           ``scan_in[9:0]``, ``scan_en``, ``test_mode``                  south  Metal2  x 1,388.16 to 1,547.52
-Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,561.92, 1,576.32
-Time sync         ``time_sync``                                                 south  Metal2  x 1,591.20
-Test out          ``scan_out[9:0]``                                             south  Metal2  x 1,605.60 to 1,736.16
+Test in           ``scan_in[9:0]``, ``scan_en``, ``test_mode``                  south  Metal2  x 1,391.52 to 1,549.44
+Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,563.84, 1,578.24
+Time sync         ``time_sync``                                                 south  Metal2  x 1,592.16
+Test out          ``scan_out[9:0]``                                             south  Metal2  x 1,606.56 to 1,736.16
 ================  ============================================================  =====  ======  ======================
 
 The 14 sample bits of lane k enter beside that lane, and ``adc_valid`` enters beside the centre of lane 1, between its sample bits.
@@ -68,6 +68,7 @@ Both clocks must run while either reset is asserted.
 Each reset must be held for at least 10 ``pclk`` cycles and 30 ``clk_core`` cycles, as derived in the chapter on the front end, control and records of the specification (section 7.2).
 The two resets may be asserted and released in either order, and a reset of one domain alone is allowed, with the effect given in section 7.3 of that chapter.
 A register, coefficient or twiddle write that a reset cuts may or may not take effect, so the host software must write it again after the reset.
+A core reset changes no coefficient or twiddle word other than the one being written, whenever it is asserted, so only that word needs writing again.
 
 The ADC capture logic must keep to the following rules:
 
@@ -392,10 +393,10 @@ Status            ``status_idle``, ``status_overflow``, ``status_acq_busy``,    
 APB               ``irq``, ``pslverr``, ``pready``, ``prdata[31:0]``,           east   Metal3  y 2,031.96 to 2,290.26
                   ``presetn``, ``pclk``, ``pwdata[31:0]``, ``paddr[11:0]``,
                   ``pwrite``, ``penable``, ``psel``
-Test in           ``scan_in[15:0]``, ``scan_en``, ``test_mode``                 south  Metal2  x 1,639.68 to 1,777.44
-Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 1,785.60, 1,793.76
-Time sync         ``time_sync``                                                 south  Metal2  x 1,801.44
-Test out          ``scan_out[15:0]``                                            south  Metal2  x 1,809.60 to 1,931.52
+Test in           ``scan_in[15:0]``, ``scan_en``, ``test_mode``                 south  Metal2  x 1,639.68 to 1,988.16
+Core clock        ``clk_core``, ``core_rst_n``                                  south  Metal2  x 2,008.80, 2,028.96
+Time sync         ``time_sync``                                                 south  Metal2  x 2,049.60
+Test out          ``scan_out[15:0]``                                            south  Metal2  x 2,070.24 to 2,377.92
 ================  ============================================================  =====  ======  ======================
 
 Each row of lanes has the sample bits of its two lanes beside it, the even lane's above the odd lane's, so the bits run in channel order from the north.
