@@ -675,7 +675,7 @@ lane    ``lane_loop_filter.v:41``, ``error_chan`` set      enable run, lane 0 re
         outside enabled cycles                             pair is followed by a gap
 ======  =================================================  ========================================================
 
-The survivors listed below change nothing at the ports for any stimulus that the interface allows, for the reasons given.
+The survivors listed below change nothing at the ports that this specification defines, for any stimulus that the interface allows, for the reasons given.
 
 ======  =================================================  ========================================================
 Level   Mutant                                             Reason
@@ -695,13 +695,26 @@ top     ``spine_lane.v:76``, frame start held high in      The lane takes ``freq
                                                            already holds the lane clock on, and the one sample
                                                            they add to a stopped lane's input is replaced at the
                                                            frame start that starts the lane.
-top     ``dec_engine.v:760``, ``list2_stamp`` loaded in    ``list2_stamp`` is read only when the stream-0 entry
+top     ``dec_engine.v:776``, ``list2_stamp`` loaded in    ``list2_stamp`` is read only when the stream-0 entry
         every cycle except the new-round one               of a FIR2 round leaves, as a set stamp or into the
                                                            FIR3 list. That entry is always taken in the frame
                                                            whose FIR1 outputs open the round, because the list
                                                            empties within 8 of the 10 frames between rounds and
                                                            slot B takes entries in stream order. In that frame
                                                            ``current_stamp`` is the stamp that the round loads.
+top     ``clock_control.v:62``, bit 1 of                   It breaks the three-cycle stretch of the root gates
+        ``dec_stretch`` held at 0                          (front end chapter, section 5.1) for the decimator
+                                                           gate alone, and that shows at no port. The writer
+                                                           request contains the decimator request and has a
+                                                           stretch of its own, so ``status_idle`` is unchanged.
+                                                           While the request is low the decimator is empty and
+                                                           no pipeline operation still writes, and
+                                                           ``quiet_cycles`` restarts at the next ``frame_valid``
+                                                           before any work. A request gap of exactly two cycles
+                                                           loses one edge of the slot alternation, so the next
+                                                           frame may start with the other slot and its records
+                                                           leave one cycle later. The specification fixes
+                                                           neither (decimator chapter, section 4.1).
 lane    ``lane_nco.v:137``, bit 11 of                      Stage 0 starts from the constant vector (318,356, 0),
         ``y_mid - (x_mid >>> 1)`` in stage 0 held high     so the difference is selected only for a positive
                                                            angle, where it is always 159,178, whose bit 11 is 1.
