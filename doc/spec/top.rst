@@ -223,7 +223,8 @@ The pin asserts the registers of the lanes and broadcast stages at once, as it d
 The registers of the acquisition engine and the decimator follow the pin through a two-stage synchronizer without reset, so they are asserted as well as released on a ``clk_core`` edge, three edges after the pin changes.
 These two resets also clear the coefficient and twiddle access registers of the core register block and the stretch of the two units' root gates, and each of the two gates stays open while its unit is in reset.
 The registers on the ports of ``u_fir_coef`` and ``u_twiddle`` take a synchronous reset.
-No port of these memories therefore changes between two clock edges during a core reset, and a core reset at any instant writes no coefficient or twiddle word other than the one being written.
+No data, address or control port of these memories therefore changes between two clock edges during a core reset, and a core reset at any instant writes no coefficient or twiddle word other than the one being written.
+The two gates' enables also take request terms of other units that the pin clears at once, so a core reset can still put a runt edge on a memory's clock, but only while every term that holds the gate open for the unit's own work is low, which leaves the memory idle with every port register's input equal to its output.
 Every other core register is cleared asynchronously as soon as the pin falls.
 ``test_mode`` bypasses the distribution registers as well.
 Each pin is also synchronized into the other domain through two stages and used there as a synchronous clear.
