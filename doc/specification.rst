@@ -673,6 +673,10 @@ lane    ``lane_vector.v:108``, ``entry_live`` set outside  lane testbench, a gap
         enabled cycles                                     of a restart
 lane    ``lane_loop_filter.v:41``, ``error_chan`` set      enable run, lane 0 restarts at a frame start whose
         outside enabled cycles                             pair is followed by a gap
+lane    ``lane_vector.v:187``, ``chan_q`` of stage 5       lane testbench, a gap after an even sample of a
+        set while the lane is frozen                       running lane
+lane    ``lane_loop_filter.v:47``, ``error_chan`` set      lane testbench, a gap after an even sample of a
+        while the lane is frozen                           running lane
 ======  =================================================  ========================================================
 
 The survivors listed below change nothing at the ports that this specification defines, for any stimulus that the interface allows, for the reasons given.
@@ -720,7 +724,10 @@ lane    ``lane_nco.v:137``, bit 11 of                      Stage 0 starts from t
                                                            angle, where it is always 159,178, whose bit 11 is 1.
 ======  =================================================  ========================================================
 
-The mutant of ``lane_vector.v:108`` cannot show in the top either, because the front end passes every pair whole, so the odd sample of the frame-start pair always follows the start in the next cycle.
+The three lane mutants that the lane testbench catches cannot show in the top, because the front end passes every pair whole.
+The odd sample of the frame-start pair therefore always follows the start in the next cycle, and the last sample that a lane takes before a gap or a stop is of channel 1.
+In a frozen lane, stage 5 of the loop and the CORDIC stage that holds sample n in enabled cycle n + 11 then hold a channel 1 word or a word that is not live.
+Sign-off counts only the top-level testbench at a release, so these three mutants stay survivors there.
 
 4 Checks of the project
 -----------------------
