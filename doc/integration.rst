@@ -5,11 +5,11 @@ Integration notes
 Partinico-PM is delivered to the chip as one hard macro, ``partinico_pm``, on IHP SG13G2.
 It contains ``LANES`` hardened tracking lanes and 11 SRAM macros, and it is placed as a single block that brings its power grid and clock trees.
 The block is built with 3 lanes, so it tracks 6 channels, and the 12-channel derivative ``partinico_pm12``, built with 6 lanes, is described in section 10.
-Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.1% utilization.
+Its outline is 2,818.08 x 1,878.66 um (5.294 mm2), and its core starts at 62.2% utilization.
 These notes give what the chip must provide at the boundary and what it receives.
 The ports, registers and records are specified in the Interface document, and the limits named here are those of the specification.
 Figures name the run that made them, and the runs are described in the run records named in brackets.
-The figures are those of the release-3.0 layouts, built and signed off in a clean checkout of commit ac28a0c (run record "Release 3.0"), and rest on the kit's standard-cell Liberty, revision 0.1.4, except where a figure names earlier layouts.
+The figures are those of the release-4.0 layouts, built from the RTL of commit 49958df and signed off in a clean checkout of commit 4660ba7 (run record "Release 4.0"), and rest on the kit's standard-cell Liberty, revision 0.1.4, except where a figure names release 3.0 or earlier layouts.
 
 1 Ports and pin edges
 ---------------------
@@ -52,12 +52,12 @@ The insertion delays inside the block are listed below, from each clock pin to t
 ==========  ===========================  ==========  ==========  ==========  ==================
 Clock       Pin                          Mean, slow  Mean, typ.  Mean, fast  All sinks, slow
 ==========  ===========================  ==========  ==========  ==========  ==================
-clk_core    south, Metal2, x 1,561.92    1.969 ns    1.300 ns    0.911 ns    1.856 to 2.310 ns
-pclk        east, Metal3, y 862.68       0.628 ns    0.411 ns    0.289 ns    not measured
+clk_core    south, Metal2, x 1,561.92    2.059 ns    1.339 ns    0.924 ns    1.953 to 2.410 ns
+pclk        east, Metal3, y 862.68       0.724 ns    0.467 ns    0.325 ns    not measured
 ==========  ===========================  ==========  ==========  ==========  ==================
 
-The means come from the top's sign-off record run of release 3.0 (clocks check, run record "Release 3.0"), and the range from ``make flat-clock`` on the same layouts, which found 0.455 ns of skew over every ``clk_core`` flip-flop of both levels and the 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
-The lanes' clock pins see 0.927 to 0.951 ns.
+The means come from the top's sign-off record run of release 4.0 (clocks check, run record "Release 4.0"), and the range from ``make flat-clock`` on the same layouts, which found 0.458 ns of skew over every ``clk_core`` flip-flop of both levels and the 11 SRAM clock pins against the limits of 3.0 ns and 0.6 ns.
+The lanes' clock pins see 0.973 to 1.016 ns.
 The Liberty views carry these latencies, so the chip balances its tree to the clock pin and times the ports with the views.
 
 3 Resets and the sample interface
@@ -102,17 +102,17 @@ Routing inside the block uses Metal1 to Metal5 only.
 The static IR drop measured inside the block is listed below, at the slow corner (1.08 V, 125 C) with the workload's activity and ideal supplies along every TopMetal1 strap.
 The drops of the top and of a lane add, and the rest of the specification's 3% per rail is left to the chip up to the TopMetal1 straps.
 The block keeps its own limits of 2% for the top grid and 1% for a lane grid, so the share left to the chip holds for this layout only.
-The straps are assumed to be fed along their length: a strap fed only at its two ends would drop about 4 mV more at its middle (3.0 um of TopMetal1 at 0.021 ohm per square, 2.5 mA over 1,841 um), so the chip's TopMetal2 straps should cross the block's straps at most about 100 um apart.
+The straps are assumed to be fed along their length: a strap fed only at its two ends would drop about 4 mV more at its middle (3.0 um of TopMetal1 at 0.021 ohm per square, 2.6 mA over 1,841 um), so the chip's TopMetal2 straps should cross the block's straps at most about 100 um apart.
 
 ======  ============  ============  ===========  ================
 Rail    Top grid      Lane grid     Block        Left to the chip
 ======  ============  ============  ===========  ================
-VDD     0.176%        0.100%        0.276%       2.72%
-VSS     0.106%        0.102%        0.208%       2.79%
+VDD     0.180%        0.103%        0.282%       2.72%
+VSS     0.108%        0.103%        0.211%       2.79%
 ======  ============  ============  ===========  ================
 
-The figures come from the sign-off ir check of each level's record run of release 3.0 (run record "Release 3.0").
-At the fast corner the drops are 0.175% and 0.106% of 1.32 V for the top grid and 0.099% and 0.098% for a lane grid (``make fast-power`` on the same layouts).
+The figures come from the sign-off ir check of each level's record run of release 4.0 (run record "Release 4.0").
+At the fast corner the drops are 0.179% and 0.108% of 1.32 V for the top grid and 0.102% and 0.103% for a lane grid (``make fast-power`` on the same layouts).
 
 The chip's grid must carry the block's largest current, which flows at the fast corner.
 The power on the workload and the supply current of each rail are listed below at the slow corner, which sign-off judges, and at the fast corner.
@@ -120,21 +120,21 @@ The power on the workload and the supply current of each rail are listed below a
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              208.3 mW            310.5 mW
-of which the three lanes        167.8 mW            249.6 mW
+Power of the block              211.3 mW            315.1 mW
+of which the three lanes        170.2 mW            253.4 mW
 of which the 11 SRAMs           3.6 mW              5.9 mW
-Current into ``VDD``            192.9 mA            235.2 mA
-Current out of ``VSS``          192.9 mA            235.2 mA
+Current into ``VDD``            195.7 mA            238.7 mA
+Current out of ``VSS``          195.7 mA            238.7 mA
 ==============================  ==================  ==================
 
 The current is the power divided by the supply, which is also the load of the sign-off IR solution.
 It includes every standard cell of both levels, the SRAMs at their Liberty power and the leakage (under 0.1 mW at either corner), and it leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
-The figures come from sign-off power and ir runs at each corner on the layouts of release 3.0, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
+The figures come from sign-off power and ir runs at each corner on the layouts of release 4.0, the fast ones made by ``make fast-power`` (method in run record "Supply current at the fast corner").
 
 ``make current-density`` holds every segment of the fast-corner solution, at both levels, to the DC limits of the kit's technology LEF (mA per um of width for a metal, per via for a via).
-Every segment passed on the layouts of release 3.0, the worst at 40.32% of its limit on the top's Metal5 and 24.93% on TopVia1, and the worst Metal1 segment is at 27.58% (in the lane).
+Every segment passed on the layouts of release 4.0, the worst at 38.77% of its limit on the top's Metal5 and 25.32% on TopVia1, and the worst Metal1 segment is at 32.39% (in the lane).
 The TopMetal1 straps are the feed in that solution: each is held at the supply over its whole length and carries no current along it, so the chip's feed decides their current.
-235.2 mA enter each rail's grid through them; the straps at x 694 um (``VDD``) and x 714 um (``VSS``), where the lanes' grids join, take the most, 78 mA and 119 mA.
+238.7 mA enter each rail's grid through them; the straps at x 694 um (``VDD``) and x 714 um (``VSS``), where the lanes' grids join, take the most, 75 mA and 121 mA.
 The solution gives each strap's current, not where along the strap it is drawn: spread evenly over the chip's TopMetal2 crossings at most 100 um apart, as section 4 asks, it is about 6 mA a crossing, while a strap fed at one point only would carry more than the 45 mA that a 3.0 um strap carries at 15 mA/um, so the chip checks its own feed with these currents.
 The limits are those of the kit's process specification (SG13G2 Process Specification, Rev. 1.2, section 2.15, Maximum Current Densities), which gives the metal limits in mA per um of width and the via limits in mA per via, for 11 years of operation at 105 C with under 0.01% of failures (Attachment A, condition A.v), and the check holds the LEF's values to it.
 The block's slow corner of 125 C lies above that temperature, and the kit gives no limit there, so the chip must keep the block's junction within 105 C over its mission or derate these limits.
@@ -164,20 +164,20 @@ The hand-off constraints give the same budgets as numbers counted from each cloc
 Each number is the budget moved by the clock arrival at one reference register, the one nearest the mean arrival of the routed layout, which its header lists with its early and late arrival.
 An input's maximum delay and an output's minimum delay take the late arrival, and an input's minimum delay and an output's maximum delay take the early one, as the timer takes the reference in the design's own constraints.
 On the routed top of release 1.0 (dated note, 2026-12-24: measured with the flow platform's standard-cell Liberty, revision 0.1.3, and not repeated on revision 0.1.4) the input slacks with these numbers equal those with the design's constraints within 1 ps, and the output slacks are at most 0.15 ns smaller, because the common part of the clock path is no longer credited.
-For the functional mode of release 3.0 they are listed below, in ns (``build/partinico_pm/views/partinico_pm_*.func.sdc``).
+For the functional mode of release 4.0 they are listed below, in ns (``build/partinico_pm/views/partinico_pm_*.func.sdc``).
 
 =============================  ==============  ==============  ==============  ==============
 Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
 =============================  ==============  ==============  ==============  ==============
-``adc_sample``, ``adc_valid``  4.776           1.794           3.738           0.880
-``time_sync``                  5.376           1.794           4.338           0.880
-``status_*``                   1.506           -2.076          2.420           -1.038
-APB inputs                     9.657           0.574           9.305           0.262
-APB outputs                    8.426           -0.657          8.738           -0.305
+``adc_sample``, ``adc_valid``  4.811           1.863           3.708           0.879
+``time_sync``                  5.411           1.863           4.308           0.879
+``status_*``                   1.437           -2.111          2.421           -1.008
+APB inputs                     9.776           0.682           9.350           0.303
+APB outputs                    8.318           -0.776          8.697           -0.350
 =============================  ==============  ==============  ==============  ==============
 
 ``make views-check`` times a netlist that holds only the macro with these constraints and the Liberty view of each corner.
-On the layouts of release 3.0 the worst port setup slack was 0.803 ns at the slow corner and the worst port hold slack 0.091 ns at the fast corner, and every arc of the views agreed with flat timing within 6 ps (``make views-check``, run record "Release 3.0").
+On the layouts of release 4.0 the worst port setup slack was 0.904 ns at the slow corner and the worst port hold slack 0.096 ns at the fast corner, and every arc of the views agreed with flat timing within 30 ps at the slow corner and 8 ps at the fast one (``make views-check``, run record "Release 4.0").
 These slacks include the 5% on-chip variation, which the read-back applies to the macro as the flat timing does, because the Liberty views hold nominal delays.
 The chip applies its own variation to the macro in the same way.
 
@@ -229,18 +229,18 @@ The netlists hold every cell that has a signal pin, antenna diodes and spare cel
 
 TopMetal2 is free for the chip over the whole block.
 The block is filled at both of its levels on the kit's filler layers (Activ, GatPoly, Metal1 to Metal5 and TopMetal1), each lane inside its own outline and the top around the lanes and over them on TopMetal1 (run record "Fill and density of both levels").
-The densities of the hand-off GDS of release 3.0 over the block's outline are listed below (``build/partinico_pm/fill_density.txt``, written by the fill script).
+The densities of the hand-off GDS of release 4.0 over the block's outline are listed below (``build/partinico_pm/fill_density.txt``, written by the fill script).
 
 =============  ===========  ====================
 Layer          Density (%)  Lowest 800 um window
 =============  ===========  ====================
-Activ          36.81        32.35
-GatPoly        18.54        17.46
-Metal1         39.56        37.67
-Metal2         39.45        32.85
-Metal3         38.74        30.27
-Metal4         43.25        31.35
-Metal5         46.28        35.52
+Activ          36.96        32.28
+GatPoly        18.42        17.27
+Metal1         39.77        38.06
+Metal2         39.19        32.27
+Metal3         38.60        31.02
+Metal4         43.62        32.24
+Metal5         46.24        35.66
 TopMetal1      29.25        28.59
 TopMetal2      0.00         0.00
 =============  ===========  ====================
@@ -250,10 +250,10 @@ Each level's routing metals are filled to at least 36% over its die. The top's f
 The chip must add no fill, no shape on Activ or GatPoly, and no metal on Metal1 to TopMetal1 inside the block's outline, because the block's timing allows for its own fill only.
 Its routing reaches the block through the pins alone, and the abstract obstructs Metal1 to Metal5 over the whole outline and TopMetal1 everywhere except on the supply pins and their spacing.
 The kit's density rules run apart from each level's sign-off, with ``--only drc`` on the same filled GDS (``signoff/tracking_lane_density.toml``, ``signoff/partinico_pm_density.toml``, both in ``make signoff``).
-At release 3.0 every density rule passed at both levels but the kit's global TopMetal minimums: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, which fills it to 29.25% over the block, lanes included, and TM2.c at the top.
+At release 4.0 every density rule passed at both levels but the kit's global TopMetal minimums: TM1.c and TM2.c at the lane, whose TopMetal1 belongs to the top, which fills it to 29.25% over the block, lanes included, and TM2.c at the top.
 These rows stay open in ``signoff/pending``, since the sign-off command has no way to leave a layer to the level above, and ``make views-check`` holds the abstract and the GDS of both levels to no shape on TopMetal2 or TopVia2 in their place.
 The chip must therefore bring TopMetal2 over the block to the kit's global minimum of 25% with its own grid and fill, and count the block's outline, where the block leaves TopMetal2 empty, in its density check.
-Timing with the fill drawn as grounded metal, on the hand-off netlists and at sign-off's extraction and capacitance spread, was 34 ps of setup lower than without it across both levels flat in func mode (40 ps in shift mode) and 55 ps lower in the lane alone, hold changed by at most 14 ps and only upward, and every worst slack with the fill stayed positive, the lowest at +0.066 ns (lane hold, fast corner; ``make fill-timing``, run record "Release 3.0").
+Timing with the fill drawn as grounded metal, on the hand-off netlists and at sign-off's extraction and capacitance spread, was 36 ps of setup lower than without it across both levels flat in func mode (43 ps in shift mode) and 50 ps lower in the lane alone, hold changed by at most 11 ps and upward except for 2 ps lower flat at the fast corner, and every worst slack with the fill stayed positive, the lowest at +0.079 ns (lane hold, fast corner; ``make fill-timing``, run record "Release 4.0").
 Every input pin of the block drives its first cell through a short wire, and the abstract carries the antenna gate and diffusion areas of each pin (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so the chip's router can judge the wires that it adds.
 Inside the block the sign-off antenna check found no net over the rule, and each net that crosses a lane's edge has a diode (``sg13g2_antennanp``) beside its lane pin or beside each gate that a lane output drives.
 The stricter reading of the kit's antenna deck, in which a diode that only a higher metal joins protects no lower layer, flagged no gate in the block's GDS against the allowance of 220 (``make antenna-strict``).
@@ -270,27 +270,33 @@ Release 2.1 lays the derivative out again at 3:2 on its own lane hardening, with
 The 6-channel block's netlist, routed DEF and filled GDS rebuild byte for byte as in release 1.2, while its Liberty views in ``views/`` are renewed.
 Each product was built in a clean checkout, the 6-channel block at commit e6505be and the derivative at commit 9744118, and signed off there at commit 054dbd4.
 Release 3.0 lays both products out again on a layout flow whose parasitics, transition limit and repair margins follow sign-off (run record "Release 3.0"), and the derivative's lane is hardened at 75%, 1,408.80 x 517.86 um.
-Both products were built in one clean checkout of commit ac28a0c with ``make -k signoff`` and signed off there, each lane before its top (run record "Release 3.0", section 7); the views in ``views/`` are those that the tops' runs held the rebuilt ones to (commits 252d466 and 089ff0c), and the hand-off is release 3.0's.
+Both products were built in one clean checkout of commit ac28a0c with ``make -k signoff`` and signed off there, each lane before its top (run record "Release 3.0", section 7), and the kit's extra DRC rules passed on both tops' filled GDS (862 rules, no marker).
 The RTL and the pins are those of release 2.1, but the layouts of all four levels are new, so a chip that took release 2.1 (commit 55b739e) takes every view again.
+Release 4.0 changes the RTL in commit 49958df: the stages of the lane's loop pipeline carry a live flag beside their channel tag, and the port registers of the coefficient and twiddle memories are reset on a ``clk_core`` edge (run record "Release 4.0").
+All four levels were laid out again from this RTL and signed off in a clean checkout of commit 4660ba7, each lane before its top; the views in ``views/`` are those that the tops' record runs held the rebuilt ones to (commits 0ab045f and 4660ba7), and the hand-off is release 4.0's.
+The pins are those of release 3.0, but the RTL and the layouts of all four levels are new, so a chip that took release 3.0 (commit ac28a0c) takes every view again.
+The state of each level at release 4.0 is listed below.
 
 ==================  ==================================================================
-Level               State of release 3.0
+Level               State of release 4.0
 ==================  ==================================================================
 tracking_lane       SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules, run apart, open only on the kit's global
                     TopMetal1 and TopMetal2 minimums, listed in ``signoff/pending``
 partinico_pm        SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules, run apart, open only on the kit's global
-                    TopMetal2 minimum, listed in ``signoff/pending``; the kit's extra
-                    DRC rules passed on its filled GDS (862 rules, no marker)
+                    TopMetal2 minimum, listed in ``signoff/pending``; every own
+                    check passed but ``make flat-clock``, which finds two SRAM
+                    clock pins late against their read flip-flops (listed below)
 tracking_lane_pm12  SIGNOFF PASS with ``--record`` and in its release run;
                     its density rules open only on the kit's global TopMetal1 and
                     TopMetal2 minimums, as the lane's
-partinico_pm12      SIGNOFF PASS with ``--record`` and in its release run;
-                    its density rules open only on TopMetal2, as the block's; the
-                    kit's extra DRC rules passed on its filled GDS (862 rules, no
-                    marker)
+partinico_pm12      SIGNOFF PASS with ``--record``; its release run had not finished
+                    when these notes were written; its density rules open only on
+                    TopMetal2, as the block's; own checks as in section 10.5
 ==================  ==================================================================
+
+The kit's extra DRC rules were not run on the filled GDS of release 4.0.
 
 The items that are open at this hand-off are listed below, each with its figure.
 
@@ -300,6 +306,10 @@ Item                                State
 Global TopMetal minimums            the kit's TM1.c (lane) and TM2.c (both levels) hold a level to
                                     layers left to the level above; listed in ``signoff/pending``; the
                                     chip brings TopMetal2 to 25% over the block
+SRAM clock pins against their       the clock pins of ``u_acq.u_fft_bank0`` and ``u_acq.u_fft_bank1``
+read flip-flops                     stand 0.165 and 0.113 ns after their earliest read flip-flops at
+                                    the slow corner, over the budget of 0.10 ns (``make flat-clock``);
+                                    sign-off setup and hold, which time these reads, pass
 Channel count                       ``LANES`` = 3 gives 6 channels where the requirements name 12, chosen
                                     by the size rule at the first synthesis; the 12-channel derivative
                                     ``partinico_pm12`` of section 10 gives the twelve
@@ -356,7 +366,7 @@ partinico_pm   apb     ``u_apb``, ``u_core_regs``, ``u_load_control``     2
 partinico_pm   record  ``u_writer``, ``u_reader``, ``u_fifo_*``           1
 =============  ======  =================================================  ========
 
-The share of each routed level that the spares take, and the clusters of each level with their content as it stands in the routed layout, are generated from the routed DEFs by ``make spare-list`` and included below.
+The share of each routed level that the spares take, and the clusters of each level with their content as it stands in the routed layout, are generated from the routed DEFs by ``make spare-list`` and included below, as generated from the layouts of release 3.0.
 A spare counts as used once one of its inputs leaves its tie net.
 The lane's clusters lie at the same place in each lane, whose origins in the block are (46.08, 1,273.86) um for lane 0, (46.08, 646.38) um for lane 1 and (46.08, 18.90) um for lane 2.
 
@@ -371,11 +381,11 @@ The rehearsal is not part of sign-off or of the views, and its layout does not s
 
 The 12-channel derivative is delivered as a hard macro of its own, ``partinico_pm12``, built from the same RTL at ``LANES`` = 6 (specification, chapter "12-channel derivative").
 It holds six tracking lanes and the same 11 SRAM macros, and it has the same clocks, modes, resets, port names and port budgets.
-Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lane_pm12``, 1,408.80 x 517.86 um since release 3.0, every pin on its spine edge), whose cells keep the name ``tracking_lane``.
+Its lanes are a hardening of their own of the lane RTL (the level ``tracking_lane_pm12``, 1,412.16 x 517.86 um, every pin on its spine edge), whose cells keep the name ``tracking_lane``.
 The two products' layouts therefore hold different cells under the name ``tracking_lane``, and a chip that takes both blocks must rename the lane cell of one of them, in its GDS, LEF and netlists alike, when it merges them.
-Its outline is 3,469.92 x 2,313.36 um (8.027 mm2, 3:2 within 0.12 um), and its core starts at 62.0% utilization.
+Its outline is 3,469.92 x 2,313.36 um (8.027 mm2, 3:2 within 0.12 um), and its core starts at 62.1% utilization.
 Sections 1 to 9 hold for it as they stand where this section gives no other figure.
-Its figures come from the runs named in the run record "Release 3.0".
+Its figures come from the runs named in the run record "Release 4.0".
 
 10.1 Ports and pin edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,9 +415,9 @@ The pins lie on the same tracks as the 6-channel block's.
 10.2 Clocks and timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.111 and 2.520 ns at the slow corner, a skew of 0.409 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.014 and 1.089 ns, with 1.391 ns at most from a lane's clock pin to its registers against the budget of 1.4 ns.
-The top's sinks stand within 0.147 ns of the lane registers, against the budget of 0.3 ns, and its registers on lane paths within 0.181 ns of the lane registers' mean arrival, against 0.25 ns.
-The mean ``clk_core`` arrival at the registers that serve the ports is 2.105 ns (1.377 ns typical, 0.959 ns fast), and that of ``pclk`` 0.764 ns at the slow corner (sign-off clocks check of the record run of release 3.0).
+``make flat-clock`` found every ``clk_core`` sink of the derivative, its six lanes and its 11 SRAM clock pins between 2.104 and 2.509 ns at the slow corner, a skew of 0.405 ns against the limits of 3.0 ns and 0.6 ns, and the lanes' clock pins between 1.053 and 1.199 ns, with 1.323 ns at most from a lane's clock pin to its registers against the budget of 1.4 ns.
+The top's sinks stand within 0.147 ns of the lane registers, against the budget of 0.3 ns, and its registers on lane paths within 0.201 ns of the lane registers' mean arrival, against 0.25 ns.
+The mean ``clk_core`` arrival at the registers that serve the ports is 2.101 ns (1.367 ns typical, 0.947 ns fast), and that of ``pclk`` 0.666 ns at the slow corner (sign-off clocks check of the record run of release 4.0).
 ``pclk`` enters the east edge at y 2,144.10 um.
 
 The hand-off constraints of the derivative give the port budgets as the numbers below, in ns (``build/partinico_pm12/views/partinico_pm12_*.func.sdc``).
@@ -415,14 +425,16 @@ The hand-off constraints of the derivative give the port budgets as the numbers 
 =============================  ==============  ==============  ==============  ==============
 Ports                          Slow, -max      Slow, -min      Fast, -max      Fast, -min
 =============================  ==============  ==============  ==============  ==============
-``adc_sample``, ``adc_valid``  4.946           1.909           3.723           0.844
-``time_sync``                  5.546           1.909           4.323           0.844
-``status_*``                   1.391           -2.246          2.456           -1.023
-APB inputs                     9.823           0.683           9.393           0.319
-APB outputs                    8.317           -0.823          8.681           -0.393
+``adc_sample``, ``adc_valid``  5.080           2.064           3.770           0.905
+``time_sync``                  5.680           2.064           4.370           0.905
+``status_*``                   1.236           -2.380          2.395           -1.070
+APB inputs                     9.711           0.601           9.351           0.285
+APB outputs                    8.399           -0.711          8.715           -0.351
 =============================  ==============  ==============  ==============  ==============
 
-``make PRODUCT=partinico_pm12 views-check`` timed the macro alone with these constraints and its Liberty views: the worst port setup slack was 0.638 ns at the slow corner and the worst port hold slack 0.054 ns at the fast corner, and every arc agreed with flat timing within 17 ps at the slow corner and 4 ps at the fast one.
+``make PRODUCT=partinico_pm12 views-check`` times the macro alone with these constraints and its Liberty views.
+On the layouts of release 4.0 the worst port setup slack was 0.800 ns at the slow corner, but the arcs of ``scan_in[15]`` differed there from flat timing by 61 ps in setup and 50 ps in hold, beyond the tolerance of 50 ps, so the check failed before the fast corner was read back.
+The worst port hold slack at the fast corner is therefore release 3.0's, 0.054 ns, from a read-back in which every arc agreed with flat timing within 17 ps at the slow corner and 4 ps at the fast one.
 
 10.3 Supply and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -434,17 +446,17 @@ The figures of the derivative on its workload are listed below.
 ==============================  ==================  ==================
 Figure                          Slow, 1.08 V 125 C  Fast, 1.32 V -40 C
 ==============================  ==================  ==================
-Power of the block              390.5 mW            581.2 mW
-of which the lanes and SRAMs    342.3 mW            510.3 mW
-Current into ``VDD``            361.5 mA            440.3 mA
+Power of the block              390.5 mW            581.5 mW
+of which the lanes and SRAMs    342.0 mW            510.0 mW
+Current into ``VDD``            361.6 mA            440.5 mA
 Static IR drop, top grid VDD    0.198%              0.197%
-Static IR drop, top grid VSS    0.180%              0.180%
-Static IR drop, lane grid VDD   0.114%              0.114%
+Static IR drop, top grid VSS    0.186%              0.186%
+Static IR drop, lane grid VDD   0.101%              0.102%
 ==============================  ==================  ==================
 
-The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``, both in the release checkout (run record "Release 3.0").
-The top's and the lane's drops add to at most 0.312% on ``VDD`` (0.198% and the lane's own 0.114%) and 0.285% on ``VSS``, which leaves the rest of the 3% to the chip.
-``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 56.23% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 27.88%.
+The slow-corner figures come from the derivative's record run and the fast-corner ones from ``make PRODUCT=partinico_pm12 fast-power``, both in the release checkout (run record "Release 4.0").
+The top's and the lane's drops add to at most 0.299% on ``VDD`` (0.198% and the lane's own 0.101%) and 0.292% on ``VSS``, which leaves the rest of the 3% to the chip.
+``make PRODUCT=partinico_pm12 current-density`` found every supply segment of both levels at most 58.57% of the kit's DC limit at the fast corner, on the top's Metal5, and TopVia1 at most 27.87%.
 
 10.4 Views, fill and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,30 +470,31 @@ The densities of the derivative's hand-off GDS are listed below (``build/partini
 =============  ===========  ====================
 Layer          Density (%)  Lowest 800 um window
 =============  ===========  ====================
-Activ          37.59        35.45
-GatPoly        18.18        16.18
-Metal1         40.48        39.46
-Metal2         38.23        30.05
-Metal3         38.13        30.52
-Metal4         42.55        31.39
-Metal5         44.12        34.78
+Activ          37.62        35.74
+GatPoly        18.18        16.23
+Metal1         40.51        39.32
+Metal2         38.28        31.29
+Metal3         38.10        30.33
+Metal4         41.89        31.46
+Metal5         44.76        34.28
 TopMetal1      29.19        28.52
 TopMetal2      0.00         0.00
 =============  ===========  ====================
 
 Section 7 holds for the derivative: TopMetal2 is left to the chip, which brings it to 25% over the block, and the derivative's density run is open on TM2.c alone, listed in ``signoff/pending``.
-With the fill drawn as grounded metal the derivative's worst slacks stayed positive in both modes at both corners, the lowest at +0.079 ns (lane hold, fast corner); the fill cost 29 ps of setup flat in func mode, 50 ps in shift mode and 29 ps in the lane alone (``make PRODUCT=partinico_pm12 fill-timing``).
-The stricter reading of the kit's antenna deck flagged no gate in the derivative's GDS (``make PRODUCT=partinico_pm12 antenna-strict``).
-The derivative holds 19 spare clusters at its top and the lane's 14 in each lane (``doc/spare_clusters_partinico_pm12.rst``, generated by ``make PRODUCT=partinico_pm12 spare-list`` and included below).
+The derivative's fill timing on release 4.0's GDS had not finished when these notes were written, so its figures here are release 3.0's: with the fill drawn as grounded metal the worst slacks stayed positive in both modes at both corners, the lowest at +0.079 ns (lane hold, fast corner), and the fill cost 29 ps of setup flat in func mode, 50 ps in shift mode and 29 ps in the lane alone (``make PRODUCT=partinico_pm12 fill-timing``).
+The stricter reading of the kit's antenna deck flagged no gate in the derivative's GDS of release 3.0 (``make PRODUCT=partinico_pm12 antenna-strict``), and its run on release 4.0's GDS had not finished when these notes were written.
+The derivative holds 19 spare clusters at its top and the lane's 13 in each lane, while the tables included below (``doc/spare_clusters_partinico_pm12.rst``, generated by ``make PRODUCT=partinico_pm12 spare-list``) are release 3.0's, whose lane held 14.
 
 .. include:: spare_clusters_partinico_pm12.rst
 
 10.5 Status and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative and its lane were built and signed off in the clean checkout of release 3.0 (run record "Release 3.0", section 7): SIGNOFF PASS with ``--record`` and in their release runs at both levels.
-Their density rules, run apart on the same filled GDS, are open only on the kit's global TopMetal minimums, and every own check passed.
-The kit's extra DRC rules passed on the derivative's filled GDS.
+The derivative and its lane were built and signed off in the clean checkout of release 4.0 (run record "Release 4.0", section 4): SIGNOFF PASS with ``--record`` at both levels and in the lane's release run, while the top's release run had not finished when these notes were written.
+Their density rules, run apart on the same filled GDS, are open only on the kit's global TopMetal minimums.
+Every own check that ended passed except ``make PRODUCT=partinico_pm12 views-check`` (section 10.2), and ``fill-timing`` and ``antenna-strict`` had not finished.
+The kit's extra DRC rules were not run on the derivative's filled GDS of release 4.0.
 
 The items that are open for the derivative are listed below, with those of section 8 that hold for it too.
 
@@ -492,6 +505,9 @@ Lane cell name                      the derivative's lane layout differs from th
                                     under the same cell name ``tracking_lane``; a chip that takes both
                                     renames one at its merge
 Global TopMetal2 minimum            TM2.c of the derivative's density run, listed in ``signoff/pending``
+Views against flat timing           the slow read-back of ``scan_in[15]`` differs from flat timing by
+                                    61 ps in setup and 50 ps in hold against 50 ps, not listed in
+                                    ``signoff/pending``; the fast corner is not read back
 Extraction corners,                 as in section 8
 current-density limits
 ==================================  =====================================================================
