@@ -411,8 +411,8 @@ Gaps between the lanes carry straps of the top and the wires from the west strip
 The lane height is (core height - 2 x margin - (``LANES`` - 1) x gap) / ``LANES`` in whole rows, and the lane width follows from the cell area of the lane at 70%.
 The lanes start above the block's 62% because they hold plain standard cells, which route at a higher density than the top's logic between the SRAMs, and the room saved widens the spine.
 With the core of 1,840.86 um, no column margin and gaps of at least 37.80 um, a lane is 155 rows (585.90 um) high, and the gaps come out at 41.58 um.
-Its core of 0.537 / 0.70 = 0.767 mm2 is then 1,326.24 x 578.34 um, inside a die of 1,332.00 x 585.90 um with one row and six sites of margin.
-The scan cells of its 5,008 flip-flops raise its utilization from 70% to about 79%, and it ends near 85% after the clock tree and repair.
+Its core of 0.538 / 0.70 = 0.769 mm2 is then 1,329.60 x 578.34 um, inside a die of 1,335.36 x 585.90 um with one row and six sites of margin.
+The scan cells of its 5,015 flip-flops raise its utilization from 70% to about 79%, and it ends near 85% after the clock tree and repair.
 A lane takes its samples on its west side, and its CIC, monitor and lock outputs leave its east side.
 The east pins are spread evenly over the whole edge, with the results in the south part, the clock, control and broadcast inputs in the middle and the monitor taps in the north.
 

@@ -79,9 +79,9 @@ The table below compares the two hardenings.
 ===========================  ==================  ==================
 Quantity                     ``tracking_lane``   ``tracking_lane_pm12``
 ===========================  ==================  ==================
-Die                          1,332.00 x 585.90   1,408.80 x 517.86 um
+Die                          1,335.36 x 585.90   1,412.16 x 517.86 um
 Rows of cells                153                 135
-Core width                   1,326.24 um         1,403.04 um
+Core width                   1,329.60 um         1,406.40 um
 Starting utilization         70.0%               75.0%
 Pins on the spine edge       473                 490
 Pins on the outer edge       17                  0
