@@ -114,6 +114,14 @@ No.    Run                                    Level   Stage           WNS (ns)  
 96     Overflow trial Q5                      top     global route    -0.01     n/a       n/a        0         n/a    n/a
 97     Overflow trial f9                      top12   global route    +0.25     n/a       n/a        0         n/a    n/a
 98     Record of the 3.1 candidate 0350230    top12   sign-off        +0.255    0         0          0         0      1,018,996
+99     Lane record, clean checkout 4660ba7    lane    sign-off        +0.575    0         0          0         0      683,314
+100    Top record, clean checkout 4660ba7     top     sign-off        +0.123    0         0          98        0      903,272
+101    Release run of 4.0                     lane    sign-off        +0.575    0         0          0         0      683,314
+102    Release run of 4.0                     top     sign-off        +0.123    0         0          98        0      903,272
+103    Lane record, clean checkout 4660ba7    lane12  sign-off        +0.267    0         0          1         0      670,773
+104    Top record, clean checkout 4660ba7     top12   sign-off        +0.309    0         0          337       0      1,027,611
+105    Release run of 4.0                     lane12  sign-off        +0.267    0         0          1         0      670,773
+106    Release run of 4.0                     top12   sign-off        +0.309    0         0          337       0      1,027,611
 =====  =====================================  ======  ==============  ========  ========  =========  ========  =====  =========
 
 n/a marks a figure that the run did not give. Runs 1 to 44 read the
@@ -150,3 +158,4 @@ the fix and the figures before and after. They are named by title.
 * Release 2.1 (runs 62 to 76)
 * Release 3.0 (runs 77 to 94)
 * First global route without overflow (runs 95 to 98)
+* Release 4.0 (runs 99 to 106)
