@@ -22,7 +22,7 @@ A lane start took the words that it cleared in the loop pipeline as channel 0 da
 A core reset during a coefficient or twiddle write could write another word, because the registers on those memories' ports were cleared between clock edges; the acquisition engine and the decimator now take a reset that is asserted on a `clk_core` edge, and their memory port registers a synchronous reset (front end, control and records chapter, section 7.1).
 Commit 49958df holds both mends, and it is the only change to the RTL since the freeze at ba7ac16.
 All four levels are signed off: in a clean checkout of commit 4660ba7 each gave SIGNOFF PASS with `--record` (`tracking_lane`, `partinico_pm`, `tracking_lane_pm12`, `partinico_pm12`), and the release runs gave SIGNOFF PASS at all four levels (run record "Release 4.0", section 4).
-Two own checks miss: `make flat-clock` at the 6-channel top, where the clock pins of two FFT bank memories stand 0.165 and 0.113 ns after their earliest read flip-flops at the slow corner, over the 0.10 ns budget, and `make views-check` at the derivative, where the slow Liberty view's arc of `scan_in[15]` differs from flat timing by 61 ps, over the 50 ps tolerance; every other own check of both products passed.
+Two own checks miss: `make flat-clock` at the 6-channel top, where the clock pins of two FFT bank memories stand 0.165 and 0.113 ns after their earliest read flip-flops at the slow corner, over the 0.10 ns budget, and `make views-check` at the derivative, where the slow Liberty view's arc of `scan_in[15]` differs from flat timing by 61 ps, over the 50 ps tolerance; every other own check of both products passed, but for the derivative's stricter antenna reading, which had not finished when the release was recorded.
 The views in `views/` are those that the tops' sign-off runs held the rebuilt ones to (commits 0ab045f and 4660ba7).
 The derivative's lane clock step now also resizes an inverter that ends a lane's clock branch (e2e4052), because the tree built on the new netlist drives all six lane clock pins with inverters.
 What stays open is listed in the run record, section 6.
